@@ -1,0 +1,142 @@
+Design review
+=============
+
+The design was reviewed before any design work by engineers who had no part
+in it. They worked concrete cases through it and reported only faults they
+could show, each with its failing case (R1 to R8). A second review covered the
+port and reset rules of the interface specification (S1 to S5). Every fix
+below is in the specification or the interface specification.
+
+Testbench runs are named by their ``+test`` argument. Sign-off levels are
+``tcu_slice``, ``tcu`` (base revision) and ``tcu_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``out_ready`` registered at its pin, the output stage acts on the
+       previous cycle's ready. Ready low then high sends a row twice, and high
+       then low loses a row whose slice row is already cleared.
+     - high
+     - ``out_ready`` is the one input without a register at its pin and
+       drives the output register's hold enable directly, within 538 ps in the
+       base revision and 443 ps after the ECO.
+     - ``out_ready`` (ready toggled every cycle and at random), port timing of
+       ``tcu`` and ``tcu_eco``, trial placement with the ECO pins
+   * - R2
+     - A repeated parent matches x = 9, 10 and 11 and leaves the pointer past
+       them, so its second copy misses children 9 and 10 (4 pairs instead
+       of 6).
+     - high
+     - The merge keeps a mark at the first key of the window and returns to it
+       when the next window starts at or below the pointer.
+     - ``directed`` (repeated parents, neighbouring parents, both in one
+       pass), ``random`` seeds 1 and 2
+   * - R3
+     - Readout starting at the ninth end beat reads and clears the first
+       slice's rows about 30 cycles before the last parent's pairs arrive,
+       and the late sums leak into the next tile.
+     - high
+     - The end beat travels through each slice as a marker, each slice pulses
+       ``rd_done``, readout waits for all eight, and the next tile's parents
+       wait for readout.
+     - ``directed`` (last parent of pass (2,2) hits row 0 of the first slice
+       read, tiles back to back)
+   * - R4
+     - Stepping one child a cycle makes every slice step all three children
+       of every parent. A dense 8x8x4 block takes about 7,800 cycles for 727
+       pairs per slice, 10.7 cycles a pair.
+     - high
+     - The merge compares each key with the parent's whole window and passes
+       a key or takes a parent every cycle.
+     - ``workload`` (``pair_cycles`` on a dense tile, merge rate of about one
+       key a cycle on a sparse tile)
+   * - R5
+     - Keys split in blocks of 256 per slice send each parent's pairs to one
+       slice, and the broadcast waits for it, 64 cycles a pair.
+     - medium
+     - The top deals the keys round-robin and reads out in key order. S5
+       refines the deal.
+     - ``workload`` (tile of one compact region), output order checked in
+       every run
+   * - R6
+     - With a toggle crossing, a ring reset alone flips the toggle and the
+       core loads defaults, and a core reset alone clears the core's copy
+       while the ring still reads back programmed values, depending on how
+       many writes came before.
+     - high
+     - Each domain's reset state crosses to the other, handshakes idle while
+       either side is in reset, the core keeps its copy through a ring reset,
+       and the ring side sends every register again after a core reset.
+     - ``ring_reset`` (after one and after two writes), ``core_reset`` (after
+       writes), each followed by a tile whose output is checked
+   * - R7
+     - With ``par_ready`` and ``ld_ready`` reset synchronously, a beat offered
+       as ``rst_n`` falls is taken and then lost, and a lost end beat breaks
+       the pass count.
+     - medium
+     - Replaced by the fix of S2. A transfer completed before the reset
+       reaches the ports belongs to the abandoned tile.
+     - ``reset_phase``
+   * - R8
+     - With the ECO's handshake pins at the west end of the west third,
+       ``out_valid`` and the low data bits are about 438 µm from the centre
+       registers, about 450 ps on M4 against 443 ps, and a registered
+       ``out_ready`` would be 585 µm away with no register allowed to move.
+     - high
+     - The output group sits at the inner end of its third in both revisions
+       (at most about 260 µm from the registers), ``out_ready`` is captured
+       at the centre (R1), and the ECO route runs on M6 with strong repeaters
+       in tracks kept free in the spine's west half.
+     - trial placement of the top with the ECO pins and budgets (run record in
+       ``runs/``, to come), port timing of the ECO run
+   * - S1
+     - Nothing orders the load port against the parent port. Parents can
+       meet a key list that is only partly written, and a load for the next
+       tile can change the weights in mid-tile.
+     - high
+     - Phase rule of the interface specification. Each port is open only in
+       its own phase.
+     - ``config``, ``random`` seeds 1 and 2
+   * - S2
+     - Asynchronous reset assertion changes ``par_ready``, ``ld_ready`` and
+       ``out_valid`` at any point of the cycle, and running neighbours sample
+       them.
+     - high
+     - Both resets are asserted and released through two-stage
+       synchronizers, and one synchronized signal both gates the ports and
+       resets the logic.
+     - ``reset_phase``, ``both_resets``
+   * - S3
+     - Which tile a configuration write applies to is undefined, so a write
+       crossing during readout can change a tile's scales in mid-tile.
+     - medium
+     - The core loads its active copy from the received copy at a tile's
+       first parent or end beat, and ``STATUS[0]`` shows when a write has
+       crossed.
+     - ``config``
+   * - S4
+     - A core reset shorter than the ring domain's synchronizer can end before
+       the ring domain sees it, and the ring side then does not send the
+       configuration again.
+     - high
+     - Each reset is held low for at least 40 ns with both clocks running.
+     - ``both_resets`` at 40 ns, started in each cycle of a crossing
+   * - S5
+     - Dealing key ``k`` to slice ``k mod 8`` puts every odd ``x`` of a dense
+       run in the odd slices, which then get twice the pairs of the even
+       ones.
+     - medium
+     - Key ``k`` goes to slice ``(k + k div 8) mod 8``, and readout follows
+       the same order.
+     - ``workload``, ``pair_cycles`` measured on every slice
+
+R7's first fix gated ``par_ready``, ``ld_ready`` and ``out_valid`` with the
+synchronizer's asynchronously cleared output. S2 showed that this output
+changes at any point of the cycle, and the fix of S2 replaced it.

@@ -1,0 +1,213 @@
+Integration notes
+=================
+
+The TCU is delivered to the NPU as one hard macro of about 880 x 280 µm in
+ASAP7. It contains eight copies of the slice and the top logic, routes
+signals on M1 to M7 and has its supply pins on M7. Two revisions are
+delivered, the base revision and the ECO revision, which differ only in the
+place of the output bus and in the port budgets. The ports, registers, resets
+and tile sequence are given in the interface specification.
+
+The design is not yet routed or signed off. The views listed below do not
+exist yet, and the sizes and positions in this note are those of the
+specification. The sections will be completed as the flow reaches them.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - view
+     - contents
+     - one for each
+   * - GDS
+     - layout of the unit with the slices merged in
+     - revision
+   * - LEF
+     - abstract with size, pins and routing obstructions on M1 to M7
+     - revision
+   * - Liberty
+     - timing model of the unit's ports
+     - revision and corner (SS, TT, FF)
+   * - netlist
+     - Verilog of the top with eight ``tcu_slice`` instances, and of the
+       slice
+     - revision
+   * - SPEF
+     - parasitics of the top and of the slice
+     - revision and corner
+   * - SDC
+     - clocks, port delays and exceptions
+     - revision and mode (``func``, ``shift``)
+
+Setup is timed at SS (0.63 V, 100 °C) and hold at SS, TT and FF, with 5% OCV.
+The SRAMs have a typical-only timing view, used with a 10% derate. Every
+figure that includes an SRAM path is therefore an estimate.
+
+Pins
+----
+
+Within each bus the handshake pins come first and the data bits rise from
+west to east, in the feature scratchpad's pin order. Positions are measured
+from the unit's west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 10 30
+
+   * - group
+     - pins
+     - edge
+     - position
+   * - core clock, reset
+     - ``clk``, ``rst_n``
+     - south
+     - centre, x about 440 µm
+   * - parent
+     - ``par_valid``, ``par_ready``, ``par_last``, ``par_data[159:0]``
+     - south
+     - west of ``clk``
+   * - load
+     - ``ld_valid``, ``ld_ready``, ``ld_data[63:0]``
+     - south
+     - east of ``clk``
+   * - output, base
+     - ``out_valid``, ``out_ready``, ``out_data[143:0]``
+     - south
+     - x about 590 to 700 µm
+   * - output, ECO
+     - as in the base revision
+     - south
+     - x about 180 to 290 µm
+   * - ring in
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in[9:0]``
+     - west
+     -
+   * - ring out
+     - ``ring_out[9:0]``
+     - east
+     -
+   * - scan in
+     - ``scan_en``, ``scan_in[11:0]``
+     - west
+     -
+   * - scan out
+     - ``scan_out[11:0]``
+     - east
+     -
+   * - supply
+     - ``VDD``, ``VSS``
+     - top
+     - M7 straps across the unit
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns (100 MHz)
+   * - ``ring_clk``
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns (100 MHz)
+
+Both resets may be driven asynchronously. Each is synchronized inside the
+unit for both assertion and release. The NPU must hold each reset low for at
+least 40 ns with both clocks running, and must send idle flits on the ring
+after releasing ``ring_rst_n`` as the interface specification requires.
+After a core reset the unit needs its weights and a key list again. In
+``shift`` mode both resets are held high.
+
+Scan
+----
+
+The unit has twelve scan chains. ``scan_en`` is low in ``func`` mode and high
+while shifting. Chains 0 to 7 each run through all eight slices, from slice 0
+at the west to slice 7 at the east, with lockup latches between slices.
+Chains 8 to 11 belong to the top, and one of them holds the flops clocked by
+``ring_clk``, so the tester must pulse both clock ports while shifting. Chain
+lengths will be given with the netlist.
+
+Port budgets
+------------
+
+Budgets are external delays, the same for inputs and outputs, against the
+port's clock. Minimum external delays are 0. The time left inside the unit is
+the period less the budget and the setup uncertainty (28 ps for ``clk``,
+150 ps for ``ring_clk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ports
+     - base
+     - ECO
+     - inside, base
+     - inside, ECO
+   * - ``par_*``
+     - 377 ps
+     - 472 ps
+     - 538 ps
+     - 443 ps
+   * - ``ld_*``
+     - 330 ps
+     - 425 ps
+     - 585 ps
+     - 490 ps
+   * - ``out_*``
+     - 377 ps
+     - 472 ps
+     - 538 ps
+     - 443 ps
+   * - ``ring_in``, ``ring_out``
+     - 2.0 ns
+     - 2.0 ns
+     - 2.85 ns
+     - 2.85 ns
+
+Every input of the three buses except ``out_ready`` is registered near its
+pin, and every output leaves a register. ``out_ready`` drives the output
+register's hold enable directly. Port timing assumes a ``BUFx4_ASAP7_75t_R``
+driver on each input and a 5 fF load on each output.
+
+Power
+-----
+
+The unit's supply pins are its M7 straps, which run north to south across
+the whole unit. The NPU must provide its M8 straps for ``VDD`` and ``VSS``
+across the unit, 20 µm apart, with vias to the unit's M7 straps at every
+crossing. The unit's static IR drop budget of 3% of the supply is counted from
+those crossings, 2.0% in the top and 1.0% in the slices. The drop in the
+NPU's grid down to the M8 straps is outside the unit's budget.
+
+The SRAMs draw 72 mW in all (9.0 mW per slice). The unit's cell power will be
+given from the activity of the workload run.
+
+What the NPU provides
+---------------------
+
+* M8 supply straps 20 µm apart across the unit, with vias to the unit's M7
+  straps at every crossing, and no other routing on M1 to M7 over the unit.
+* ``clk`` and ``ring_clk`` at the periods above, and both clock ports pulsed
+  at 100 MHz in ``shift`` mode.
+* Resets held low for at least 40 ns with both clocks running, and held high
+  in ``shift`` mode.
+* Port timing within the budgets of the revision in use, and the buses in the
+  feature scratchpad's pin order at the positions above.
+
+Not yet delivered
+-----------------
+
+The design is not yet routed or signed off. None of the hand-off views exists
+yet. Pin coordinates, chain lengths, the power figures and the timing of each
+revision will be added here as the flow reaches them, with the sign-off
+result of each level.
