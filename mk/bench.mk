@@ -1,0 +1,79 @@
+# TESTBENCH
+# The runs are those of the sign-off bench, each started from the project
+# root with the clock period added last.
+
+BENCH_BUILD := build/bench
+BENCH_THREADS ?= 4
+BENCH_PERIOD_NS ?= 0.943
+BENCH_TOP := tcu_tb
+BENCH_FILES := tb/tcu_tb.sv
+BENCH_RTL := $(sort $(wildcard rtl/*.sv))
+BENCH_MODELS := $(sort $(wildcard tests/models/*.v))
+BENCH_RUNS := test=directed test=saturate test=random,seed=1 test=random,seed=2 test=out_ready \
+	test=core_reset test=ring_reset test=both_resets test=reset_phase test=config test=workload
+BENCH_PARAM_RUNS := test=directed test=random,seed=1 test=random,seed=2
+BENCH_MULTIPLIERS := 16 24 32
+BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-ZERODLY --top-module $(BENCH_TOP)
+
+# Builds the bench in folder $(1) from the RTL files $(2).
+define bench_build
+	mkdir -p $(1)
+	$(BENCH_VERILATOR) -Mdir $(1)/obj -o $(BENCH_TOP) $(BENCH_FILES) $(2) $(BENCH_MODELS) > $(1)/build.log 2>&1 \
+		|| { tail -30 $(1)/build.log; exit 1; }
+endef
+
+# Runs every run of $(2) with the binary in folder $(1) and prints one line each.
+# A run passes when its last line is BENCH PASS and nothing failed.
+define bench_runs
+	@mkdir -p $(1)/logs
+	@failures=0; \
+	for run in $(2); do \
+		arguments="+$${run//,/ +} +period_ns=$(BENCH_PERIOD_NS)"; \
+		log=$(1)/logs/$${run//[=,]/_}.log; \
+		start=$$(date +%s.%N); \
+		timeout 120 $(1)/obj/$(BENCH_TOP) $$arguments > $$log 2>&1; \
+		code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+			last=$$(grep -v '^- \|^$$' $$log | tail -n 1); \
+		else \
+			last=$$(tail -n 1 $$log); \
+		fi; \
+		if [ $$code -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+			printf '%-22s PASS %6.2f s\n' "$$run" $$seconds; \
+		else \
+			printf '%-22s FAIL %6.2f s  %s\n' "$$run" $$seconds "$$(grep -m1 'BENCH FAIL\|%Error\|Assertion' $$log || echo "exit $$code")"; \
+			failures=$$((failures + 1)); \
+		fi; \
+		grep '^FIGURE' $$log | sed 's/^/    /'; \
+	done; \
+	[ $$failures -eq 0 ]
+endef
+
+.PHONY: sim sim-build sim-params
+
+sim-build:
+	$(call bench_build,$(BENCH_BUILD),$(BENCH_RTL))
+
+sim: sim-build
+	$(call bench_runs,$(BENCH_BUILD),$(BENCH_RUNS))
+
+# Other multiplier counts, outside the signed-off bench: the slice is copied
+# with its default changed, because the top sets no parameter.
+sim-params:
+	@failures=0; \
+	for count in $(BENCH_MULTIPLIERS); do \
+		folder=$(BENCH_BUILD)/params/$$count; \
+		mkdir -p $$folder; \
+		sed -E '0,/parameter int MULTIPLIERS = [0-9]+/s//parameter int MULTIPLIERS = '$$count'/' rtl/tcu_slice.sv > $$folder/tcu_slice.sv; \
+		grep -q "MULTIPLIERS = $$count" $$folder/tcu_slice.sv || { echo "no MULTIPLIERS default in rtl/tcu_slice.sv"; exit 1; }; \
+		echo "MULTIPLIERS $$count"; \
+		$(MAKE) --no-print-directory sim-param-run BENCH_PARAM_FOLDER=$$folder || failures=$$((failures + 1)); \
+	done; \
+	[ $$failures -eq 0 ]
+
+.PHONY: sim-param-run
+sim-param-run:
+	$(call bench_build,$(BENCH_PARAM_FOLDER),$(filter-out rtl/tcu_slice.sv,$(BENCH_RTL)) $(BENCH_PARAM_FOLDER)/tcu_slice.sv)
+	$(call bench_runs,$(BENCH_PARAM_FOLDER),$(BENCH_PARAM_RUNS))
