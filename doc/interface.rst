@@ -142,7 +142,7 @@ phases, driven only by what it receives on the load and parent ports.
      - the ninth end beat has been taken
    * - drain and readout
      - both low
-     - the tile's last row has been read from its slice
+     - the tile's last row has been read from its slice and gathered
 
 The unit starts in the load phase after a core reset. Any number of weight
 loads can come before the key list. A key list closes the load phase. Loads
@@ -298,9 +298,11 @@ A request for node 0 leaves the TCU as a response of the same length: the
 header with kind 2, the address, and the register's value after the request
 (for a write, the written value as the register holds it, with bits that the
 register lacks read as 0). Every other flit, including requests for other
-nodes and all responses, leaves unchanged. A request header that arrives
-before the previous request's fourth flit ends that request, which then
-writes nothing, and its flits leave unchanged.
+nodes and all responses, leaves unchanged. A request header or a response
+header that arrives before a request's fourth flit ends that request, which
+then writes nothing. Its flits that have already left stay as they were sent.
+A request header that ends another request starts its own request, which is
+served as usual. Idle flits inside a request pass and do not end it.
 
 A flit sampled on ``ring_in`` at a rising edge of ``ring_clk`` appears on
 ``ring_out`` after the next rising edge, so that the following node samples
@@ -374,8 +376,9 @@ least 40 ns (eight ``ring_clk`` periods) with both clocks running.
      - From the second rising edge of ``clk`` after ``rst_n`` falls,
        ``par_ready``, ``ld_ready`` and ``out_valid`` are low and the core is in
        reset. A transfer completed at or before that edge belongs to the
-       abandoned tile. The tile in progress, the tile count, the received and active
-       configuration, the weights and the keys are lost.
+       abandoned tile. The tile in progress and the tile count are lost, the
+       received and active configuration return to the reset values, and the
+       weights and keys are undefined.
    * - ``rst_n`` released
      - The core leaves reset at the second or third rising edge of ``clk``
        after ``rst_n`` rises, clears all rows in 256 cycles and then opens
@@ -435,15 +438,17 @@ The reset is the core's synchronized reset, used synchronously.
        (``ld_data[8:0]``, 0 to 256, before the keys of a list)
    * - ``ld_credit``
      - out
-     - one-cycle pulse for each free entry of the load queue (4 entries)
+     - one-cycle pulse for each free entry of the load queue (4 entries),
+       given once the command has been written
    * - ``rd_valid``, ``rd_row[7:0]``, ``rd_group[1:0]``
      - in
      - read request for channels ``4g`` to ``4g+3`` of a row; the word is
-       cleared as it is read
+       cleared as it is read; one request a cycle at most, only after
+       ``rd_done``
    * - ``rd_data_valid``, ``rd_data[127:0]``
      - out
-     - the read word, channel ``4g+i`` at ``[32i+31:32i]``, a fixed number of
-       cycles after the request
+     - the read word, channel ``4g+i`` at ``[32i+31:32i]``, three cycles after
+       the request
    * - ``rd_done``
      - out
      - one-cycle pulse when the ninth end marker of a tile has left the row

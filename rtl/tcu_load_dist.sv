@@ -1,0 +1,363 @@
+// Load port: pin buffer, header decode and the deal of weight and key commands to the slices.
+module tcu_load_dist (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              ld_valid,
+  output logic              ld_ready,
+  input  logic [63:0]       ld_data,
+
+  input  logic              open_request,  // load phase starts
+  output logic              list_written,  // key list is in every slice
+  output logic              credits_full,  // every load queue is empty
+  output logic [11:0]       key_count,     // length of the last key list
+
+  output logic [7:0]        slice_valid,
+  output logic [7:0][1:0]   slice_kind,
+  output logic [7:0][9:0]   slice_addr,
+  output logic [7:0][63:0]  slice_data,
+  input  logic [7:0]        slice_credit
+);
+
+  localparam logic [1:0] ROLE_HEADER = 2'd0;
+  localparam logic [1:0] ROLE_WEIGHT = 2'd1;
+  localparam logic [1:0] ROLE_KEY = 2'd2;
+
+  localparam logic [1:0] KIND_WEIGHT = 2'd0;
+  localparam logic [1:0] KIND_KEY = 2'd1;
+  localparam logic [1:0] KIND_COUNT = 2'd2;
+
+  // PIN PARSER
+  // Words are counted at the pins, so the port closes in the cycle after
+  // the last word of a key list. The port is not ready in the cycle after
+  // a header, while the header is decoded.
+  logic        open;
+  logic        expect_header;
+  logic        bubble;
+  logic        keys_list;
+  logic [11:0] remaining;
+  logic [1:0]  header_target;
+  logic [9:0]  header_units;
+  logic [11:0] header_count;
+  logic [11:0] header_words;
+  logic        take;
+  logic        header_take;
+  logic        data_take;
+  logic        closing;
+  logic        open_next;
+  logic        ready_q;
+  logic [1:0]  role;
+
+  assign header_take = take && expect_header;
+  assign data_take = take && !expect_header;
+  assign closing = (data_take && keys_list && remaining == 12'd1)
+                || (bubble && header_target == 2'd1 && header_count == 12'd0);
+  assign open_next = open_request || (open && !closing);
+  assign ld_ready = ready_q && rst_n;
+
+  always_comb begin
+    case (header_target)
+      2'd0: header_words = {1'b0, header_units, 1'b0};
+      2'd1: header_words = 12'((13'(header_count) + 13'd1) >> 1);
+      default: header_words = 12'd0;
+    endcase
+  end
+
+  always_comb begin
+    if (expect_header)
+      role = ROLE_HEADER;
+    else if (keys_list)
+      role = ROLE_KEY;
+    else
+      role = ROLE_WEIGHT;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+      expect_header <= 1'b1;
+      bubble <= 1'b0;
+      keys_list <= 1'b0;
+      remaining <= 12'd0;
+    end else begin
+      open <= open_next;
+      bubble <= header_take;
+      if (bubble) begin
+        keys_list <= header_target == 2'd1;
+        remaining <= header_words;
+        expect_header <= header_words == 12'd0;
+      end else if (data_take) begin
+        remaining <= remaining - 12'd1;
+        if (remaining == 12'd1)
+          expect_header <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (expect_header && ready_q) begin
+      header_target <= ld_data[1:0];
+      header_units <= ld_data[25:16];
+      header_count <= ld_data[43:32];
+    end
+  end
+
+  logic        head_valid;
+  logic        head_pair;
+  logic [65:0] head;
+  logic        pop;
+
+  tcu_top_skid #(
+    .WIDTH (66)
+  ) u_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (ld_valid),
+    .in_ready  (ready_q),
+    .in_data   ({role, ld_data}),
+    .allow     (open_next && !header_take),
+    .in_take   (take),
+    .out_valid (head_valid),
+    .out_pair  (head_pair),
+    .out_data  (head),
+    .out_pop   (pop)
+  );
+
+  // CREDITS
+  // Each credit count is a thermometer code (bit k: more than k credits).
+  logic [7:0]      credit_in;
+  logic [7:0][3:0] credits;
+  logic [7:0]      has_one;
+  logic [7:0]      has_two;
+  logic [7:0]      full;
+  logic [7:0]      used;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit_in <= 8'd0;
+    else
+      credit_in <= slice_credit;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : gen_credit
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        credits[s] <= 4'd0;
+      else if (credit_in[s] && !used[s])
+        credits[s] <= {credits[s][2:0], 1'b1};
+      else if (!credit_in[s] && used[s])
+        credits[s] <= {1'b0, credits[s][3:1]};
+    end
+
+    assign has_one[s] = credits[s][0];
+    assign has_two[s] = credits[s][1];
+    assign full[s] = credits[s][3];
+  end
+
+  assign credits_full = &full;
+
+  // DEAL
+  logic [1:0]  head_role;
+  logic [63:0] word;
+  logic        high_pending;
+  logic [9:0]  weight_address;
+  logic [10:0] key_word;
+  logic [11:0] key_total;
+  logic        list_pending;
+
+  assign head_role = head[65:64];
+  assign word = head[63:0];
+  assign key_count = key_total;
+
+  // Slice counts of a list: each slice gets n div 8 keys, and the slices
+  // that the partial last row reaches get one more.
+  logic [8:0]  count_base;
+  logic [9:0]  count_more;
+  logic [2:0]  count_rest;
+  logic [7:0]  count_extra;
+
+  assign count_base = word[43:35];
+  assign count_more = {1'b0, count_base} + 10'd1;
+  assign count_rest = word[34:32];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++)
+      count_extra[s] = (3'(s) - count_base[2:0]) < count_rest;
+  end
+
+  // Keys 2i and 2i+1 of word i go to row i div 4 of two neighbouring
+  // slices, starting at slice (2i + i div 4) mod 8.
+  logic [2:0]  key_slice;
+  logic        key_two;
+  logic        key_last;
+  logic [7:0]  key_low_mask;
+  logic [7:0]  key_high_mask;
+
+  assign key_slice = {key_word[1:0], 1'b0} + key_word[4:2];
+  assign key_two = {key_word, 1'b1} < key_total;
+  assign key_last = {1'b0, key_word, 1'b0} + 13'd2 >= {1'b0, key_total};
+  assign key_low_mask = 8'd1 << key_slice;
+  assign key_high_mask = key_two ? 8'd1 << (key_slice + 3'd1) : 8'd0;
+
+  logic        issue;
+  logic [7:0]  issue_valid;
+  logic [7:0]  issue_select;
+  logic [1:0]  issue_kind;
+  logic [9:0]  issue_addr;
+  logic [63:0] issue_data;
+  logic        issue_low_half;
+  logic        issue_count;
+  logic        issue_keys;
+  logic        take_weight_header;
+
+  always_comb begin
+    pop = 1'b0;
+    issue = 1'b0;
+    issue_valid = 8'd0;
+    issue_select = 8'd0;
+    issue_kind = KIND_WEIGHT;
+    issue_addr = weight_address;
+    issue_data = word;
+    issue_low_half = 1'b0;
+    issue_count = 1'b0;
+    issue_keys = 1'b0;
+    take_weight_header = 1'b0;
+
+    if (high_pending) begin
+      // Credits for the upper half were checked with the lower half.
+      pop = 1'b1;
+      issue = 1'b1;
+      issue_valid = 8'hFF;
+    end else if (head_valid) begin
+      case (head_role)
+        ROLE_HEADER: begin
+          if (word[1:0] == 2'd1) begin
+            if (&has_one) begin
+              pop = 1'b1;
+              issue = 1'b1;
+              issue_count = 1'b1;
+              issue_valid = 8'hFF;
+              issue_select = count_extra;
+              issue_kind = KIND_COUNT;
+              issue_addr = 10'd0;
+              issue_data = {22'd0, count_more, 23'd0, count_base};
+            end
+          end else begin
+            pop = 1'b1;
+            take_weight_header = word[1:0] == 2'd0;
+          end
+        end
+        ROLE_WEIGHT: begin
+          if (head_pair && &has_two) begin
+            pop = 1'b1;
+            issue = 1'b1;
+            issue_low_half = 1'b1;
+            issue_valid = 8'hFF;
+          end
+        end
+        default: begin
+          if (&(has_one | ~(key_low_mask | key_high_mask))) begin
+            pop = 1'b1;
+            issue = 1'b1;
+            issue_keys = 1'b1;
+            issue_valid = key_low_mask | key_high_mask;
+            issue_select = key_high_mask;
+            issue_kind = KIND_KEY;
+            issue_addr = {2'd0, key_word[9:2]};
+          end
+        end
+      endcase
+    end
+  end
+
+  assign used = issue_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      high_pending <= 1'b0;
+      weight_address <= 10'd0;
+      key_word <= 11'd0;
+      key_total <= 12'd0;
+      list_pending <= 1'b0;
+      list_written <= 1'b0;
+    end else begin
+      high_pending <= issue_low_half;
+      if (take_weight_header)
+        weight_address <= {word[12:4], 1'b0};
+      else if (issue && issue_kind == KIND_WEIGHT)
+        weight_address <= weight_address + 10'd1;
+      if (issue_count) begin
+        key_word <= 11'd0;
+        key_total <= word[43:32];
+      end else if (issue_keys) begin
+        key_word <= key_word + 11'd1;
+      end
+      list_written <= list_pending && credits_full;
+      if (list_pending && credits_full)
+        list_pending <= 1'b0;
+      else if ((issue_count && word[43:32] == 12'd0) || (issue_keys && key_last))
+        list_pending <= 1'b1;
+    end
+  end
+
+  // COMMAND REGISTERS
+  // One register at the centre, then one copy at each quarter point. The
+  // copies are marked keep, because synthesis would otherwise merge them.
+  // The upper key of a word is steered to bits 31:0 after the quarter
+  // register.
+  logic [7:0]       centre_valid;
+  logic [7:0]       centre_select;
+  logic [1:0]       centre_kind;
+  logic [9:0]       centre_addr;
+  logic [63:0]      centre_data;
+  logic [7:0]       quarter_valid;
+  logic [7:0]       quarter_select;
+  logic [1:0][1:0]  quarter_kind;
+  logic [1:0][9:0]  quarter_addr;
+  logic [1:0][63:0] quarter_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      centre_valid <= 8'd0;
+      quarter_valid <= 8'd0;
+    end else begin
+      centre_valid <= issue_valid;
+      quarter_valid <= centre_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      centre_select <= issue_select;
+      centre_kind <= issue_kind;
+      centre_addr <= issue_addr;
+      centre_data <= issue_data;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (|centre_valid[3:0]) begin
+      quarter_select[3:0] <= centre_select[3:0];
+      quarter_kind[0] <= centre_kind;
+      quarter_addr[0] <= centre_addr;
+      quarter_data[0] <= centre_data;
+    end
+    if (|centre_valid[7:4]) begin
+      quarter_select[7:4] <= centre_select[7:4];
+      quarter_kind[1] <= centre_kind;
+      quarter_addr[1] <= centre_addr;
+      quarter_data[1] <= centre_data;
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : gen_slice
+    assign slice_valid[s] = quarter_valid[s];
+    assign slice_kind[s] = quarter_kind[s / 4];
+    assign slice_addr[s] = quarter_addr[s / 4];
+    assign slice_data[s][63:32] = quarter_data[s / 4][63:32];
+    assign slice_data[s][31:0] = quarter_select[s] ? quarter_data[s / 4][63:32]
+                                                   : quarter_data[s / 4][31:0];
+  end
+
+endmodule
