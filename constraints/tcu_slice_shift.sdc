@@ -1,0 +1,59 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 300 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# The tester shifts with the scan enable high and the reset released.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports rst_n]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so their delays carry 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# PORT BUDGETS
+# The tester takes 30% of the shift period outside the slice on every port.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget 3000
+
+# reset
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# parent
+set parent_inputs [get_ports {par_valid par_last par_data[*]}]
+set_input_delay {*}$outside -max $budget $parent_inputs
+set_input_delay {*}$outside -min 0 $parent_inputs
+set_output_delay {*}$outside -max $budget [get_ports par_credit]
+set_output_delay {*}$outside -min 0 [get_ports par_credit]
+
+# load
+set load_inputs [get_ports {ld_valid ld_kind[*] ld_addr[*] ld_data[*]}]
+set_input_delay {*}$outside -max $budget $load_inputs
+set_input_delay {*}$outside -min 0 $load_inputs
+set_output_delay {*}$outside -max $budget [get_ports ld_credit]
+set_output_delay {*}$outside -min 0 [get_ports ld_credit]
+
+# readout
+set readout_inputs [get_ports {rd_valid rd_row[*] rd_group[*]}]
+set readout_outputs [get_ports {rd_data_valid rd_data[*] rd_done}]
+set_input_delay {*}$outside -max $budget $readout_inputs
+set_input_delay {*}$outside -min 0 $readout_inputs
+set_output_delay {*}$outside -max $budget $readout_outputs
+set_output_delay {*}$outside -min 0 $readout_outputs
+
+# scan
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

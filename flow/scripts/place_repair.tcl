@@ -1,0 +1,3 @@
+# Setup repair at placement, on both corners, ahead of detailed placement.
+# Hold waits for the clock tree.
+repair_timing_helper -setup

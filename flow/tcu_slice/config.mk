@@ -1,0 +1,56 @@
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = tcu_slice
+export DESIGN_NICKNAME = tcu_slice
+
+# Flops and clock buffers take the first flavour.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SRAMS
+SRAM_NAMES = fakeram_256x128 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# CORNERS
+# The SRAMs have a typical view only, so it serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The flow SDC leaves scan_en free, so that shift paths get hold repair.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tcu_slice_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# SYNTHESIS
+SLICE_MODULES = tcu_slice tcu_slice_* tcu_merge tcu_pair_queue tcu_mac tcu_mac_* \
+                tcu_row_update tcu_row_update_* tcu_sram_256x128 tcu_sram_256x32 tcu_clock_gate
+export VERILOG_FILES ?= $(sort $(wildcard $(foreach module,$(SLICE_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)))
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 2.5
+export CORE_MARGIN = 2.16
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 2.16
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

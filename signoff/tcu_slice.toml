@@ -1,0 +1,48 @@
+include = "signoff/tcu_slice.limits.toml"
+design = "designs/tcu_slice.json"
+
+[files]
+synth = "build/flow/tcu_slice/results/1_2_yosys.v"
+odb = "build/flow/tcu_slice/results/6_final.odb"
+gds = "build/flow/tcu_slice/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcu_slice_shift.sdc"]
+
+# Partition budget: 55% of the period outside the slice, 45% inside
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.519]
+output_ns = [0.0, 0.519]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Shift mode: the tester's budget, 30% of the 10 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
