@@ -2,6 +2,7 @@
 # The runs are those of the sign-off bench, each started from the project
 # root with the clock period added last.
 
+SHELL := /bin/bash
 BENCH_BUILD := build/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 0.943

@@ -1,7 +1,7 @@
 # REFERENCE MODEL AND BENCH CASES
 
 MODEL_PYTHON ?= python3
-MODEL_BUILD := build/model
+MODEL_BUILD ?= build/model
 
 .PHONY: cases model-test
 

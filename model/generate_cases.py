@@ -8,7 +8,7 @@ from tcu_model import (
     CHANNELS, KEYS_MAX, OFFSETS, PASSES, SHIFT_ADDRESS, SCALE_ADDRESS, SLICES, WEIGHT_UNITS,
     WEIGHT_HEADER_FIELDS, KEY_HEADER_FIELDS, WORD_MASK, X_MAX, Y_MAX, Z_MAX,
     INT32_MAX, INT32_MIN, Unit, accumulate, children, key_data_words, key_deal, key_fields,
-    key_header, make_key, offset_index, pack_par_data, requantize, reserved_header,
+    key_header, mac, make_key, offset_index, pack_par_data, requantize, reserved_header, saturate32,
     tile_pairs, unsigned8, weight_data_words, weight_header, weight_unit,
 )
 
@@ -28,6 +28,7 @@ class Tile:
         self.end_data = [0] * len(PASSES)
         self.key_header_ignored = 0
         self.odd_filler = 0
+        self.pass_pairs = False           # R lines for the pass-phase figure
 
 
 def empty_passes():
@@ -138,6 +139,16 @@ def all_parents(keys, dz, dy):
 
 
 # CASE FILE
+# One item a line, fields split by one space, hex without 0x:
+#   # text                 comment
+#   T tile                 start of a tile (decimal)
+#   C aa dddd              ring write of register aa, before the next P line
+#   W word                 load word (16 hex digits), in port order
+#   P last data            parent or end beat (40 hex digits)
+#   O data                 expected output row (36 hex digits), in output order
+#   S slice pairs          pairs of each slice in the tile just ended
+#   R pass slice pairs     pairs of each slice in each pass of that tile, where asked
+# Load words and parent beats are two independent streams.
 
 class Case:
     def __init__(self, name, title):
@@ -188,6 +199,10 @@ class Case:
             self.lines.append(f"O {word:036x}")
         for s in range(SLICES):
             self.lines.append(f"S {s} {result.pairs_per_slice[s]}")
+        if tile.pass_pairs:
+            for p in range(len(PASSES)):
+                for s in range(SLICES):
+                    self.lines.append(f"R {p} {s} {result.pairs_per_pass[p][s]}")
 
         # rough cycle count: loads, merge or MAC, readout
         beats = sum(len(p) + 1 for p in tile.passes)
@@ -195,7 +210,17 @@ class Case:
         for k in range(len(tile.keys)):
             keys_per_slice[key_deal(k)[0]] += 1
         merge = max(sum(len(p) for p in tile.passes) + 9 * keys_per_slice[s] for s in range(SLICES))
-        mac = 8 * max(result.pairs_per_slice)
+        # slices run apart by about one parent queue, so the busiest slice of
+        # each group of eight beats sets the pace
+        index = {key: k for k, key in enumerate(tile.keys)}
+        hits = []
+        for (dz, dy), parents in zip(PASSES, tile.passes):
+            for parent, _ in parents:
+                hits.append([key_deal(index[child])[0] for _, child in children(parent, dz, dy) if child in index])
+        mac = 0
+        for start in range(0, len(hits), 8):
+            group = [s for beat in hits[start:start + 8] for s in beat]
+            mac += 8 * max((group.count(s) for s in set(group)), default=0)
         cycles = len(load_words) + max(merge, mac, beats) + 4 * len(tile.keys) + 60
         self.summary.append({
             "tile": number,
@@ -410,56 +435,65 @@ def directed():
 
 # SATURATION
 
+# Keys (3, 3, 2px-1) to (3, 3, 2px+1) are the children of one parent in each of
+# the passes (0,0), (0,2), (2,0) and (2,2), and fall in three slices. Parents
+# must not fall within a pass, so a run of equal parents keeps only those three
+# slices busy, and the six runs follow one another. The signs of the offsets
+# give every slice two rows that move the opposite way in each channel, and
+# each run is followed by a short run in a later pass that pulls its rows back
+# from the limits.
+SATURATE_TRIPLES = [1, 3, 5, 7, 9, 11]
+SATURATE_PASSES = [(0, 0), (0, 2), (2, 0), (2, 2)]
+SATURATE_PASS_SIGN = [1, -1, 1, -1]
+SATURATE_DX_SIGN = [1, -1, 1]
+SATURATE_MAIN = [0, 1, 2, 1, 0, 1]       # long pass of each triple's main run
+SATURATE_MAIN_COPIES = 8280
+SATURATE_RETURN_COPIES = 100
+
+
+def saturate_direction(step, dx, co):
+    """+1 where offset (step, dx) drives output channel co up, else -1."""
+    pattern = 1 if bin(co).count("1") % 2 == 0 else -1
+    return SATURATE_PASS_SIGN[step] * SATURATE_DX_SIGN[dx] * pattern
+
+
 def saturate():
     rng = random.Random(202)
-    case = Case("saturate", "INT32 saturation of rows both ways")
+    case = Case("saturate", "INT32 saturation of rows both ways in every slice and channel")
 
-    # parent (pz, py, 1) of each odd pass gives rows (3, 3, 1), (3, 3, 2) and (3, 3, 3)
-    long_passes = [(0, 0), (0, 2), (2, 0), (2, 2)]
-    copies = [2800, 2800, 2700, 100]
-    negative = 127
-    positive = -128
+    # A pair of all -128 features gives +262144 per channel with weights of -128
+    # and -260096 with weights of 127, so 8192 and 8257 pairs reach the limits.
     feature = [-128] * CHANNELS
-
-    # weight programs of rows x = 1, 2, 3 for each long pass (dx = 0, 1, 2)
-    up = [positive] * 4
-    down = [negative] * 4
-    up_then_down = [positive] * 3 + [negative]
-    down_then_up = [negative] * 3 + [positive]
-    half_up = [-64] * 4
-    programs = {
-        0: [up] * 8 + [up_then_down, half_up, [positive, positive, negative, negative],
-                       up, down, [-1] * 4, [0] * 4, up_then_down],
-        1: [down] * 8 + [down_then_up, [64] * 4, [negative, negative, positive, positive],
-                         down, up, [1] * 4, [0] * 4, down_then_up],
-        2: [up_then_down] * 8 + [down_then_up] * 8,
-    }
     weights = random_weights(rng, -128, 127)
-    for step, (dz, dy) in enumerate(long_passes):
+    for step, (dz, dy) in enumerate(SATURATE_PASSES):
         for dx in range(3):
-            per_channel = [programs[dx][co][step] for co in range(CHANNELS)]
+            per_channel = [-128 if saturate_direction(step, dx, co) > 0 else 127 for co in range(CHANNELS)]
             weights[offset_index(dz, dy, dx)] = uniform_weights(per_channel)
 
-    keys = block_keys(3, 3, 1, 3, 3, 3)
-    main_parent = make_key(2, 2, 1)
+    main_keys = [make_key(3, 3, 2 * px - 1 + dx) for px in SATURATE_TRIPLES for dx in range(3)]
     passes = empty_passes()
-    for (dz, dy), count in zip(long_passes, copies):
-        parent = make_key((3 + 1 - dz) // 2, (3 + 1 - dy) // 2, 1)
-        passes[pass_number(dz, dy)] = [(parent, feature) for _ in range(count)]
-    # a few other pairs in every pass, none into the three rows
+    for triple, px in enumerate(SATURATE_TRIPLES):
+        main = SATURATE_MAIN[triple]
+        for step, copies in ((main, SATURATE_MAIN_COPIES), (main + 1, SATURATE_RETURN_COPIES)):
+            dz, dy = SATURATE_PASSES[step]
+            parent = make_key((3 + 1 - dz) // 2, (3 + 1 - dy) // 2, px)
+            passes[pass_number(dz, dy)] += [(parent, feature) for _ in range(copies)]
+
+    # a small block with random features in every pass, none into the long rows
+    extra_keys = block_keys(4, 4, 2, 2, 2, 5)
     for p, (dz, dy) in enumerate(PASSES):
-        if (dz, dy) != (0, 0):
-            extra = [(main_parent, random_features(rng)) for _ in range(3)]
-            passes[p] = sorted_pass(passes[p] + extra)
+        extra = []
+        for parent in all_parents(extra_keys, dz, dy):
+            if not any(child in main_keys for _, child in children(parent, dz, dy)):
+                extra.append((parent, random_features(rng)))
+        passes[p] = sorted_pass(passes[p] + rng.sample(extra, min(4, len(extra))))
 
     scale = [1] * CHANNELS
     shift = [24] * CHANNELS
-    for c in (6, 14):
-        scale[c] = 0xFFFF
-        shift[c] = 47
-    for c in (7, 15):
-        shift[c] = 25
-    tile = Tile(keys, passes, "rows driven past both INT32 limits and back")
+    scale[5], shift[5] = 4, 26
+    scale[9], shift[9] = 2, 25
+    scale[12], shift[12] = 0xFFFF, 40
+    tile = Tile(main_keys + extra_keys, passes, "rows driven past both INT32 limits and back")
     tile.loads = weight_load(weight_image(weights), 0, USED_UNITS)
     tile.ring_writes = case.changed_writes(scale, shift)
     check_saturation_visible(tile, weights, scale, shift)
@@ -468,7 +502,12 @@ def saturate():
 
 
 def check_saturation_visible(tile, weights, scale, shift):
-    """The rows must differ from those of wrapping, late or sticky saturation."""
+    """Every slice and channel must show both limits against wrapping, late or sticky saturation.
+
+    A row counts for a limit when an addition into it was clipped there, it ends
+    inside the range, and its channel's output differs from that of each other
+    arithmetic.
+    """
     unit = Unit()
     for o, matrix in weights.items():
         for co in range(CHANNELS):
@@ -488,14 +527,40 @@ def check_saturation_visible(tile, weights, scale, shift):
         return max(INT32_MIN, min(INT32_MAX, acc + s))
 
     def rows(acc):
-        return [requantize([max(INT32_MIN, min(INT32_MAX, a)) for a in row], scale, shift)
+        return [requantize([max(INT32_MIN, min(INT32_MAX, a)) for a in row], scale, shift)[0]
                 for row in acc]
 
-    exact = rows(accumulate(unit.weights, n, pairs))
-    for name, add in (("wrap", wrap), ("late", unlimited), ("sticky", sticky)):
-        other = rows(accumulate(unit.weights, n, pairs, add))
-        if other == exact:
-            raise RuntimeError(f"saturation case does not tell {name} saturation apart")
+    # limits reached by each row and channel
+    reached = [[set() for _ in range(CHANNELS)] for _ in range(n)]
+    sums = {}
+    acc = [[0] * CHANNELS for _ in range(n)]
+    for k, o, features in pairs:
+        cached = (o, tuple(features))
+        if cached not in sums:
+            sums[cached] = mac(unit.weights, o, features)
+        for co, s in enumerate(sums[cached]):
+            total = acc[k][co] + s
+            if total > INT32_MAX:
+                reached[k][co].add("positive")
+            elif total < INT32_MIN:
+                reached[k][co].add("negative")
+            acc[k][co] = saturate32(total)
+    if acc != accumulate(unit.weights, n, pairs):
+        raise RuntimeError("saturation trace differs from the model")
+
+    exact = rows(acc)
+    others = [rows(accumulate(unit.weights, n, pairs, add)) for add in (wrap, unlimited, sticky)]
+    missing = []
+    for s in range(SLICES):
+        for co in range(CHANNELS):
+            for limit in ("positive", "negative"):
+                if not any(key_deal(k)[0] == s and limit in reached[k][co]
+                           and INT32_MIN < acc[k][co] < INT32_MAX
+                           and all(other[k][co] != exact[k][co] for other in others)
+                           for k in range(n)):
+                    missing.append(f"slice {s} channel {co} {limit}")
+    if missing:
+        raise RuntimeError("saturation case does not show " + ", ".join(missing))
 
 
 # RANDOM
@@ -654,6 +719,7 @@ def workload():
     case.comment("dense block of 16 x 16 x 8 keys with all its parents in every pass")
     case.comment("pairs per slice with a k mod 8 deal would be " + " ".join(str(c) for c in modulo))
     tile = Tile(keys, passes, "dense block")
+    tile.pass_pairs = True
     tile.loads = weight_load(weight_image(weights), 0, USED_UNITS)
     tile.ring_writes = case.changed_writes([1] * CHANNELS, [10] * CHANNELS)
     result = case.add(tile)

@@ -276,9 +276,10 @@ def key_data_words(keys, odd_filler=0):
 # UNIT
 
 class TileResult:
-    def __init__(self, out_data, pairs_per_slice, parents_per_pass, n):
+    def __init__(self, out_data, pairs_per_pass, parents_per_pass, n):
         self.out_data = out_data
-        self.pairs_per_slice = pairs_per_slice
+        self.pairs_per_pass = pairs_per_pass      # [pass][slice]
+        self.pairs_per_slice = [sum(counts[s] for counts in pairs_per_pass) for s in range(SLICES)]
         self.parents_per_pass = parents_per_pass
         self.n = n
 
@@ -335,9 +336,9 @@ class Unit:
     def run_tile(self, keys, passes, scale, shift):
         pairs = tile_pairs(keys, passes)
         acc = accumulate(self.weights, len(keys), pairs)
-        pairs_per_slice = [0] * SLICES
-        for k, _, _ in pairs:
-            pairs_per_slice[key_deal(k)[0]] += 1
+        pairs_per_pass = [[0] * SLICES for _ in PASSES]
+        for k, o, _ in pairs:
+            pairs_per_pass[o // 3][key_deal(k)[0]] += 1
 
         # output rows in key order
         out_data = []
@@ -346,7 +347,7 @@ class Unit:
             last = k == len(keys) - 1
             out_data.append(pack_out_data(channels, k, last, clipped, self.tile_count))
         self.tile_count += 1
-        return TileResult(out_data, pairs_per_slice, [len(p) for p in passes], len(keys))
+        return TileResult(out_data, pairs_per_pass, [len(p) for p in passes], len(keys))
 
     def run(self, load_words, parent_items):
         """Run complete tiles from the two input streams.
@@ -397,13 +398,17 @@ def read_case(path):
     parent_items = []
     out_data = []
     pair_lines = []
+    pass_lines = []
+    tile = -1
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.split()
-            if not fields or fields[0] in ("#", "T"):
+            if not fields or fields[0] == "#":
                 continue
             kind = fields[0]
-            if kind == "W":
+            if kind == "T":
+                tile += 1
+            elif kind == "W":
                 load_words.append(int(fields[1], 16))
             elif kind == "C":
                 parent_items.append(("C", int(fields[1], 16), int(fields[2], 16)))
@@ -413,14 +418,16 @@ def read_case(path):
                 out_data.append(int(fields[1], 16))
             elif kind == "S":
                 pair_lines.append((int(fields[1]), int(fields[2])))
+            elif kind == "R":
+                pass_lines.append((tile, int(fields[1]), int(fields[2]), int(fields[3])))
             else:
                 raise ValueError(f"{path}:{number}: unknown line kind {kind}")
-    return load_words, parent_items, out_data, pair_lines
+    return load_words, parent_items, out_data, pair_lines, pass_lines
 
 
 def replay(path):
     """Differences between a case file's expected lines and the model."""
-    load_words, parent_items, out_data, pair_lines = read_case(path)
+    load_words, parent_items, out_data, pair_lines, pass_lines = read_case(path)
     results = Unit().run(load_words, parent_items)
     model_out = [word for result in results for word in result.out_data]
     model_pairs = [(s, result.pairs_per_slice[s]) for result in results for s in range(SLICES)]
@@ -437,6 +444,14 @@ def replay(path):
             break
     if model_pairs != pair_lines:
         errors.append("S lines differ from the model's pair counts")
+    for tile, number, s, pairs in pass_lines:
+        if not (0 <= tile < len(results) and 0 <= number < len(PASSES) and 0 <= s < SLICES):
+            errors.append(f"R line {number} {s} {pairs} outside the case's tiles, passes or slices")
+        elif results[tile].pairs_per_pass[number][s] != pairs:
+            errors.append(f"R line of tile {tile}, pass {number}, slice {s}: file {pairs}, "
+                          f"model {results[tile].pairs_per_pass[number][s]}")
+    if len(set(line[:3] for line in pass_lines)) != len(pass_lines):
+        errors.append("R lines repeat a pass and slice of a tile")
     return errors
 
 

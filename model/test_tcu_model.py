@@ -190,6 +190,8 @@ class Ports(unittest.TestCase):
         results = unit.run(words, items)
         self.assertEqual(len(results), 1)
         self.assertEqual(results[0].pairs_per_slice, [2] + [0] * 7)
+        self.assertEqual(results[0].pairs_per_pass[4], [2] + [0] * 7)
+        self.assertEqual(sum(map(sum, results[0].pairs_per_pass)), 2)
         expected = pack_out_data([5, 7, -5, -7] + [0] * 12, 0, True, False, 0)
         self.assertEqual(results[0].out_data, [expected])
         self.assertEqual(unit.shift[0], 0)

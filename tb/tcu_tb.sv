@@ -29,6 +29,7 @@ module tcu_tb;
   } row_t;
 
   typedef struct {
+    int      serial;                      // key lists taken before this one
     int      rows;
     int      rows_out;
     longint  first_parent_cycle;
@@ -160,6 +161,8 @@ module tcu_tb;
   tile_track_t current_tile;
   tile_track_t draining [$];
   tile_track_t tile_log [$];
+  longint      pass_start_cycle [int];     // first beat of each pass, at 9 * serial + pass
+  bit          pass_opening = 1'b0;
   int          load_words_left = 0;
   logic [1:0]  load_target = '0;
   int          load_key_count = 0;
@@ -184,6 +187,8 @@ module tcu_tb;
   int          case_tile_numbers [$];
   int          case_tile_rows [$];
   int          case_tile_pairs [$];       // eight entries for each tile
+  int          case_pass_pairs [$];       // 72 entries for each tile, pass by pass
+  bit          case_pass_known [$];       // the tile has R lines
   string       case_tile_notes [$];
   int          case_tile_parents [$];
   int          case_key_lists = 0;
@@ -357,6 +362,9 @@ module tcu_tb;
       current_tile.first_parent_cycle = cycle;
       current_tile.first_parent_ns = $realtime;
     end
+    if (pass_opening)
+      pass_start_cycle[9 * current_tile.serial + end_beats] = cycle;
+    pass_opening = par_last;
     if (par_last) begin
       end_beats++;
       if (end_beats == 9) begin
@@ -428,7 +436,9 @@ module tcu_tb;
 
   function automatic void key_list_in();
     tile_keyed = 1'b1;
+    current_tile.serial = tiles_keyed;
     tiles_keyed++;
+    pass_opening = 1'b1;
     current_tile.rows = load_key_count;
     current_tile.rows_out = 0;
     current_tile.first_parent_cycle = -1;
@@ -1315,6 +1325,8 @@ module tcu_tb;
   endfunction
 
   // CASE FILES
+  // Lines: # comment, T tile, C ring write, W load word, P parent beat, O expected
+  // row, S pairs of a slice in the tile, R pairs of a slice in one pass of the tile.
   function automatic void read_case(input string name);
     int file;
     int code;
@@ -1325,6 +1337,7 @@ module tcu_tb;
     int last;
     int slice;
     int pairs;
+    int pass_number;
     logic [159:0] data;
     logic [143:0] out_word;
     logic [63:0] word;
@@ -1339,6 +1352,8 @@ module tcu_tb;
     case_tile_numbers.delete();
     case_tile_rows.delete();
     case_tile_pairs.delete();
+    case_pass_pairs.delete();
+    case_pass_known.delete();
     case_tile_notes.delete();
     case_tile_parents.delete();
     case_key_lists = 0;
@@ -1371,6 +1386,9 @@ module tcu_tb;
           case_tile_parents.push_back(0);
           for (int s = 0; s < 8; s++)
             case_tile_pairs.push_back(0);
+          for (int i = 0; i < 72; i++)
+            case_pass_pairs.push_back(0);
+          case_pass_known.push_back(1'b0);
           tile = case_tile_numbers.size() - 1;
           row = 0;
         end
@@ -1410,6 +1428,15 @@ module tcu_tb;
           code = $sscanf(line, "S %d %d", slice, pairs);
           if (tile >= 0 && slice >= 0 && slice < 8)
             case_tile_pairs[8 * tile + slice] = pairs;
+        end
+        "R": begin
+          code = $sscanf(line, "R %d %d %d", pass_number, slice, pairs);
+          if (code == 3 && tile >= 0 && pass_number >= 0 && pass_number < 9 && slice >= 0 && slice < 8) begin
+            case_pass_pairs[72 * tile + 8 * pass_number + slice] = pairs;
+            case_pass_known[tile] = 1'b1;
+          end else begin
+            code = 0;
+          end
         end
         default: ;
       endcase
@@ -1831,14 +1858,20 @@ module tcu_tb;
     end
   endtask
 
-  // Pass phase of the dense tiles over their pairs, and the sparse tile's merge rate.
+  // Pair rate of the dense tiles and merge rate of the sparse tile. The pair rate is
+  // taken from the first beat of pass 1 to the first beat of pass 8, so that the
+  // fill and drain of the tile stay out of it: the slices' credits throttle the
+  // parent port, so beats are taken at the pace of the busiest slice.
   task automatic test_workload();
     int first;
     real worst;
+    real tile_worst;
     real dense_start;
     real dense_end;
     longint dense_cycles;
+    longint steady_cycles;
     int dense_pairs [8];
+    int steady_pairs [8];
     bit dense_seen;
     read_case("workload");
     ring_traffic_percent = 3;
@@ -1848,11 +1881,14 @@ module tcu_tb;
     run_case("workload");
 
     dense_cycles = 0;
+    steady_cycles = 0;
     dense_seen = 1'b0;
     dense_start = 0.0;
     dense_end = 0.0;
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < 8; s++) begin
       dense_pairs[s] = 0;
+      steady_pairs[s] = 0;
+    end
     for (int t = 0; t < case_tile_numbers.size(); t++) begin
       tile_track_t track;
       longint cycles;
@@ -1872,13 +1908,31 @@ module tcu_tb;
                  real'(cycles) / real'(9 * ((case_tile_rows[t] + 7) / 8) + case_tile_parents[t]));
         $display("FIGURE merge_cycles %0.2f", per_key);
       end else if (pairs > 0) begin
+        longint pass_one;
+        longint pass_eight;
+        if (!case_pass_known[t]) begin
+          fail($sformatf("dense tile %0d has no R lines", case_tile_numbers[t]));
+          return;
+        end
+        if (!pass_start_cycle.exists(9 * track.serial + 1) || !pass_start_cycle.exists(9 * track.serial + 8)) begin
+          fail($sformatf("dense tile %0d: first beats of passes 1 and 8 not seen", case_tile_numbers[t]));
+          return;
+        end
+        pass_one = pass_start_cycle[9 * track.serial + 1];
+        pass_eight = pass_start_cycle[9 * track.serial + 8];
+        $display("tile %0d: first beat of pass 1 at cycle %0d, of pass 8 at cycle %0d", case_tile_numbers[t],
+                 pass_one, pass_eight);
         if (!dense_seen)
           dense_start = track.first_parent_ns;
         dense_seen = 1'b1;
         dense_end = track.first_valid_ns;
         dense_cycles += cycles;
-        for (int s = 0; s < 8; s++)
+        steady_cycles += pass_eight - pass_one;
+        for (int s = 0; s < 8; s++) begin
           dense_pairs[s] += case_tile_pairs[8 * t + s];
+          for (int p = 1; p < 8; p++)
+            steady_pairs[s] += case_pass_pairs[72 * t + 8 * p + s];
+        end
       end
     end
     if (!dense_seen) begin
@@ -1886,18 +1940,25 @@ module tcu_tb;
       return;
     end
     worst = 0.0;
+    tile_worst = 0.0;
     for (int s = 0; s < 8; s++) begin
       real per_pair;
-      if (dense_pairs[s] == 0) begin
-        fail($sformatf("slice %0d has no pair in the dense stretch", s));
+      real tile_per_pair;
+      if (steady_pairs[s] == 0) begin
+        fail($sformatf("slice %0d has no pair in passes 1 to 7 of the dense tiles", s));
         return;
       end
-      per_pair = real'(dense_cycles) / real'(dense_pairs[s]);
-      $display("slice %0d: %0d pairs, %0.2f cycles per pair", s, dense_pairs[s], per_pair);
+      per_pair = real'(steady_cycles) / real'(steady_pairs[s]);
+      tile_per_pair = real'(dense_cycles) / real'(dense_pairs[s]);
+      $display("slice %0d: %0d pairs in passes 1 to 7, %0.2f cycles per pair; %0d pairs in the tile, %0.2f cycles per pair",
+               s, steady_pairs[s], per_pair, dense_pairs[s], tile_per_pair);
       if (per_pair > worst)
         worst = per_pair;
+      if (tile_per_pair > tile_worst)
+        tile_worst = tile_per_pair;
     end
     $display("FIGURE pair_cycles %0.2f", worst);
+    $display("FIGURE tile_pair_cycles %0.2f", tile_worst);
     $display("FIGURE dense_start_ns %0.1f", dense_start);
     $display("FIGURE dense_end_ns %0.1f", dense_end);
   endtask
@@ -1924,13 +1985,15 @@ module tcu_tb;
     end
     trace_ring = $test$plusargs("trace_ring");
     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    current_tile.serial = 0;
     current_tile.rows = 0;
     current_tile.rows_out = 0;
     current_tile.first_parent_cycle = -1;
     current_tile.first_valid_cycle = -1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-    limit_ns = 400000.0 * period_ns / 0.943;
+    // the saturation case alone takes about 410,000 cycles
+    limit_ns = period_ns * (test_name == "saturate" ? 800000.0 : 420000.0);
     fork
       begin
         #(limit_ns);
