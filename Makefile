@@ -12,10 +12,20 @@ check-lock:
 	signoff lock
 
 check-bench:
-	signoff run signoff/tcu_slice.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci/tcu_slice.bench
-	signoff run signoff/tcu.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci/tcu.bench
+	signoff run signoff/tcu_slice.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci/tcu_slice.bench
+	signoff run signoff/tcu.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci/tcu.bench
 
-ci: check-bench slice-gpl check-early check-floorplan
+# The slice at global placement: constraints of both modes, macros, supplies
+check-gate: slice-gpl
+	for mode in func shift; do \
+		env GATE_DB=$(SLICE_RESULTS)/3_3_place_gp.odb GATE_SDC=constraints/tcu_slice_$$mode.sdc \
+			FLOW_HOME=$(SLICE_FLOW_HOME) openroad -no_init -threads 2 -exit scripts/check_flow_gate.tcl \
+			> build/flow/tcu_slice/gate_$$mode.log 2>&1 \
+			|| { grep -v '^read_liberty' build/flow/tcu_slice/gate_$$mode.log | tail -30; exit 1; }; \
+		grep '^check_flow_gate' build/flow/tcu_slice/gate_$$mode.log; \
+	done
+
+ci: check-bench slice-gpl check-gate check-early check-floorplan
 
 help:
 	@echo "make ci          checks that CI runs (bench, slice flow to global placement, early sign-off, floorplan)"

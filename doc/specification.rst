@@ -75,7 +75,7 @@ Structure
    * - ``tcu_readout``
      - pipelined gather of 128-bit row words along the spine
    * - ``tcu_requant``
-     - four requantization lanes, three stages
+     - four requantization lanes, five stages
    * - ``tcu_out_stage``
      - row packing and output skid buffer at the spine centre
    * - ``tcu_ring_node``
@@ -267,7 +267,11 @@ Requantization
 
 Each lane computes one channel from the INT32 row value, the channel's
 unsigned 16-bit scale and its shift of 0 to 63, with the values of the active
-copy (see Clocks and resets). The three stages are the following.
+copy (see Clocks and resets). The work falls in three steps, which the RTL
+spreads over five pipeline stages: the eight 8 x 8 byte products, two stages
+of carry-save reduction and addition to the 48-bit product, the shift by whole
+bytes with the sticky bit, and the final bit shift with rounding and clipping.
+No stage is deeper than one 8 x 8 multiply.
 
 * Multiply. The full product is kept as a 48-bit signed number. Since
   ``|acc x scale| < 2^31 x 2^16 = 2^47``, it cannot overflow and nothing is

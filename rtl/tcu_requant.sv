@@ -59,18 +59,26 @@ module tcu_requant (
   // STAGE CONTROL
   logic       valid1;
   logic       valid2;
+  logic       valid3;
+  logic       valid4;
   logic [1:0] group1;
   logic [1:0] group2;
+  logic [1:0] group3;
+  logic [1:0] group4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;
+      valid3 <= 1'b0;
+      valid4 <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       valid1 <= in_valid;
       valid2 <= valid1;
-      out_valid <= valid2;
+      valid3 <= valid2;
+      valid4 <= valid3;
+      out_valid <= valid4;
     end
   end
 
@@ -80,7 +88,11 @@ module tcu_requant (
     if (valid1)
       group2 <= group1;
     if (valid2)
-      out_group <= group2;
+      group3 <= group2;
+    if (valid3)
+      group4 <= group3;
+    if (valid4)
+      out_group <= group4;
   end
 
   // LANES
@@ -90,58 +102,105 @@ module tcu_requant (
     assign accumulator = in_data[32*i +: 32];
 
     // STAGE 1: BYTE PRODUCTS
-    // Four 8 x 16 products keep the multiplier within the cycle. The top
-    // byte is signed, and its product is kept to 24 bits because the sum
-    // fits in 48 bits.
-    logic [23:0]        product0;
-    logic [23:0]        product1;
-    logic [23:0]        product2;
-    logic signed [23:0] top_product;
-    logic [23:0]        product3;
-    logic [5:0]         amount1;
+    // Accumulator byte k times scale byte j has the weight 2^(8k+8j). Only
+    // the top accumulator byte is signed, and its products fit in 16 bits.
+    logic [2:0][1:0][15:0] partial;
+    logic [1:0][15:0]      top_partial;
+    logic [1:0][15:0]      top_product;
+    logic [5:0]            amount1;
 
-    assign top_product = $signed(accumulator[31:24]) * $signed({1'b0, factor[i]});
+    for (genvar j = 0; j < 2; j++) begin : gen_top
+      assign top_product[j] = $signed(accumulator[31:24]) * $signed({1'b0, factor[i][8*j +: 8]});
+    end
 
     always_ff @(posedge clk) begin
       if (in_valid) begin
-        product0 <= accumulator[7:0] * factor[i];
-        product1 <= accumulator[15:8] * factor[i];
-        product2 <= accumulator[23:16] * factor[i];
-        product3 <= top_product;
+        for (int k = 0; k < 3; k++) begin
+          for (int j = 0; j < 2; j++)
+            partial[k][j] <= {8'd0, accumulator[8*k +: 8]} * {8'd0, factor[i][8*j +: 8]};
+        end
+        top_partial <= top_product;
         amount1 <= amount[i];
       end
     end
 
-    // STAGE 2: SUM AND SHIFT BY WHOLE BYTES
+    // STAGE 2: CARRY-SAVE SUM AND LOWER HALF
+    // The eight byte products are packed into four rows, which two levels
+    // of carry-save adders reduce to two. The 48-bit carry-propagate add is
+    // split over two cycles because a single one does not meet the clock at
+    // the slow corner.
+    logic [47:0] row0;
+    logic [47:0] row1;
+    logic [47:0] row2;
+    logic [47:0] row3;
+    logic [47:0] sum1;
+    logic [47:0] carry1;
+    logic [47:0] sum2;
+    logic [47:0] carry2;
+    logic [24:0] lower;
+    logic [23:0] lower2;
+    logic        lower_carry2;
+    logic [23:0] upper_sum2;
+    logic [23:0] upper_carry2;
+    logic [5:0]  amount2;
+
+    assign row0 = {top_partial[1], partial[2][0], partial[0][0]};
+    assign row1 = {8'd0, partial[2][1], partial[1][0], 8'd0};
+    assign row2 = {{8{top_partial[0][15]}}, top_partial[0], partial[0][1], 8'd0};
+    assign row3 = {16'd0, partial[1][1], 16'd0};
+
+    assign sum1 = row0 ^ row1 ^ row2;
+    assign carry1 = {(row0[46:0] & row1[46:0]) | (row0[46:0] & row2[46:0]) | (row1[46:0] & row2[46:0]), 1'b0};
+    assign sum2 = sum1 ^ carry1 ^ row3;
+    assign carry2 = {(sum1[46:0] & carry1[46:0]) | (sum1[46:0] & row3[46:0]) | (carry1[46:0] & row3[46:0]), 1'b0};
+    assign lower = {1'b0, sum2[23:0]} + {1'b0, carry2[23:0]};
+
+    always_ff @(posedge clk) begin
+      if (valid1) begin
+        lower2 <= lower[23:0];
+        lower_carry2 <= lower[24];
+        upper_sum2 <= sum2[47:24];
+        upper_carry2 <= carry2[47:24];
+        amount2 <= amount1;
+      end
+    end
+
+    // STAGE 3: UPPER HALF
+    logic [47:0] product3;
+    logic [5:0]  amount3;
+
+    always_ff @(posedge clk) begin
+      if (valid2) begin
+        product3 <= {upper_sum2 + upper_carry2 + {23'd0, lower_carry2}, lower2};
+        amount3 <= amount2;
+      end
+    end
+
+    // STAGE 4: SHIFT BY WHOLE BYTES
     // The shifted value keeps one byte of fraction, and the bits below that
     // byte are kept only as a sticky bit. Shifts of 48 and more need no
     // special case: the product is below 2^47 in magnitude, so they round
     // to zero.
-    logic [47:0] product;
     logic [2:0]  bytes;
     logic [55:0] coarse;
     logic [47:0] below;
-    logic [55:0] coarse2;
-    logic        sticky2;
-    logic [2:0]  bits2;
+    logic [55:0] coarse4;
+    logic        sticky4;
+    logic [2:0]  bits4;
 
-    assign product = {24'd0, product0}
-                   + {16'd0, product1, 8'd0}
-                   + {8'd0, product2, 16'd0}
-                   + {product3, 24'd0};
-    assign bytes = amount1[5:3];
-    assign coarse = $signed({product, 8'd0}) >>> {bytes, 3'd0};
+    assign bytes = amount3[5:3];
+    assign coarse = $signed({product3, 8'd0}) >>> {bytes, 3'd0};
     assign below = ~({48{1'b1}} << {bytes, 3'd0}) >> 8;
 
     always_ff @(posedge clk) begin
-      if (valid1) begin
-        coarse2 <= coarse;
-        sticky2 <= |(product & below);
-        bits2 <= amount1[2:0];
+      if (valid3) begin
+        coarse4 <= coarse;
+        sticky4 <= |(product3 & below);
+        bits4 <= amount3[2:0];
       end
     end
 
-    // STAGE 3: SHIFT BY BITS, ROUND AND SATURATE
+    // STAGE 5: SHIFT BY BITS, ROUND AND SATURATE
     logic [55:0] fine;
     logic [47:0] quotient;
     logic        round_bit;
@@ -152,10 +211,10 @@ module tcu_requant (
     logic [7:0]  result;
     logic        clip;
 
-    assign fine = $signed(coarse2) >>> bits2;
+    assign fine = $signed(coarse4) >>> bits4;
     assign quotient = fine[55:8];
     assign round_bit = fine[7];
-    assign sticky = sticky2 || |fine[6:0] || |(coarse2[6:0] & ~(7'h7F << bits2));
+    assign sticky = sticky4 || |fine[6:0] || |(coarse4[6:0] & ~(7'h7F << bits4));
     assign round_up = round_bit && (sticky || quotient[0]);
     assign in_range = quotient[47:7] == {41{quotient[7]}};
     assign minus_129 = quotient[47:8] == {40{1'b1}} && quotient[7:0] == 8'h7F;
@@ -174,7 +233,7 @@ module tcu_requant (
     end
 
     always_ff @(posedge clk) begin
-      if (valid2) begin
+      if (valid4) begin
         out_data[8*i +: 8] <= result;
         out_clip[i] <= clip;
       end

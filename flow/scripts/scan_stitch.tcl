@@ -198,3 +198,8 @@ dict for {clock indices} $chains {
     utl::info FLW 935 "Chain $k: [llength $order] flops."
   }
 }
+
+# SUPPLIES
+# Timing-driven global placement keeps the buffers it inserts, and nothing
+# ties their supply pins until much later in the flow.
+global_connect
