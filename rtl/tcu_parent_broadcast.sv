@@ -92,20 +92,35 @@ module tcu_parent_broadcast (
       credit_in <= slice_credit;
   end
 
+  // The all-slices check is registered from the next counts, so that the
+  // eight-way AND across the spine has a cycle of its own.
+  logic [7:0][7:0] credits_next;
+
   for (genvar s = 0; s < 8; s++) begin : gen_credit
+    always_comb begin
+      credits_next[s] = credits[s];
+      if (credit_in[s] && !send)
+        credits_next[s] = {credits[s][6:0], 1'b1};
+      else if (!credit_in[s] && send)
+        credits_next[s] = {1'b0, credits[s][7:1]};
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         credits[s] <= 8'd0;
-      else if (credit_in[s] && !send)
-        credits[s] <= {credits[s][6:0], 1'b1};
-      else if (!credit_in[s] && send)
-        credits[s] <= {1'b0, credits[s][7:1]};
+      else
+        credits[s] <= credits_next[s];
     end
 
-    assign credit_ready[s] = credits[s][0];
+    assign credit_ready[s] = credits_next[s][0];
   end
 
-  assign all_credit = &credit_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      all_credit <= 1'b0;
+    else
+      all_credit <= &credit_ready;
+  end
 
   assign send = head_valid && all_credit;
 
