@@ -9,6 +9,7 @@ module tcu_mac #(
   // PAIRS
   input  logic         pair_valid,
   input  logic         pair_marker,
+  input  logic         pair_pass_end,
   input  logic [127:0] pair_features,
   input  logic [7:0]   pair_row,
   input  logic [4:0]   pair_offset,
@@ -64,6 +65,7 @@ module tcu_mac #(
   logic [4:0]            slot_offset;
   logic [7:0]            slot_row;
   logic [127:0]          slot_features;
+  logic                  slot_pass_end;
   logic                  slot_free;
   logic                  slot_clk;
 
@@ -102,6 +104,7 @@ module tcu_mac #(
     slot_offset   <= pair_offset;
     slot_row      <= pair_row;
     slot_features <= pair_features;
+    slot_pass_end <= pair_pass_end;
   end
 
   // LANE SELECT
@@ -198,7 +201,7 @@ module tcu_mac #(
       group_marker   <= 1'b0;
     end else begin
       lane_valid     <= slot_pair;
-      lane_marker    <= slot_marker;
+      lane_marker    <= slot_marker || slot_pair && slot == LAST_SLOT && slot_pass_end;
       product_valid  <= lane_valid;
       product_marker <= lane_marker;
       group_valid    <= product_valid;

@@ -19,8 +19,9 @@ module tcu_merge (
 
   // PAIRS
   input  logic         pair_ready,
+  input  logic         marker_ready,
   output logic         pair_push,
-  output logic         pair_marker,
+  output logic         marker_push,
   output logic [127:0] pair_features,
   output logic [7:0]   pair_row,
   output logic [4:0]   pair_offset
@@ -48,10 +49,19 @@ module tcu_merge (
   logic         current_matched;
   logic [8:0]   current_mark;
   logic [31:0]  current_last_key;
-  logic [31:0]  current_low;
-  logic [31:0]  current_high;
+  logic [20:0]  current_line;   // z and y of the window
+  logic [10:0]  current_low_x;
+  logic [10:0]  current_high_x;
   logic [127:0] current_features;
   logic         current_clk;
+
+  // LOOK-AHEAD
+  logic        current_walk;
+  logic        first_seen;
+  logic [31:0] first_key;
+  logic        hint_valid;
+  logic        walk_mark;
+  logic [31:0] window_key;
 
   // KEY POINTER
   logic [8:0]  position;
@@ -88,6 +98,7 @@ module tcu_merge (
   );
 
   // WINDOW OF THE NEXT PARENT
+  // The look-ahead walk takes its window from the first parent of the last pass.
   logic [9:0]  parent_z;
   logic [10:0] parent_y;
   logic [10:0] parent_x;
@@ -98,9 +109,10 @@ module tcu_merge (
   logic [10:0] high_x;
   logic        window_exists;
 
-  assign parent_z = next_data[31:22];
-  assign parent_y = next_data[21:11];
-  assign parent_x = next_data[10:0];
+  assign window_key = next_empty ? first_key : next_data[31:0];
+  assign parent_z = window_key[31:22];
+  assign parent_y = window_key[21:11];
+  assign parent_x = window_key[10:0];
 
   assign child_z       = {1'b0, parent_z, 1'b0} + {10'b0, pass_z} - 12'd1;
   assign child_y       = {1'b0, parent_y, 1'b0} + {11'b0, pass_y} - 13'd1;
@@ -109,12 +121,23 @@ module tcu_merge (
   assign high_x        = parent_x[10] ? 11'h7ff : {parent_x[9:0], 1'b1};
   assign window_exists = child_z[11:10] == 2'b00 && child_y[12:11] == 2'b00 && parent_x <= 11'd1024;
 
+  // LOOK-AHEAD WALK
+  // While no parent of a new pass has arrived, the pointer walks over the keys
+  // below the z plane that the last pass's first parent has in the new pass.
+  // The first parent stops the walk, and returns to key 0 when the walk has
+  // moved and its window starts below that plane.
+  logic walk_move;
+  logic load_current;
+
+  assign walk_move    = !current_valid && next_empty && hint_valid && load_idle;
+  assign load_current = move || walk_move;
+
   // COMPARE
   logic running;
   logic key_exists;
-  logic below;
-  logic above;
-  logic rewind;
+  (* keep *) logic below;
+  (* keep *) logic above;
+  (* keep *) logic rewind;
   logic end_pass;
   logic skip;
   logic step;
@@ -124,18 +147,34 @@ module tcu_merge (
 
   assign running    = current_valid && state == RUN;
   assign key_exists = position < key_count;
-  assign below      = key_q < current_low;
-  assign above      = key_q > current_high;
+  // Both ends of a window lie on one line, so z and y are compared once.
+  logic line_below;
+  logic line_equal;
+
+  assign line_below = key_q[31:11] < current_line;
+  assign line_equal = key_q[31:11] == current_line;
+  assign below      = line_below || line_equal && key_q[10:0] < current_low_x;
+  assign above      = !line_below && !line_equal || line_equal && key_q[10:0] > current_high_x;
 
   // A repeated parent or a shared child needs keys behind the pointer again.
-  assign rewind = running && !current_last && current_first && have_mark && current_exists
-                  && current_low <= previous_key;
+  assign rewind = running && !current_last && current_first && have_mark && current_exists && !current_walk
+                  && {current_line, current_low_x} <= previous_key;
 
-  assign end_pass = current_valid && current_last && pair_ready;
-  assign skip     = running && !current_last && !rewind && (!current_exists || !key_exists || above);
-  assign step     = running && !current_last && !rewind && current_exists && key_exists && below;
-  assign match    = running && !current_last && !rewind && current_exists && key_exists && !below && !above;
-  assign advance  = step || match && pair_ready;
+  // The compare result comes last in the cycle, so it enters every term last.
+  logic comparing;
+  logic step_allowed;
+  logic match_allowed;
+
+  assign comparing     = running && !current_last && !rewind && current_exists && key_exists;
+  assign step_allowed  = !(current_walk && next_valid);
+  assign match_allowed = !current_walk && pair_ready;
+
+  assign end_pass = current_valid && current_last && marker_ready;
+  assign skip     = running && !current_last && !rewind
+                    && (!current_exists || !key_exists || above || current_walk && (!below || next_valid));
+  assign step     = comparing && below && step_allowed;
+  assign match    = comparing && !below && !above && !current_walk;
+  assign advance  = comparing && (below ? step_allowed : !above && match_allowed);
   assign retire   = skip || end_pass;
 
   // The marker's successor waits a cycle so that its window uses the new pass.
@@ -146,44 +185,56 @@ module tcu_merge (
 
   assign offset_x = key_q[1:0] - {!current_odd, 1'b1};
 
-  assign pair_push     = end_pass || match && pair_ready;
-  assign pair_marker   = current_last;
+  assign pair_push     = match && pair_ready;
+  assign marker_push   = end_pass;
   assign pair_features = current_features;
   assign pair_row      = position[7:0];
   assign pair_offset   = offset_base + {3'b0, offset_x};
 
   // KEY MEMORY
-  // The memory runs one key ahead of key_q, so it is read in every cycle of a pass.
-  logic [8:0] position_next;
-  logic [7:0] position_after;
-  logic       start;
+  // The memory runs one key ahead of key_q, so it is read in every cycle of a
+  // pass. The next pass starts reading at its end marker, except after the
+  // last pass of a tile, when the key writes of the next list need the memory.
+  // A rewind to the mark of a matched parent takes the marked key from
+  // previous_key, so that no refill is needed. The two are the same key: the
+  // key deal sends keys fewer than seven apart in the list to different
+  // slices, so a slice holds at most one key of any window.
+  logic [8:0]  position_next;
+  logic [7:0]  step_address;
+  logic [7:0]  mark_next;
+  logic        start;
+  logic        restart;
+  logic        tile_end;
+  logic        fast_rewind;
 
   assign position_next  = position + 9'd1;
-  assign position_after = position[7:0] + 8'd2;
+  assign mark_next      = mark[7:0] + 8'd1;
+  assign tile_end       = pass_z == 2'd2 && pass_y == 2'd2;
   assign start          = state == EMPTY && current_valid && !current_last && load_idle;
+  assign restart        = end_pass && !tile_end && load_idle;
+  assign fast_rewind    = rewind && !walk_mark;
 
-  always_comb begin
-    key_read    = 1'b0;
-    key_address = position[7:0];
-    case (state)
-      EMPTY: begin
-        key_read = start;
-      end
-      FILL: begin
-        key_read    = 1'b1;
-        key_address = position_next[7:0];
-      end
-      default: begin
-        key_read = 1'b1;
-        if (rewind)
-          key_address = mark[7:0];
-        else if (advance)
-          key_address = position_after;
-        else
-          key_address = position_next[7:0];
-      end
-    endcase
-  end
+  // The rewind and key compares come late in the cycle, so they pick last
+  // among addresses that are ready early. The address after a step is kept
+  // in a register (position + 2) for this, and the compares and the early
+  // addresses are marked keep, so that synthesis does not fold the early
+  // selects behind the late ones.
+  logic                  scanning;
+  (* keep *) logic [7:0] hold_address;
+  (* keep *) logic [7:0] rewind_address;
+  (* keep *) logic [7:0] below_address;
+  (* keep *) logic [7:0] inside_address;
+  logic [7:0]            scan_address;
+
+  assign scanning       = running && !current_last && current_exists && key_exists;
+  assign hold_address   = restart ? '0 : state == EMPTY ? position[7:0] : position_next[7:0];
+  assign rewind_address = walk_mark ? mark[7:0] : mark_next;
+  assign below_address  = scanning && step_allowed ? step_address : hold_address;
+  assign inside_address = scanning && match_allowed ? step_address : hold_address;
+  assign scan_address   = below ? below_address : above ? hold_address : inside_address;
+
+  assign key_read    = state != EMPTY || start || restart;
+  assign key_address = rewind ? rewind_address : scan_address;
 
   // STATE
   always_ff @(posedge clk) begin
@@ -192,16 +243,18 @@ module tcu_merge (
     end else begin
       case (state)
         EMPTY: begin
-          if (start)
+          if (start || restart)
             state <= FILL;
         end
         FILL: begin
           state <= RUN;
         end
         default: begin
-          if (end_pass)
+          if (restart)
+            state <= FILL;
+          else if (end_pass)
             state <= EMPTY;
-          else if (rewind)
+          else if (rewind && !fast_rewind)
             state <= FILL;
         end
       endcase
@@ -209,26 +262,53 @@ module tcu_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (state == FILL || advance)
+    if (fast_rewind)
+      key_q <= previous_key;
+    else if (state == FILL || advance)
       key_q <= key_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      position  <= '0;
-      have_mark <= 1'b0;
+      position     <= '0;
+      step_address <= 8'd2;
+      have_mark    <= 1'b0;
+      walk_mark    <= 1'b0;
+      first_seen   <= 1'b0;
+      hint_valid   <= 1'b0;
     end else begin
-      if (end_pass)
-        position <= '0;
-      else if (rewind)
-        position <= mark;
-      else if (advance)
-        position <= position_next;
+      if (end_pass) begin
+        position     <= '0;
+        step_address <= 8'd2;
+      end else if (rewind) begin
+        position     <= mark;
+        step_address <= mark[7:0] + 8'd2;
+      end else if (advance) begin
+        position     <= position_next;
+        step_address <= step_address + 8'd1;
+      end
 
       if (end_pass)
         have_mark <= 1'b0;
-      else if (skip && current_matched)
+      else if (skip && current_matched || step && current_walk)
         have_mark <= 1'b1;
+      else if (running && current_first && !current_walk && !current_last && current_exists && walk_mark)
+        have_mark <= 1'b0;
+
+      if (end_pass || running && current_first && !current_walk && !current_last && current_exists)
+        walk_mark <= 1'b0;
+      else if (step && current_walk)
+        walk_mark <= 1'b1;
+
+      if (end_pass)
+        first_seen <= 1'b0;
+      else if (move && !next_last)
+        first_seen <= 1'b1;
+
+      if (end_pass)
+        hint_valid <= first_seen && !tile_end;
+      else if (load_current)
+        hint_valid <= 1'b0;
     end
   end
 
@@ -236,7 +316,12 @@ module tcu_merge (
     if (skip && current_matched) begin
       mark         <= current_mark;
       previous_key <= current_last_key;
+    end else if (walk_move) begin
+      mark         <= '0;
+      previous_key <= {child_z[9:0] - 10'd1, 22'h3f_ffff};
     end
+    if (next_valid && !next_last && !first_seen)
+      first_key <= next_data[31:0];
   end
 
   always_ff @(posedge clk) begin
@@ -261,12 +346,12 @@ module tcu_merge (
       current_valid <= 1'b0;
       current_first <= 1'b0;
     end else begin
-      if (move)
+      if (load_current)
         current_valid <= 1'b1;
       else if (retire)
         current_valid <= 1'b0;
 
-      if (move)
+      if (load_current)
         current_first <= 1'b1;
       else if (running)
         current_first <= 1'b0;
@@ -274,7 +359,7 @@ module tcu_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (move)
+    if (load_current)
       current_matched <= 1'b0;
     else if (match && pair_ready)
       current_matched <= 1'b1;
@@ -288,17 +373,19 @@ module tcu_merge (
 
   tcu_clock_gate u_current_gate (
     .clk         (clk),
-    .enable      (move),
+    .enable      (load_current),
     .test_enable (scan_en),
     .clk_gated   (current_clk)
   );
 
   always_ff @(posedge current_clk) begin
-    current_last     <= next_last;
+    current_last     <= next_last && !next_empty;
+    current_walk     <= next_empty;
     current_exists   <= window_exists;
     current_odd      <= parent_x[0];
-    current_low      <= {child_z[9:0], child_y[10:0], low_x};
-    current_high     <= {child_z[9:0], child_y[10:0], high_x};
+    current_line     <= next_empty ? {child_z[9:0], 11'd0} : {child_z[9:0], child_y[10:0]};
+    current_low_x    <= next_empty ? 11'd0 : low_x;
+    current_high_x   <= high_x;
     current_features <= next_data[159:32];
   end
 

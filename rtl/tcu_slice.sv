@@ -24,6 +24,11 @@ module tcu_slice #(
   output logic [7:0]   scan_out
 );
 
+  // The pair queue holds the MAC's work for a run of 88 cycles without new
+  // pairs, such as a plane of 81 parents past the slice's keys at one a cycle.
+  localparam int SLOTS      = (256 + MULTIPLIERS - 1) / MULTIPLIERS;
+  localparam int PAIR_DEPTH = (88 + SLOTS - 1) / SLOTS;
+
   // Chains are stitched in the flow.
   assign scan_out = 8'd0;
 
@@ -83,8 +88,9 @@ module tcu_slice #(
 
   // MERGE
   logic         pair_ready;
+  logic         marker_ready;
   logic         pair_push;
-  logic         pair_marker;
+  logic         marker_push;
   logic [127:0] pair_features;
   logic [7:0]   pair_row;
   logic [4:0]   pair_offset;
@@ -103,8 +109,9 @@ module tcu_slice #(
     .key_address   (key_read_address),
     .key_data      (key_read_data),
     .pair_ready    (pair_ready),
+    .marker_ready  (marker_ready),
     .pair_push     (pair_push),
-    .pair_marker   (pair_marker),
+    .marker_push   (marker_push),
     .pair_features (pair_features),
     .pair_row      (pair_row),
     .pair_offset   (pair_offset)
@@ -113,24 +120,29 @@ module tcu_slice #(
   // PAIR QUEUE
   logic         queue_valid;
   logic         queue_marker;
+  logic         queue_pass_end;
   logic [127:0] queue_features;
   logic [7:0]   queue_row;
   logic [4:0]   queue_offset;
   logic         queue_pop;
 
-  tcu_pair_queue u_pair_queue (
+  tcu_pair_queue #(
+    .DEPTH (PAIR_DEPTH)
+  ) u_pair_queue (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .push          (pair_push),
-    .push_marker   (pair_marker),
+    .push_marker   (marker_push),
     .push_features (pair_features),
     .push_row      (pair_row),
     .push_offset   (pair_offset),
     .ready         (pair_ready),
+    .marker_ready  (marker_ready),
     .pop           (queue_pop),
     .head_valid    (queue_valid),
     .head_marker   (queue_marker),
+    .head_pass_end (queue_pass_end),
     .head_features (queue_features),
     .head_row      (queue_row),
     .head_offset   (queue_offset)
@@ -151,6 +163,7 @@ module tcu_slice #(
     .scan_en          (scan_en),
     .pair_valid       (queue_valid),
     .pair_marker      (queue_marker),
+    .pair_pass_end    (queue_pass_end),
     .pair_features    (queue_features),
     .pair_row         (queue_row),
     .pair_offset      (queue_offset),

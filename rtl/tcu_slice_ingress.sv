@@ -1,4 +1,4 @@
-// Parent and load queues of a slice, with credit return and load decode.
+// Parent and load queues of a slice, with credit return, parent filter and load decode.
 module tcu_slice_ingress (
   input  logic         clk,
   input  logic         rst_n,
@@ -88,27 +88,6 @@ module tcu_slice_ingress (
     ld_data_q <= ld_data;
   end
 
-  // PARENT QUEUE
-  logic parent_empty;
-  logic parent_full;
-
-  tcu_slice_fifo #(
-    .WIDTH (161),
-    .DEPTH (PARENT_DEPTH)
-  ) u_parent_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (par_valid_q),
-    .push_data ({par_last_q, par_data_q}),
-    .pop       (parent_pop),
-    .head_data ({parent_last, parent_data}),
-    .empty     (parent_empty),
-    .full      (parent_full)
-  );
-
-  assign parent_valid = !parent_empty;
-
   // LOAD QUEUE
   logic        load_empty;
   logic        load_full;
@@ -175,35 +154,167 @@ module tcu_slice_ingress (
 
   assign load_idle = load_empty && !ld_valid_q;
 
+  // KEY BOX
+  // Bounds of z, y and x over the keys of the list, restarted by its count.
+  // They are taken from the input register, which sees the commands in the
+  // order of the queue, to keep the queue head out of the compares.
+  logic        box_clear;
+  logic        box_key;
+  logic [9:0]  box_z_low;
+  logic [9:0]  box_z_high;
+  logic [10:0] box_y_low;
+  logic [10:0] box_y_high;
+  logic [10:0] box_x_low;
+  logic [10:0] box_x_high;
+
+  assign box_clear = ld_valid_q && ld_kind_q == KIND_COUNT;
+  assign box_key   = ld_valid_q && ld_kind_q == KIND_KEY;
+
+  always_ff @(posedge clk) begin
+    if (box_clear) begin
+      box_z_low  <= '1;
+      box_z_high <= '0;
+      box_y_low  <= '1;
+      box_y_high <= '0;
+      box_x_low  <= '1;
+      box_x_high <= '0;
+    end else if (box_key) begin
+      if (ld_data_q[31:22] < box_z_low)
+        box_z_low <= ld_data_q[31:22];
+      if (ld_data_q[31:22] > box_z_high)
+        box_z_high <= ld_data_q[31:22];
+      if (ld_data_q[21:11] < box_y_low)
+        box_y_low <= ld_data_q[21:11];
+      if (ld_data_q[21:11] > box_y_high)
+        box_y_high <= ld_data_q[21:11];
+      if (ld_data_q[10:0] < box_x_low)
+        box_x_low <= ld_data_q[10:0];
+      if (ld_data_q[10:0] > box_x_high)
+        box_x_high <= ld_data_q[10:0];
+    end
+  end
+
+  // PARENT FILTER
+  // A parent whose window misses the key box has no pair in this slice. It is
+  // dropped here and its credit returns at once, so that a run of such parents
+  // passes at one a cycle while the queues behind keep their work.
+  logic [1:0]  filter_z;
+  logic [1:0]  filter_y;
+  logic [9:0]  parent_z;
+  logic [10:0] parent_y;
+  logic [10:0] parent_x;
+  logic [11:0] child_z;
+  logic [12:0] child_y;
+  logic [9:0]  parent_x_less;
+  logic [10:0] low_x;
+  logic [10:0] high_x;
+  logic        window_exists;
+  logic        window_outside;
+  logic        window_beyond;
+  logic        pass_closed;
+  logic        parent_close;
+  logic        parent_drop;
+  logic        parent_push;
+
+  assign parent_z = par_data_q[31:22];
+  assign parent_y = par_data_q[21:11];
+  assign parent_x = par_data_q[10:0];
+
+  assign child_z       = {1'b0, parent_z, 1'b0} + {10'b0, filter_z} - 12'd1;
+  assign child_y       = {1'b0, parent_y, 1'b0} + {11'b0, filter_y} - 13'd1;
+  assign parent_x_less = parent_x[9:0] - 10'd1;
+  assign low_x         = parent_x == '0 ? '0 : {parent_x_less, 1'b1};
+  assign high_x        = parent_x[10] ? 11'h7ff : {parent_x[9:0], 1'b1};
+  assign window_exists = child_z[11:10] == 2'b00 && child_y[12:11] == 2'b00 && parent_x <= 11'd1024;
+
+  assign window_outside = child_z[9:0] < box_z_low || child_z[9:0] > box_z_high
+                          || child_y[10:0] < box_y_low || child_y[10:0] > box_y_high
+                          || high_x < box_x_low || low_x > box_x_high;
+  assign window_beyond  = child_z[9:0] > box_z_high || child_z[9:0] == box_z_high && child_y[10:0] > box_y_high;
+
+  // Parents come sorted, so after a window beyond the box no parent of the
+  // pass has a pair. That parent enters the queue as the end beat, and the
+  // rest of the pass, its own end beat included, is dropped.
+  assign parent_close = par_valid_q && !par_last_q && !pass_closed
+                        && (key_count == '0 || window_exists && window_beyond);
+  assign parent_drop  = par_valid_q && (pass_closed || !par_last_q && !parent_close && (!window_exists || window_outside));
+  assign parent_push  = par_valid_q && !parent_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pass_closed <= 1'b0;
+    else if (par_valid_q && par_last_q)
+      pass_closed <= 1'b0;
+    else if (parent_close)
+      pass_closed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filter_z <= '0;
+      filter_y <= '0;
+    end else if (par_valid_q && par_last_q) begin
+      if (filter_y == 2'd2) begin
+        filter_y <= '0;
+        filter_z <= filter_z == 2'd2 ? 2'd0 : filter_z + 2'd1;
+      end else begin
+        filter_y <= filter_y + 2'd1;
+      end
+    end
+  end
+
+  // PARENT QUEUE
+  logic parent_empty;
+  logic parent_full;
+
+  tcu_slice_fifo #(
+    .WIDTH (161),
+    .DEPTH (PARENT_DEPTH)
+  ) u_parent_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (parent_push),
+    .push_data ({par_last_q || parent_close, par_data_q}),
+    .pop       (parent_pop),
+    .head_data ({parent_last, parent_data}),
+    .empty     (parent_empty),
+    .full      (parent_full)
+  );
+
+  assign parent_valid = !parent_empty;
+
   // CREDITS
   // Every entry is owed once after reset, and the debt is paid only after the row clear.
+  // A dropped parent is counted from a register, which keeps the filter out
+  // of the count and returns its credit as early as a popped one.
   logic [3:0] parent_owed;
   logic [2:0] load_owed;
+  logic       parent_dropped;
   logic       parent_return;
   logic       load_return;
 
-  assign parent_return = clear_done && parent_owed != '0;
+  assign parent_return = clear_done && (parent_owed != '0 || parent_dropped);
   assign load_return   = clear_done && load_owed != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parent_owed <= 4'(PARENT_DEPTH);
-      load_owed   <= 3'(LOAD_DEPTH);
-      par_credit  <= 1'b0;
-      ld_credit   <= 1'b0;
+      parent_owed    <= 4'(PARENT_DEPTH);
+      load_owed      <= 3'(LOAD_DEPTH);
+      parent_dropped <= 1'b0;
+      par_credit     <= 1'b0;
+      ld_credit      <= 1'b0;
     end else begin
-      if (parent_pop && !parent_return)
-        parent_owed <= parent_owed + 4'd1;
-      else if (!parent_pop && parent_return)
-        parent_owed <= parent_owed - 4'd1;
+      parent_dropped <= parent_drop;
+      parent_owed    <= parent_owed + 4'(parent_pop) + 4'(parent_dropped) - 4'(parent_return);
 
       if (load_pop && !load_return)
         load_owed <= load_owed + 3'd1;
       else if (!load_pop && load_return)
         load_owed <= load_owed - 3'd1;
 
-      par_credit <= parent_return;
-      ld_credit  <= load_return;
+      par_credit     <= parent_return;
+      ld_credit      <= load_return;
     end
   end
 
