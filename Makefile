@@ -34,3 +34,11 @@ help:
 	@echo "make slice-place slice flow through placement"
 
 check-early: slice-early top-early
+
+# The top's early check reads its synthesized netlist. In CI the slice is
+# only globally placed, so its abstract comes from that database.
+TOP_EARLY_SLICE_DB ?= $(firstword $(wildcard build/flow/tcu_slice/results/3_place.odb) build/flow/tcu_slice/results/3_3_place_gp.odb)
+
+top-early: slice-gpl
+	$(MAKE) --no-print-directory top-synth TOP_SLICE_DB=$(TOP_EARLY_SLICE_DB)
+	signoff run signoff/tcu.toml --early build/flow_top/results/asap7/tcu/base/1_2_yosys.v --out build/signoff/tcu.early

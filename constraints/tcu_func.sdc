@@ -56,8 +56,8 @@ set_false_path -hold -from [registers {u_cdc.held_index u_cdc.held_data}] \
 
 # ring to core: ring reset state
 set_max_delay $crossing_bound -ignore_clock_latency \
-  -from [registers u_ring_reset.stage2] -to [registers u_cdc.u_ring_state.stage1]
-set_false_path -hold -from [registers u_ring_reset.stage2] -to [registers u_cdc.u_ring_state.stage1]
+  -from [registers u_ring_reset.rst_n_out] -to [registers u_cdc.u_ring_state.stage1]
+set_false_path -hold -from [registers u_ring_reset.rst_n_out] -to [registers u_cdc.u_ring_state.stage1]
 
 # core to ring: acknowledge toggle
 set_max_delay $crossing_bound -ignore_clock_latency \
@@ -66,8 +66,8 @@ set_false_path -hold -from [registers u_cdc.acknowledge] -to [registers u_cdc.u_
 
 # core to ring: core reset state
 set_max_delay $crossing_bound -ignore_clock_latency \
-  -from [registers u_core_reset.stage2] -to [registers u_cdc.u_core_state.stage1]
-set_false_path -hold -from [registers u_core_reset.stage2] -to [registers u_cdc.u_core_state.stage1]
+  -from [registers u_core_reset.rst_n_out] -to [registers u_cdc.u_core_state.stage1]
+set_false_path -hold -from [registers u_core_reset.rst_n_out] -to [registers u_cdc.u_core_state.stage1]
 
 # ASYNCHRONOUS RESETS
 # Each reset pin enters the first stage of its two-flop synchronizer only.

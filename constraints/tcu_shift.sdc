@@ -58,8 +58,8 @@ set_false_path -hold -from [registers {u_cdc.held_index u_cdc.held_data}] \
 
 # ring to core: ring reset state
 set_max_delay $crossing_bound -ignore_clock_latency \
-  -from [registers u_ring_reset.stage2] -to [registers u_cdc.u_ring_state.stage1]
-set_false_path -hold -from [registers u_ring_reset.stage2] -to [registers u_cdc.u_ring_state.stage1]
+  -from [registers u_ring_reset.rst_n_out] -to [registers u_cdc.u_ring_state.stage1]
+set_false_path -hold -from [registers u_ring_reset.rst_n_out] -to [registers u_cdc.u_ring_state.stage1]
 
 # core to ring: acknowledge toggle
 set_max_delay $crossing_bound -ignore_clock_latency \
@@ -68,16 +68,11 @@ set_false_path -hold -from [registers u_cdc.acknowledge] -to [registers u_cdc.u_
 
 # core to ring: core reset state
 set_max_delay $crossing_bound -ignore_clock_latency \
-  -from [registers u_core_reset.stage2] -to [registers u_cdc.u_core_state.stage1]
-set_false_path -hold -from [registers u_core_reset.stage2] -to [registers u_cdc.u_core_state.stage1]
+  -from [registers u_core_reset.rst_n_out] -to [registers u_cdc.u_core_state.stage1]
+set_false_path -hold -from [registers u_core_reset.rst_n_out] -to [registers u_cdc.u_core_state.stage1]
 
 # ASYNCHRONOUS RESETS
-# Each reset pin enters the first stage of its two-flop synchronizer only.
-# The path is bounded to one period of that clock, and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [registers u_core_reset.stage1]
-set_false_path -hold -from [get_ports rst_n] -to [registers u_core_reset.stage1]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [registers u_ring_reset.stage1]
-set_false_path -hold -from [get_ports ring_rst_n] -to [registers u_ring_reset.stage1]
+# Both reset pins are held inactive in shift, so their paths need no bound.
 
 # PORT BUDGETS
 # The tester takes 30% of the shift period outside the unit on every port.

@@ -8,13 +8,10 @@ module tcu_reset_sync (
   // Both edges of the pin pass two flops, so the domain never sees an
   // asynchronous edge and the ports are gated from the second clock edge.
   logic stage1;
-  logic stage2;
 
   always_ff @(posedge clk) begin
     stage1 <= rst_n_in;
-    stage2 <= stage1;
+    rst_n_out <= stage1;
   end
-
-  assign rst_n_out = stage2;
 
 endmodule

@@ -2,9 +2,9 @@ include = ["signoff/tcu.limits.toml", "signoff/tcu_base_budgets.limits.toml"]
 design = "designs/tcu.json"
 
 [files]
-synth = "build/flow/tcu/results/1_synth.v"
-odb = "build/flow/tcu/results/6_final.odb"
-gds = "build/flow/tcu/results/6_final.gds"
+synth = "build/flow_top/results/asap7/tcu/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/tcu/base/6_final.odb"
+gds = "build/flow_top/results/asap7/tcu/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,12 +14,26 @@ sdc = ["constraints/tcu_func.sdc"]
 name = "shift"
 sdc = ["constraints/tcu_shift.sdc"]
 
+# Scan ports in function mode take the parent port's budget, since the
+# chains are quiet there and the pins sit beside the buses
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
 # Shift mode: the tester's budget, 30% of the 10 ns shift period
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# The hardened slice; its views are the abstract of its latest database
+[[macro]]
+name = "tcu_slice"
+lef = "build/flow_top/slice_abstract/tcu_slice.lef"
+lib = { slow = "build/flow_top/slice_abstract/tcu_slice_slow.lib", typical = "build/flow_top/slice_abstract/tcu_slice_typical.lib", fast = "build/flow_top/slice_abstract/tcu_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,70 @@
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = tcu
+export DESIGN_NICKNAME = tcu
+
+# REVISION
+# The flow places the base revision, and the ECO trial moves its output
+# group on the placed database.
+export TOP_REVISION = base
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tcu_func.sdc
+
+# SOURCES
+# The slice is a hardened macro here, so its own RTL stays out of synthesis.
+TOP_SLICE_ONLY = tcu_slice% tcu_merge% tcu_pair_queue% tcu_mac% tcu_row_update% tcu_sram_%
+TOP_VERILOG_FILES ?= $(filter-out $(addprefix $(PROJECT_ROOT)/rtl/,$(TOP_SLICE_ONLY)),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(TOP_VERILOG_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# SLICE VIEWS
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/flow_top/slice_abstract
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/tcu_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tcu_slice_slow.lib
+
+# CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tcu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tcu_slice_fast.lib
+
+# SYNTHESIS
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+# The die follows from the slice abstract: one row of eight slices with
+# 12 um channels over a 28 um spine (104 rows).
+TOP_AREA := $(shell tclsh $(FLOW_SCRIPTS)/top_die_area.tcl $(SLICE_VIEWS)/tcu_slice.lef 2>/dev/null)
+export DIE_AREA = $(wordlist 1,4,$(TOP_AREA))
+export CORE_AREA = $(wordlist 5,8,$(TOP_AREA))
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tcu/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tcu/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/tcu/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/tcu/reserve.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The top's own chains: three on clk, one on ring_clk. Chains 0 to 7 run
+# through the slices in the RTL.
+export PLACE_DENSITY = 0.60
+# The spine has routing to spare, and routability inflation made the
+# placer diverge around the regions.
+export GPL_ROUTABILITY_DRIVEN = 0
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 8:clk 9:clk 10:clk 11:ring_clk
+export SCAN_SYNC_FIRST_STAGES = *stage1*
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/tcu/join_regions.tcl
+# The placement optimizer after legalization moves cells out of their
+# regions.
+export ENABLE_DPO = 0

@@ -1,0 +1,168 @@
+# TOP LEVEL FLOW
+# Each stage is keyed on the content of its inputs, never on file dates: a
+# stage's key is the hash of its input files and of the key of the stage
+# before it, and the stage is done when build/flow_top/keys holds a file
+# of that name. Stages keep their databases under build/flow_top/results.
+
+TOP_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+TOP_BUILD := build/flow_top
+TOP_KEYS := $(TOP_BUILD)/keys
+TOP_THREADS ?= 4
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/tcu
+TOP_CONSTRAINTS ?= constraints
+
+# Flops map to scan-ready DFFHQN only, and the platform sets this list
+# itself, so it goes on the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(TOP_FLOW_HOME)/Makefile \
+	FLOW_HOME=$(TOP_FLOW_HOME) DESIGN_CONFIG=flow/tcu/config.mk WORK_HOME=$(TOP_BUILD) \
+	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+	$(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)')
+
+# Hash of files by name and content, of one part of the ORFS configuration
+# (the lines ahead of FLOORPLAN, or the FLOORPLAN or PLACEMENT section) and
+# of further text
+top_key = $(shell { echo '$(3)'; \
+	for file in $(sort $(1)); do echo "$$file"; cat "$$file"; done; \
+	awk -v section='$(2)' '/^\# (FLOORPLAN|PLACEMENT)$$/ { current = $$2 } current == section' flow/tcu/config.mk; \
+	} | sha256sum | cut -c1-16)
+
+# SLICE ABSTRACT
+# The slice's own flow writes its database. The abstract is written one
+# corner per session, from the slice SDC with the clock's driving cell taken
+# off, because write_timing_model would count that cell into every arc.
+TOP_SLICE_RESULTS ?= build/flow/tcu_slice/results
+TOP_SLICE_DB ?= $(lastword $(wildcard $(TOP_SLICE_RESULTS)/3_place.odb $(TOP_SLICE_RESULTS)/6_final.odb))
+TOP_SLICE_SPEF ?= $(wildcard $(basename $(TOP_SLICE_DB)).spef)
+TOP_SLICE_SDC ?= constraints/tcu_slice_func.sdc
+TOP_ABSTRACT := $(TOP_BUILD)/slice_abstract
+TOP_ABSTRACT_SCRIPT := flow/scripts/top_slice_abstract.tcl
+TOP_SLICE_VIEWS ?= $(TOP_ABSTRACT)
+
+ifeq ($(TOP_SLICE_VIEWS),$(TOP_ABSTRACT))
+TOP_ABSTRACT_KEY := $(call top_key,$(TOP_SLICE_DB) $(TOP_SLICE_SPEF) $(TOP_SLICE_SDC) $(TOP_ABSTRACT_SCRIPT),NONE)
+TOP_VIEWS_STAMP := $(TOP_KEYS)/abstract.$(TOP_ABSTRACT_KEY)
+else
+TOP_ABSTRACT_KEY := $(call top_key,$(wildcard $(TOP_SLICE_VIEWS)/tcu_slice*),NONE)
+TOP_VIEWS_STAMP :=
+endif
+
+.PHONY: top-abstract
+top-abstract: $(TOP_KEYS)/abstract.$(TOP_ABSTRACT_KEY)
+
+$(TOP_KEYS)/abstract.$(TOP_ABSTRACT_KEY):
+	test -f $(TOP_SLICE_DB)
+	mkdir -p $(TOP_ABSTRACT) $(TOP_KEYS)
+	sed -E '/set_driving_cell/ s/\[all_inputs\]/[all_inputs -no_clocks]/' $(TOP_SLICE_SDC) > $(TOP_ABSTRACT)/tcu_slice_abstract.sdc
+	! grep set_driving_cell $(TOP_ABSTRACT)/tcu_slice_abstract.sdc | grep -v -- '-no_clocks'
+	for corner in slow typical fast; do \
+		FLOW_HOME=$(TOP_FLOW_HOME) TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_SLICE_SPEF='$(TOP_SLICE_SPEF)' TOP_ABSTRACT=$(TOP_ABSTRACT) \
+		TOP_CORNER=$$corner openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_ABSTRACT_SCRIPT) \
+			> $(TOP_ABSTRACT)/abstract_$$corner.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
+	done
+	rm -f $(TOP_KEYS)/abstract.*
+	touch $@
+
+# SYNTHESIS
+TOP_CONFIG := flow/tcu/config.mk
+# The top's sources, without the slice's own, which reach the top through
+# its abstract
+TOP_SLICE_ONLY := $(shell sed -n 's/^TOP_SLICE_ONLY = //p' $(TOP_CONFIG))
+TOP_RTL := $(or $(TOP_VERILOG_FILES),$(filter-out $(addprefix rtl/,$(TOP_SLICE_ONLY)),$(sort $(wildcard rtl/*.sv))))
+TOP_SYNTH_KEY := $(call top_key,$(TOP_RTL) $(TOP_CONSTRAINTS)/tcu_func.sdc,,$(TOP_DONT_USE) $(TOP_ABSTRACT_KEY))
+
+.PHONY: top-synth
+top-synth: $(TOP_KEYS)/synth.$(TOP_SYNTH_KEY)
+
+$(TOP_KEYS)/synth.$(TOP_SYNTH_KEY): | $(TOP_VIEWS_STAMP)
+	mkdir -p $(TOP_KEYS)
+	rm -rf $(TOP_RESULTS)/base $(TOP_BUILD)/logs/asap7/tcu/base $(TOP_BUILD)/reports/asap7/tcu/base
+	$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_CONSTRAINTS)/tcu_func.sdc do-yosys-canonicalize do-yosys do-1_synth
+	rm -f $(TOP_KEYS)/synth.*
+	touch $@
+
+# FLOORPLAN AND PLACEMENT
+TOP_BASE_SDC := $(TOP_CONSTRAINTS)/tcu_func.sdc
+TOP_ECO_SDC := $(TOP_CONSTRAINTS)/tcu_eco_func.sdc
+TOP_FLOORPLAN_FILES := flow/tcu/floorplan.tcl flow/tcu/pins.tcl flow/tcu/pdn.tcl flow/tcu/reserve.tcl \
+	flow/tcu/scan_swap.tcl flow/scripts/top_die_area.tcl flow/scripts/edge_pins.tcl flow/scripts/scan_replace.tcl
+TOP_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/tcu/join_regions.tcl
+TOP_ECO_FILES := flow/scripts/top_eco_trial.tcl flow/tcu/pins.tcl flow/tcu/join_regions.tcl $(TOP_ECO_SDC)
+TOP_REPORT_FILES := flow/scripts/top_report.tcl
+
+TOP_FLOORPLAN_KEY := $(call top_key,$(TOP_FLOORPLAN_FILES),FLOORPLAN,$(TOP_SYNTH_KEY))
+TOP_PLACE_KEY_base := $(call top_key,$(TOP_PLACE_FILES),PLACEMENT,$(TOP_FLOORPLAN_KEY))
+
+$(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY): | $(TOP_KEYS)/synth.$(TOP_SYNTH_KEY)
+	rm -f $(TOP_RESULTS)/base/[2-9]_* $(TOP_BUILD)/logs/asap7/tcu/base/[2-9]_*
+	$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_BASE_SDC) do-floorplan
+	rm -f $(TOP_KEYS)/floorplan.*
+	touch $@
+
+$(TOP_KEYS)/place-base.$(TOP_PLACE_KEY_base): | $(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY)
+	rm -f $(TOP_RESULTS)/base/[3-9]_*
+	$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_BASE_SDC) do-place
+	rm -f $(TOP_KEYS)/place-base.*
+	touch $@
+
+# ECO TRIAL
+# The ECO revision's pins and budgets on the placed base, as the ECO will
+# take the routed base: registers and clock stay, and only the output
+# paths are buffered and sized again.
+TOP_PLACE_KEY_eco := $(call top_key,$(TOP_ECO_FILES),NONE,$(TOP_PLACE_KEY_base))
+
+$(TOP_KEYS)/place-eco.$(TOP_PLACE_KEY_eco): | $(TOP_KEYS)/place-base.$(TOP_PLACE_KEY_base)
+	mkdir -p $(TOP_RESULTS)/eco $(TOP_BUILD)/logs/asap7/tcu/eco
+	FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	TOP_BASE_DB=$(TOP_RESULTS)/base/3_place.odb TOP_ECO_DB=$(TOP_RESULTS)/eco/3_place.odb \
+	TOP_SDC=$(TOP_ECO_SDC) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+		openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/top_eco_trial.tcl \
+		> $(TOP_BUILD)/logs/asap7/tcu/eco/3_eco_trial.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/asap7/tcu/eco/3_eco_trial.log; exit 1; }
+	rm -f $(TOP_KEYS)/place-eco.*
+	touch $@
+
+# REPORTS
+# Slow-corner timing, area, channels and a picture of each placed revision,
+# and the same timing on global routes, which are not written back.
+define top_report
+TOP_REPORT_KEY_$(1) := $$(call top_key,$$(TOP_REPORT_FILES) flow/tcu/picture.py,NONE,$$(TOP_PLACE_KEY_$(1)))
+TOP_ROUTE_KEY_$(1) := $$(call top_key,$$(TOP_REPORT_FILES),NONE,route $$(TOP_PLACE_KEY_$(1)))
+
+$$(TOP_KEYS)/report-$(1).$$(TOP_REPORT_KEY_$(1)): | $$(TOP_KEYS)/place-$(1).$$(TOP_PLACE_KEY_$(1))
+	mkdir -p $$(TOP_BUILD)/reports/$(1)
+	FLOW_HOME=$$(TOP_FLOW_HOME) TOP_DB=$$(TOP_RESULTS)/$(1)/3_place.odb TOP_SDC=$(2) TOP_REVISION=$(1) \
+	TOP_SLICE_VIEWS=$$(TOP_SLICE_VIEWS) TOP_REPORTS=$$(TOP_BUILD)/reports/$(1) \
+		openroad -no_init -threads $$(TOP_THREADS) -exit $$(TOP_REPORT_FILES) \
+		> $$(TOP_BUILD)/reports/$(1)/place_timing.log 2>&1 || { tail -20 $$(TOP_BUILD)/reports/$(1)/place_timing.log; exit 1; }
+	python3 flow/tcu/picture.py $$(TOP_BUILD)/reports/$(1)/layout_shapes.txt $$(TOP_BUILD)/reports/$(1)/layout.png
+	cat $$(TOP_BUILD)/reports/$(1)/summary.txt $$(TOP_BUILD)/reports/$(1)/worst_paths.txt
+	rm -f $$(TOP_KEYS)/report-$(1).*
+	touch $$@
+
+$$(TOP_KEYS)/route-$(1).$$(TOP_ROUTE_KEY_$(1)): | $$(TOP_KEYS)/place-$(1).$$(TOP_PLACE_KEY_$(1))
+	mkdir -p $$(TOP_BUILD)/reports/$(1)_route
+	FLOW_HOME=$$(TOP_FLOW_HOME) TOP_DB=$$(TOP_RESULTS)/$(1)/3_place.odb TOP_SDC=$(2) TOP_REVISION=$(1) \
+	TOP_SLICE_VIEWS=$$(TOP_SLICE_VIEWS) TOP_REPORTS=$$(TOP_BUILD)/reports/$(1)_route TOP_GLOBAL_ROUTE=1 \
+		openroad -no_init -threads $$(TOP_THREADS) -exit $$(TOP_REPORT_FILES) \
+		> $$(TOP_BUILD)/reports/$(1)_route/route_timing.log 2>&1 || { tail -20 $$(TOP_BUILD)/reports/$(1)_route/route_timing.log; exit 1; }
+	cat $$(TOP_BUILD)/reports/$(1)_route/summary.txt $$(TOP_BUILD)/reports/$(1)_route/worst_paths.txt
+	rm -f $$(TOP_KEYS)/route-$(1).*
+	touch $$@
+endef
+
+$(eval $(call top_report,base,$(TOP_BASE_SDC)))
+$(eval $(call top_report,eco,$(TOP_ECO_SDC)))
+
+.PHONY: top-floorplan top-place top-place-eco top-report top-report-eco top-route top-route-eco top-check-floorplan
+top-floorplan: $(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY)
+top-place: $(TOP_KEYS)/place-base.$(TOP_PLACE_KEY_base)
+top-place-eco: $(TOP_KEYS)/place-eco.$(TOP_PLACE_KEY_eco)
+top-report: $(TOP_KEYS)/report-base.$(TOP_REPORT_KEY_base)
+top-report-eco: $(TOP_KEYS)/report-eco.$(TOP_REPORT_KEY_eco)
+top-route: $(TOP_KEYS)/route-base.$(TOP_ROUTE_KEY_base)
+top-route-eco: $(TOP_KEYS)/route-eco.$(TOP_ROUTE_KEY_eco)
+
+# FLOORPLAN CHECK
+top-check-floorplan: top-place top-place-eco
+	TOP_DB=$(TOP_RESULTS)/base/3_place.odb TOP_REVISION=base openroad -no_init -exit scripts/check_top_floorplan.tcl
+	TOP_DB=$(TOP_RESULTS)/eco/3_place.odb TOP_REVISION=eco openroad -no_init -exit scripts/check_top_floorplan.tcl
