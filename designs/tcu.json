@@ -83,6 +83,7 @@
   "spec": "doc/specification.rst",
   "model": "model/tcu_model.py",
   "macros": [
+    "tcu_slice",
     "fakeram_256x128",
     "fakeram7_256x32"
   ],
