@@ -1,0 +1,79 @@
+Bench: throughput and mutants
+=============================
+
+Throughput
+----------
+
+The workload run's dense tile is a 16 x 16 x 8 block of 2,048 fine keys with
+all 405 parents in every pass, so every slice has 96 pairs a pass and 864 in
+the tile (the rotated deal gives exactly 864 to each slice; a deal by
+``k mod 8`` would give 576 and 1,152). With 32 multipliers the MAC bound is
+8.0 cycles a pair.
+
+On the RTL of commit 85c78ef the run read::
+
+   FIGURE pair_cycles 9.48
+
+measured from the tile's first parent to its first output row. The eight
+slices take broadcast parents in lock step, so a slice whose merge stalled
+on its short pair queue held up the broadcast for all of them. Commit
+016518d drops parents that cannot match in a slice (their credits return at
+once), lets the merge walk ahead over the keys of the next pass, rewinds to
+the mark without refetching, and carries an end marker as a flag on the last
+queued pair. The figure is now taken over the steady passes (first beat of
+pass 1 to first beat of pass 8, against the pairs of passes 1 to 7), for
+every slice, and the largest is printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 85c78ef
+     - 016518d
+   * - ``pair_cycles`` (steady passes, worst slice)
+     - not measured
+     - 8.16
+   * - ``tile_pair_cycles`` (whole tile)
+     - 9.48
+     - 8.20
+   * - ``merge_cycles`` (sparse tile, per key and pass)
+     - 2.14
+     - 2.08
+
+The goal of 8.0 is still missed by 0.16 cycles a pair on every slice, and
+stands in ``signoff/pending``. At 16, 24 and 32 multipliers (``make
+sim-params``, outside the signed-off bench) the directed and random runs
+passed on the RTL of commit 85c78ef; they were not repeated on 016518d.
+
+Mutants
+-------
+
+``signoff run signoff/tcu.toml --only mutants`` passed both bars on the RTL
+between commits 384a20a and 016518d: 28 of 30 over all modules (bar 26) and
+17 of 20 in control logic (bar 14). The first draw left a positive-overflow
+mutant of ``tcu_row_update`` alive in slice 3, because the saturate case
+drove only rows of slices 0 to 2. The saturate case now drives two rows of
+every slice to opposite limits in every channel and back, and caught that
+mutant on its netlist.
+
+The survivors that remain, and why no port-level test shows them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``tcu_slice_ingress``: ``ld_credit`` inverted (slice 6)
+     - outside a tile the slices take a load command every cycle, so load
+       credits never run out and only ``par_ready`` may rise a cycle early
+   * - ``tcu_load_dist``: key credit check stuck at 1
+     - the same; port traces were identical in all runs
+   * - ``tcu_slice_fifo``: load queue write pointer reset bit stuck at 1
+     - the extra entry holds a reserved command, which does nothing
+   * - ``tcu_merge``: ``pass_y == 2`` stuck at 1, and ``first_seen``
+       inverted
+     - they only slow the merge (``pair_cycles`` 8.16 to 8.18 and 8.30), and
+       the interface gives no throughput bound that a run could fail on
+
+These stay listed as weaknesses of the bench. The figures of the CI run on
+the final commit are in the README.
