@@ -149,6 +149,20 @@ The readout follows the same order. For row ``r`` the top reads slice
 ``r mod 8`` first and wraps around, and the key index of slice ``s``, row
 ``r`` is ``8r + ((s - r) mod 8)``.
 
+Parent filter
+-------------
+
+Dense tiles carry long runs of parents that have no pair in a slice (whole
+planes and lines of parents whose children miss the slice's keys). Because
+the slices take parents in lock step, such a run would hold every slice's
+merge while the MAC runs dry. The ingress therefore keeps the bounding box of
+the slice's keys (``z``, ``y`` and ``x`` ranges of the list) and drops a
+parent whose window misses it, returning its credit at once. Since parent
+keys do not fall within a pass, the first parent beyond the box also ends the
+pass in the slice, and the rest of the pass, its end beat included, is
+dropped. After an end marker the merge walks ahead over the keys of planes
+that the next pass cannot reach.
+
 Merge
 -----
 
@@ -186,8 +200,13 @@ Pair queue
 ----------
 
 A pair entry holds the parent's 128 feature bits, the child's row (8 bits) and
-the offset ``o = 9dz + 3dy + dx`` (5 bits). End markers pass through the queue
-in order with the pairs. When the queue is full the merge stalls, and the
+the offset ``o = 9dz + 3dy + dx`` (5 bits). The queue holds 11 pairs at 32
+multipliers (8 at 24, 6 at 16), enough to cover the runs of parents without
+pairs that the parent port still imposes. An end marker behind a queued pair
+rides on that pair as a flag, and takes an entry only when the queue is
+empty. Features are not shared between entries, because the rotated deal
+puts keys of one slice at least seven apart in the list, so every pair of a
+slice comes from a different parent. When the queue is full the merge stalls, and the
 parent queue returns a credit to the top only as the merge frees an entry.
 
 MAC
@@ -407,8 +426,10 @@ Slice floorplan
 ---------------
 
 The slice core is sized from its area at 54% utilization and an aspect ratio
-of 1:2.5. The cell area is the estimate for about 27,000 cells and will be
-recomputed from the first placement.
+of 1:2.5. The table derives the core from the estimate of about 27,000 cells. The
+flow sizes the core from the synthesized area by the same rule, and the
+slice of 37,800 placed cells (5,880 um2 of cells) came out at a core of
+101.9 x 254.6 um (see the run record of the slice placement).
 
 .. list-table::
    :header-rows: 1
