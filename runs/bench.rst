@@ -75,5 +75,31 @@ The survivors that remain, and why no port-level test shows them:
      - they only slow the merge (``pair_cycles`` 8.16 to 8.18 and 8.30), and
        the interface gives no throughput bound that a run could fail on
 
-These stay listed as weaknesses of the bench. The figures of the CI run on
-the final commit are in the README.
+These stay listed as weaknesses of the bench.
+
+On commit f227fb8 (the RTL of 016518d with the requantizer and broadcast
+changes), the CI run of a clean clone gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - survivors
+   * - ``tcu_slice``
+     - 30 of 30
+     - 19 of 20
+     - ``tcu_merge``: ``comparing`` stuck at 1 in the step logic (slows the
+       merge only)
+   * - ``tcu``
+     - 27 of 30
+     - 17 of 20
+     - the three load-credit and load-queue mutants above, the two merge
+       mutants above, and a bit of the clear value of ``box_y_low`` in the
+       ingress's key box inverted (slice 2)
+
+The last one is new with the parent filter. It shows only when every key of
+a slice has ``y`` at 2046 or 2047, so that the wrong clear value stays below
+the true minimum and the filter drops a parent that has a pair. A directed
+tile with keys only on those lines would catch it; it is not written yet.

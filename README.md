@@ -31,8 +31,8 @@ rests on the kit's typical-only views, so every figure is an estimate.
 | slice aspect | 1:2.5 | 101.9 x 254.6 um core (1:2.50) | runs/slice_place.rst, 016518d |
 | unit aspect, channels | about 3.2:1, <= 12 um | 3.24:1, 11.95 um | runs/top_place.rst, c655a4e |
 | SLVT share of slice cells | <= 25% | 10.5% | runs/slice_place.rst, 016518d |
-| bench at both levels | pass | 11 of 11 runs pass | CI, see below |
-| mutants (top level) | 26/30, 14/20 | 28/30, 17/20 | runs/bench.rst |
+| bench at both levels | pass | 11 of 11 runs pass | CI of f227fb8 |
+| mutants | 26/30, 14/20 | slice 30/30, 19/20; top 27/30, 17/20 | runs/bench.rst, CI of f227fb8 |
 
 Not yet run: clock trees, routing, GDS, a full `signoff run` at either
 level, power, IR drop, the scan shift simulation, the four-state reset
