@@ -15,9 +15,12 @@ check-bench:
 	signoff run signoff/tcu_slice.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci/tcu_slice.bench
 	signoff run signoff/tcu.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci/tcu.bench
 
-# The slice at global placement: constraints of both modes, macros, supplies
+# The slice at global placement: constraints, macros, supplies. Function
+# mode only, because OpenSTA passes no clock through a clock gate whose test
+# enable is held at 1, which leaves shift mode's gated registers unclocked
+# here; the early sign-off run judges shift mode.
 check-gate: slice-gpl
-	for mode in func shift; do \
+	for mode in func; do \
 		env GATE_DB=$(SLICE_RESULTS)/3_3_place_gp.odb GATE_SDC=constraints/tcu_slice_$$mode.sdc \
 			FLOW_HOME=$(SLICE_FLOW_HOME) openroad -no_init -threads 2 -exit scripts/check_flow_gate.tcl \
 			> build/flow/tcu_slice/gate_$$mode.log 2>&1 \
