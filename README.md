@@ -81,5 +81,5 @@ lock,design,bench,mutants` at both levels, the slice flow through global
 placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` at both levels, and the floorplan and scan check of the placed
-slice. It takes about 40 minutes on 8 cores, most of it in the two mutant
-checks.
+slice. On a clean clone it took about 19 minutes on 8 cores (commit
+c67ff0a), most of it in the two mutant checks and global placement.
