@@ -147,6 +147,7 @@ module tcu_merge (
 
   assign running    = current_valid && state == RUN;
   assign key_exists = position < key_count;
+
   // Both ends of a window lie on one line, so z and y are compared once.
   logic line_below;
   logic line_equal;
@@ -157,8 +158,19 @@ module tcu_merge (
   assign above      = !line_below && !line_equal || line_equal && key_q[10:0] > current_high_x;
 
   // A repeated parent or a shared child needs keys behind the pointer again.
+  // The window is compared with the last matched key as the parent moves in,
+  // so that the compare is done a cycle ahead.
+  logic [31:0] window_low;
+  logic        below_last;
+  logic        below_previous;
+  logic        rewind_ahead;
+
+  assign window_low     = {child_z[9:0], child_y[10:0], low_x};
+  assign below_last     = window_low <= current_last_key;
+  assign below_previous = window_low <= previous_key;
+
   assign rewind = running && !current_last && current_first && have_mark && current_exists && !current_walk
-                  && {current_line, current_low_x} <= previous_key;
+                  && rewind_ahead;
 
   // The compare result comes last in the cycle, so it enters every term last.
   logic comparing;
@@ -214,11 +226,11 @@ module tcu_merge (
   assign restart        = end_pass && !tile_end && load_idle;
   assign fast_rewind    = rewind && !walk_mark;
 
-  // The rewind and key compares come late in the cycle, so they pick last
-  // among addresses that are ready early. The address after a step is kept
-  // in a register (position + 2) for this, and the compares and the early
-  // addresses are marked keep, so that synthesis does not fold the early
-  // selects behind the late ones.
+  // The key compare comes late in the cycle, so it picks last among
+  // addresses that are ready early. The address after a step is kept in a
+  // register (position + 2) for this, and the selects and the early addresses
+  // are marked keep, so that synthesis does not fold the early selects behind
+  // the late ones.
   logic                  scanning;
   (* keep *) logic [7:0] hold_address;
   (* keep *) logic [7:0] rewind_address;
@@ -369,6 +381,9 @@ module tcu_merge (
 
     if (match && pair_ready)
       current_last_key <= key_q;
+
+    if (move)
+      rewind_ahead <= skip && current_matched ? below_last : below_previous;
   end
 
   tcu_clock_gate u_current_gate (
