@@ -430,6 +430,29 @@ def directed():
     tile.loads = weight_load(image, weight_unit(13, 0), USED_UNITS - weight_unit(13, 0))
     tile.ring_writes = case.changed_writes([1] * CHANNELS, [2] * CHANNELS)
     case.add(tile)
+
+    # keys on the two highest y lines, so that the low y bound of every
+    # slice's key box stays next to its clear value; decoy parents hit the lines below
+    keys = sorted(make_key(z, y, x) for z in (7, 8) for y in (Y_MAX - 1, Y_MAX)
+                  for x in (0, 1, 2, 5, 6, 9, 12, 13, 2045, 2046))
+    passes = empty_passes()
+    for p, (dz, dy) in enumerate(PASSES):
+        parents = all_parents(keys, dz, dy)
+        decoy_lines = (Y_MAX // 2 - 1, Y_MAX // 2) if dy == 0 else (Y_MAX // 2 - 1,)
+        decoys = [make_key(pz, py, px) for pz in (3, 4) for py in decoy_lines for px in (0, 3, 1023)]
+        passes[p] = sorted_pass([(parent, random_features(rng, -6, 6)) for parent in parents + decoys])
+    case.add(Tile(keys, passes, "keys at y 2046 and 2047, decoy parents on the lines below"))
+
+    # key list right after one weight unit, the tightest case for the load credits
+    base[13][0] = [rng.randint(-3, 3) for _ in range(CHANNELS)]
+    image = weight_image(base)
+    keys = block_keys(9, 4, 4, 2, 2, 8)
+    passes = empty_passes()
+    for p, (dz, dy) in enumerate(PASSES):
+        passes[p] = [(parent, random_features(rng, -6, 6)) for parent in all_parents(keys, dz, dy)]
+    tile = Tile(keys, passes, "one weight unit, then the key list at once")
+    tile.loads = weight_load(image, weight_unit(13, 0), 1)
+    case.add(tile)
     return case
 
 

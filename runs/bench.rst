@@ -99,7 +99,24 @@ changes), the CI run of a clean clone gave:
        mutants above, and a bit of the clear value of ``box_y_low`` in the
        ingress's key box inverted (slice 2)
 
-The last one is new with the parent filter. It shows only when every key of
-a slice has ``y`` at 2046 or 2047, so that the wrong clear value stays below
-the true minimum and the filter drops a parent that has a pair. A directed
-tile with keys only on those lines would catch it; it is not written yet.
+The last one is new with the parent filter. An inverted bit of the clear
+value ``'1`` only lowers the box's low bound, so the filter lets more parents
+through and never fewer. Those parents find no pair in the merge, and the
+rows are the same. Directed tile 15 (40 keys, all at ``y`` 2046 and 2047,
+with decoy parents whose children fall on ``y`` 2043 to 2045) passes with
+this mutant too, and the run length changed by at most 2 of 25,970 cycles,
+so the mutant changes timing only. Tile 16 sends a key list right after a
+one-unit weight load, the tightest case for load credits, and exercises the
+key credit check at zero cycles of slack.
+
+Coverage (sign-off's ``coverage`` check, in CI from now on) was 100% of
+lines at both levels, 99.0% of branches at the slice and 99.4% at the top.
+The branches not reached cannot be reached with 32 multipliers or with the
+load-phase credit return:
+
+- ``tcu_mac``: the arm for a lane beyond the last channel, and the arm that
+  continues a partial sum across a slot, are live only at multiplier counts
+  that do not divide 256;
+- ``tcu_load_dist``: a key word never waits for a key credit, because the
+  credit returns 8 cycles after its command and a slice takes at most 3
+  commands in that time.
