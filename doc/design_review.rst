@@ -5,7 +5,14 @@ The design was reviewed before any design work by engineers who had no part
 in it. They worked concrete cases through it and reported only faults they
 could show, each with its failing case (R1 to R8). A second review covered the
 port and reset rules of the interface specification (S1 to S5). Every fix
-below is in the specification or the interface specification.
+of these is in the specification or the interface specification.
+
+The slice's throughput change (parent filter, early pass end, merge
+look-ahead, marker flags, a pair queue of 11 entries at 32 multipliers) and
+the top's five-stage requantizer and registered credit check were reviewed
+in the same way (T1 to T5). T1 and T2 are faults, and "open" in the fix
+column means that no fix has been made. T3 to T5 are hazards that we worked
+through and found covered.
 
 Testbench runs are named by their ``+test`` argument. Sign-off levels are
 ``tcu_slice``, ``tcu`` (base revision) and ``tcu_eco``.
@@ -136,6 +143,73 @@ Testbench runs are named by their ``+test`` argument. Sign-off levels are
      - Key ``k`` goes to slice ``(k + k div 8) mod 8``, and readout follows
        the same order.
      - ``workload``, ``pair_cycles`` measured on every slice
+   * - T1
+     - The ``pair_cycles`` figure is timed at the parent port (first beats of
+       passes 1 and 8), so it moves with the work held in the slices'
+       queues and is not a slice rate. In the dense tile of ``workload`` it
+       reads 8.16, while each slice's MAC takes 5,383 cycles from the first
+       pair of pass 1 to the first pair of pass 8 for 672 pairs (8.01). The
+       same RTL with a pair queue of 64 entries reads 7.63, below the MAC's
+       bound of 8 cycles a pair, so the figure can also pass a slice that
+       misses.
+     - medium
+     - Open.
+     - ``workload`` (figure compared with the pair pops of each slice's
+       MAC, counted by a probe outside the repository)
+   * - T2
+     - The queue depth rule covers 88 cycles without new pairs, but the run
+       at a pass boundary of the dense tile is longer. From pass (1,2) to
+       pass (2,0) no slice gets a pair for about 100 beats (the line
+       ``py = 16`` of plane ``pz = 5``, plane ``pz = 6`` beyond the key box,
+       the end beat, and the line ``py = 8`` of plane ``pz = 2``), plus the
+       latency from the broadcast to the pair queue. With 11 entries every
+       slice's MAC then idles 6 cycles (8.01 cycles a pair at the MAC over
+       passes 1 to 7). With 12 entries it idles none (8.000).
+     - low
+     - The queue now covers 96 cycles, 12 entries at 32 multipliers.
+     - ``workload``, once T1 is fixed
+   * - T3
+     - Checked: the parent filter, early pass end and look-ahead at the
+       cases a pass can meet. A window is beyond the box when its ``z`` is
+       above the box or equal to the box's top ``z`` with ``y`` above the
+       box, and every later window of the pass starts at or above that
+       line, so no pair is lost. The closing parent takes the place of the
+       end beat, so every slice still counts nine markers a tile, and the
+       filter's own pass count still moves on the dropped end beat. When the
+       first parent of a pass lies below the planes that the look-ahead
+       skipped, the merge returns to key 0.
+     - none
+     - None needed.
+     - ``directed`` (field edges, an empty key list, lists of 1 to 9 keys,
+       keys at ``y`` 2046 and 2047), ``random`` seeds 1 and 2,
+       ``reset_phase``. Together they reach the early close with pairs
+       queued, the look-ahead cut short, the return to key 0, and a marker
+       on a full queue.
+   * - T4
+     - Checked: the registered all-slices credit check at the credit limit.
+       The register is loaded from the next credit counts, so in each cycle
+       it equals the AND of the counts. A dropped beat's credit is back in
+       the check 7 cycles after its send (centre and quarter registers,
+       slice input, drop register, credit pulse, credit register), within
+       the 8 credits, so a run of dropped parents passes at one beat a
+       cycle.
+     - none
+     - None needed.
+     - ``workload`` (the first plane of pass (0,0) is dropped by every
+       slice, 80 beats in its first 80 cycles), ``reset_phase``
+   * - T5
+     - Checked: the two stages added to the requantizer against the output
+       stage's six row slots. A slot is held 18 cycles from its row's first
+       read request to its reuse, so five slots keep one row every four
+       cycles. The byte-wise product, sticky bit and final shift follow the
+       rounding rule for shifts of 0, 47, 48 and 63, scales of 0 and 65,535
+       and accumulators at the INT32 limits.
+     - none
+     - None needed.
+     - ``directed`` (rounding ties and clipping, one row every 4 cycles
+       with ``out_ready`` high), ``out_ready``, and a run of the requantizer
+       alone on 96,000 channels against the reference model (outside the
+       repository)
 
 R7's first fix gated ``par_ready``, ``ld_ready`` and ``out_valid`` with the
 synchronizer's asynchronously cleared output. S2 showed that this output

@@ -24,10 +24,13 @@ module tcu_slice #(
   output logic [7:0]   scan_out
 );
 
-  // The pair queue holds the MAC's work for a run of 88 cycles without new
-  // pairs, such as a plane of 81 parents past the slice's keys at one a cycle.
+  // The pair queue holds the MAC's work for a run of 96 cycles without new
+  // pairs. Between two passes of a dense tile that is the rest of a line, a
+  // plane of 81 parents past the slice's keys, the end beat and the first
+  // line of the next pass, about 100 beats at one a cycle, and the pair in
+  // the MAC covers the rest.
   localparam int SLOTS      = (256 + MULTIPLIERS - 1) / MULTIPLIERS;
-  localparam int PAIR_DEPTH = (88 + SLOTS - 1) / SLOTS;
+  localparam int PAIR_DEPTH = (96 + SLOTS - 1) / SLOTS;
 
   // Chains are stitched in the flow.
   assign scan_out = 8'd0;
