@@ -109,16 +109,21 @@ module tcu_requant (
     logic [1:0][15:0]      top_product;
     logic [5:0]            amount1;
 
+    logic [2:0][1:0][15:0] product;
+
     for (genvar j = 0; j < 2; j++) begin : gen_top
       assign top_product[j] = $signed(accumulator[31:24]) * $signed({1'b0, factor[i][8*j +: 8]});
     end
 
+    for (genvar k = 0; k < 3; k++) begin : gen_byte
+      for (genvar j = 0; j < 2; j++) begin : gen_scale
+        assign product[k][j] = {8'd0, accumulator[8*k +: 8]} * {8'd0, factor[i][8*j +: 8]};
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (in_valid) begin
-        for (int k = 0; k < 3; k++) begin
-          for (int j = 0; j < 2; j++)
-            partial[k][j] <= {8'd0, accumulator[8*k +: 8]} * {8'd0, factor[i][8*j +: 8]};
-        end
+        partial <= product;
         top_partial <= top_product;
         amount1 <= amount[i];
       end
