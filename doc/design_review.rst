@@ -10,9 +10,8 @@ of these is in the specification or the interface specification.
 The slice's throughput change (parent filter, early pass end, merge
 look-ahead, marker flags, a pair queue of 11 entries at 32 multipliers) and
 the top's five-stage requantizer and registered credit check were reviewed
-in the same way (T1 to T5). T1 and T2 are faults, and "open" in the fix
-column means that no fix has been made. T3 to T5 are hazards that we worked
-through and found covered.
+in the same way (T1 to T5). T1 and T2 were faults and are fixed. T3 to T5
+are hazards that we worked through and found covered.
 
 Testbench runs are named by their ``+test`` argument. Sign-off levels are
 ``tcu_slice``, ``tcu`` (base revision) and ``tcu_eco``.
@@ -153,9 +152,14 @@ Testbench runs are named by their ``+test`` argument. Sign-off levels are
        bound of 8 cycles a pair, so the figure can also pass a slice that
        misses.
      - medium
-     - Open.
-     - ``workload`` (figure compared with the pair pops of each slice's
-       MAC, counted by a probe outside the repository)
+     - The window now runs from the middle beat of pass 5 to the same beat
+       of pass 8. The dense tile sends the same parents in every pass, so
+       both edges see the same queued work, and the bench takes the pair
+       count of passes 5 to 7 from the case. A reading below 8.0 fails the
+       run, since no slice can beat its MAC.
+     - ``workload`` (8.00, equal to a MAC probe's count outside the
+       repository); ``make sim-queue`` (8.69 with a 4-entry queue, 8.00
+       with 64 entries)
    * - T2
      - The queue depth rule covers 88 cycles without new pairs, but the run
        at a pass boundary of the dense tile is longer. From pass (1,2) to
@@ -167,7 +171,7 @@ Testbench runs are named by their ``+test`` argument. Sign-off levels are
        passes 1 to 7). With 12 entries it idles none (8.000).
      - low
      - The queue now covers 96 cycles, 12 entries at 32 multipliers.
-     - ``workload``, once T1 is fixed
+     - ``workload`` (8.00)
    * - T3
      - Checked: the parent filter, early pass end and look-ahead at the
        cases a pass can meet. A window is beyond the box when its ``z`` is

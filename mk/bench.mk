@@ -78,3 +78,31 @@ sim-params:
 sim-param-run:
 	$(call bench_build,$(BENCH_PARAM_FOLDER),$(filter-out rtl/tcu_slice.sv,$(BENCH_RTL)) $(BENCH_PARAM_FOLDER)/tcu_slice.sv)
 	$(call bench_runs,$(BENCH_PARAM_FOLDER),$(BENCH_PARAM_RUNS))
+
+# Pair queue depths, outside the signed-off bench: the slice is copied with its
+# depth forced, and only the workload runs. The short queue starves the MAC at
+# pass boundaries, so pair_cycles must read above 8.0 there, and the long one must
+# not read below 8.0.
+BENCH_QUEUE_SHORT := 4
+BENCH_QUEUE_LONG := 64
+
+.PHONY: sim-queue
+sim-queue:
+	@failures=0; \
+	for depth in $(BENCH_QUEUE_SHORT) $(BENCH_QUEUE_LONG); do \
+		folder=$(BENCH_BUILD)/queue/$$depth; \
+		mkdir -p $$folder; \
+		sed -E 's/localparam int PAIR_DEPTH = [^;]+;/localparam int PAIR_DEPTH = '$$depth';/' rtl/tcu_slice.sv > $$folder/tcu_slice.sv; \
+		grep -q "PAIR_DEPTH = $$depth;" $$folder/tcu_slice.sv || { echo "no PAIR_DEPTH in rtl/tcu_slice.sv"; exit 1; }; \
+		echo "PAIR_DEPTH $$depth"; \
+		$(MAKE) --no-print-directory sim-param-run BENCH_PARAM_FOLDER=$$folder BENCH_PARAM_RUNS=test=workload || failures=$$((failures + 1)); \
+		figure=$$(awk '/^FIGURE pair_cycles /{print $$3}' $$folder/logs/test_workload.log); \
+		if [ -z "$$figure" ]; then \
+			echo "    no pair_cycles figure"; failures=$$((failures + 1)); \
+		elif [ $$depth = $(BENCH_QUEUE_SHORT) ] && ! awk "BEGIN{exit !($$figure > 8.0)}"; then \
+			echo "    pair_cycles $$figure does not show the starved MAC"; failures=$$((failures + 1)); \
+		elif [ $$depth = $(BENCH_QUEUE_LONG) ] && ! awk "BEGIN{exit !($$figure >= 8.0)}"; then \
+			echo "    pair_cycles $$figure is below the MAC's bound"; failures=$$((failures + 1)); \
+		fi; \
+	done; \
+	[ $$failures -eq 0 ]

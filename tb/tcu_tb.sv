@@ -161,7 +161,8 @@ module tcu_tb;
   tile_track_t current_tile;
   tile_track_t draining [$];
   tile_track_t tile_log [$];
-  longint      pass_start_cycle [int];     // first beat of each pass, at 9 * serial + pass
+  longint      parent_cycle [$];          // cycle of every parent beat taken
+  int          pass_first_beat [int];     // its first beat in parent_cycle, at 9 * serial + pass
   bit          pass_opening = 1'b0;
   int          load_words_left = 0;
   logic [1:0]  load_target = '0;
@@ -188,6 +189,7 @@ module tcu_tb;
   int          case_tile_rows [$];
   int          case_tile_pairs [$];       // eight entries for each tile
   int          case_pass_pairs [$];       // 72 entries for each tile, pass by pass
+  int          case_pass_beats [$];       // nine entries for each tile, end beats included
   bit          case_pass_known [$];       // the tile has R lines
   string       case_tile_notes [$];
   int          case_tile_parents [$];
@@ -362,8 +364,9 @@ module tcu_tb;
       current_tile.first_parent_cycle = cycle;
       current_tile.first_parent_ns = $realtime;
     end
+    parent_cycle.push_back(cycle);
     if (pass_opening)
-      pass_start_cycle[9 * current_tile.serial + end_beats] = cycle;
+      pass_first_beat[9 * current_tile.serial + end_beats] = parent_cycle.size() - 1;
     pass_opening = par_last;
     if (par_last) begin
       end_beats++;
@@ -1338,6 +1341,7 @@ module tcu_tb;
     int slice;
     int pairs;
     int pass_number;
+    int pass_index;
     logic [159:0] data;
     logic [143:0] out_word;
     logic [63:0] word;
@@ -1353,6 +1357,7 @@ module tcu_tb;
     case_tile_rows.delete();
     case_tile_pairs.delete();
     case_pass_pairs.delete();
+    case_pass_beats.delete();
     case_pass_known.delete();
     case_tile_notes.delete();
     case_tile_parents.delete();
@@ -1364,6 +1369,7 @@ module tcu_tb;
     end
     tile = -1;
     row = 0;
+    pass_index = 0;
     words_left = 0;
     target = 2'd0;
     while (!$feof(file)) begin
@@ -1388,9 +1394,12 @@ module tcu_tb;
             case_tile_pairs.push_back(0);
           for (int i = 0; i < 72; i++)
             case_pass_pairs.push_back(0);
+          for (int i = 0; i < 9; i++)
+            case_pass_beats.push_back(0);
           case_pass_known.push_back(1'b0);
           tile = case_tile_numbers.size() - 1;
           row = 0;
+          pass_index = 0;
         end
         "C": begin
           code = $sscanf(line, "C %h %h", address, value);
@@ -1416,6 +1425,10 @@ module tcu_tb;
           case_par.push_back('{BEAT, last != 0, data, 8'h00, 16'h0000});
           if (tile >= 0 && last == 0)
             case_tile_parents[tile]++;
+          if (tile >= 0 && pass_index < 9)
+            case_pass_beats[9 * tile + pass_index]++;
+          if (last != 0)
+            pass_index++;
         end
         "O": begin
           code = $sscanf(line, "O %h", out_word);
@@ -1859,9 +1872,13 @@ module tcu_tb;
   endtask
 
   // Pair rate of the dense tiles and merge rate of the sparse tile. The pair rate is
-  // taken from the first beat of pass 1 to the first beat of pass 8, so that the
-  // fill and drain of the tile stay out of it: the slices' credits throttle the
-  // parent port, so beats are taken at the pace of the busiest slice.
+  // timed at the parent port from the middle beat of pass (1,2) to the same beat of
+  // pass (2,2), over the pairs of passes 5 to 7. The dense block sends the same
+  // parents in every pass, and in these two passes their children lie one plane
+  // apart inside the key block, so both passes give the same pairs beat for beat.
+  // In mid-pass the slices' credits hold the port, so both edges find the same work
+  // queued. Pass boundaries do not give this, because the queues there hold what is
+  // left after a tail of parents without pairs, which differs from pass to pass.
   task automatic test_workload();
     int first;
     real worst;
@@ -1908,29 +1925,51 @@ module tcu_tb;
                  real'(cycles) / real'(9 * ((case_tile_rows[t] + 7) / 8) + case_tile_parents[t]));
         $display("FIGURE merge_cycles %0.2f", per_key);
       end else if (pairs > 0) begin
-        longint pass_one;
-        longint pass_eight;
+        int middle;
+        int opening;
+        int closing;
+        longint window_start;
+        longint window_end;
         if (!case_pass_known[t]) begin
           fail($sformatf("dense tile %0d has no R lines", case_tile_numbers[t]));
           return;
         end
-        if (!pass_start_cycle.exists(9 * track.serial + 1) || !pass_start_cycle.exists(9 * track.serial + 8)) begin
-          fail($sformatf("dense tile %0d: first beats of passes 1 and 8 not seen", case_tile_numbers[t]));
+        middle = case_pass_beats[9 * t + 5] / 2;
+        if (case_pass_beats[9 * t + 8] != case_pass_beats[9 * t + 5]) begin
+          fail($sformatf("dense tile %0d: passes 5 and 8 have %0d and %0d beats, so the window has no matching edges",
+                         case_tile_numbers[t], case_pass_beats[9 * t + 5], case_pass_beats[9 * t + 8]));
           return;
         end
-        pass_one = pass_start_cycle[9 * track.serial + 1];
-        pass_eight = pass_start_cycle[9 * track.serial + 8];
-        $display("tile %0d: first beat of pass 1 at cycle %0d, of pass 8 at cycle %0d", case_tile_numbers[t],
-                 pass_one, pass_eight);
+        for (int s = 0; s < 8; s++) begin
+          if (case_pass_pairs[72 * t + 40 + s] != case_pass_pairs[72 * t + 64 + s]) begin
+            fail($sformatf("dense tile %0d: slice %0d has %0d pairs in pass 5 and %0d in pass 8, so the window has no matching edges",
+                           case_tile_numbers[t], s, case_pass_pairs[72 * t + 40 + s], case_pass_pairs[72 * t + 64 + s]));
+            return;
+          end
+        end
+        if (!pass_first_beat.exists(9 * track.serial + 5) || !pass_first_beat.exists(9 * track.serial + 8)) begin
+          fail($sformatf("dense tile %0d: passes 5 and 8 not seen", case_tile_numbers[t]));
+          return;
+        end
+        opening = pass_first_beat[9 * track.serial + 5] + middle;
+        closing = pass_first_beat[9 * track.serial + 8] + middle;
+        if (closing >= parent_cycle.size()) begin
+          fail($sformatf("dense tile %0d: beat %0d of pass 8 not seen", case_tile_numbers[t], middle));
+          return;
+        end
+        window_start = parent_cycle[opening];
+        window_end = parent_cycle[closing];
+        $display("tile %0d: beat %0d of pass 5 at cycle %0d, of pass 8 at cycle %0d", case_tile_numbers[t],
+                 middle, window_start, window_end);
         if (!dense_seen)
           dense_start = track.first_parent_ns;
         dense_seen = 1'b1;
         dense_end = track.first_valid_ns;
         dense_cycles += cycles;
-        steady_cycles += pass_eight - pass_one;
+        steady_cycles += window_end - window_start;
         for (int s = 0; s < 8; s++) begin
           dense_pairs[s] += case_tile_pairs[8 * t + s];
-          for (int p = 1; p < 8; p++)
+          for (int p = 5; p < 8; p++)
             steady_pairs[s] += case_pass_pairs[72 * t + 8 * p + s];
         end
       end
@@ -1945,12 +1984,12 @@ module tcu_tb;
       real per_pair;
       real tile_per_pair;
       if (steady_pairs[s] == 0) begin
-        fail($sformatf("slice %0d has no pair in passes 1 to 7 of the dense tiles", s));
+        fail($sformatf("slice %0d has no pair in passes 5 to 7 of the dense tiles", s));
         return;
       end
       per_pair = real'(steady_cycles) / real'(steady_pairs[s]);
       tile_per_pair = real'(dense_cycles) / real'(dense_pairs[s]);
-      $display("slice %0d: %0d pairs in passes 1 to 7, %0.2f cycles per pair; %0d pairs in the tile, %0.2f cycles per pair",
+      $display("slice %0d: %0d pairs in the window, %0.2f cycles per pair; %0d pairs in the tile, %0.2f cycles per pair",
                s, steady_pairs[s], per_pair, dense_pairs[s], tile_per_pair);
       if (per_pair > worst)
         worst = per_pair;
@@ -1961,6 +2000,12 @@ module tcu_tb;
     $display("FIGURE tile_pair_cycles %0.2f", tile_worst);
     $display("FIGURE dense_start_ns %0.1f", dense_start);
     $display("FIGURE dense_end_ns %0.1f", dense_end);
+
+    // A slice with 32 multipliers needs 8 cycles a pair, so a faster reading means
+    // that the queues were still filling at the first edge and the port did not wait
+    // on the MAC.
+    if (worst < 7.995)
+      fail($sformatf("pair_cycles reads %0.2f, below the MAC's 8 cycles a pair, so the window missed the slice rate", worst));
   endtask
 
   function automatic bit is_sparse(input int t);
