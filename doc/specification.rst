@@ -193,7 +193,7 @@ The compare and the step it selects are done in one cycle. The key memory's
 output (218 ps after its clock, 240 ps with the 10% derate of its typical-only
 view) is registered before the compare, and the memory reads ahead. The loop
 is therefore a register, the 32-bit compare, the address select and the
-memory's setup, and it gives up the 60 ps clock advance of the SRAMs (see
+memory's setup, and it gives up the clock advance of the SRAMs (see
 Slice floorplan).
 
 Pair queue
@@ -481,13 +481,16 @@ left over from the three columns make the two channels and the halos.
 Every slice port is on the south edge, facing the spine, and is registered
 inside the slice.
 
-The SRAMs need 50 ps hold on their inputs. Their clock pins are balanced
-about 60 ps ahead of the registers, so data launched by a register arrives at
-least 60 ps plus its clock-to-output after the SRAM's edge. This meets the
-50 ps hold and the 8 ps hold uncertainty without hold buffers. Paths out of an
-SRAM gain the 60 ps and paths into one lose them. At FF the tree's delays
-shrink and the advance with them. The hold margin on SRAM inputs is thin
-there and is checked at FF after clock tree synthesis.
+The SRAMs need 50 ps hold on their inputs. Their clock pins are taken off
+the tree while it is built, and each SRAM then gets a clock buffer of its own
+beside its clock pin, fed from the ungated tree net whose arrival puts the
+SRAM ahead of the registers' mean. Data launched by a register then arrives
+at least the advance plus its clock-to-output after the SRAM's edge. Paths
+out of an SRAM gain the advance and paths into one lose it. The tree's delays
+shrink at FF, and the advance shrinks with them, to about 60% of its SS
+value. We therefore aim at 100 ps at SS, which is about 60 ps at FF, where
+the 50 ps hold and the 8 ps hold uncertainty bind. The flow reports each
+SRAM's clock arrival against the register mean after the tree.
 
 Unit floorplan
 --------------

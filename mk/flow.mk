@@ -26,7 +26,7 @@ SLICE_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(SLICE_FLOW_HOME)/
 # of the configuration, and of further text
 slice_key = $(shell { echo '$(3)'; \
 	for file in $(sort $(1)); do echo "$$file"; cat "$$file"; done; \
-	awk -v section='$(2)' '/^\# (SYNTHESIS|FLOORPLAN|PLACEMENT)$$/ { current = $$2 } current == "" || current == section' $(SLICE_CONFIG); \
+	awk -v section='$(2)' '/^\# (SYNTHESIS|FLOORPLAN|PLACEMENT|CLOCK TREE|ROUTING)$$/ { current = substr($$0, 3) } current == "" || current == section' $(SLICE_CONFIG); \
 	} | sha256sum | cut -c1-16)
 
 SLICE_RTL := $(or $(SLICE_VERILOG_FILES),$(sort $(wildcard $(addprefix rtl/,tcu_slice*.sv tcu_merge.sv tcu_pair_queue.sv \
@@ -36,12 +36,17 @@ SLICE_FLOORPLAN_FILES := $(addprefix flow/scripts/,slice_pins.tcl edge_pins.tcl 
 SLICE_GPL_FILES := flow/scripts/scan_stitch.tcl
 SLICE_PLACE_FILES := flow/scripts/place_repair.tcl
 SLICE_REPORT_FILES := flow/scripts/slice_report.tcl
+SLICE_CTS_FILES := flow/scripts/slice_cts_pre.tcl flow/scripts/slice_cts_post.tcl constraints/tcu_slice_flow.sdc
 
 SLICE_SYNTH_KEY := $(call slice_key,$(SLICE_RTL) $(SLICE_SDC),SYNTHESIS,$(SLICE_ORFS_ARGS))
 SLICE_FLOORPLAN_KEY := $(call slice_key,$(SLICE_FLOORPLAN_FILES),FLOORPLAN,$(SLICE_SYNTH_KEY))
 SLICE_GPL_KEY := $(call slice_key,$(SLICE_GPL_FILES),PLACEMENT,$(SLICE_FLOORPLAN_KEY))
 SLICE_PLACE_KEY := $(call slice_key,$(SLICE_PLACE_FILES),PLACEMENT,$(SLICE_GPL_KEY))
 SLICE_REPORT_KEY := $(call slice_key,$(SLICE_REPORT_FILES),,$(SLICE_PLACE_KEY))
+SLICE_CTS_KEY := $(call slice_key,$(SLICE_CTS_FILES),CLOCK TREE,$(SLICE_PLACE_KEY))
+SLICE_GRT_KEY := $(call slice_key,,ROUTING,$(SLICE_CTS_KEY))
+SLICE_ROUTE_KEY := $(call slice_key,,ROUTING,route $(SLICE_GRT_KEY))
+SLICE_FINAL_KEY := $(call slice_key,,ROUTING,final $(SLICE_ROUTE_KEY))
 
 # One stage: name, key, ORFS steps, prerequisite stamp
 define slice_stage
@@ -56,12 +61,21 @@ $(eval $(call slice_stage,synth,$(SLICE_SYNTH_KEY),do-yosys-canonicalize do-yosy
 $(eval $(call slice_stage,floorplan,$(SLICE_FLOORPLAN_KEY),do-floorplan,$(SLICE_KEYS)/synth.$(SLICE_SYNTH_KEY)))
 $(eval $(call slice_stage,gpl,$(SLICE_GPL_KEY),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(SLICE_KEYS)/floorplan.$(SLICE_FLOORPLAN_KEY)))
 $(eval $(call slice_stage,place,$(SLICE_PLACE_KEY),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(SLICE_KEYS)/gpl.$(SLICE_GPL_KEY)))
+$(eval $(call slice_stage,cts,$(SLICE_CTS_KEY),do-4_1_cts do-4_cts,$(SLICE_KEYS)/place.$(SLICE_PLACE_KEY)))
+$(eval $(call slice_stage,grt,$(SLICE_GRT_KEY),do-5_1_grt,$(SLICE_KEYS)/cts.$(SLICE_CTS_KEY)))
+$(eval $(call slice_stage,route,$(SLICE_ROUTE_KEY),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(SLICE_KEYS)/grt.$(SLICE_GRT_KEY)))
+$(eval $(call slice_stage,final,$(SLICE_FINAL_KEY),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(SLICE_KEYS)/route.$(SLICE_ROUTE_KEY)))
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-report slice-early check-floorplan
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-final \
+	slice-report slice-early check-floorplan
 slice-synth: $(SLICE_KEYS)/synth.$(SLICE_SYNTH_KEY)
 slice-floorplan: $(SLICE_KEYS)/floorplan.$(SLICE_FLOORPLAN_KEY)
 slice-gpl: $(SLICE_KEYS)/gpl.$(SLICE_GPL_KEY)
 slice-place: $(SLICE_KEYS)/place.$(SLICE_PLACE_KEY)
+slice-cts: $(SLICE_KEYS)/cts.$(SLICE_CTS_KEY)
+slice-grt: $(SLICE_KEYS)/grt.$(SLICE_GRT_KEY)
+slice-route: $(SLICE_KEYS)/route.$(SLICE_ROUTE_KEY)
+slice-final: $(SLICE_KEYS)/final.$(SLICE_FINAL_KEY)
 slice-report: $(SLICE_KEYS)/report.$(SLICE_REPORT_KEY)
 
 # REPORT
@@ -83,3 +97,23 @@ slice-early: slice-gpl
 check-floorplan: slice-gpl
 	env FLOORPLAN_DB=$(SLICE_CHECK_DB) FLOORPLAN_CONFIG=$(SLICE_CONFIG) \
 		openroad -no_init -threads 2 -exit scripts/check_floorplan.tcl
+
+# SRAM VIEWS FOR SIGN-OFF
+# Copies of the kit's SRAM Liberty without power, since sign-off counts each
+# SRAM at a fixed figure.
+.PHONY: sram-views
+sram-views: build/views/fakeram_256x128.lib build/views/fakeram7_256x32.lib
+
+build/views/%.lib: scripts/sram_power_view.py
+	mkdir -p build/views
+	python3 scripts/sram_power_view.py $(SLICE_FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+# SCAN INPUT STRUCTURE
+# The proof behind the top's function-mode false path on the slices' scan
+# inputs, on the latest slice database (in CI, global placement).
+SLICE_SCAN_DB ?= $(lastword $(wildcard $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/6_final.odb))
+
+.PHONY: check-slice-scan-inputs
+check-slice-scan-inputs:
+	test -f "$(SLICE_SCAN_DB)"
+	SLICE_DB=$(SLICE_SCAN_DB) openroad -no_init -threads 1 -exit scripts/check_slice_scan_inputs.tcl

@@ -118,6 +118,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+set port_buffer BUFx4_ASAP7_75t_L
+
 set sync_patterns {*stage1*}
 if { [info exists ::env(SCAN_SYNC_FIRST_STAGES)] } {
   set sync_patterns $::env(SCAN_SYNC_FIRST_STAGES)
@@ -189,9 +191,25 @@ dict for {clock indices} $chains {
         $output connect $previous
       }
     }
+    # A port that had no buffer of its own gets one, so that the last
+    # flop does not drive the pin directly.
     lassign [output_sink "scan_out\[$k\]"] sink old_net
     $sink disconnect
-    $sink connect $previous
+    if { [string match *dbBTerm* $sink] } {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_buffer_$k"]
+      set port_net [odb::dbNet_create $block "scan_out_port_$k"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+      $sink connect $port_net
+      set pin [$sink getBBox]
+      set core [$block getCoreArea]
+      set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+      set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } else {
+      $sink connect $previous
+    }
     if { [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
       odb::dbNet_destroy $old_net
     }

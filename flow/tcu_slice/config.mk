@@ -54,3 +54,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# CLOCK TREE
+# Timing is repaired in the post-tree hook, after the SDC is read again,
+# because the port budgets count from the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/tcu_slice_flow.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# 100 ps at the slow corner is about 60 ps at the fast one, where the SRAMs'
+# 50 ps hold binds.
+export SRAM_CLOCK_ADVANCE = 100
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 5
+# Flat timing reads a slice's hold 4 to 6 ps worse than the slice alone.
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export SKIP_REPORT_METRICS = 1

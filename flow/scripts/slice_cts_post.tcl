@@ -1,0 +1,116 @@
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the registers' mean clock arrival, which
+# exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK ADVANCE
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven
+# from the ungated tree net whose arrival at the slow corner, with the
+# buffer, comes nearest to the register mean less the advance. The advance
+# covers the SRAMs' 50 ps hold with the launching registers' own delay, and
+# it shrinks with the tree's delay at the fast corner.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set advance $::env(SRAM_CLOCK_ADVANCE)
+set register_mean [mean_clock_arrival clk slow]
+set target [expr { $register_mean - $advance }]
+puts [format "register mean arrival %.1f ps, SRAM target %.1f ps" $register_mean $target]
+
+proc rise_arrival { pin_name } {
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+# Candidate nets are those of the ungated tree: from the clock port
+# through the tree's buffers, never behind a clock gate.
+set taps {}
+set nets [list [$block findNet clk]]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" } {
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    lappend taps [list $net [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
+      [rise_arrival [$inst getName]/Y]]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "ungated clock nets: [llength $taps]"
+
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set buffer_delay 45.0
+foreach entry $::sram_clock_pins {
+  lassign $entry name old_net
+  set sram [$block findInst $name]
+  set iterm [$sram findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set sram_box [$sram getBBox]
+
+  # Beside the pin, outside the SRAM
+  if { $pin_x - [$sram_box xMin] < [$sram_box xMax] - $pin_x } {
+    set buffer_x [expr { [$sram_box xMin] - 4 * $dbu }]
+  } else {
+    set buffer_x [expr { [$sram_box xMax] + 3 * $dbu }]
+  }
+  set buffer_y $pin_y
+
+  # Wire counts about 0.2 ps a micron at the slow corner, and a long
+  # branch is penalized since it loads the tree net. The buffer and its
+  # pin's load come to about 45 ps (first trees came out 20 to 40 ps late
+  # with 20).
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    set distance [expr { (abs($x * $dbu - $buffer_x) + abs($y * $dbu - $buffer_y)) / double($dbu) }]
+    set cost [expr { abs($arrival + 0.2 * $distance + $buffer_delay - $target) + 0.1 * $distance }]
+    if { $cost < $best_cost } {
+      set best_cost $cost
+      set best [concat $tap $distance]
+    }
+  }
+  lassign $best net x y arrival distance
+
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_[string map {. _} $name]"]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block "sram_clk_[string map {. _} $name]"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  puts [format "%s: buffer from %s (driver arrival %.1f ps, %.0f um away)" $name [$net getName] $arrival $distance]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CLOCK REPORT
+set register_mean [mean_clock_arrival clk slow]
+foreach entry $::sram_clock_pins {
+  set name [lindex $entry 0]
+  puts [format "%s clock %.1f ps, %.1f ps ahead of the register mean %.1f ps" $name \
+    [rise_arrival $name/clk] [expr { $register_mean - [rise_arrival $name/clk] }] $register_mean]
+}
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
