@@ -132,3 +132,12 @@ set_input_delay {*}$ring_outside -max 2000 [get_ports {scan_in[11]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$ring_outside -max 2000 [get_ports {scan_out[11]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[11]}]
+
+# Lockup latches launch on the falling edge into the next slice's scan
+# inputs, which are used only while shifting. Inside the slice each scan
+# input drives only the scan pin of its chain's first flop, and scan_en,
+# held 0 here, selects the functional input there, so the setup check is
+# false in this mode (scripts/check_slice_scan_inputs.tcl shows the
+# structure on the slice netlist). Hold from a falling-edge launch keeps
+# half a period and stays checked.
+set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name == tcu_slice" *] -filter "name =~ scan_in*"]

@@ -24,7 +24,7 @@ TOP_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(TOP_FLOW_HOME)/Make
 # of further text
 top_key = $(shell { echo '$(3)'; \
 	for file in $(sort $(1)); do echo "$$file"; cat "$$file"; done; \
-	awk -v section='$(2)' '/^\# (FLOORPLAN|PLACEMENT)$$/ { current = $$2 } current == section' flow/tcu/config.mk; \
+	awk -v section='$(2)' '/^\# (FLOORPLAN|PLACEMENT|CLOCK TREE|ROUTING)$$/ { current = substr($$0, 3) } current == section' flow/tcu/config.mk; \
 	} | sha256sum | cut -c1-16)
 
 # SLICE ABSTRACT
@@ -68,8 +68,9 @@ TOP_CONFIG := flow/tcu/config.mk
 # The top's sources, without the slice's own, which reach the top through
 # its abstract
 TOP_SLICE_ONLY := $(shell sed -n 's/^TOP_SLICE_ONLY = //p' $(TOP_CONFIG))
+TOP_SPINE_ROWS := $(shell sed -n 's/^export TOP_SPINE_ROWS = //p' $(TOP_CONFIG))
 TOP_RTL := $(or $(TOP_VERILOG_FILES),$(filter-out $(addprefix rtl/,$(TOP_SLICE_ONLY)),$(sort $(wildcard rtl/*.sv))))
-TOP_SYNTH_KEY := $(call top_key,$(TOP_RTL) $(TOP_CONSTRAINTS)/tcu_func.sdc,,$(TOP_DONT_USE) $(TOP_ABSTRACT_KEY))
+TOP_SYNTH_KEY := $(call top_key,$(TOP_RTL) $(TOP_CONSTRAINTS)/tcu_func.sdc $(TOP_CONSTRAINTS)/tcu_flow.sdc,,$(TOP_DONT_USE) $(TOP_ABSTRACT_KEY))
 
 .PHONY: top-synth
 top-synth: $(TOP_KEYS)/synth.$(TOP_SYNTH_KEY)
@@ -77,33 +78,65 @@ top-synth: $(TOP_KEYS)/synth.$(TOP_SYNTH_KEY)
 $(TOP_KEYS)/synth.$(TOP_SYNTH_KEY): | $(TOP_VIEWS_STAMP)
 	mkdir -p $(TOP_KEYS)
 	rm -rf $(TOP_RESULTS)/base $(TOP_BUILD)/logs/asap7/tcu/base $(TOP_BUILD)/reports/asap7/tcu/base
-	$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_CONSTRAINTS)/tcu_func.sdc do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_CONSTRAINTS)/tcu_flow.sdc do-yosys-canonicalize do-yosys do-1_synth
 	rm -f $(TOP_KEYS)/synth.*
 	touch $@
 
 # FLOORPLAN AND PLACEMENT
 TOP_BASE_SDC := $(TOP_CONSTRAINTS)/tcu_func.sdc
+# The flow's SDC leaves scan_en free, so that repair buffers its fan-out
+# and shift paths get hold repair.
+TOP_FLOW_SDC := $(TOP_CONSTRAINTS)/tcu_flow.sdc
 TOP_ECO_SDC := $(TOP_CONSTRAINTS)/tcu_eco_func.sdc
 TOP_FLOORPLAN_FILES := flow/tcu/floorplan.tcl flow/tcu/pins.tcl flow/tcu/pdn.tcl flow/tcu/reserve.tcl \
 	flow/tcu/scan_swap.tcl flow/scripts/top_die_area.tcl flow/scripts/edge_pins.tcl flow/scripts/scan_replace.tcl
-TOP_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/tcu/join_regions.tcl
+TOP_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/tcu/join_regions.tcl \
+	flow/tcu/post_place_repair.tcl
 TOP_ECO_FILES := flow/scripts/top_eco_trial.tcl flow/tcu/pins.tcl flow/tcu/join_regions.tcl $(TOP_ECO_SDC)
 TOP_REPORT_FILES := flow/scripts/top_report.tcl
 
-TOP_FLOORPLAN_KEY := $(call top_key,$(TOP_FLOORPLAN_FILES),FLOORPLAN,$(TOP_SYNTH_KEY))
+TOP_FLOORPLAN_KEY := $(call top_key,$(TOP_FLOORPLAN_FILES) $(TOP_FLOW_SDC),FLOORPLAN,$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY_base := $(call top_key,$(TOP_PLACE_FILES),PLACEMENT,$(TOP_FLOORPLAN_KEY))
 
 $(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY): | $(TOP_KEYS)/synth.$(TOP_SYNTH_KEY)
 	rm -f $(TOP_RESULTS)/base/[2-9]_* $(TOP_BUILD)/logs/asap7/tcu/base/[2-9]_*
-	$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_BASE_SDC) do-floorplan
+	$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_FLOW_SDC) do-floorplan
 	rm -f $(TOP_KEYS)/floorplan.*
 	touch $@
 
 $(TOP_KEYS)/place-base.$(TOP_PLACE_KEY_base): | $(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY)
 	rm -f $(TOP_RESULTS)/base/[3-9]_*
-	$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_BASE_SDC) do-place
+	$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_FLOW_SDC) do-place
 	rm -f $(TOP_KEYS)/place-base.*
 	touch $@
+
+# CLOCK TREE, ROUTING AND FINISH
+# The base revision only. The final stage streams the GDS with the slice's
+# own GDS merged in.
+TOP_CTS_FILES := flow/tcu/cts_pre.tcl flow/tcu/cts_post.tcl constraints/tcu_flow.sdc
+TOP_CTS_KEY := $(call top_key,$(TOP_CTS_FILES),CLOCK TREE,$(TOP_PLACE_KEY_base))
+TOP_GRT_KEY := $(call top_key,,ROUTING,$(TOP_CTS_KEY))
+TOP_DRT_KEY := $(call top_key,,ROUTING,route $(TOP_GRT_KEY))
+TOP_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_DRT_KEY))
+
+# One stage: name, key, ORFS steps, prerequisite stamp
+define top_stage
+$(TOP_KEYS)/$(1)-base.$(2): | $(4)
+	rm -f $(TOP_KEYS)/$(1)-base.*
+	$$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_FLOW_SDC) $(3)
+	touch $$@
+endef
+
+$(eval $(call top_stage,cts,$(TOP_CTS_KEY),do-4_1_cts do-4_cts,$(TOP_KEYS)/place-base.$(TOP_PLACE_KEY_base)))
+$(eval $(call top_stage,grt,$(TOP_GRT_KEY),do-5_1_grt,$(TOP_KEYS)/cts-base.$(TOP_CTS_KEY)))
+$(eval $(call top_stage,route,$(TOP_DRT_KEY),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_KEYS)/grt-base.$(TOP_GRT_KEY)))
+$(eval $(call top_stage,final,$(TOP_FINAL_KEY),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_KEYS)/route-base.$(TOP_DRT_KEY)))
+
+.PHONY: top-cts top-grt top-detail-route top-final
+top-cts: $(TOP_KEYS)/cts-base.$(TOP_CTS_KEY)
+top-grt: $(TOP_KEYS)/grt-base.$(TOP_GRT_KEY)
+top-detail-route: $(TOP_KEYS)/route-base.$(TOP_DRT_KEY)
+top-final: $(TOP_KEYS)/final-base.$(TOP_FINAL_KEY)
 
 # ECO TRIAL
 # The ECO revision's pins and budgets on the placed base, as the ECO will
@@ -113,7 +146,7 @@ TOP_PLACE_KEY_eco := $(call top_key,$(TOP_ECO_FILES),NONE,$(TOP_PLACE_KEY_base))
 
 $(TOP_KEYS)/place-eco.$(TOP_PLACE_KEY_eco): | $(TOP_KEYS)/place-base.$(TOP_PLACE_KEY_base)
 	mkdir -p $(TOP_RESULTS)/eco $(TOP_BUILD)/logs/asap7/tcu/eco
-	FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts TOP_SPINE_ROWS=$(TOP_SPINE_ROWS) \
 	TOP_BASE_DB=$(TOP_RESULTS)/base/3_place.odb TOP_ECO_DB=$(TOP_RESULTS)/eco/3_place.odb \
 	TOP_SDC=$(TOP_ECO_SDC) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 		openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/top_eco_trial.tcl \
@@ -164,5 +197,13 @@ top-route-eco: $(TOP_KEYS)/route-eco.$(TOP_ROUTE_KEY_eco)
 
 # FLOORPLAN CHECK
 top-check-floorplan: top-place top-place-eco
-	TOP_DB=$(TOP_RESULTS)/base/3_place.odb TOP_REVISION=base openroad -no_init -exit scripts/check_top_floorplan.tcl
-	TOP_DB=$(TOP_RESULTS)/eco/3_place.odb TOP_REVISION=eco openroad -no_init -exit scripts/check_top_floorplan.tcl
+	TOP_SPINE_ROWS=$(TOP_SPINE_ROWS) TOP_DB=$(TOP_RESULTS)/base/3_place.odb TOP_REVISION=base openroad -no_init -exit scripts/check_top_floorplan.tcl
+	TOP_SPINE_ROWS=$(TOP_SPINE_ROWS) TOP_DB=$(TOP_RESULTS)/eco/3_place.odb TOP_REVISION=eco openroad -no_init -exit scripts/check_top_floorplan.tcl
+
+# POWER SOURCES
+# The top's feed points for sign-off follow its M7 straps, so they are
+# written from the floorplan into the committed signoff/tcu_power.toml.
+.PHONY: power-sources
+power-sources: $(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY)
+	POWER_DB=$(TOP_RESULTS)/base/2_floorplan.odb POWER_SOURCES=signoff/tcu_power.toml \
+		openroad -no_init -threads 1 -exit scripts/power_sources.tcl

@@ -52,7 +52,8 @@ for { set i 1 } { $i < [llength $slices] } { incr i } {
 check "channels" $channels_ok "$channels um, at most 12"
 
 set spine [expr { [lindex $bottoms 0] - [$die yMin] / $dbu }]
-check "spine" [expr { $spine >= 27.0 && $spine <= 31.0 }] [format "%.2f um under the slices" $spine]
+set spine_wanted [expr { $::env(TOP_SPINE_ROWS) * 0.27 }]
+check "spine" [expr { abs($spine - $spine_wanted) <= 1.5 }] [format "%.2f um under the slices, wanted %.2f" $spine $spine_wanted]
 
 # OUTLINE
 set aspect [expr { $die_width / $die_height }]

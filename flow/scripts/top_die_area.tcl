@@ -1,8 +1,8 @@
 set lef [lindex $argv 0]
 set channel 12.0
-set spine 28.08
 set edge 1.08
 set row_height 0.27
+set spine [expr {[lindex $argv 1] * $row_height}]
 
 set file [open $lef]
 set text [read $file]

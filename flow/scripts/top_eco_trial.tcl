@@ -54,11 +54,15 @@ foreach bterm [$block getBTerms] {
   if { ![string match out_* [$bterm getName]] } {
     continue
   }
+  # A port that repair left without a buffer starts at its own net.
   set buffer [port_buffer $bterm]
-  lappend port_buffers $buffer
-  lappend path_nets [$bterm getNet]
+  set port_net [$bterm getNet]
+  lappend path_nets $port_net
+  if { $buffer ne "NULL" } {
+    lappend port_buffers $buffer
+  }
   if { [$bterm getIoType] eq "OUTPUT" } {
-    set net [[$buffer findITerm A] getNet]
+    set net [expr { $buffer eq "NULL" ? $port_net : [[$buffer findITerm A] getNet] }]
     while { 1 } {
       lappend path_nets $net
       set driver [$net getFirstOutput]
@@ -69,7 +73,7 @@ foreach bterm [$block getBTerms] {
       set net [[[$driver getInst] findITerm A] getNet]
     }
   } else {
-    set nets [list [[$buffer findITerm Y] getNet]]
+    set nets [list [expr { $buffer eq "NULL" ? $port_net : [[$buffer findITerm Y] getNet] }]]
     while { $nets ne {} } {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]

@@ -23,14 +23,10 @@ if { $routed } {
   # The clocks and the scan enable get their own trees later. Unbuffered,
   # with some 5,000 pins each, they overflow the router's edge count
   # (GRT-0229), so they are left out of this estimate.
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] eq "SIGNAL" && [$net getITermCount] > 1000 } {
-      $net setSpecial
-    }
-  }
+  grt::set_skip_large_fanout 1000
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_report_file $reports/congestion.rpt
+  global_route -verbose -congestion_report_file $reports/congestion.rpt
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -39,8 +39,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
 # The die follows from the slice abstract: one row of eight slices with
-# 12 um channels over a 28 um spine (104 rows).
-TOP_AREA := $(shell tclsh $(FLOW_SCRIPTS)/top_die_area.tcl $(SLICE_VIEWS)/tcu_slice.lef 2>/dev/null)
+# 12 um channels over a spine of 148 rows (40 um). A spine of 104 rows
+# overflowed global routing between the centre and the quarter points,
+# where the broadcast, load and readout buses run side by side.
+export TOP_SPINE_ROWS = 148
+TOP_AREA := $(shell tclsh $(FLOW_SCRIPTS)/top_die_area.tcl $(SLICE_VIEWS)/tcu_slice.lef $(TOP_SPINE_ROWS) 2>/dev/null)
 export DIE_AREA = $(wordlist 1,4,$(TOP_AREA))
 export CORE_AREA = $(wordlist 5,8,$(TOP_AREA))
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tcu/scan_swap.tcl
@@ -53,13 +56,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# The top's own chains: three on clk, one on ring_clk. Chains 0 to 7 run
-# through the slices in the RTL.
 export PLACE_DENSITY = 0.60
 # The spine has routing to spare, and routability inflation made the
 # placer diverge around the regions.
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+# The top's own chains: three on clk, one on ring_clk. Chains 0 to 7 run
+# through the slices in the RTL.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8:clk 9:clk 10:clk 11:ring_clk
 export SCAN_SYNC_FIRST_STAGES = *stage1*
@@ -68,3 +71,19 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/tcu/join_regions.tcl
 # The placement optimizer after legalization moves cells out of their
 # regions.
 export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/tcu/post_place_repair.tcl
+
+# CLOCK TREE
+# Timing is repaired in the post-tree hook, after the SDC is read again,
+# because the port budgets count from the built tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/tcu/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/tcu/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/tcu_flow.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+SLICE_GDS ?= $(PROJECT_ROOT)/build/flow/tcu_slice/results/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)

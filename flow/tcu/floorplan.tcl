@@ -29,7 +29,7 @@ set master [[lindex $slices 0 1] getMaster]
 set slice_width [$master getWidth]
 set slice_height [$master getHeight]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set spine_top [expr { [$core yMin] + 104 * $row_height }]
+set spine_top [expr { [$core yMin] + $::env(TOP_SPINE_ROWS) * $row_height }]
 set centre_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
 
 # The slice step is a whole number of M5 tracks, one track short of a

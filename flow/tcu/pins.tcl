@@ -7,7 +7,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set centre_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set spine_top [expr { [$core yMin] + 104 * $row_height }]
+set spine_top [expr { [$core yMin] + $::env(TOP_SPINE_ROWS) * $row_height }]
 
 proc microns { value } {
   return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
