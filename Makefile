@@ -11,9 +11,9 @@ include $(sort $(wildcard mk/*.mk))
 check-lock:
 	signoff lock
 
-check-bench:
-	signoff run signoff/tcu_slice.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci/tcu_slice.bench
-	signoff run signoff/tcu.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci/tcu.bench
+check-bench: sram-views
+	signoff run signoff/tcu_slice.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci/tcu_slice.bench
+	signoff run signoff/tcu.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci/tcu.bench
 
 # The slice at global placement: constraints, macros, supplies. Function
 # mode only, because OpenSTA passes no clock through a clock gate whose test
@@ -28,15 +28,39 @@ check-gate: slice-gpl
 		grep '^check_flow_gate' build/flow/tcu_slice/gate_$$mode.log; \
 	done
 
-ci: check-bench slice-gpl check-gate check-early check-floorplan
+ci: check-bench check-reset-sim slice-gpl check-gate check-slice-scan-inputs check-early check-floorplan
+
+# FULL SIGN-OFF
+# Both levels from the sources to GDS, the sign-off command at each level,
+# then the own scripts. A failing step does not stop the others, and the
+# target fails at the end if any step did.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS ?= slice-final signoff-slice check-slice-scan-inputs top-final signoff-top check-scan-shift check-reset-sim own-checks
+
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-slice: sram-views slice-final
+	signoff run signoff/tcu_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/tcu_slice
+
+signoff-top: sram-views top-final
+	signoff run signoff/tcu.toml -j $(SIGNOFF_JOBS) --out build/signoff/tcu
 
 help:
 	@echo "make ci          checks that CI runs (bench, slice flow to global placement, early sign-off, floorplan)"
 	@echo "make sim         own bench runs"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make slice-place slice flow through placement"
+	@echo "make signoff     both levels to GDS, sign-off and own scripts (hours)"
 
-check-early: slice-early top-early
+check-early: sram-views slice-early top-early
 
 # The top's early check reads its synthesized netlist. In CI the slice is
 # only globally placed, so its abstract comes from that database.

@@ -1,4 +1,4 @@
-include = ["signoff/tcu.limits.toml", "signoff/tcu_base_budgets.limits.toml"]
+include = ["signoff/tcu.limits.toml", "signoff/tcu_base_budgets.limits.toml", "signoff/tcu_power.toml"]
 design = "designs/tcu.json"
 
 [files]
@@ -33,13 +33,16 @@ output_ns = [0.0, 3.0]
 [[macro]]
 name = "tcu_slice"
 lef = "build/flow_top/slice_abstract/tcu_slice.lef"
+gds = "build/flow/tcu_slice/results/6_final.gds"
 lib = { slow = "build/flow_top/slice_abstract/tcu_slice_slow.lib", typical = "build/flow_top/slice_abstract/tcu_slice_typical.lib", fast = "build/flow_top/slice_abstract/tcu_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
+lib = "build/views/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/views/fakeram7_256x32.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -47,5 +50,5 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties the top chains' outputs low"
 
-[power]
-workload = "test=workload"
+# The workload and the supply feed points are in the generated
+# signoff/tcu_power.toml (make power-sources).

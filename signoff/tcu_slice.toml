@@ -1,10 +1,14 @@
 include = "signoff/tcu_slice.limits.toml"
 design = "designs/tcu_slice.json"
 
+# The slice flow's results; another folder with -D results=FOLDER
+[vars]
+results = "build/flow/tcu_slice/results"
+
 [files]
-synth = "build/flow/tcu_slice/results/1_2_yosys.v"
-odb = "build/flow/tcu_slice/results/6_final.odb"
-gds = "build/flow/tcu_slice/results/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,11 +36,15 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The SRAM views state no power, since each SRAM counts a fixed figure
+# (make sram-views writes them from the kit's)
 [[macro]]
 name = "fakeram_256x128"
+lib = "build/views/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/views/fakeram7_256x32.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -46,3 +54,5 @@ reason = "scan flops are swapped in and chains stitched after placement; the RTL
 
 [power]
 workload = "test=workload"
+macro_mw.fakeram_256x128 = 1.4
+macro_mw.fakeram7_256x32 = 0.6
