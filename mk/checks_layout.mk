@@ -1,0 +1,110 @@
+# OWN LAYOUT CHECKS
+# Targets that sign-off does not measure, on the final databases and on
+# sign-off's outputs of each level. Each prints a short table and fails on
+# a miss or when it cannot run.
+
+CHECKS_BUILD := build/checks
+CHECKS_THREADS ?= 3
+CHECKS_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+CHECKS_SLICE_DB ?= build/flow/tcu_slice/results/6_final.odb
+CHECKS_TOP_DB ?= build/flow_top/results/asap7/tcu/base/6_final.odb
+CHECKS_SLICE_OUT ?= build/signoff/tcu_slice
+CHECKS_TOP_OUT ?= build/signoff/tcu
+CHECKS_SLICE_VIEWS ?= build/flow_top/slice_abstract
+CHECKS_IDEAL_CLOCKS ?= 0
+CHECKS_STA := $(CHECKS_BUILD)/sta
+OWN_CHECKS := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing
+
+# Runs an openroad check script with the given environment, keeps its log
+# and prints it from the table's header on.
+define checks_openroad
+	mkdir -p $(CHECKS_BUILD)
+	env $(2) openroad -no_init -no_splash -threads 1 -exit scripts/$(1).tcl > $(CHECKS_BUILD)/$(1).log 2>&1; \
+		status=$$?; \
+		if grep -q '^level ' $(CHECKS_BUILD)/$(1).log; then sed -n '/^level /,$$p' $(CHECKS_BUILD)/$(1).log; else tail -5 $(CHECKS_BUILD)/$(1).log; fi; \
+		grep -q '^$(1): PASS' $(CHECKS_BUILD)/$(1).log && [ $$status -eq 0 ]
+endef
+
+.PHONY: own-checks $(OWN_CHECKS) checks-sta-slice checks-sta-top checks-sta-flat checks-trial-views
+
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "== own checks"; \
+	for target in $(OWN_CHECKS); do \
+		case " $$failed " in *" $$target "*) printf '%-26s FAIL\n' $$target ;; *) printf '%-26s pass\n' $$target ;; esac; \
+	done; \
+	[ -z "$$failed" ]
+
+check-slvt:
+	@$(call checks_openroad,check_slvt,SLVT_SLICE_DB=$(CHECKS_SLICE_DB) SLVT_TOP_DB=$(CHECKS_TOP_DB))
+
+check-floorplan-targets:
+	@$(call checks_openroad,check_floorplan_targets,TARGETS_SLICE_DB=$(CHECKS_SLICE_DB) TARGETS_TOP_DB=$(CHECKS_TOP_DB))
+
+check-ir-split:
+	@python3 scripts/check_ir_split.py --slice $(CHECKS_SLICE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json
+
+# STA SESSIONS
+# One session for each level alone and one flat. A session is skipped when
+# the hash of its inputs matches that of its last complete run, so that the
+# clock and flat timing checks share the flat run.
+CHECKS_SLICE_FILES = $(CHECKS_SLICE_OUT)/layout/final.v $(addprefix $(CHECKS_SLICE_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+CHECKS_TOP_FILES = $(CHECKS_TOP_OUT)/layout/final.v $(addprefix $(CHECKS_TOP_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+CHECKS_STA_FILES_slice = $(CHECKS_SLICE_FILES) constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc
+CHECKS_STA_FILES_top = $(CHECKS_TOP_FILES) constraints/tcu_func.sdc constraints/tcu_shift.sdc \
+	$(addprefix $(CHECKS_SLICE_VIEWS)/tcu_slice_,slow.lib typical.lib fast.lib)
+CHECKS_STA_FILES_flat = $(CHECKS_SLICE_FILES) $(CHECKS_TOP_FILES) constraints/tcu_func.sdc constraints/tcu_shift.sdc
+
+define checks_session
+checks-sta-$(1):
+	@mkdir -p $(CHECKS_STA)/$(1)
+	@key=$$$$({ echo '$(CHECKS_IDEAL_CLOCKS)'; for file in scripts/timing_levels.tcl /opt/signoff/sdc.tcl $$(CHECKS_STA_FILES_$(1)); do \
+			echo "$$$$file"; cat "$$$$file" 2>/dev/null; done; } | sha256sum | cut -c1-16); \
+	if [ "$$$$(cat $(CHECKS_STA)/$(1)/key 2>/dev/null)" = "$$$$key" ]; then \
+		echo "sta $(1): inputs unchanged, results of $(CHECKS_STA)/$(1) kept"; \
+	else \
+		rm -f $(CHECKS_STA)/$(1)/key $(CHECKS_STA)/$(1)/timing.tsv $(CHECKS_STA)/$(1)/clocks.tsv; \
+		echo "sta $(1): running, log in $(CHECKS_STA)/$(1).log"; \
+		env FLOW_HOME=$(CHECKS_FLOW_HOME) LEVELS_SESSION=$(1) LEVELS_RESULTS=$(CHECKS_STA)/$(1) \
+			LEVELS_SLICE_OUT=$(CHECKS_SLICE_OUT) LEVELS_TOP_OUT=$(CHECKS_TOP_OUT) LEVELS_SLICE_VIEWS=$(CHECKS_SLICE_VIEWS) \
+			LEVELS_THREADS=$(CHECKS_THREADS) LEVELS_IDEAL_CLOCKS=$(CHECKS_IDEAL_CLOCKS) \
+			timeout 4h sta -no_init -no_splash -exit scripts/timing_levels.tcl > $(CHECKS_STA)/$(1).log 2>&1; \
+		status=$$$$?; \
+		grep -v '^Warning' $(CHECKS_STA)/$(1).log | tail -n 12; \
+		[ $$$$status -eq 0 ] && [ -s $(CHECKS_STA)/$(1)/clocks.tsv ] || { echo "sta $(1): failed, exit $$$$status"; exit 1; }; \
+		echo "$$$$key" > $(CHECKS_STA)/$(1)/key; \
+	fi
+endef
+$(foreach level,slice top flat,$(eval $(call checks_session,$(level))))
+
+check-clocks:
+	@$(MAKE) --no-print-directory -k checks-sta-slice checks-sta-top checks-sta-flat || true
+	@python3 scripts/check_clocks.py --slice $(CHECKS_STA)/slice/clocks.tsv --top $(CHECKS_STA)/top/clocks.tsv \
+		--flat $(CHECKS_STA)/flat/clocks.tsv
+
+check-flat-timing:
+	@$(MAKE) --no-print-directory checks-sta-flat || true
+	@python3 scripts/check_flat_timing.py --flat $(CHECKS_STA)/flat/timing.tsv \
+		--slice $(CHECKS_SLICE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json
+
+# TRIAL VIEWS
+# Placed databases written as sign-off out folders, with estimated
+# parasitics, to try the sessions before routing:
+#   make checks-trial-views
+#   make check-flat-timing CHECKS_SLICE_OUT=build/checks/trial/tcu_slice CHECKS_TOP_OUT=build/checks/trial/tcu
+CHECKS_TRIAL_SLICE_DB ?= build/flow/tcu_slice/results/3_place.odb
+CHECKS_TRIAL_TOP_DB ?= build/flow_top/results/asap7/tcu/base/3_place.odb
+
+checks-trial-views:
+	mkdir -p $(CHECKS_BUILD)/trial
+	env FLOW_HOME=$(CHECKS_FLOW_HOME) VIEWS_DB=$(CHECKS_TRIAL_SLICE_DB) VIEWS_OUT=$(CHECKS_BUILD)/trial/tcu_slice \
+		openroad -no_init -no_splash -threads 1 -exit scripts/write_level_views.tcl > $(CHECKS_BUILD)/trial/tcu_slice.log 2>&1 \
+		|| { tail -5 $(CHECKS_BUILD)/trial/tcu_slice.log; exit 1; }
+	env FLOW_HOME=$(CHECKS_FLOW_HOME) VIEWS_DB=$(CHECKS_TRIAL_TOP_DB) VIEWS_OUT=$(CHECKS_BUILD)/trial/tcu \
+		VIEWS_LIBS=$(CHECKS_SLICE_VIEWS)/tcu_slice_slow.lib \
+		openroad -no_init -no_splash -threads 1 -exit scripts/write_level_views.tcl > $(CHECKS_BUILD)/trial/tcu.log 2>&1 \
+		|| { tail -5 $(CHECKS_BUILD)/trial/tcu.log; exit 1; }

@@ -1,0 +1,313 @@
+# One sta session on the sign-off outputs of a level (slice, top) or of both
+# joined (flat): every mode at every corner, with clock arrivals in function
+# mode. Results go to LEVELS_RESULTS as tab-separated tables.
+# Run: LEVELS_SESSION=slice|top|flat LEVELS_RESULTS=... sta -exit THIS
+set session $::env(LEVELS_SESSION)
+set results $::env(LEVELS_RESULTS)
+set slice_out $::env(LEVELS_SLICE_OUT)
+set top_out $::env(LEVELS_TOP_OUT)
+set views $::env(LEVELS_SLICE_VIEWS)
+set ideal [expr { [info exists ::env(LEVELS_IDEAL_CLOCKS)] && $::env(LEVELS_IDEAL_CLOCKS) }]
+set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corners {SS TT FF}
+set views_corner {SS slow TT typical FF fast}
+file mkdir $results
+file delete -force $results/timing.tsv $results/clocks.tsv
+sta::set_thread_count $::env(LEVELS_THREADS)
+
+# INPUTS
+set netlists {}
+set spefs {}
+if { $session in {slice flat} } {
+  lappend netlists $slice_out/layout/final.v
+  foreach corner $corners {
+    lappend spefs $slice_out/parasitics/$corner.spef
+  }
+}
+if { $session in {top flat} } {
+  lappend netlists $top_out/layout/final.v
+  foreach corner $corners {
+    lappend spefs $top_out/parasitics/$corner.spef
+  }
+}
+set design [dict get {slice tcu_slice top tcu flat tcu} $session]
+set sdc_prefix [dict get {slice constraints/tcu_slice top constraints/tcu flat constraints/tcu} $session]
+set modes [dict create func ${sdc_prefix}_func.sdc shift ${sdc_prefix}_shift.sdc]
+set inputs [concat $netlists $spefs [dict values $modes]]
+if { $session eq "top" } {
+  foreach corner $corners {
+    lappend inputs $views/tcu_slice_[dict get $views_corner $corner].lib
+  }
+}
+set missing {}
+foreach file $inputs {
+  if { ![file readable $file] } {
+    lappend missing $file
+  }
+}
+if { $missing ne {} } {
+  puts "timing_levels $session: cannot run, missing input:"
+  foreach file $missing {
+    puts "  $file"
+  }
+  exit 1
+}
+
+# LIBRARIES
+# The kit's clock gate gives its falling arc a condition on ENA and SE. With
+# SE held at 1 (shift) the condition is constant, the timer then drops the
+# arc without condition, and no rising clock edge passes the gate. The copies
+# under the results folder lose that condition, as sign-off's own do.
+suppress_msg 1111 1140 1212
+set families {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SEQ_220123.lib SIMPLE_211120.lib.gz}
+file mkdir $results/liberty
+set corner_libraries {}
+foreach corner $corners {
+  set libraries {}
+  foreach vt {L R SL} {
+    foreach family $families {
+      lassign [split $family _] name tail
+      set library $platform/asap7sc7p5t_${name}_${vt}VT_${corner}_nldm_$tail
+      if { $name eq "SEQ" } {
+        set stream [open $library]
+        set text [read $stream]
+        close $stream
+        regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+        set library $results/liberty/[file tail $library]
+        set stream [open $library w]
+        puts -nonewline $stream $text
+        close $stream
+      }
+      lappend libraries $library
+    }
+  }
+  # The SRAMs have a typical view only.
+  lappend libraries $platform/fakeram_256x128.lib $platform/fakeram7_256x32.lib
+  if { $session eq "top" } {
+    lappend libraries $views/tcu_slice_[dict get $views_corner $corner].lib
+  }
+  dict set corner_libraries $corner $libraries
+}
+# The slow corner goes first, so that the design links to it.
+foreach corner $corners {
+  foreach library [dict get $corner_libraries $corner] {
+    read_liberty $library
+  }
+}
+
+# NETLISTS
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+link_design $design
+set slices {}
+if { $session eq "flat" } {
+  set slices [lsort [lmap cell [get_cells -filter "ref_name == tcu_slice" *] { get_full_name $cell }]]
+  if { [llength $slices] != 8 } {
+    puts "timing_levels flat: cannot run, [llength $slices] instances of tcu_slice in the top netlist, not 8"
+    exit 1
+  }
+  if { [get_cells -quiet [lindex $slices 0]/*] eq {} } {
+    puts "timing_levels flat: cannot run, [lindex $slices 0] has no contents after linking"
+    exit 1
+  }
+}
+
+# PARASITICS
+# One set a corner, the top's and a copy of the slice's at each instance
+foreach corner $corners {
+  if { $session in {top flat} } {
+    read_spef -name $corner $top_out/parasitics/$corner.spef
+  }
+  if { $session eq "slice" } {
+    read_spef -name $corner $slice_out/parasitics/$corner.spef
+  }
+  foreach instance $slices {
+    read_spef -name $corner -path $instance $slice_out/parasitics/$corner.spef
+  }
+}
+set incomplete 0
+foreach corner $corners {
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $corner
+  set annotation [sta::redirect_string_end]
+  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  puts "parasitics at $corner: $unannotated drivers without parasitics, $partial partly without"
+  incr incomplete [expr { $unannotated + $partial }]
+}
+if { $incomplete } {
+  puts "timing_levels $session: cannot run, the parasitics do not cover the netlist"
+  exit 1
+}
+
+# MODES AND SCENES
+# Scenes bind to a mode when they are defined, and constraints go to the
+# mode of the command scene, so the modes are made empty, then the scenes,
+# then each mode's SDC is read with one of its own scenes current.
+set empty $results/empty.sdc
+close [open $empty w]
+dict for {mode sdc} $modes {
+  read_sdc -mode $mode $empty
+}
+dict for {mode sdc} $modes {
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner] -spef $corner
+  }
+}
+if { !$ideal } {
+  set clock_tree_built 1
+}
+set picoseconds [expr { [sta::time_ui_sta 1.0] * 1e12 }]
+set periods {}
+dict for {mode sdc} $modes {
+  sta::set_cmd_scene [sta::find_scene ${mode}_SS]
+  # The port budget helper refuses a second delay on a port that already has
+  # one with a reference pin. It keeps one list for the session, and each
+  # mode has constraints of its own, so the list is emptied between modes.
+  if { [info exists ::clock_arrival::referenced] } {
+    set ::clock_arrival::referenced {}
+  }
+  read_sdc -mode $mode $sdc
+  if { $mode eq "func" } {
+    foreach clock [all_clocks] {
+      dict set periods [get_name $clock] [expr { [get_property $clock period] * $picoseconds }]
+    }
+  }
+  if { !$ideal } {
+    set_propagated_clock [all_clocks]
+  }
+  # The top's SDC names no SRAM, so the flat session adds the slice's derate
+  # of their typical-only views.
+  if { $session eq "flat" } {
+    set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+    set_timing_derate -early -cell_delay 0.90 $memories
+    set_timing_derate -late -cell_delay 1.10 $memories
+  }
+}
+
+# TIMING
+proc level_of { pin } {
+  global slices session
+  set name [get_full_name $pin]
+  foreach instance $slices {
+    if { [string first $instance/ $name] == 0 } {
+      return $instance
+    }
+  }
+  return [expr { $session eq "flat" ? "top" : $session }]
+}
+
+set table [open $results/timing.tsv w]
+puts $table [join {mode corner setup_wns_ps setup_tns_ps setup_failing hold_wns_ps hold_tns_ps hold_failing setup_path hold_path} \t]
+dict for {mode sdc} $modes {
+  foreach corner $corners {
+    set scene ${mode}_$corner
+    puts "timing $scene"
+    set row [list $mode $corner]
+    set worst_paths {}
+    foreach side {max min} {
+      set failing [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set tns 0.0
+      foreach path $failing {
+        set tns [expr { $tns + [get_property $path slack] }]
+      }
+      set count [llength $failing]
+      set worst [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack]
+      if { $worst eq {} } {
+        lappend row NA [format %.1f [expr { $tns * $picoseconds }]] $count
+        lappend worst_paths "no path"
+        continue
+      }
+      set path [lindex $worst 0]
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      lappend row [format %.1f [expr { [get_property $path slack] * $picoseconds }]] \
+        [format %.1f [expr { $tns * $picoseconds }]] $count
+      lappend worst_paths "[get_full_name $start] ([level_of $start]) to [get_full_name $end] ([level_of $end])"
+    }
+    puts $table [join [concat $row $worst_paths] \t]
+  }
+}
+close $table
+
+# CLOCK ARRIVALS
+# The arrival of the rising clock edge at a pin, midway between early and
+# late, for each function-mode scene: {scene {clock picoseconds}}
+proc arrivals { pin } {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (func_\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> scene clock] } {
+        dict lappend found [list $scene $clock] [expr { [$path arrival] * 1e12 }]
+      }
+    }
+    $paths finish
+  }
+  set middle {}
+  dict for {key times} $found {
+    dict set middle {*}$key [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
+  }
+  return $middle
+}
+
+# {part kind scene clock} -> arrivals, where part is top or a slice instance
+set groups {}
+proc gather { pins part kind } {
+  upvar groups groups
+  foreach pin $pins {
+    dict for {scene clocks} [arrivals $pin] {
+      dict for {clock time} $clocks {
+        dict lappend groups [list $part $kind $scene $clock] $time
+      }
+    }
+  }
+}
+
+# Registers are the edge-triggered flops. The slice's abstract has timing
+# checks on its clock pin, so the timer counts it as a register, and it is
+# kept apart like the SRAM clock pins.
+set registers {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if { [get_property [$pin instance] ref_name] ne "tcu_slice" } {
+    lappend registers $pin
+  }
+}
+set memories [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == input && name == clk"]
+if { $session eq "flat" } {
+  set parts {}
+  foreach pin $registers {
+    dict lappend parts [level_of $pin] $pin
+  }
+  dict for {part pins} $parts {
+    gather $pins $part register
+  }
+  set parts {}
+  foreach pin $memories {
+    dict lappend parts [level_of $pin] $pin
+  }
+  dict for {part pins} $parts {
+    gather $pins $part sram
+  }
+} else {
+  gather $registers $session register
+  gather $memories $session sram
+}
+if { $session eq "top" } {
+  gather [get_pins -quiet -of_objects [get_cells -filter "ref_name == tcu_slice" *] -filter "name == clk"] top slice_pin
+}
+
+set table [open $results/clocks.tsv w]
+puts $table [join {part kind corner clock period_ps pins min_ps max_ps mean_ps} \t]
+dict for {key times} $groups {
+  lassign $key part kind scene clock
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  puts $table [join [list $part $kind [string map {func_ {}} $scene] $clock [format %.1f [dict get $periods $clock]] [llength $times] \
+    [format %.1f [tcl::mathfunc::min {*}$times]] [format %.1f [tcl::mathfunc::max {*}$times]] [format %.1f $mean]] \t]
+}
+close $table
+puts "timing_levels $session: results in $results"
