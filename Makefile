@@ -47,11 +47,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_RECORD ?=
+
 signoff-slice: sram-views slice-final
-	signoff run signoff/tcu_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/tcu_slice
+	signoff run signoff/tcu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tcu_slice
 
 signoff-top: sram-views top-final
-	signoff run signoff/tcu.toml -j $(SIGNOFF_JOBS) --out build/signoff/tcu
+	signoff run signoff/tcu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tcu
 
 help:
 	@echo "make ci          checks that CI runs (bench, slice flow to global placement, early sign-off, floorplan)"

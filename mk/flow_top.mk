@@ -207,3 +207,30 @@ top-check-floorplan: top-place top-place-eco
 power-sources: $(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY)
 	POWER_DB=$(TOP_RESULTS)/base/2_floorplan.odb POWER_SOURCES=signoff/tcu_power.toml \
 		openroad -no_init -threads 1 -exit scripts/power_sources.tcl
+
+# HAND-OFF VIEWS
+# What a chip team takes: for each level the GDS, the routed netlist, its
+# SPEF, the SDC of each mode, and the abstract LEF and a Liberty view for
+# each corner (the slice's are those the top was built with).
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: top-final
+	mkdir -p $(HANDOFF)/tcu $(HANDOFF)/tcu_slice
+	sed -E '/set_driving_cell/ s/\[all_inputs\]/[all_inputs -no_clocks]/' $(TOP_BASE_SDC) > $(HANDOFF)/tcu/tcu_handoff.sdc
+	for corner in slow typical fast; do \
+		FLOW_HOME=$(TOP_FLOW_HOME) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/tcu HANDOFF_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+		HANDOFF_DB=$(TOP_RESULTS)/base/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/base/6_final.spef \
+			openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/handoff_views.tcl \
+			> $(HANDOFF)/tcu/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/tcu/views_$$corner.log; exit 1; }; \
+	done
+	cp $(TOP_RESULTS)/base/6_final.gds $(HANDOFF)/tcu/tcu.gds
+	cp $(TOP_RESULTS)/base/6_final.v $(HANDOFF)/tcu/tcu.v
+	cp $(TOP_RESULTS)/base/6_final.spef $(HANDOFF)/tcu/tcu.spef
+	cp $(TOP_CONSTRAINTS)/tcu_func.sdc $(TOP_CONSTRAINTS)/tcu_shift.sdc $(HANDOFF)/tcu/
+	cp $(TOP_SLICE_RESULTS)/6_final.gds $(HANDOFF)/tcu_slice/tcu_slice.gds
+	cp $(TOP_SLICE_RESULTS)/6_final.v $(HANDOFF)/tcu_slice/tcu_slice.v
+	cp $(TOP_SLICE_RESULTS)/6_final.spef $(HANDOFF)/tcu_slice/tcu_slice.spef
+	cp $(TOP_SLICE_VIEWS)/tcu_slice.lef $(TOP_SLICE_VIEWS)/tcu_slice_*.lib $(HANDOFF)/tcu_slice/
+	cp $(TOP_CONSTRAINTS)/tcu_slice_func.sdc $(TOP_CONSTRAINTS)/tcu_slice_shift.sdc $(HANDOFF)/tcu_slice/
+	ls -l $(HANDOFF)/tcu $(HANDOFF)/tcu_slice

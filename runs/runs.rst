@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is a run that decided something. Timing is at the SS corner with
-3% setup uncertainty and 5% derates (10% on the SRAMs), ideal clocks and
-placement parasitics. Hold is at FF with ideal clocks. Overflow is of global
-routing where it was run. No run has reached routing yet, so DRC counts are
-not available.
+3% setup uncertainty and 5% derates (10% on the SRAMs). Up to placement the
+clocks are ideal and the parasitics estimated; rows that reached routing give
+sign-off's figures on extracted parasitics with the clock tree. Hold is at
+FF. Overflow is of global routing where it was run. DRC is sign-off's count
+of judged markers.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +65,30 @@ not available.
      - not run
      - not run
      - 918.5 x 283.8 um, 49,514 cells
+   * - slice, first clock tree and route (:doc:`slice_cts`, :doc:`slice_route`)
+     - 8a474e0
+     - GDS, full sign-off run
+     - +10.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - core 101.9 x 254.6 um, 59.9%, 47,401 cells
+   * - top, spine of 104 rows (:doc:`top_route`)
+     - 9801781 (slice after its tree)
+     - global route, stopped
+     - -38.0 after the tree
+     - -1,694
+     - +10.0
+     - 382,840
+     - not run
+     - 936.7 x 289.4 um
+   * - slice, signed off (:doc:`slice_route`)
+     - ce85c99 (RTL), 7a74dbc (flow)
+     - GDS, full sign-off run: SIGNOFF PASS
+     - +10.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - core 102.0 x 254.9 um, 60.1%, 48,404 cells

@@ -38,3 +38,11 @@ write_timing_model -library_name tcu_slice_$corner $abstract/tcu_slice_$corner.l
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $abstract/tcu_slice.lef
 }
+
+# INSERTION DELAY
+# The top balances its registers against the slice's own mean clock
+# arrival, in ps at this corner.
+set ::clock_tree_built 1
+set insertion [open $abstract/tcu_slice_$corner.insertion w]
+puts $insertion [format %.1f [mean_clock_arrival clk]]
+close $insertion

@@ -81,6 +81,7 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/tcu/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/tcu_flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 

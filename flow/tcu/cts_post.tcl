@@ -7,14 +7,68 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SLICE CLOCK PINS
-# The tree builder takes each slice's insertion delay from its view and
-# clocks the slice pins that much ahead of the top's registers.
-set register_mean [mean_clock_arrival clk slow]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tcu_slice" *] -filter "name == clk"] {
+# SLICE CLOCK BALANCE
+# The tree builder balances the top's registers against the latest slice
+# only, and the slices near the centre come out up to 200 ps early. Each
+# slice's clock pin gets a chain of buffers that brings its own registers
+# to the top's mean: the pin's arrival plus the slice's mean insertion from
+# its view.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set views [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]]
+set file [open $views/tcu_slice_slow.insertion]
+set slice_mean [string trim [read $file]]
+close $file
+set chain_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_BUFFER)]
+set buffer_delay 22.0
+
+proc slice_pin_arrival { inst } {
+  set pin [get_pins [$inst getName]/clk]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  puts [format "%s %.1f ps, register mean %.1f ps" [get_full_name $pin] \
-    [sta::time_sta_ui [dict get $arrivals clk slow]] $register_mean]
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+proc add_chain { inst count master } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set name [string map {[ _ ] _ . _} [$inst getName]]
+  set existing [llength [lsearch -all -glob [lmap i [$block getInsts] { $i getName }] "${name}_clock_delay_*"]]
+  $iterm disconnect
+  for { set i 0 } { $i < $count } { incr i } {
+    set index [expr { $existing + $i }]
+    set buffer [odb::dbInst_create $block $master "${name}_clock_delay_$index"]
+    $buffer setLocation [expr { round($x) }] [expr { round($y) - (3 + $i) * $dbu }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_clock_delay_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+}
+
+set slices [lsort [lmap inst [$block getInsts] { expr { [[$inst getMaster] getName] eq "tcu_slice" ? $inst : [continue] } }]]
+for { set round 0 } { $round < 2 } { incr round } {
+  set register_mean [mean_clock_arrival clk slow]
+  foreach inst $slices {
+    set deficit [expr { $register_mean - $slice_mean - [slice_pin_arrival $inst] }]
+    set count [expr { int(round($deficit / $buffer_delay)) }]
+    if { $count > 0 } {
+      add_chain $inst $count $chain_master
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+set register_mean [mean_clock_arrival clk slow]
+foreach inst $slices {
+  set arrival [slice_pin_arrival $inst]
+  puts [format "%s/clk %.1f ps; its registers at %.1f ps, top register mean %.1f ps" \
+    [$inst getName] $arrival [expr { $arrival + $slice_mean }] $register_mean]
 }
 
 # TIMING REPAIR

@@ -1,0 +1,18 @@
+name,figure,value
+tcu_slice,bench_dense_end_ns,9796.4
+tcu_slice,bench_dense_start_ns,3116.6
+tcu_slice,bench_merge_cycles,2.08
+tcu_slice,bench_pair_cycles,8
+tcu_slice,bench_tile_pair_cycles,8.19
+tcu_slice,cell_area_um2,6740.17
+tcu_slice,core_area_um2,25999.3
+tcu_slice,die_area_um2,27580.4
+tcu_slice,excepted_endpoints,0
+tcu_slice,exceptions,3
+tcu_slice,hold_slack_ns,0.009985
+tcu_slice,period_ns,0.943
+tcu_slice,power_mw,15.7582
+tcu_slice,setup_slack_ns,0.010863
+tcu_slice,synth_cells,38351
+tcu_slice,timed_endpoints,30802
+tcu_slice,wire_length_um,273564

@@ -1,0 +1,55 @@
+Top clock tree and global route
+===============================
+
+The top goes from placement through the tree to global routing with
+``make top-grt``. These runs took the slice's views from slice databases
+that were not final (after its tree, then its first routed database), to
+find the top's own problems before the final slice was ready.
+
+Scan enable
+-----------
+
+The first global route stopped at once::
+
+   [WARNING GRT-0281] Net scan_en has a large fanout of 5572 terminals.
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (631, 51) usage=65535 limit=3300
+
+The top was synthesized and placed with the function SDC, which holds
+``scan_en`` at 0, so repair never buffered its fan-out. The top now uses the
+flow SDC (``scan_en`` free) from synthesis on, as the slice does.
+
+Spine height
+------------
+
+With the scan enable buffered, the spine of 104 rows (28 um) did not route.
+After the tree, setup was at -38 ps (out stage data registers, the load bus
+to slice 0, the core reset to the slices), but global routing overflowed by
+382,840 edges and was still in its extra iterations after 25 minutes::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1842154        716093           38.87%            54 /  2 / 158423
+   M4             1652073        612860           37.10%            29 /  2 / 89274
+   Total          9191611       2232092           24.28%            104 / 47 / 382840
+
+Most of the overflow lay from x = 200 to 700 um, that is between the
+quarter points and the centre, and the router had pushed the broadcast
+nets (``slice_par_data``) over the slices, where only M7 is free and it runs
+north-south. Between a quarter point and the centre the broadcast to two or
+three slices, their readout words and the load bus run side by side, over
+1,000 wires, against about 1,300 horizontal tracks of M2, M4 and M6 in
+28 um after the router's derating. We made the spine 148 rows (40 um). The
+unit's aspect becomes 936.7 x 301.3 um (3.11:1), within the floorplan
+check's 3.1 to 3.3.
+
+Slice clock balance
+-------------------
+
+The tree builder takes each slice's insertion delay from its view, but it
+balances the top's registers against the latest slice only. With the spine
+of 148 rows the top's registers came out at a mean of 753 ps at SS, slices 0
+and 7 were clocked at 452 and 444 ps, and slices 3 and 4 at 250 ps, so the
+centre slices' registers ran about 190 ps ahead of the top's. Setup repair
+after the tree stalled at -46 ps on paths into the centre slices. The hook
+after the tree (``flow/tcu/cts_post.tcl``) now adds a chain of clock buffers
+ahead of each slice whose registers would come early, from the slice's mean
+insertion that the abstract step writes beside the views.
