@@ -1,16 +1,18 @@
 Integration notes
 =================
 
-The TCU is delivered to the NPU as one hard macro of about 880 x 280 µm in
+The TCU is delivered to the NPU as one hard macro of 937 x 301 µm in
 ASAP7. It contains eight copies of the slice and the top logic, routes
 signals on M1 to M7 and has its supply pins on M7. Two revisions are
 delivered, the base revision and the ECO revision, which differ only in the
 place of the output bus and in the port budgets. The ports, registers, resets
 and tile sequence are given in the interface specification.
 
-The design is not yet routed or signed off. The views listed below do not
-exist yet, and the sizes and positions in this note are those of the
-specification. The sections will be completed as the flow reaches them.
+The slice is routed and signed off. The unit is not yet routed or signed
+off, so its views below are not yet delivered; ``make handoff`` collects
+them once the top's flow has finished. The slice's views (GDS, abstract LEF,
+Liberty for SS, TT and FF, netlist, SPEF and SDC) exist, and the top is
+built with them.
 
 Hand-off views
 --------------

@@ -506,20 +506,19 @@ between them. The spine runs below them across the full width.
      - derivation
      - value
    * - width
-     - 8 x 99.2 + 7 x 12
-     - about 880 µm
+     - 8 x 106.3 + 7 x 12 + edges
+     - 937 µm
    * - height
-     - 248 + 28 (spine)
-     - about 280 µm
+     - 259.4 + 40 (spine of 148 rows) + edges
+     - 301 µm
    * - aspect ratio
-     - 880 / 280
-     - 3.1 : 1
+     - 937 / 301
+     - 3.11 : 1
 
 The slices own M1 to M6 and the top's only layer above them, M7, is vertical.
 Every horizontal wire of the top therefore runs in the spine, and its height
-is set by the horizontal tracks (M2, M4, M6) and not by its cells. At the
-slice's mean cell size the top's cells need about 2,500 µm², about a tenth of
-the spine's area. The busiest cross-section is just west of the centre.
+is set by the horizontal tracks (M2, M4, M6) and by the wiring of its own
+cells. The busiest cross-section is just west of the centre.
 
 .. list-table::
    :header-rows: 1
@@ -545,10 +544,13 @@ the spine's area. The busiest cross-section is just west of the centre.
      - about 580
 
 A spine of 28 µm has 583 M4 tracks (48 nm pitch) and 437 M6 tracks (64 nm
-pitch). The long wires and the reserved tracks take about 57% of these 1,020
-tracks, and M2 with the remaining M4 and M6 tracks serves the spine's own
-cells. East of the centre the output bus (146 wires) takes the place of the
-reserve in the base revision.
+pitch), and the long wires with the reserve take about 57% of them. The
+top's own cells, however, are about 45,000 after synthesis (the requantizer
+is half of them), not the 15,000 first estimated, and they gather around the
+centre, where the buses meet the requantizer. With a spine of 28 µm global
+routing overflowed there (see the run records), so the spine is 148 rows
+(40 µm) and the top is placed at a density of 0.40. East of the centre the
+output bus (146 wires) takes the place of the reserve in the base revision.
 
 The parent and load pins enter at the centre, around ``clk``, parent to the
 west and load to the east. The broadcast registers sit at the centre and at

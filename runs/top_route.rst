@@ -53,3 +53,28 @@ after the tree stalled at -46 ps on paths into the centre slices. The hook
 after the tree (``flow/tcu/cts_post.tcl``) now adds a chain of clock buffers
 ahead of each slice whose registers would come early, from the slice's mean
 insertion that the abstract step writes beside the views.
+
+With the buffer chains the slices' registers came within 13 ps of the top's
+mean (772 ps at SS). That mean is long: the top's tree must reach the ends of
+a 937 um die and then match the slices' own 296 ps. Setup after the tree was
+at -76 ps, almost all of it in the requantizer's first stage, where an 8 x 8
+byte product (about 780 ps of logic) meets up to 120 ps of skew between the
+launching readout register and the product register::
+
+   855.1  855.1   clock network delay (propagated)   u_readout/word_data[72]
+   734.3 1677.3   clock network delay (propagated)   u_requant/gen_lane[2].partial[47]
+          -91.7   slack (VIOLATED)
+
+Placement density
+-----------------
+
+The spine of 148 rows cut the overflow of the first global routing pass from
+382,840 to 74,531 edges, but the router still needed its extra iterations,
+and about 16,000 of the overflow lay within 50 um of the centre (x 450 to
+550 um), in the wiring of the requantizer, the readout and the broadcast.
+The centre's placement region held only 5,134 cells at 30%, so the region was
+not the cause, and the spine as a whole is about a fifth full. We placed the
+top at a density of 0.40 in place of 0.60 to spread the centre's logic. Setup
+repair after the tree then stalled at -137 ps on the requantizer, so the top
+flow now bounds setup repair after the tree at 300 iterations and skips the
+repair on global routes; the requantizer's stage needs an RTL change.

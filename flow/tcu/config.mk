@@ -56,7 +56,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The multipliers of the requantizer and the buses meet around the centre;
+# at a density of 0.60 global routing overflowed there, in a spine that is
+# a fifth full.
+export PLACE_DENSITY = 0.40
 # The spine has routing to spare, and routability inflation made the
 # placer diverge around the regions.
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -84,7 +87,16 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
+export TOP_SETUP_REPAIR_ITERATIONS = 300
 
 # ROUTING
+# Repair on the global routes would again stall on the requantizer's
+# multiply stage after the tree, so it is left out here.
+export SKIP_INCREMENTAL_REPAIR = 1
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/tcu/fastroute.tcl
+# Global routing still overflows around the centre after its extra
+# iterations; the congestion is left to the detailed router, and the
+# routed result is judged by sign-off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 SLICE_GDS ?= $(PROJECT_ROOT)/build/flow/tcu_slice/results/6_final.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)

@@ -28,17 +28,16 @@ proc slice_pin_arrival { inst } {
   return [sta::time_sta_ui [dict get $arrivals clk slow]]
 }
 
-proc add_chain { inst count master } {
+proc add_chain { inst count master round } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set iterm [$inst findITerm clk]
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
-  set name [string map {[ _ ] _ . _} [$inst getName]]
-  set existing [llength [lsearch -all -glob [lmap i [$block getInsts] { $i getName }] "${name}_clock_delay_*"]]
+  set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
   $iterm disconnect
   for { set i 0 } { $i < $count } { incr i } {
-    set index [expr { $existing + $i }]
+    set index ${round}_$i
     set buffer [odb::dbInst_create $block $master "${name}_clock_delay_$index"]
     $buffer setLocation [expr { round($x) }] [expr { round($y) - (3 + $i) * $dbu }]
     $buffer setPlacementStatus PLACED
@@ -57,7 +56,7 @@ for { set round 0 } { $round < 2 } { incr round } {
     set deficit [expr { $register_mean - $slice_mean - [slice_pin_arrival $inst] }]
     set count [expr { int(round($deficit / $buffer_delay)) }]
     if { $count > 0 } {
-      add_chain $inst $count $chain_master
+      add_chain $inst $count $chain_master $round
     }
   }
   global_connect
@@ -72,7 +71,10 @@ foreach inst $slices {
 }
 
 # TIMING REPAIR
-repair_timing_helper
+# Setup repair gets a bounded number of moves: it stalls on the
+# requantizer's multiply stage, which needs more than sizing and buffering.
+repair_timing_helper -setup -max_iterations $::env(TOP_SETUP_REPAIR_ITERATIONS)
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
