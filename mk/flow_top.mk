@@ -115,7 +115,7 @@ $(TOP_KEYS)/place-base.$(TOP_PLACE_KEY_base): | $(TOP_KEYS)/floorplan.$(TOP_FLOO
 # own GDS merged in.
 TOP_CTS_FILES := flow/tcu/cts_pre.tcl flow/tcu/cts_post.tcl constraints/tcu_flow.sdc
 TOP_CTS_KEY := $(call top_key,$(TOP_CTS_FILES),CLOCK TREE,$(TOP_PLACE_KEY_base))
-TOP_GRT_KEY := $(call top_key,flow/tcu/fastroute.tcl,ROUTING,$(TOP_CTS_KEY))
+TOP_GRT_KEY := $(call top_key,flow/tcu/grt_pre.tcl,ROUTING,$(TOP_CTS_KEY))
 TOP_DRT_KEY := $(call top_key,,ROUTING,route $(TOP_GRT_KEY))
 TOP_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_DRT_KEY))
 

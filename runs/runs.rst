@@ -92,3 +92,21 @@ of judged markers.
      - 0
      - 0
      - core 102.0 x 254.9 um, 60.1%, 48,404 cells
+   * - top, spine of 148 rows, density 0.60 (:doc:`top_route`)
+     - 1cf908e (signed-off slice's views)
+     - global route, stopped in its extra iterations
+     - -75.6 after the tree
+     - -1,514
+     - +9.7
+     - 74,531 before the extra iterations
+     - not run
+     - 937.4 x 301.6 um, 51,697 cells
+   * - top, density 0.40 (:doc:`top_route`)
+     - f7957df
+     - global route
+     - -141.7 after the tree
+     - not read
+     - +9.5
+     - 50,882 after the extra iterations
+     - not run
+     - 937.4 x 301.6 um, 51,800 cells

@@ -78,3 +78,42 @@ top at a density of 0.40 in place of 0.60 to spread the centre's logic. Setup
 repair after the tree then stalled at -137 ps on the requantizer, so the top
 flow now bounds setup repair after the tree at 300 iterations and skips the
 repair on global routes; the requantizer's stage needs an RTL change.
+
+Clock net rules and the last global route
+-----------------------------------------
+
+Global routing at a density of 0.40 kept restarting its extra iterations:
+after each round with overflow left it dropped the double-spacing rule of
+one clock net and began again (``GRT-0273 Disabled NDR (to reduce
+congestion) for net: delaynet_5_clk``), and the tree left such a rule on 29
+nets. A hook before global routing (``flow/tcu/grt_pre.tcl``) now takes the
+rules off, and the route then ran one round of 10 extra iterations in 13
+minutes (commit f7957df with that hook)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2135253        731230           34.25%            10 /  1 / 27592
+   M4             1935919        638468           32.98%             9 /  1 / 16508
+   M6             1139692        337896           29.65%             8 /  0 / 5134
+   Total         10777970       2344576           21.75%            32 / 11 / 50882
+
+Of the overflow in the report, 60% lies within 100 um of the centre (x 450
+to 550 um) and 25% around the west quarter point (x 250 to 350 um), over the
+whole height of the spine. With congestion allowed in its first pass, the
+stage still stopped in its incremental pass after power recovery, which
+does not allow congestion (``GRT-0116``). The top is therefore not routed.
+
+What we take from these runs, for the next ones:
+
+- The horizontal demand at the centre and the west quarter point exceeds the
+  spine's tracks after the router's 25% derating, even at 40 um and a
+  density of 0.40. The estimate of the specification counted the long buses
+  (about 580 wires) but not the wiring of 45,000 top cells, half of them in
+  the requantizer, which sits where the buses meet.
+- Next steps, in order: a lower derating set before global routing (the
+  platform's derating is read at floorplan, so it goes into
+  ``grt_pre.tcl``), the requantizer spread east of the centre or split over
+  two places, and a taller spine within the aspect band (3.1:1 is the floor
+  at 40 um).
+- The requantizer's byte-product stage misses setup by 142 ps after the
+  tree and needs an RTL change, which the freeze allows with this record as
+  its reason.

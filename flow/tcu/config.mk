@@ -93,10 +93,10 @@ export TOP_SETUP_REPAIR_ITERATIONS = 300
 # Repair on the global routes would again stall on the requantizer's
 # multiply stage after the tree, so it is left out here.
 export SKIP_INCREMENTAL_REPAIR = 1
-export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/tcu/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tcu/grt_pre.tcl
 # Global routing still overflows around the centre after its extra
-# iterations; the congestion is left to the detailed router, and the
-# routed result is judged by sign-off.
+# iterations. Congestion is allowed in the first pass so that its report is
+# written, but the stage's later incremental pass stops on it (GRT-0116).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 SLICE_GDS ?= $(PROJECT_ROOT)/build/flow/tcu_slice/results/6_final.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)

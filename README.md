@@ -7,36 +7,76 @@ ASAP7 at 1.06 GHz (943 ps). It is built as eight copies of one hardened slice
 (`tcu_slice`, 7 SRAMs each) in a row, and a top level (`tcu`) in a spine
 along their south edge: 56 SRAMs in all.
 
-![Placed slice, commit 016518d](runs/img/slice_place.png)
+![Routed slice of the sign-off run on commit db17ac8](runs/img/slice_route.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees,
-routing, GDS and a full sign-off run are the next work. The specification is
-in `doc/` (start at `doc/specification.rst` and `doc/interface.rst`).
+The slice is **signed off**: the whole `signoff run` of `tcu_slice` gave
+SIGNOFF PASS on the sources of commit db17ac8 (slice RTL of ce85c99), and its
+figures are recorded in `runs/signoff.csv`. The unit is **not signed off**.
+The top is placed and has its clock tree, with the slice's views, but it
+is not yet routed: global routing still overflows around the centre of the
+spine, where the requantizer's logic meets the buses, and setup misses by
+142 ps after the tree in the requantizer's byte products
+(`runs/top_route.rst`). The top therefore has no GDS and no full sign-off
+run yet.
+
+The RTL is frozen at commit 269124b. From there on every RTL change names,
+in its commit, the report, review finding or failing test that calls for it.
+
+The specification is in `doc/` (start at `doc/specification.rst` and
+`doc/interface.rst`). Open items are in `signoff/pending`.
 
 ## Targets and measured figures
 
-Timing figures are at the SS corner with 3% uncertainty, 5% derates and
-ideal clocks, from placement (no clock tree, no extraction). SRAM timing
-rests on the kit's typical-only views, so every figure is an estimate.
+Timing is sign-off's, on extracted parasitics with the clock trees, at SS for
+setup and at FF for hold, with 3% setup uncertainty, 8 ps hold uncertainty
+and 5% derates. SRAM timing and power rest on the kit's typical-only views,
+so every figure that touches an SRAM is an estimate.
 
-| target | limit | measured | run, commit |
-| --- | --- | --- | --- |
-| slice setup at placement | WNS >= -47 ps | +17.1 ps, TNS 0 | runs/slice_place.rst, 016518d |
-| top setup at placement | WNS >= -47 ps | -22.8 ps, TNS -260 ps | runs/top_place.rst, c655a4e |
-| ECO trial: output paths at 472/425/472 ps | slack >= 0 | `out_ready` -39.6 ps, `out_data` -6.8 ps (missed) | runs/top_eco_trial.rst, c655a4e |
-| throughput, `FIGURE pair_cycles` | <= 8.0 | 8.16 on every slice (missed) | runs/bench.rst, 016518d |
-| slice cells (estimate) | about 27,000 | 37,843 placed, MULTIPLIERS 32 | runs/slice_multipliers.rst, runs/slice_place.rst |
-| top cells (estimate) | about 15,000 | 44,282 synthesized | runs/top_place.rst, c655a4e |
-| slice utilization | 54% | 56.5% placed | runs/slice_place.rst, 016518d |
-| slice aspect | 1:2.5 | 101.9 x 254.6 um core (1:2.50) | runs/slice_place.rst, 016518d |
-| unit aspect, channels | about 3.2:1, <= 12 um | 3.24:1, 11.95 um | runs/top_place.rst, c655a4e |
-| SLVT share of slice cells | <= 25% | 10.5% | runs/slice_place.rst, 016518d |
-| bench at both levels | pass | 11 of 11 runs pass | CI of f227fb8 |
-| mutants | 26/30, 14/20 | slice 30/30, 19/20; top 27/30, 17/20 | runs/bench.rst, CI of f227fb8 |
+| target | limit | `tcu_slice` | `tcu` | run |
+| --- | --- | --- | --- | --- |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +10.9 ps | -141.7 ps after the tree (estimate) | runs/slice_route.rst, runs/top_route.rst |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +10.0 ps | +9.5 ps after the tree (estimate) | same |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.38 ns | not routed | runs/slice_route.rst |
+| base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports 519 ps, met | set in the SDC, not yet timed on a routed top | constraints/ |
+| SLVT share | <= 25% of cells | 9.0% | 19.1% (10.1% over the unit) | make check-slvt, top after the tree |
+| slice utilization | 54% | 60.1% (missed) | | make check-floorplan-targets |
+| slice aspect | 1:2.5 | 102.0 x 254.9 um core (1:2.499) | | same |
+| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um | | 937.4 x 301.6 um (3.11:1), 11.93 to 11.94 um | same |
+| static IR drop | 1.0% slice + 2.0% top | 0.45% | not run | runs/slice_route.rst |
+| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC | not routed | runs/slice_route.rst |
+| scan chains | 8 per slice, 4 at top | 8 of 896 or 897 flops, shift simulation passes | 12 chains (8 through the slices, 7,168 to 7,176 flops; 4 of the top), shift simulation passes on the placed top | make check-scan-shift |
+| throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
+| cells (estimate) | about 27,000 / 15,000 | 48,404 placed (38,351 synthesized) | 51,800 after the tree | runs/signoff.csv |
+| coverage | 90% of lines and branches | 100%, 99.0% | 100%, 99.4% | CI |
+| mutants | 26/30, 14/20 | 30/30, 19/20 | 27/30, 17/20 | CI |
+| four-state reset | no unknown control output | passes | passes | make check-reset-sim |
 
-Not yet run: clock trees, routing, GDS, a full `signoff run` at either
-level, power, IR drop, the scan shift simulation, the four-state reset
-simulation, flat timing and coverage.
+## Sign-off
+
+`signoff` is the installed sign-off command, and only SIGNOFF PASS counts as
+signed off. `make signoff` rebuilds both levels from the sources to GDS, runs
+the command at each level and then the project's own checks, and fails at
+the end if any step failed. It takes hours. `SIGNOFF_RECORD=--record`
+renews `runs/signoff.csv`.
+
+The project's own checks cover what the command does not measure:
+
+| check | command | what it holds |
+| --- | --- | --- |
+| scan shift | `make check-scan-shift` | every chain of both levels flushed at 100 MHz on the gate netlists, length against the netlist |
+| reset | `make check-reset-sim` | four-state Icarus runs of both levels: no control output unknown after a 40 ns reset |
+| scan inputs | `make check-slice-scan-inputs` | the slice structure behind the top's function-mode false path on the slices' scan inputs |
+| layout targets | `make check-slvt check-floorplan-targets` | SLVT share, slice utilization and aspect, unit aspect, channels |
+| clocks | `make check-clocks` | skew, insertion delay and the SRAM clock advance, at each level and flat |
+| IR split | `make check-ir-split` | slice drop within 1% and top drop within 2% of the supply |
+| flat timing | `make check-flat-timing` | the top with eight routed slices in one `sta` session, every mode and corner |
+
+On the final slice and the top after its tree, `check-slvt` passes and
+`check-floorplan-targets` misses only the slice's utilization (60.1% against
+the 54% that sized the core; scan, the tree and hold buffers came after).
+Both scan shift simulations and the reset simulation pass. `check-clocks`,
+`check-ir-split` and `check-flat-timing` need the top's sign-off outputs and
+have not run. Each open item is a row of `signoff/pending`.
 
 ## Layout of the repository
 
@@ -47,39 +87,45 @@ simulation, flat timing and coverage.
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/cases/` | bench cases written by the model |
 | `tests/models/` | own simulation models of kit cells and SRAMs, for own runs |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `tests/sim/` | benches of the scan shift and reset simulations |
+| `constraints/` | SDC by level and mode (`func`, `shift`) and for the flow |
 | `flow/` | OpenROAD-flow-scripts configurations and own Tcl |
-| `scripts/` | own checks of floorplan and scan |
-| `signoff/` | sign-off configurations and locked limits |
+| `scripts/` | own checks, and generators of sign-off inputs |
+| `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | runs table and run records |
+| `runs/` | runs table, run records, recorded sign-off figures, pictures |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`, default
 `/opt/orfs/flow`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
-Verilog and Python 3.11. Only SIGNOFF PASS from `signoff` counts as signed
-off.
+Verilog 13, KLayout and Python 3.11.
 
 ## Use
 
-`build/` holds every result; it may be a link to a cache folder.
+`build/` holds every result; it may be a link to a cache folder. Every flow
+stage is keyed on the content of its inputs, so `make` restarts from the
+first stage whose inputs changed.
 
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: what CI runs (below) |
 | `make sim` | the bench's runs with own models |
-| `make sim-params` | directed and random runs at `MULTIPLIERS` 16, 24 and 32 |
+| `make sim-queue` | the workload at pair queue depths of 4 and 64, for the throughput figure |
 | `make cases` / `make model-test` | regenerate the cases, check the model |
-| `make slice-place` | slice flow through placement |
-| `make top-place` / `make top-place-eco` | top flow through placement, base and ECO pins |
+| `make slice-final` | slice flow to the routed database and GDS |
+| `make top-final` | top flow to the routed database and GDS, with the slice's views |
+| `make handoff` | the views of both levels in `build/handoff` |
+| `make signoff` | both levels to GDS, the sign-off command and the own checks |
+| `make own-checks` | the own layout, clock, IR and flat timing checks |
 
 The test command is `make ci`. It runs `signoff run --only
-lock,design,bench,mutants` at both levels, the slice flow through global
-placement (which stops on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply), `signoff run
+lock,design,bench,mutants,coverage` at both levels, the four-state reset
+simulation, the slice flow through global placement (which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply), the scan input structure check, `signoff run
 --early` at both levels, and the floorplan and scan check of the placed
-slice. On a clean clone it took about 19 minutes on 8 cores (commit
-c67ff0a), most of it in the two mutant checks and global placement.
+slice. On a clean clone it took 21 minutes on 8 cores (commit 1cf908e), most
+of it in the two mutant checks and global placement.
