@@ -40,10 +40,37 @@ every slice, and the largest is printed.
      - 2.14
      - 2.08
 
-The goal of 8.0 is still missed by 0.16 cycles a pair on every slice, and
-stands in ``signoff/pending``. At 16, 24 and 32 multipliers (``make
-sim-params``, outside the signed-off bench) the directed and random runs
-passed on the RTL of commit 85c78ef; they were not repeated on 016518d.
+At 016518d the goal of 8.0 was missed by 0.16. The review of the
+throughput change (rows T1 and T2 of the design review) showed two causes.
+The window from the first beat of pass 1 to that of pass 8 moves with the
+work held in the slices' queues at its two edges, and the 11-entry pair
+queue ran dry for 6 cycles at one pass boundary of the dense tile. The
+queue now covers 96 cycles (12 entries, commit ce85c99), and the window runs
+from the middle beat of pass 5 to that of pass 8 (commit 65d99a9), where
+both edges see the same queued work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, window
+     - ``pair_cycles``
+   * - 11 entries, old window
+     - 8.16
+   * - 12 entries, old window
+     - 8.15
+   * - 12 entries, new window
+     - 8.00
+   * - 4 entries, new window (``make sim-queue``)
+     - 8.69
+   * - 64 entries, new window (``make sim-queue``)
+     - 8.00
+
+A reading below 8.0 fails the run, since no slice can beat its MAC. The
+window loses its meaning only if the queue is too deep to fill within the
+dense tile (128 entries read 7.10, which that check turns into a failure).
+At 16, 24 and 32 multipliers (``make sim-params``, outside the signed-off
+bench) the directed and random runs passed on the RTL of commit 85c78ef;
+they were not repeated since.
 
 Mutants
 -------

@@ -115,3 +115,33 @@ Utilization is 60.1% against the 54% that sized the core: scan flops, the
 tree and 7,700 hold buffers came after the core was sized from the
 synthesized area. Most of the hold buffers are on scan paths between clock
 gate branches (:doc:`slice_cts`).
+
+Clock arrivals of the signed-off slice, from the project's own ``sta``
+session on sign-off's netlist and parasitics (``make checks-sta-slice``,
+which agrees with sign-off's slack to 0.1 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers: min / mean / max (ps)
+     - SRAM clock pins: mean (ps)
+     - SRAM advance (ps)
+   * - SS
+     - 223.9 / 327.8 / 377.7
+     - 237.8
+     - 90.0
+   * - TT
+     - 162.5 / 242.3 / 279.2
+     - 176.5
+     - 65.8
+   * - FF
+     - 128.6 / 195.1 / 224.7
+     - 143.0
+     - 52.1
+
+The registers spread over 154 ps at SS, against the 10% of the period
+(94 ps) that ``make check-clocks`` holds a level to. The spread lies between
+the ungated branches and those behind the 52 clock gates; sign-off's own
+clocks check, which holds the registers on port paths to 30 ps of the mean,
+passes.

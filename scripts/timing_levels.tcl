@@ -129,10 +129,30 @@ foreach corner $corners {
 set incomplete 0
 foreach corner $corners {
   sta::redirect_string_begin
-  report_parasitic_annotation -name $corner
+  report_parasitic_annotation -name $corner -report_unannotated
   set annotation [sta::redirect_string_end]
-  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  # Outputs that drive nothing (the tree's dummy loads) need no parasitics.
+  set unannotated 0
+  set in_list 0
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^Found \d+ unannotated drivers} $line] } {
+      set in_list 1
+      continue
+    }
+    if { [regexp {^Found} $line] } {
+      set in_list 0
+      continue
+    }
+    set name [string trim $line]
+    if { !$in_list || $name eq {} } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if { $net ne {} && ([llength [get_pins -quiet -of_objects $net]] > 1 || [get_ports -quiet -of_objects $net] ne {}) } {
+      incr unannotated
+    }
+  }
   puts "parasitics at $corner: $unannotated drivers without parasitics, $partial partly without"
   incr incomplete [expr { $unannotated + $partial }]
 }
