@@ -117,3 +117,15 @@ What we take from these runs, for the next ones:
 - The requantizer's byte-product stage misses setup by 142 ps after the
   tree and needs an RTL change, which the freeze allows with this record as
   its reason.
+
+A trial outside the flow, on the same database after the tree, with the
+rules taken off and the layers derated 10% in place of 25% before global
+routing (10 extra iterations, 8 minutes), cut the overflow to 11,850
+edges::
+
+   M2             2515058        711677           28.30%             9 /  0 / 5919
+   M4             2171510        649153           29.89%             8 /  1 / 3972
+   Total         12762998       2223889           17.42%            26 /  9 / 11850
+
+The lower derating is not yet part of the flow, and no detailed routing has
+been tried on it.
