@@ -32,6 +32,41 @@ module tcu_requant (
     end
   end
 
+  // INPUT STAGE
+  // The readout word is taken into the requantizer first, so that the
+  // wire from the readout's gather register and the byte products of
+  // stage 1 fall in different cycles. The next tile's first beat comes
+  // only after the whole load phase that follows readout, long after the
+  // last word has passed stage 1, so the added cycle never meets a change
+  // of the coefficients (asserted below).
+  logic         word_valid;
+  logic [127:0] word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      word_valid <= 1'b0;
+    else
+      word_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid)
+      word <= in_data;
+  end
+
+`ifndef SYNTHESIS
+  // New coefficients reach the factor registers one cycle after the load,
+  // so no word may be in the input stage at the load, or arrive in the
+  // cycle after it.
+  logic loaded;
+
+  always_ff @(posedge clk) begin
+    loaded <= rst_n && config_load;
+    if (rst_n && ((config_load && (in_valid || word_valid)) || (loaded && in_valid)))
+      $error("tcu_requant: coefficients loaded while a word is ahead of stage 1");
+  end
+`endif
+
   // COEFFICIENTS OF THE NEXT WORD
   // Words come in group order, so the scales and shifts of the next group
   // are selected a cycle ahead and the multipliers start from registers.
@@ -40,7 +75,7 @@ module tcu_requant (
   logic [3:0][15:0] factor;
   logic [3:0][5:0]  amount;
 
-  assign group_next = group + {1'b0, in_valid};
+  assign group_next = group + {1'b0, word_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -74,7 +109,7 @@ module tcu_requant (
       valid4 <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      valid1 <= in_valid;
+      valid1 <= word_valid;
       valid2 <= valid1;
       valid3 <= valid2;
       valid4 <= valid3;
@@ -83,7 +118,7 @@ module tcu_requant (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid)
+    if (word_valid)
       group1 <= group;
     if (valid1)
       group2 <= group1;
@@ -99,7 +134,7 @@ module tcu_requant (
   for (genvar i = 0; i < 4; i++) begin : gen_lane
     logic [31:0] accumulator;
 
-    assign accumulator = in_data[32*i +: 32];
+    assign accumulator = word[32*i +: 32];
 
     // STAGE 1: BYTE PRODUCTS
     // Accumulator byte k times scale byte j has the weight 2^(8k+8j). Only
@@ -122,7 +157,7 @@ module tcu_requant (
     end
 
     always_ff @(posedge clk) begin
-      if (in_valid) begin
+      if (word_valid) begin
         partial <= product;
         top_partial <= top_product;
         amount1 <= amount[i];
