@@ -57,12 +57,16 @@ module tcu_requant (
 `ifndef SYNTHESIS
   // New coefficients reach the factor registers one cycle after the load,
   // so no word may be in the input stage at the load, or arrive in the
-  // cycle after it.
+  // cycle after it. The check starts with the first reset, since the
+  // state before it is arbitrary.
+  logic checking = 1'b0;
   logic loaded;
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
     loaded <= rst_n && config_load;
-    if (rst_n && ((config_load && (in_valid || word_valid)) || (loaded && in_valid)))
+    if (checking && rst_n && ((config_load && (in_valid || word_valid)) || (loaded && in_valid)))
       $error("tcu_requant: coefficients loaded while a word is ahead of stage 1");
   end
 `endif
