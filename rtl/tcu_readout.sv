@@ -146,7 +146,10 @@ module tcu_readout #(
 
   // GATHER
   // Only one slice answers in a cycle, so the words are merged by OR, first
-  // at each quarter point and then at the centre.
+  // at each quarter point and then at the centre. A quarter's register
+  // holds zero in a cycle without an answer, so the centre merges the two
+  // by OR alone: the gather's valid bits select no data bit and enable no
+  // data register, and reach only the valid chain.
   logic [1:0]          gather_valid;
   logic [1:0][127:0]   gather_data;
   logic [1:0][127:0]   gather_next;
@@ -171,13 +174,8 @@ module tcu_readout #(
   end
 
   always_ff @(posedge clk) begin
-    if (|slice_rd_data_valid[3:0])
-      gather_data[0] <= gather_next[0];
-    if (|slice_rd_data_valid[7:4])
-      gather_data[1] <= gather_next[1];
-    if (|gather_valid)
-      word_data <= (gather_valid[0] ? gather_data[0] : 128'd0)
-                 | (gather_valid[1] ? gather_data[1] : 128'd0);
+    gather_data <= gather_next;
+    word_data <= gather_data[0] | gather_data[1];
   end
 
 endmodule

@@ -35,7 +35,10 @@ module tcu_requant (
   // INPUT STAGE
   // The readout word is taken into the requantizer first, so that the
   // wire from the readout's gather register and the byte products of
-  // stage 1 fall in different cycles. The next tile's first beat comes
+  // stage 1 fall in different cycles. The lanes never stall, so the data
+  // registers of the input stage and of stages 1 to 4 load every cycle and
+  // only the valid bits tell a word; the readout word is zero between
+  // words, so idle stages hold zero. The next tile's first beat comes
   // only after the whole load phase that follows readout, long after the
   // last word has passed stage 1, so the added cycle never meets a change
   // of the coefficients (asserted below).
@@ -50,8 +53,7 @@ module tcu_requant (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid)
-      word <= in_data;
+    word <= in_data;
   end
 
 `ifndef SYNTHESIS
@@ -161,11 +163,9 @@ module tcu_requant (
     end
 
     always_ff @(posedge clk) begin
-      if (word_valid) begin
-        partial <= product;
-        top_partial <= top_product;
-        amount1 <= amount[i];
-      end
+      partial <= product;
+      top_partial <= top_product;
+      amount1 <= amount[i];
     end
 
     // STAGE 2: CARRY-SAVE SUM AND LOWER HALF
@@ -200,13 +200,11 @@ module tcu_requant (
     assign lower = {1'b0, sum2[23:0]} + {1'b0, carry2[23:0]};
 
     always_ff @(posedge clk) begin
-      if (valid1) begin
-        lower2 <= lower[23:0];
-        lower_carry2 <= lower[24];
-        upper_sum2 <= sum2[47:24];
-        upper_carry2 <= carry2[47:24];
-        amount2 <= amount1;
-      end
+      lower2 <= lower[23:0];
+      lower_carry2 <= lower[24];
+      upper_sum2 <= sum2[47:24];
+      upper_carry2 <= carry2[47:24];
+      amount2 <= amount1;
     end
 
     // STAGE 3: UPPER HALF
@@ -214,10 +212,8 @@ module tcu_requant (
     logic [5:0]  amount3;
 
     always_ff @(posedge clk) begin
-      if (valid2) begin
-        product3 <= {upper_sum2 + upper_carry2 + {23'd0, lower_carry2}, lower2};
-        amount3 <= amount2;
-      end
+      product3 <= {upper_sum2 + upper_carry2 + {23'd0, lower_carry2}, lower2};
+      amount3 <= amount2;
     end
 
     // STAGE 4: SHIFT BY WHOLE BYTES
@@ -237,11 +233,9 @@ module tcu_requant (
     assign below = ~({48{1'b1}} << {bytes, 3'd0}) >> 8;
 
     always_ff @(posedge clk) begin
-      if (valid3) begin
-        coarse4 <= coarse;
-        sticky4 <= |(product3 & below);
-        bits4 <= amount3[2:0];
-      end
+      coarse4 <= coarse;
+      sticky4 <= |(product3 & below);
+      bits4 <= amount3[2:0];
     end
 
     // STAGE 5: SHIFT BY BITS, ROUND AND SATURATE
