@@ -1,5 +1,5 @@
 name,figure,value
-tcu_slice,bench_dense_end_ns,9796.4
+tcu_slice,bench_dense_end_ns,9797.3
 tcu_slice,bench_dense_start_ns,3116.6
 tcu_slice,bench_merge_cycles,2.08
 tcu_slice,bench_pair_cycles,8
@@ -11,7 +11,7 @@ tcu_slice,excepted_endpoints,0
 tcu_slice,exceptions,3
 tcu_slice,hold_slack_ns,0.009985
 tcu_slice,period_ns,0.943
-tcu_slice,power_mw,15.7582
+tcu_slice,power_mw,15.7581
 tcu_slice,setup_slack_ns,0.010863
 tcu_slice,synth_cells,38351
 tcu_slice,timed_endpoints,30802
