@@ -90,7 +90,8 @@ TOP_FLOW_SDC := $(TOP_CONSTRAINTS)/tcu_flow.sdc
 TOP_ECO_SDC := $(TOP_CONSTRAINTS)/tcu_eco_func.sdc
 TOP_FLOORPLAN_FILES := flow/tcu/floorplan.tcl flow/tcu/pins.tcl flow/tcu/pdn.tcl flow/tcu/reserve.tcl \
 	flow/tcu/scan_swap.tcl flow/scripts/top_die_area.tcl flow/scripts/edge_pins.tcl flow/scripts/scan_replace.tcl
-TOP_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/tcu/join_regions.tcl \
+TOP_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/tcu/post_global_place.tcl flow/tcu/place_repair.tcl flow/tcu/join_regions.tcl \
+	flow/tcu/release_regions.tcl \
 	flow/tcu/post_place_repair.tcl
 TOP_ECO_FILES := flow/scripts/top_eco_trial.tcl flow/tcu/pins.tcl flow/tcu/join_regions.tcl $(TOP_ECO_SDC)
 TOP_REPORT_FILES := flow/scripts/top_report.tcl

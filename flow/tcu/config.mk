@@ -39,13 +39,27 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
 # The die follows from the slice abstract: one row of eight slices with
-# 12 um channels over a spine of 148 rows (40 um). A spine of 104 rows
+# 12 um channels over a spine of 222 rows (60 um). The spine's height is set
+# by its horizontal tracks (M2, M4, M6): spines of 104 and 148 rows
 # overflowed global routing between the centre and the quarter points,
-# where the broadcast, load and readout buses run side by side.
-export TOP_SPINE_ROWS = 148
-TOP_AREA := $(shell tclsh $(FLOW_SCRIPTS)/top_die_area.tcl $(SLICE_VIEWS)/tcu_slice.lef $(TOP_SPINE_ROWS) 2>/dev/null)
+# where the broadcast, load and readout buses run beside the requantizer
+# (runs/top_route.rst). The spine runs 35 um past the row of slices at each
+# end, which keeps the unit's aspect at about 3.13:1 with the taller spine.
+export TOP_SPINE_ROWS = 222
+export TOP_END_MARGIN = 35
+TOP_AREA := $(shell tclsh $(FLOW_SCRIPTS)/top_die_area.tcl $(SLICE_VIEWS)/tcu_slice.lef $(TOP_SPINE_ROWS) $(TOP_END_MARGIN) 2>/dev/null)
 export DIE_AREA = $(wordlist 1,4,$(TOP_AREA))
 export CORE_AREA = $(wordlist 5,8,$(TOP_AREA))
+# Extent of the centre region west and east of the die's centre, half
+# width of the quarter regions, and length of the requantizer's band east
+# of the centre region (0: no band), in um. The band holds the
+# requantizer's 3,100 um2 at about a third of its area. The centre region
+# reaches farther west, over the parent pins: at 45 um either way, a global
+# route of the placement overflowed by 5,500 edges at x 425 to 475 um.
+export TOP_CENTRE_WEST ?= 80
+export TOP_CENTRE_EAST ?= 45
+export TOP_QUARTER_HALF_WIDTH ?= 30
+export TOP_REQUANT_WIDTH ?= 150
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tcu/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tcu/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -66,13 +80,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 # The top's own chains: three on clk, one on ring_clk. Chains 0 to 7 run
 # through the slices in the RTL.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/tcu/post_global_place.tcl
 export SCAN_CHAINS = 8:clk 9:clk 10:clk 11:ring_clk
 export SCAN_SYNC_FIRST_STAGES = *stage1*
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/tcu/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/tcu/join_regions.tcl
-# The placement optimizer after legalization moves cells out of their
-# regions.
+# The placement optimizer after legalization stays off: it moved cells out
+# of the places that the regions had held them in.
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/tcu/post_place_repair.tcl
 
@@ -94,6 +108,8 @@ export TOP_SETUP_REPAIR_ITERATIONS = 300
 # multiply stage after the tree, so it is left out here.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tcu/grt_pre.tcl
+# Derating of every routing layer for global routing, set by that hook
+export TOP_GRT_ADJUSTMENT ?= 0.10
 # Global routing still overflows around the centre after its extra
 # iterations. Congestion is allowed in the first pass so that its report is
 # written, but the stage's later incremental pass stops on it (GRT-0116).

@@ -94,7 +94,7 @@ source [file join [file dirname [info script]] pins.tcl]
 # requests and the gather) sit at that half's quarter point. The ring node
 # sits at the west end, by the ring and scan inputs, and ring_out leaves
 # from its register at the east end. Other cells stay out of the regions
-# in global placement; buffers added later join the region they land in.
+# in global placement, and all regions are released after it.
 set spine_bottom [$core yMin]
 
 proc add_region { name instances x_low x_high } {
@@ -182,7 +182,8 @@ foreach inst [$block getInsts] {
     lappend ring_out $inst
   } elseif { [string match u_ring_node/* $name] || [string match u_ring_reset/* $name] } {
     lappend ring_node $inst
-  } elseif { [string match u_out_stage/* $name] } {
+  } elseif { [string match u_out_stage/* $name] || [string match u_parent_broadcast/u_skid/* $name] \
+    || [string match u_load_dist/u_skid/* $name] } {
     lappend centre $inst
   } elseif { [is_register $inst] } {
     set reached {}
@@ -253,13 +254,55 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The rest of the units that meet at the centre pins (the parent broadcast,
+# the load distribution, the readout's schedule and the tile sequencer)
+# joins the centre too, but for their quarter registers. Left outside, this
+# logic piled up against the region's west edge, where a global route of
+# the placement overflowed by 6,000 edges within 25 um.
+foreach inst $centre {
+  set in_centre($inst) 1
+}
+foreach inst [$block getInsts] {
+  if { [info exists in_quarter($inst)] || [info exists in_centre($inst)] || [$inst getGroup] ne "NULL" } {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  foreach unit {u_parent_broadcast u_load_dist u_readout u_tile_ctrl} {
+    if { [string match $unit/* $name] } {
+      lappend centre $inst
+      break
+    }
+  }
+}
+
 # Quarter points: the middle of each half's four slices
 foreach half {0 1} {
   set low [[[lindex $slices [expr { 4 * $half }] 1] getBBox] xMin]
   set high [[[lindex $slices [expr { 4 * $half + 3 }] 1] getBBox] xMax]
   set middle [expr { ($low + $high) / 2 }]
-  add_region quarter$half $quarter($half) [expr { $middle - 30 * $dbu }] [expr { $middle + 30 * $dbu }]
+  add_region quarter$half $quarter($half) [expr { $middle - $::env(TOP_QUARTER_HALF_WIDTH) * $dbu }] \
+    [expr { $middle + $::env(TOP_QUARTER_HALF_WIDTH) * $dbu }]
 }
-add_region centre $centre [expr { $centre_x - 35 * $dbu }] [expr { $centre_x + 35 * $dbu }]
+set centre_west [expr { $::env(TOP_CENTRE_WEST) * $dbu }]
+set centre_east [expr { $::env(TOP_CENTRE_EAST) * $dbu }]
+add_region centre $centre [expr { $centre_x - $centre_west }] [expr { $centre_x + $centre_east }]
+
+# REQUANTIZER
+# The requantizer has half of the spine's logic. Left free, it stays out of
+# the centre region that it talks to and spreads on both sides of it, and
+# its lanes' paths then wander over more than a millimetre of wire. It sits
+# in a band of its own from the east edge of the centre region, toward the
+# output pins of the base revision, TOP_REQUANT_WIDTH um long (0: no band).
+if { $::env(TOP_REQUANT_WIDTH) > 0 } {
+  set requant {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if { [string match u_requant/* $name] && [$inst getGroup] eq "NULL" } {
+      lappend requant $inst
+    }
+  }
+  add_region requant $requant [expr { $centre_x + $centre_east }] \
+    [expr { $centre_x + $centre_east + $::env(TOP_REQUANT_WIDTH) * $dbu }]
+}
 add_region ring_node $ring_node [$core xMin] [expr { [$core xMin] + 40 * $dbu }]
 add_region ring_out $ring_out [expr { [$core xMax] - 20 * $dbu }] [$core xMax]

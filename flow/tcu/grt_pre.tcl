@@ -10,3 +10,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 943 "Non-default rules taken off $cleared nets."
+
+# The platform derates every routing layer by 25%, set at the floorplan.
+# The spine's horizontal tracks are the limit of the top, and in a trial on
+# the database after the tree a derating of 10% in place of 25% cut global
+# routing's overflow from 50,882 to 11,850 edges (runs/top_route.rst); the
+# router's own pin-access and via estimates stay.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(TOP_GRT_ADJUSTMENT)
+utl::info FLW 944 "Layers derated by $::env(TOP_GRT_ADJUSTMENT) for global routing."
