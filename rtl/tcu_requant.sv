@@ -76,10 +76,14 @@ module tcu_requant (
   // COEFFICIENTS OF THE NEXT WORD
   // Words come in group order, so the scales and shifts of the next group
   // are selected a cycle ahead and the multipliers start from registers.
-  logic [1:0]       group;
-  logic [1:0]       group_next;
-  logic [3:0][15:0] factor;
-  logic [3:0][5:0]  amount;
+  // Each lane holds its factor in four copies, one for each accumulator
+  // byte's products, so that a factor bit drives eight gates rather than
+  // 32. The copies are marked keep, because synthesis would otherwise merge
+  // them.
+  logic [1:0]            group;
+  logic [1:0]            group_next;
+  logic [3:0][3:0][15:0] factor;
+  logic [3:0][5:0]       amount;
 
   assign group_next = group + {1'b0, word_valid};
 
@@ -90,9 +94,11 @@ module tcu_requant (
       group <= group_next;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      factor[i] <= scale[{group_next, 2'(i)}];
+      for (int k = 0; k < 4; k++)
+        factor[i][k] <= scale[{group_next, 2'(i)}];
       amount[i] <= shift[{group_next, 2'(i)}];
     end
   end
@@ -153,12 +159,12 @@ module tcu_requant (
     logic [2:0][1:0][15:0] product;
 
     for (genvar j = 0; j < 2; j++) begin : gen_top
-      assign top_product[j] = $signed(accumulator[31:24]) * $signed({1'b0, factor[i][8*j +: 8]});
+      assign top_product[j] = $signed(accumulator[31:24]) * $signed({1'b0, factor[i][3][8*j +: 8]});
     end
 
     for (genvar k = 0; k < 3; k++) begin : gen_byte
       for (genvar j = 0; j < 2; j++) begin : gen_scale
-        assign product[k][j] = {8'd0, accumulator[8*k +: 8]} * {8'd0, factor[i][8*j +: 8]};
+        assign product[k][j] = {8'd0, accumulator[8*k +: 8]} * {8'd0, factor[i][k][8*j +: 8]};
       end
     end
 
