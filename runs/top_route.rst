@@ -129,3 +129,79 @@ edges::
 
 The lower derating is not yet part of the flow, and no detailed routing has
 been tried on it.
+
+Spine of 222 rows and the requantizer's band
+--------------------------------------------
+
+These runs placed the top on views of the slice's placed database (commit
+e3371a4 and later sources), in folders of their own, and judged each
+placement by a global route of it before the tree
+(``flow/scripts/top_grt_probe.tcl``: nets of more than 1,000 pins left out,
+layers derated 10%, 10 extra iterations).
+
+- Spine of 148 rows, density 0.28, wider centre and quarter regions:
+  global placement diverged (``GPL-0998``, reverted at an overflow of
+  0.112), and the probe left 6 edges of overflow. Setup at placement read
+  -264 ps: the requantizer's lanes were spread so thin that a byte product
+  from ``u_requant/word[73]`` ran over 1,039 um of wire through 12
+  buffers.
+- The same with the requantizer's lanes split into two bands beside the
+  centre region: global placement diverged further (overflow 0.193), and
+  the detailed placer failed (``DPL-0017``).
+- Spine of 222 rows (60 um), 35 um of spine past the slices at each end
+  (die 1007.36 x 321.57 um, aspect 3.133), density 0.40: the probe routed
+  with no overflow::
+
+     M2             3979801       1022704           25.70%             0 /  0 /  0
+     M4             3432145        868654           25.31%             0 /  0 /  0
+     M6             2329206        425372           18.26%             0 /  0 /  0
+     Total         20118548       2893807           14.38%             0 /  0 /  0
+
+  Setup at placement read -872 ps, because the requantizer, kept out of
+  the centre region that it talks to, had spread on both sides of it: the
+  worst byte product ran over 1,783 um of wire between registers 31 um
+  apart.
+
+The flow now takes the spine of 222 rows with its end margins, and the
+requantizer gets a band of its own, 150 um from the east edge of the centre
+region, which it fills to about a third. In that run the detailed placer
+failed on the band (``DPL-0017`` on a cell in its middle, although no 10 um
+square of the band was filled over 49%), while the same database with the
+regions removed legalized with at most 2.7 um of displacement. The regions
+now guide global placement and its repair only, and are released before
+detailed placement (``flow/tcu/release_regions.tcl``).
+
+With the band, the worst path at placement moved to the readout's gather
+(``u_readout/gather_valid[1]`` to ``word_data[37]``, -452 ps), where the
+valid bits selected and enabled all 128 bits of the centre word, and the
+setup repair after placement held at that slack for over 600 iterations.
+The RTL change of commit 3cf8105 removes those selects and enables, and
+the repairs after placement are now bounded at 300 iterations.
+
+Last run of this session
+------------------------
+
+The RTL of commit e71bfa4 (factor copies, gather without selects, input
+stage of the requantizer) on the configuration of commit 86625a9 with the
+centre region reaching 80 um west and 45 um east:
+
+- placement: setup -586 ps at SS on placement estimates, 55,887 cells;
+  a route of the placement (probe, 10% derating) overflowed by 26,564
+  edges in all, and global routing after the tree in the flow likewise
+  ended with congestion and stopped on ``GRT-0116``;
+- after the tree: setup -663 ps, hold +10.0 ps (FF, flow's estimate).
+
+The worst paths are no longer the requantizer's. They run from the
+``out_ready`` pin (x 674 um) to the output stage's registers (x 538 um)
+through a chain of 16 repair buffers that runs west to x 94 um and back,
+1,311 um of wire between pins 153 um apart; no load of the net lies west
+of x 420 um. The same wandering was seen with the regions kept through
+repair and with them released after global placement, so the regions are
+not its cause. Its cause is not yet found; the next step is to read the
+buffers' positions as repair_design and repair_timing insert them, stage
+by stage, on this net.
+
+The earlier placement of this session with the centre region at 45 um
+either way overflowed by 5,521 edges at x 425 to 475 um, and setup at
+placement was -212 ps, led by the requantizer's factor fan-out, which the
+factor copies of commit e71bfa4 address.
