@@ -186,9 +186,9 @@ stage of the requantizer) on the configuration of commit 86625a9 with the
 centre region reaching 80 um west and 45 um east:
 
 - placement: setup -586 ps at SS on placement estimates, 55,887 cells;
-  a route of the placement (probe, 10% derating) overflowed by 26,564
-  edges in all, and global routing after the tree in the flow likewise
-  ended with congestion and stopped on ``GRT-0116``;
+  a route of the placement (probe, 10% derating) overflowed by 29,186
+  edges, and global routing after the tree in the flow overflowed by
+  26,564 and stopped on ``GRT-0116``;
 - after the tree: setup -663 ps, hold +10.0 ps (FF, flow's estimate).
 
 The worst paths are no longer the requantizer's. They run from the

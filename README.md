@@ -7,17 +7,17 @@ ASAP7 at 1.06 GHz (943 ps). It is built as eight copies of one hardened slice
 (`tcu_slice`, 7 SRAMs each) in a row, and a top level (`tcu`) in a spine
 along their south edge: 56 SRAMs in all.
 
-![Routed slice of the sign-off run on commit db17ac8](runs/img/slice_route.png)
+![Routed slice (picture of the sign-off run on commit db17ac8; the rebuild of 3cf8105 gave the same figures)](runs/img/slice_route.png)
 
 The slice is **signed off**: the whole `signoff run` of `tcu_slice` gave
-SIGNOFF PASS on the sources of commit db17ac8 (slice RTL of ce85c99), and its
-figures are recorded in `runs/signoff.csv`. The unit is **not signed off**.
-The top is placed and has its clock tree, with the slice's views, but it
-is not yet routed: global routing still overflows around the centre of the
-spine, where the requantizer's logic meets the buses, and setup misses by
-142 ps after the tree in the requantizer's byte products
-(`runs/top_route.rst`). The top therefore has no GDS and no full sign-off
-run yet.
+SIGNOFF PASS on the sources of commit 3cf8105 (slice RTL of ce85c99, rebuilt
+from an empty build folder), and its figures are recorded in
+`runs/signoff.csv`. The unit is **not signed off**. The top is placed and
+has its clock tree, with the slice's views, but it is not routed: on the
+spine of 60 um (die 1007.4 x 321.6 um), global routing after the tree
+overflows by 26,564 edges and stops, and setup after the tree misses by
+663 ps on the output stage's `out_ready` fan-out (`runs/top_route.rst`,
+commit e71bfa4). The top therefore has no GDS and no full sign-off run yet.
 
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
@@ -34,19 +34,19 @@ so every figure that touches an SRAM is an estimate.
 
 | target | limit | `tcu_slice` | `tcu` | run |
 | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +10.9 ps | -141.7 ps after the tree (estimate) | runs/slice_route.rst, runs/top_route.rst |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +10.0 ps | +9.5 ps after the tree (estimate) | same |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +10.9 ps | -663 ps after the tree (estimate, e71bfa4) | runs/slice_route.rst, runs/top_route.rst |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +10.0 ps | +10.0 ps after the tree (flow estimate, e71bfa4) | same |
 | ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.38 ns | not routed | runs/slice_route.rst |
 | base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports 519 ps, met | set in the SDC, not yet timed on a routed top | constraints/ |
-| SLVT share | <= 25% of cells | 9.0% | 19.1% (10.1% over the unit) | make check-slvt, top after the tree |
+| SLVT share | <= 25% of cells | 9.0% | 19.1% (10.1% over the unit) | make check-slvt, top after the tree of f7957df (not rerun since) |
 | slice utilization | 54% | 60.1% (missed) | | make check-floorplan-targets |
 | slice aspect | 1:2.5 | 102.0 x 254.9 um core (1:2.499) | | same |
-| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um | | 937.4 x 301.6 um (3.11:1), 11.93 to 11.94 um | same |
+| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um | | 1007.4 x 321.6 um (3.13:1), 11.93 to 11.94 um | top placement of e71bfa4 |
 | static IR drop | 1.0% slice + 2.0% top | 0.45% | not run | runs/slice_route.rst |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC | not routed | runs/slice_route.rst |
-| scan chains | 8 per slice, 4 at top | 8 of 896 or 897 flops, shift simulation passes | 12 chains (8 through the slices, 7,168 to 7,176 flops; 4 of the top), shift simulation passes on the placed top | make check-scan-shift |
+| scan chains | 8 per slice, 4 at top | 8 of 896 or 897 flops, shift simulation passes | 12 chains (8 through the slices, 7,168 to 7,176 flops; 4 of the top), shift simulation passes on the placed top of f7957df (not rerun since) | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 48,404 placed (38,351 synthesized) | 51,800 after the tree | runs/signoff.csv |
+| cells (estimate) | about 27,000 / 15,000 | 48,404 placed (38,351 synthesized) | 55,887 placed (e71bfa4) | runs/signoff.csv |
 | coverage | 90% of lines and branches | 100%, 99.0% | 100%, 99.4% | CI |
 | mutants | 26/30, 14/20 | 30/30, 19/20 | 27/30, 17/20 | CI |
 | four-state reset | no unknown control output | passes | passes | make check-reset-sim |
