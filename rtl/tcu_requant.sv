@@ -94,13 +94,15 @@ module tcu_requant (
       group <= group_next;
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      for (int k = 0; k < 4; k++)
+  for (genvar i = 0; i < 4; i++) begin : gen_coefficients
+    for (genvar k = 0; k < 4; k++) begin : gen_copy
+      (* keep *)
+      always_ff @(posedge clk)
         factor[i][k] <= scale[{group_next, 2'(i)}];
-      amount[i] <= shift[{group_next, 2'(i)}];
     end
+
+    always_ff @(posedge clk)
+      amount[i] <= shift[{group_next, 2'(i)}];
   end
 
   // STAGE CONTROL
