@@ -205,3 +205,44 @@ The earlier placement of this session with the centre region at 45 um
 either way overflowed by 5,521 edges at x 425 to 475 um, and setup at
 placement was -212 ps, led by the requantizer's factor fan-out, which the
 factor copies of commit e71bfa4 address.
+
+Buffers of the timing-driven placer
+-----------------------------------
+
+The wandering chains had one cause: the timing-driven global placer. In
+its first timing iteration (overflow 0.63) it buffers the design, and by
+default it keeps those buffers (``keep resizer changes at: 1`` in the
+log). They are new instances that belong to no placement region, so the
+placer kept them out of every region. In the database after global
+placement of commit e71bfa4, 1,387 of its 6,177 buffers (``place*``) lay
+more than 30 um east or west of every pin of their nets. The load enable
+of the output register, driven at x 475 um with its four loads near
+x 538 um, ran through buffers at x 306, 94 and 93 um: the 16-buffer chain
+of the worst path. The repairs after placement kept these buffers and
+added their own around them.
+
+``GPL_KEEP_OVERFLOW = 0`` keeps no buffers from the placer, which then
+only weights nets by timing, and the repair after global placement buffers
+the nets where their pins are. Three placements of the RTL of commit
+0511aed, each with that setting, judged as before by a global route of the
+placement (10% derating, nets of more than 1,000 pins left out):
+
+==========================  ========  ==========  ==========  ========
+regions                     cells     setup WNS   setup TNS   overflow
+==========================  ========  ==========  ==========  ========
+centre -80/+45, band 150    47,916    -195.2 ps   -4,866 ps   1
+centre +-35, band 150       46,703    0.0 ps      0 ps        8
+centre +-35, no band        46,035    -3.0 ps     -3.6 ps     0
+==========================  ========  ==========  ==========  ========
+
+Against the same regions without the setting (first row: -586 ps,
+55,887 cells, 29,186 edges of overflow), the placer's buffers had cost
+8,000 cells and most of the congestion. The flow now takes the last row:
+a centre region of 35 um either way and no requantizer band. Its worst
+path at placement is the core reset's fan-out to slice 0 (114 loads over
+490 um, -3.0 ps); the route of its placement::
+
+   M2             3959851        655546           16.55%             0 /  0 /  0
+   M4             3416393        666189           19.50%             0 /  0 /  0
+   M6             2316318        420568           18.16%             0 /  0 /  0
+   Total         20025840       2298378           11.48%             0 /  0 /  0

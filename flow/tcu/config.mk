@@ -52,14 +52,15 @@ export DIE_AREA = $(wordlist 1,4,$(TOP_AREA))
 export CORE_AREA = $(wordlist 5,8,$(TOP_AREA))
 # Extent of the centre region west and east of the die's centre, half
 # width of the quarter regions, and length of the requantizer's band east
-# of the centre region (0: no band), in um. The band holds the
-# requantizer's 3,100 um2 at about a third of its area. The centre region
-# reaches farther west, over the parent pins: at 45 um either way, a global
-# route of the placement overflowed by 5,500 edges at x 425 to 475 um.
-export TOP_CENTRE_WEST ?= 80
-export TOP_CENTRE_EAST ?= 45
+# of the centre region (0: no band), in um. With the timing-driven
+# placer's buffers kept out (GPL_KEEP_OVERFLOW below), a centre region of
+# 35 um either way and no band placed at -3 ps and routed globally without
+# overflow; the band then added overflow at its west end
+# (runs/top_route.rst).
+export TOP_CENTRE_WEST ?= 35
+export TOP_CENTRE_EAST ?= 35
 export TOP_QUARTER_HALF_WIDTH ?= 30
-export TOP_REQUANT_WIDTH ?= 150
+export TOP_REQUANT_WIDTH ?= 0
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tcu/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tcu/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -77,6 +78,14 @@ export PLACE_DENSITY = 0.40
 # The spine has routing to spare, and routability inflation made the
 # placer diverge around the regions.
 export GPL_ROUTABILITY_DRIVEN = 0
+# The timing-driven placer buffers nets in its first timing iteration and
+# by default keeps those buffers. They join no placement region, so the
+# placer set them outside every region: 1,387 of its 6,177 buffers lay
+# more than 30 um beyond the pins of their nets, and the load enable of the
+# output register ran to x 94 um and back. With 0, the placer only weights
+# nets by timing, and the repair after global placement buffers them where
+# their pins are.
+export GPL_KEEP_OVERFLOW = 0
 export SKIP_REPORT_METRICS = 1
 # The top's own chains: three on clk, one on ring_clk. Chains 0 to 7 run
 # through the slices in the RTL.

@@ -288,11 +288,12 @@ set centre_east [expr { $::env(TOP_CENTRE_EAST) * $dbu }]
 add_region centre $centre [expr { $centre_x - $centre_west }] [expr { $centre_x + $centre_east }]
 
 # REQUANTIZER
-# The requantizer has half of the spine's logic. Left free, it stays out of
-# the centre region that it talks to and spreads on both sides of it, and
-# its lanes' paths then wander over more than a millimetre of wire. It sits
-# in a band of its own from the east edge of the centre region, toward the
-# output pins of the base revision, TOP_REQUANT_WIDTH um long (0: no band).
+# The requantizer has half of the spine's logic. It may sit in a band of
+# its own from the east edge of the centre region, toward the output pins
+# of the base revision, TOP_REQUANT_WIDTH um long. The flow leaves it free
+# (0: no band): without the timing-driven placer's buffers, the free
+# requantizer placed at -3 ps beside the centre region, and the band added
+# overflow at its west end (runs/top_route.rst).
 if { $::env(TOP_REQUANT_WIDTH) > 0 } {
   set requant {}
   foreach inst [$block getInsts] {
