@@ -226,6 +226,84 @@ proc fanout_registers { net depth } {
   return $found
 }
 
+# Logic on the slices' own nets joins the quarter of the slices that it
+# reaches, when they lie in one half: the inverters behind the quarter
+# registers (the scan flops have only QN), the load data's gating, the
+# readout's gather and the credit gates. Left with the rest of their unit
+# at the centre, 2,116 such cells lay more than 200 um from their slices,
+# and a broadcast bit ran from its quarter register at x 295 um to an
+# inverter at x 469 um and back to slice 0 at x 46 um.
+foreach name [concat $centre $ring_node $ring_out] {
+  set claimed($name) 1
+}
+foreach item $slices {
+  set half [expr { [lindex $item 0] / 4 }]
+  foreach iterm [[lindex $item 1] getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if { [[$inst getMaster] isBlock] || [is_register $inst] || [info exists claimed($inst)] } {
+        continue
+      }
+      lappend slice_halves($inst) $half
+    }
+  }
+}
+set joined 0
+foreach inst [array names slice_halves] {
+  set halves [lsort -unique $slice_halves($inst)]
+  if { [llength $halves] == 1 && [lsearch -exact $quarter($halves) $inst] < 0 } {
+    lappend quarter($halves) $inst
+    incr joined
+  }
+}
+# Then, a few levels back, the logic of the spine's units whose every load
+# is in one quarter: the hold enables of the quarter registers, which
+# fed them back from the centre, and the readout's gather.
+foreach half {0 1} {
+  foreach inst $quarter($half) {
+    set member($inst) $half
+  }
+}
+foreach item $slices {
+  set member([lindex $item 1]) [expr { [lindex $item 0] / 4 }]
+}
+for { set level 0 } { $level < 3 } { incr level } {
+  foreach inst [$block getInsts] {
+    if { [info exists member($inst)] || [info exists claimed($inst)] || [is_register $inst] } {
+      continue
+    }
+    if { ![regexp {^(u_parent_broadcast|u_load_dist|u_readout|u_tile_ctrl)/} [string map {\\ {}} [$inst getName]]] } {
+      continue
+    }
+    set halves {}
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      if { [llength [[$iterm getNet] getBTerms]] > 0 } {
+        lappend halves none
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load isInputSignal] } {
+          set other [$load getInst]
+          lappend halves [expr { [info exists member($other)] ? $member($other) : "none" }]
+        }
+      }
+    }
+    set halves [lsort -unique $halves]
+    if { [llength $halves] == 1 && $halves ne "none" } {
+      lappend quarter($halves) $inst
+      set member($inst) $halves
+      incr joined
+    }
+  }
+}
+utl::info FLW 938 "$joined cells on slice nets and behind the quarter registers join their quarter."
+
 foreach half {0 1} {
   foreach inst $quarter($half) {
     set in_quarter($inst) $half
