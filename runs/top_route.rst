@@ -246,3 +246,42 @@ path at placement is the core reset's fan-out to slice 0 (114 loads over
    M4             3416393        666189           19.50%             0 /  0 /  0
    M6             2316318        420568           18.16%             0 /  0 /  0
    Total         20025840       2298378           11.48%             0 /  0 /  0
+
+Logic at the quarter points
+---------------------------
+
+The flow configuration of commit 576597d went through the tree and global
+routing (no overflow after the tree), but setup after the tree stood at
+-96 ps, 605 endpoints, nearly all at the slices' inputs (an estimate on
+the database after the tree, slow corner)::
+
+   -95.8     2  u_core_reset/rst_n_out -> gen_slice[*].u_slice/rst_n
+   -94.9     2  u_parent_broadcast/slice_valid[*] -> gen_slice[*].u_slice/par_valid
+   -86.2   516  u_parent_broadcast/slice_data[*] -> gen_slice[*].u_slice/par_data[*]
+   -60.6     4  u_parent_broadcast/slice_last[*] -> gen_slice[*].u_slice/par_last
+
+A broadcast bit ran from its quarter register at x 295 um east to an
+inverter at x 469 um, then 420 um west to slice 0, unbuffered (479 ps of
+wire). The scan flops have only QN, so each register with a Q load gets an
+inverter behind it, and the floorplan put every cell of the broadcast, the
+load distribution and the readout that was not a quarter register into the
+centre region. Of the top cells on the slices' nets, 2,116 lay more than
+200 um from their slice: inverters behind quarter registers, the load data
+gating (OA21), the readout's gather (AO22, AO221) and the credit gates.
+
+The floorplan (commit c4e8b65) now gives the quarter the cells on a
+slice's nets whose slices lie in one half, and then, three levels back,
+the cells of those units whose every load is in one quarter (the quarter
+registers' hold enables, which had fed them back from the centre): 3,621
+cells. The placement of that floorplan, judged as before:
+
+- 42,970 cells (46,035 before), setup -0.2 ps at placement (the core
+  reset's fan-out to slice 0);
+- a global route of it: 1.00 mm of wire (1.46 mm before), no overflow::
+
+     M2             3959935        557250           14.07%             0 /  0 /  0
+     M4             3416393        530294           15.52%             0 /  0 /  0
+     Total         20025924       1612926            8.05%             0 /  0 /  0
+
+The detailed route of the configuration before it was stopped at 80% of
+its first pass, and the flow went on from this placement.
