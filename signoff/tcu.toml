@@ -52,3 +52,43 @@ reason = "scan flops are swapped in and chains stitched after placement; the RTL
 
 # The workload and the supply feed points are in the generated
 # signoff/tcu_power.toml (make power-sources).
+
+# The scan lockup latches at the slice boundaries (the plan's scan
+# architecture): one on each chain into slices 1 to 7
+[[allow]]
+what = "latch"
+names = ["gen_slice*u_lockup.u_cell"]
+reason = "scan lockup latches between slices, open while the clock is low, used only while shifting"
+
+# CLOCK DOMAIN CROSSINGS
+# clk and ring_clk are asynchronous; the reset pins are asynchronous.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "core reset pin into its two-flop synchronizer, which asserts and releases the core reset on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1"]
+modes = ["func"]
+reason = "ring reset pin into its two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_n_out", "u_ring_reset.rst_n_out"]
+modes = ["func"]
+reason = "each domain's synchronized reset state enters a two-flop synchronizer in the other domain (u_cdc.u_core_state, u_cdc.u_ring_state)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge"]
+reason = "request and acknowledge toggles of the configuration handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_data", "u_cdc.held_index"]
+to = ["u_cdc.received_scale", "u_cdc.received_shift"]
+reason = "held configuration, stable from the request toggle until its acknowledge; sampled only when the synchronized request differs from the acknowledge"
