@@ -285,3 +285,47 @@ cells. The placement of that floorplan, judged as before:
 
 The detailed route of the configuration before it was stopped at 80% of
 its first pass, and the flow went on from this placement.
+
+First routed top and its sign-off run
+-------------------------------------
+
+The floorplan of commit c4e8b65 went to GDS with ``make top-final``
+(8 threads): after the tree, setup +5.1 ps and hold +10.0 ps on the
+flow's estimates (1,421 hold buffers), global routing without overflow
+(2.5 minutes), detailed routing to 0 violations in 40 minutes. The full
+``signoff run signoff/tcu.toml`` of that layout (sources of commit
+3c4a4f5, 70 minutes at 8 jobs, 66 of them in drc) ended in SIGNOFF FAIL:
+
+- structure: the 56 lockup latches were not listed under ``[[allow]]``;
+  crossings: no ``[[crossing]]`` was listed. Both pass since commit
+  05b4958 (run ``--only structure,crossings``).
+- slack: setup -159 ps at SS (``u_load_dist/quarter_select[3]`` to slice
+  3's ``ld_data[11]``, 280 endpoints), hold -36 ps at FF
+  (``u_load_dist/centre_data[10]`` to ``quarter_data[10]``, 195
+  endpoints), -11 ps at TT.
+- electrical: 1,437 pins over the 320 ps slew limit at SS (up to 581 ps),
+  4 over the capacitance limit.
+- clocks: 10 clock pins over the 60 ps slew limit at TT (up to 215 ps, the
+  lockup latch of slice 4's chain 7, 114 um from its leaf buffer), and 5
+  of 666 port registers clocked up to 57 ps from the mean where 47 ps is
+  allowed (``u_parent_broadcast/u_skid/entry[1][19]``).
+- levels: the slice's sign-off report predates the requantizer changes
+  of commits e71bfa4 and 0511aed.
+
+Passed: lock, size, placement, design, equiv, grid, bench, macros,
+parasitics, corners, coverage, power (147.1 mW), gatesim, constrained,
+exceptions, sdc, routing, lvs (traced), ir, mutants, drc (667 of 3,333
+windows), goals. The flow's estimates after the tree had met setup and
+hold; the routed parasitics took both away, and the flow did no repair on
+the global routes.
+
+What changed for the next layout (commit after 05b4958):
+
+- repair of design and timing on the global routes (the flow's own
+  incremental repair, no longer skipped), with 20% slew and capacitance
+  margins set in the hook before global routing;
+- after the tree, each clock sink more than 25 um from its leaf buffer
+  moves to the nearest leaf buffer of its clock (63 sinks), and each port
+  register more than 25 ps from the mean arrival moves to a leaf buffer
+  within 40 um that brings it nearer (14 registers);
+- the slice's sign-off run again on the current sources.

@@ -113,9 +113,10 @@ export HOLD_SLACK_MARGIN = 10
 export TOP_SETUP_REPAIR_ITERATIONS = 300
 
 # ROUTING
-# Repair on the global routes would again stall on the requantizer's
-# multiply stage after the tree, so it is left out here.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design and timing are repaired again on the global routes: in the first
+# routed top, without that repair, sign-off found 1,437 pins over the slew
+# limit at SS, setup at -159 ps and hold at -36 ps at FF, where the
+# estimates after the tree had met both.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tcu/grt_pre.tcl
 # Derating of every routing layer for global routing, set by that hook
 export TOP_GRT_ADJUSTMENT ?= 0.10

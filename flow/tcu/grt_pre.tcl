@@ -19,3 +19,9 @@ utl::info FLW 943 "Non-default rules taken off $cleared nets."
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(TOP_GRT_ADJUSTMENT)
 utl::info FLW 944 "Layers derated by $::env(TOP_GRT_ADJUSTMENT) for global routing."
+
+# The repair on the global routes keeps 20% below the slew and capacitance
+# limits, which the detailed routes then use up in part.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+utl::info FLW 951 "Repair on global routes with 20% slew and capacitance margins."
