@@ -329,3 +329,50 @@ What changed for the next layout (commit after 05b4958):
   register more than 25 ps from the mean arrival moves to a leaf buffer
   within 40 um that brings it nearer (14 registers);
 - the slice's sign-off run again on the current sources.
+
+Second routed top and its sign-off run
+--------------------------------------
+
+The configuration of commit 1d117b0 from the same placement (8 threads):
+63 clock sinks moved to a nearer leaf buffer and 14 port registers to a
+leaf buffer nearer the mean after the tree; on the global routes,
+repair_design fixed 849 slew misses and repair_timing left 3 setup
+endpoints, all on scan inputs, which sign-off's function mode does not
+time (-84 ps, the flow SDC times the scan paths at the core period), and
+met hold; detailed routing reached 0 violations in about 40 minutes.
+
+The full ``signoff run signoff/tcu.toml`` on that layout (sources of
+commit 1db7658, 7 jobs, 70 minutes, drc 66 of them) ended in SIGNOFF
+FAIL, 26 checks passed and 3 failed::
+
+   FAIL  electrical   slew/func/SS: 206 pins over; worst u_out_stage/slot_word[0][65]$_DFFE_PP_/SI 0.4419 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.02147 ns, u_load_dist/quarter_select[3]$_DFFE_PP_/QN to gen_slice[3].u_slice/ld_data[10]; 7 of 13832 endpoints miss
+                      hold/func/FF: -0.00236 ns, u_cdc/held_data[0]$_DFFE_PP_/QN to u_ring_node/scale[208]$_SDFFE_PN1P_/SI; 6 of 13890 endpoints miss
+   FAIL  clocks       slew/func/TT: 68.538 ps (at most 60), u_cdc/held_data[0]$_DFFE_PP_/CLK; 4 of 5940 pins over
+   PASS  drc          3 of 3 items passed, 4180 s
+   SIGNOFF FAIL tcu (not signed off): 26 passed; failed: slack, clocks, electrical
+
+Port skew, the lockup latches' clock slew and the levels check now pass.
+Power is 147.1 mW, the static drop 0.61% (VDD), 48,463 placed cells.
+The three failures are rows of ``signoff/pending``; the run was not
+repeated with them listed.
+
+An ECO trial on that routed database (``flow/scripts/top_eco_repair.tcl``,
+4 threads): the extraction of the routes read setup -21.5 ps and hold
+-2.4 ps, as sign-off did; a leaf buffer of the ring clock became a
+BUFx16f, repair_design and repair_timing met setup and hold (+5.1 ps
+each on the session's estimates) with 114 cells added, 66 resized and 16
+moved, 388 nets to route again. Detailed routing then routed every net
+again over its old wires (1,260,701 violations at 40% of its first pass)
+and was stopped. The ECO is therefore not a stage of the flow yet.
+
+Own checks on this layout (``make own-checks``): SLVT 16.8% at the top,
+9.8% over the unit (pass); IR split 0.45% + 0.61% (pass); floorplan
+targets miss only the slice's utilization; clock skew misses at all
+three levels (top 106.5 ps at SS against 94.3); flat timing reads setup
+-101 ps at SS (the load bus into slice 3's ``ld_data_q`` registers; why
+flat timing reads 79 ps worse than the top with the slice's view is not
+yet found) and hold -2.4 ps at FF. The flat session now carries the
+top's false path on the slices' scan inputs through their hierarchical
+pins (``scripts/timing_levels.tcl``); before, it timed the lockup
+latches into the slices' first scan flops at half a period (-339 ps).

@@ -197,6 +197,21 @@ dict for {mode sdc} $modes {
   if { !$ideal } {
     set_propagated_clock [all_clocks]
   }
+  # The top's function-mode false path on the slices' scan inputs names
+  # the slices' pins, which end paths only while the slice is a macro.
+  # Flat, they are hierarchical pins, and the same exception goes through
+  # them.
+  if { $session eq "flat" && $mode eq "func" } {
+    foreach instance $slices {
+      set pattern [string map {[ \\[ ] \\]} $instance]/scan_in*
+      set pins [get_pins $pattern]
+      if { $pins eq {} } {
+        puts "timing_levels flat: cannot run, no scan input pins on $instance"
+        exit 1
+      }
+      set_false_path -setup -through $pins
+    }
+  }
   # The top's SDC names no SRAM, so the flat session adds the slice's derate
   # of their typical-only views.
   if { $session eq "flat" } {

@@ -10,14 +10,19 @@ along their south edge: 56 SRAMs in all.
 ![Routed slice (picture of the sign-off run on commit db17ac8; the rebuild of 3cf8105 gave the same figures)](runs/img/slice_route.png)
 
 The slice is **signed off**: the whole `signoff run` of `tcu_slice` gave
-SIGNOFF PASS on the sources of commit 3cf8105 (slice RTL of ce85c99, rebuilt
-from an empty build folder), and its figures are recorded in
-`runs/signoff.csv`. The unit is **not signed off**. The top is placed and
-has its clock tree, with the slice's views, but it is not routed: on the
-spine of 60 um (die 1007.4 x 321.6 um), global routing after the tree
-overflows by 26,564 edges and stops, and setup after the tree misses by
-663 ps on the output stage's `out_ready` fan-out (`runs/top_route.rst`,
-commit e71bfa4). The top therefore has no GDS and no full sign-off run yet.
+SIGNOFF PASS on the sources of commit 1d117b0 (slice layout of ce85c99's RTL,
+unchanged since 3cf8105), and its figures are recorded in `runs/signoff.csv`.
+The unit is **not signed off**. The top is routed and has its GDS: the full
+`signoff run` of `tcu` on the layout of commit 1d117b0 gave SIGNOFF FAIL with
+26 checks passed (drc, lvs by tracing, ir, power, equiv, gatesim, crossings
+among them) and three failed, each now a row of `signoff/pending`: setup
+-21.5 ps at SS on 7 endpoints, hold -2.4 ps at FF on 6 endpoints, 206 pins
+over the slew limit at SS, and 4 ring-clock pins over the clock slew limit at
+TT (`runs/top_route.rst`). An ECO script that repairs all of these on the
+routed database exists (`flow/scripts/top_eco_repair.tcl`), but its detailed
+routing did not converge, so it is not yet a stage of the flow.
+
+![Routed top (layout of commit 1d117b0)](runs/img/top_route.png)
 
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
@@ -34,19 +39,19 @@ so every figure that touches an SRAM is an estimate.
 
 | target | limit | `tcu_slice` | `tcu` | run |
 | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +10.9 ps | -663 ps after the tree (estimate, e71bfa4) | runs/slice_route.rst, runs/top_route.rst |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +10.0 ps | +10.0 ps after the tree (flow estimate, e71bfa4) | same |
-| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.38 ns | not routed | runs/slice_route.rst |
-| base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports 519 ps, met | set in the SDC, not yet timed on a routed top | constraints/ |
-| SLVT share | <= 25% of cells | 9.0% | 19.1% (10.1% over the unit) | make check-slvt, top after the tree of f7957df (not rerun since) |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +10.9 ps | -21.5 ps, 7 endpoints (missed; flat -101 ps) | runs/slice_route.rst, runs/top_route.rst |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +10.0 ps | -2.4 ps, 6 endpoints (missed) | same |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.38 ns | shift +148 ps setup at SS, hold as in function | runs/slice_route.rst, runs/top_route.rst |
+| base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports 519 ps, met | in the SDC, timed by sign-off with the routed top (see the setup and hold rows) | constraints/, runs/top_route.rst |
+| SLVT share | <= 25% of cells | 9.0% | 16.8% (9.8% over the unit) | make check-slvt, routed top of 1d117b0 |
 | slice utilization | 54% | 60.1% (missed) | | make check-floorplan-targets |
 | slice aspect | 1:2.5 | 102.0 x 254.9 um core (1:2.499) | | same |
-| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um | | 1007.4 x 321.6 um (3.13:1), 11.93 to 11.94 um | top placement of e71bfa4 |
-| static IR drop | 1.0% slice + 2.0% top | 0.45% | not run | runs/slice_route.rst |
-| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC | not routed | runs/slice_route.rst |
-| scan chains | 8 per slice, 4 at top | 8 of 896 or 897 flops, shift simulation passes | 12 chains (8 through the slices, 7,168 to 7,176 flops; 4 of the top), shift simulation passes on the placed top of f7957df (not rerun since) | make check-scan-shift |
+| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um | | 1007.4 x 321.6 um (3.13:1), 11.93 to 11.94 um | make check-floorplan-targets, routed top of 1d117b0 |
+| static IR drop | 1.0% slice + 2.0% top | 0.45% | 0.61% (sum of the worst rails 1.06%) | make check-ir-split, runs/signoff.csv |
+| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC | M2-M7, 0 DRC (sign-off drc passes) | runs/top_route.rst |
+| scan chains | 8 per slice, 4 at top | 8 of 896 or 897 flops, shift simulation passes | 12 chains (8 through the slices, 4 of the top), shift simulation passes on the routed netlists of 1d117b0 | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 48,404 placed (38,351 synthesized) | 55,887 placed (e71bfa4) | runs/signoff.csv |
+| cells (estimate) | about 27,000 / 15,000 | 48,404 placed (38,351 synthesized) | 48,463 placed (41,285 synthesized) | runs/signoff.csv |
 | coverage | 90% of lines and branches | 100%, 99.0% | 100%, 99.4% | CI |
 | mutants | 26/30, 14/20 | 30/30, 19/20 | 27/30, 17/20 | CI |
 | four-state reset | no unknown control output | passes | passes | make check-reset-sim |
@@ -71,12 +76,15 @@ The project's own checks cover what the command does not measure:
 | IR split | `make check-ir-split` | slice drop within 1% and top drop within 2% of the supply |
 | flat timing | `make check-flat-timing` | the top with eight routed slices in one `sta` session, every mode and corner |
 
-On the final slice and the top after its tree, `check-slvt` passes and
-`check-floorplan-targets` misses only the slice's utilization (60.1% against
-the 54% that sized the core; scan, the tree and hold buffers came after).
-Both scan shift simulations and the reset simulation pass. `check-clocks`,
-`check-ir-split` and `check-flat-timing` need the top's sign-off outputs and
-have not run. Each open item is a row of `signoff/pending`.
+On the final slice and the routed top of commit 1d117b0 (`make own-checks`):
+`check-slvt` and `check-ir-split` pass; `check-floorplan-targets` misses only
+the slice's utilization (60.1% against the 54% that sized the core; scan, the
+tree and hold buffers came after); `check-clocks` misses the skew figures of
+the slice (154 ps at SS), the top (106.5 ps at SS) and the flat unit (205 ps
+at SS) against a tenth of the period; `check-flat-timing` misses setup at SS
+(-101 ps flat, -21.5 ps at the top alone: the load bus into slice 3) and hold
+at FF (-2.4 ps). Both scan shift simulations and the reset simulation pass.
+Each open item is a row of `signoff/pending`.
 
 ## Layout of the repository
 
