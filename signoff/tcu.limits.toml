@@ -41,3 +41,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pair_cycles"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 320000.0
