@@ -1,6 +1,8 @@
 # One corner a session: with both loaded, the fast view would take the
-# slow clock-to-output and hide hold misses at the top.
+# slow clock-to-output and hide hold misses at the top. Each corner is
+# written twice (setup and hold), with the inputs' transitions of its SDC.
 set corner $::env(TOP_CORNER)
+set pass $::env(TOP_PASS)
 set abstract $::env(TOP_ABSTRACT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set process [dict get {slow SS typical TT fast FF} $corner]
@@ -20,7 +22,7 @@ read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
 # SLICE DATABASE
 read_db $::env(TOP_SLICE_DB)
-read_sdc $abstract/tcu_slice_abstract.sdc
+read_sdc $abstract/tcu_slice_abstract_$pass.sdc
 source $platform/setRC.tcl
 if { $::env(TOP_SLICE_SPEF) ne {} } {
   read_spef $::env(TOP_SLICE_SPEF)
@@ -34,7 +36,10 @@ if { [llength [get_cells -quiet -hierarchical -filter "ref_name =~ CLKBUF*"]] > 
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -library_name tcu_slice_$corner $abstract/tcu_slice_$corner.lib
+write_timing_model -library_name tcu_slice_$corner $abstract/tcu_slice_${corner}_$pass.lib
+if { $pass eq "setup" } {
+  exit
+}
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $abstract/tcu_slice.lef
 }
