@@ -110,3 +110,12 @@ of judged markers.
      - 50,882 after the extra iterations
      - not run
      - 937.4 x 301.6 um, 51,800 cells
+   * - top, spine cross-section count (:doc:`top_spine`)
+     - 9ff5a80
+     - RTL netlist (Yosys), no flow
+     - not run
+     - not run
+     - not run
+     - 999 wires at the busiest cut, 443 with the chains (count)
+     - not run
+     - outline 1,000.9 x 315.6 um
