@@ -65,19 +65,24 @@ Structure
    * - unit
      - job
    * - ``tcu_parent_broadcast``
-     - skid buffer at the pins, two register stages to the slices (centre,
-       then quarter points), sends a beat only when every slice holds a credit
+     - skid buffer at the pins, a chain in each half of the spine that passes
+       the beat from slice to slice with a register stage at each slice's
+       pins, sends a beat only when every slice holds a credit
    * - ``tcu_load_dist``
-     - skid buffer at the pins, header decode, key deal, load commands and
-       credits per slice
+     - skid buffer at the pins, header decode, key deal, command register at
+       the centre, a chain in each half like the broadcast's, credits per
+       slice
    * - ``tcu_tile_ctrl``
-     - phase sequence, pass count, readout schedule
+     - phase sequence, pass count, readout start
    * - ``tcu_readout``
-     - pipelined gather of 128-bit row words along the spine
+     - readout schedule, a request chain in each half with a fixed delay per
+       slice, and one 128-bit word in each half that passes from slice to
+       slice toward the centre, each slice's word gathered into it
    * - ``tcu_requant``
      - four requantization lanes, five stages
    * - ``tcu_out_stage``
-     - row packing and output skid buffer at the spine centre
+     - seven row slots, row packing and the output register at the spine
+       centre
    * - ``tcu_ring_node``
      - ring node and register file in the ring domain
    * - ``tcu_cdc``
@@ -264,15 +269,208 @@ parents make that reachable. A row of all channels at the largest positive
 sum saturates at the 8,192nd such pair, and at the largest negative sum
 (-260,096) at the 8,257th.
 
+Spine chains
+------------
+
+The top reaches the slices through chains that run along the spine, one set
+in each half. Stage ``k`` of a half (1 to 4) is a bank of registers at the
+pins of the ``k``-th slice from the centre, so a stage drives its own slice's
+ports over a few microns and the next stage about 124 µm further out. Stage 1
+is loaded from the logic at the centre. Every cross-section of the spine
+therefore carries one copy of each bus, whatever the number of slices beyond
+it. The first routed top used quarter points instead: the centre registers
+fed a register in the middle of each half's four slices, which drove all
+four, and the quarter point gathered their readout words. Between the centre
+and each quarter point that carried about 1,000 wires (see Unit floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - slice
+     - 0, 7
+     - 1, 6
+     - 2, 5
+     - 3, 4
+   * - stage ``k`` (west half 4 - s, east half s - 3)
+     - 4
+     - 3
+     - 2
+     - 1
+
+The three status outputs of every slice (``par_credit``, ``ld_credit`` and
+``rd_done``) are taken into a register at the slice's pins and run from there
+to the centre in the next cycle, one wire each, 24 in all and 12 beside the
+centre in each half. Chaining them would save at most 9 wires in a half, and
+would add a cycle per slice to the credit loops below, which the slice's
+parent queue cannot absorb.
+
+Broadcast
+^^^^^^^^^
+
+The parent skid buffer sits at the parent pins, and its head loads stage 1 of
+both halves directly, without a register at the centre. Each stage holds
+``par_valid`` (reset), ``par_last`` and the 160 data bits, and passes them to
+the next stage in the following cycle. The data registers load every cycle,
+because the slice takes data only with ``par_valid``.
+
+A beat is sent in the cycle in which the skid's head is valid and every slice
+either has a credit counted or has one in its credit register. The returned
+credit is used in the cycle in which it arrives, so the all-slices check has
+no register of its own. A beat sent in cycle ``t`` reaches the ports of
+slice ``s`` in cycle ``t + k``.
+
+The credit check holds for any latency, since a credit stands for a free
+entry of the slice's parent queue and a beat in the chain keeps its credit
+until the slice frees the entry. Latency only sets the rate. The slice returns
+the credit of a dropped beat three cycles after the beat reaches its ports,
+its credit register holds it one cycle later, and the send of that cycle may
+use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - slice
+     - 0, 7
+     - 1, 6
+     - 2, 5
+     - 3, 4
+   * - beat at the slice's ports, cycles after the send
+     - 4
+     - 3
+     - 2
+     - 1
+   * - credit round trip, cycles (``k + 4``)
+     - 8
+     - 7
+     - 6
+     - 5
+
+The round trip is at most 8 cycles, which the parent queue's 8 entries cover,
+so the broadcast sends one beat a cycle when every slice drops or pops one a
+cycle. With the quarter points the round trip was 7 cycles for every slice.
+Slices 0 and 7 have no spare entry. A register added anywhere on the loop
+(for example on the credit wire) would drop them to 8 beats in 9 cycles and
+would need a ninth queue entry, a change of the slice. The send decision is
+kept combinational for this reason (see Timing budgets).
+
+Load
+^^^^
+
+The load distribution keeps its command register at the centre (per-slice
+valid and select, kind, address and 64 data bits, loaded when a command is
+issued), because its issue logic is the deepest of the port logic. Stage 1 of
+each half loads from it. A stage holds the valid and select bits of its own
+slice and of the slices further out, the kind, the address and the data, and
+passes the rest on. The multiplexer that steers the upper key of a word to
+bits ``[31:0]`` sits behind the stage register, at the slice's pins. A
+command issued in cycle ``t`` reaches slice ``s`` in cycle ``t + 1 + k``.
+
+The slice returns ``ld_credit`` four cycles after a command reaches it when
+its load queue can write at once. The credit register at its pins holds it a
+cycle later, and the counters at the centre, which stay registered, count it
+in the cycle after that. The round trip is therefore ``k + 7`` cycles, 8 to
+11 (8 for every slice with the quarter points), against 4 queue entries.
+
+* Weight loads go to every slice, and the outer slices set their rate at 4
+  commands in 11 cycles. A full weight set (864 words) takes about 2,380
+  cycles, against about 1,730 before. Weights are loaded once a layer.
+* A key list gives each slice two of every eight words, and no slice gets
+  more than four commands in any 11 consecutive words. A key list is
+  therefore taken at one word a cycle.
+
+Readout
+^^^^^^^
+
+The schedule is unchanged. It issues one request a cycle in key order, for
+slice ``(k + k div 8) mod 8``, row ``k div 8`` and group ``g``, and starts a
+row only when the output stage has a free slot for it. Stage 1 of each half's
+request chain loads from the schedule. A stage holds the valid bits of its
+own slice and the slices further out, the row (8 bits) and the group (2
+bits).
+
+The words return on a second chain. Each stage has a 129-bit word register
+(128 data bits and a valid bit) at its slice's pins. It takes the word of the
+stage further out, ORed with its own slice's ``rd_data`` when that slice's
+``rd_data_valid`` is high, and holds zero when neither carries a word. The
+outermost stage takes its own slice's word alone.
+
+A slice returns its word three cycles after the request, and the word then
+moves one stage a cycle toward the centre. Each stage holds its own slice's
+request for ``d`` cycles before it drives the slice's ``rd_*`` ports, with
+``d = 2s`` in the west half and ``d = 2(7 - s)`` in the east half, so that
+every word reaches the innermost word register 11 cycles after its request
+was issued.
+
+.. list-table:: Readout timing, cycles after the request is issued
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - slice
+     - 0, 7
+     - 1, 6
+     - 2, 5
+     - 3, 4
+   * - request in its stage (``k``)
+     - 4
+     - 3
+     - 2
+     - 1
+   * - delay ``d`` in the stage
+     - 0
+     - 2
+     - 4
+     - 6
+   * - request at the slice's ports
+     - 4
+     - 5
+     - 6
+     - 7
+   * - word at the slice's ports
+     - 7
+     - 8
+     - 9
+     - 10
+   * - word in the innermost word register
+     - 11
+     - 11
+     - 11
+     - 11
+
+Since every word takes the same time and at most one request is issued a
+cycle, no two words ever meet in one register, the two halves never deliver
+in the same cycle, and the words leave the chains in the order of their
+requests, that is in key order, one a cycle. The requantizer's input stage
+takes the OR of the two innermost word registers, 12 cycles after the
+request (8 with the quarter points). The delays take 12 registers of 11 bits
+in each half.
+
+Back-pressure uses the row slots of the output stage as credits, as before.
+A row is requested only when a slot is free, and its words fill that slot
+whatever ``out_ready`` does, so no word needs a skid at the centre. With
+``out_ready`` held high, a slot returns 23 cycles after its row's first
+request (19 with the quarter points): 11 cycles to the innermost register,
+3 for the row's later groups, 6 through the requantizer, and 3 for the slot
+to fill, load the output register and be counted free. One row every four
+cycles needs six slots for a loop of up to 24 cycles, which leaves one cycle
+to spare, so the output stage gets a seventh slot (a loop of up to 28
+cycles). When ``out_ready`` is low the output register
+holds, the slots fill, and the schedule stops requesting rows. At most 28
+words are then in flight, and the readout's count of words in flight (6 bits)
+holds them.
+
 Readout and output
 ------------------
 
 Readout starts when all eight slices have pulsed ``rd_done``. The top reads
 the rows in key order, one 128-bit group word a cycle (four per row), and
-passes each word to the four requantization lanes. A row therefore takes four
-cycles, and the output stage packs it with its key index, last flag, clip flag
-and tile count in the format of the interface specification. Keys past the
-end of the list in the last group are not read.
+passes each word to the four requantization lanes (see Spine chains). A row
+therefore takes four cycles, and the output stage packs it with its key
+index, last flag, clip flag and tile count in the format of the interface
+specification. Keys past the end of the list in the last group are not read.
+The first row reaches ``out_valid`` 22 cycles after its first request, 4
+cycles later than with the quarter points.
 
 The output stage sits at the spine centre. Every input of the three buses
 except ``out_ready`` goes to a register near its pin, and every output leaves a
@@ -316,6 +514,10 @@ A slice merges one key a cycle and, with 32 multipliers, completes one pair
 every 8 cycles. The figure ``pair_cycles`` is the mean number of cycles per
 pair of one slice over a sustained stretch of the workload run. It is
 measured on every slice and must be at most 8.0 on each.
+
+The broadcast sends one beat a cycle while every slice drops or queues one a
+cycle, which the parent filter needs to pass runs of parents without pairs
+(see Spine chains).
 
 Clocks and resets
 -----------------
@@ -496,77 +698,174 @@ Unit floorplan
 --------------
 
 The eight slices sit in one row, slice 0 at the west, with 12 µm channels
-between them. The spine runs below them across the full width.
+between them. The spine runs below them across the full width, 148 rows
+(40.0 µm) high, and about 9.5 µm past the row of slices at each end.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 22 53 25
 
    * - quantity
      - derivation
      - value
+   * - slice die
+     - 54% utilization of the slice's measured final area, aspect 1:2.5
+     - 111.9 x 273.3 µm
    * - width
-     - 8 x 106.3 + 7 x 12 + edges
-     - 937 µm
+     - 8 x 111.9 + 7 x 12 + 2 x 9.5 (ends) + 2 x 1.08 (edges) + 0.5 (snap
+       slack)
+     - 1,001 µm
+   * - spine
+     - 148 rows of 0.27 µm
+     - 40.0 µm
    * - height
-     - 259.4 + 40 (spine of 148 rows) + edges
-     - 301 µm
+     - 40.0 + 273.3 rounded up to whole rows (313.5) + 2 x 1.08
+     - 315.6 µm
+   * - area
+     - 1,000.9 x 315.6, at most 320,000 µm²
+     - 315,900 µm²
    * - aspect ratio
-     - 937 / 301
-     - 3.11 : 1
+     - 1,000.9 / 315.6
+     - 3.17 : 1
+
+The ends of the spine hold only what the ring ports and the supply need: the
+ring and scan side pins in the height of the spine, the ring node's input
+registers at the west end, ``ring_out``'s register and its reset gating at
+the east end, and the supply straps. They are there for the aspect ratio.
+Without them the unit is 981.9 µm wide, 3.11:1, at the floor of the band of
+3.1 to 3.3 that the floorplan check allows.
+
+Tracks
+^^^^^^
 
 The slices own M1 to M6 and the top's only layer above them, M7, is vertical.
-Every horizontal wire of the top therefore runs in the spine, and its height
-is set by the horizontal tracks (M2, M4, M6) and by the wiring of its own
-cells. The busiest cross-section is just west of the centre.
+Every horizontal wire of the top therefore runs in the spine, on M2, M4 and
+M6. The global router derates every layer by 10%, set before global routing
+in place of the platform's 25% (see the run records of the routed top).
+
+.. list-table:: Horizontal tracks in a spine of 148 rows
+   :header-rows: 1
+   :widths: 12 38 16 16 18
+
+   * - layer
+     - pitch
+     - tracks
+     - free of supply
+     - after derating
+   * - M2
+     - 7 tracks a row of 0.27 µm, one under the rail
+     - 888
+     - 888
+     - 799
+   * - M4
+     - 48 nm
+     - 832
+     - 832
+     - 749
+   * - M6
+     - 64 nm, supply straps take 12 of 84 tracks every 5.4 µm
+     - 624
+     - 535
+     - 482
+
+The long wires ride M4 and M6, and M2 serves mostly the pin access and local
+wiring of the top's cells. In the west half the ECO's reserve of 150 M6
+tracks leaves 1,081 tracks of M4 and M6, and east of the centre all 1,231
+are open.
+
+Cross-section
+^^^^^^^^^^^^^
+
+With the chains every cross-section carries one copy of each bus. The table
+counts the wires at two cuts of the west half: just west of the centre region
+(x about 465 µm) and in the channel between slices 1 and 2 (x about 252 µm).
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
-   * - wires west of the centre
-     - count
+   * - wires
+     - west of the centre
+     - slices 1 and 2
    * - parent beats (valid, last, 160 data bits)
      - 162
-   * - load commands (valid, kind, address, 64 data bits)
-     - 77
-   * - read requests (valid, row, group)
-     - 11
-   * - readout words and their valid
-     - 129
-   * - credits and ``rd_done`` of four slices
+     - 162
+   * - load commands (valid and select of each slice beyond, kind, 10
+       address and 64 data bits)
+     - 84
+     - 80
+   * - read requests (valid of each slice beyond, row, group)
+     - 14
      - 12
-   * - ring, configuration crossing, resets, scan
-     - about 40
+   * - readout word and its valid
+     - 129
+     - 129
+   * - ``par_credit``, ``ld_credit``, ``rd_done`` of the slices beyond
+     - 12
+     - 6
+   * - ring, configuration crossing
+     - 40
+     - 40
+   * - core reset, scan enable, scan chains
+     - 2
+     - 10
+   * - total
+     - 443
+     - 439
    * - M6 tracks kept free for the output route of the ECO
      - 150
-   * - total
-     - about 580
+     - 150
 
-A spine of 28 µm has 583 M4 tracks (48 nm pitch) and 437 M6 tracks (64 nm
-pitch), and the long wires with the reserve take about 57% of them. The
-top's own cells, however, are about 45,000 after synthesis (the requantizer
-is half of them), not the 15,000 first estimated, and they gather around the
-centre, where the buses meet the requantizer. With a spine of 28 µm global
-routing overflowed there (see the run records), so the spine is 148 rows
-(40 µm) and the top is placed at a density of 0.40. East of the centre the
-output bus (146 wires) takes the place of the reserve in the base revision.
+The long wires take 443 of the 1,081 M4 and M6 tracks that the reserve
+leaves in the west half (41%), which leaves the rest and all of M2 to the
+top's own cells. With
+the quarter points the same cuts carried 655 and 618 wires, and the busiest
+cut, over slice 2 between the quarter point and the centre, carried 999
+(counted from the RTL netlist, see the run record of the spine count).
+Spines of 28 and 40 µm overflowed with that distribution, and only a spine of
+60 µm routed. East of the centre the chains carry the same counts without
+the ring crossing, and the base revision's output bus (146 wires) runs in
+place of the reserve.
 
-The parent and load pins enter at the centre, around ``clk``, parent to the
-west and load to the east. The broadcast registers sit at the centre and at
-the quarter points, and the readout gathers toward the centre, where the
-requantizer and the output stage sit. The output pins sit at the inner end of
-the east third (x about 590 to 700 µm) in the base revision and at the inner
-end of the west third (x about 180 to 290 µm) after the ECO. No output pin is
-then more than about 260 µm from the output registers in either revision, so
-the ECO moves the bus without moving a register or touching the clock tree.
-Within each bus the handshake pins come first and data bits rise from west to
-east, in the feature scratchpad's pin order. The ring node sits at the west
-end with ``ring_clk``, ``ring_rst_n`` and ``ring_in``, and ``ring_out`` is
-driven from a register at the east end.
+Placement
+^^^^^^^^^
+
+* The parent and load pins enter at the centre, around ``clk`` (x about
+  500 µm), parent to the west (x about 422 to 500 µm) and load to the east
+  (x about 502 to 534 µm). The parent skid buffer stands over the parent
+  pins, so the pins' wires stay short and vertical.
+* The centre region, 35 µm either way of ``clk``, holds the credit counters
+  and the send decision, the load issue logic and its command register, the
+  readout schedule, the tile control and the output stage.
+* The registers of each chain stage stand under their slice's pin group of
+  that bus (parent, load or readout), in the rows nearest the slices. A
+  west-half slice has its readout pins at its east end and an east-half slice
+  (mirrored) at its west end, so the word chain's registers face the centre.
+* The requantizer has about 2,050 µm² of cells (a generic mapping of its RTL
+  to the kit's RVT cells, before repair), about half of the top. It is placed
+  just east of the centre region, over about 130 µm of spine toward the base
+  revision's output pins (x about 535 to 665 µm). Its input stage, which
+  takes the two innermost word registers, and its last stage, which feeds the
+  output stage, face the centre region. Its own wiring then shares its
+  cross-sections with the east half's chains (about 400 wires) and the base
+  output bus, and the centre region, where both halves' buses leave the
+  pins, keeps its tracks for them.
+* The ring node sits at the west end with ``ring_clk``, ``ring_rst_n`` and
+  ``ring_in``. The configuration crossing runs from it to the core's copies
+  beside the requantizer on about 30 wires. ``ring_out`` is driven from a
+  register at the east end, and its reset gating sits beside that register,
+  not in the ring node, so its 10 wires cross the spine once.
+
+The output pins sit at the inner end of the east third (x about 669 to
+753 µm) in the base revision and at the inner end of the west third (x about
+248 to 332 µm) after the ECO, at a pitch of 12 M5 tracks (0.576 µm). No
+output pin is then more than about 255 µm from the output registers in either
+revision, so the ECO moves the bus without moving a register or touching the
+clock tree. Within each bus the handshake pins come first and data bits rise
+from west to east, in the feature scratchpad's pin order.
 
 The path from ``out_ready`` to the output register's hold enable is the one
-input path without a register at its pin. It runs at most about 260 µm with a
+input path without a register at its pin. It runs at most about 255 µm with a
 fan-out of 145 and must fit 943 - 377 - 28 = 538 ps in the base revision and
 943 - 472 - 28 = 443 ps after the ECO. The ECO's route runs on M6 with strong
 repeaters in the tracks kept free.
@@ -596,6 +895,23 @@ The partition budget gives 55% of the period outside the slice and 45%
 inside, in both directions. Every slice port is constrained with 519 ps
 outside, which leaves 424 ps inside before the 28 ps uncertainty. The unit's
 port budgets are listed in the integration notes.
+
+With the chains the top's side of every slice port is short. A stage register
+drives its own slice's inputs over a few microns, through the load's steering
+multiplexer at most, and a slice's readout word passes one AND-OR gate into
+its stage's word register. The quarter points had up to about 200 µm there,
+and the load bus into slice 3 was the worst path of the first routed top.
+Paths from one stage to the next are about 124 µm long and have a whole
+period, and stage 1 is at most about 195 µm from the parent skid buffer.
+
+The credit return is the one long path of the chains. The credit register at
+the pins of slice 0 or 7 is about 490 µm from the centre, and its wire, the
+all-slices check, the send and the send's fan-out (skid buffer, credit
+counters, both stage-1 valid registers) share one period, 915 ps after the
+uncertainty. The wire alone takes about 450 ps on M4, as estimated for the
+ECO's output route, and less on M6 with strong repeaters, so the credit
+wires go on M6. A register added on this path costs slices 0 and 7 their
+full broadcast rate (see Spine chains).
 
 Cells use three threshold flavours.
 
