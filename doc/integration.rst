@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The TCU is delivered to the NPU as one hard macro of 937 x 301 µm in
+The TCU is delivered to the NPU as one hard macro of about 1,001 x 316 µm in
 ASAP7. It contains eight copies of the slice and the top logic, routes
 signals on M1 to M7 and has its supply pins on M7. Two revisions are
 delivered, the base revision and the ECO revision, which differ only in the
@@ -66,7 +66,7 @@ from the unit's west edge.
    * - core clock, reset
      - ``clk``, ``rst_n``
      - south
-     - centre, x about 440 µm
+     - centre, x about 500 µm
    * - parent
      - ``par_valid``, ``par_ready``, ``par_last``, ``par_data[159:0]``
      - south
@@ -78,11 +78,11 @@ from the unit's west edge.
    * - output, base
      - ``out_valid``, ``out_ready``, ``out_data[143:0]``
      - south
-     - x about 590 to 700 µm
+     - x about 669 to 753 µm
    * - output, ECO
      - as in the base revision
      - south
-     - x about 180 to 290 µm
+     - x about 248 to 332 µm
    * - ring in
      - ``ring_clk``, ``ring_rst_n``, ``ring_in[9:0]``
      - west

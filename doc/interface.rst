@@ -462,3 +462,52 @@ load credits, one a cycle. The top starts with no credits and sends a parent
 beat only when every slice has a credit, and a load command only when every
 slice that it addresses has one. The weight halves of one 128-bit unit reach
 the slice as two consecutive load commands, the low half first.
+
+Timing at the slice ports
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every slice sees the same beats, load commands and read requests in the same
+order as the others, but not in the same cycle, because the top passes them
+from slice to slice along the spine. The table gives the cycle in which slice
+``s`` sees each, counted from the cycle in which the top sends the beat,
+issues the command or issues the request. No slice relies on another slice's
+timing, and every slice port keeps the protocol given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - slice
+     - 0, 7
+     - 1, 6
+     - 2, 5
+     - 3, 4
+   * - ``par_valid``
+     - 4
+     - 3
+     - 2
+     - 1
+   * - ``ld_valid``
+     - 5
+     - 4
+     - 3
+     - 2
+   * - ``rd_valid``
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``rd_data_valid`` (three cycles after ``rd_valid``)
+     - 7
+     - 8
+     - 9
+     - 10
+
+* A ``par_credit`` or ``ld_credit`` pulse in cycle ``c`` is counted by the
+  top in cycle ``c + 1``. A parent beat may use it in that cycle, and a load
+  command in cycle ``c + 2``.
+* The top sends each read request so that every word reaches the centre 11
+  cycles after its request. A slice therefore gets at most one request a
+  cycle, in the order of the key list.
+* ``rd_done`` is taken into a register at the slice's pins and reaches the
+  tile control in the cycle after.
