@@ -218,3 +218,128 @@ Testbench runs are named by their ``+test`` argument. Sign-off levels are
 R7's first fix gated ``par_ready``, ``ld_ready`` and ``out_valid`` with the
 synchronizer's asynchronously cleared output. S2 showed that this output
 changes at any point of the cycle, and the fix of S2 replaced it.
+
+Review of the spine chains
+--------------------------
+
+The change of the top's distribution from quarter points to chains that pass
+from slice to slice (specification, interface specification, integration
+notes and the run record of the spine count, commit 3a9d7e3) was reviewed on
+its specification, before the top's RTL was written, by one reviewer who had
+only the requirements, the plan and those documents. The ids start with SC
+because S1 to S5 are taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - suggested fix
+     - covered by
+   * - SC1
+     - The credit table counts dropped beats only. A beat that enters the
+       parent queue and is taken by the merge at once returns its credit a
+       cycle later (pop two cycles after the ports, ``par_credit`` four), so
+       slices 0 and 7 have a loop of 9 cycles for 8 entries, where the
+       quarter points had 8. Keys on the lines y = 0 and y = 200 of plane
+       z = 0 (x 0 to 1,023 each) and parents at z 0, y 1 to 99, x 0 to 511
+       in pass (1,1): every window lies in the key box and below the next
+       key, every slice takes one parent a cycle, and the broadcast sends 8
+       beats in 9 cycles (57,024 cycles for 50,688 beats), although the
+       specification states one a cycle.
+     - medium
+     - Feed slices 0 and 7 from the registers of stage 3, 124 µm away, which
+       the 519 ps partition budget allows. Their beats then arrive after 3
+       cycles, the loop is 8 for a taken beat and 7 for a dropped one, the
+       load loop is 10 and the readout delays shrink. Otherwise state 8
+       beats in 9 cycles as the rate.
+     - ``directed`` tile of that shape with the beats sent per cycle
+       counted at the slices' ports, ``workload`` (``pair_cycles`` on
+       slices 0 and 7)
+   * - SC2
+     - The cross-section is counted only west of the centre. In the base
+       revision the cut at x ≈ 600 µm, in the requantizer's band, carries
+       the east chains (398 wires), ``ring_out`` with its clock and reset
+       (12), the core reset, scan enable and scan chains (22, the top's four
+       chains and the slice chains' hops from slice 3 to 4 and 4 to 5, which
+       both cross there because the east slices are mirrored) and the output
+       bus (146), 578 in all. The requantizer's widest stage boundary, eight
+       16-bit byte products in each of four lanes with their shifts (536
+       wires in its RTL), crosses some cut of a 130 µm band. That cut then
+       takes about 1,110 of the 1,231 derated M4 and M6 tracks (90%), against
+       the 41% quoted, where the first routed top overflowed.
+     - medium
+     - Count the band and the east half in both revisions, with the stages'
+       regions and the chains the flow stitches. Split the requantizer's
+       lanes two on each side of the centre (about 270 wires in each band,
+       about 70% of the tracks on either side with the ECO's reserve), and
+       route a trial placement before the RTL freeze.
+     - spine count (``scripts/spine_cut.py``) with the stage and band
+       regions, ``make top-grt`` on a trial placement of the chains
+   * - SC3
+     - The output register must be within 255 µm of the ECO's ``out_valid``
+       and ``out_ready`` pins (x ≈ 248 µm) and of the base ``out_data[143]``
+       pin (x ≈ 753 µm), which leaves x 498 to 503 µm for its 145 flops. The
+       specification places the output stage in the centre region (x 465 to
+       535 µm), where the far enable of ``out_ready`` can be 287 µm from its
+       ECO pin. The ECO trial placement missed by 39.6 ps at 293 µm.
+     - medium
+     - Give the output register and the gate of ``out_valid`` a region of
+       their own at x 497 to 504 µm over the spine's height in the base
+       placement, since the ECO may not move a register. A pin pitch of 10 M5
+       tracks (0.48 µm, as for the parent bus) shortens each output group by
+       14 µm.
+     - ``make top-place`` and ``make top-place-eco`` with the region
+       (``out_ready`` to the far enable, ``out_data`` at both ends), port
+       timing of ``tcu`` and ``tcu_eco``
+   * - SC4
+     - The combinational credit path is longer than budgeted. The ``par_valid``
+       pins of slices 3 and 4, and so the stage-1 valid registers, lie at
+       the outer ends of their parent groups (x ≈ 393 and 608 µm). From the
+       credit register of slice 7 (x ≈ 980 µm) through the send at the
+       centre to the west stage-1 valid register is about 590 µm, about
+       610 ps at the rate of R8 (438 µm in 450 ps on M4). That leaves about
+       300 ps of the 915 ps for clock-to-output, the OR, the eight-input
+       AND, the send's buffering to about 80 loads, setup and skew. The
+       specification counts 490 µm at 450 ps.
+     - low
+     - Put both stage-1 valid registers beside the send logic at the
+       centre. They reach slices 3 and 4 over about 107 µm, inside the
+       519 ps partition budget, and stage 2 within a period. Budget the path
+       with every term. With the fix of SC1 the credit registers of slices 0
+       and 7 can stand at stage 3, 124 µm nearer.
+     - timing of ``tcu`` at placement (credit registers of slices 0 and 7
+       to the stage-1 valid registers), ``tcu`` sign-off slack
+   * - SC5
+     - ``rst_n`` is the one slice input that the chains leave long, although
+       Timing budgets says that every slice port has a short top side. It
+       runs about 440 µm from the synchronizer at the centre to the pins of
+       slices 0 and 7 (x ≈ 60 and 941 µm), on one net with the top's reset
+       loads, inside the 519 ps partition budget. It was the worst path of
+       the first placements (114 loads over 490 µm, -3.0 ps at placement,
+       -95.8 ps after the tree), and the new outline makes it about 20 µm
+       longer.
+     - low
+     - Name the path in Timing budgets. If repair cannot hold it, register
+       the reset once in each stage of the chains. A slice then enters and
+       leaves reset k cycles after the centre, which is safe because the
+       ports are gated at the centre, a beat in flight reaches its slice no
+       later than that slice's reset and is cleared with it, and the top
+       waits for each slice's credits after its clear.
+     - timing of ``tcu`` at placement and sign-off slack (``rst_n`` of
+       slices 0 and 7), ``reset_phase`` and ``both_resets`` if the reset is
+       registered per stage
+   * - SC6
+     - The weight-load figures leave out the pair rule of the load issue
+       logic. A weight unit's low half is issued only when every slice has
+       two credits, and its upper half follows in the next cycle, so four
+       commands take k + 8 cycles. At slices 0 and 7 that is 12 cycles,
+       about 2,590 cycles for the 864 words of a weight set, and 1,944 with
+       the quarter points, not 1,730.
+     - low
+     - Give the figure for the issue logic that the chains will use, or
+       issue each half on a credit of its own, which the slice allows
+       because the upper half need not follow in the next cycle.
+     - ``workload`` (cycles of its 864-word weight load at the load port)
