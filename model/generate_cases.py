@@ -26,6 +26,7 @@ class Tile:
         self.loads = []                   # load words ahead of the key list
         self.ring_writes = []             # (address, data) ahead of the first beat
         self.end_data = [0] * len(PASSES)
+        self.pass_writes = {}             # pass number: ring writes ahead of its first beat
         self.key_header_ignored = 0
         self.odd_filler = 0
         self.pass_pairs = False           # R lines for the pass-phase figure
@@ -179,7 +180,8 @@ class Case:
         load_words.append(key_header(len(tile.keys), tile.key_header_ignored))
         load_words += key_data_words(tile.keys, tile.odd_filler)
         parent_items = [("C", address, data) for address, data in tile.ring_writes]
-        for parents, end_data in zip(tile.passes, tile.end_data):
+        for p, (parents, end_data) in enumerate(zip(tile.passes, tile.end_data)):
+            parent_items += [("C", address, data) for address, data in tile.pass_writes.get(p, [])]
             for parent, features in parents:
                 parent_items.append(("P", 0, pack_par_data(parent, features)))
             parent_items.append(("P", 1, end_data))
@@ -188,8 +190,11 @@ class Case:
             self.lines.append(f"C {address:02x} {data:04x}")
         for word in load_words:
             self.lines.append(f"W {word:016x}")
-        for _, last, data in parent_items[len(tile.ring_writes):]:
-            self.lines.append(f"P {last} {data:040x}")
+        for kind, first, data in parent_items[len(tile.ring_writes):]:
+            if kind == "C":
+                self.lines.append(f"C {first:02x} {data:04x}")
+            else:
+                self.lines.append(f"P {first} {data:040x}")
 
         results = self.unit.run(load_words, parent_items)
         if len(results) != 1:
@@ -801,6 +806,168 @@ def reset_cases():
     return [programmed, default]
 
 
+# REVIEW OF THE SLICE THROUGHPUT CHANGE
+# Tiles of the findings U1 to U6, each written from the specification's rules.
+# Every case loads its own weights and leaves SCALE and SHIFT for the bench to
+# restore, because the bench runs them one after another behind core resets.
+
+def line_keys(z, y, xs):
+    return [make_key(z, y, x) for x in xs]
+
+
+def review_marker():
+    rng = random.Random(701)
+    case = Case("review_marker", "end markers on queued pairs and early pass ends")
+    weights = random_weights(rng, -3, 3)
+    image = weight_image(weights)
+
+    # U1: pass (0,0) is MAC-bound, every later pass ends at its first parent
+    keys = line_keys(1, 1, range(KEYS_MAX))
+    parents = [make_key(1, 1, px) for px in range(1024)]
+    passes = [[(parent, random_features(rng, -6, 6)) for parent in parents] for _ in PASSES]
+    tile = Tile(keys, passes, "dense line of 2048 keys, passes 1 to 8 end at their first parent")
+    tile.loads = weight_load(image, 0, USED_UNITS)
+    tile.ring_writes = case.changed_writes([1] * CHANNELS, [4] * CHANNELS)
+    tile.pass_pairs = True
+    case.add(tile)
+
+    # a marker on a queued pair, then another marker while that pair still waits
+    keys = line_keys(1, 1, range(8))
+    parent = make_key(1, 1, 0)
+    for copies, second, note in ((2, "empty", "two queued pairs, then an empty pass"),
+                                 (3, "empty", "three queued pairs, then an empty pass"),
+                                 (4, "closing", "four queued pairs, then a pass closed by its first parent"),
+                                 (14, "closing", "a full pair queue, then a pass closed by its first parent"),
+                                 (14, "both", "a full pair queue, then an empty pass and a closed pass")):
+        passes = empty_passes()
+        passes[0] = [(parent, random_features(rng, -6, 6)) for _ in range(copies)]
+        if second in ("closing", "both"):
+            passes[2 if second == "both" else 1] = [(parent, random_features(rng, -6, 6))]
+        tile = Tile(keys, passes, note)
+        tile.pass_pairs = True
+        case.add(tile)
+    return case
+
+
+def review_early():
+    rng = random.Random(702)
+    case = Case("review_early", "early end of the last pass, the next tile at once, an empty key list")
+    weights = random_weights(rng, -3, 3)
+    keys = line_keys(1, 1, range(8))
+
+    # U2: every slice ends pass (2,2) at (1,1,0), 1,999 beats before its end beat
+    passes = empty_passes()
+    passes[pass_number(2, 2)] = [(make_key(0, 0, 0), random_features(rng, -6, 6))]
+    passes[pass_number(2, 2)] += [(make_key(1, 1, x), random_features(rng, -6, 6)) for x in range(2000)]
+    tile = Tile(keys, passes, "pass (2,2) ends early in every slice, 1999 beats behind its first parent")
+    tile.loads = weight_load(weight_image(weights), 0, USED_UNITS)
+    tile.pass_pairs = True
+    case.add(tile)
+
+    # the next tile's pairs would move to other offsets if its passes were counted from the old end beat
+    passes = empty_passes()
+    passes[pass_number(0, 0)] = [(make_key(1, 1, px), random_features(rng, -6, 6)) for px in range(4)]
+    passes[pass_number(0, 2)] = [(make_key(1, 0, px), random_features(rng, -6, 6)) for px in range(4)]
+    passes[pass_number(2, 0)] = [(make_key(0, 1, px), random_features(rng, -6, 6)) for px in range(4)]
+    passes[pass_number(2, 2)] = [(make_key(0, 0, px), random_features(rng, -6, 6)) for px in range(4)]
+    tile = Tile(keys, passes, "next tile at once, pairs in passes (0,0), (0,2), (2,0) and (2,2)")
+    tile.pass_pairs = True
+    case.add(tile)
+
+    # an empty key list with parents in every pass, then a tile with pairs
+    passes = [[(make_key(1, 1, px), random_features(rng, -6, 6)) for px in range(6)] for _ in PASSES]
+    tile = Tile([], passes, "empty key list, parents in every pass")
+    tile.end_data = [pack_par_data(make_key(1, 1, 1), random_features(rng)) for _ in PASSES]
+    case.add(tile)
+    passes = empty_passes()
+    passes[pass_number(0, 0)] = [(make_key(1, 1, px), random_features(rng, -6, 6)) for px in range(5)]
+    tile = Tile(keys + line_keys(1, 1, range(8, 12)), passes, "tile after the empty key list")
+    case.add(tile)
+    return case
+
+
+def review_deal():
+    rng = random.Random(703)
+    case = Case("review_deal", "pair balance of the rotated deal and MAC idle at pass boundaries")
+    weights = random_weights(rng, -3, 3)
+
+    # U3: lines of 8 keys, so odd x falls in even slices on odd lines
+    keys = [make_key(1, y, x) for y in range(256) for x in range(8)]
+    parents = [make_key(1, py, px) for py in range(129) for px in range(5)]
+    passes = [[(parent, random_features(rng, -6, 6)) for parent in parents] for _ in PASSES]
+    tile = Tile(keys, passes, "256 lines of 8 keys with all their parents in every pass")
+    tile.loads = weight_load(weight_image(weights), 0, USED_UNITS)
+    tile.ring_writes = case.changed_writes([1] * CHANNELS, [4] * CHANNELS)
+    tile.pass_pairs = True
+    case.add(tile)
+
+    # U6: a block of two planes, so each pass opens or closes on a plane of dropped parents
+    keys = block_keys(4, 16, 32, 2, 32, 32)
+    parents = sorted(set().union(*(all_parents(keys, dz, dy) for dz, dy in PASSES)))
+    passes = [[(parent, random_features(rng, -6, 6)) for parent in parents] for _ in PASSES]
+    tile = Tile(keys, passes, "block of 2 x 32 x 32 keys with all its parents in every pass")
+    tile.pass_pairs = True
+    case.add(tile)
+    return case
+
+
+def review_config():
+    rng = random.Random(704)
+    case = Case("review_config", "SHIFT written during a tile's passes, the next tile offered at once")
+    image = weight_image(one_hot_weights([offset_index(1, 1, 1)]))
+    keys = [make_key(10, 10, 4 * (r + 1)) for r in range(3)]
+
+    # U4: channel 0 of key 2 sums to 64, so SHIFT[0] = 3 would give 8
+    def tile_passes():
+        passes = empty_passes()
+        features = [[rng.randint(-6, 6) for _ in range(CHANNELS)] for _ in range(3)]
+        features[2][0] = 64
+        passes[pass_number(1, 1)] = [(make_key(5, 5, 2 * (r + 1)), features[r]) for r in range(3)]
+        return passes
+
+    tile = Tile(keys, tile_passes(), "SCALE 1 and SHIFT 0, SHIFT[0] written to 3 before pass (0,2)")
+    tile.loads = weight_load(image, weight_unit(offset_index(1, 1, 1), 0), CHANNELS)
+    tile.pass_writes = {pass_number(0, 2): [(SHIFT_ADDRESS, 3)]}
+    case.add(tile)
+    case.add(Tile(keys, tile_passes(), "next tile, SHIFT[0] of 3"))
+    return case
+
+
+def review_bounds():
+    rng = random.Random(705)
+    case = Case("review_bounds", "merge and MAC bounds of a pass")
+    weights = random_weights(rng, -3, 3)
+    keys = line_keys(3, 3, range(KEYS_MAX))
+
+    # nine empty passes give the latency from the first beat to the first row
+    tile = Tile(keys, empty_passes(), "2048 keys on a line, nine empty passes")
+    tile.loads = weight_load(weight_image(weights), 0, USED_UNITS)
+    tile.ring_writes = case.changed_writes([1] * CHANNELS, [3] * CHANNELS)
+    tile.pass_pairs = True
+    case.add(tile)
+
+    # Windows of 32 parents lie about 64 x apart, so the merge makes no return,
+    # and a slice gets at most 12 pairs in a pass of 289 merge steps, so the
+    # queue never stalls it. The last window reaches x = 2047, so each pass
+    # walks every key.
+    columns = [32 * i + 16 + i % 8 for i in range(31)] + [1023]
+    passes = empty_passes()
+    for dz, dy in ((0, 0), (0, 2), (2, 0), (2, 2)):
+        pz, py = (3 + 1 - dz) // 2, (3 + 1 - dy) // 2
+        passes[pass_number(dz, dy)] = [(make_key(pz, py, px), random_features(rng, -6, 6)) for px in columns]
+    tile = Tile(keys, passes, "merge-bound: 32 parents without overlap in four passes")
+    tile.pass_pairs = True
+    case.add(tile)
+
+    # every parent of the line in pass (0,0): the MAC sets the rate
+    passes = empty_passes()
+    passes[pass_number(0, 0)] = [(make_key(2, 2, px), random_features(rng, -6, 6)) for px in range(1024)]
+    tile = Tile(keys, passes, "MAC-bound: 1024 parents of the line in pass (0,0)")
+    tile.pass_pairs = True
+    case.add(tile)
+    return case
+
+
 # REPORT
 
 def print_summary(cases):
@@ -832,7 +999,7 @@ def main():
         random_case("random_2", 302, [(400, 160), (2048, 90), (64, 60), (900, 300), (250, 80)]),
         config(),
         workload_case,
-    ] + reset_cases()
+    ] + reset_cases() + [review_marker(), review_early(), review_deal(), review_config(), review_bounds()]
     for case in cases:
         case.write(arguments.output)
     if not arguments.quiet:
