@@ -70,7 +70,8 @@
       "+test=both_resets",
       "+test=reset_phase",
       "+test=config",
-      "+test=workload"
+      "+test=workload",
+      "+test=review"
     ]
   },
   "flow": {

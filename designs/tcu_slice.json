@@ -58,7 +58,8 @@
       "+test=both_resets",
       "+test=reset_phase",
       "+test=config",
-      "+test=workload"
+      "+test=workload",
+      "+test=review"
     ],
     "instance": "dut.gen_slice[0].u_slice"
   },

@@ -33,6 +33,7 @@ module tcu_tb;
     int      rows;
     int      rows_out;
     longint  first_parent_cycle;
+    longint  last_parent_cycle;           // ninth end beat taken
     longint  first_valid_cycle;
     real     first_parent_ns;
     real     first_valid_ns;
@@ -137,6 +138,7 @@ module tcu_tb;
   int          parent_gap_percent = 0;
   bit          idle_junk = 1'b0;
   int          out_mode = 0;                // 0 always ready, 1 toggle, 2 random
+  bit          out_hold = 1'b0;             // out_ready low whatever the mode
   int          out_percent = 100;
 
   // SAMPLES
@@ -257,7 +259,9 @@ module tcu_tb;
 
   // OUTPUT DRIVER
   always @(posedge clk) begin
-    if (out_mode == 1)
+    if (out_hold)
+      out_ready <= 1'b0;
+    else if (out_mode == 1)
       out_ready <= !out_ready;
     else if (out_mode == 2)
       out_ready <= chance(out_percent);
@@ -372,6 +376,7 @@ module tcu_tb;
       end_beats++;
       if (end_beats == 9) begin
         tiles_passed++;
+        current_tile.last_parent_cycle = cycle;
         if (current_tile.rows > 0)
           draining.push_back(current_tile);
         else
@@ -445,6 +450,7 @@ module tcu_tb;
     current_tile.rows = load_key_count;
     current_tile.rows_out = 0;
     current_tile.first_parent_cycle = -1;
+    current_tile.last_parent_cycle = -1;
     current_tile.first_valid_cycle = -1;
     current_tile.first_parent_ns = 0.0;
     current_tile.first_valid_ns = 0.0;
@@ -2006,6 +2012,272 @@ module tcu_tb;
     // on the MAC.
     if (worst < 7.995)
       fail($sformatf("pair_cycles reads %0.2f, below the MAC's 8 cycles a pair, so the window missed the slice rate", worst));
+    if (worst > 8.005)
+      fail($sformatf("pair_cycles reads %0.2f, above the 8.0 that every slice must reach", worst));
+  endtask
+
+  // REVIEW RUNS
+  // Tiles of the review of the slice throughput change, one case each, run
+  // one after another behind a core reset, or one of them with +part=NAME.
+  string review_part = "";
+  int    review_first = 0;                  // first entry of the case in tile_log
+
+  function automatic int slice_keys(input int n, input int s);
+    int count;
+    count = 0;
+    for (int k = 0; k < n; k++)
+      if ((k + k / 8) % 8 == s)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int most_keys(input int n);
+    int most;
+    most = 0;
+    for (int s = 0; s < 8; s++)
+      if (slice_keys(n, s) > most)
+        most = slice_keys(n, s);
+    return most;
+  endfunction
+
+  function automatic int pass_pairs_most(input int t, input int pass_index);
+    int most;
+    most = 0;
+    for (int s = 0; s < 8; s++)
+      if (case_pass_pairs[72 * t + 8 * pass_index + s] > most)
+        most = case_pass_pairs[72 * t + 8 * pass_index + s];
+    return most;
+  endfunction
+
+  function automatic int tile_pairs_most(input int t);
+    int most;
+    most = 0;
+    for (int s = 0; s < 8; s++)
+      if (case_tile_pairs[8 * t + s] > most)
+        most = case_tile_pairs[8 * t + s];
+    return most;
+  endfunction
+
+  // Cycle at which beat number beat of a pass of tile t was taken.
+  function automatic longint beat_cycle(input int t, input int pass_index, input int beat);
+    tile_track_t track;
+    int index;
+    track = tile_log[review_first + t];
+    if (!pass_first_beat.exists(9 * track.serial + pass_index)) begin
+      fail($sformatf("tile %0d: pass %0d not seen", case_tile_numbers[t], pass_index));
+      return 0;
+    end
+    index = pass_first_beat[9 * track.serial + pass_index] + beat;
+    if (index >= parent_cycle.size()) begin
+      fail($sformatf("tile %0d: beat %0d of pass %0d not seen", case_tile_numbers[t], beat, pass_index));
+      return 0;
+    end
+    return parent_cycle[index];
+  endfunction
+
+  // From the first beat to the first output row.
+  function automatic longint tile_cycles(input int t);
+    tile_track_t track;
+    track = tile_log[review_first + t];
+    return track.first_valid_cycle - track.first_parent_cycle;
+  endfunction
+
+  task automatic review_case(input string name);
+    read_case(name);
+    review_first = tile_log.size();
+    run_case(name);
+    if (tile_log.size() - review_first != case_tile_numbers.size())
+      fail($sformatf("%s: %0d tiles ended, the case has %0d", name, tile_log.size() - review_first,
+                     case_tile_numbers.size()));
+  endtask
+
+  function automatic void show_passes(input int t);
+    for (int p = 0; p < 9; p++)
+      $display("tile %0d pass %0d: %0d beats, first taken at cycle %0d, end beat at cycle %0d, most pairs of a slice %0d",
+               case_tile_numbers[t], p, case_pass_beats[9 * t + p], beat_cycle(t, p, 0),
+               beat_cycle(t, p, case_pass_beats[9 * t + p] - 1), pass_pairs_most(t, p));
+  endfunction
+
+  // U1 and U5: a second end marker behind a flagged pair, and credits of
+  // dropped parents. Passes 1 to 8 of the dense line end at their first
+  // parent, and the rest of each pass is dropped with its credit returned
+  // at once. Pass 1 may still wait on the tail of pass 0 in the merge, but
+  // from beat 16 of pass 2 on the port must take one beat a cycle, which
+  // fails as soon as two credits of a slice are lost.
+  task automatic review_marker();
+    longint start;
+    longint finish;
+    int beats;
+    review_case("review_marker");
+    show_passes(0);
+    start = beat_cycle(0, 2, 16);
+    finish = beat_cycle(0, 8, case_pass_beats[8] - 1);
+    beats = -16;
+    for (int p = 2; p < 9; p++)
+      beats += case_pass_beats[p];
+    $display("FIGURE dropped_beats %0d", beats);
+    $display("FIGURE dropped_cycles %0d", finish - start + 1);
+    if (finish - start + 1 > beats + 2 * 7)
+      fail($sformatf("the %0d dropped beats of passes 2 to 8 took %0d cycles at the parent port, more than one a cycle and 2 a pass boundary",
+                     beats, finish - start + 1));
+    $display("FIGURE line_tile_cycles %0d", tile_cycles(0));
+  endtask
+
+  // U2: every slice ends pass (2,2) at its second parent, 1,999 beats before
+  // the end beat, and the next tile is offered at once.
+  task automatic review_early();
+    tile_track_t track;
+    review_case("review_early");
+    track = tile_log[review_first];
+    show_passes(0);
+    $display("tile %0d: ninth end beat at cycle %0d, first row at cycle %0d", case_tile_numbers[0],
+             track.last_parent_cycle, track.first_valid_cycle);
+    if (track.first_valid_cycle <= track.last_parent_cycle)
+      fail($sformatf("tile %0d: first row at cycle %0d, before its ninth end beat at cycle %0d",
+                     case_tile_numbers[0], track.first_valid_cycle, track.last_parent_cycle));
+    $display("FIGURE early_end_beat_to_row %0d", track.first_valid_cycle - track.last_parent_cycle);
+  endtask
+
+  // U4: SHIFT[0] is written during tile A's passes, and out_ready is low
+  // from before A's first row until tile B's first beat has been taken.
+  task automatic review_config();
+    int passed;
+    int started;
+    bit reached;
+    read_case("review_config");
+    passed = tiles_passed;
+    started = tiles_started;
+    reached = 1'b0;
+    fork
+      begin
+        int waited;
+        while (tiles_passed == passed)
+          @(posedge clk);
+        out_hold = 1'b1;
+        waited = 0;
+        while (tiles_started < started + 2 && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+        reached = tiles_started >= started + 2 && draining.size() > 0 && draining[0].rows_out == 0;
+        wait_cycles(40);
+        out_hold = 1'b0;
+      end
+    join_none
+    review_first = tile_log.size();
+    run_case("review_config");
+    if (reached)
+      $display("the next tile's first beat was taken while every row of tile %0d was held", case_tile_numbers[0]);
+    else
+      $display("the next tile's first beat was not taken while the rows of tile %0d were held", case_tile_numbers[0]);
+  endtask
+
+  // U3 and U6: pairs of each slice against the tile's cycles, and the cycles
+  // above the MAC's 8 a pair of the busiest slice.
+  task automatic review_deal();
+    string names [2];
+    names[0] = "lines";
+    names[1] = "block";
+    review_case("review_deal");
+    for (int t = 0; t < 2; t++) begin
+      real worst;
+      real best;
+      longint cycles;
+      show_passes(t);
+      cycles = tile_cycles(t);
+      worst = 0.0;
+      best = 1.0e9;
+      for (int s = 0; s < 8; s++) begin
+        real per_pair;
+        per_pair = real'(cycles) / real'(case_tile_pairs[8 * t + s]);
+        $display("tile %0d slice %0d: %0d pairs, %0.2f cycles per pair", case_tile_numbers[t], s,
+                 case_tile_pairs[8 * t + s], per_pair);
+        if (per_pair > worst)
+          worst = per_pair;
+        if (per_pair < best)
+          best = per_pair;
+      end
+      $display("FIGURE %s_tile_cycles %0d", names[t], cycles);
+      $display("FIGURE %s_mac_cycles %0d", names[t], 8 * tile_pairs_most(t));
+      $display("FIGURE %s_pair_cycles_fewest %0.2f", names[t], worst);
+      $display("FIGURE %s_pair_cycles_most %0.2f", names[t], best);
+    end
+  endtask
+
+  // The pass bounds of the specification. An empty tile on the same keys
+  // gives the latency from the first beat to the first row. A pass then
+  // takes at most parents + keys + 1 merge cycles without returns, and at
+  // most 8 cycles for each pair of its busiest slice, plus one pair time for
+  // the first pair's way through the merge.
+  task automatic review_bounds();
+    longint latency;
+    int keys;
+    string miss;
+    string name;
+    miss = "";
+    review_case("review_bounds");
+    latency = tile_cycles(0);
+    keys = most_keys(case_tile_rows[0]);
+    $display("FIGURE empty_tile_cycles %0d", latency);
+    for (int t = 1; t < 3; t++) begin
+      longint bound;
+      longint merge;
+      longint mac;
+      merge = 0;
+      mac = 0;
+      bound = latency;
+      for (int p = 0; p < 9; p++) begin
+        int parents;
+        parents = case_pass_beats[9 * t + p] - 1;
+        if (parents == 0)
+          continue;
+        merge += parents + keys + 1;
+        mac += 8 * pass_pairs_most(t, p) + 8;
+        bound += parents + keys + 1 > 8 * pass_pairs_most(t, p) + 8 ?
+                 parents + keys + 1 : 8 * pass_pairs_most(t, p) + 8;
+      end
+      $display("tile %0d: %0d cycles, bound %0d (latency %0d, merge %0d, MAC %0d)", case_tile_numbers[t],
+               tile_cycles(t), bound, latency, merge, mac);
+      if (t == 1)
+        name = "merge_bound";
+      else
+        name = "mac_bound";
+      $display("FIGURE %s_cycles %0d", name, tile_cycles(t));
+      $display("FIGURE %s_limit %0d", name, bound);
+      if (tile_cycles(t) > bound && miss == "")
+        miss = $sformatf("tile %0d took %0d cycles from its first beat to its first row, above the bound of %0d",
+                         case_tile_numbers[t], tile_cycles(t), bound);
+    end
+    if (miss != "")
+      fail(miss);
+  endtask
+
+  task automatic test_review();
+    string parts [$];
+    bit found;
+    parts = '{"config", "early", "marker", "deal", "bounds"};
+    found = 1'b0;
+    foreach (parts[i]) begin
+      if (review_part != "" && review_part != parts[i])
+        continue;
+      if (found) begin
+        ring_restore_defaults();
+        #(random_phase());
+        core_reset(40.0);
+        ring_wait_synced();
+      end
+      found = 1'b1;
+      $display("review part %s", parts[i]);
+      case (parts[i])
+        "config": review_config();
+        "early": review_early();
+        "marker": review_marker();
+        "bounds": review_bounds();
+        default: review_deal();
+      endcase
+    end
+    if (!found)
+      fail($sformatf("unknown review part %s", review_part));
   endtask
 
   function automatic bit is_sparse(input int t);
@@ -2027,6 +2299,8 @@ module tcu_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
     if ($value$plusargs("cases=%s", case_folder)) begin
+    end
+    if ($value$plusargs("part=%s", review_part)) begin
     end
     trace_ring = $test$plusargs("trace_ring");
     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
@@ -2059,6 +2333,7 @@ module tcu_tb;
       "reset_phase": test_reset_phase();
       "config": test_config();
       "workload": test_workload();
+      "review": test_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
