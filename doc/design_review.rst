@@ -218,3 +218,81 @@ Testbench runs are named by their ``+test`` argument. Sign-off levels are
 R7's first fix gated ``par_ready``, ``ld_ready`` and ``out_valid`` with the
 synchronizer's asynchronously cleared output. S2 showed that this output
 changes at any point of the cycle, and the fix of S2 replaced it.
+
+The same throughput change was reviewed again on the specification and the
+interface specification alone (U1 to U6). Each finding was answered with a
+directed run, ``test=review`` and its parts, on the RTL of commit 9ff5a80.
+The results are those runs, recorded in the bench run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - result of the test
+     - covered by
+   * - U1
+     - Dense line of 2,048 keys. Marker 1 rides on the tail pair of a full
+       queue, pass (0,1) ends at its first parent, and its marker finds the
+       same pair still queued and is lost, so the tile hangs.
+     - high
+     - Holds. The tile completes with every row right, and so do passes of
+       2, 3, 4 and 14 queued pairs followed by an empty pass, a closed pass
+       or both. A copy of the pair queue that merges the second marker into
+       the flag hangs in the same part.
+     - ``review`` part ``marker``, ``make sim-faults``
+   * - U2
+     - Eight keys, pass (2,2) ends early in every slice with 1,999 beats
+       behind it, so rows could leave before the ninth end beat and the
+       next key list could meet the old pass.
+     - high
+     - Holds. The first row leaves 22 cycles after the ninth end beat, and
+       the next tile, offered at once, has its pairs in the right passes. A
+       copy that starts readout on the slices' ``rd_done`` fails the part.
+     - ``review`` part ``early``, ``make sim-faults``
+   * - U3
+     - 256 lines of 8 keys, where the rotated deal gives one parity of
+       slices twice the pairs in each pass.
+     - medium
+     - Confirmed as a figure. Passes (0,0) to (0,2) take 5,846 cycles at the
+       port for 640 and 512 pairs a slice, where a balanced deal needs about
+       4,608. No bound of the specification is broken.
+     - ``review`` part ``deal``
+   * - U4
+     - ``out_ready`` low from a tile's first row, a ``SHIFT`` write during
+       its passes and the next tile at once, so the last row could leave
+       with the next tile's scales.
+     - medium
+     - Holds. The next tile's first beat was taken while every row was
+       held, and the rows left with their own scales and tile count.
+     - ``review`` part ``config``
+   * - U5
+     - A dropped parent and a freed entry return credits in one cycle, and
+       one is lost each time.
+     - medium
+     - Holds. The dropped beats of U1's tile pass at one a cycle, and the
+       slice probe counts exactly 8 credits more than beats in every slice
+       after cycles with both returns. A copy that merges the two returns
+       fails the part.
+     - ``review`` part ``marker``, ``make sim-review``, ``make sim-faults``
+   * - U6
+     - 2 x 32 x 32 block, where the queue does not cover the plane of
+       empty-window parents at a pass start or the beats dropped after an
+       early end.
+     - low
+     - Confirmed as a figure. The MAC idles 184 to 223 cycles at seven of
+       the nine pass starts, and the tile takes 8,977 cycles for 6,912 of
+       MAC work.
+     - ``review`` part ``deal``, ``make sim-review``
+
+The same reading asked for a tile of no keys and for a read request of
+every slice of its own. The part ``early`` runs an empty key list with
+parents in every pass and a tile right after it, and the part ``deal`` reads
+a 2,048-key tile right after one that left every row non-zero, so a row
+that a slice did not read and clear would show. Both pass. The part
+``bounds`` checks the specification's pass bounds and fails: a pass of the
+merge takes up to ``parents + keys + 3`` cycles, two for filling the key
+register when the merge was idle and one for the first parent behind the
+end marker, against the ``parents + keys + 1`` of the specification.

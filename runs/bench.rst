@@ -147,3 +147,212 @@ load-phase credit return:
 - ``tcu_load_dist``: a key word never waits for a key credit, because the
   credit returns 8 cycles after its command and a slice takes at most 3
   commands in that time.
+
+Review of the slice throughput change
+-------------------------------------
+
+The findings U1 to U6 of the design review were turned into the run
+``test=review``, in ``make sim`` and in the bench of both sign-off levels.
+It runs five parts one after another behind a core reset (``+part=NAME``
+runs one), each on a case written by the model generator, and checks every
+row, the transfer counts and the port rules as the other runs do. Besides,
+``make sim-review`` runs each part with a probe bound into every slice
+(credits against beats, merge cycles of every pass, MAC idle cycles of every
+pass), ``make sim-faults`` runs three parts against RTL copies that carry the
+faults of U1, U2 and U5, and the workload run now also fails when
+``pair_cycles`` reads above 8.0. All of it was run on the RTL of commit
+9ff5a80, which this branch does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - finding
+     - result
+   * - ``config``
+     - U4
+     - pass: the next tile's first beat was taken while every row of tile A
+       was held by ``out_ready``, and A's rows left with A's scales (channel
+       0 of key 2 reads 64) and tile count
+   * - ``early``
+     - U2, empty key list
+     - pass: first row 22 cycles after the ninth end beat, the next tile
+       right behind has its pairs in the right passes, the tile after an
+       empty key list is correct
+   * - ``marker``
+     - U1, U5
+     - pass: no hang, markers on a full queue and after a flagged pair kept;
+       the 7,159 dropped beats of passes 2 to 8 took 7,159 cycles
+   * - ``deal``
+     - U3, U6, own read requests
+     - pass (figures below); every row of the 2,048-key tile of U6 is right
+       after a tile that left all 2,048 rows non-zero, so every row of every
+       slice was read and cleared
+   * - ``bounds``
+     - merge and MAC bounds of a pass
+     - **fail**: the merge-bound tile takes 1,213 cycles against a bound of
+       1,209
+
+The failing part prints::
+
+   FIGURE empty_tile_cycles 53
+   tile 1: 1213 cycles, bound 1209 (latency 53, merge 1156, MAC 512)
+   tile 2: 3121 cycles, bound 3133 (latency 53, merge 1281, MAC 3080)
+   BENCH FAIL: tile 1 took 1213 cycles from its first beat to its first row, above the bound of 1209 (at 99115.752 ns)
+
+The bound is the latency of an empty tile on the same 2,048 keys plus, for
+each pass with parents, the larger of ``parents + keys + 1`` and 8 cycles a
+pair of the busiest slice with one pair time added. The tile has four passes
+of 32 parents whose windows never overlap, so the merge makes no return and
+the pair queue never stalls it. The probe counts the merge cycles of each
+pass inside the slice and shows where the extra cycles come from::
+
+   PROBE tcu_tb.dut.gen_slice[4].u_slice.u_probe pass 9: 291 merge cycles for 32 parents, 256 keys and 0 returns; without a key or parent: 0 buffer, 2 fill, 0 other
+   PROBE tcu_tb.dut.gen_slice[4].u_slice.u_probe pass 11: 290 merge cycles for 32 parents, 256 keys and 0 returns; without a key or parent: 1 buffer, 0 fill, 0 other
+
+A pass that finds the merge idle spends two cycles filling the key register
+(state ``EMPTY`` to ``FILL`` to ``RUN``), and the first parent of a pass
+waits one cycle behind the end marker, so a pass takes up to
+``parents + keys + 3`` cycles. The probe finds passes over
+``parents + keys + 1`` by one or two cycles in every part. Either the
+specification states the bound with these cycles or the merge loses them,
+and the part stays failing until then. The MAC-bound tile (1,024 parents
+of a dense line) stays within its bound by 12 cycles.
+
+Figures of ``test=review`` (``make sim``, commit 9ff5a80):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - U1, dense line: first beat to first row
+     - 11,192 cycles
+   * - U2: ninth end beat to first row
+     - 22 cycles
+   * - U3, 256 lines of 8 keys: first beat to first row
+     - 9,747 cycles (passes (0,0) to (0,2): 5,846 at the port)
+   * - U3: pairs of a slice, cycles a pair over the tile
+     - 640 and 512, 15.23 and 19.04
+   * - U3: MAC idle in passes (0,0) to (0,2), probe
+     - about 800 cycles a pass on the slices with fewer pairs
+   * - U6, 2 x 32 x 32 block: first beat to first row
+     - 8,977 cycles against 6,912 of MAC work (864 pairs a slice)
+   * - U6: MAC idle per pass, probe (passes 0 to 8)
+     - 0, 184, 209, 0, 184, 208, 223, 184, 209 (slices 0 to 3) and
+       0, 188, 205, 0, 188, 204, 223, 188, 205 (slices 4 to 7)
+   * - merge-bound tile, bound
+     - 1,213, 1,209
+   * - MAC-bound tile, bound
+     - 3,121, 3,133
+   * - ``pair_cycles`` of the workload
+     - 8.00
+
+U3 confirms the review's count. In each of the passes (0,0) to (0,2) one
+parity of slices gets 256 pairs and the other 128, so each of these passes
+takes about 2,048 cycles where a balanced deal needs 1,536. The six passes
+with ``dz`` of 1 or 2 add 646 dropped beats each at one a cycle. U6 confirms
+about 200 idle MAC cycles at each pass that opens on a plane of dropped
+parents or follows an early end.
+
+The probe saw in every slice of every part exactly 8 credits more than
+beats, and cycles with a dropped parent and a popped entry together in
+every part (up to 130 in a slice in ``deal``), so U5's case was reached and
+no credit was lost.
+
+The new checks were each seen to fail once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make sim-faults`` fault
+     - part
+     - failure
+   * - a second end marker merged into its pair's flag (U1)
+     - ``marker``
+     - ``review_marker stalled: no transfer for 30000 cycles``
+   * - a dropped parent's and a popped entry's credits merged (U5)
+     - ``marker``
+     - ``the 7159 dropped beats of passes 2 to 8 took 16705 cycles at the
+       parent port``
+   * - readout started on the slices' ``rd_done`` (U2)
+     - ``early``
+     - ``out_valid is high while no tile has ended its passes``
+
+The ``pair_cycles`` limit fails the workload with the 4-entry queue of
+``make sim-queue`` (``pair_cycles reads 8.69, above the 8.0``), which that
+target now expects. Runs take 2.7 s for ``test=review`` and 10.4 s for
+``test=saturate``, the longest.
+
+Mutants with the review run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the merge bound failing, the sign-off bench fails and the mutants
+check stops at the unmutated run (``with no mutant on, run test=review ...
+does not pass``). The counts after were therefore taken on a copy of this
+branch whose merge bound allows ``parents + keys + 3`` a pass, the cost
+that the probe measured, so they show what the bounds catch once that
+number is settled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (9ff5a80)
+     - after
+   * - ``tcu_slice``
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - ``tcu``
+     - 27 of 30, 17 of 20
+     - 27 of 30, 19 of 20
+
+
+The draw is the same before and after. At the top, the two merge mutants
+that only slowed the merge (``pass_y == 2`` stuck at 1 and ``first_seen``
+inverted) are now caught by the workload's limit, reading ``pair_cycles``
+8.11 and 8.19. The review run alone does not catch them, since its merge
+bound and its MAC bound keep the same figures with either mutant. At the
+slice, ``comparing`` stuck at 1 in the step logic still survives, and every
+figure of the workload and review runs is the same with it. These remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``tcu_merge``: ``comparing`` stuck at 1 in ``step`` (slice)
+     - no run shows a change in rows, order or any figure
+   * - ``tcu_slice_ingress``: ``ld_credit`` inverted (slice 6)
+     - see below
+   * - ``tcu_load_dist``: key credit check stuck at 1
+     - see below
+   * - ``tcu_slice_fifo``: load queue write pointer reset bit stuck at 1
+     - the extra entry holds a reserved command, which does nothing
+   * - ``tcu_slice_ingress``: bit 1 of the clear value of ``box_y_low``
+       inverted (slice 2)
+     - widens the box, which changes timing only, as recorded above
+
+We found no port-level case in which a load credit matters, so both credit
+survivors stay listed. A slice pops its load queue in every cycle except
+when a weight write meets a weight read by the MAC or a key write meets a
+key read by the merge. The load port opens only after readout, and readout
+starts only after every slice has pulsed ``rd_done``, so the MAC and the
+row update are idle through the whole load phase. The merge stops reading
+keys at the ninth marker of a tile and starts again at the first beat of
+the next, which the parent port takes only after the key list is written in
+every slice. A load command therefore never waits in a slice, the queue of 4
+never holds more than one, and the top's credit counts never reach zero.
+The inverted ``ld_credit`` of one slice also cannot open the port early
+after a reset, because the port waits for the credits of all eight slices.
+A load in the first cycle after a core reset (``core_reset``,
+``reset_phase``) and a key list right behind a one-unit weight load
+(``directed`` tile 16) are already in the bench, and pass with both
+mutants.
+
+On this branch the failing part stops three sign-off checks at both levels,
+since each first runs the bench unmutated: ``bench`` fails on
+``run/test=review``, and ``mutants`` and ``coverage`` end in an error. On the
+copy with the measured merge cost, the slice's coverage was 100% of lines
+and 99.0% of branches, as before. Not run: ``make sim-params`` (16 and 24
+multipliers), the gate-level runs, and the top's coverage.
