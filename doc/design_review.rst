@@ -258,8 +258,11 @@ The results are those runs, recorded in the bench run record.
      - medium
      - Confirmed as a figure. Passes (0,0) to (0,2) take 5,846 cycles at the
        port for 640 and 512 pairs a slice, where a balanced deal needs about
-       4,608. No bound of the specification is broken.
-     - ``review`` part ``deal``
+       4,608. No bound of the specification is broken. Fixed: the deal adds
+       the parity of the set bits of ``k div 16`` (the suggested ``k div 8``
+       reads ``pair_cycles`` 8.02 on the workload), and the passes then take
+       4,522 cycles with 576 pairs in every slice.
+     - ``review`` part ``deal``, ``workload`` (``pair_cycles`` 8.00)
    * - U4
      - ``out_ready`` low from a tile's first row, a ``SHIFT`` write during
        its passes and the next tile at once, so the last row could leave

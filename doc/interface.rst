@@ -202,12 +202,40 @@ channel ``2w+j``. Addresses 216 to 255 are not read.
 Key deal
 ^^^^^^^^
 
-Key ``k`` of the list (``k`` from 0) is written to slice ``(k + k div 8) mod
-8``, row ``k div 8``. Each group of eight keys therefore fills one row in all
-eight slices, and the starting slice moves on by one for each group. This
-gives every slice the same share of even and odd ``x`` positions on dense
-tiles, where a deal by ``k mod 8`` gives one slice twice the pairs of its
-neighbour.
+Key ``k`` of the list (``k`` from 0) is written to slice ``(k + r + p) mod
+8``, row ``r = k div 8``, where ``p`` is the parity of the set bits of
+``k div 16`` (1 when ``k div 16`` has an odd number of ones). Each group of
+eight keys therefore fills one row in all eight slices. This gives every
+slice the same share of even and odd ``x`` positions on dense tiles with
+lines of 8, 16 or 32 keys, where a deal by ``k mod 8`` gives one slice twice
+the pairs of its neighbour.
+
+.. list-table:: Deal of the first keys
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - keys
+     - row
+     - slices
+   * - 0 to 7
+     - 0
+     - 0, 1, 2, 3, 4, 5, 6, 7
+   * - 8 to 15
+     - 1
+     - 1, 2, 3, 4, 5, 6, 7, 0
+   * - 16 to 23
+     - 2
+     - 3, 4, 5, 6, 7, 0, 1, 2
+   * - 24 to 31
+     - 3
+     - 4, 5, 6, 7, 0, 1, 2, 3
+   * - 2040 to 2047
+     - 255
+     - 0, 1, 2, 3, 4, 5, 6, 7
+
+The key index of row ``r`` of slice ``s`` is ``8r + ((s - r - p) mod 8)``,
+with ``p`` the parity of the set bits of ``r div 2``. Output rows carry this
+index in ``out_data[138:128]``.
 
 Weights and keys are undefined after a core reset and must be loaded again.
 

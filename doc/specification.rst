@@ -138,21 +138,40 @@ repeats its whole window.
 Key deal
 --------
 
-Key ``k`` of the list is stored in slice ``(k + k div 8) mod 8`` at row
-``k div 8``, as the interface specification gives it. Every group of eight
-keys fills one row in all eight slices, and the group's first slice moves on
-by one from each group to the next.
+Key ``k`` of the list is stored in slice ``(k + r + p) mod 8`` at row
+``r = k div 8``, where ``p`` is the parity of the set bits of ``k div 16``,
+as the interface specification gives it. Every group of eight keys fills one
+row in all eight slices. The group's first slice moves on by one from each
+group to the next, and by one more where ``p`` changes, which is at every
+second group boundary.
 
 The rotation matters on dense tiles. In a dense run of parents, a child at odd
 ``x`` is a child of two parents and gets two pairs a pass, while a child at
 even ``x`` gets one. A plain deal by ``k mod 8`` puts the odd ``x`` of a run
 aligned to the groups into the odd slices, which then get twice the pairs of
-the even ones, and the broadcast waits for them. With the rotation each slice
-alternates between even and odd ``x`` from one group to the next.
+the even ones, and the broadcast waits for them.
+
+* With a rotation by ``r`` alone, lines of 16 keys (two groups) balance
+  within each line, but lines of 8 keys do not. A pass reaches every second
+  line, which then all start on groups of one parity, so one parity of
+  slices gets twice the pairs (finding U3 of the design review).
+* The term ``p`` keeps the first slices of groups ``2m`` and ``2m + 1``
+  one apart, so lines of 16 and 32 keys stay balanced within each line. It
+  flips the parity of the first slice for half of the values of ``m``
+  (the parity of the set bits of ``m`` is as often 0 as 1 over any aligned
+  power of two), so every second line of 8 keys is balanced over the pass.
+
+The parity of the set bits of ``k div 8`` was measured as well. It balances
+lines of 8 keys in the same way, but gives both groups of a 16-key line the
+same parity, and the dense tile of the workload run then read
+``pair_cycles`` 8.02. The figures are in the bench run record.
+
+Keys of one slice are at least six apart in the list, so no parent has two
+children in one slice.
 
 The readout follows the same order. For row ``r`` the top reads slice
-``r mod 8`` first and wraps around, and the key index of slice ``s``, row
-``r`` is ``8r + ((s - r) mod 8)``.
+``(r + p) mod 8`` first and wraps around, and the key index of slice ``s``,
+row ``r`` is ``8r + ((s - r - p) mod 8)``.
 
 Parent filter
 -------------
@@ -209,9 +228,9 @@ the offset ``o = 9dz + 3dy + dx`` (5 bits). The queue holds 11 pairs at 32
 multipliers (8 at 24, 6 at 16), enough to cover the runs of parents without
 pairs that the parent port still imposes. An end marker behind a queued pair
 rides on that pair as a flag, and takes an entry only when the queue is
-empty. Features are not shared between entries, because the rotated deal
-puts keys of one slice at least seven apart in the list, so every pair of a
-slice comes from a different parent. When the queue is full the merge stalls, and the
+empty. Features are not shared between entries, because the deal puts keys
+of one slice at least six apart in the list, so every pair of a slice comes
+from a different parent. When the queue is full the merge stalls, and the
 parent queue returns a credit to the top only as the merge frees an entry.
 
 MAC
@@ -384,7 +403,7 @@ Readout
 ^^^^^^^
 
 The schedule is unchanged. It issues one request a cycle in key order, for
-slice ``(k + k div 8) mod 8``, row ``k div 8`` and group ``g``, and starts a
+slice ``(k + k div 8 + p) mod 8`` (see Key deal), row ``k div 8`` and group ``g``, and starts a
 row only when the output stage has a free slot for it. Stage 1 of each half's
 request chain loads from the schedule. A stage holds the valid bits of its
 own slice and the slices further out, the row (8 bits) and the group (2

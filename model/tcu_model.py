@@ -75,7 +75,9 @@ def children(parent, dz, dy):
 
 def key_deal(k):
     """Slice and row of key k of the list."""
-    return (k + k // 8) % SLICES, k // 8
+    row = k // 8
+    parity = bin(k // 16).count("1") % 2
+    return (k + row + parity) % SLICES, row
 
 
 # WEIGHTS

@@ -109,11 +109,12 @@ class Keys(unittest.TestCase):
         self.assertEqual(weight_unit(13, 5), 213)
 
     def test_deal(self):
-        slices = [key_deal(k)[0] for k in range(18)]
-        rows = [key_deal(k)[1] for k in range(18)]
-        self.assertEqual(slices, [0, 1, 2, 3, 4, 5, 6, 7, 1, 2, 3, 4, 5, 6, 7, 0, 2, 3])
-        self.assertEqual(rows, [0] * 8 + [1] * 8 + [2, 2])
-        self.assertEqual(key_deal(2047), (6, 255))
+        slices = [key_deal(k)[0] for k in range(26)]
+        rows = [key_deal(k)[1] for k in range(26)]
+        self.assertEqual(slices, [0, 1, 2, 3, 4, 5, 6, 7, 1, 2, 3, 4, 5, 6, 7, 0,
+                                  3, 4, 5, 6, 7, 0, 1, 2, 4, 5])
+        self.assertEqual(rows, [0] * 8 + [1] * 8 + [2] * 8 + [3, 3])
+        self.assertEqual(key_deal(2047), (7, 255))
 
 
 class Merge(unittest.TestCase):

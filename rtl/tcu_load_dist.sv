@@ -163,9 +163,12 @@ module tcu_load_dist (
   logic [9:0]  weight_address;
   logic [10:0] key_word;
   logic [11:0] key_total;
+  logic        key_parity;
+  logic [10:0] key_word_next;
   logic        list_pending;
 
   assign head_role = head[65:64];
+  assign key_word_next = key_word + 11'd1;
   assign word = head[63:0];
   assign key_count = key_total;
 
@@ -180,20 +183,26 @@ module tcu_load_dist (
   assign count_more = {1'b0, count_base} + 10'd1;
   assign count_rest = word[34:32];
 
+  logic        count_parity;
+
+  assign count_parity = ^count_base[7:1];
+
   always_comb begin
     for (int s = 0; s < 8; s++)
-      count_extra[s] = (3'(s) - count_base[2:0]) < count_rest;
+      count_extra[s] = (3'(s) - count_base[2:0] - 3'(count_parity)) < count_rest;
   end
 
-  // Keys 2i and 2i+1 of word i go to row i div 4 of two neighbouring
-  // slices, starting at slice (2i + i div 4) mod 8.
+  // Keys 2i and 2i+1 of word i go to row r = i div 4 of two neighbouring
+  // slices, starting at slice (2i + r + p) mod 8, with p the parity of the
+  // set bits of r div 2. The parity is kept in a register, ahead of the
+  // word that uses it.
   logic [2:0]  key_slice;
   logic        key_two;
   logic        key_last;
   logic [7:0]  key_low_mask;
   logic [7:0]  key_high_mask;
 
-  assign key_slice = {key_word[1:0], 1'b0} + key_word[4:2];
+  assign key_slice = {key_word[1:0], 1'b0} + key_word[4:2] + 3'(key_parity);
   assign key_two = {key_word, 1'b1} < key_total;
   assign key_last = {1'b0, key_word, 1'b0} + 13'd2 >= {1'b0, key_total};
   assign key_low_mask = 8'd1 << key_slice;
@@ -278,6 +287,7 @@ module tcu_load_dist (
       weight_address <= 10'd0;
       key_word <= 11'd0;
       key_total <= 12'd0;
+      key_parity <= 1'b0;
       list_pending <= 1'b0;
       list_written <= 1'b0;
     end else begin
@@ -289,8 +299,10 @@ module tcu_load_dist (
       if (issue_count) begin
         key_word <= 11'd0;
         key_total <= word[43:32];
+        key_parity <= 1'b0;
       end else if (issue_keys) begin
-        key_word <= key_word + 11'd1;
+        key_word <= key_word_next;
+        key_parity <= ^key_word_next[9:3];
       end
       list_written <= list_pending && credits_full;
       if (list_pending && credits_full)

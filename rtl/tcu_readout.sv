@@ -29,7 +29,8 @@ module tcu_readout #(
   localparam int CREDIT_BITS = $clog2(ROWS + 1);
 
   // SCHEDULE
-  // Key k = 8r + j is row r of slice (j + r) mod 8. A row is read as four
+  // Key k = 8r + j is row r of slice (j + r + p) mod 8, with p the parity
+  // of the set bits of r div 2, kept in a register. A row is read as four
   // words on consecutive cycles, and only when the output stage has a free
   // slot for it, because a read also clears the row.
   logic                   active;
@@ -44,11 +45,12 @@ module tcu_readout #(
   logic                   issue;
   logic                   row_issue;
   logic [2:0]             slice;
+  logic                   parity;
 
   assign key_next = key + 12'd1;
   assign issue = active && (group != 2'd0 || credits != '0);
   assign row_issue = issue && group == 2'd0;
-  assign slice = key[2:0] + key[5:3];
+  assign slice = key[2:0] + key[5:3] + 3'(parity);
 
   // The tile is done when its last word has been gathered, because the
   // next tile's first beat loads new coefficients into the requantizer.
@@ -57,6 +59,7 @@ module tcu_readout #(
       active <= 1'b0;
       reading <= 1'b0;
       key <= 12'd0;
+      parity <= 1'b0;
       total <= 12'd0;
       tile <= 3'd0;
       group <= 2'd0;
@@ -70,6 +73,7 @@ module tcu_readout #(
         active <= key_count != 12'd0;
         reading <= 1'b1;
         key <= 12'd0;
+        parity <= 1'b0;
         total <= key_count;
         tile <= tile_count;
         group <= 2'd0;
@@ -77,6 +81,7 @@ module tcu_readout #(
         group <= group + 2'd1;
         if (group == 2'd3) begin
           key <= key_next;
+          parity <= ^key_next[10:4];
           if (key_next == total)
             active <= 1'b0;
         end

@@ -356,3 +356,58 @@ since each first runs the bench unmutated: ``bench`` fails on
 copy with the measured merge cost, the slice's coverage was 100% of lines
 and 99.0% of branches, as before. Not run: ``make sim-params`` (16 and 24
 multipliers), the gate-level runs, and the top's coverage.
+
+Key deal (finding U3)
+---------------------
+
+U3 showed that the rotated deal ``(k + k div 8) mod 8`` leaves one parity of
+slices with twice the pairs on lines of 8 keys. The review suggested adding
+the parity of the set bits of ``k div 8``. We measured it and a second form,
+the parity of the set bits of ``k div 16``, each on the quarter-point RTL of
+commit 31b61bd with only the deal changed in ``tcu_load_dist``,
+``tcu_readout`` and the model (cases generated again for each). The U3
+figure is taken at the parent port, from the first beat of pass (0,0) to the
+end beat of pass (0,2), in ``make sim`` (``test=review``, part ``deal``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - deal
+     - ``pair_cycles`` (workload)
+     - U3, passes (0,0) to (0,2)
+     - U3 tile, first beat to first row
+     - U6 tile, first beat to first row
+   * - ``(k + k div 8) mod 8``
+     - 8.00
+     - 5,846
+     - 9,747
+     - 8,977
+   * - parity of ``k div 8`` added (suggested)
+     - 8.02, fails the run
+     - 4,522
+     - 8,422
+     - 9,026
+   * - parity of ``k div 16`` added (chosen)
+     - 8.00
+     - 4,522
+     - 8,422
+     - 8,999
+
+The suggested deal balances every pass of U3 (192 pairs a slice in each of
+the three passes, 576 in the tile), but it gives both groups of a 16-key line
+the same parity, so each line of the workload's dense block loads one parity
+of slices and the next line the other. The queues do not quite absorb that,
+and the workload reads 8.02. The parity of ``k div 16`` keeps the two groups
+of a 16-key line one slice apart, as the plain rotation does, and flips every
+second line of 8 keys, so U3 gets the same balance and the workload stays at
+8.00. U3 then takes 4,522 cycles at the port for passes (0,0) to (0,2),
+about the 4,608 of MAC work that the review gave, since the MAC of the last
+pass still runs after its end beat is taken. U6 takes 22 cycles more
+(0.2%).
+
+The saturate case assumes nothing about the deal beyond what the model gives;
+with the suggested deal it would have needed six keys without pairs ahead of
+its long rows to keep rows of both signs in every slice, and with the chosen
+deal it needs none. The testbench's own count of keys a slice
+(``slice_keys``, used only for the largest count in part ``bounds``) still
+uses the old rotation, which gives the same largest count.
