@@ -308,7 +308,10 @@ from slice to slice (specification, interface specification, integration
 notes and the run record of the spine count, commit 3a9d7e3) was reviewed on
 its specification, before the top's RTL was written, by one reviewer who had
 only the requirements, the plan and those documents. The ids start with SC
-because S1 to S5 are taken.
+because S1 to S5 are taken. The fixes are in the specification, the
+interface specification and the integration notes, and the chains' RTL
+follows them. Runs named below were made on that RTL, and the bench run
+record gives their figures.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +320,7 @@ because S1 to S5 are taken.
    * - id
      - failing case
      - severity
-     - suggested fix
+     - fix
      - covered by
    * - SC1
      - The credit table counts dropped beats only. A beat that enters the
@@ -331,14 +334,16 @@ because S1 to S5 are taken.
        beats in 9 cycles (57,024 cycles for 50,688 beats), although the
        specification states one a cycle.
      - medium
-     - Feed slices 0 and 7 from the registers of stage 3, 124 µm away, which
-       the 519 ps partition budget allows. Their beats then arrive after 3
-       cycles, the loop is 8 for a taken beat and 7 for a dropped one, the
-       load loop is 10 and the readout delays shrink. Otherwise state 8
-       beats in 9 cycles as the rate.
-     - ``directed`` tile of that shape with the beats sent per cycle
-       counted at the slices' ports, ``workload`` (``pair_cycles`` on
-       slices 0 and 7)
+     - Each half has three stages, and stage 3 at the pins of slice 1 or 6
+       also drives slice 0 or 7, 124 µm away. A taken beat's loop is then at
+       most 8 cycles and a dropped beat's 7, the load loop at most 10, and
+       every readout word reaches the centre 9 cycles after its request.
+       The credit table of the specification gives both loops.
+     - That tile through the bench, outside the repository: 50,689 beats
+       in 50,821 cycles (128 of them while each slice walks its first
+       line of keys), and 57,155 cycles with one register added on slice
+       0's credit wire. A directed part of the bench is not yet written.
+       ``workload`` (``pair_cycles`` 8.00 on every slice)
    * - SC2
      - The cross-section is counted only west of the centre. In the base
        revision the cut at x ≈ 600 µm, in the requantizer's band, carries
@@ -352,13 +357,17 @@ because S1 to S5 are taken.
        takes about 1,110 of the 1,231 derated M4 and M6 tracks (90%), against
        the 41% quoted, where the first routed top overflowed.
      - medium
-     - Count the band and the east half in both revisions, with the stages'
-       regions and the chains the flow stitches. Split the requantizer's
-       lanes two on each side of the centre (about 270 wires in each band,
-       about 70% of the tracks on either side with the ECO's reserve), and
-       route a trial placement before the RTL freeze.
-     - spine count (``scripts/spine_cut.py``) with the stage and band
-       regions, ``make top-grt`` on a trial placement of the chains
+     - The requantizer's lanes are split two on each side of the centre
+       region (x about 400 to 465 and 535 to 600 µm), each pair with its
+       coefficients and its half of the input word (Unit floorplan,
+       Placement). The cross-section is now counted from the chains' RTL at
+       cuts in both halves, with each stage in its region: at most 460
+       wires west and 592 east of the centre region (x ≈ 600 µm, with the
+       whole base output bus). Between x ≈ 440 and 560 µm the count model
+       gives about 1,200 wires with the requantizer's own wiring.
+     - ``scripts/spine_cut.py`` on the chains' RTL (run record of the spine
+       count). Trial placement and global route of the chains with the
+       bands (``make top-grt``): not yet run
    * - SC3
      - The output register must be within 255 µm of the ECO's ``out_valid``
        and ``out_ready`` pins (x ≈ 248 µm) and of the base ``out_data[143]``
@@ -367,14 +376,16 @@ because S1 to S5 are taken.
        535 µm), where the far enable of ``out_ready`` can be 287 µm from its
        ECO pin. The ECO trial placement missed by 39.6 ps at 293 µm.
      - medium
-     - Give the output register and the gate of ``out_valid`` a region of
-       their own at x 497 to 504 µm over the spine's height in the base
-       placement, since the ECO may not move a register. A pin pitch of 10 M5
-       tracks (0.48 µm, as for the parent bus) shortens each output group by
-       14 µm.
-     - ``make top-place`` and ``make top-place-eco`` with the region
-       (``out_ready`` to the far enable, ``out_data`` at both ends), port
-       timing of ``tcu`` and ``tcu_eco``
+     - The output pins take a pitch of 10 M5 tracks (0.48 µm), so the base
+       group ends at x ≈ 739 µm and the ECO group starts at x ≈ 262 µm. The
+       output register and the gate of ``out_valid`` get a region of their
+       own at x 484 to 517 µm over the spine's height in the base
+       placement, which keeps every output pin of both revisions within
+       about 255 µm (Unit floorplan, Placement). The RTL already names
+       them (``u_out_stage``, ``out_row``, ``out_full``).
+     - ``make top-place`` and ``make top-place-eco`` with the region and
+       pitch (``out_ready`` to the far enable, ``out_data`` at both ends),
+       port timing of ``tcu`` and ``tcu_eco``: not yet run
    * - SC4
      - The combinational credit path is longer than budgeted. The ``par_valid``
        pins of slices 3 and 4, and so the stage-1 valid registers, lie at
@@ -386,13 +397,13 @@ because S1 to S5 are taken.
        AND, the send's buffering to about 80 loads, setup and skew. The
        specification counts 490 µm at 450 ps.
      - low
-     - Put both stage-1 valid registers beside the send logic at the
-       centre. They reach slices 3 and 4 over about 107 µm, inside the
-       519 ps partition budget, and stage 2 within a period. Budget the path
-       with every term. With the fix of SC1 the credit registers of slices 0
-       and 7 can stand at stage 3, 124 µm nearer.
+     - Both stage-1 valid registers stand in the centre region beside the
+       send logic (``u_parent_broadcast/gen_stage[3].u_stage`` and ``[4]``,
+       register ``valid``), and the credit registers of slices 0 and 7 stand
+       in stage 3. Timing budgets gives the path with every term: about
+       360 µm of wire and 630 ps of 915 ps, an estimate.
      - timing of ``tcu`` at placement (credit registers of slices 0 and 7
-       to the stage-1 valid registers), ``tcu`` sign-off slack
+       to the send's loads) and ``tcu`` sign-off slack: not yet run
    * - SC5
      - ``rst_n`` is the one slice input that the chains leave long, although
        Timing budgets says that every slice port has a short top side. It
@@ -403,15 +414,17 @@ because S1 to S5 are taken.
        -95.8 ps after the tree), and the new outline makes it about 20 µm
        longer.
      - low
-     - Name the path in Timing budgets. If repair cannot hold it, register
-       the reset once in each stage of the chains. A slice then enters and
-       leaves reset k cycles after the centre, which is safe because the
-       ports are gated at the centre, a beat in flight reaches its slice no
-       later than that slice's reset and is cleared with it, and the top
-       waits for each slice's credits after its clear.
-     - timing of ``tcu`` at placement and sign-off slack (``rst_n`` of
-       slices 0 and 7), ``reset_phase`` and ``both_resets`` if the reset is
-       registered per stage
+     - The core reset is registered once in each stage
+       (``tcu_spine_reset``), so a slice and its stage enter and leave reset
+       ``k`` cycles after the centre. The ports stay gated at the centre, a
+       beat in flight reaches its slice no later than that slice's reset,
+       and the centre waits for each slice's credits after its clear
+       (Clocks and resets). The minimum reset length covers three more
+       ``clk`` edges (38.5 ns, still 40 ns).
+     - ``reset_phase``, ``both_resets``, ``core_reset``; ``make
+       check-reset-sim``, whose check of the slice handshakes now starts at
+       the seventh edge and fails with one more reset register before
+       slices 0 and 1. Timing of ``rst_n`` at placement: not yet run
    * - SC6
      - The weight-load figures leave out the pair rule of the load issue
        logic. A weight unit's low half is issued only when every slice has
@@ -420,7 +433,11 @@ because S1 to S5 are taken.
        about 2,590 cycles for the 864 words of a weight set, and 1,944 with
        the quarter points, not 1,730.
      - low
-     - Give the figure for the issue logic that the chains will use, or
-       issue each half on a credit of its own, which the slice allows
-       because the upper half need not follow in the next cycle.
-     - ``workload`` (cycles of its 864-word weight load at the load port)
+     - Each half of a weight unit is issued on a credit of its own, which
+       the slice allows because it keeps the low half until the upper half
+       arrives. Four commands take ``k + 7`` cycles, 10 at slices 0, 1, 6
+       and 7, and the specification gives 2,156 cycles for a weight set
+       (1,942 with the quarter points).
+     - ``workload`` with a monitor of the load port, outside the
+       repository (2,156 cycles for the header and 864 words, 1,942 on the
+       quarter-point RTL)

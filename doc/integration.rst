@@ -78,11 +78,11 @@ from the unit's west edge.
    * - output, base
      - ``out_valid``, ``out_ready``, ``out_data[143:0]``
      - south
-     - x about 669 to 753 µm
+     - x about 669 to 739 µm
    * - output, ECO
      - as in the base revision
      - south
-     - x about 248 to 332 µm
+     - x about 262 to 332 µm
    * - ring in
      - ``ring_clk``, ``ring_rst_n``, ``ring_in[9:0]``
      - west

@@ -409,8 +409,9 @@ least 40 ns (eight ``ring_clk`` periods) with both clocks running.
        weights and keys are undefined.
    * - ``rst_n`` released
      - The core leaves reset at the second or third rising edge of ``clk``
-       after ``rst_n`` rises, clears all rows in 256 cycles and then opens
-       the load port. The next tile needs weights and a key list.
+       after ``rst_n`` rises, clears all rows in 256 cycles (the slices
+       start up to three cycles after the centre) and then opens the load
+       port. The next tile needs weights and a key list.
        The ring side sees the core reset, and once the core is out of
        reset it sends every ``SCALE`` and ``SHIFT`` register again, so both
        sides agree without any ring write. ``STATUS[0]`` is 0 until then.
@@ -498,8 +499,9 @@ Every slice sees the same beats, load commands and read requests in the same
 order as the others, but not in the same cycle, because the top passes them
 from slice to slice along the spine. The table gives the cycle in which slice
 ``s`` sees each, counted from the cycle in which the top sends the beat,
-issues the command or issues the request. No slice relies on another slice's
-timing, and every slice port keeps the protocol given above.
+issues the command or issues the request, and the cycle in which its reset
+follows the core's. No slice relies on another slice's timing, and every
+slice port keeps the protocol given above.
 
 .. list-table::
    :header-rows: 1
@@ -511,31 +513,39 @@ timing, and every slice port keeps the protocol given above.
      - 2, 5
      - 3, 4
    * - ``par_valid``
-     - 4
+     - 3
      - 3
      - 2
      - 1
    * - ``ld_valid``
-     - 5
+     - 4
      - 4
      - 3
      - 2
    * - ``rd_valid``
+     - 3
+     - 3
      - 4
      - 5
+   * - ``rd_data_valid`` (three cycles after ``rd_valid``)
+     - 6
      - 6
      - 7
-   * - ``rd_data_valid`` (three cycles after ``rd_valid``)
-     - 7
      - 8
-     - 9
-     - 10
+   * - ``rst_n`` falls and rises, after the core's synchronized reset
+     - 3
+     - 3
+     - 2
+     - 1
 
 * A ``par_credit`` or ``ld_credit`` pulse in cycle ``c`` is counted by the
   top in cycle ``c + 1``. A parent beat may use it in that cycle, and a load
   command in cycle ``c + 2``.
-* The top sends each read request so that every word reaches the centre 11
+* The top sends each read request so that every word reaches the centre 9
   cycles after its request. A slice therefore gets at most one request a
   cycle, in the order of the key list.
 * ``rd_done`` is taken into a register at the slice's pins and reaches the
   tile control in the cycle after.
+* A slice enters and leaves reset together with the chain stage that drives
+  its ports. A beat, command or request sent before the core's reset reaches
+  the slice no later than the slice's reset.

@@ -81,8 +81,13 @@ Structure
    * - ``tcu_requant``
      - four requantization lanes, five stages
    * - ``tcu_out_stage``
-     - seven row slots, row packing and the output register at the spine
+     - six row slots, row packing and the output register at the spine
        centre
+   * - ``tcu_parent_stage``, ``tcu_load_stage``, ``tcu_read_stage``
+     - one stage of the parent, load and readout chains at a slice's pins,
+       with the slice's status registers
+   * - ``tcu_spine_reset``
+     - core reset registered once in each stage of the chains
    * - ``tcu_ring_node``
      - ring node and register file in the ring domain
    * - ``tcu_cdc``
@@ -292,15 +297,19 @@ Spine chains
 ------------
 
 The top reaches the slices through chains that run along the spine, one set
-in each half. Stage ``k`` of a half (1 to 4) is a bank of registers at the
-pins of the ``k``-th slice from the centre, so a stage drives its own slice's
-ports over a few microns and the next stage about 124 µm further out. Stage 1
-is loaded from the logic at the centre. Every cross-section of the spine
-therefore carries one copy of each bus, whatever the number of slices beyond
-it. The first routed top used quarter points instead: the centre registers
-fed a register in the middle of each half's four slices, which drove all
-four, and the quarter point gathered their readout words. Between the centre
-and each quarter point that carried about 1,000 wires (see Unit floorplan).
+in each half. A half has three stages. Stage ``k`` (1 to 3) is a bank of
+registers at the pins of the ``k``-th slice from the centre, so a stage drives
+its own slice's ports over a few microns and the next stage about 124 µm
+further out. Stage 3 also drives the end slice of its half (slice 0 or 7),
+about 124 µm away, because a fourth stage would make the parent credit loop
+of that slice one cycle longer than its queue (finding SC1 of the design
+review). Stage 1 is loaded from the logic at the centre. Every cross-section
+of the spine therefore carries one copy of each bus, whatever the number of
+slices beyond it. The first routed top used quarter points instead: the
+centre registers fed a register in the middle of each half's four slices,
+which drove all four, and the quarter point gathered their readout words.
+Between the centre and each quarter point that carried about 1,000 wires
+(see Unit floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -311,18 +320,26 @@ and each quarter point that carried about 1,000 wires (see Unit floorplan).
      - 1, 6
      - 2, 5
      - 3, 4
-   * - stage ``k`` (west half 4 - s, east half s - 3)
-     - 4
+   * - stage ``k`` that drives the slice
+     - 3
      - 3
      - 2
      - 1
+   * - stage registers stand at the pins of slice
+     - 1, 6
+     - 1, 6
+     - 2, 5
+     - 3, 4
 
 The three status outputs of every slice (``par_credit``, ``ld_credit`` and
-``rd_done``) are taken into a register at the slice's pins and run from there
-to the centre in the next cycle, one wire each, 24 in all and 12 beside the
-centre in each half. Chaining them would save at most 9 wires in a half, and
-would add a cycle per slice to the credit loops below, which the slice's
-parent queue cannot absorb.
+``rd_done``) are taken into a register of the slice's stage and run from
+there to the centre in the next cycle, one wire each, 24 in all and 12 beside
+the centre in each half. Chaining them would add a cycle per slice to the
+credit loops below, which the slice's parent queue cannot absorb.
+
+The core reset is carried along the same stages (see Clocks and resets), so
+every slice port, ``rst_n`` included, is driven from a register of its own
+stage.
 
 Broadcast
 ^^^^^^^^^
@@ -331,20 +348,23 @@ The parent skid buffer sits at the parent pins, and its head loads stage 1 of
 both halves directly, without a register at the centre. Each stage holds
 ``par_valid`` (reset), ``par_last`` and the 160 data bits, and passes them to
 the next stage in the following cycle. The data registers load every cycle,
-because the slice takes data only with ``par_valid``.
+because the slice takes data only with ``par_valid``. The valid registers of
+both stages 1 stand at the centre beside the send logic, and drive slices 3
+and 4 and stages 2 over about 110 µm (finding SC4).
 
 A beat is sent in the cycle in which the skid's head is valid and every slice
 either has a credit counted or has one in its credit register. The returned
 credit is used in the cycle in which it arrives, so the all-slices check has
-no register of its own. A beat sent in cycle ``t`` reaches the ports of
-slice ``s`` in cycle ``t + k``.
+no register of its own. A beat sent in cycle ``t`` reaches the ports of a
+slice of stage ``k`` in cycle ``t + k``.
 
 The credit check holds for any latency, since a credit stands for a free
 entry of the slice's parent queue and a beat in the chain keeps its credit
 until the slice frees the entry. Latency only sets the rate. The slice returns
 the credit of a dropped beat three cycles after the beat reaches its ports,
-its credit register holds it one cycle later, and the send of that cycle may
-use it.
+and that of a beat that the merge takes at once four cycles after. Its credit
+register holds the pulse one cycle later, and the send of that cycle may use
+it.
 
 .. list-table::
    :header-rows: 1
@@ -356,23 +376,29 @@ use it.
      - 2, 5
      - 3, 4
    * - beat at the slice's ports, cycles after the send
-     - 4
+     - 3
      - 3
      - 2
      - 1
-   * - credit round trip, cycles (``k + 4``)
-     - 8
+   * - credit round trip of a dropped beat (``k + 4``)
+     - 7
      - 7
      - 6
      - 5
+   * - credit round trip of a beat taken at once (``k + 5``)
+     - 8
+     - 8
+     - 7
+     - 6
 
 The round trip is at most 8 cycles, which the parent queue's 8 entries cover,
-so the broadcast sends one beat a cycle when every slice drops or pops one a
-cycle. With the quarter points the round trip was 7 cycles for every slice.
-Slices 0 and 7 have no spare entry. A register added anywhere on the loop
-(for example on the credit wire) would drop them to 8 beats in 9 cycles and
-would need a ninth queue entry, a change of the slice. The send decision is
-kept combinational for this reason (see Timing budgets).
+so the broadcast sends one beat a cycle when every slice drops or takes one a
+cycle. With the quarter points the round trip was 7 and 8 cycles for every
+slice. Slices 0, 1, 6 and 7 have no spare entry for a beat taken at once. A
+register added anywhere on their loop (for example on the credit wire) drops
+them to 8 beats in 9 cycles and would need a ninth queue entry, a change of
+the slice. The send decision is kept combinational for this reason (see
+Timing budgets).
 
 Load
 ^^^^
@@ -382,45 +408,51 @@ valid and select, kind, address and 64 data bits, loaded when a command is
 issued), because its issue logic is the deepest of the port logic. Stage 1 of
 each half loads from it. A stage holds the valid and select bits of its own
 slice and of the slices further out, the kind, the address and the data, and
-passes the rest on. The multiplexer that steers the upper key of a word to
-bits ``[31:0]`` sits behind the stage register, at the slice's pins. A
-command issued in cycle ``t`` reaches slice ``s`` in cycle ``t + 1 + k``.
+passes the rest on. The data registers load every cycle, since the command
+register changes only when a command is issued. The multiplexer that steers
+the upper key of a word to bits ``[31:0]`` sits behind the stage register, at
+the slice's pins. A command issued in cycle ``t`` reaches a slice of stage
+``k`` in cycle ``t + 1 + k``.
 
 The slice returns ``ld_credit`` four cycles after a command reaches it when
-its load queue can write at once. The credit register at its pins holds it a
+its load queue can write at once. The credit register of its stage holds it a
 cycle later, and the counters at the centre, which stay registered, count it
 in the cycle after that. The round trip is therefore ``k + 7`` cycles, 8 to
-11 (8 for every slice with the quarter points), against 4 queue entries.
+10 (8 for every slice with the quarter points), against 4 queue entries.
 
-* Weight loads go to every slice, and the outer slices set their rate at 4
-  commands in 11 cycles. A full weight set (864 words) takes about 2,380
-  cycles, against about 1,730 before. Weights are loaded once a layer.
+The two halves of a weight unit are issued as two commands on a credit each.
+The slice keeps the low half until the upper half arrives, and no command
+comes between them, so the upper half need not follow in the next cycle.
+
+* Weight loads go to every slice, and slices 0, 1, 6 and 7 set their rate at
+  4 commands in 10 cycles. A full weight set (864 words) takes 2,156 cycles at
+  the load port, against 1,942 with the quarter points (see the bench run
+  record). Weights are loaded once a layer.
 * A key list gives each slice two of every eight words, and no slice gets
-  more than four commands in any 11 consecutive words. A key list is
+  more than three commands in any 10 consecutive words. A key list is
   therefore taken at one word a cycle.
 
 Readout
 ^^^^^^^
 
 The schedule is unchanged. It issues one request a cycle in key order, for
-slice ``(k + k div 8 + p) mod 8`` (see Key deal), row ``k div 8`` and group ``g``, and starts a
-row only when the output stage has a free slot for it. Stage 1 of each half's
-request chain loads from the schedule. A stage holds the valid bits of its
-own slice and the slices further out, the row (8 bits) and the group (2
-bits).
+slice ``(k + k div 8 + p) mod 8`` (see Key deal), row ``k div 8`` and group
+``g``, and starts a row only when the output stage has a free slot for it.
+Stage 1 of each half's request chain loads from the schedule. A stage holds
+the valid bits of its own slice and the slices further out, the row (8 bits)
+and the group (2 bits).
 
 The words return on a second chain. Each stage has a 129-bit word register
 (128 data bits and a valid bit) at its slice's pins. It takes the word of the
-stage further out, ORed with its own slice's ``rd_data`` when that slice's
-``rd_data_valid`` is high, and holds zero when neither carries a word. The
-outermost stage takes its own slice's word alone.
+stage further out, ORed with the ``rd_data`` of each slice that it drives
+whose ``rd_data_valid`` is high, and holds zero when none carries a word.
+Stage 3 takes the words of its two slices alone.
 
 A slice returns its word three cycles after the request, and the word then
 moves one stage a cycle toward the centre. Each stage holds its own slice's
-request for ``d`` cycles before it drives the slice's ``rd_*`` ports, with
-``d = 2s`` in the west half and ``d = 2(7 - s)`` in the east half, so that
-every word reaches the innermost word register 11 cycles after its request
-was issued.
+request for ``d = 6 - 2k`` cycles before it drives the slice's ``rd_*``
+ports, so that every word reaches the innermost word register 9 cycles after
+its request was issued.
 
 .. list-table:: Readout timing, cycles after the request is issued
    :header-rows: 1
@@ -432,52 +464,51 @@ was issued.
      - 2, 5
      - 3, 4
    * - request in its stage (``k``)
-     - 4
+     - 3
      - 3
      - 2
      - 1
    * - delay ``d`` in the stage
      - 0
+     - 0
      - 2
      - 4
-     - 6
    * - request at the slice's ports
+     - 3
+     - 3
      - 4
      - 5
+   * - word at the slice's ports
+     - 6
      - 6
      - 7
-   * - word at the slice's ports
-     - 7
      - 8
-     - 9
-     - 10
    * - word in the innermost word register
-     - 11
-     - 11
-     - 11
-     - 11
+     - 9
+     - 9
+     - 9
+     - 9
 
 Since every word takes the same time and at most one request is issued a
 cycle, no two words ever meet in one register, the two halves never deliver
 in the same cycle, and the words leave the chains in the order of their
 requests, that is in key order, one a cycle. The requantizer's input stage
-takes the OR of the two innermost word registers, 12 cycles after the
-request (8 with the quarter points). The delays take 12 registers of 11 bits
+takes the OR of the two innermost word registers, 10 cycles after the
+request (8 with the quarter points). The delays take 6 registers of 11 bits
 in each half.
 
 Back-pressure uses the row slots of the output stage as credits, as before.
 A row is requested only when a slot is free, and its words fill that slot
 whatever ``out_ready`` does, so no word needs a skid at the centre. With
-``out_ready`` held high, a slot returns 23 cycles after its row's first
-request (19 with the quarter points): 11 cycles to the innermost register,
+``out_ready`` held high, a slot returns 21 cycles after its row's first
+request (19 with the quarter points): 9 cycles to the innermost register,
 3 for the row's later groups, 6 through the requantizer, and 3 for the slot
 to fill, load the output register and be counted free. One row every four
-cycles needs six slots for a loop of up to 24 cycles, which leaves one cycle
-to spare, so the output stage gets a seventh slot (a loop of up to 28
-cycles). When ``out_ready`` is low the output register
-holds, the slots fill, and the schedule stops requesting rows. At most 28
-words are then in flight, and the readout's count of words in flight (6 bits)
-holds them.
+cycles needs six slots for a loop of up to 24 cycles, so the output stage
+keeps its six. When ``out_ready`` is low the output register holds, the
+slots fill, and the schedule stops requesting rows. At most 24 words are
+then in flight, and the readout's count of words in flight (6 bits) holds
+them.
 
 Readout and output
 ------------------
@@ -488,7 +519,7 @@ passes each word to the four requantization lanes (see Spine chains). A row
 therefore takes four cycles, and the output stage packs it with its key
 index, last flag, clip flag and tile count in the format of the interface
 specification. Keys past the end of the list in the last group are not read.
-The first row reaches ``out_valid`` 22 cycles after its first request, 4
+The first row reaches ``out_valid`` 20 cycles after its first request, 2
 cycles later than with the quarter points.
 
 The output stage sits at the spine centre. Every input of the three buses
@@ -577,12 +608,29 @@ two-stage ``tcu_reset_sync``, and that one synchronized signal resets the
 domain's logic and gates its ports, as the interface specification states.
 No port takes a transfer while the logic behind it is in reset.
 
+The core reset reaches the slices and the chain stages through one register
+in each stage (``tcu_spine_reset``), so a slice of stage ``k`` and the stage
+itself enter and leave reset ``k`` cycles after the centre. One net from the
+centre to slices 0 and 7 would run about 440 µm with over 100 loads, and it
+was the worst path of the first placements (finding SC5). The delay is safe
+for these reasons.
+
+* The unit's ports are gated at the centre, so no port takes a transfer while
+  any part of the core is in reset.
+* A beat, command or request in a chain moves one stage a cycle, as the reset
+  does, so it reaches its slice no later than the slice's reset, and the
+  reset clears it there.
+* After a release the centre starts with no credits and sends nothing until
+  each slice has cleared its rows and returned its credits.
+* Every stage is in reset for as long as the centre, because a reset lasts
+  far longer than three cycles.
+
 Each reset must be held low for at least 40 ns with both clocks running, as
 the interface specification requires. The length covers, in series, the
 synchronizer of each domain and the crossing of each reset state to the other
 domain. Each of the four takes at most three edges of its receiving clock (one
 to sample, one through the second stage, and one for the logic behind it to
-act).
+act), and the core reset takes three more to reach slices 0 and 7.
 
 .. list-table::
    :header-rows: 1
@@ -592,6 +640,9 @@ act).
      - edges
      - worst case
    * - core reset synchronizer
+     - 3 ``clk``
+     - 2.8 ns
+   * - core reset along the chains
      - 3 ``clk``
      - 2.8 ns
    * - ring reset synchronizer
@@ -605,7 +656,7 @@ act).
      - 2.8 ns
    * - sum
      -
-     - 35.7 ns
+     - 38.5 ns
 
 Rounded up to whole ``ring_clk`` periods this is eight periods, 40 ns. The
 chains of the two domains overlap when both resets are low, so the series sum
@@ -617,7 +668,7 @@ the interface specification).
 
 * Core reset. The tile in progress, the tile count, both copies of the
   configuration, the weights and the keys are lost. The slices clear their rows
-  in 256 cycles and then return credits. The ring registers keep their values,
+  in 256 cycles from their own release and then return credits. The ring registers keep their values,
   and once the core is out of reset the ring side sends every scale and shift
   again, so both sides agree without a ring write.
 * Ring reset. The ring registers return to their reset values and a crossing in
@@ -796,79 +847,160 @@ Cross-section
 ^^^^^^^^^^^^^
 
 With the chains every cross-section carries one copy of each bus. The table
-counts the wires at two cuts of the west half: just west of the centre region
-(x about 465 µm) and in the channel between slices 1 and 2 (x about 252 µm).
+gives the wires at four cuts, counted from the RTL netlist with each stage in
+its region (see the run record of the spine count): just west of the parent
+pins (x about 415 µm), in the channel between slices 1 and 2 (x about
+252 µm), over slice 5 (x about 700 µm) and in the channel between slices 5
+and 6 (x about 750 µm).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 44 14 14 14 14
 
    * - wires
-     - west of the centre
-     - slices 1 and 2
+     - x 415 µm
+     - x 252 µm
+     - x 700 µm
+     - x 750 µm
    * - parent beats (valid, last, 160 data bits)
+     - 162
+     - 162
      - 162
      - 162
    * - load commands (valid and select of each slice beyond, kind, 10
        address and 64 data bits)
-     - 84
+     - 82
+     - 80
+     - 80
      - 80
    * - read requests (valid of each slice beyond, row, group)
-     - 14
+     - 13
+     - 12
+     - 12
      - 12
    * - readout word and its valid
+     - 129
+     - 129
      - 129
      - 129
    * - ``par_credit``, ``ld_credit``, ``rd_done`` of the slices beyond
      - 12
      - 6
+     - 9
+     - 6
    * - ring, configuration crossing
-     - 40
-     - 40
+     - 60
+     - 60
+     - 30
+     - 30
    * - core reset, scan enable, scan chains
      - 2
      - 10
+     - 18
+     - 10
+   * - base output bus, from the output register to the pins beyond
+     -
+     -
+     - 81
+     -
    * - total
-     - 443
-     - 439
+     - 460
+     - 459
+     - 521
+     - 429
    * - M6 tracks kept free for the output route of the ECO
      - 150
      - 150
+     -
+     -
 
-The long wires take 443 of the 1,081 M4 and M6 tracks that the reserve
-leaves in the west half (41%), which leaves the rest and all of M2 to the
-top's own cells. With
-the quarter points the same cuts carried 655 and 618 wires, and the busiest
-cut, over slice 2 between the quarter point and the centre, carried 999
-(counted from the RTL netlist, see the run record of the spine count).
-Spines of 28 and 40 µm overflowed with that distribution, and only a spine of
-60 µm routed. East of the centre the chains carry the same counts without
-the ring crossing, and the base revision's output bus (146 wires) runs in
-place of the reserve.
+The long wires take at most 460 of the 1,081 M4 and M6 tracks that the
+reserve leaves in the west half (43%), and at most 592 of the 1,231 east of
+the centre (48%, at x about 600 µm, where the whole base output bus runs
+beside the chains). With the quarter points the west cuts carried 655 and 618
+wires, and the busiest cut, over slice 2 between the quarter point and the
+centre, carried 999. Spines of 28 and 40 µm overflowed with that
+distribution, and only a spine of 60 µm routed.
+
+The ring and configuration wires count 60 in the west half because the
+reset gating of ``ring_out`` is still in the ring node in the RTL. Placed
+beside the ``ring_out`` register at the east end, as below, it leaves 40.
+
+Between x about 440 and 560 µm the count rises to about 1,200 (see the run
+record). There the parent pins and their skid buffer, the head of the buffer
+on its way to both stages 1, the readout word of the east half on its way
+to the requantizer, and the requantizer's own wiring share the spine. How
+many of these wires the placer keeps short (the skid over its pins, each
+channel's scale and shift beside its lane) is settled only by a trial
+placement and global route of the chains, which has not been run.
 
 Placement
 ^^^^^^^^^
+
+The floorplan finds each stage's cells by instance name. Every stage is one
+instance of a stage module, and ``s`` is the slice at whose pins it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - instance
+     - region
+   * - ``u_parent_broadcast/gen_stage[s].u_stage``
+     - under the parent pins of slice ``s`` (1 to 6)
+   * - ``u_load_dist/gen_stage[s].u_stage``
+     - under the load pins of slice ``s``
+   * - ``u_readout/gen_stage[s].u_stage``
+     - under the readout pins of slice ``s``
+   * - ``u_spine_reset/gen_stage[s]``
+     - under the ``rst_n`` pin of slice ``s``
+   * - ``u_parent_broadcast/gen_stage[3].u_stage`` and ``[4]``, register
+       ``valid`` only
+     - centre region
+   * - ``u_out_stage``, registers ``out_row`` and ``out_full`` and the gate
+       of ``out_valid``
+     - output region, x 484 to 517 µm over the spine's height
+   * - ``u_requant/gen_lane[0]``, ``[1]``, ``gen_coefficients[0]``,
+       ``[1]``
+     - west requantizer band, x about 400 to 465 µm
+   * - ``u_requant/gen_lane[2]``, ``[3]``, ``gen_coefficients[2]``,
+       ``[3]``
+     - east requantizer band, x about 535 to 600 µm
+
+The stages at slices 1 and 6 also drive slices 0 and 7 and hold their credit
+and ``rd_done`` registers. Each stage's registers stand in the rows nearest
+the slices, and the floorplan query matches the instance path with the
+generate index escaped (``gen_stage\[3\]``).
 
 * The parent and load pins enter at the centre, around ``clk`` (x about
   500 µm), parent to the west (x about 422 to 500 µm) and load to the east
   (x about 502 to 534 µm). The parent skid buffer stands over the parent
   pins, so the pins' wires stay short and vertical.
 * The centre region, 35 µm either way of ``clk``, holds the credit counters
-  and the send decision, the load issue logic and its command register, the
-  readout schedule, the tile control and the output stage.
-* The registers of each chain stage stand under their slice's pin group of
-  that bus (parent, load or readout), in the rows nearest the slices. A
-  west-half slice has its readout pins at its east end and an east-half slice
-  (mirrored) at its west end, so the word chain's registers face the centre.
+  and the send decision with the valid registers of both parent stages 1,
+  the load issue logic and its command register, the readout schedule, the
+  tile control and the output stage's row slots.
+* The output register (145 flops) and the gate of ``out_valid`` have a
+  region of their own at x 484 to 517 µm, inside the centre region. Every
+  output pin of both revisions is then within about 255 µm of them: the far
+  end of the base group (``out_data[143]`` at x about 739 µm) and the near
+  end of the ECO group (``out_valid`` and ``out_ready`` at x about 262 µm).
+  The ECO may not move a register, so the base placement must put them
+  there (finding SC3).
+* A west-half slice has its readout pins at its east end and an east-half
+  slice (mirrored) at its west end, so the word chain's registers face the
+  centre.
 * The requantizer has about 2,050 µm² of cells (a generic mapping of its RTL
-  to the kit's RVT cells, before repair), about half of the top. It is placed
-  just east of the centre region, over about 130 µm of spine toward the base
-  revision's output pins (x about 535 to 665 µm). Its input stage, which
-  takes the two innermost word registers, and its last stage, which feeds the
-  output stage, face the centre region. Its own wiring then shares its
-  cross-sections with the east half's chains (about 400 wires) and the base
-  output bus, and the centre region, where both halves' buses leave the
-  pins, keeps its tracks for them.
+  to the kit's RVT cells, before repair), about half of the top. Its four
+  lanes are split two on each side of the centre region, lanes 0 and 1 west
+  (x about 400 to 465 µm) and lanes 2 and 3 east (x about 535 to 600 µm),
+  each pair with its coefficient copies, its 64 bits of the input word and
+  its channels' scales and shifts. The widest stage boundary of the lanes
+  (eight 16-bit byte products in each lane, 536 wires with their shifts)
+  then divides between the bands, about 270 wires in each, where one band
+  of 130 µm east of the centre took all of it (finding SC2). The lanes' last
+  stages face the output region. Whether either band's cut fits its tracks
+  is shown only by the trial placement and global route.
 * The ring node sits at the west end with ``ring_clk``, ``ring_rst_n`` and
   ``ring_in``. The configuration crossing runs from it to the core's copies
   beside the requantizer on about 30 wires. ``ring_out`` is driven from a
@@ -876,12 +1008,13 @@ Placement
   not in the ring node, so its 10 wires cross the spine once.
 
 The output pins sit at the inner end of the east third (x about 669 to
-753 µm) in the base revision and at the inner end of the west third (x about
-248 to 332 µm) after the ECO, at a pitch of 12 M5 tracks (0.576 µm). No
-output pin is then more than about 255 µm from the output registers in either
-revision, so the ECO moves the bus without moving a register or touching the
-clock tree. Within each bus the handshake pins come first and data bits rise
-from west to east, in the feature scratchpad's pin order.
+739 µm) in the base revision and at the inner end of the west third (x about
+262 to 332 µm) after the ECO, at a pitch of 10 M5 tracks (0.48 µm), as the
+parent bus. No output pin is then more than about 255 µm from the output
+registers in either revision, so the ECO moves the bus without moving a
+register or touching the clock tree. Within each bus the handshake pins come
+first and data bits rise from west to east, in the feature scratchpad's pin
+order.
 
 The path from ``out_ready`` to the output register's hold enable is the one
 input path without a register at its pin. It runs at most about 255 µm with a
@@ -918,19 +1051,47 @@ port budgets are listed in the integration notes.
 With the chains the top's side of every slice port is short. A stage register
 drives its own slice's inputs over a few microns, through the load's steering
 multiplexer at most, and a slice's readout word passes one AND-OR gate into
-its stage's word register. The quarter points had up to about 200 µm there,
-and the load bus into slice 3 was the worst path of the first routed top.
-Paths from one stage to the next are about 124 µm long and have a whole
-period, and stage 1 is at most about 195 µm from the parent skid buffer.
+its stage's word register. Slices 0 and 7 are the exception: stage 3 drives
+their inputs, ``rst_n`` included, and takes their outputs over about 124 µm,
+well inside the 519 ps. The quarter points had up to about 200 µm there, and
+the load bus into slice 3 was the worst path of the first routed top. Paths
+from one stage to the next are about 124 µm long and have a whole period,
+stage 1 is at most about 195 µm from the parent skid buffer, and the valid
+registers of both stages 1, which stand at the centre, reach slices 3 and 4
+and stages 2 over about 110 µm.
 
-The credit return is the one long path of the chains. The credit register at
-the pins of slice 0 or 7 is about 490 µm from the centre, and its wire, the
-all-slices check, the send and the send's fan-out (skid buffer, credit
-counters, both stage-1 valid registers) share one period, 915 ps after the
-uncertainty. The wire alone takes about 450 ps on M4, as estimated for the
-ECO's output route, and less on M6 with strong repeaters, so the credit
-wires go on M6. A register added on this path costs slices 0 and 7 their
-full broadcast rate (see Spine chains).
+The credit return is the one long path of the chains. Its wire, the
+all-slices check, the send and the send's fan-out (skid buffer control, credit
+counters, both stage-1 valid registers, about 80 loads) share one period,
+915 ps after the uncertainty. The farthest credit registers, those of slices 0
+and 7 in stage 3, stand at the pins of slices 1 and 6, about 360 µm from the
+send logic, and the send reaches the skid buffer's control about 40 µm beyond
+it. The table estimates the path of slice 7 at the rate of finding R8 of the
+design review (438 µm in 450 ps on M4). The placement's timing of ``tcu``
+replaces these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - estimate
+   * - clock to output of the credit register
+     - 50 ps
+   * - wire to the centre, about 360 µm on M4
+     - 370 ps
+   * - OR with the count, eight-input AND, AND with the skid's head
+     - 60 ps
+   * - send buffered to about 80 loads over about 40 µm
+     - 90 ps
+   * - setup and clock skew
+     - 60 ps
+   * - total, against 915 ps
+     - 630 ps
+
+The credit wires go on M6 with strong repeaters, which is faster than M4. A
+register added on this path costs slices 0, 1, 6 and 7 their full broadcast
+rate (see Spine chains).
 
 Cells use three threshold flavours.
 
