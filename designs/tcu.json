@@ -15,6 +15,10 @@
     "rtl/tcu_reset_sync.sv",
     "rtl/tcu_lockup_latch.sv",
     "rtl/tcu_top_skid.sv",
+    "rtl/tcu_spine_reset.sv",
+    "rtl/tcu_parent_stage.sv",
+    "rtl/tcu_load_stage.sv",
+    "rtl/tcu_read_stage.sv",
     "rtl/tcu_parent_broadcast.sv",
     "rtl/tcu_load_dist.sv",
     "rtl/tcu_tile_ctrl.sv",

@@ -21,8 +21,8 @@ module tcu (
   output logic [11:0]  scan_out
 );
 
-  // Six row slots keep one row every four cycles for slice read latencies
-  // up to 10 cycles.
+  // A row slot returns at most 21 cycles after its row's first request, so
+  // six slots keep one row every four cycles.
   localparam int OUTPUT_ROWS = 6;
 
   // RESETS
@@ -33,6 +33,14 @@ module tcu (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst_n_out (core_rst_n)
+  );
+
+  logic [7:0] slice_rst_n;
+
+  tcu_spine_reset u_spine_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .slice_rst_n (slice_rst_n)
   );
 
   tcu_reset_sync u_ring_reset (
@@ -57,6 +65,7 @@ module tcu (
   logic [7:0]          slice_rd_data_valid;
   logic [7:0][127:0]   slice_rd_data;
   logic [7:0]          slice_rd_done;
+  logic [7:0]          slice_done;
   logic [7:0][7:0]     slice_scan_in;
   logic [7:0][7:0]     slice_scan_out;
 
@@ -80,7 +89,7 @@ module tcu (
     .list_written      (list_written),
     .parent_open       (parent_open),
     .passes_done       (passes_done),
-    .slice_rd_done     (slice_rd_done),
+    .slice_done        (slice_done),
     .readout_start     (readout_start),
     .readout_done      (readout_done),
     .tile_count        (tile_count)
@@ -97,6 +106,7 @@ module tcu (
     .open_request (parent_open),
     .first_beat   (first_beat),
     .passes_done  (passes_done),
+    .stage_rst_n  (slice_rst_n[6:1]),
     .slice_valid  (slice_par_valid),
     .slice_last   (slice_par_last),
     .slice_data   (slice_par_data),
@@ -114,6 +124,7 @@ module tcu (
     .list_written (list_written),
     .credits_full (load_credits_full),
     .key_count    (key_count),
+    .stage_rst_n  (slice_rst_n[6:1]),
     .slice_valid  (slice_ld_valid),
     .slice_kind   (slice_ld_kind),
     .slice_addr   (slice_ld_addr),
@@ -143,11 +154,14 @@ module tcu (
     .key_count           (key_count),
     .tile_count          (tile_count),
     .done                (readout_done),
+    .stage_rst_n         (slice_rst_n[6:1]),
     .slice_rd_valid      (slice_rd_valid),
     .slice_rd_row        (slice_rd_row),
     .slice_rd_group      (slice_rd_group),
     .slice_rd_data_valid (slice_rd_data_valid),
     .slice_rd_data       (slice_rd_data),
+    .slice_rd_done       (slice_rd_done),
+    .slice_done          (slice_done),
     .row_valid           (row_valid),
     .row_key             (row_key),
     .row_last            (row_last),
@@ -244,7 +258,7 @@ module tcu (
 
     tcu_slice u_slice (
       .clk           (clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (slice_rst_n[s]),
       .par_valid     (slice_par_valid[s]),
       .par_last      (slice_par_last[s]),
       .par_data      (slice_par_data[s]),

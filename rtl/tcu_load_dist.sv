@@ -1,4 +1,4 @@
-// Load port: pin buffer, header decode and the deal of weight and key commands to the slices.
+// Load port: pin buffer, header decode, key deal and the command chains to the slices.
 module tcu_load_dist (
   input  logic              clk,
   input  logic              rst_n,
@@ -12,6 +12,7 @@ module tcu_load_dist (
   output logic              credits_full,  // every load queue is empty
   output logic [11:0]       key_count,     // length of the last key list
 
+  input  logic [6:1]        stage_rst_n,   // reset of the stage at each slice
   output logic [7:0]        slice_valid,
   output logic [7:0][1:0]   slice_kind,
   output logic [7:0][9:0]   slice_addr,
@@ -103,7 +104,7 @@ module tcu_load_dist (
   end
 
   logic        head_valid;
-  logic        head_pair;
+  logic        head_pair_unused;
   logic [65:0] head;
   logic        pop;
 
@@ -118,39 +119,32 @@ module tcu_load_dist (
     .allow     (open_next && !header_take),
     .in_take   (take),
     .out_valid (head_valid),
-    .out_pair  (head_pair),
+    .out_pair  (head_pair_unused),
     .out_data  (head),
     .out_pop   (pop)
   );
 
   // CREDITS
   // Each credit count is a thermometer code (bit k: more than k credits).
-  logic [7:0]      credit_in;
+  // The counts take the credit registers at the slices' pins one cycle
+  // late, because the issue logic is the deepest of the port.
+  logic [7:0]      credit_returned;
   logic [7:0][3:0] credits;
   logic [7:0]      has_one;
-  logic [7:0]      has_two;
   logic [7:0]      full;
   logic [7:0]      used;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      credit_in <= 8'd0;
-    else
-      credit_in <= slice_credit;
-  end
 
   for (genvar s = 0; s < 8; s++) begin : gen_credit
     always_ff @(posedge clk) begin
       if (!rst_n)
         credits[s] <= 4'd0;
-      else if (credit_in[s] && !used[s])
+      else if (credit_returned[s] && !used[s])
         credits[s] <= {credits[s][2:0], 1'b1};
-      else if (!credit_in[s] && used[s])
+      else if (!credit_returned[s] && used[s])
         credits[s] <= {1'b0, credits[s][3:1]};
     end
 
     assign has_one[s] = credits[s][0];
-    assign has_two[s] = credits[s][1];
     assign full[s] = credits[s][3];
   end
 
@@ -159,7 +153,6 @@ module tcu_load_dist (
   // DEAL
   logic [1:0]  head_role;
   logic [63:0] word;
-  logic        high_pending;
   logic [9:0]  weight_address;
   logic [10:0] key_word;
   logic [11:0] key_total;
@@ -214,7 +207,6 @@ module tcu_load_dist (
   logic [1:0]  issue_kind;
   logic [9:0]  issue_addr;
   logic [63:0] issue_data;
-  logic        issue_low_half;
   logic        issue_count;
   logic        issue_keys;
   logic        take_weight_header;
@@ -227,17 +219,11 @@ module tcu_load_dist (
     issue_kind = KIND_WEIGHT;
     issue_addr = weight_address;
     issue_data = word;
-    issue_low_half = 1'b0;
     issue_count = 1'b0;
     issue_keys = 1'b0;
     take_weight_header = 1'b0;
 
-    if (high_pending) begin
-      // Credits for the upper half were checked with the lower half.
-      pop = 1'b1;
-      issue = 1'b1;
-      issue_valid = 8'hFF;
-    end else if (head_valid) begin
+    if (head_valid) begin
       case (head_role)
         ROLE_HEADER: begin
           if (word[1:0] == 2'd1) begin
@@ -256,11 +242,12 @@ module tcu_load_dist (
             take_weight_header = word[1:0] == 2'd0;
           end
         end
+        // The two halves of a weight unit are issued on a credit each, and
+        // the slice keeps the low half until the upper one arrives.
         ROLE_WEIGHT: begin
-          if (head_pair && &has_two) begin
+          if (&has_one) begin
             pop = 1'b1;
             issue = 1'b1;
-            issue_low_half = 1'b1;
             issue_valid = 8'hFF;
           end
         end
@@ -283,7 +270,6 @@ module tcu_load_dist (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      high_pending <= 1'b0;
       weight_address <= 10'd0;
       key_word <= 11'd0;
       key_total <= 12'd0;
@@ -291,7 +277,6 @@ module tcu_load_dist (
       list_pending <= 1'b0;
       list_written <= 1'b0;
     end else begin
-      high_pending <= issue_low_half;
       if (take_weight_header)
         weight_address <= {word[12:4], 1'b0};
       else if (issue && issue_kind == KIND_WEIGHT)
@@ -312,30 +297,18 @@ module tcu_load_dist (
     end
   end
 
-  // COMMAND REGISTERS
-  // One register at the centre, then one copy at each quarter point. The
-  // copies are marked keep, because synthesis would otherwise merge them.
-  // The upper key of a word is steered to bits 31:0 after the quarter
-  // register.
-  logic [7:0]       centre_valid;
-  logic [7:0]       centre_select;
-  logic [1:0]       centre_kind;
-  logic [9:0]       centre_addr;
-  logic [63:0]      centre_data;
-  logic [7:0]       quarter_valid;
-  logic [7:0]       quarter_select;
-  logic [1:0][1:0]  quarter_kind;
-  logic [1:0][9:0]  quarter_addr;
-  logic [1:0][63:0] quarter_data;
+  // COMMAND REGISTER
+  logic [7:0]  centre_valid;
+  logic [7:0]  centre_select;
+  logic [1:0]  centre_kind;
+  logic [9:0]  centre_addr;
+  logic [63:0] centre_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       centre_valid <= 8'd0;
-      quarter_valid <= 8'd0;
-    end else begin
+    else
       centre_valid <= issue_valid;
-      quarter_valid <= centre_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -347,29 +320,116 @@ module tcu_load_dist (
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (|centre_valid[3:0]) begin
-      quarter_select[3:0] <= centre_select[3:0];
-      quarter_kind[0] <= centre_kind;
-      quarter_addr[0] <= centre_addr;
-      quarter_data[0] <= centre_data;
-    end
-    if (|centre_valid[7:4]) begin
-      quarter_select[7:4] <= centre_select[7:4];
-      quarter_kind[1] <= centre_kind;
-      quarter_addr[1] <= centre_addr;
-      quarter_data[1] <= centre_data;
-    end
-  end
+  // CHAINS
+  // The stage at slice s stands at that slice's pins and holds the valid
+  // and select bits of its slice and of the slices further out, bit 0 its
+  // own. The stages at slices 1 and 6 also drive slices 0 and 7.
+  logic [6:1][3:0]  stage_valid;
+  logic [6:1][3:0]  stage_select;
+  logic [6:1][1:0]  stage_kind;
+  logic [6:1][9:0]  stage_addr;
+  logic [6:1][63:0] stage_data;
 
-  for (genvar s = 0; s < 8; s++) begin : gen_slice
-    assign slice_valid[s] = quarter_valid[s];
-    assign slice_kind[s] = quarter_kind[s / 4];
-    assign slice_addr[s] = quarter_addr[s / 4];
-    assign slice_data[s][63:32] = quarter_data[s / 4][63:32];
-    assign slice_data[s][31:0] = quarter_select[s] ? quarter_data[s / 4][63:32]
-                                                   : quarter_data[s / 4][31:0];
+  for (genvar s = 1; s < 7; s++) begin : gen_stage
+    localparam int SLICES = (s < 4) ? s + 1 : 8 - s;
+    localparam int DRIVEN = (s == 1 || s == 6) ? 2 : 1;
+
+    logic [SLICES-1:0]       in_valid;
+    logic [SLICES-1:0]       in_select;
+    logic [1:0]              in_kind;
+    logic [9:0]              in_addr;
+    logic [63:0]             in_data;
+    logic [SLICES-1:0]       valid;
+    logic [SLICES-1:0]       select;
+    logic [DRIVEN-1:0]       driven_valid;
+    logic [DRIVEN-1:0][1:0]  driven_kind;
+    logic [DRIVEN-1:0][9:0]  driven_addr;
+    logic [DRIVEN-1:0][63:0] driven_data;
+    logic [DRIVEN-1:0]       driven_credit;
+    logic [DRIVEN-1:0]       credit_out;
+
+    if (s == 3) begin : gen_west_inner
+      for (genvar j = 0; j < SLICES; j++) begin : gen_bit
+        assign in_valid[j] = centre_valid[s - j];
+        assign in_select[j] = centre_select[s - j];
+      end
+    end else if (s == 4) begin : gen_east_inner
+      for (genvar j = 0; j < SLICES; j++) begin : gen_bit
+        assign in_valid[j] = centre_valid[s + j];
+        assign in_select[j] = centre_select[s + j];
+      end
+    end else if (s < 3) begin : gen_west
+      assign in_valid = stage_valid[s + 1][SLICES:1];
+      assign in_select = stage_select[s + 1][SLICES:1];
+    end else begin : gen_east
+      assign in_valid = stage_valid[s - 1][SLICES:1];
+      assign in_select = stage_select[s - 1][SLICES:1];
+    end
+
+    if (s == 3 || s == 4) begin : gen_inner
+      assign in_kind = centre_kind;
+      assign in_addr = centre_addr;
+      assign in_data = centre_data;
+    end else if (s < 3) begin : gen_west_command
+      assign in_kind = stage_kind[s + 1];
+      assign in_addr = stage_addr[s + 1];
+      assign in_data = stage_data[s + 1];
+    end else begin : gen_east_command
+      assign in_kind = stage_kind[s - 1];
+      assign in_addr = stage_addr[s - 1];
+      assign in_data = stage_data[s - 1];
+    end
+
+    tcu_load_stage #(
+      .SLICES (SLICES),
+      .DRIVEN (DRIVEN)
+    ) u_stage (
+      .clk          (clk),
+      .rst_n        (stage_rst_n[s]),
+      .in_valid     (in_valid),
+      .in_select    (in_select),
+      .in_kind      (in_kind),
+      .in_addr      (in_addr),
+      .in_data      (in_data),
+      .valid        (valid),
+      .select       (select),
+      .kind         (stage_kind[s]),
+      .addr         (stage_addr[s]),
+      .data         (stage_data[s]),
+      .slice_valid  (driven_valid),
+      .slice_kind   (driven_kind),
+      .slice_addr   (driven_addr),
+      .slice_data   (driven_data),
+      .slice_credit (driven_credit),
+      .credit       (credit_out)
+    );
+
+    assign stage_valid[s] = 4'(valid);
+    assign stage_select[s] = 4'(select);
+
+    // Bit 0 is the stage's own slice, bit 1 the end slice beyond it.
+    assign slice_valid[s] = driven_valid[0];
+    assign slice_kind[s] = driven_kind[0];
+    assign slice_addr[s] = driven_addr[0];
+    assign slice_data[s] = driven_data[0];
+    assign driven_credit[0] = slice_credit[s];
+    assign credit_returned[s] = credit_out[0];
+
+    if (s == 1) begin : gen_west_end
+      assign slice_valid[0] = driven_valid[1];
+      assign slice_kind[0] = driven_kind[1];
+      assign slice_addr[0] = driven_addr[1];
+      assign slice_data[0] = driven_data[1];
+      assign driven_credit[1] = slice_credit[0];
+      assign credit_returned[0] = credit_out[1];
+    end else if (s == 6) begin : gen_east_end
+      assign slice_valid[7] = driven_valid[1];
+      assign slice_kind[7] = driven_kind[1];
+      assign slice_addr[7] = driven_addr[1];
+      assign slice_data[7] = driven_data[1];
+      assign driven_credit[1] = slice_credit[7];
+      assign credit_returned[7] = credit_out[1];
+    end
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Parent port: pin buffer, pass count and the credit-checked broadcast to the slices.
+// Parent port: pin buffer, pass count and the credit-checked chains to the slices.
 module tcu_parent_broadcast (
   input  logic               clk,
   input  logic               rst_n,
@@ -12,6 +12,7 @@ module tcu_parent_broadcast (
   output logic               first_beat,    // tile's first beat was taken
   output logic               passes_done,   // ninth end beat was taken
 
+  input  logic [6:1]         stage_rst_n,   // reset of the stage at each slice
   output logic [7:0]         slice_valid,
   output logic [7:0]         slice_last,
   output logic [7:0][159:0]  slice_data,
@@ -77,100 +78,93 @@ module tcu_parent_broadcast (
   end
 
   // CREDITS
-  // A beat leaves the buffer only when every slice has a free queue entry.
-  // Each credit count is a thermometer code (bit k: more than k credits),
-  // so the check is one register bit per slice.
-  logic [7:0]      credit_in;
+  // Each slice's credit count at the centre is a thermometer code (bit k:
+  // more than k credits). A credit register at the slice's pins holds the
+  // returned pulse, and the send may use it in the cycle in which it
+  // arrives. The check has no register of its own, because one more cycle
+  // on the loop would take slices 0 and 7 below one beat a cycle.
+  logic [7:0]      credit_returned;
   logic [7:0][7:0] credits;
   logic [7:0]      credit_ready;
-  logic            all_credit;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      credit_in <= 8'd0;
-    else
-      credit_in <= slice_credit;
-  end
-
-  // The all-slices check is registered from the next counts, so that the
-  // eight-way AND across the spine has a cycle of its own.
-  logic [7:0][7:0] credits_next;
 
   for (genvar s = 0; s < 8; s++) begin : gen_credit
-    always_comb begin
-      credits_next[s] = credits[s];
-      if (credit_in[s] && !send)
-        credits_next[s] = {credits[s][6:0], 1'b1};
-      else if (!credit_in[s] && send)
-        credits_next[s] = {1'b0, credits[s][7:1]};
-    end
-
     always_ff @(posedge clk) begin
       if (!rst_n)
         credits[s] <= 8'd0;
-      else
-        credits[s] <= credits_next[s];
+      else if (credit_returned[s] && !send)
+        credits[s] <= {credits[s][6:0], 1'b1};
+      else if (!credit_returned[s] && send)
+        credits[s] <= {1'b0, credits[s][7:1]};
     end
 
-    assign credit_ready[s] = credits_next[s][0];
+    assign credit_ready[s] = credits[s][0] || credit_returned[s];
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      all_credit <= 1'b0;
-    else
-      all_credit <= &credit_ready;
-  end
+  assign send = head_valid && &credit_ready;
 
-  assign send = head_valid && all_credit;
+  // CHAINS
+  // The stage at slice s stands at that slice's pins. The stages at slices
+  // 3 and 4 load from the buffer's head, and each further stage from the
+  // one nearer the centre. The stages at slices 1 and 6 also drive slices 0
+  // and 7, so that no credit loop is longer than the parent queue.
+  logic [6:1]        stage_valid;
+  logic [6:1]        stage_last;
+  logic [6:1][159:0] stage_data;
 
-  // BROADCAST
-  // One register at the centre, then one copy at each quarter point that
-  // drives the four nearest slices. The copies are marked keep, because
-  // synthesis would otherwise merge the identical registers.
-  logic               centre_valid;
-  logic               centre_last;
-  logic [159:0]       centre_data;
-  logic [1:0]         quarter_valid;
-  logic [1:0]         quarter_last;
-  logic [1:0][159:0]  quarter_data;
+  for (genvar s = 1; s < 7; s++) begin : gen_stage
+    localparam int SLICES = (s == 1 || s == 6) ? 2 : 1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      centre_valid <= 1'b0;
-    else
-      centre_valid <= send;
-  end
+    logic              in_valid;
+    logic              in_last;
+    logic [159:0]      in_data;
+    logic [SLICES-1:0] slice_credit_in;
+    logic [SLICES-1:0] credit_out;
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      centre_last <= head[160];
-      centre_data <= head[159:0];
-    end
-  end
-
-  for (genvar q = 0; q < 2; q++) begin : gen_quarter
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        quarter_valid[q] <= 1'b0;
-      else
-        quarter_valid[q] <= centre_valid;
+    if (s == 3 || s == 4) begin : gen_inner
+      assign in_valid = send;
+      assign in_last = head[160];
+      assign in_data = head[159:0];
+    end else if (s < 3) begin : gen_west
+      assign in_valid = stage_valid[s + 1];
+      assign in_last = stage_last[s + 1];
+      assign in_data = stage_data[s + 1];
+    end else begin : gen_east
+      assign in_valid = stage_valid[s - 1];
+      assign in_last = stage_last[s - 1];
+      assign in_data = stage_data[s - 1];
     end
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (centre_valid) begin
-        quarter_last[q] <= centre_last;
-        quarter_data[q] <= centre_data;
-      end
+    // Bit 0 is the stage's own slice, bit 1 the end slice beyond it.
+    assign slice_credit_in[0] = slice_credit[s];
+    assign credit_returned[s] = credit_out[0];
+
+    if (s == 1) begin : gen_west_end
+      assign slice_credit_in[1] = slice_credit[0];
+      assign credit_returned[0] = credit_out[1];
+    end else if (s == 6) begin : gen_east_end
+      assign slice_credit_in[1] = slice_credit[7];
+      assign credit_returned[7] = credit_out[1];
     end
+
+    tcu_parent_stage #(
+      .SLICES (SLICES)
+    ) u_stage (
+      .clk          (clk),
+      .rst_n        (stage_rst_n[s]),
+      .in_valid     (in_valid),
+      .in_last      (in_last),
+      .in_data      (in_data),
+      .valid        (stage_valid[s]),
+      .last         (stage_last[s]),
+      .data         (stage_data[s]),
+      .slice_credit (slice_credit_in),
+      .credit       (credit_out)
+    );
   end
 
-  for (genvar s = 0; s < 8; s++) begin : gen_slice
-    assign slice_valid[s] = quarter_valid[s / 4];
-    assign slice_last[s] = quarter_last[s / 4];
-    assign slice_data[s] = quarter_data[s / 4];
-  end
+  // SLICE PORTS
+  assign slice_valid = {stage_valid[6], stage_valid, stage_valid[1]};
+  assign slice_last = {stage_last[6], stage_last, stage_last[1]};
+  assign slice_data = {stage_data[6], stage_data, stage_data[1]};
 
 endmodule

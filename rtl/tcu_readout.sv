@@ -1,4 +1,4 @@
-// Readout of the tile's rows in key order and gather of the read words toward the centre.
+// Readout of the tile's rows in key order, with the request and word chains along the spine.
 module tcu_readout #(
   parameter int ROWS = 6          // row slots of the output stage
 ) (
@@ -10,11 +10,14 @@ module tcu_readout #(
   input  logic [2:0]         tile_count,
   output logic               done,
 
+  input  logic [6:1]         stage_rst_n,   // reset of the stage at each slice
   output logic [7:0]         slice_rd_valid,
   output logic [7:0][7:0]    slice_rd_row,
   output logic [7:0][1:0]    slice_rd_group,
   input  logic [7:0]         slice_rd_data_valid,
   input  logic [7:0][127:0]  slice_rd_data,
+  input  logic [7:0]         slice_rd_done,
+  output logic [7:0]         slice_done,    // rd_done registered at each slice's pins
 
   output logic               row_valid,   // a row is read, its slot is taken
   output logic [10:0]        row_key,
@@ -104,83 +107,139 @@ module tcu_readout #(
     end
   end
 
-  // REQUEST REGISTERS
-  // One register at the centre, then one copy at each quarter point. The
-  // copies are marked keep, because synthesis would otherwise merge them.
-  logic [7:0]       centre_valid;
-  logic [7:0]       centre_row;
-  logic [1:0]       centre_group;
-  logic [7:0]       quarter_valid;
-  logic [1:0][7:0]  quarter_row;
-  logic [1:0][1:0]  quarter_group;
+  // CHAINS
+  // The stage at slice s stands at that slice's pins. Its request register
+  // holds the valid bits of its slice and of the slices further out, bit 0
+  // its own, and the stages at slices 3 and 4 load from the schedule. The
+  // stages at slices 1 and 6 also drive slices 0 and 7. The own request
+  // waits 4 cycles at slices 3 and 4 and 2 at slices 2 and 5, so that every
+  // word reaches the innermost word register 9 cycles after its request and
+  // no two words meet.
+  logic [7:0]         issue_valid;
+  logic [6:1][3:0]    stage_valid;
+  logic [6:1][7:0]    stage_row;
+  logic [6:1][1:0]    stage_group;
+  logic [6:1]         stage_word_valid;
+  logic [6:1][127:0]  stage_word_data;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      centre_valid <= 8'd0;
-      quarter_valid <= 8'd0;
-    end else begin
-      centre_valid <= issue ? 8'd1 << slice : 8'd0;
-      quarter_valid <= centre_valid;
+  assign issue_valid = issue ? 8'd1 << slice : 8'd0;
+
+  for (genvar s = 1; s < 7; s++) begin : gen_stage
+    localparam int SLICES = (s < 4) ? s + 1 : 8 - s;
+    localparam int DRIVEN = (s == 1 || s == 6) ? 2 : 1;
+    localparam int DELAY = (s == 3 || s == 4) ? 4 : (s == 2 || s == 5) ? 2 : 0;
+
+    logic [SLICES-1:0]        in_valid;
+    logic [7:0]               in_row;
+    logic [1:0]               in_group;
+    logic [SLICES-1:0]        valid;
+    logic                     in_word_valid;
+    logic [127:0]             in_word_data;
+    logic [DRIVEN-1:0]        driven_rd_valid;
+    logic [DRIVEN-1:0][7:0]   driven_rd_row;
+    logic [DRIVEN-1:0][1:0]   driven_rd_group;
+    logic [DRIVEN-1:0]        driven_data_valid;
+    logic [DRIVEN-1:0][127:0] driven_data;
+    logic [DRIVEN-1:0]        driven_rd_done;
+    logic [DRIVEN-1:0]        stage_done;
+
+    if (s == 3) begin : gen_west_inner
+      for (genvar j = 0; j < SLICES; j++) begin : gen_bit
+        assign in_valid[j] = issue_valid[s - j];
+      end
+    end else if (s == 4) begin : gen_east_inner
+      for (genvar j = 0; j < SLICES; j++) begin : gen_bit
+        assign in_valid[j] = issue_valid[s + j];
+      end
+    end else if (s < 3) begin : gen_west
+      assign in_valid = stage_valid[s + 1][SLICES:1];
+    end else begin : gen_east
+      assign in_valid = stage_valid[s - 1][SLICES:1];
+    end
+
+    if (s == 3 || s == 4) begin : gen_inner
+      assign in_row = key[10:3];
+      assign in_group = group;
+    end else if (s < 3) begin : gen_west_request
+      assign in_row = stage_row[s + 1];
+      assign in_group = stage_group[s + 1];
+    end else begin : gen_east_request
+      assign in_row = stage_row[s - 1];
+      assign in_group = stage_group[s - 1];
+    end
+
+    // Words pass toward the centre, and the end stages start from zero.
+    if (s == 1 || s == 6) begin : gen_end_word
+      assign in_word_valid = 1'b0;
+      assign in_word_data = 128'd0;
+    end else if (s < 4) begin : gen_west_word
+      assign in_word_valid = stage_word_valid[s - 1];
+      assign in_word_data = stage_word_data[s - 1];
+    end else begin : gen_east_word
+      assign in_word_valid = stage_word_valid[s + 1];
+      assign in_word_data = stage_word_data[s + 1];
+    end
+
+    tcu_read_stage #(
+      .SLICES (SLICES),
+      .DRIVEN (DRIVEN),
+      .DELAY  (DELAY)
+    ) u_stage (
+      .clk                 (clk),
+      .rst_n               (stage_rst_n[s]),
+      .in_valid            (in_valid),
+      .in_row              (in_row),
+      .in_group            (in_group),
+      .valid               (valid),
+      .row                 (stage_row[s]),
+      .group               (stage_group[s]),
+      .slice_rd_valid      (driven_rd_valid),
+      .slice_rd_row        (driven_rd_row),
+      .slice_rd_group      (driven_rd_group),
+      .slice_rd_data_valid (driven_data_valid),
+      .slice_rd_data       (driven_data),
+      .slice_rd_done       (driven_rd_done),
+      .in_word_valid       (in_word_valid),
+      .in_word_data        (in_word_data),
+      .word_valid          (stage_word_valid[s]),
+      .word_data           (stage_word_data[s]),
+      .done                (stage_done)
+    );
+
+    assign stage_valid[s] = 4'(valid);
+
+    // Bit 0 is the stage's own slice, bit 1 the end slice beyond it.
+    assign slice_rd_valid[s] = driven_rd_valid[0];
+    assign slice_rd_row[s] = driven_rd_row[0];
+    assign slice_rd_group[s] = driven_rd_group[0];
+    assign driven_data_valid[0] = slice_rd_data_valid[s];
+    assign driven_data[0] = slice_rd_data[s];
+    assign driven_rd_done[0] = slice_rd_done[s];
+    assign slice_done[s] = stage_done[0];
+
+    if (s == 1) begin : gen_west_end
+      assign slice_rd_valid[0] = driven_rd_valid[1];
+      assign slice_rd_row[0] = driven_rd_row[1];
+      assign slice_rd_group[0] = driven_rd_group[1];
+      assign driven_data_valid[1] = slice_rd_data_valid[0];
+      assign driven_data[1] = slice_rd_data[0];
+      assign driven_rd_done[1] = slice_rd_done[0];
+      assign slice_done[0] = stage_done[1];
+    end else if (s == 6) begin : gen_east_end
+      assign slice_rd_valid[7] = driven_rd_valid[1];
+      assign slice_rd_row[7] = driven_rd_row[1];
+      assign slice_rd_group[7] = driven_rd_group[1];
+      assign driven_data_valid[1] = slice_rd_data_valid[7];
+      assign driven_data[1] = slice_rd_data[7];
+      assign driven_rd_done[1] = slice_rd_done[7];
+      assign slice_done[7] = stage_done[1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      centre_row <= key[10:3];
-      centre_group <= group;
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (|centre_valid[3:0]) begin
-      quarter_row[0] <= centre_row;
-      quarter_group[0] <= centre_group;
-    end
-    if (|centre_valid[7:4]) begin
-      quarter_row[1] <= centre_row;
-      quarter_group[1] <= centre_group;
-    end
-  end
-
-  for (genvar s = 0; s < 8; s++) begin : gen_slice
-    assign slice_rd_valid[s] = quarter_valid[s];
-    assign slice_rd_row[s] = quarter_row[s / 4];
-    assign slice_rd_group[s] = quarter_group[s / 4];
-  end
-
-  // GATHER
-  // Only one slice answers in a cycle, so the words are merged by OR, first
-  // at each quarter point and then at the centre. A quarter's register
-  // holds zero in a cycle without an answer, so the centre merges the two
-  // by OR alone: the gather's valid bits select no data bit and enable no
-  // data register, and reach only the valid chain.
-  logic [1:0]          gather_valid;
-  logic [1:0][127:0]   gather_data;
-  logic [1:0][127:0]   gather_next;
-
-  always_comb begin
-    gather_next = '0;
-    for (int s = 0; s < 8; s++) begin
-      if (slice_rd_data_valid[s])
-        gather_next[s / 4] = gather_next[s / 4] | slice_rd_data[s];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gather_valid <= 2'b00;
-      word_valid <= 1'b0;
-    end else begin
-      gather_valid[0] <= |slice_rd_data_valid[3:0];
-      gather_valid[1] <= |slice_rd_data_valid[7:4];
-      word_valid <= |gather_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    gather_data <= gather_next;
-    word_data <= gather_data[0] | gather_data[1];
-  end
+  // The two halves never deliver in the same cycle, and an idle word
+  // register holds zero, so the requantizer takes the OR of the innermost
+  // two.
+  assign word_valid = stage_word_valid[3] || stage_word_valid[4];
+  assign word_data = stage_word_data[3] | stage_word_data[4];
 
 endmodule

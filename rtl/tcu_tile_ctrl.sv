@@ -8,7 +8,7 @@ module tcu_tile_ctrl (
   input  logic       list_written,
   output logic       parent_open,
   input  logic       passes_done,
-  input  logic [7:0] slice_rd_done,
+  input  logic [7:0] slice_done,      // rd_done from the registers at the slices' pins
   output logic       readout_start,
   input  logic       readout_done,
   output logic [2:0] tile_count
@@ -23,7 +23,6 @@ module tcu_tile_ctrl (
   } state_t;
 
   state_t     state;
-  logic [7:0] done_in;     // quarter-point copy of the slice pulses
   logic [7:0] done_seen;
   logic       all_done;
 
@@ -32,14 +31,12 @@ module tcu_tile_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_CLEAR;
-      done_in <= 8'd0;
       done_seen <= 8'd0;
       load_open <= 1'b0;
       parent_open <= 1'b0;
       readout_start <= 1'b0;
       tile_count <= 3'd0;
     end else begin
-      done_in <= slice_rd_done;
       load_open <= 1'b0;
       parent_open <= 1'b0;
       readout_start <= 1'b0;
@@ -47,7 +44,7 @@ module tcu_tile_ctrl (
       if (state == STATE_READOUT)
         done_seen <= 8'd0;
       else
-        done_seen <= done_seen | done_in;
+        done_seen <= done_seen | slice_done;
 
       case (state)
         // Slices clear their rows after a reset and then return credits.

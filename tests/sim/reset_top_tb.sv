@@ -86,9 +86,11 @@ module reset_top_tb;
   end
 
   // The slice handshakes inside the top are checked as well, because an X
-  // credit can be hidden from the ports by an if statement in the top.
+  // credit can be hidden from the ports by an if statement in the top. The
+  // reset reaches slices 0 and 7 three cycles after the centre, so the
+  // check starts three edges later than at the ports.
   always @(negedge clk) begin
-    if (core_edges >= 4) begin
+    if (core_edges >= 7) begin
       if ($isunknown(dut.slice_par_valid))
         report("slice_par_valid", $sformatf("%b", dut.slice_par_valid));
       if ($isunknown(dut.slice_par_credit))
