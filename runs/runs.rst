@@ -119,3 +119,13 @@ of judged markers.
      - 999 wires at the busiest cut, 443 with the chains (count)
      - not run
      - outline 1,000.9 x 315.6 um
+   * - top, spine count on the chains' RTL (:doc:`top_spine`)
+     - 5f03c02
+     - RTL netlist (Yosys), no flow
+     - not run
+     - not run
+     - not run
+     - 460 wires west and 592 east of the centre region, about 1,200 at the
+       centre (count)
+     - not run
+     - outline 1,000.9 x 315.6 um

@@ -13,30 +13,45 @@ import tempfile
 # GEOMETRY
 # x in um from the die centre, at the outline of eight 111.9 um slices with
 # 12 um channels. Regions as in the top floorplan: centre 35 um either way,
-# quarter regions 30 um either way of the middle of each half's slices.
+# each chain stage under its slice's pin group of its bus, the requantizer's
+# lanes in a band on either side of the centre, and the output register in a
+# region of its own.
 SLICE_WIDTH = 111.9
 CHANNEL = 12.0
 PITCH = SLICE_WIDTH + CHANNEL
 DIE_HALF = 500.5
 SLICE_PIN_MARGIN = 2.0
 TOP_BUS_PITCH = 0.48
-OUTPUT_PITCH = 0.72
+OUTPUT_PITCH = 0.48
+STAGE_MARGIN = 5.0
 
 
 def slice_west(index):
     return (index - 4) * PITCH + CHANNEL / 2
 
 
-QUARTER = [(slice_west(0) + slice_west(3) + SLICE_WIDTH) / 2,
-           (slice_west(4) + slice_west(7) + SLICE_WIDTH) / 2]
 REGIONS = {
     "centre": (-35.0, 35.0),
-    "quarter0": (QUARTER[0] - 30.0, QUARTER[0] + 30.0),
-    "quarter1": (QUARTER[1] - 30.0, QUARTER[1] + 30.0),
+    "parent_skid": (-80.0, 0.0),
+    "output": (-16.5, 16.5),
+    "requant_west": (-100.0, -35.0),
+    "requant_east": (35.0, 100.0),
     "ring_node": (-DIE_HALF + 1.08, -DIE_HALF + 41.08),
     "ring_out": (DIE_HALF - 21.08, DIE_HALF - 1.08),
     "free": (-DIE_HALF + 1.08, DIE_HALF - 1.08),
 }
+
+# Pin group of the slice that each unit's stages stand under
+STAGE_GROUPS = {
+    "u_parent_broadcast": ["par_valid", "par_last", "par_data"],
+    "u_load_dist": ["ld_valid", "ld_kind", "ld_addr", "ld_data"],
+    "u_readout": ["rd_valid", "rd_group", "rd_row", "rd_data_valid", "rd_data"],
+    "u_spine_reset": ["clk", "rst_n"],
+}
+REQUANT_LANE_BITS = {"factor": 64, "amount": 6, "word": 32}
+STAGE_FILES = {"tcu_parent_stage.sv": "u_parent_broadcast", "tcu_load_stage.sv": "u_load_dist",
+               "tcu_read_stage.sv": "u_readout"}
+STAGE_CELL = re.compile(r"^(u_parent_broadcast|u_load_dist|u_readout|u_spine_reset)\.gen_stage\[(\d)\]\.")
 
 # Slice pin order on its south edge, west to east in orientation R0
 SLICE_GROUPS = [
@@ -49,11 +64,13 @@ SLICE_GROUPS = [
     ["scan_out"],
 ]
 
-DISTRIBUTION = ("tcu_parent_broadcast.sv", "tcu_load_dist.sv", "tcu_readout.sv", "tcu_tile_ctrl.sv")
+DISTRIBUTION = ("tcu_parent_broadcast.sv", "tcu_load_dist.sv", "tcu_readout.sv", "tcu_tile_ctrl.sv",
+                "tcu_parent_stage.sv", "tcu_load_stage.sv", "tcu_read_stage.sv", "tcu_spine_reset.sv")
 CENTRE_FILES = ("tcu_top_skid.sv", "tcu_out_stage.sv")
 CLOCKS = ("clk", "ring_clk")
 
 TOP_SOURCES = ["tcu.sv", "tcu_parent_broadcast.sv", "tcu_load_dist.sv", "tcu_readout.sv",
+               "tcu_parent_stage.sv", "tcu_load_stage.sv", "tcu_read_stage.sv", "tcu_spine_reset.sv",
                "tcu_tile_ctrl.sv", "tcu_requant.sv", "tcu_out_stage.sv", "tcu_ring_node.sv",
                "tcu_cdc.sv", "tcu_sync.sv", "tcu_reset_sync.sv", "tcu_lockup_latch.sv",
                "tcu_top_skid.sv", "tcu_clock_gate.sv"]
@@ -64,19 +81,23 @@ KIT_CELLS = """
 """
 
 BUSES = [
-    ("parent broadcast", r"u_parent_broadcast\.(centre|quarter)|slice_par_(valid|last|data)"),
+    ("credits and rd_done", r"slice_(par|ld)_credit|slice_rd_done|slice_done|credit_returned|u_stage\.(credit|done)"),
+    ("parent broadcast", r"u_parent_broadcast\.(gen_stage|stage_)|slice_par_(valid|last|data)|tcu_parent_stage"),
     ("parent port and skid", r"^par_|u_parent_broadcast\.(u_skid|head)"),
-    ("load commands", r"u_load_dist\.(centre|quarter|issue)|slice_ld_(valid|kind|addr|data)|tcu_load_dist"),
+    ("load commands", r"u_load_dist\.(centre|gen_stage|stage_|issue)|slice_ld_(valid|kind|addr|data)|tcu_load_(dist|stage)"),
     ("load port and skid", r"^ld_|u_load_dist\.(u_skid|head|word)"),
-    ("read requests", r"u_readout\.(centre|quarter)_(valid|row|group)|slice_rd_(valid|row|group)"),
-    ("readout words", r"u_readout\.(gather|word)|slice_rd_data|^word_|tcu_readout"),
-    ("credits and rd_done", r"slice_(par|ld)_credit|slice_rd_done|credit_in|done_in"),
+    ("read requests", r"u_readout\.(gen_stage\[\d\]\.u_stage\.(valid|row|group|gen_delay)|stage_(valid|row|group)|issue_valid)"
+                      r"|slice_rd_(valid|row|group)"),
+    ("readout words", r"u_readout\.(gen_stage|stage_word|word)|slice_rd_data|^word_|tcu_read(out|_stage)"),
     ("credit and tile control", r"u_parent_broadcast\.|u_load_dist\.|u_tile_ctrl\.|u_readout\."),
     ("ring and configuration", r"ring|u_cdc|tcu_cdc|config|received_|status"),
     ("scan", r"scan"),
-    ("core reset", r"rst_n"),
+    ("core reset", r"rst_n|u_spine_reset"),
     ("requantizer and output", r"u_requant|u_out_stage|result_|row_|^out_"),
 ]
+
+
+SPLIT_CELLS = False
 
 
 def synthesize(rtl, work):
@@ -88,8 +109,9 @@ def synthesize(rtl, work):
         stub.write("(* blackbox *)\n" + header + "\nendmodule\n" + KIT_CELLS)
     netlist = os.path.join(work, "tcu.json")
     files = " ".join([stub_path] + [os.path.join(rtl, name) for name in TOP_SOURCES])
+    split = "splitcells; opt_clean; " if SPLIT_CELLS else ""
     script = (f"read_slang -D SYNTHESIS {files} --top tcu; hierarchy -top tcu; proc; memory; "
-              f"rename -wire; opt_clean; flatten; opt_clean; write_json {netlist}")
+              f"rename -wire; opt_clean; flatten; opt_clean; {split}write_json {netlist}")
     subprocess.run(["yosys", "-q", "-p", script], check=True)
     with open(netlist) as handle:
         return json.load(handle)["modules"]["tcu"]
@@ -193,48 +215,54 @@ def build(module):
     return nodes, fixed, net_pins, slice_of_node
 
 
+def stage_regions(ports):
+    """Region of each chain stage, under its slice's pin group of the stage's bus."""
+    offsets = slice_pin_positions(ports)
+    regions = {}
+    for unit, group in STAGE_GROUPS.items():
+        spots = [offset for (name, _), offset in offsets.items() if name in group]
+        low, high = min(spots), max(spots)
+        for index in range(1, 7):
+            if index < 4:
+                west, east = slice_west(index) + low, slice_west(index) + high
+            else:
+                west, east = slice_west(index) + SLICE_WIDTH - high, slice_west(index) + SLICE_WIDTH - low
+            regions[f"{unit}:{index}"] = (west - STAGE_MARGIN, east + STAGE_MARGIN)
+    return regions
+
+
+def register_region(name):
+    """Region of a register from its name, or None."""
+    path = name.lstrip("$")
+    stage = STAGE_CELL.match(path)
+    if stage:
+        unit, index = stage.group(1), int(stage.group(2))
+        # The valid registers of both stages 1 stand beside the send logic.
+        if unit == "u_parent_broadcast" and index in (3, 4) and ".u_stage.valid" in path:
+            return "centre"
+        return f"{unit}:{index}"
+    if path.startswith("u_parent_broadcast.u_skid"):
+        return "parent_skid"
+    if path.startswith("u_out_stage.out_"):
+        return "output"
+    lane = re.match(r"u_requant\.gen_(lane|coefficients)\[(\d)\]", path)
+    if lane:
+        return "requant_west" if int(lane.group(2)) < 2 else "requant_east"
+    # Registers of all four lanes, split by bits: bit b of each belongs to
+    # lane b div width.
+    for register, width in REQUANT_LANE_BITS.items():
+        split = re.match(rf"u_requant\.{register}\[(\d+):(\d+)\]", path)
+        if split:
+            return "requant_west" if int(split.group(2)) // width < 2 else "requant_east"
+    return None
+
+
 def assign_regions(nodes, net_pins, slice_of_node):
     cell_bits = collections.defaultdict(lambda: collections.defaultdict(list))
     for bit, pins in net_pins.items():
         for node, driver in pins:
             if isinstance(node, str):
                 cell_bits[node]["out" if driver else "in"].append(bit)
-
-    @functools.lru_cache(maxsize=None)
-    def driven_slices(bit, depth):
-        found = set()
-        if depth > 3:
-            return found
-        for node, driver in net_pins[bit]:
-            if driver:
-                continue
-            if node in slice_of_node:
-                found.add(slice_of_node[node])
-            elif isinstance(node, str) and nodes[node]["type"] == "$not":
-                for out in cell_bits[node]["out"]:
-                    found |= driven_slices(out, depth + 1)
-        return frozenset(found)
-
-    @functools.lru_cache(maxsize=None)
-    def feeding_slices(bit, depth):
-        found = set()
-        if depth > 4:
-            return found
-        for node, driver in net_pins[bit]:
-            if not driver:
-                continue
-            if node in slice_of_node:
-                found.add(slice_of_node[node])
-            elif isinstance(node, str) and not is_register(nodes[node]):
-                found |= cell_feeding(node, depth + 1)
-        return frozenset(found)
-
-    @functools.lru_cache(maxsize=None)
-    def cell_feeding(name, depth):
-        found = set()
-        for into in cell_bits[name]["in"]:
-            found |= feeding_slices(into, depth)
-        return frozenset(found)
 
     region = {}
     for name, cell in nodes.items():
@@ -246,60 +274,40 @@ def assign_regions(nodes, net_pins, slice_of_node):
             region[name] = "ring_out"
         elif source == "tcu_ring_node.sv" or "u_ring_reset" in name:
             region[name] = "ring_node"
-        elif source in CENTRE_FILES:
-            region[name] = "centre"
+        elif is_register(cell):
+            spot = register_region(name)
+            if spot is not None:
+                region[name] = spot
 
-    # Registers toward the slices of one half join its quarter
-    for name, cell in nodes.items():
-        if name in region or not is_register(cell) or source_file(cell) not in DISTRIBUTION:
-            continue
-        reached = set()
-        for port, bits in cell["connections"].items():
-            for bit in bits:
-                if not isinstance(bit, int):
-                    continue
-                if port == "Q":
-                    reached |= driven_slices(bit, 0)
-                elif port == "D":
-                    reached |= feeding_slices(bit, 0)
-        halves = {index // 4 for index in reached}
-        if len(halves) == 1:
-            region[name] = f"quarter{halves.pop()}"
-
-    # Logic on the nets of one half's slices, then three levels back
-    halves_of = collections.defaultdict(set)
-    for bit, pins in net_pins.items():
-        slices = {slice_of_node[node] // 4 for node, _ in pins if node in slice_of_node}
-        if len(slices) != 1 or len(pins) > 40:
-            continue
-        for node, _ in pins:
-            if isinstance(node, str) and node not in region and not is_register(nodes[node]):
-                halves_of[node] |= slices
-    for node, halves in halves_of.items():
-        if len(halves) == 1:
-            region[node] = f"quarter{next(iter(halves))}"
-    for _ in range(3):
+    # Logic without a name joins the region of the registers that it drives,
+    # up to eight levels back, when they all lie in one region. Logic of a
+    # stage that drives slice pins (the load's steering multiplexer) joins
+    # the stage of that slice.
+    placed_files = DISTRIBUTION + CENTRE_FILES + ("tcu_requant.sv",)
+    for _ in range(8):
         for name, cell in nodes.items():
-            if name in region or is_register(cell) or source_file(cell) not in DISTRIBUTION:
+            if name in region or is_register(cell) or source_file(cell) not in placed_files:
                 continue
+            unit = STAGE_FILES.get(source_file(cell))
             seen = set()
             for bit in cell_bits[name]["out"]:
                 for node, driver in net_pins[bit]:
-                    if driver:
+                    if driver or not (isinstance(node, str) or node in slice_of_node):
                         continue
                     if node in slice_of_node:
-                        seen.add(f"quarter{slice_of_node[node] // 4}")
-                    elif isinstance(node, str) and str(region.get(node, "none")).startswith("quarter"):
-                        seen.add(region[node])
-                    else:
-                        seen.add("none")
+                        if unit is not None:
+                            seen.add(f"{unit}:{min(max(slice_of_node[node], 1), 6)}")
+                        continue
+                    seen.add(region.get(node, "none"))
             if len(seen) == 1 and "none" not in seen:
                 region[name] = seen.pop()
 
-    # The rest of the distribution units sit at the centre
+    # The rest of the distribution units and the skid buffers sit at the
+    # centre, and every other cell is free.
     for name, cell in nodes.items():
         if name not in region:
-            region[name] = "centre" if source_file(cell) in DISTRIBUTION else "free"
+            source = source_file(cell)
+            region[name] = "centre" if source in DISTRIBUTION or source in CENTRE_FILES else "free"
     return region
 
 
@@ -372,14 +380,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl"))
     parser.add_argument("--cut", type=float, action="append", help="cut position, um from the die centre")
-    parser.add_argument("--profile", action="store_true", help="total at every 10 um of the west half")
+    parser.add_argument("--profile", action="store_true", help="total at every 10 um of the spine")
     parser.add_argument("--rounds", type=int, default=30)
     parser.add_argument("--nets", action="store_true", help="list the nets at each cut")
+    parser.add_argument("--split", action="store_true", help="split multi-bit cells by the use of their bits")
     arguments = parser.parse_args()
+    global SPLIT_CELLS
+    SPLIT_CELLS = arguments.split
 
     with tempfile.TemporaryDirectory() as work:
         module = synthesize(arguments.rtl, work)
     nodes, fixed, net_pins, slice_of_node = build(module)
+    stub_ports = next(cell["connections"] for cell in module["cells"].values() if cell["type"] == "tcu_slice")
+    REGIONS.update(stage_regions(stub_ports))
     region = assign_regions(nodes, net_pins, slice_of_node)
     position = place(nodes, fixed, net_pins, region, arguments.rounds)
     names = net_names(module, net_pins, nodes)
@@ -393,8 +406,13 @@ def main():
         spans.append((min(xs), max(xs), names.get(bit, f"bit {bit}")))
 
     cuts = arguments.cut or [-249.0, -200.0, -36.0]
-    print(f"quarter points {QUARTER[0]:.1f} and {QUARTER[1]:.1f} um, slice 3 from "
-          f"{slice_west(3):.1f} to {slice_west(3) + SLICE_WIDTH:.1f} um")
+    counts = collections.Counter(spot if isinstance(spot, str) else "points" for spot in region.values())
+    print(f"{len(nodes)} cells; slice 3 from {slice_west(3):.1f} to {slice_west(3) + SLICE_WIDTH:.1f} um")
+    for unit in STAGE_GROUPS:
+        extents = ", ".join(f"{index}: {REGIONS[f'{unit}:{index}'][0]:.0f} to {REGIONS[f'{unit}:{index}'][1]:.0f}"
+                          for index in range(1, 7))
+        cells = sum(counts[f"{unit}:{index}"] for index in range(1, 7))
+        print(f"{unit} stages ({cells} cells) at x {extents} um")
     for cut in cuts:
         crossing = [name for low, high, name in spans if low < cut < high]
         groups = collections.Counter(bus_of(name) for name in crossing)
@@ -407,7 +425,7 @@ def main():
                 print(f"    {count:5d}  {prefix}")
     if arguments.profile:
         print("\nx (um)  wires")
-        for tenth in range(-49, 1):
+        for tenth in range(-49, 51):
             cut = tenth * 10.0 - 0.5
             count = sum(1 for low, high, _ in spans if low < cut < high)
             print(f"{cut:7.1f} {count:6d}")
