@@ -411,3 +411,120 @@ its long rows to keep rows of both signs in every slice, and with the chosen
 deal it needs none. The testbench's own count of keys a slice
 (``slice_keys``, used only for the largest count in part ``bounds``) still
 uses the old rotation, which gives the same largest count.
+
+Spine chains
+------------
+
+The top's distribution changed from quarter points to chains that pass from
+slice to slice (commit 5f03c02, three stages a half, core reset registered
+per stage, each weight half on a credit of its own). Every run of
+``make sim`` passes but ``test=review``, whose part ``bounds`` fails as before
+on the slice merge's pass bound, 4 cycles over in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - quarter points (4520cb0)
+     - chains (5f03c02)
+   * - ``pair_cycles`` (workload)
+     - 8.00
+     - 8.00
+   * - ``tile_pair_cycles`` (workload)
+     - 8.19
+     - 8.20
+   * - empty tile, first beat to first row
+     - 53
+     - 56
+   * - U2, ninth end beat to first row
+     - 22
+     - 24
+   * - merge-bound tile, bound
+     - 1,213, 1,209
+     - 1,216, 1,212
+   * - MAC-bound tile, bound
+     - 3,121, 3,133
+     - 3,124, 3,136
+   * - U3 tile, first beat to first row
+     - 8,422
+     - 8,424
+   * - U6 tile, first beat to first row
+     - 8,999
+     - 8,994
+   * - U1 dropped beats, cycles
+     - 7,159, 7,159
+     - 7,159, 7,159
+
+The latency grows by 3 cycles from the first beat to the first row: the
+readout words reach the requantizer 2 cycles later (10 cycles after the
+request against 8) and the last end beat reaches slices 0 and 7 a cycle
+later. ``make sim-review`` fails the parts ``config``, ``early``, ``marker``
+and ``bounds`` on the probe's merge-bound check (up to 2 cycles over
+``parents + keys + 1``), exactly as on 4520cb0, and passes ``deal``. ``make
+sim-faults`` catches all three faults (the merged credits of U5 now take
+10,028 cycles for the 7,159 dropped beats), ``make sim-params`` passes at 16,
+24 and 32 multipliers, ``make model-test`` passes, and ``make
+check-reset-sim`` passes at both levels.
+
+The flow's synthesis (``make top-synth`` with ``TOP_SLICE_VIEWS`` set to an
+existing slice abstract, one thread) finished with 0 problems in its check
+and no latch but the 56 lockup latches: 43,188 cells besides the eight
+slices. The stage instances keep their names in the netlist
+(``u_load_dist/gen_stage[1].u_stage`` and so on), which the floorplan's
+queries need. A generic Yosys synthesis of the top alone gives 3,284 flops
+and 29,836 cells against 2,120 and 29,436 on 4520cb0; the chains cost about
+1,160 flops, since every stage holds a full copy of its bus where the
+quarter points held two.
+
+Two figures of the review of the chains were measured outside the
+repository, with the bench's binary and a case or monitor of our own:
+
+* SC1. A tile of the review's shape (keys on the lines y = 0 and y = 200 of
+  plane 0, x 0 to 1,023, parents at y 1 to 99 and x 0 to 511 in pass (1,1))
+  took 50,821 cycles at the port for 50,689 beats, of which 128 go to each
+  slice's walk over its first line of keys. The same RTL with one register
+  added on slice 0's credit wire took 57,155 cycles, 8 beats in 9 cycles as
+  the review predicted for a fourth stage.
+* SC6. A monitor of the load port in ``test=workload`` counted 2,156 cycles
+  for the header and 864 words of the weight set, against 1,942 on
+  4520cb0.
+
+The reset simulation checks the slice handshakes inside the top from the
+seventh core edge, since slices 0 and 7 now enter reset three cycles after
+the centre. It was seen to fail (``X/Z slice_par_credit`` at 6.6 ns) with one
+more reset register ahead of slices 0 and 1.
+
+``signoff run signoff/tcu.toml --only lock,design,bench,mutants,coverage``
+gave ``SIGNOFF FAIL``: design passes, bench fails on ``run/test=review``
+(part ``bounds``), and coverage and mutants end in an error because the
+unmutated bench fails. On a copy of the branch whose bench allows
+``parents + keys + 3`` a pass, the same command passed all four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before (9ff5a80, copy)
+     - chains (5f03c02, copy)
+   * - coverage, lines
+     - not run
+     - 100% (952 of 952)
+   * - coverage, branches
+     - not run
+     - 99.6% (446 of 448, the two ``tcu_mac`` arms above)
+   * - mutants, all modules
+     - 27 of 30
+     - 26 of 30 (3 more proved equivalent)
+   * - mutants, control logic
+     - 19 of 20
+     - 19 of 20
+
+The survivors are the load-credit mutants, the load queue's write pointer
+and the ``box_y_low`` clear value listed above, and one new one: bit 1 of
+the reset value of the credit register in the stage at slice 6 (slice 7's
+``par_credit``) set to 1. The centre leaves reset three cycles before that
+stage, so in those cycles it counts the register as a returned credit and
+gives slice 7 up to three credits too many. No run then sends slice 7 more
+beats than its queue holds, because the other slices' credits limit the
+broadcast until slice 7 falls behind. A tile that stalls only slice 7 right
+after a core reset would show it; the bench has none, and it stays listed.
