@@ -432,4 +432,9 @@ module tcu_load_dist (
     end
   end
 
+  // The end stages pass nothing further out.
+  logic unused_end;
+  assign unused_end = ^{stage_valid[1], stage_valid[6], stage_select[1], stage_select[6], stage_kind[1],
+                        stage_kind[6], stage_addr[1], stage_addr[6], stage_data[1], stage_data[6]};
+
 endmodule

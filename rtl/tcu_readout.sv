@@ -236,6 +236,11 @@ module tcu_readout #(
     end
   end
 
+  // The end stages pass no request further out.
+  logic unused_end;
+  assign unused_end = ^{stage_valid[1], stage_valid[6], stage_row[1], stage_row[6], stage_group[1],
+                        stage_group[6]};
+
   // The two halves never deliver in the same cycle, and an idle word
   // register holds zero, so the requantizer takes the OR of the innermost
   // two.
