@@ -164,7 +164,8 @@ the even ones, and the broadcast waits for them.
   one apart, so lines of 16 and 32 keys stay balanced within each line. It
   flips the parity of the first slice for half of the values of ``m``
   (the parity of the set bits of ``m`` is as often 0 as 1 over any aligned
-  power of two), so every second line of 8 keys is balanced over the pass.
+  power of two), so the lines of 8 keys that one pass reaches are balanced
+  over the pass.
 
 The parity of the set bits of ``k div 8`` was measured as well. It balances
 lines of 8 keys in the same way, but gives both groups of a 16-key line the
@@ -176,7 +177,8 @@ children in one slice.
 
 The readout follows the same order. For row ``r`` the top reads slice
 ``(r + p) mod 8`` first and wraps around, and the key index of slice ``s``,
-row ``r`` is ``8r + ((s - r - p) mod 8)``.
+row ``r`` is ``8r + ((s - r - p) mod 8)``, with ``p`` the parity of the set
+bits of ``r div 2``.
 
 Parent filter
 -------------
