@@ -202,12 +202,40 @@ channel ``2w+j``. Addresses 216 to 255 are not read.
 Key deal
 ^^^^^^^^
 
-Key ``k`` of the list (``k`` from 0) is written to slice ``(k + k div 8) mod
-8``, row ``k div 8``. Each group of eight keys therefore fills one row in all
-eight slices, and the starting slice moves on by one for each group. This
-gives every slice the same share of even and odd ``x`` positions on dense
-tiles, where a deal by ``k mod 8`` gives one slice twice the pairs of its
-neighbour.
+Key ``k`` of the list (``k`` from 0) is written to slice ``(k + r + p) mod
+8``, row ``r = k div 8``, where ``p`` is the parity of the set bits of
+``k div 16`` (1 when ``k div 16`` has an odd number of ones). Each group of
+eight keys therefore fills one row in all eight slices. This gives every
+slice the same share of even and odd ``x`` positions on dense tiles with
+lines of 8, 16 or 32 keys, where a deal by ``k mod 8`` gives one slice twice
+the pairs of its neighbour.
+
+.. list-table:: Deal of the first keys
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - keys
+     - row
+     - slices
+   * - 0 to 7
+     - 0
+     - 0, 1, 2, 3, 4, 5, 6, 7
+   * - 8 to 15
+     - 1
+     - 1, 2, 3, 4, 5, 6, 7, 0
+   * - 16 to 23
+     - 2
+     - 3, 4, 5, 6, 7, 0, 1, 2
+   * - 24 to 31
+     - 3
+     - 4, 5, 6, 7, 0, 1, 2, 3
+   * - 2040 to 2047
+     - 255
+     - 0, 1, 2, 3, 4, 5, 6, 7
+
+The key index of row ``r`` of slice ``s`` is ``8r + ((s - r - p) mod 8)``,
+with ``p`` the parity of the set bits of ``r div 2``. Output rows carry this
+index in ``out_data[138:128]``.
 
 Weights and keys are undefined after a core reset and must be loaded again.
 
@@ -381,8 +409,9 @@ least 40 ns (eight ``ring_clk`` periods) with both clocks running.
        weights and keys are undefined.
    * - ``rst_n`` released
      - The core leaves reset at the second or third rising edge of ``clk``
-       after ``rst_n`` rises, clears all rows in 256 cycles and then opens
-       the load port. The next tile needs weights and a key list.
+       after ``rst_n`` rises, clears all rows in 256 cycles (the slices
+       start up to three cycles after the centre) and then opens the load
+       port. The next tile needs weights and a key list.
        The ring side sees the core reset, and once the core is out of
        reset it sends every ``SCALE`` and ``SHIFT`` register again, so both
        sides agree without any ring write. ``STATUS[0]`` is 0 until then.
@@ -462,3 +491,61 @@ load credits, one a cycle. The top starts with no credits and sends a parent
 beat only when every slice has a credit, and a load command only when every
 slice that it addresses has one. The weight halves of one 128-bit unit reach
 the slice as two consecutive load commands, the low half first.
+
+Timing at the slice ports
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every slice sees the same beats, load commands and read requests in the same
+order as the others, but not in the same cycle, because the top passes them
+from slice to slice along the spine. The table gives the cycle in which slice
+``s`` sees each, counted from the cycle in which the top sends the beat,
+issues the command or issues the request, and the cycle in which its reset
+follows the core's. No slice relies on another slice's timing, and every
+slice port keeps the protocol given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - slice
+     - 0, 7
+     - 1, 6
+     - 2, 5
+     - 3, 4
+   * - ``par_valid``
+     - 3
+     - 3
+     - 2
+     - 1
+   * - ``ld_valid``
+     - 4
+     - 4
+     - 3
+     - 2
+   * - ``rd_valid``
+     - 3
+     - 3
+     - 4
+     - 5
+   * - ``rd_data_valid`` (three cycles after ``rd_valid``)
+     - 6
+     - 6
+     - 7
+     - 8
+   * - ``rst_n`` falls and rises, after the core's synchronized reset
+     - 3
+     - 3
+     - 2
+     - 1
+
+* A ``par_credit`` or ``ld_credit`` pulse in cycle ``c`` is counted by the
+  top in cycle ``c + 1``. A parent beat may use it in that cycle, and a load
+  command in cycle ``c + 2``.
+* The top sends each read request so that every word reaches the centre 9
+  cycles after its request. A slice therefore gets at most one request a
+  cycle, in the order of the key list.
+* ``rd_done`` is taken into a register at the slice's pins and reaches the
+  tile control in the cycle after.
+* A slice enters and leaves reset together with the chain stage that drives
+  its ports. A beat, command or request sent before the core's reset reaches
+  the slice no later than the slice's reset.

@@ -65,19 +65,29 @@ Structure
    * - unit
      - job
    * - ``tcu_parent_broadcast``
-     - skid buffer at the pins, two register stages to the slices (centre,
-       then quarter points), sends a beat only when every slice holds a credit
+     - skid buffer at the pins, a chain in each half of the spine that passes
+       the beat from slice to slice with a register stage at each slice's
+       pins, sends a beat only when every slice holds a credit
    * - ``tcu_load_dist``
-     - skid buffer at the pins, header decode, key deal, load commands and
-       credits per slice
+     - skid buffer at the pins, header decode, key deal, command register at
+       the centre, a chain in each half like the broadcast's, credits per
+       slice
    * - ``tcu_tile_ctrl``
-     - phase sequence, pass count, readout schedule
+     - phase sequence, pass count, readout start
    * - ``tcu_readout``
-     - pipelined gather of 128-bit row words along the spine
+     - readout schedule, a request chain in each half with a fixed delay per
+       slice, and one 128-bit word in each half that passes from slice to
+       slice toward the centre, each slice's word gathered into it
    * - ``tcu_requant``
      - four requantization lanes, five stages
    * - ``tcu_out_stage``
-     - row packing and output skid buffer at the spine centre
+     - six row slots, row packing and the output register at the spine
+       centre
+   * - ``tcu_parent_stage``, ``tcu_load_stage``, ``tcu_read_stage``
+     - one stage of the parent, load and readout chains at a slice's pins,
+       with the slice's status registers
+   * - ``tcu_spine_reset``
+     - core reset registered once in each stage of the chains
    * - ``tcu_ring_node``
      - ring node and register file in the ring domain
    * - ``tcu_cdc``
@@ -133,21 +143,42 @@ repeats its whole window.
 Key deal
 --------
 
-Key ``k`` of the list is stored in slice ``(k + k div 8) mod 8`` at row
-``k div 8``, as the interface specification gives it. Every group of eight
-keys fills one row in all eight slices, and the group's first slice moves on
-by one from each group to the next.
+Key ``k`` of the list is stored in slice ``(k + r + p) mod 8`` at row
+``r = k div 8``, where ``p`` is the parity of the set bits of ``k div 16``,
+as the interface specification gives it. Every group of eight keys fills one
+row in all eight slices. The group's first slice moves on by one from each
+group to the next, and by one more where ``p`` changes, which is at every
+second group boundary.
 
 The rotation matters on dense tiles. In a dense run of parents, a child at odd
 ``x`` is a child of two parents and gets two pairs a pass, while a child at
 even ``x`` gets one. A plain deal by ``k mod 8`` puts the odd ``x`` of a run
 aligned to the groups into the odd slices, which then get twice the pairs of
-the even ones, and the broadcast waits for them. With the rotation each slice
-alternates between even and odd ``x`` from one group to the next.
+the even ones, and the broadcast waits for them.
+
+* With a rotation by ``r`` alone, lines of 16 keys (two groups) balance
+  within each line, but lines of 8 keys do not. A pass reaches every second
+  line, which then all start on groups of one parity, so one parity of
+  slices gets twice the pairs (finding U3 of the design review).
+* The term ``p`` keeps the first slices of groups ``2m`` and ``2m + 1``
+  one apart, so lines of 16 and 32 keys stay balanced within each line. It
+  flips the parity of the first slice for half of the values of ``m``
+  (the parity of the set bits of ``m`` is as often 0 as 1 over any aligned
+  power of two), so the lines of 8 keys that one pass reaches are balanced
+  over the pass.
+
+The parity of the set bits of ``k div 8`` was measured as well. It balances
+lines of 8 keys in the same way, but gives both groups of a 16-key line the
+same parity, and the dense tile of the workload run then read
+``pair_cycles`` 8.02. The figures are in the bench run record.
+
+Keys of one slice are at least six apart in the list, so no parent has two
+children in one slice.
 
 The readout follows the same order. For row ``r`` the top reads slice
-``r mod 8`` first and wraps around, and the key index of slice ``s``, row
-``r`` is ``8r + ((s - r) mod 8)``.
+``(r + p) mod 8`` first and wraps around, and the key index of slice ``s``,
+row ``r`` is ``8r + ((s - r - p) mod 8)``, with ``p`` the parity of the set
+bits of ``r div 2``.
 
 Parent filter
 -------------
@@ -204,9 +235,9 @@ the offset ``o = 9dz + 3dy + dx`` (5 bits). The queue holds 11 pairs at 32
 multipliers (8 at 24, 6 at 16), enough to cover the runs of parents without
 pairs that the parent port still imposes. An end marker behind a queued pair
 rides on that pair as a flag, and takes an entry only when the queue is
-empty. Features are not shared between entries, because the rotated deal
-puts keys of one slice at least seven apart in the list, so every pair of a
-slice comes from a different parent. When the queue is full the merge stalls, and the
+empty. Features are not shared between entries, because the deal puts keys
+of one slice at least six apart in the list, so every pair of a slice comes
+from a different parent. When the queue is full the merge stalls, and the
 parent queue returns a credit to the top only as the merge frees an entry.
 
 MAC
@@ -264,15 +295,234 @@ parents make that reachable. A row of all channels at the largest positive
 sum saturates at the 8,192nd such pair, and at the largest negative sum
 (-260,096) at the 8,257th.
 
+Spine chains
+------------
+
+The top reaches the slices through chains that run along the spine, one set
+in each half. A half has three stages. Stage ``k`` (1 to 3) is a bank of
+registers at the pins of the ``k``-th slice from the centre, so a stage drives
+its own slice's ports over a few microns and the next stage about 124 µm
+further out. Stage 3 also drives the end slice of its half (slice 0 or 7),
+about 124 µm away, because a fourth stage would make the parent credit loop
+of that slice one cycle longer than its queue (finding SC1 of the design
+review). Stage 1 is loaded from the logic at the centre. Every cross-section
+of the spine therefore carries one copy of each bus, whatever the number of
+slices beyond it. The first routed top used quarter points instead: the
+centre registers fed a register in the middle of each half's four slices,
+which drove all four, and the quarter point gathered their readout words.
+Between the centre and each quarter point that carried about 1,000 wires
+(see Unit floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - slice
+     - 0, 7
+     - 1, 6
+     - 2, 5
+     - 3, 4
+   * - stage ``k`` that drives the slice
+     - 3
+     - 3
+     - 2
+     - 1
+   * - stage registers stand at the pins of slice
+     - 1, 6
+     - 1, 6
+     - 2, 5
+     - 3, 4
+
+The three status outputs of every slice (``par_credit``, ``ld_credit`` and
+``rd_done``) are taken into a register of the slice's stage and run from
+there to the centre in the next cycle, one wire each, 24 in all and 12 beside
+the centre in each half. Chaining them would add a cycle per slice to the
+credit loops below, which the slice's parent queue cannot absorb.
+
+The core reset is carried along the same stages (see Clocks and resets), so
+every slice port, ``rst_n`` included, is driven from a register of its own
+stage.
+
+Broadcast
+^^^^^^^^^
+
+The parent skid buffer sits at the parent pins, and its head loads stage 1 of
+both halves directly, without a register at the centre. Each stage holds
+``par_valid`` (reset), ``par_last`` and the 160 data bits, and passes them to
+the next stage in the following cycle. The data registers load every cycle,
+because the slice takes data only with ``par_valid``. The valid registers of
+both stages 1 stand at the centre beside the send logic, and drive slices 3
+and 4 and stages 2 over about 110 µm (finding SC4).
+
+A beat is sent in the cycle in which the skid's head is valid and every slice
+either has a credit counted or has one in its credit register. The returned
+credit is used in the cycle in which it arrives, so the all-slices check has
+no register of its own. A beat sent in cycle ``t`` reaches the ports of a
+slice of stage ``k`` in cycle ``t + k``.
+
+The credit check holds for any latency, since a credit stands for a free
+entry of the slice's parent queue and a beat in the chain keeps its credit
+until the slice frees the entry. Latency only sets the rate. The slice returns
+the credit of a dropped beat three cycles after the beat reaches its ports,
+and that of a beat that the merge takes at once four cycles after. Its credit
+register holds the pulse one cycle later, and the send of that cycle may use
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - slice
+     - 0, 7
+     - 1, 6
+     - 2, 5
+     - 3, 4
+   * - beat at the slice's ports, cycles after the send
+     - 3
+     - 3
+     - 2
+     - 1
+   * - credit round trip of a dropped beat (``k + 4``)
+     - 7
+     - 7
+     - 6
+     - 5
+   * - credit round trip of a beat taken at once (``k + 5``)
+     - 8
+     - 8
+     - 7
+     - 6
+
+The round trip is at most 8 cycles, which the parent queue's 8 entries cover,
+so the broadcast sends one beat a cycle when every slice drops or takes one a
+cycle. With the quarter points the round trip was 7 and 8 cycles for every
+slice. Slices 0, 1, 6 and 7 have no spare entry for a beat taken at once. A
+register added anywhere on their loop (for example on the credit wire) drops
+them to 8 beats in 9 cycles and would need a ninth queue entry, a change of
+the slice. The send decision is kept combinational for this reason (see
+Timing budgets).
+
+Load
+^^^^
+
+The load distribution keeps its command register at the centre (per-slice
+valid and select, kind, address and 64 data bits, loaded when a command is
+issued), because its issue logic is the deepest of the port logic. Stage 1 of
+each half loads from it. A stage holds the valid and select bits of its own
+slice and of the slices further out, the kind, the address and the data, and
+passes the rest on. The data registers load every cycle, since the command
+register changes only when a command is issued. The multiplexer that steers
+the upper key of a word to bits ``[31:0]`` sits behind the stage register, at
+the slice's pins. A command issued in cycle ``t`` reaches a slice of stage
+``k`` in cycle ``t + 1 + k``.
+
+The slice returns ``ld_credit`` four cycles after a command reaches it when
+its load queue can write at once. The credit register of its stage holds it a
+cycle later, and the counters at the centre, which stay registered, count it
+in the cycle after that. The round trip is therefore ``k + 7`` cycles, 8 to
+10 (8 for every slice with the quarter points), against 4 queue entries.
+
+The two halves of a weight unit are issued as two commands on a credit each.
+The slice keeps the low half until the upper half arrives, and no command
+comes between them, so the upper half need not follow in the next cycle.
+
+* Weight loads go to every slice, and slices 0, 1, 6 and 7 set their rate at
+  4 commands in 10 cycles. A full weight set (864 words) takes 2,156 cycles at
+  the load port, against 1,942 with the quarter points (see the bench run
+  record). Weights are loaded once a layer.
+* A key list gives each slice two of every eight words, and no slice gets
+  more than three commands in any 10 consecutive words. A key list is
+  therefore taken at one word a cycle.
+
+Readout
+^^^^^^^
+
+The schedule is unchanged. It issues one request a cycle in key order, for
+slice ``(k + k div 8 + p) mod 8`` (see Key deal), row ``k div 8`` and group
+``g``, and starts a row only when the output stage has a free slot for it.
+Stage 1 of each half's request chain loads from the schedule. A stage holds
+the valid bits of its own slice and the slices further out, the row (8 bits)
+and the group (2 bits).
+
+The words return on a second chain. Each stage has a 129-bit word register
+(128 data bits and a valid bit) at its slice's pins. It takes the word of the
+stage further out, ORed with the ``rd_data`` of each slice that it drives
+whose ``rd_data_valid`` is high, and holds zero when none carries a word.
+Stage 3 takes the words of its two slices alone.
+
+A slice returns its word three cycles after the request, and the word then
+moves one stage a cycle toward the centre. Each stage holds its own slice's
+request for ``d = 6 - 2k`` cycles before it drives the slice's ``rd_*``
+ports, so that every word reaches the innermost word register 9 cycles after
+its request was issued.
+
+.. list-table:: Readout timing, cycles after the request is issued
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - slice
+     - 0, 7
+     - 1, 6
+     - 2, 5
+     - 3, 4
+   * - request in its stage (``k``)
+     - 3
+     - 3
+     - 2
+     - 1
+   * - delay ``d`` in the stage
+     - 0
+     - 0
+     - 2
+     - 4
+   * - request at the slice's ports
+     - 3
+     - 3
+     - 4
+     - 5
+   * - word at the slice's ports
+     - 6
+     - 6
+     - 7
+     - 8
+   * - word in the innermost word register
+     - 9
+     - 9
+     - 9
+     - 9
+
+Since every word takes the same time and at most one request is issued a
+cycle, no two words ever meet in one register, the two halves never deliver
+in the same cycle, and the words leave the chains in the order of their
+requests, that is in key order, one a cycle. The requantizer's input stage
+takes the OR of the two innermost word registers, 10 cycles after the
+request (8 with the quarter points). The delays take 6 registers of 11 bits
+in each half.
+
+Back-pressure uses the row slots of the output stage as credits, as before.
+A row is requested only when a slot is free, and its words fill that slot
+whatever ``out_ready`` does, so no word needs a skid at the centre. With
+``out_ready`` held high, a slot returns 21 cycles after its row's first
+request (19 with the quarter points): 9 cycles to the innermost register,
+3 for the row's later groups, 6 through the requantizer, and 3 for the slot
+to fill, load the output register and be counted free. One row every four
+cycles needs six slots for a loop of up to 24 cycles, so the output stage
+keeps its six. When ``out_ready`` is low the output register holds, the
+slots fill, and the schedule stops requesting rows. At most 24 words are
+then in flight, and the readout's count of words in flight (6 bits) holds
+them.
+
 Readout and output
 ------------------
 
 Readout starts when all eight slices have pulsed ``rd_done``. The top reads
 the rows in key order, one 128-bit group word a cycle (four per row), and
-passes each word to the four requantization lanes. A row therefore takes four
-cycles, and the output stage packs it with its key index, last flag, clip flag
-and tile count in the format of the interface specification. Keys past the
-end of the list in the last group are not read.
+passes each word to the four requantization lanes (see Spine chains). A row
+therefore takes four cycles, and the output stage packs it with its key
+index, last flag, clip flag and tile count in the format of the interface
+specification. Keys past the end of the list in the last group are not read.
+The first row reaches ``out_valid`` 20 cycles after its first request, 2
+cycles later than with the quarter points.
 
 The output stage sits at the spine centre. Every input of the three buses
 except ``out_ready`` goes to a register near its pin, and every output leaves a
@@ -317,6 +567,10 @@ every 8 cycles. The figure ``pair_cycles`` is the mean number of cycles per
 pair of one slice over a sustained stretch of the workload run. It is
 measured on every slice and must be at most 8.0 on each.
 
+The broadcast sends one beat a cycle while every slice drops or queues one a
+cycle, which the parent filter needs to pass runs of parents without pairs
+(see Spine chains).
+
 Clocks and resets
 -----------------
 
@@ -356,12 +610,29 @@ two-stage ``tcu_reset_sync``, and that one synchronized signal resets the
 domain's logic and gates its ports, as the interface specification states.
 No port takes a transfer while the logic behind it is in reset.
 
+The core reset reaches the slices and the chain stages through one register
+in each stage (``tcu_spine_reset``), so a slice of stage ``k`` and the stage
+itself enter and leave reset ``k`` cycles after the centre. One net from the
+centre to slices 0 and 7 would run about 440 µm with over 100 loads, and it
+was the worst path of the first placements (finding SC5). The delay is safe
+for these reasons.
+
+* The unit's ports are gated at the centre, so no port takes a transfer while
+  any part of the core is in reset.
+* A beat, command or request in a chain moves one stage a cycle, as the reset
+  does, so it reaches its slice no later than the slice's reset, and the
+  reset clears it there.
+* After a release the centre starts with no credits and sends nothing until
+  each slice has cleared its rows and returned its credits.
+* Every stage is in reset for as long as the centre, because a reset lasts
+  far longer than three cycles.
+
 Each reset must be held low for at least 40 ns with both clocks running, as
 the interface specification requires. The length covers, in series, the
 synchronizer of each domain and the crossing of each reset state to the other
 domain. Each of the four takes at most three edges of its receiving clock (one
 to sample, one through the second stage, and one for the logic behind it to
-act).
+act), and the core reset takes three more to reach slices 0 and 7.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +642,9 @@ act).
      - edges
      - worst case
    * - core reset synchronizer
+     - 3 ``clk``
+     - 2.8 ns
+   * - core reset along the chains
      - 3 ``clk``
      - 2.8 ns
    * - ring reset synchronizer
@@ -384,7 +658,7 @@ act).
      - 2.8 ns
    * - sum
      -
-     - 35.7 ns
+     - 38.5 ns
 
 Rounded up to whole ``ring_clk`` periods this is eight periods, 40 ns. The
 chains of the two domains overlap when both resets are low, so the series sum
@@ -396,7 +670,7 @@ the interface specification).
 
 * Core reset. The tile in progress, the tile count, both copies of the
   configuration, the weights and the keys are lost. The slices clear their rows
-  in 256 cycles and then return credits. The ring registers keep their values,
+  in 256 cycles from their own release and then return credits. The ring registers keep their values,
   and once the core is out of reset the ring side sends every scale and shift
   again, so both sides agree without a ring write.
 * Ring reset. The ring registers return to their reset values and a crossing in
@@ -496,77 +770,256 @@ Unit floorplan
 --------------
 
 The eight slices sit in one row, slice 0 at the west, with 12 µm channels
-between them. The spine runs below them across the full width.
+between them. The spine runs below them across the full width, 148 rows
+(40.0 µm) high, and about 9.5 µm past the row of slices at each end.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 22 53 25
 
    * - quantity
      - derivation
      - value
+   * - slice die
+     - 54% utilization of the slice's measured final area, aspect 1:2.5
+     - 111.9 x 273.3 µm
    * - width
-     - 8 x 106.3 + 7 x 12 + edges
-     - 937 µm
+     - 8 x 111.9 + 7 x 12 + 2 x 9.5 (ends) + 2 x 1.08 (edges) + 0.5 (snap
+       slack)
+     - 1,001 µm
+   * - spine
+     - 148 rows of 0.27 µm
+     - 40.0 µm
    * - height
-     - 259.4 + 40 (spine of 148 rows) + edges
-     - 301 µm
+     - 40.0 + 273.3 rounded up to whole rows (313.5) + 2 x 1.08
+     - 315.6 µm
+   * - area
+     - 1,000.9 x 315.6, at most 320,000 µm²
+     - 315,900 µm²
    * - aspect ratio
-     - 937 / 301
-     - 3.11 : 1
+     - 1,000.9 / 315.6
+     - 3.17 : 1
+
+The ends of the spine hold only what the ring ports and the supply need: the
+ring and scan side pins in the height of the spine, the ring node's input
+registers at the west end, ``ring_out``'s register and its reset gating at
+the east end, and the supply straps. They are there for the aspect ratio.
+Without them the unit is 981.9 µm wide, 3.11:1, at the floor of the band of
+3.1 to 3.3 that the floorplan check allows.
+
+Tracks
+^^^^^^
 
 The slices own M1 to M6 and the top's only layer above them, M7, is vertical.
-Every horizontal wire of the top therefore runs in the spine, and its height
-is set by the horizontal tracks (M2, M4, M6) and by the wiring of its own
-cells. The busiest cross-section is just west of the centre.
+Every horizontal wire of the top therefore runs in the spine, on M2, M4 and
+M6. The global router derates every layer by 10%, set before global routing
+in place of the platform's 25% (see the run records of the routed top).
+
+.. list-table:: Horizontal tracks in a spine of 148 rows
+   :header-rows: 1
+   :widths: 12 38 16 16 18
+
+   * - layer
+     - pitch
+     - tracks
+     - free of supply
+     - after derating
+   * - M2
+     - 7 tracks a row of 0.27 µm, one under the rail
+     - 888
+     - 888
+     - 799
+   * - M4
+     - 48 nm
+     - 832
+     - 832
+     - 749
+   * - M6
+     - 64 nm, supply straps take 12 of 84 tracks every 5.4 µm
+     - 624
+     - 535
+     - 482
+
+The long wires ride M4 and M6, and M2 serves mostly the pin access and local
+wiring of the top's cells. In the west half the ECO's reserve of 150 M6
+tracks leaves 1,081 tracks of M4 and M6, and east of the centre all 1,231
+are open.
+
+Cross-section
+^^^^^^^^^^^^^
+
+With the chains every cross-section carries one copy of each bus. The table
+gives the wires at four cuts, counted from the RTL netlist with each stage in
+its region (see the run record of the spine count): just west of the parent
+pins (x about 415 µm), in the channel between slices 1 and 2 (x about
+252 µm), over slice 5 (x about 700 µm) and in the channel between slices 5
+and 6 (x about 750 µm).
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 44 14 14 14 14
 
-   * - wires west of the centre
-     - count
+   * - wires
+     - x 415 µm
+     - x 252 µm
+     - x 700 µm
+     - x 750 µm
    * - parent beats (valid, last, 160 data bits)
      - 162
-   * - load commands (valid, kind, address, 64 data bits)
-     - 77
-   * - read requests (valid, row, group)
-     - 11
-   * - readout words and their valid
-     - 129
-   * - credits and ``rd_done`` of four slices
+     - 162
+     - 162
+     - 162
+   * - load commands (valid and select of each slice beyond, kind, 10
+       address and 64 data bits)
+     - 82
+     - 80
+     - 80
+     - 80
+   * - read requests (valid of each slice beyond, row, group)
+     - 13
      - 12
-   * - ring, configuration crossing, resets, scan
-     - about 40
+     - 12
+     - 12
+   * - readout word and its valid
+     - 129
+     - 129
+     - 129
+     - 129
+   * - ``par_credit``, ``ld_credit``, ``rd_done`` of the slices beyond
+     - 12
+     - 6
+     - 9
+     - 6
+   * - ring, configuration crossing
+     - 60
+     - 60
+     - 30
+     - 30
+   * - core reset, scan enable, scan chains
+     - 2
+     - 10
+     - 18
+     - 10
+   * - base output bus, from the output register to the pins beyond
+     -
+     -
+     - 81
+     -
+   * - total
+     - 460
+     - 459
+     - 521
+     - 429
    * - M6 tracks kept free for the output route of the ECO
      - 150
-   * - total
-     - about 580
+     - 150
+     -
+     -
 
-A spine of 28 µm has 583 M4 tracks (48 nm pitch) and 437 M6 tracks (64 nm
-pitch), and the long wires with the reserve take about 57% of them. The
-top's own cells, however, are about 45,000 after synthesis (the requantizer
-is half of them), not the 15,000 first estimated, and they gather around the
-centre, where the buses meet the requantizer. With a spine of 28 µm global
-routing overflowed there (see the run records), so the spine is 148 rows
-(40 µm) and the top is placed at a density of 0.40. East of the centre the
-output bus (146 wires) takes the place of the reserve in the base revision.
+The long wires take at most 460 of the 1,081 M4 and M6 tracks that the
+reserve leaves in the west half (43%), and at most 592 of the 1,231 east of
+the centre (48%, at x about 600 µm, where the whole base output bus runs
+beside the chains). With the quarter points the west cuts carried 655 and 618
+wires, and the busiest cut, over slice 2 between the quarter point and the
+centre, carried 999. Spines of 28 and 40 µm overflowed with that
+distribution, and only a spine of 60 µm routed.
 
-The parent and load pins enter at the centre, around ``clk``, parent to the
-west and load to the east. The broadcast registers sit at the centre and at
-the quarter points, and the readout gathers toward the centre, where the
-requantizer and the output stage sit. The output pins sit at the inner end of
-the east third (x about 590 to 700 µm) in the base revision and at the inner
-end of the west third (x about 180 to 290 µm) after the ECO. No output pin is
-then more than about 260 µm from the output registers in either revision, so
-the ECO moves the bus without moving a register or touching the clock tree.
-Within each bus the handshake pins come first and data bits rise from west to
-east, in the feature scratchpad's pin order. The ring node sits at the west
-end with ``ring_clk``, ``ring_rst_n`` and ``ring_in``, and ``ring_out`` is
-driven from a register at the east end.
+The ring and configuration wires count 60 in the west half because the
+reset gating of ``ring_out`` is still in the ring node in the RTL. Placed
+beside the ``ring_out`` register at the east end, as below, it leaves 40.
+
+Between x about 440 and 560 µm the count rises to about 1,200 (see the run
+record). There the parent pins and their skid buffer, the head of the buffer
+on its way to both stages 1, the readout word of the east half on its way
+to the requantizer, and the requantizer's own wiring share the spine. How
+many of these wires the placer keeps short (the skid over its pins, each
+channel's scale and shift beside its lane) is settled only by a trial
+placement and global route of the chains, which has not been run.
+
+Placement
+^^^^^^^^^
+
+The floorplan finds each stage's cells by instance name. Every stage is one
+instance of a stage module, and ``s`` is the slice at whose pins it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - instance
+     - region
+   * - ``u_parent_broadcast/gen_stage[s].u_stage``
+     - under the parent pins of slice ``s`` (1 to 6)
+   * - ``u_load_dist/gen_stage[s].u_stage``
+     - under the load pins of slice ``s``
+   * - ``u_readout/gen_stage[s].u_stage``
+     - under the readout pins of slice ``s``
+   * - ``u_spine_reset/gen_stage[s]``
+     - under the ``rst_n`` pin of slice ``s``
+   * - ``u_parent_broadcast/gen_stage[3].u_stage`` and ``[4]``, register
+       ``valid`` only
+     - centre region
+   * - ``u_out_stage``, registers ``out_row`` and ``out_full`` and the gate
+       of ``out_valid``
+     - output region, x 484 to 517 µm over the spine's height
+   * - ``u_requant/gen_lane[0]``, ``[1]``, ``gen_coefficients[0]``,
+       ``[1]``
+     - west requantizer band, x about 400 to 465 µm
+   * - ``u_requant/gen_lane[2]``, ``[3]``, ``gen_coefficients[2]``,
+       ``[3]``
+     - east requantizer band, x about 535 to 600 µm
+
+The stages at slices 1 and 6 also drive slices 0 and 7 and hold their credit
+and ``rd_done`` registers. Each stage's registers stand in the rows nearest
+the slices, and the floorplan query matches the instance path with the
+generate index escaped (``gen_stage\[3\]``).
+
+* The parent and load pins enter at the centre, around ``clk`` (x about
+  500 µm), parent to the west (x about 422 to 500 µm) and load to the east
+  (x about 502 to 534 µm). The parent skid buffer stands over the parent
+  pins, so the pins' wires stay short and vertical.
+* The centre region, 35 µm either way of ``clk``, holds the credit counters
+  and the send decision with the valid registers of both parent stages 1,
+  the load issue logic and its command register, the readout schedule, the
+  tile control and the output stage's row slots.
+* The output register (145 flops) and the gate of ``out_valid`` have a
+  region of their own at x 484 to 517 µm, inside the centre region. Every
+  output pin of both revisions is then within about 255 µm of them: the far
+  end of the base group (``out_data[143]`` at x about 739 µm) and the near
+  end of the ECO group (``out_valid`` and ``out_ready`` at x about 262 µm).
+  The ECO may not move a register, so the base placement must put them
+  there (finding SC3).
+* A west-half slice has its readout pins at its east end and an east-half
+  slice (mirrored) at its west end, so the word chain's registers face the
+  centre.
+* The requantizer has about 2,050 µm² of cells (a generic mapping of its RTL
+  to the kit's RVT cells, before repair), about half of the top. Its four
+  lanes are split two on each side of the centre region, lanes 0 and 1 west
+  (x about 400 to 465 µm) and lanes 2 and 3 east (x about 535 to 600 µm),
+  each pair with its coefficient copies, its 64 bits of the input word and
+  its channels' scales and shifts. The widest stage boundary of the lanes
+  (eight 16-bit byte products in each lane, 536 wires with their shifts)
+  then divides between the bands, about 270 wires in each, where one band
+  of 130 µm east of the centre took all of it (finding SC2). The lanes' last
+  stages face the output region. Whether either band's cut fits its tracks
+  is shown only by the trial placement and global route.
+* The ring node sits at the west end with ``ring_clk``, ``ring_rst_n`` and
+  ``ring_in``. The configuration crossing runs from it to the core's copies
+  beside the requantizer on about 30 wires. ``ring_out`` is driven from a
+  register at the east end, and its reset gating sits beside that register,
+  not in the ring node, so its 10 wires cross the spine once.
+
+The output pins sit at the inner end of the east third (x about 669 to
+739 µm) in the base revision and at the inner end of the west third (x about
+262 to 332 µm) after the ECO, at a pitch of 10 M5 tracks (0.48 µm), as the
+parent bus. No output pin is then more than about 255 µm from the output
+registers in either revision, so the ECO moves the bus without moving a
+register or touching the clock tree. Within each bus the handshake pins come
+first and data bits rise from west to east, in the feature scratchpad's pin
+order.
 
 The path from ``out_ready`` to the output register's hold enable is the one
-input path without a register at its pin. It runs at most about 260 µm with a
+input path without a register at its pin. It runs at most about 255 µm with a
 fan-out of 145 and must fit 943 - 377 - 28 = 538 ps in the base revision and
 943 - 472 - 28 = 443 ps after the ECO. The ECO's route runs on M6 with strong
 repeaters in the tracks kept free.
@@ -596,6 +1049,51 @@ The partition budget gives 55% of the period outside the slice and 45%
 inside, in both directions. Every slice port is constrained with 519 ps
 outside, which leaves 424 ps inside before the 28 ps uncertainty. The unit's
 port budgets are listed in the integration notes.
+
+With the chains the top's side of every slice port is short. A stage register
+drives its own slice's inputs over a few microns, through the load's steering
+multiplexer at most, and a slice's readout word passes one AND-OR gate into
+its stage's word register. Slices 0 and 7 are the exception: stage 3 drives
+their inputs, ``rst_n`` included, and takes their outputs over about 124 µm,
+well inside the 519 ps. The quarter points had up to about 200 µm there, and
+the load bus into slice 3 was the worst path of the first routed top. Paths
+from one stage to the next are about 124 µm long and have a whole period,
+stage 1 is at most about 195 µm from the parent skid buffer, and the valid
+registers of both stages 1, which stand at the centre, reach slices 3 and 4
+and stages 2 over about 110 µm.
+
+The credit return is the one long path of the chains. Its wire, the
+all-slices check, the send and the send's fan-out (skid buffer control, credit
+counters, both stage-1 valid registers, about 80 loads) share one period,
+915 ps after the uncertainty. The farthest credit registers, those of slices 0
+and 7 in stage 3, stand at the pins of slices 1 and 6, about 360 µm from the
+send logic, and the send reaches the skid buffer's control about 40 µm beyond
+it. The table estimates the path of slice 7 at the rate of finding R8 of the
+design review (438 µm in 450 ps on M4). The placement's timing of ``tcu``
+replaces these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - estimate
+   * - clock to output of the credit register
+     - 50 ps
+   * - wire to the centre, about 360 µm on M4
+     - 370 ps
+   * - OR with the count, eight-input AND, AND with the skid's head
+     - 60 ps
+   * - send buffered to about 80 loads over about 40 µm
+     - 90 ps
+   * - setup and clock skew
+     - 60 ps
+   * - total, against 915 ps
+     - 630 ps
+
+The credit wires go on M6 with strong repeaters, which is faster than M4. A
+register added on this path costs slices 0, 1, 6 and 7 their full broadcast
+rate (see Spine chains).
 
 Cells use three threshold flavours.
 
