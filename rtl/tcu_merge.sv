@@ -42,7 +42,6 @@ module tcu_merge (
 
   // CURRENT PARENT
   logic         current_valid;
-  logic         current_last;
   logic         current_exists;
   logic         current_first;
   logic         current_odd;
@@ -78,6 +77,7 @@ module tcu_merge (
   logic         next_empty;
   logic         next_full;
   logic         move;
+  logic         follow;
 
   assign parent_pop = parent_valid && !next_full;
   assign next_valid = !next_empty;
@@ -89,7 +89,7 @@ module tcu_merge (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (parent_pop),
+    .push      (parent_pop && !follow),
     .push_data ({parent_last, parent_data}),
     .pop       (move),
     .head_data ({next_last, next_data}),
@@ -97,8 +97,26 @@ module tcu_merge (
     .full      (next_full)
   );
 
+  // END BEAT
+  // The end beat is pushed from the head of the buffer and never enters the
+  // current register, so that it costs no cycle of its own. It goes at once
+  // when no parent is held (current_last), or in the cycle in which the last
+  // parent of the pass retires.
+  logic next_end;
+  logic current_last;
+
+  assign next_end     = next_valid && next_last;
+  assign current_last = next_end && !current_valid;
+
   // WINDOW OF THE NEXT PARENT
   // The look-ahead walk takes its window from the first parent of the last pass.
+  // A parent behind an end beat that waits alone in the buffer is taken from
+  // the parent queue in the cycle in which the end beat leaves (follow), so
+  // its window uses the pass after this one.
+  logic [1:0]  following_z;
+  logic [1:0]  following_y;
+  logic [1:0]  window_z;
+  logic [1:0]  window_y;
   logic [9:0]  parent_z;
   logic [10:0] parent_y;
   logic [10:0] parent_x;
@@ -109,13 +127,18 @@ module tcu_merge (
   logic [10:0] high_x;
   logic        window_exists;
 
-  assign window_key = next_empty ? first_key : next_data[31:0];
-  assign parent_z = window_key[31:22];
-  assign parent_y = window_key[21:11];
-  assign parent_x = window_key[10:0];
+  assign following_y = pass_y == 2'd2 ? 2'd0 : pass_y + 2'd1;
+  assign following_z = pass_y != 2'd2 ? pass_z : pass_z == 2'd2 ? 2'd0 : pass_z + 2'd1;
+  assign window_z    = current_last ? following_z : pass_z;
+  assign window_y    = current_last ? following_y : pass_y;
 
-  assign child_z       = {1'b0, parent_z, 1'b0} + {10'b0, pass_z} - 12'd1;
-  assign child_y       = {1'b0, parent_y, 1'b0} + {11'b0, pass_y} - 13'd1;
+  assign window_key = current_last ? parent_data[31:0] : next_empty ? first_key : next_data[31:0];
+  assign parent_z   = window_key[31:22];
+  assign parent_y   = window_key[21:11];
+  assign parent_x   = window_key[10:0];
+
+  assign child_z       = {1'b0, parent_z, 1'b0} + {10'b0, window_z} - 12'd1;
+  assign child_y       = {1'b0, parent_y, 1'b0} + {11'b0, window_y} - 13'd1;
   assign parent_x_less = parent_x[9:0] - 10'd1;
   assign low_x         = parent_x == '0 ? '0 : {parent_x_less, 1'b1};
   assign high_x        = parent_x[10] ? 11'h7ff : {parent_x[9:0], 1'b1};
@@ -127,10 +150,12 @@ module tcu_merge (
   // The first parent stops the walk, and returns to key 0 when the walk has
   // moved and its window starts below that plane.
   logic walk_move;
+  logic take_head;
+  logic take;
   logic load_current;
 
   assign walk_move    = !current_valid && next_empty && hint_valid && load_idle;
-  assign load_current = move || walk_move;
+  assign load_current = take || walk_move;
 
   // COMPARE
   logic running;
@@ -169,28 +194,28 @@ module tcu_merge (
   assign below_last     = window_low <= current_last_key;
   assign below_previous = window_low <= previous_key;
 
-  assign rewind = running && !current_last && current_first && have_mark && current_exists && !current_walk
-                  && rewind_ahead;
+  assign rewind = running && current_first && have_mark && current_exists && !current_walk && rewind_ahead;
 
   // The compare result comes last in the cycle, so it enters every term last.
   logic comparing;
   logic step_allowed;
   logic match_allowed;
 
-  assign comparing     = running && !current_last && !rewind && current_exists && key_exists;
+  assign comparing     = running && !rewind && current_exists && key_exists;
   assign step_allowed  = !(current_walk && next_valid);
   assign match_allowed = !current_walk && pair_ready;
 
-  assign end_pass = current_valid && current_last && marker_ready;
-  assign skip     = running && !current_last && !rewind
+  assign skip     = running && !rewind
                     && (!current_exists || !key_exists || above || current_walk && (!below || next_valid));
+  assign end_pass = marker_ready && (current_last || next_end && skip);
   assign step     = comparing && below && step_allowed;
   assign match    = comparing && !below && !above && !current_walk;
   assign advance  = comparing && (below ? step_allowed : !above && match_allowed);
-  assign retire   = skip || end_pass;
+  assign retire   = skip;
 
-  // The marker's successor waits a cycle so that its window uses the new pass.
-  assign move = next_valid && (!current_valid || retire && !current_last);
+  assign take_head = next_valid && !next_last && (!current_valid || retire);
+  assign take      = take_head || follow;
+  assign move      = take_head || end_pass;
 
   // PAIR OUTPUT
   logic [1:0] offset_x;
@@ -207,6 +232,8 @@ module tcu_merge (
   // The memory runs one key ahead of key_q, so it is read in every cycle of a
   // pass. The next pass starts reading at its end marker, except after the
   // last pass of a tile, when the key writes of the next list need the memory.
+  // The first pass of a tile starts reading when its first parent reaches
+  // the head of the parent queue, two cycles before the merge can hold it.
   // A rewind to the mark of a matched parent takes the marked key from
   // previous_key, so that no refill is needed. The two are the same key: the
   // key deal sends keys fewer than seven apart in the list to different
@@ -215,6 +242,8 @@ module tcu_merge (
   logic [7:0]  step_address;
   logic [7:0]  mark_next;
   logic        start;
+  logic        restart_ready;
+  logic        restart_run;
   logic        restart;
   logic        tile_end;
   logic        fast_rewind;
@@ -222,15 +251,28 @@ module tcu_merge (
   assign position_next  = position + 9'd1;
   assign mark_next      = mark[7:0] + 8'd1;
   assign tile_end       = pass_z == 2'd2 && pass_y == 2'd2;
-  assign start          = state == EMPTY && current_valid && !current_last && load_idle;
+  assign start          = state == EMPTY && load_idle
+                          && (current_valid || next_valid && !next_last || parent_valid && !parent_last);
+  assign restart_ready  = next_end && marker_ready && !tile_end && load_idle;
   assign restart        = end_pass && !tile_end && load_idle;
   assign fast_rewind    = rewind && !walk_mark;
+
+  // The key register already holds key 0, or takes it in this cycle, while
+  // the pointer is at key 0 or the register fills after a start or restart.
+  // The next pass then goes on without a refill, and a parent can follow.
+  assign restart_run = state == FILL || state == RUN && position == '0;
+  assign follow      = current_last && restart_ready && restart_run && !next_full && parent_valid && !parent_last;
 
   // The key compare comes late in the cycle, so it picks last among
   // addresses that are ready early. The address after a step is kept in a
   // register (position + 2) for this, and the selects and the early addresses
   // are marked keep, so that synthesis does not fold the early selects behind
   // the late ones.
+  //
+  // A held parent that takes no step either retires or waits on the pair
+  // queue. The retire reads key 0 when the end beat can follow and the key
+  // register must refill, which is known early (restart_ready), and the
+  // wait reads the next key.
   logic                  scanning;
   (* keep *) logic [7:0] hold_address;
   (* keep *) logic [7:0] rewind_address;
@@ -238,35 +280,37 @@ module tcu_merge (
   (* keep *) logic [7:0] inside_address;
   logic [7:0]            scan_address;
 
-  assign scanning       = running && !current_last && current_exists && key_exists;
-  assign hold_address   = restart ? '0 : state == EMPTY ? position[7:0] : position_next[7:0];
+  assign scanning       = running && current_exists && key_exists;
+  assign hold_address   = restart_ready && (running || !current_valid) && !restart_run ? '0
+                          : state == EMPTY ? position[7:0] : position_next[7:0];
   assign rewind_address = walk_mark ? mark[7:0] : mark_next;
   assign below_address  = scanning && step_allowed ? step_address : hold_address;
-  assign inside_address = scanning && match_allowed ? step_address : hold_address;
+  assign inside_address = scanning && match_allowed ? step_address
+                          : scanning && !current_walk ? position_next[7:0] : hold_address;
   assign scan_address   = below ? below_address : above ? hold_address : inside_address;
 
-  assign key_read    = state != EMPTY || start || restart;
+  assign key_read    = state != EMPTY || start || restart_ready && !current_valid;
   assign key_address = rewind ? rewind_address : scan_address;
 
   // STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= EMPTY;
+    end else if (restart) begin
+      state <= restart_run ? RUN : FILL;
+    end else if (end_pass) begin
+      state <= EMPTY;
     end else begin
       case (state)
         EMPTY: begin
-          if (start || restart)
+          if (start)
             state <= FILL;
         end
         FILL: begin
           state <= RUN;
         end
         default: begin
-          if (restart)
-            state <= FILL;
-          else if (end_pass)
-            state <= EMPTY;
-          else if (rewind && !fast_rewind)
+          if (rewind && !fast_rewind)
             state <= FILL;
         end
       endcase
@@ -304,23 +348,23 @@ module tcu_merge (
         have_mark <= 1'b0;
       else if (skip && current_matched || step && current_walk)
         have_mark <= 1'b1;
-      else if (running && current_first && !current_walk && !current_last && current_exists && walk_mark)
+      else if (running && current_first && !current_walk && current_exists && walk_mark)
         have_mark <= 1'b0;
 
-      if (end_pass || running && current_first && !current_walk && !current_last && current_exists)
+      if (end_pass || running && current_first && !current_walk && current_exists)
         walk_mark <= 1'b0;
       else if (step && current_walk)
         walk_mark <= 1'b1;
 
-      if (end_pass)
-        first_seen <= 1'b0;
-      else if (move && !next_last)
+      if (take)
         first_seen <= 1'b1;
+      else if (end_pass)
+        first_seen <= 1'b0;
 
-      if (end_pass)
-        hint_valid <= first_seen && !tile_end;
-      else if (load_current)
+      if (load_current)
         hint_valid <= 1'b0;
+      else if (end_pass)
+        hint_valid <= first_seen && !tile_end;
     end
   end
 
@@ -332,7 +376,9 @@ module tcu_merge (
       mark         <= '0;
       previous_key <= {child_z[9:0] - 10'd1, 22'h3f_ffff};
     end
-    if (next_valid && !next_last && !first_seen)
+    if (follow)
+      first_key <= parent_data[31:0];
+    else if (next_valid && !next_last && !first_seen)
       first_key <= next_data[31:0];
   end
 
@@ -342,12 +388,8 @@ module tcu_merge (
       pass_y      <= '0;
       offset_base <= '0;
     end else if (end_pass) begin
-      if (pass_y == 2'd2) begin
-        pass_y <= '0;
-        pass_z <= pass_z == 2'd2 ? 2'd0 : pass_z + 2'd1;
-      end else begin
-        pass_y <= pass_y + 2'd1;
-      end
+      pass_z      <= following_z;
+      pass_y      <= following_y;
       offset_base <= offset_base == 5'd24 ? 5'd0 : offset_base + 5'd3;
     end
   end
@@ -382,7 +424,7 @@ module tcu_merge (
     if (match && pair_ready)
       current_last_key <= key_q;
 
-    if (move)
+    if (take)
       rewind_ahead <= skip && current_matched ? below_last : below_previous;
   end
 
@@ -394,14 +436,13 @@ module tcu_merge (
   );
 
   always_ff @(posedge current_clk) begin
-    current_last     <= next_last && !next_empty;
     current_walk     <= next_empty;
     current_exists   <= window_exists;
     current_odd      <= parent_x[0];
     current_line     <= next_empty ? {child_z[9:0], 11'd0} : {child_z[9:0], child_y[10:0]};
     current_low_x    <= next_empty ? 11'd0 : low_x;
     current_high_x   <= high_x;
-    current_features <= next_data[159:32];
+    current_features <= current_last ? parent_data[159:32] : next_data[159:32];
   end
 
 endmodule
