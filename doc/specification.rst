@@ -200,8 +200,8 @@ Pair queue
 ----------
 
 A pair entry holds the parent's 128 feature bits, the child's row (8 bits) and
-the offset ``o = 9dz + 3dy + dx`` (5 bits). The queue holds 11 pairs at 32
-multipliers (8 at 24, 6 at 16), enough to cover the runs of parents without
+the offset ``o = 9dz + 3dy + dx`` (5 bits). The queue holds 12 pairs at 32
+multipliers (9 at 24, 6 at 16), enough to cover the runs of parents without
 pairs that the parent port still imposes. An end marker behind a queued pair
 rides on that pair as a flag, and takes an entry only when the queue is
 empty. Features are not shared between entries, because the rotated deal
