@@ -34,9 +34,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 2.5
-export CORE_MARGIN = 2.16
+# The core is sized from the routed area, not the synthesized one, at 54%
+# and 1:2.5: about 15,200 um2 of cells, taps and SRAMs over 106.11 x 265.41 um
+# (1,965 sites by 983 rows), with a margin of 2.16 um.
+export DIE_AREA = 0 0 110.43 269.73
+export CORE_AREA = 2.16 2.16 108.27 267.57
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
@@ -67,6 +69,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # 50 ps hold binds.
 export SRAM_CLOCK_ADVANCE = 100
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# Chains are ordered by leaf after the tree. A leaf that arrives later than
+# the one before it by more than the tolerance costs 4 um of wire a ps in
+# the choice of the next leaf.
+export SCAN_LEAF_TOLERANCE = 5
+export SCAN_LEAF_PENALTY = 4
 export SETUP_SLACK_MARGIN = 5
 # Flat timing reads a slice's hold 4 to 6 ps worse than the slice alone.
 export HOLD_SLACK_MARGIN = 15
