@@ -36,7 +36,8 @@ SLICE_FLOORPLAN_FILES := $(addprefix flow/scripts/,slice_pins.tcl edge_pins.tcl 
 SLICE_GPL_FILES := flow/scripts/scan_stitch.tcl
 SLICE_PLACE_FILES := flow/scripts/place_repair.tcl
 SLICE_REPORT_FILES := flow/scripts/slice_report.tcl
-SLICE_CTS_FILES := flow/scripts/slice_cts_pre.tcl flow/scripts/slice_cts_post.tcl constraints/tcu_slice_flow.sdc
+SLICE_CTS_FILES := flow/scripts/slice_cts_pre.tcl flow/scripts/slice_cts_post.tcl flow/scripts/slice_clock_gates.tcl \
+	flow/scripts/scan_restitch.tcl constraints/tcu_slice_flow.sdc
 
 SLICE_SYNTH_KEY := $(call slice_key,$(SLICE_RTL) $(SLICE_SDC),SYNTHESIS,$(SLICE_ORFS_ARGS))
 SLICE_FLOORPLAN_KEY := $(call slice_key,$(SLICE_FLOORPLAN_FILES),FLOORPLAN,$(SLICE_SYNTH_KEY))

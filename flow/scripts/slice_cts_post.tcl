@@ -6,6 +6,15 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+proc rise_arrival { pin_name } {
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+# CLOCK GATE BALANCE
+source $::env(FLOW_SCRIPTS)/slice_clock_gates.tcl
+
 # SRAM CLOCK ADVANCE
 # Each SRAM gets a clock buffer of its own beside its clock pin, driven
 # from the ungated tree net whose arrival at the slow corner, with the
@@ -18,12 +27,6 @@ set advance $::env(SRAM_CLOCK_ADVANCE)
 set register_mean [mean_clock_arrival clk slow]
 set target [expr { $register_mean - $advance }]
 puts [format "register mean arrival %.1f ps, SRAM target %.1f ps" $register_mean $target]
-
-proc rise_arrival { pin_name } {
-  set pin [get_pins $pin_name]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $arrivals clk slow]]
-}
 
 # Candidate nets are those of the ungated tree: from the clock port
 # through the tree's buffers, never behind a clock gate.
@@ -41,7 +44,8 @@ while { [llength $nets] > 0 } {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+    if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] \
+      && [[$inst findITerm Y] getNet] ne "NULL" } {
       lappend nets [[$inst findITerm Y] getNet]
     }
   }
@@ -94,6 +98,17 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# SCAN CHAINS ALONG THE TREE
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+global_connect
+detailed_placement
+
+# The balance and the SRAM clocks moved the registers' mean, so the port
+# budgets are set again.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR

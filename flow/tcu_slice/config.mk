@@ -68,12 +68,15 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # 100 ps at the slow corner is about 60 ps at the fast one, where the SRAMs'
 # 50 ps hold binds.
 export SRAM_CLOCK_ADVANCE = 100
+# Clock gates whose registers lie further than this from the free
+# registers' mean at SS get a buffer of their own on a better tree net.
+export CLOCK_GATE_TOLERANCE = 8
+export CLOCK_GATE_BUFFER = BUFx2_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-# Chains are ordered by leaf after the tree. A leaf that arrives later than
-# the one before it by more than the tolerance costs 4 um of wire a ps in
-# the choice of the next leaf.
-export SCAN_LEAF_TOLERANCE = 5
-export SCAN_LEAF_PENALTY = 4
+# The chains are stitched again along the tree from this port.
+export SCAN_CLOCK_PORT = clk
+export SCAN_HOP_LIMIT = 30
+export SCAN_HOP_BUFFER = BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 5
 # Flat timing reads a slice's hold 4 to 6 ps worse than the slice alone.
 export HOLD_SLACK_MARGIN = 15
