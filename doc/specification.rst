@@ -422,14 +422,23 @@ takes ``scan_en`` on its test enable and is open while shifting. The RTL ties
 the chain outputs of each level low, except that the top wires chains 0 to 7
 from slice to slice, and the chains are stitched in the flow.
 
+Inside a slice the chains are stitched again once the clock tree is built,
+in the order of the tree: the flops of one leaf net together, then those
+under the same buffer or clock gate, and the nearest branch next. A shift
+path then joins two registers whose clocks share most of their path, so
+that neither skew nor the derates on an unshared path come out of its hold
+slack, and no lockup latch is needed inside a slice.
+
 Slice floorplan
 ---------------
 
 The slice core is sized from its area at 54% utilization and an aspect ratio
-of 1:2.5. The table derives the core from the estimate of about 27,000 cells. The
-flow sizes the core from the synthesized area by the same rule, and the
-slice of 37,800 placed cells (5,880 um2 of cells) came out at a core of
-101.9 x 254.6 um (see the run record of the slice placement).
+of 1:2.5. The table derives the core from the estimate of about 27,000 cells.
+The flow sets the core explicitly from the routed area, because scan flops,
+the clock tree and hold repair all come after synthesis. Cells, taps and
+SRAMs of about 15,200 µm² give a core of 106.11 x 265.41 µm and a die of
+110.43 x 269.73 µm, with a south band of 95 µm and 56 µm of channels (see
+the run record of the slice closure).
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +500,13 @@ shrink at FF, and the advance shrinks with them, to about 60% of its SS
 value. We therefore aim at 100 ps at SS, which is about 60 ps at FF, where
 the 50 ps hold and the 8 ps hold uncertainty bind. The flow reports each
 SRAM's clock arrival against the register mean after the tree.
+
+The branches behind the clock gates are balanced against the free
+registers after the tree is built. A gate whose registers arrive early gets
+buffers in series ahead of its clock pin, and a gate whose registers arrive
+late is fed from an earlier net of the ungated tree, so that each branch's
+mean moves toward the free registers' mean at SS. The run record of the
+slice closure gives the spread that remains.
 
 Unit floorplan
 --------------

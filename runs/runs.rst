@@ -110,3 +110,12 @@ of judged markers.
      - 50,882 after the extra iterations
      - not run
      - 937.4 x 301.6 um, 51,800 cells
+   * - slice, chains along the tree, balanced gates, core at 54% (:doc:`slice_closure`)
+     - 3c53dd0 (RTL of 9ff5a80)
+     - global route; detailed routing stopped by the machine running out of memory
+     - +5.2 at global route (flow)
+     - 0
+     - +15.0 at global route (flow)
+     - 0
+     - not run
+     - core 106.11 x 265.41 um, 53.8%, 45,729 cells with taps, 1,682 hold buffers
