@@ -44,8 +44,8 @@ so every figure that touches an SRAM is an estimate.
 | ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.38 ns | shift +148 ps setup at SS, hold as in function | runs/slice_route.rst, runs/top_route.rst |
 | base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports 519 ps, met | in the SDC, timed by sign-off with the routed top (see the setup and hold rows) | constraints/, runs/top_route.rst |
 | SLVT share | <= 25% of cells | 9.0% | 16.8% (9.8% over the unit) | make check-slvt, routed top of 1d117b0 |
-| slice utilization | 54% | 60.1% (missed) | | make check-floorplan-targets |
-| slice aspect | 1:2.5 | 102.0 x 254.9 um core (1:2.499) | | same |
+| slice utilization | 54% | 53.8% at global route of 3c53dd0 (60.1% signed off) | | make check-floorplan-targets, runs/slice_closure.rst |
+| slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501) from 3c53dd0 on | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um | | 1007.4 x 321.6 um (3.13:1), 11.93 to 11.94 um | make check-floorplan-targets, routed top of 1d117b0 |
 | static IR drop | 1.0% slice + 2.0% top | 0.45% | 0.61% (sum of the worst rails 1.06%) | make check-ir-split, runs/signoff.csv |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC | M2-M7, 0 DRC (sign-off drc passes) | runs/top_route.rst |
