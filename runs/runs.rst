@@ -112,7 +112,7 @@ of judged markers.
      - 937.4 x 301.6 um, 51,800 cells
    * - slice, chains along the tree, balanced gates, core at 54% (:doc:`slice_closure`)
      - 3c53dd0 (RTL of 9ff5a80)
-     - global route; detailed routing stopped by the machine running out of memory
+     - global route; two detailed routing tries stopped from outside the flow (out of memory, then SIGTERM)
      - +5.2 at global route (flow)
      - 0
      - +15.0 at global route (flow)

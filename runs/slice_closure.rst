@@ -134,7 +134,9 @@ reference's tree and final databases the same check fails, as it should::
 Detailed routing reached 1,070 violations after its first optimization
 pass (the reference had 1,137 there) and was then killed by the kernel's
 out-of-memory handler at 17.6 GB, with two other routers of the machine
-holding 32 GB. The chains were followed and flushed on the netlists of the
+holding 32 GB. A second try, started once memory was free, was ended by a
+SIGTERM from outside the flow 28 minutes in, during the same pass. The
+slice is therefore judged at global route here, and routing is open. The chains were followed and flushed on the netlists of the
 tree and of global routing (``make check-floorplan`` with
 ``SLICE_CHECK_DB``, and ``make check-scan-shift-slice`` with
 ``SCAN_SLICE_NETLIST``): 8 chains of 896 or 897 flops, all passing.
