@@ -131,7 +131,7 @@ of judged markers.
      - outline 1,000.9 x 315.6 um
    * - slice, chains along the tree, balanced gates, core at 54% (:doc:`slice_closure`)
      - 3c53dd0 (RTL of 9ff5a80)
-     - global route; detailed routing stopped by the machine running out of memory
+     - global route; two detailed routing tries stopped from outside the flow (out of memory, then SIGTERM)
      - +5.2 at global route (flow)
      - 0
      - +15.0 at global route (flow)
