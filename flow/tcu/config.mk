@@ -39,28 +39,28 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
 # The die follows from the slice abstract: one row of eight slices with
-# 12 um channels over a spine of 222 rows (60 um). The spine's height is set
-# by its horizontal tracks (M2, M4, M6): spines of 104 and 148 rows
-# overflowed global routing between the centre and the quarter points,
-# where the broadcast, load and readout buses run beside the requantizer
-# (runs/top_route.rst). The spine runs 35 um past the row of slices at each
-# end, which keeps the unit's aspect at about 3.13:1 with the taller spine.
-export TOP_SPINE_ROWS = 222
-export TOP_END_MARGIN = 35
+# 12 um channels over a spine of 148 rows (40 um). With the chains every
+# cross-section of the spine carries one copy of each bus, about 460 wires
+# west of the centre and 590 east of it, against the 1,000 between the
+# quarter points and the centre that needed 222 rows. The spine runs
+# 9.5 um past the row of slices at each end, for an aspect of about
+# 3.17:1.
+export TOP_SPINE_ROWS = 148
+export TOP_END_MARGIN = 9.5
 TOP_AREA := $(shell tclsh $(FLOW_SCRIPTS)/top_die_area.tcl $(SLICE_VIEWS)/tcu_slice.lef $(TOP_SPINE_ROWS) $(TOP_END_MARGIN) 2>/dev/null)
 export DIE_AREA = $(wordlist 1,4,$(TOP_AREA))
 export CORE_AREA = $(wordlist 5,8,$(TOP_AREA))
-# Extent of the centre region west and east of the die's centre, half
-# width of the quarter regions, and length of the requantizer's band east
-# of the centre region (0: no band), in um. With the timing-driven
-# placer's buffers kept out (GPL_KEEP_OVERFLOW below), a centre region of
-# 35 um either way and no band placed at -3 ps and routed globally without
-# overflow; the band then added overflow at its west end
-# (runs/top_route.rst).
-export TOP_CENTRE_WEST ?= 35
-export TOP_CENTRE_EAST ?= 35
-export TOP_QUARTER_HALF_WIDTH ?= 30
-export TOP_REQUANT_WIDTH ?= 0
+# Placement regions, in um: height of the stage band at the top of the
+# spine and the reach of each stage region past its slice's chain pins,
+# extent of the centre region west and east of the die's centre, half
+# width of the output register's region, and width of each requantizer
+# band beside the centre region.
+export TOP_STAGE_HEIGHT ?= 7
+export TOP_STAGE_MARGIN ?= 3
+export TOP_CENTRE_WEST ?= 65
+export TOP_CENTRE_EAST ?= 65
+export TOP_OUTPUT_HALF_WIDTH ?= 16.5
+export TOP_REQUANT_WIDTH ?= 115
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tcu/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tcu/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2

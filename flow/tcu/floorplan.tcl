@@ -40,8 +40,7 @@ set step [expr { (($slice_width + round(12.0 * $dbu)) / $m5_step - 1) * $m5_step
 set row_x [expr { ($centre_x - (7 * $step + $slice_width) / 2) }]
 
 # Each slice turns its outputs toward the spine centre. They are mostly the
-# readout words, which run the spine all the way to the centre, while the
-# broadcast reaches a slice from the nearer quarter-point register.
+# readout words, whose chain runs from stage to stage toward the centre.
 set output_sum 0
 set output_count 0
 foreach mterm [$master getMTerms] {
@@ -86,302 +85,251 @@ utl::info FLW 933 "Removed $removed rows above the spine at [microns $spine_top]
 # PINS
 source [file join [file dirname [info script]] pins.tcl]
 
-# PLACEMENT REGIONS
-# The spine follows the data flow. The output stage sits at the centre,
-# between the parent and load pins and either place of the output group,
-# and the requantizer gathers around it. Registers that talk to the slices
-# of one half only (the quarter copies of the broadcast, the readout
-# requests and the gather) sit at that half's quarter point. The ring node
-# sits at the west end, by the ring and scan inputs, and ring_out leaves
-# from its register at the east end. Other cells stay out of the regions
-# in global placement, and all regions are released after it.
-set spine_bottom [$core yMin]
 
-proc add_region { name instances x_low x_high } {
-  global block spine_bottom spine_top
+# PLACEMENT REGIONS
+# The spine follows the chains. Each slice has a stage region in the top
+# rows of the spine under its pin stretch, which holds the stages standing
+# at that slice and the logic on its own nets. The rest of the spine below
+# the stage band holds the centre region (skids, credit and send logic with
+# both parent stage-1 valid registers, load issue, readout schedule, tile
+# control and output slots), the output register's own region in the
+# middle of it, a requantizer band on each side of it, the ring node at the
+# west end and the ring_out register at the east end. Other cells stay out
+# of the regions in global placement, and all regions are released after
+# it.
+set spine_bottom [$core yMin]
+set stage_rows [expr { round($::env(TOP_STAGE_HEIGHT) / [microns $row_height]) }]
+set stage_bottom [expr { $spine_top - $stage_rows * $row_height }]
+
+proc add_region { name instances boxes } {
+  global block
   if { $instances eq {} } {
     utl::error FLW 936 "Region $name has no cells."
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr { round($x_low) }] $spine_bottom [expr { round($x_high) }] $spine_top
+  set spans {}
+  foreach box $boxes {
+    lassign [lmap value $box { expr { round($value) }}] x_low y_low x_high y_high
+    odb::dbBox_create $region $x_low $y_low $x_high $y_high
+    lappend spans [format "%.1f-%.1f x %.1f-%.1f" [microns $x_low] [microns $x_high] [microns $y_low] [microns $y_high]]
+  }
   set group [odb::dbGroup_create $region $name]
+  set area 0
   foreach inst $instances {
     $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr { $area + [$master getWidth] * double([$master getHeight]) }]
   }
-  utl::info FLW 937 [format "Region %s: %d cells from %.1f to %.1f um." $name [llength $instances] \
-    [microns $x_low] [microns $x_high]]
+  utl::info FLW 937 [format "Region %s: %d cells, %.0f um2, in %s um." $name [llength $instances] \
+    [expr { $area / [[ord::get_db_block] getDbUnitsPerMicron] ** 2 }] [join $spans {, }]]
 }
 
 proc is_register { inst } {
   return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
 }
 
-foreach item $slices {
-  set slice_of([lindex $item 1]) [lindex $item 0]
+proc claim { inst region } {
+  global region_of members
+  if { [info exists region_of($inst)] } {
+    return 0
+  }
+  set region_of($inst) $region
+  lappend members($region) $inst
+  return 1
 }
 
-# Slices that a net reaches through buffers and inverters, as loads, or
-# as drivers through a few levels of logic
-proc driven_slices { net depth } {
-  global slice_of
-  set found {}
-  if { $net eq "NULL" || $depth > 3 } {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [info exists slice_of($inst)] } {
-      lappend found $slice_of($inst)
-    } elseif { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] } {
-          lappend found {*}[driven_slices [$output getNet] [expr { $depth + 1 }]]
-        }
-      }
-    }
-  }
-  return $found
+# Lanes 0 and 1 go west of the centre, lanes 2 and 3 east.
+proc requant_band { lane } {
+  return [expr { $lane < 2 ? "requant_west" : "requant_east" }]
 }
 
-proc feeding_slices { net depth } {
-  global slice_of
-  set found {}
-  if { $net eq "NULL" || $depth > 4 } {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [info exists slice_of($inst)] } {
-      lappend found $slice_of($inst)
-    } elseif { ![is_register $inst] && ![[$inst getMaster] isBlock] } {
-      foreach input [$inst getITerms] {
-        if { [$input isInputSignal] } {
-          lappend found {*}[feeding_slices [$input getNet] [expr { $depth + 1 }]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set quarter(0) {}
-set quarter(1) {}
-set ring_node {}
-set ring_out {}
-set centre {}
+# Members by instance name
 foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
   set name [string map {\\ {}} [$inst getName]]
   if { [string match u_ring_node/out_flit* $name] } {
-    lappend ring_out $inst
-  } elseif { [string match u_ring_node/* $name] || [string match u_ring_reset/* $name] } {
-    lappend ring_node $inst
-  } elseif { [string match u_out_stage/* $name] || [string match u_parent_broadcast/u_skid/* $name] \
-    || [string match u_load_dist/u_skid/* $name] } {
-    lappend centre $inst
-  } elseif { [is_register $inst] } {
-    set reached {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lappend reached {*}[driven_slices [$iterm getNet] 0]
-      } elseif { [[$iterm getMTerm] getName] eq "D" } {
-        lappend reached {*}[feeding_slices [$iterm getNet] 0]
-      }
-    }
-    set halves [lsort -unique [lmap index $reached { expr { $index / 4 } }]]
-    if { [llength $halves] == 1 } {
-      lappend quarter($halves) $inst
+    claim $inst ring_out
+  } elseif { [regexp {^u_ring_(node|reset)/} $name] } {
+    claim $inst ring_node
+  } elseif { [regexp {^u_out_stage/(out_data\[|out_full\$)} $name] } {
+    claim $inst output
+  } elseif { [regexp {^u_parent_broadcast/gen_stage\[[34]\]\.u_stage/valid\$} $name] } {
+    claim $inst centre
+  } elseif { [regexp {^(u_parent_broadcast|u_load_dist|u_readout|u_spine_reset)/gen_stage\[([1-6])\]\.} $name -> unit stage] } {
+    claim $inst stage$stage
+  } elseif { [regexp {^u_requant/gen_lane\[([0-3])\]\.} $name -> lane] } {
+    claim $inst [requant_band $lane]
+  } elseif { [regexp {^u_requant/(scale|shift|factor|amount|word|out_data|out_clip)\[([0-9]+)\]} $name -> word bit] } {
+    # Bits of each lane in the flattened vectors (scale and shift by channel)
+    set lane [expr { $bit / [dict get {scale 16 shift 6 factor 64 amount 6 word 32 out_data 8 out_clip 1} $word] % 4 }]
+    claim $inst [requant_band $lane]
+  }
+}
+
+# The gate of out_valid and the inverters behind the output register drive
+# the output pins, and join its region.
+foreach bterm [$block getBTerms] {
+  if { ![string match out_* [$bterm getName]] || [$bterm getNet] eq "NULL" } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match u_out_stage/* [[$iterm getInst] getName]] } {
+      claim [$iterm getInst] output
     }
   }
 }
 
-# Registers that feed the quarter registers of both halves are the
-# broadcast's centre stage, and join the output stage at the centre.
-proc fanout_registers { net depth } {
-  set found {}
-  if { $net eq "NULL" || $depth > 3 } {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [is_register $inst] } {
-      lappend found $inst
-    } elseif { ![[$inst getMaster] isBlock] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] } {
-          lappend found {*}[fanout_registers [$output getNet] [expr { $depth + 1 }]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Logic on the slices' own nets joins the quarter of the slices that it
-# reaches, when they lie in one half: the inverters behind the quarter
-# registers (the scan flops have only QN), the load data's gating, the
-# readout's gather and the credit gates. Left with the rest of their unit
-# at the centre, 2,116 such cells lay more than 200 um from their slices,
-# and a broadcast bit ran from its quarter register at x 295 um to an
-# inverter at x 469 um and back to slice 0 at x 46 um.
-foreach name [concat $centre $ring_node $ring_out] {
-  set claimed($name) 1
-}
+# Logic on a slice's own nets joins the stage region of that slice. The
+# stages at slices 1 and 6 also drive slices 0 and 7, so logic shared by
+# those pairs joins the inner one, and logic of an end slice alone gets a
+# box under that slice. Clock, scan enable and other wide nets are left out.
 foreach item $slices {
-  set half [expr { [lindex $item 0] / 4 }]
-  foreach iterm [[lindex $item 1] getITerms] {
+  lassign $item index slice
+  foreach iterm [$slice getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40 } {
       continue
     }
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if { [[$inst getMaster] isBlock] || [is_register $inst] || [info exists claimed($inst)] } {
-        continue
+      if { ![[$inst getMaster] isBlock] && ![is_register $inst] && ![info exists region_of($inst)] } {
+        lappend reached($inst) $index
       }
-      lappend slice_halves($inst) $half
     }
   }
 }
 set joined 0
-foreach inst [array names slice_halves] {
-  set halves [lsort -unique $slice_halves($inst)]
-  if { [llength $halves] == 1 && [lsearch -exact $quarter($halves) $inst] < 0 } {
-    lappend quarter($halves) $inst
-    incr joined
+foreach inst [array names reached] {
+  set indices [lsort -unique -integer $reached($inst)]
+  if { $indices eq {0 1} } {
+    set indices 1
+  } elseif { $indices eq {6 7} } {
+    set indices 6
+  }
+  if { [llength $indices] == 1 } {
+    incr joined [claim $inst stage$indices]
   }
 }
-# Then, a few levels back, the logic of the spine's units whose every load
-# is in one quarter: the hold enables of the quarter registers, which
-# fed them back from the centre, and the readout's gather.
-foreach half {0 1} {
-  foreach inst $quarter($half) {
-    set member($inst) $half
+utl::info FLW 938 "$joined cells on the slices' nets join their stage region."
+
+# Then the logic of the spine's units whose every load lies in one region
+# follows it, back from the registers through the logic cones: the enables
+# and muxes of the stage and output registers, and the byte products and
+# sums of each requantizer lane.
+proc region_of_loads { inst } {
+  global region_of
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [llength [$net getBTerms]] > 0 } {
+      return {}
+    }
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        set other [$load getInst]
+        if { ![info exists region_of($other)] } {
+          return {}
+        }
+        lappend found $region_of($other)
+      }
+    }
   }
+  set found [lsort -unique $found]
+  return [expr { [llength $found] == 1 ? $found : {} }]
 }
-foreach item $slices {
-  set member([lindex $item 1]) [expr { [lindex $item 0] / 4 }]
-}
-for { set level 0 } { $level < 3 } { incr level } {
-  foreach inst [$block getInsts] {
-    if { [info exists member($inst)] || [info exists claimed($inst)] || [is_register $inst] } {
-      continue
-    }
-    if { ![regexp {^(u_parent_broadcast|u_load_dist|u_readout|u_tile_ctrl)/} [string map {\\ {}} [$inst getName]]] } {
-      continue
-    }
-    set halves {}
-    foreach iterm [$inst getITerms] {
-      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+
+set units {^(u_parent_broadcast|u_load_dist|u_readout|u_spine_reset|u_out_stage|u_requant)/}
+set pending [array names region_of]
+set pulled 0
+while { $pending ne {} } {
+  set next {}
+  foreach member $pending {
+    foreach iterm [$member getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
         continue
       }
-      if { [llength [[$iterm getNet] getBTerms]] > 0 } {
-        lappend halves none
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if { [$load isInputSignal] } {
-          set other [$load getInst]
-          lappend halves [expr { [info exists member($other)] ? $member($other) : "none" }]
+      foreach driver [[$iterm getNet] getITerms] {
+        if { ![$driver isOutputSignal] } {
+          continue
         }
-      }
-    }
-    set halves [lsort -unique $halves]
-    if { [llength $halves] == 1 && $halves ne "none" } {
-      lappend quarter($halves) $inst
-      set member($inst) $halves
-      incr joined
-    }
-  }
-}
-utl::info FLW 938 "$joined cells on slice nets and behind the quarter registers join their quarter."
-
-foreach half {0 1} {
-  foreach inst $quarter($half) {
-    set in_quarter($inst) $half
-  }
-}
-foreach inst [$block getInsts] {
-  if { ![is_register $inst] || [info exists in_quarter($inst)] || [$inst getGroup] ne "NULL" } {
-    continue
-  }
-  set name [string map {\\ {}} [$inst getName]]
-  if { [string match u_ring_node/* $name] || [string match u_out_stage/* $name] } {
-    continue
-  }
-  set halves {}
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      foreach load [fanout_registers [$iterm getNet] 0] {
-        if { [info exists in_quarter($load)] } {
-          lappend halves $in_quarter($load)
+        set inst [$driver getInst]
+        if { [info exists region_of($inst)] || [is_register $inst] || [[$inst getMaster] isBlock] \
+          || ![regexp $units [string map {\\ {}} [$inst getName]]] } {
+          continue
+        }
+        set region [region_of_loads $inst]
+        if { $region ne {} } {
+          claim $inst $region
+          lappend next $inst
+          incr pulled
         }
       }
     }
   }
-  if { [llength [lsort -unique $halves]] == 2 } {
-    lappend centre $inst
-  }
+  set pending $next
 }
+utl::info FLW 939 "$pulled cells of the units follow their loads into a region."
 
-# The rest of the units that meet at the centre pins (the parent broadcast,
-# the load distribution, the readout's schedule and the tile sequencer)
-# joins the centre too, but for their quarter registers. Left outside, this
-# logic piled up against the region's west edge, where a global route of
-# the placement overflowed by 6,000 edges within 25 um.
-foreach inst $centre {
-  set in_centre($inst) 1
-}
+# The rest of the units that meet at the centre pins (the skids, credit
+# counters and send, load issue, readout schedule, tile sequencer and
+# output slots) joins the centre.
 foreach inst [$block getInsts] {
-  if { [info exists in_quarter($inst)] || [info exists in_centre($inst)] || [$inst getGroup] ne "NULL" } {
-    continue
-  }
-  set name [string map {\\ {}} [$inst getName]]
-  foreach unit {u_parent_broadcast u_load_dist u_readout u_tile_ctrl} {
-    if { [string match $unit/* $name] } {
-      lappend centre $inst
-      break
-    }
+  if { [regexp {^(u_parent_broadcast|u_load_dist|u_readout|u_tile_ctrl|u_out_stage)/} \
+    [string map {\\ {}} [$inst getName]]] } {
+    claim $inst centre
   }
 }
 
-# Quarter points: the middle of each half's four slices
-foreach half {0 1} {
-  set low [[[lindex $slices [expr { 4 * $half }] 1] getBBox] xMin]
-  set high [[[lindex $slices [expr { 4 * $half + 3 }] 1] getBBox] xMax]
-  set middle [expr { ($low + $high) / 2 }]
-  add_region quarter$half $quarter($half) [expr { $middle - $::env(TOP_QUARTER_HALF_WIDTH) * $dbu }] \
-    [expr { $middle + $::env(TOP_QUARTER_HALF_WIDTH) * $dbu }]
-}
-set centre_west [expr { $::env(TOP_CENTRE_WEST) * $dbu }]
-set centre_east [expr { $::env(TOP_CENTRE_EAST) * $dbu }]
-add_region centre $centre [expr { $centre_x - $centre_west }] [expr { $centre_x + $centre_east }]
-
-# REQUANTIZER
-# The requantizer has half of the spine's logic. It may sit in a band of
-# its own from the east edge of the centre region, toward the output pins
-# of the base revision, TOP_REQUANT_WIDTH um long. The flow leaves it free
-# (0: no band): without the timing-driven placer's buffers, the free
-# requantizer placed at -3 ps beside the centre region, and the band added
-# overflow at its west end (runs/top_route.rst).
-if { $::env(TOP_REQUANT_WIDTH) > 0 } {
-  set requant {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if { [string match u_requant/* $name] && [$inst getGroup] eq "NULL" } {
-      lappend requant $inst
+# STAGE BOXES
+# A stage region spans its slice's chain pins (credits, parent, reset, load
+# and readout) in the stage band, TOP_STAGE_MARGIN um past them either way.
+set margin [expr { $::env(TOP_STAGE_MARGIN) * $dbu }]
+foreach item $slices {
+  lassign $item index slice
+  set low {}
+  set high {}
+  foreach iterm [$slice getITerms] {
+    if { ![regexp {^(par_|ld_|rd_|rst_n$)} [[$iterm getMTerm] getName]] } {
+      continue
     }
+    set box [$iterm getBBox]
+    set low [expr { $low eq {} ? [$box xMin] : min($low, [$box xMin]) }]
+    set high [expr { $high eq {} ? [$box xMax] : max($high, [$box xMax]) }]
   }
-  add_region requant $requant [expr { $centre_x + $centre_east }] \
-    [expr { $centre_x + $centre_east + $::env(TOP_REQUANT_WIDTH) * $dbu }]
+  if { [info exists members(stage$index)] } {
+    add_region stage$index $members(stage$index) \
+      [list [list [expr { $low - $margin }] $stage_bottom [expr { $high + $margin }] $spine_top]]
+  }
 }
-add_region ring_node $ring_node [$core xMin] [expr { [$core xMin] + 40 * $dbu }]
-add_region ring_out $ring_out [expr { [$core xMax] - 20 * $dbu }] [$core xMax]
+
+# CENTRE, OUTPUT AND REQUANTIZER
+# These regions lie below the stage band. The output register and the gate
+# of out_valid stand in the middle of the centre region, within reach of
+# the output pins of both revisions. The requantizer's lanes are split over
+# a band on each side, so that the byte products of the lanes divide
+# between two cross-sections of the spine.
+set centre_west [expr { $centre_x - $::env(TOP_CENTRE_WEST) * $dbu }]
+set centre_east [expr { $centre_x + $::env(TOP_CENTRE_EAST) * $dbu }]
+set output_west [expr { $centre_x - $::env(TOP_OUTPUT_HALF_WIDTH) * $dbu }]
+set output_east [expr { $centre_x + $::env(TOP_OUTPUT_HALF_WIDTH) * $dbu }]
+set requant_width [expr { $::env(TOP_REQUANT_WIDTH) * $dbu }]
+add_region centre $members(centre) [list \
+  [list $centre_west $spine_bottom $output_west $stage_bottom] \
+  [list $output_east $spine_bottom $centre_east $stage_bottom]]
+add_region output $members(output) [list [list $output_west $spine_bottom $output_east $stage_bottom]]
+add_region requant_west $members(requant_west) \
+  [list [list [expr { $centre_west - $requant_width }] $spine_bottom $centre_west $stage_bottom]]
+add_region requant_east $members(requant_east) \
+  [list [list $centre_east $spine_bottom [expr { $centre_east + $requant_width }] $stage_bottom]]
+
+# RING
+add_region ring_node $members(ring_node) [list [list [$core xMin] $spine_bottom \
+  [expr { [$core xMin] + 40 * $dbu }] $stage_bottom]]
+add_region ring_out $members(ring_out) [list [list [expr { [$core xMax] - 20 * $dbu }] $spine_bottom \
+  [$core xMax] $stage_bottom]]

@@ -17,8 +17,9 @@ proc microns { value } {
 # Parent and load meet the clock at the centre of the south edge, parent to
 # the west. Within a bus the handshake comes first and data bits rise from
 # west to east. The output group stands at the inner end of the east third
-# (base) or of the west third (ECO), so that no output pin is more than
-# about 260 um from the output registers at the centre.
+# (base) or of the west third (ECO), at a pitch of 10 M5 tracks, so that no
+# output pin of either revision is more than about 255 um from the output
+# register's region at the centre.
 set south_layer [$tech findLayer M5]
 lassign [[$block findTrackGrid $south_layer] getGridPatternX 0] south_origin south_count south_step
 set pin_depth 0.384
@@ -50,7 +51,7 @@ place_south rst_n [expr { $clock_x + $bus_pitch }] $bus_pitch
 place_south $parent [expr { $clock_x - ([llength $parent] + 1) * $bus_pitch }] $bus_pitch
 place_south $load [expr { $clock_x + 3 * $bus_pitch }] $bus_pitch
 
-set output_pitch [expr { 15 * $south_step }]
+set output_pitch [expr { 10 * $south_step }]
 set output_span [expr { ([llength $output] - 1) * $output_pitch }]
 set third [expr { ([$die xMax] - [$die xMin]) / 3 }]
 set third_gap [expr { round(2.0 * $dbu) }]
