@@ -87,9 +87,9 @@ source [file join [file dirname [info script]] pins.tcl]
 
 
 # PLACEMENT REGIONS
-# The spine follows the chains. Each slice has a stage region in the top
-# rows of the spine under its pin stretch, which holds the stages standing
-# at that slice and the logic on its own nets. The rest of the spine below
+# The spine follows the chains. Each of slices 1 to 6 has a stage region in
+# the top rows of the spine under its pin stretch, which holds the stages
+# standing at that slice and the logic on its own nets. The rest of the spine below
 # the stage band holds the centre region (skids, credit and send logic with
 # both parent stage-1 valid registers, load issue, readout schedule, tile
 # control and output slots), the output register's own region in the
@@ -183,9 +183,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # Logic on a slice's own nets joins the stage region of that slice. The
-# stages at slices 1 and 6 also drive slices 0 and 7, so logic shared by
-# those pairs joins the inner one, and logic of an end slice alone gets a
-# box under that slice. Clock, scan enable and other wide nets are left out.
+# stages at slices 1 and 6 also drive slices 0 and 7, so the logic of an
+# end slice joins them. Clock, scan enable and other wide nets are left out.
+# The end slices' own logic is a buffer or two, and a region of its own
+# that small made global placement diverge at once (GPL-0304).
 foreach item $slices {
   lassign $item index slice
   foreach iterm [$slice getITerms] {
@@ -204,9 +205,9 @@ foreach item $slices {
 set joined 0
 foreach inst [array names reached] {
   set indices [lsort -unique -integer $reached($inst)]
-  if { $indices eq {0 1} } {
+  if { $indices in {0 {0 1}} } {
     set indices 1
-  } elseif { $indices eq {6 7} } {
+  } elseif { $indices in {7 {6 7}} } {
     set indices 6
   }
   if { [llength $indices] == 1 } {

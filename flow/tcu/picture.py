@@ -3,7 +3,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-shapes_file, image = sys.argv[1:]
+# Optional zoom window in um and image size in pixels after the two files
+shapes_file, image, *window = sys.argv[1:]
 
 # layer: fill, frame, dither pattern, frame width
 styles = {
@@ -14,6 +15,7 @@ styles = {
     "cell": (0x3c9a3c, 0x3c9a3c, 0, 1),
     "register": (0x1f5f1f, 0x1f5f1f, 0, 1),
     "pin": (0xd02020, 0xd02020, 0, 2),
+    "region": (0x000000, 0x9020c0, 1, 2),
 }
 
 layout = db.Layout()
@@ -40,5 +42,10 @@ for name, (fill, frame, pattern, width) in reversed(styles.items()):
     properties.width = width
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_box(top.dbbox().enlarged(5, 5))
-view.save_image(image, 1800, 620)
+if window:
+    left, bottom, right, top_y, width, height = (float(value) for value in window)
+    view.zoom_box(db.DBox(left, bottom, right, top_y))
+    view.save_image(image, int(width), int(height))
+else:
+    view.zoom_box(top.dbbox().enlarged(5, 5))
+    view.save_image(image, 1800, 620)
