@@ -129,3 +129,12 @@ of judged markers.
        centre (count)
      - not run
      - outline 1,000.9 x 315.6 um
+   * - top, chains floorplan, spine of 148 rows (:doc:`top_place`)
+     - 036d464 (floorplan a2db03a)
+     - global route with repair
+     - +5.5 (flow), -39.1 on a fresh global route
+     - 0 (flow)
+     - +10.0 (flow), -4.6 on a fresh global route
+     - 0 after the placement and after the tree
+     - not run
+     - 956.4 x 301.6 um, 3.171:1, 51,439 cells
