@@ -136,6 +136,14 @@ only and are released after it, as before.
      - 10
      - 1%
 
+The boxes are wider than the specification's (centre 35 um either way,
+bands of 65 um), because the cells are larger than its estimate: the
+centre's units came to 1,148 um2 and the requantizer to 2,724 um2 at the
+floorplan. With the first boxes the centre would have been filled to over
+100% and each band to 69%, and global placement spreads a region only to
+the flow's density of 0.40. Each box is sized for a fill of about 35%
+below a stage band of 7 um, which the stages fill to under 30%.
+
 Cells and fill are those after placement (``flow/scripts/top_region_report.tcl``
 on the floorplan's groups). Every stage, output, requantizer and ring
 region kept 99% or more of its cells inside its box. The centre kept only
