@@ -36,6 +36,9 @@ module tcu_read_stage #(
       valid <= in_valid;
   end
 
+  // Marked keep, because synthesis would otherwise merge the two innermost
+  // stages' copies, which hold equal values, into one register at the centre.
+  (* keep *)
   always_ff @(posedge clk) begin
     row <= in_row;
     group <= in_group;

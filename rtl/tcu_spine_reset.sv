@@ -9,16 +9,22 @@ module tcu_spine_reset (
   // and 7 take theirs from the stages at slices 1 and 6, which drive them.
   logic [6:1] stage_rst_n;
 
+  // The registers are marked keep, because synthesis would otherwise merge
+  // the stages of the two halves that hold equal values and drive both
+  // halves' slices from one register.
   for (genvar s = 1; s < 7; s++) begin : gen_stage
     logic reset;
 
     if (s == 3 || s == 4) begin : gen_inner
+      (* keep *)
       always_ff @(posedge clk)
         reset <= rst_n;
     end else if (s < 3) begin : gen_west
+      (* keep *)
       always_ff @(posedge clk)
         reset <= stage_rst_n[s + 1];
     end else begin : gen_east
+      (* keep *)
       always_ff @(posedge clk)
         reset <= stage_rst_n[s - 1];
     end
