@@ -63,6 +63,22 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     }
     set net [[lindex [scan_buffer_pins [[lindex $loads 0] getInst]] 1] getNet]
   }
+
+  # The flow buffers no scan input, and a chain that started on the port's
+  # own net had only a hold buffer, if any, between the pin and its first
+  # flop (sign-off's port_buffers failed on two). It gets a buffer beside
+  # the pin.
+  set port [$block findBTerm "scan_in\[$k\]"]
+  if { $net eq [$port getNet] } {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_HOP_BUFFER)] "scan_in_buffer_$k"]
+    set output [odb::dbNet_create $block "scan_in_buffered_$k"]
+    set pin_box [$port getBBox]
+    $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
   dict set starts $k [$net getName]
 
   set port [$block findBTerm "scan_out\[$k\]"]

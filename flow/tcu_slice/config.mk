@@ -77,7 +77,9 @@ export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SCAN_CLOCK_PORT = clk
 export SCAN_HOP_LIMIT = 30
 export SCAN_HOP_BUFFER = BUFx4_ASAP7_75t_L
-export SETUP_SLACK_MARGIN = 5
+# Sign-off's extraction read the slice's worst setup 8 ps below the flow's
+# figure at global route (+5.2 against -2.9 ps), so repair keeps 12 ps.
+export SETUP_SLACK_MARGIN = 12
 # Flat timing reads a slice's hold 4 to 6 ps worse than the slice alone.
 export HOLD_SLACK_MARGIN = 15
 
