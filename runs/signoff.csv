@@ -17,20 +17,37 @@ tcu,setup_slack_ns,-0.02147
 tcu,synth_cells,41285
 tcu,timed_endpoints,28064
 tcu,wire_length_um,954777
-tcu_slice,bench_dense_end_ns,9797.3
-tcu_slice,bench_dense_start_ns,3116.6
+tcu_slice,bench_block_mac_cycles,6912
+tcu_slice,bench_block_pair_cycles_fewest,10.41
+tcu_slice,bench_block_pair_cycles_most,10.41
+tcu_slice,bench_block_tile_cycles,8992
+tcu_slice,bench_dense_end_ns,10007.8
+tcu_slice,bench_dense_start_ns,3325.2
+tcu_slice,bench_dropped_beats,7159
+tcu_slice,bench_dropped_cycles,7159
+tcu_slice,bench_early_end_beat_to_row,24
+tcu_slice,bench_empty_tile_cycles,47
+tcu_slice,bench_line_tile_cycles,11192
+tcu_slice,bench_lines_mac_cycles,4608
+tcu_slice,bench_lines_pair_cycles_fewest,14.62
+tcu_slice,bench_lines_pair_cycles_most,14.62
+tcu_slice,bench_lines_tile_cycles,8422
+tcu_slice,bench_mac_bound_cycles,3122
+tcu_slice,bench_mac_bound_limit,3127
+tcu_slice,bench_merge_bound_cycles,1203
+tcu_slice,bench_merge_bound_limit,1203
 tcu_slice,bench_merge_cycles,2.08
 tcu_slice,bench_pair_cycles,8
 tcu_slice,bench_tile_pair_cycles,8.19
-tcu_slice,cell_area_um2,6740.17
-tcu_slice,core_area_um2,25999.3
-tcu_slice,die_area_um2,27580.4
+tcu_slice,cell_area_um2,6418.17
+tcu_slice,core_area_um2,28162.7
+tcu_slice,die_area_um2,29786.3
 tcu_slice,excepted_endpoints,0
 tcu_slice,exceptions,3
-tcu_slice,hold_slack_ns,0.009985
+tcu_slice,hold_slack_ns,-0.00657
 tcu_slice,period_ns,0.943
-tcu_slice,power_mw,15.7581
-tcu_slice,setup_slack_ns,0.010863
-tcu_slice,synth_cells,38351
-tcu_slice,timed_endpoints,30802
-tcu_slice,wire_length_um,273564
+tcu_slice,power_mw,15.9376
+tcu_slice,setup_slack_ns,-0.002922
+tcu_slice,synth_cells,39046
+tcu_slice,timed_endpoints,30798
+tcu_slice,wire_length_um,285949
