@@ -13,7 +13,8 @@ CHECKS_TOP_OUT ?= build/signoff/tcu
 CHECKS_SLICE_VIEWS ?= build/flow_top/slice_abstract
 CHECKS_IDEAL_CLOCKS ?= 0
 CHECKS_STA := $(CHECKS_BUILD)/sta
-OWN_CHECKS := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing
+CHECKS_ECO_REPORTS ?= build/flow_top/reports/base_eco
+OWN_CHECKS := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing check-eco
 
 # Runs an openroad check script with the given environment, keeps its log
 # and prints it from the table's header on.
@@ -47,6 +48,11 @@ check-floorplan-targets:
 
 check-ir-split:
 	@python3 scripts/check_ir_split.py --slice $(CHECKS_SLICE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json
+
+# The top's ECO stage: its cell counts, no routing violations, and the
+# other nets' wires kept
+check-eco:
+	@python3 scripts/check_eco.py --reports $(CHECKS_ECO_REPORTS)
 
 # STA SESSIONS
 # One session for each level alone and one flat. A session is skipped when

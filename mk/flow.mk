@@ -98,6 +98,37 @@ check-floorplan: slice-gpl
 	env FLOORPLAN_DB=$(SLICE_CHECK_DB) FLOORPLAN_CONFIG=$(SLICE_CONFIG) \
 		openroad -no_init -threads 2 -exit scripts/check_floorplan.tcl
 
+# ECO TRIAL ON THE ROUTED SLICE
+# The ECO stage of the top (flow/scripts/eco_route.tcl) with a small edit of
+# each kind (flow/tcu_slice/eco_trial.tcl), on a copy of a routed slice.
+# The slice's own results are only read.
+SLICE_ECO := $(SLICE_BUILD)/eco_trial
+SLICE_ECO_DB ?= $(SLICE_RESULTS)/5_route.odb
+SLICE_SRAM_NAMES := $(shell sed -n 's/^SRAM_NAMES = //p' $(SLICE_CONFIG))
+SLICE_SRAM_VIEWS := $(foreach name,$(SLICE_SRAM_NAMES),$(SLICE_FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+SLICE_MIN_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(SLICE_CONFIG))
+SLICE_MAX_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(SLICE_CONFIG))
+# M4 is the platform's lowest clock layer, and 0.25 the derating that the
+# platform sets at the floorplan.
+SLICE_ECO_ENV = FLOW_HOME=$(SLICE_FLOW_HOME) PROJECT_ROOT=$(CURDIR) ECO_REPORTS=$(SLICE_ECO) \
+	ECO_IN=$(SLICE_ECO)/5_route_pre_eco.odb ECO_OUT=$(SLICE_ECO)/5_route.odb ECO_SPEF=$(SLICE_ECO)/routed.spef \
+	ECO_SDC=constraints/tcu_slice_func.sdc ECO_DONT_USE='$(SLICE_DONT_USE)' \
+	ECO_SLOW_VIEWS='$(SLICE_SRAM_VIEWS)' ECO_FAST_VIEWS='$(SLICE_SRAM_VIEWS)' ECO_EDITS=flow/tcu_slice/eco_trial.tcl \
+	ECO_SIGNAL_LAYERS=$(SLICE_MIN_LAYER)-$(SLICE_MAX_LAYER) ECO_CLOCK_LAYERS=M4-$(SLICE_MAX_LAYER) ECO_ADJUSTMENT=0.25
+
+.PHONY: slice-eco-trial
+slice-eco-trial:
+	test -f $(SLICE_ECO_DB)
+	rm -rf $(SLICE_ECO)
+	mkdir -p $(SLICE_ECO)
+	cp $(SLICE_ECO_DB) $(SLICE_ECO)/5_route_pre_eco.odb
+	$(SLICE_ECO_ENV) openroad -no_init -threads $(SLICE_THREADS) -exit flow/scripts/eco_extract.tcl \
+		> $(SLICE_ECO)/extract.log 2>&1 || { tail -20 $(SLICE_ECO)/extract.log; exit 1; }
+	$(SLICE_ECO_ENV) openroad -no_init -threads $(SLICE_THREADS) -exit flow/scripts/eco_route.tcl \
+		> $(SLICE_ECO)/eco.log 2>&1 || { tail -20 $(SLICE_ECO)/eco.log; exit 1; }
+	grep -E 'FLW-09(60|61|64|70|71|72)' $(SLICE_ECO)/eco.log
+	python3 scripts/check_eco.py --reports $(SLICE_ECO)
+
 # SRAM VIEWS FOR SIGN-OFF
 # Copies of the kit's SRAM Liberty without power, since sign-off counts each
 # SRAM at a fixed figure.

@@ -111,32 +111,69 @@ $(TOP_KEYS)/place-base.$(TOP_PLACE_KEY_base): | $(TOP_KEYS)/floorplan.$(TOP_FLOO
 	rm -f $(TOP_KEYS)/place-base.*
 	touch $@
 
-# CLOCK TREE, ROUTING AND FINISH
+# CLOCK TREE, ROUTING, ECO AND FINISH
 # The base revision only. The final stage streams the GDS with the slice's
 # own GDS merged in.
 TOP_CTS_FILES := flow/tcu/cts_pre.tcl flow/tcu/cts_post.tcl constraints/tcu_flow.sdc
 TOP_CTS_KEY := $(call top_key,$(TOP_CTS_FILES),CLOCK TREE,$(TOP_PLACE_KEY_base))
 TOP_GRT_KEY := $(call top_key,flow/tcu/grt_pre.tcl,ROUTING,$(TOP_CTS_KEY))
 TOP_DRT_KEY := $(call top_key,,ROUTING,route $(TOP_GRT_KEY))
-TOP_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_DRT_KEY))
+TOP_ECO_ROUTE_FILES := flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/tcu/eco_repair.tcl $(TOP_BASE_SDC)
+TOP_ECO_ROUTE_KEY := $(call top_key,$(TOP_ECO_ROUTE_FILES),ROUTING,eco $(TOP_DRT_KEY))
+TOP_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_ECO_ROUTE_KEY))
 
-# One stage: name, key, ORFS steps, prerequisite stamp
+# One stage: name, key, ORFS steps, prerequisite stamp, further commands
 define top_stage
 $(TOP_KEYS)/$(1)-base.$(2): | $(4)
 	rm -f $(TOP_KEYS)/$(1)-base.*
 	$$(TOP_ORFS) TOP_REVISION=base SDC_FILE=$(TOP_FLOW_SDC) $(3)
+	$(5)
 	touch $$@
 endef
 
+# The route stage keeps its database as the ECO's input, so that the ECO
+# always starts from the routes of the flow.
 $(eval $(call top_stage,cts,$(TOP_CTS_KEY),do-4_1_cts do-4_cts,$(TOP_KEYS)/place-base.$(TOP_PLACE_KEY_base)))
 $(eval $(call top_stage,grt,$(TOP_GRT_KEY),do-5_1_grt,$(TOP_KEYS)/cts-base.$(TOP_CTS_KEY)))
-$(eval $(call top_stage,route,$(TOP_DRT_KEY),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_KEYS)/grt-base.$(TOP_GRT_KEY)))
-$(eval $(call top_stage,final,$(TOP_FINAL_KEY),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_KEYS)/route-base.$(TOP_DRT_KEY)))
+$(eval $(call top_stage,route,$(TOP_DRT_KEY),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_KEYS)/grt-base.$(TOP_GRT_KEY),\
+	cp $(TOP_RESULTS)/base/5_route.odb $(TOP_RESULTS)/base/5_route_pre_eco.odb))
+$(eval $(call top_stage,final,$(TOP_FINAL_KEY),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY)))
 
-.PHONY: top-cts top-grt top-detail-route top-final
+# ECO ON THE ROUTED TOP
+# Timing and slew repair on the extracted routes (flow/tcu/eco_repair.tcl).
+# The extraction runs in a session of its own, and the ECO reads the
+# unextracted copy of the routed database and writes 5_route.odb for the
+# final stage. Only the changed nets are routed again.
+TOP_ECO_REPORTS := $(TOP_BUILD)/reports/base_eco
+TOP_MIN_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(TOP_CONFIG))
+TOP_MAX_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(TOP_CONFIG))
+TOP_GRT_ADJUSTMENT := $(shell sed -n 's/^export TOP_GRT_ADJUSTMENT ?= //p' $(TOP_CONFIG))
+# M4 is the platform's lowest clock layer.
+TOP_ECO_ENV = FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) ECO_REPORTS=$(TOP_ECO_REPORTS) \
+	ECO_IN=$(TOP_RESULTS)/base/5_route_pre_eco.odb ECO_OUT=$(TOP_RESULTS)/base/5_route.odb \
+	ECO_SPEF=$(TOP_ECO_REPORTS)/routed.spef ECO_SDC=$(TOP_BASE_SDC) ECO_DONT_USE='$(TOP_DONT_USE)' \
+	ECO_SLOW_VIEWS=$(TOP_SLICE_VIEWS)/tcu_slice_slow.lib ECO_FAST_VIEWS=$(TOP_SLICE_VIEWS)/tcu_slice_fast.lib \
+	ECO_EDITS=flow/tcu/eco_repair.tcl ECO_SIGNAL_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
+	ECO_CLOCK_LAYERS=M4-$(TOP_MAX_LAYER) ECO_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT)
+
+$(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY): | $(TOP_KEYS)/route-base.$(TOP_DRT_KEY)
+	rm -f $(TOP_KEYS)/eco-base.*
+	test -f $(TOP_RESULTS)/base/5_route_pre_eco.odb
+	rm -rf $(TOP_ECO_REPORTS)
+	mkdir -p $(TOP_ECO_REPORTS)
+	$(TOP_ECO_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_extract.tcl \
+		> $(TOP_ECO_REPORTS)/extract.log 2>&1 || { tail -20 $(TOP_ECO_REPORTS)/extract.log; exit 1; }
+	$(TOP_ECO_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_route.tcl \
+		> $(TOP_ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(TOP_ECO_REPORTS)/eco.log; exit 1; }
+	grep -E 'FLW-09(60|61|64)' $(TOP_ECO_REPORTS)/eco.log
+	python3 scripts/check_eco.py --reports $(TOP_ECO_REPORTS)
+	touch $@
+
+.PHONY: top-cts top-grt top-detail-route top-eco-route top-final
 top-cts: $(TOP_KEYS)/cts-base.$(TOP_CTS_KEY)
 top-grt: $(TOP_KEYS)/grt-base.$(TOP_GRT_KEY)
 top-detail-route: $(TOP_KEYS)/route-base.$(TOP_DRT_KEY)
+top-eco-route: $(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY)
 top-final: $(TOP_KEYS)/final-base.$(TOP_FINAL_KEY)
 
 # ECO TRIAL

@@ -1,0 +1,44 @@
+# The top's timing and slew repair on its routed database, sourced by
+# flow/scripts/eco_route.tcl between the start and the end of incremental
+# global routing, with parasitics extracted from the detailed routes.
+set block [ord::get_db_block]
+
+# CLOCK LEAVES
+# The tree's leaf buffers are BUFx12. A leaf whose sinks see more than
+# 65 ps of clock slew at the slow corner (sign-off allows 60 ps at TT; four
+# ring-clock sinks of a 75 um wide leaf reached 69 ps there and 79 ps at
+# the slow corner) gets a BUFx16f.
+set strong_leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_leaf_} [$inst getName]] || [[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L" } {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    if { $pin eq {} } {
+      continue
+    }
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [sta::time_sta_ui [$vertex slew $edge max]]
+        set worst [expr { max($worst, $slew) }]
+      }
+    }
+  }
+  if { $worst > 65.0 } {
+    utl::info FLW 962 [format "Clock leaf %s: sink slew %.1f ps, BUFx16f." [$inst getName] $worst]
+    $inst swapMaster $strong_leaf
+    incr upsized
+  }
+}
+utl::info FLW 963 "$upsized clock leaf buffers upsized."
+
+# REPAIR
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 5 -verbose
