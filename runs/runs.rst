@@ -110,3 +110,12 @@ of judged markers.
      - 50,882 after the extra iterations
      - not run
      - 937.4 x 301.6 um, 51,800 cells
+   * - slice, ECO on the routed database (:doc:`top_eco_trial`)
+     - 9ff5a80 (slice), 8180b16 (stage)
+     - detailed route of 371 nets, 0 violations in 40 minutes
+     - -40.6 (trial upsizing, +10.9 before)
+     - not read
+     - +10.8
+     - not run
+     - 0 (router)
+     - 158 cells changed, 223 untouched nets changed

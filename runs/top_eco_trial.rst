@@ -41,3 +41,151 @@ placement parasitics. It does not yet route the moved bus on the reserved M6
 tracks with strong repeaters, which the ECO revision plans to use, nor build
 a buffer tree for the output register's enable from the pin. R8 therefore stays open
 until the ECO run's own port timing.
+
+ECO on the routed database
+--------------------------
+
+The first ECO on the routed top (``flow/scripts/top_eco_repair.tcl`` at
+commit 784daaf) met setup and hold on the extracted routes, but its
+detailed routing reached 1,260,701 violations at 40% of the first pass and
+was stopped. The cause is the extraction in the same session. Before the
+repair, ``extract_parasitics`` rewrites every wire of the database in its
+ordered form (the DEF of an extracted gcd differs from the routed one in
+431 of its 441 nets, with the same shapes), and ``detailed_route`` reads
+such wires as broken: every net is routed again, and the connectivity check
+stops the router (DRT-0206). The guides were not the cause. A routed
+database from the flow holds the global-route guides of every net, the
+incremental global route loads them, and the router keeps the wires of a
+net that has both wires and guides unless a violation calls for a change.
+
+We showed this with small experiments on the platform's own ``gcd`` example
+(441 nets, routed by the stock flow, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database given to detailed_route
+     - first iteration
+     - result
+   * - routed, no edit
+     - 4 violations
+     - 0 after 4 iterations, 22 s, 6 nets changed
+   * - routed and extracted, no edit
+     - 5,698 violations
+     - stopped, DRT-0206
+   * - routed, 5 cells resized, their 10 nets' wires destroyed
+     - 5 violations
+     - 0 after 4 iterations, 21 s, 16 nets changed
+   * - routed and extracted, the same edit
+     - 5,631 violations
+     - stopped, DRT-0206
+   * - routed, every guide cleared
+     - none
+     - stopped, DRT-0626 (guide loading failed)
+   * - routed, guides cleared on the untouched nets
+     - 4 violations
+     - 48 and rising after 5 minutes, stopped
+   * - routed, guides cleared before the incremental global route
+     - 4 violations
+     - 8 of the 10 changed nets got no guide; 92 after 64 iterations, 13 minutes
+
+The ECO is now a stage of the top flow, in two sessions:
+
+- ``flow/scripts/eco_extract.tcl`` writes the SPEF of the routed database
+  and nothing else;
+- ``flow/scripts/eco_route.tcl`` reads the unextracted copy and that SPEF
+  at both corners, removes the fill, starts the incremental global route,
+  sources the edits (``flow/tcu/eco_repair.tcl`` at the top), legalizes
+  with every unchanged cell locked, destroys the wires of each net whose
+  pins changed, whose cells were added, resized or moved, or which lost its
+  wires in the repair, ends the incremental global route, fails if any of
+  those nets has no guide, routes, fails on any violation, fills and
+  writes the database and ``eco_counts.txt``.
+
+``repair_timing`` takes the wires off the nets whose parasitics it
+estimates again (132 nets in a gcd trial with 10 hold buffers), so the
+stage also routes every net that lost its wires during the edits.
+``scripts/check_eco.py`` reads the counts and both DEFs, and fails on a
+violation, on an ECO net left open, on a lost net, or when more than 1% of
+the other nets have changed wires. Given the DEF of the guide-less run
+above as its result, it failed (14 ECO nets open, 184 of 295 other nets
+changed).
+
+Trial on the routed slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ran on a copy of the slice routed by the flow of commit 9ff5a80
+(52,426 instances, 49,015 nets) with ``flow/tcu_slice/eco_trial.tcl`` (the
+stage of commit 8180b16, 4 threads): 50 cells on the worst setup paths one
+drive stronger, hold repair with the margin set just above the 40th worst
+hold slack, and six cells near the centre moved four sites east. The full
+detailed route of that slice took 35 minutes at 8 threads (10,504
+violations in its first iteration). The ECO's lines::
+
+   [INFO FLW-0960] before the ECO: setup 10.9 ps, hold 10.0 ps (slow and fast corners)
+   [INFO FLW-0971] ECO trial: hold margin 14.5 ps over 40 endpoints.
+   [INFO FLW-0961] ECO cells: 102 added, 0 removed, 50 resized, 6 moved; 371 nets routed again,
+     269 of them had wires (11 destroyed here; 2 nets outside the edits had lost theirs in the repair).
+   [INFO DRT-0267] cpu time = 00:19:35, elapsed time = 00:04:54 (pin access)
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 811.
+   [INFO DRT-0267] cpu time = 00:59:38, elapsed time = 00:15:17, memory = 17355.50 (MB)
+   [INFO DRT-0199]   Number of violations = 465.
+   [INFO DRT-0267] cpu time = 00:56:42, elapsed time = 00:14:33
+   [INFO DRT-0199]   Number of violations = 455.
+   [INFO DRT-0267] cpu time = 00:20:02, elapsed time = 00:05:11
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0267] cpu time = 00:16:19, elapsed time = 00:04:15
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 02:33:09, elapsed time = 00:39:36, memory = 17218.44 (MB), peak = 18670.75 (MB)
+   [INFO FLW-0964] Detailed routing of the ECO: 0 violations, 44.8 minutes.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO FLW-0960] after the ECO: setup -40.6 ps, hold 10.8 ps (slow and fast corners)
+
+The hold repair placed 102 buffers in two passes. ``scripts/check_eco.py``
+on the trial's reports::
+
+   routing violations                          0              0  pass
+   ECO nets left open                          0              0  pass
+   other nets lost                             0              0  pass
+   other nets changed               223 of 48746            487  pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed slice
+     - after the ECO
+   * - setup at SS, extracted (ps)
+     - +10.9
+     - -40.6
+   * - hold at FF, extracted (ps)
+     - +10.0
+     - +10.8
+   * - routing violations
+     - 0
+     - 0
+   * - nets with the same wires
+     - 49,015
+     - 48,523 of the 48,746 untouched nets
+
+The setup loss comes from the trial's blind upsizing, not from the routes:
+the same 50 swaps on the unrouted copy, timed with its own SPEF, gave
+-40.8 ps on the same path (``u_mac`` relative group 3 to channel 10's
+accumulator bit 18), whose drivers now see the larger input pins.
+
+What the trial leaves open:
+
+- The untouched nets did not all keep their wires exactly. 223 of them
+  (130 clock nets, among them the root ``clknet_0_clk``) changed, 3,660 of
+  their 15,060 segments. In the nets we read, the new segments sit at pin
+  connections, where the router chose other access points. Wire type FIXED
+  and dont_touch are known not to hold them, and were not tried here.
+- The router sweeps the whole block in its first two iterations whatever
+  the size of the change, so the ECO took 40 minutes of routing at 4
+  threads, more than half a full route. Routing only the changed nets in a
+  session where all other nets are special nets would be faster, but is not
+  written.
+- DRT-1231 (a pin without access point on an untouched net) did not occur,
+  and the stage has no step that mends it.

@@ -129,6 +129,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+summary "after the edits, with estimates for the changed nets"
 
 # NETS THAT LOSE THEIR WIRES
 # Every net with other pins than before, every net on a cell that is new,

@@ -18,9 +18,12 @@ The unit is **not signed off**. The top is routed and has its GDS: the full
 among them) and three failed, each now a row of `signoff/pending`: setup
 -21.5 ps at SS on 7 endpoints, hold -2.4 ps at FF on 6 endpoints, 206 pins
 over the slew limit at SS, and 4 ring-clock pins over the clock slew limit at
-TT (`runs/top_route.rst`). An ECO script that repairs all of these on the
-routed database exists (`flow/scripts/top_eco_repair.tcl`), but its detailed
-routing did not converge, so it is not yet a stage of the flow.
+TT (`runs/top_route.rst`). The ECO that repairs all of these on the routed
+database is now a stage of the top flow (`make top-eco-route`,
+`flow/scripts/eco_route.tcl` with `flow/tcu/eco_repair.tcl`). On the routed
+slice, a trial ECO of 158 cells routed its 371 nets to 0 violations in 40
+minutes of detailed routing (`runs/top_eco_trial.rst`); the top has not been
+through it yet.
 
 ![Routed top (layout of commit 1d117b0)](runs/img/top_route.png)
 
