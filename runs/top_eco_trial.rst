@@ -175,6 +175,17 @@ the same 50 swaps on the unrouted copy, timed with its own SPEF, gave
 -40.8 ps on the same path (``u_mac`` relative group 3 to channel 10's
 accumulator bit 18), whose drivers now see the larger input pins.
 
+The ECO's database then went through the flow's final steps (``make
+do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds`` of the slice
+configuration, in a results folder of its own), and ``signoff run
+signoff/tcu_slice.toml --only drc -j 4 -D results=FOLDER`` judged its GDS::
+
+   PASS  drc          3 of 3 items passed, 696 s
+           note: the deck ran on 58 of the die's 286 windows; --seed draws others
+
+The sign-off deck thus saw a fifth of the die, drawn at random, and the
+router's own check (0 violations) is the only one over the whole block.
+
 What the trial leaves open:
 
 - The untouched nets did not all keep their wires exactly. 223 of them
