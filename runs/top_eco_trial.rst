@@ -143,7 +143,11 @@ violations in its first iteration). The ECO's lines::
    [INFO ANT-0002] Found 0 net violations.
    [INFO FLW-0960] after the ECO: setup -40.6 ps, hold 10.8 ps (slow and fast corners)
 
-The hold repair placed 102 buffers in two passes. ``scripts/check_eco.py``
+The hold repair placed 102 buffers in two passes. ``make slice-eco-trial
+SLICE_THREADS=4`` at commit 9bd9330, whose stage also prints the slack after
+the edits (setup -40.8 ps, hold +14.5 ps on estimates), gave the same
+counts, the same iterations and violations, and the same slack, with 41
+minutes of detailed routing. ``scripts/check_eco.py``
 on the trial's reports::
 
    routing violations                          0              0  pass
