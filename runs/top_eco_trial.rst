@@ -194,9 +194,11 @@ What the trial leaves open:
 
 - The untouched nets did not all keep their wires exactly. 223 of them
   (130 clock nets, among them the root ``clknet_0_clk``) changed, 3,660 of
-  their 15,060 segments. In the nets we read, the new segments sit at pin
-  connections, where the router chose other access points. Wire type FIXED
-  and dont_touch are known not to hold them, and were not tried here.
+  their 15,060 segments. They are the ECO's neighbours: the new segments
+  of 161 of these nets lie within 5 um of a changed cell's origin, and all
+  within 22 um. In the nets we read, they sit at pin connections, where the
+  router chose other access points. Wire type FIXED and dont_touch are
+  known not to hold them, and were not tried here.
 - The router sweeps the whole block in its first two iterations whatever
   the size of the change, so the ECO took 40 minutes of routing at 4
   threads, more than half a full route. Routing only the changed nets in a
