@@ -110,6 +110,34 @@ of judged markers.
      - 50,882 after the extra iterations
      - not run
      - 937.4 x 301.6 um, 51,800 cells
+   * - top, spine cross-section count (:doc:`top_spine`)
+     - 9ff5a80
+     - RTL netlist (Yosys), no flow
+     - not run
+     - not run
+     - not run
+     - 999 wires at the busiest cut, 443 with the chains (count)
+     - not run
+     - outline 1,000.9 x 315.6 um
+   * - top, spine count on the chains' RTL (:doc:`top_spine`)
+     - 5f03c02
+     - RTL netlist (Yosys), no flow
+     - not run
+     - not run
+     - not run
+     - 460 wires west and 592 east of the centre region, about 1,200 at the
+       centre (count)
+     - not run
+     - outline 1,000.9 x 315.6 um
+   * - slice, chains along the tree, balanced gates, core at 54% (:doc:`slice_closure`)
+     - 3c53dd0 (RTL of 9ff5a80)
+     - global route; two detailed routing tries stopped from outside the flow (out of memory, then SIGTERM)
+     - +5.2 at global route (flow)
+     - 0
+     - +15.0 at global route (flow)
+     - 0
+     - not run
+     - core 106.11 x 265.41 um, 53.8%, 45,729 cells with taps, 1,682 hold buffers
    * - slice, ECO on the routed database (:doc:`top_eco_trial`)
      - 9ff5a80 (slice), 8180b16 (stage)
      - detailed route of 371 nets, 0 violations in 40 minutes
