@@ -206,3 +206,17 @@ What the trial leaves open:
   written.
 - DRT-1231 (a pin without access point on an untouched net) did not occur,
   and the stage has no step that mends it.
+
+The top
+~~~~~~~
+
+No routed top of the current configuration existed during this work: the
+top's detailed route in the shared build was stopped at 02:05 UTC with
+2,192 violations in its eighth iteration, so ``make top-eco-route`` has
+not run on the top. Its command lines were checked with ``make -n``, and
+``flow/tcu/eco_repair.tcl`` went through the stage once on the routed gcd:
+there ``repair_timing -setup`` stopped with RSZ-0074 (the global route of a
+net, loaded from its guides, reaches only one of the two pins, the second
+being the CON pin of a HAxp5). The top has no HAxp5 cells, and the first
+top trial's repair passed the same step, but the top's repair remains
+untried on a routed database that the stage reads.
