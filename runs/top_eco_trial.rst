@@ -212,7 +212,7 @@ The top
 
 No routed top of the current configuration existed during this work: the
 top's detailed route in the shared build was stopped at 02:05 UTC with
-2,192 violations in its eighth iteration, so ``make top-eco-route`` has
+2,192 violations after eight iterations, so ``make top-eco-route`` has
 not run on the top. Its command lines were checked with ``make -n``, and
 ``flow/tcu/eco_repair.tcl`` went through the stage once on the routed gcd:
 there ``repair_timing -setup`` stopped with RSZ-0074 (the global route of a
