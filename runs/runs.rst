@@ -147,3 +147,12 @@ of judged markers.
      - 0 after the placement and after the tree
      - not run
      - 956.4 x 301.6 um, 3.171:1, 51,439 cells
+   * - slice, ECO on the routed database (:doc:`top_eco_trial`)
+     - 9ff5a80 (slice), 8180b16 (stage)
+     - detailed route of 371 nets, 0 violations in 40 minutes
+     - -40.6 (trial upsizing, +10.9 before)
+     - not read
+     - +10.8
+     - not run
+     - 0 (router)
+     - 158 cells changed, 223 untouched nets changed
