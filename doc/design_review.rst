@@ -295,10 +295,19 @@ every slice of its own. The part ``early`` runs an empty key list with
 parents in every pass and a tile right after it, and the part ``deal`` reads
 a 2,048-key tile right after one that left every row non-zero, so a row
 that a slice did not read and clear would show. Both pass. The part
-``bounds`` checks the specification's pass bounds and fails: a pass of the
-merge takes up to ``parents + keys + 3`` cycles, two for filling the key
-register when the merge was idle and one for the first parent behind the
-end marker, against the ``parents + keys + 1`` of the specification.
+``bounds`` checks the specification's pass bounds. On the RTL of commit
+9ff5a80 it failed: a pass of the merge took up to ``parents + keys + 3``
+cycles, two for filling the key register when the merge was idle and one for
+the first parent behind the end marker, against the ``parents + keys + 1``
+of the specification. The merge now pushes the end beat from its parent
+buffer, starts the next pass without a refill and reads the first key when
+the first parent reaches the queue head (commit 5f02b22), and the part
+passes, at exactly its bound of 1,203 cycles on the merged RTL.
+
+In short: U1, U2, U4 and U5 were already handled by the design, and their
+tests pass; U3 is fixed by the new deal; U6 holds as a figure, and the
+specification's Throughput section now states the bound as it is. No
+finding was wrong.
 
 Review of the spine chains
 --------------------------

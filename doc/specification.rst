@@ -571,6 +571,15 @@ The broadcast sends one beat a cycle while every slice drops or queues one a
 cycle, which the parent filter needs to pass runs of parents without pairs
 (see Spine chains).
 
+The pair queue covers short runs without pairs, not every run. On a block of
+2 x 32 x 32 keys the MAC idles 184 to 223 cycles at seven of the nine pass
+starts, where a plane of 17 x 17 parents with empty windows passes before
+the first pair, and after an early pass end, while the 288 beats behind it
+are dropped. That tile takes 8,977 cycles for 6,912 cycles of MAC work
+(bench run record, review run on the RTL of commit 9ff5a80). The bound of 8
+cycles a pair therefore holds on sustained dense stretches such as the
+workload's, and not on tiles whose passes are short against these runs.
+
 Clocks and resets
 -----------------
 
