@@ -27,11 +27,67 @@ def number(text):
     return None if text in ("", "NA") else float(text)
 
 
+# The slice's view must give the top the timing that the flat netlist has
+# at the slice pins, on the worst ten pins of each direction and check.
+VIEW_TOLERANCE_PS = 5.0
+VIEW_PINS = 10
+
+
+def read_ports(path):
+    with open(path) as stream:
+        rows = list(csv.DictReader(stream, delimiter="\t"))
+    if not rows:
+        raise RuntimeError(f"{path} has no rows")
+    return {(row["slice"], row["pin"], row["check"]): row for row in rows}
+
+
+def compare_views(top_path, flat_path):
+    """Print the view against flat on the worst pins, return the misses."""
+    try:
+        top = read_ports(top_path)
+        flat = read_ports(flat_path)
+    except (OSError, KeyError, RuntimeError) as error:
+        print(f"slice views: cannot compare, {error}")
+        return 1
+    misses = 0
+    print(f"slice pins, view (top session) against flat, worst {VIEW_PINS} by flat slack, ps, at the top's")
+    print("driver of each slice input and the top's first load of each slice output")
+    print(f"{'check':<6} {'dir':<6} {'pin':<34} {'view arr':>9} {'flat arr':>9} {'view req':>9} {'flat req':>9} "
+          f"{'flat slack':>10}  verdict")
+    for check in ("setup", "hold"):
+        for direction in ("input", "output"):
+            rows = [row for key, row in flat.items()
+                    if key[2] == check and row["direction"] == direction and row["slack_ps"] != "NA"]
+            if not rows:
+                print(f"{check:<6} {direction:<6} no flat path through any pin  FAIL")
+                misses += 1
+                continue
+            rows.sort(key=lambda row: float(row["slack_ps"]))
+            for row in rows[:VIEW_PINS]:
+                key = (row["slice"], row["pin"], check)
+                view = top.get(key)
+                name = f"{row['slice']}/{row['pin']}"
+                if view is None or view["arrival_ps"] == "NA":
+                    print(f"{check:<6} {direction:<6} {name:<34} no path through the view's pin  FAIL")
+                    misses += 1
+                    continue
+                gaps = [abs(float(view[field]) - float(row[field])) for field in ("arrival_ps", "required_ps")]
+                ok = max(gaps) <= VIEW_TOLERANCE_PS
+                misses += not ok
+                note = "" if view["top_pin"] == row["top_pin"] else f" (view at {view['top_pin']}, flat at {row['top_pin']})"
+                print(f"{check:<6} {direction:<6} {name:<34} {float(view['arrival_ps']):9.1f} {float(row['arrival_ps']):9.1f} "
+                      f"{float(view['required_ps']):9.1f} {float(row['required_ps']):9.1f} {float(row['slack_ps']):10.1f}  "
+                      f"{'pass' if ok else 'FAIL'}{note}")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True, help="timing.tsv of the flat session")
     parser.add_argument("--slice", required=True, help="report.json of the slice's sign-off run")
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
+    parser.add_argument("--top-ports", required=True, help="ports.tsv of the top session")
+    parser.add_argument("--flat-ports", required=True, help="ports.tsv of the flat session")
     arguments = parser.parse_args()
 
     try:
@@ -80,6 +136,8 @@ def main():
                     worst_paths.append(f"{mode} {corner} {check}: {row[f'{prefix}_path']}")
     for line in worst_paths:
         print(f"worst {line}")
+
+    failures += compare_views(arguments.top_ports, arguments.flat_ports)
 
     missing = sorted({name for name in LEVELS for mode in MODES for corner in CORNERS for check in ("setup", "hold")
                       if f"{check}_slack_{mode}_{corner}_ns" not in figures[name]})

@@ -267,6 +267,60 @@ dict for {mode sdc} $modes {
 }
 close $table
 
+# SLICE PORTS
+# Arrival and required time at each slice data pin on its worst path, setup
+# at SS and hold at FF in function mode. The top session reads them from the
+# slice's view and the flat session from its netlist, so that the view can
+# be held against flat timing. Both are taken on the top's side of the
+# boundary, at the top's driver of a slice input and at the top's first
+# load of a slice output, because a path lists leaf pins only and flat has
+# no leaf pin at the boundary itself.
+if { $session in {top flat} } {
+  set table [open $results/ports.tsv w]
+  puts $table [join {slice pin direction corner check top_pin arrival_ps required_ps slack_ps} \t]
+  foreach cell [get_cells -filter "ref_name == tcu_slice" *] {
+    set instance [get_full_name $cell]
+    foreach pin [get_pins -of_objects $cell] {
+      set name [get_property $pin name]
+      if { [regexp {^(clk|scan_)} $name] } {
+        continue
+      }
+      set direction [get_property $pin direction]
+      foreach {corner side check} {SS max setup FF min hold} {
+        set ends [find_timing_paths -through $pin -scenes func_$corner -path_delay $side \
+          -group_path_count 1 -endpoint_path_count 1]
+        if { $ends eq {} } {
+          puts $table [join [list $instance $name $direction $corner $check NA NA NA NA] \t]
+          continue
+        }
+        set end [lindex $ends 0]
+        set reference {}
+        set arrival {}
+        set crossed 0
+        foreach point [get_property $end points] {
+          set point_name [get_full_name [get_property $point pin]]
+          if { [string first $instance/ $point_name] == 0 } {
+            set crossed 1
+          } elseif { ($direction eq "input" && !$crossed) || ($direction eq "output" && $crossed && $arrival eq {}) } {
+            set reference $point_name
+            set arrival [get_property $point arrival]
+          }
+        }
+        if { $arrival eq {} } {
+          puts "timing_levels $session: cannot run, the worst path through [get_full_name $pin] has no top pin beside it"
+          exit 1
+        }
+        set arrival [expr { $arrival * $picoseconds }]
+        set slack [expr { [get_property $end slack] * $picoseconds }]
+        set required [expr { $side eq "max" ? $arrival + $slack : $arrival - $slack }]
+        puts $table [join [list $instance $name $direction $corner $check $reference [format %.1f $arrival] \
+          [format %.1f $required] [format %.1f $slack]] \t]
+      }
+    }
+  }
+  close $table
+}
+
 # CLOCK ARRIVALS
 # The arrival of the rising clock edge at a pin, midway between early and
 # late, for each function-mode scene: {scene {clock picoseconds}}
