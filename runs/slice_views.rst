@@ -87,10 +87,59 @@ session and from the netlist in the flat session, for the ten worst pins of
 each direction at SS (setup) and FF (hold). It fails where they differ by
 more than 5 ps.
 
+Comparison at the slice pins
+----------------------------
+
+The check's two sessions were run on the top of this configuration at
+global route (quarter-point RTL, placement parasitics from the top's
+database after global routing, one estimate for every corner), with the
+joined views written from the routed slice rebuilt from commit 9ff5a80, and that slice's extracted parasitics in the flat session.
+The flat session was stopped after it had written the pins of slices 0 to
+2 (2,200 pins and checks), because it took about a minute for 100 of them.
+On those pins, view minus flat, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, pins
+     - arrival, median (worst)
+     - required, median (worst)
+   * - setup at SS, inputs (743)
+     - 0.0 (8.2)
+     - +18.5 (+33.0)
+   * - setup at SS, outputs (357)
+     - +3.8 (31.1)
+     - +0.7 (31.3)
+   * - hold at FF, inputs (743)
+     - +0.2 (7.6)
+     - -9.7 (18.5)
+   * - hold at FF, outputs (357)
+     - +10.1 (36.4)
+     - +0.6 (20.0)
+
+The arrivals at the inputs now agree, so the transition is settled, but the
+view's required times at the inputs are still 18.5 ps late for setup and
+9.7 ps early for hold, and its outputs leave 10 ps late for hold. Each is
+optimistic. The cause is a second fault of the views: ``write_timing_model``
+ignores ``set_timing_derate``. Written with an early derate of 0.5 in place
+of 0.95, the setup constraint of ``ld_data[27]`` at SS reads -133.5 ps,
+exactly as with 0.95. The slice's internal clock and data paths therefore
+reach the top without the 5% derates that flat timing applies to them
+(5% of the slice's insertion of about 330 ps at SS is 16.5 ps, and of
+about 190 ps at FF, 9.5 ps).
+
+The check therefore fails on these views, as it should, and the top's
+figures with the slice's view stay untrusted until the views carry the
+derates. The planned fix writes each input's constraints and each output's
+delays from a slice session with the derates applied (required and arrival
+times at the pins, with an ideal edge at the pin), in place of the values of
+``write_timing_model``, and the check then has to pass on the worst ten pins
+of every direction.
+
 Not yet run
 -----------
 
-The comparison table on a routed top with the joined views, which the check
-prints, has not been made at the time of writing. The chains of the spine
+The comparison on a routed top, on all eight slices, and on the top of the
+chains has not been run. The chains of the spine
 (specification, Spine chains) put a register stage at each slice's pins, so
 the transitions there fall well inside the 40 ps limit.
