@@ -9,23 +9,40 @@ along their south edge: 56 SRAMs in all.
 
 ![Routed slice (picture of the sign-off run on commit db17ac8; the rebuild of 3cf8105 gave the same figures)](runs/img/slice_route.png)
 
-The slice is **signed off**: the whole `signoff run` of `tcu_slice` gave
-SIGNOFF PASS on the sources of commit 1d117b0 (slice layout of ce85c99's RTL,
-unchanged since 3cf8105), and its figures are recorded in `runs/signoff.csv`.
-The unit is **not signed off**. The top is routed and has its GDS: the full
-`signoff run` of `tcu` on the layout of commit 1d117b0 gave SIGNOFF FAIL with
-26 checks passed (drc, lvs by tracing, ir, power, equiv, gatesim, crossings
-among them) and three failed, each now a row of `signoff/pending`: setup
--21.5 ps at SS on 7 endpoints, hold -2.4 ps at FF on 6 endpoints, 206 pins
-over the slew limit at SS, and 4 ring-clock pins over the clock slew limit at
-TT (`runs/top_route.rst`). The ECO that repairs all of these on the routed
-database is now a stage of the top flow (`make top-eco-route`,
-`flow/scripts/eco_route.tcl` with `flow/tcu/eco_repair.tcl`). On the routed
-slice, a trial ECO of 158 cells routed its 371 nets to 0 violations in 40
-minutes of detailed routing (`runs/top_eco_trial.rst`); the top has not been
-through it yet.
+Neither level is **signed off** on the current sources.
 
-![Routed top (layout of commit 1d117b0)](runs/img/top_route.png)
+- The slice gave SIGNOFF PASS on the sources of commit 1d117b0. Its merge has
+  changed since (a pass now takes at most parents + keys + 1 cycles, review
+  run `bounds`), and its flow now stitches the chains along the clock tree,
+  balances the clock gates and sizes the core for 54% of the routed area.
+  The first full `signoff run` of that slice (layout of commit 0e426fa) gave
+  SIGNOFF FAIL with 26 checks passed: setup -2.9 ps at SS on 3 endpoints,
+  hold -6.6 ps at SS on one scan input, and two scan inputs without a port
+  buffer. Commit 51b31c3 buffers every scan input and keeps 12 ps of setup
+  margin after the tree, and has not been through sign-off. The routed slice
+  has 43,677 cells (48,404 before, with 1,682 hold buffers at global route
+  against 8,629) and is at 54.4% (`runs/slice_closure.rst`).
+- The top's distribution is now a chain in each half of the spine that
+  passes from slice to slice (specification, Spine chains, reviewed in
+  `doc/design_review.rst`), which carries at most about 460 wires across the
+  spine where the quarter points carried 999 (`runs/top_spine.rst`). The top
+  of the chains is placed and globally routed without overflow on a 40 um
+  spine (956.4 x 301.6 um on the previous slice outline,
+  `runs/top_place.rst`), but is not routed. The last routed top is the
+  quarter-point design of commit 1d117b0, whose full `signoff run` gave
+  SIGNOFF FAIL (setup -21.5 ps, hold -2.4 ps, 206 slew misses, 4 ring-clock
+  pins, `runs/top_route.rst`).
+- Flat timing read the top 79 ps worse than the top with the slice's view.
+  One cause is fixed: the view's scalar constraints were taken at a strong
+  driver's transition. A second remains: `write_timing_model` ignores the
+  5% derates, so the view is 10 to 18 ps optimistic at the slice pins
+  (`runs/slice_views.rst`). No top figure with the slice's view is trusted
+  until that is fixed.
+- The routed-database ECO is a stage of the top flow (`make top-eco-route`).
+  On the routed slice, a trial ECO of 158 cells routed its 371 nets to 0
+  violations (`runs/top_eco_trial.rst`); the top has not been through it.
+
+![Routed top (quarter-point layout of commit 1d117b0)](runs/img/top_route.png)
 
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
@@ -42,21 +59,21 @@ so every figure that touches an SRAM is an estimate.
 
 | target | limit | `tcu_slice` | `tcu` | run |
 | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +10.9 ps | -21.5 ps, 7 endpoints (missed; flat -101 ps) | runs/slice_route.rst, runs/top_route.rst |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +10.0 ps | -2.4 ps, 6 endpoints (missed) | same |
-| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.38 ns | shift +148 ps setup at SS, hold as in function | runs/slice_route.rst, runs/top_route.rst |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | -2.9 ps, 3 endpoints (missed, layout of 0e426fa) | -21.5 ps, 7 endpoints (missed, quarter-point top of 1d117b0; flat -101 ps) | runs/signoff.csv, runs/top_route.rst |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +1.0 ps at FF, -6.6 ps at SS on a scan input (missed) | -2.4 ps, 6 endpoints (missed) | same |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | shift +148 ps setup at SS, hold as in function | runs/signoff.csv, runs/top_route.rst |
 | base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports 519 ps, met | in the SDC, timed by sign-off with the routed top (see the setup and hold rows) | constraints/, runs/top_route.rst |
-| SLVT share | <= 25% of cells | 9.0% | 16.8% (9.8% over the unit) | make check-slvt, routed top of 1d117b0 |
-| slice utilization | 54% | 53.8% at global route of 3c53dd0 (60.1% signed off) | | make check-floorplan-targets, runs/slice_closure.rst |
-| slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501) from 3c53dd0 on | | same |
-| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um | | 1007.4 x 321.6 um (3.13:1), 11.93 to 11.94 um | make check-floorplan-targets, routed top of 1d117b0 |
-| static IR drop | 1.0% slice + 2.0% top | 0.45% | 0.61% (sum of the worst rails 1.06%) | make check-ir-split, runs/signoff.csv |
+| SLVT share | <= 25% of cells | 9.0% (layout of 1d117b0) | 16.8% (9.8% over the unit) | make check-slvt, routed top of 1d117b0 |
+| slice utilization | 54% | 54.4% (routed, layout of 0e426fa) | | make check-floorplan-targets, runs/slice_closure.rst |
+| slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | same |
+| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | chains top at global route: 956.4 x 301.6 um (3.17:1, 288,400 um2), 11.93 to 11.94 um; routed quarter-point top of 1d117b0: 1007.4 x 321.6 um (323,900 um2, over the goal) | runs/top_place.rst, make check-floorplan-targets |
+| static IR drop | 1.0% slice + 2.0% top | 0.42% | 0.61% (top of 1d117b0) | runs/signoff.csv |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC | M2-M7, 0 DRC (sign-off drc passes) | runs/top_route.rst |
-| scan chains | 8 per slice, 4 at top | 8 of 896 or 897 flops, shift simulation passes | 12 chains (8 through the slices, 4 of the top), shift simulation passes on the routed netlists of 1d117b0 | make check-scan-shift |
+| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed after the tree and at global route | 12 chains, shift simulation passed on the routed netlists of 1d117b0 | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 48,404 placed (38,351 synthesized) | 48,463 placed (41,285 synthesized) | runs/signoff.csv |
-| coverage | 90% of lines and branches | 100%, 99.0% | 100%, 99.4% | CI |
-| mutants | 26/30, 14/20 | 30/30, 19/20 | 27/30, 17/20 | CI |
+| cells (estimate) | about 27,000 / 15,000 | 43,677 placed (39,046 synthesized) | 48,463 placed (quarter-point top); chains top 51,439 at global route | runs/signoff.csv, runs/top_place.rst |
+| coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.4% | CI |
+| mutants | 26/30, 14/20 | 29/30, 18/20 | 27/30, 19/20 | CI |
 | four-state reset | no unknown control output | passes | passes | make check-reset-sim |
 
 ## Sign-off
@@ -79,15 +96,18 @@ The project's own checks cover what the command does not measure:
 | IR split | `make check-ir-split` | slice drop within 1% and top drop within 2% of the supply |
 | flat timing | `make check-flat-timing` | the top with eight routed slices in one `sta` session, every mode and corner |
 
-On the final slice and the routed top of commit 1d117b0 (`make own-checks`):
-`check-slvt` and `check-ir-split` pass; `check-floorplan-targets` misses only
-the slice's utilization (60.1% against the 54% that sized the core; scan, the
-tree and hold buffers came after); `check-clocks` misses the skew figures of
-the slice (154 ps at SS), the top (106.5 ps at SS) and the flat unit (205 ps
-at SS) against a tenth of the period; `check-flat-timing` misses setup at SS
-(-101 ps flat, -21.5 ps at the top alone: the load bus into slice 3) and hold
-at FF (-2.4 ps). Both scan shift simulations and the reset simulation pass.
-Each open item is a row of `signoff/pending`.
+On the routed slice of commit 0e426fa's configuration, `check-floorplan-targets`
+passes the slice's utilization (54.4%, band 52 to 56%) and aspect, and the
+slice's own clock session reads its registers from 223.1 to 433.0 ps at SS,
+against a tenth of the period (`signoff/pending`). The other own checks
+(`make own-checks`) last ran on the quarter-point top of commit 1d117b0,
+where `check-slvt` and `check-ir-split` passed, `check-clocks` missed skew
+at every level, and `check-flat-timing` missed setup at SS (-101 ps flat)
+and hold at FF (-2.4 ps). `check-flat-timing` now also holds the slice's
+view against the flat netlist at the slice pins, and fails on the views of
+this configuration (`runs/slice_views.rst`). Both scan shift simulations
+and the reset simulation passed on the netlists named above. Each open item
+is a row of `signoff/pending`.
 
 ## Layout of the repository
 
