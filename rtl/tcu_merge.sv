@@ -296,8 +296,10 @@ module tcu_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= EMPTY;
+    end else if (restart && restart_run) begin
+      state <= RUN;
     end else if (restart) begin
-      state <= restart_run ? RUN : FILL;
+      state <= FILL;
     end else if (end_pass) begin
       state <= EMPTY;
     end else begin
