@@ -156,3 +156,12 @@ of judged markers.
      - not run
      - 0 (router)
      - 158 cells changed, 223 untouched nets changed
+   * - top, chains on the slice of 54% (:doc:`top_place`)
+     - cb639d9
+     - global route with repair
+     - -55.7 on 2 scan inputs (flow SDC)
+     - -69.2 (flow)
+     - +10.0 (flow)
+     - 0
+     - not run
+     - 989.1 x 311.9 um

@@ -293,3 +293,50 @@ about 989.6 x 311.8 um (3.17:1, 308,600 um2).
 Not run: detailed routing, the ECO trial (``make top-place-eco``) and its
 floorplan check, timing on extracted parasitics, sign-off, and the top on
 the new slice's views.
+
+Chains on the slice of 54%
+--------------------------
+
+``make top-grt TOP_THREADS=4`` on commit cb639d9 (chains with the kept
+reset and readout stages), with the views of the routed slice of commit
+0e426fa's configuration (110.43 x 269.73 um), written by the joined
+abstract of commit 285f788::
+
+   [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 989.100 311.850 ) um
+   [INFO FLW-0938] 348 cells on the slices' nets join their stage region.
+   [INFO FLW-0939] 19865 cells of the units follow their loads into a region.
+   [INFO RSZ-0034] Found 941 slew violations.
+   [INFO RSZ-0038] Inserted 1548 buffers in 782 nets.
+       final |  3 | 38 | 20 | 14 | 24 | +0.0% | -55.698 | -69.2 | -69.2 | 2 | u_requant/gen_lane\[3\].upper_sum2\[21\]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 682 hold buffers.
+   Total         14283727       1782150           12.48%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chains on the previous slice
+     - chains on the slice of 54%
+   * - die
+     - 956.36 x 301.59 um, 288,400 um2
+     - 989.10 x 311.85 um, 308,450 um2 (goal 320,000)
+   * - aspect
+     - 3.171
+     - 3.172
+   * - global route overflow
+     - 0
+     - 0
+   * - setup after the repair on global routes (flow SDC)
+     - +5.5 ps
+     - -55.7 ps on 2 endpoints, both scan inputs, which the flow's SDC
+       times at the core period
+   * - hold after that repair
+     - +10.0 ps
+     - +10.0 ps (682 hold buffers)
+
+The two misses are on scan inputs, which the flow's SDC times at the core
+period with ``scan_en`` free, while sign-off's function mode holds
+``scan_en`` low. Whether they remain on extracted parasitics was not
+checked. The separate timing session (``flow/scripts/top_grt_timing.tcl``), the
+picture and the own floorplan checks were not run on this database, and
+it was not detail-routed.
