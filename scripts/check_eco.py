@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
-# Result of an ECO on a routed database, from the reports of
-# flow/scripts/eco_route.tcl: its cell counts, no routing violations, every
-# net of the ECO routed, and the wires of every other net as they were.
-# The router may move a neighbour's wire to clear a violation, so up to 1%
-# of the other nets may differ; a full reroute changes nearly all of them.
 
 import argparse
 import re
 import sys
 
 COUNTS = ("added", "removed", "resized", "moved", "nets_rerouted", "nets_wires_destroyed", "violations")
+# The router moves some neighbours' wires to clear violations (223 of 48,746
+# nets in the slice trial), so up to 1% of the other nets may differ. A full
+# reroute changes nearly all of them.
 CHANGED_SHARE = 1.0
 
 

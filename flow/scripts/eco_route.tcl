@@ -1,7 +1,3 @@
-# ECO on a routed database. The edits come from ECO_EDITS, sourced between
-# the start and the end of incremental global routing. Only the nets whose
-# pins changed, or whose cells were resized or moved, lose their wires and
-# are routed again; every other net keeps its wires and its guides.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
@@ -107,6 +103,9 @@ foreach net [$block getNets] {
 }
 
 # EDITS
+# Every net keeps its guides, because detailed routing needs them to keep
+# the net's wires: with the guides of the untouched nets cleared, it
+# diverged.
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ECO_SIGNAL_LAYERS) $::env(ECO_ADJUSTMENT)
 global_route -start_incremental

@@ -1,6 +1,3 @@
-# The top's timing and slew repair on its routed database, sourced by
-# flow/scripts/eco_route.tcl between the start and the end of incremental
-# global routing, with parasitics extracted from the detailed routes.
 set block [ord::get_db_block]
 
 # CLOCK LEAVES

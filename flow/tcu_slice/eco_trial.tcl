@@ -1,6 +1,3 @@
-# A trial ECO on the routed slice with each kind of edit that the top's
-# repair makes: cells on the worst setup paths one drive stronger, hold
-# buffers, and a few cells moved. Sourced by flow/scripts/eco_route.tcl.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
