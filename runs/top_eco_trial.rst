@@ -51,7 +51,8 @@ detailed routing reached 1,260,701 violations at 40% of the first pass and
 was stopped. The cause is the extraction in the same session. Before the
 repair, ``extract_parasitics`` rewrites every wire of the database in its
 ordered form (the DEF of an extracted gcd differs from the routed one in
-431 of its 441 nets, with the same shapes), and ``detailed_route`` reads
+431 of its 441 nets; in the net we read, the same shapes are written as
+one path), and ``detailed_route`` reads
 such wires as broken: every net is routed again, and the connectivity check
 stops the router (DRT-0206). The guides were not the cause. A routed
 database from the flow holds the global-route guides of every net, the
@@ -201,7 +202,8 @@ What the trial leaves open:
   known not to hold them, and were not tried here.
 - The router sweeps the whole block in its first two iterations whatever
   the size of the change, so the ECO took 40 minutes of routing at 4
-  threads, more than half a full route. Routing only the changed nets in a
+  threads (2.6 CPU hours, 18.7 GB at its peak), about as long as the full
+  route of the same slice at 8 threads. Routing only the changed nets in a
   session where all other nets are special nets would be faster, but is not
   written.
 - DRT-1231 (a pin without access point on an untouched net) did not occur,
@@ -211,9 +213,10 @@ The top
 ~~~~~~~
 
 No routed top of the current configuration existed during this work: the
-top's detailed route in the shared build was stopped at 02:05 UTC with
-2,192 violations after eight iterations, so ``make top-eco-route`` has
-not run on the top. Its command lines were checked with ``make -n``, and
+top's detailed route was stopped from outside the flow at 02:05 UTC with
+2,192 violations after eight iterations, and the next run of the top
+ended at global routing, so ``make top-eco-route`` has not run on the top.
+Its command lines were checked with ``make -n``, and
 ``flow/tcu/eco_repair.tcl`` went through the stage once on the routed gcd:
 there ``repair_timing -setup`` stopped with RSZ-0074 (the global route of a
 net, loaded from its guides, reaches only one of the two pins, the second
