@@ -145,5 +145,5 @@ of judged markers.
      - not read
      - +10.8
      - not run
-     - 0 (router)
+     - 0 (router), sign-off drc passes on 58 of 286 windows
      - 158 cells changed, 223 untouched nets changed
