@@ -154,7 +154,7 @@ of judged markers.
      - not read
      - +10.8
      - not run
-     - 0 (router)
+     - 0 (router), sign-off drc passes on 58 of 286 windows
      - 158 cells changed, 223 untouched nets changed
    * - top, chains on the slice of 54% (:doc:`top_place`)
      - cb639d9
