@@ -14,14 +14,16 @@ Neither level is **signed off** on the current sources.
 - The slice gave SIGNOFF PASS on the sources of commit 1d117b0. Its merge has
   changed since (a pass now takes at most parents + keys + 1 cycles, review
   run `bounds`), and its flow now stitches the chains along the clock tree,
-  balances the clock gates and sizes the core for 54% of the routed area.
-  The first full `signoff run` of that slice (layout of commit 0e426fa) gave
-  SIGNOFF FAIL with 26 checks passed: setup -2.9 ps at SS on 3 endpoints,
-  hold -6.6 ps at SS on one scan input, and two scan inputs without a port
-  buffer. Commit 51b31c3 buffers every scan input and keeps 12 ps of setup
-  margin after the tree, and has not been through sign-off. The routed slice
-  has 43,677 cells (48,404 before, with 1,682 hold buffers at global route
-  against 8,629) and is at 54.4% (`runs/slice_closure.rst`).
+  balances the clock gates, buffers every scan input and sizes the core for
+  54% of the routed area. The full `signoff run` of that slice (layout of
+  commit 51b31c3, whose RTL differs from the current one only by the
+  restart's state assignment rewritten for Icarus in cb53473) passed 26
+  checks and missed setup by 4.6 ps at SS on 1 of 15,259 endpoints, a row of
+  `signoff/pending`. Its verdict read FAIL because an open item that had
+  been fixed was still listed; with the list as it now stands it would read
+  OPEN. The routed slice has 43,705 cells (48,404 before, with 1,682 hold
+  buffers at global route against 8,629) and is at 54.4%
+  (`runs/slice_closure.rst`, `runs/signoff.csv`).
 - The top's distribution is now a chain in each half of the spine that
   passes from slice to slice (specification, Spine chains, reviewed in
   `doc/design_review.rst`), which carries at most about 460 wires across the
@@ -59,19 +61,19 @@ so every figure that touches an SRAM is an estimate.
 
 | target | limit | `tcu_slice` | `tcu` | run |
 | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | -2.9 ps, 3 endpoints (missed, layout of 0e426fa) | -21.5 ps, 7 endpoints (missed, quarter-point top of 1d117b0; flat -101 ps) | runs/signoff.csv, runs/top_route.rst |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +1.0 ps at FF, -6.6 ps at SS on a scan input (missed) | -2.4 ps, 6 endpoints (missed) | same |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | -4.6 ps, 1 endpoint (missed, layout of 51b31c3) | -21.5 ps, 7 endpoints (missed, quarter-point top of 1d117b0; flat -101 ps) | runs/signoff.csv, runs/top_route.rst |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +3.9 ps (+10.0 ps at SS) | -2.4 ps, 6 endpoints (missed) | same |
 | ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | shift +148 ps setup at SS, hold as in function | runs/signoff.csv, runs/top_route.rst |
 | base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports 519 ps, met | in the SDC, timed by sign-off with the routed top (see the setup and hold rows) | constraints/, runs/top_route.rst |
 | SLVT share | <= 25% of cells | 9.0% (layout of 1d117b0) | 16.8% (9.8% over the unit) | make check-slvt, routed top of 1d117b0 |
-| slice utilization | 54% | 54.4% (routed, layout of 0e426fa) | | make check-floorplan-targets, runs/slice_closure.rst |
+| slice utilization | 54% | 54.4% (routed, layout of 51b31c3) | | runs/signoff.csv, make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | chains top at global route: 956.4 x 301.6 um (3.17:1, 288,400 um2), 11.93 to 11.94 um; routed quarter-point top of 1d117b0: 1007.4 x 321.6 um (323,900 um2, over the goal) | runs/top_place.rst, make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.42% | 0.61% (top of 1d117b0) | runs/signoff.csv |
+| static IR drop | 1.0% slice + 2.0% top | 0.41% | 0.61% (top of 1d117b0) | runs/signoff.csv |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC | M2-M7, 0 DRC (sign-off drc passes) | runs/top_route.rst |
 | scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed after the tree and at global route | 12 chains, shift simulation passed on the routed netlists of 1d117b0 | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 43,677 placed (39,046 synthesized) | 48,463 placed (quarter-point top); chains top 51,439 at global route | runs/signoff.csv, runs/top_place.rst |
+| cells (estimate) | about 27,000 / 15,000 | 43,705 placed (39,046 synthesized) | 48,463 placed (quarter-point top); chains top 51,439 at global route | runs/signoff.csv, runs/top_place.rst |
 | coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.4% | CI |
 | mutants | 26/30, 14/20 | 29/30, 18/20 | 27/30, 19/20 | CI |
 | four-state reset | no unknown control output | passes | passes | make check-reset-sim |
@@ -97,8 +99,9 @@ The project's own checks cover what the command does not measure:
 | flat timing | `make check-flat-timing` | the top with eight routed slices in one `sta` session, every mode and corner |
 
 On the routed slice of commit 0e426fa's configuration, `check-floorplan-targets`
-passes the slice's utilization (54.4%, band 52 to 56%) and aspect, and the
-slice's own clock session reads its registers from 223.1 to 433.0 ps at SS,
+passes the slice's utilization (54.4%, band 52 to 56%) and aspect, and on
+that of 51b31c3 the slice's own clock session reads its registers from
+223.6 to 432.7 ps at SS,
 against a tenth of the period (`signoff/pending`). The other own checks
 (`make own-checks`) last ran on the quarter-point top of commit 1d117b0,
 where `check-slvt` and `check-ir-split` passed, `check-clocks` missed skew
