@@ -165,3 +165,12 @@ of judged markers.
      - 0
      - not run
      - 989.1 x 311.9 um
+   * - slice, buffered scan inputs, 12 ps setup margin (:doc:`slice_closure`)
+     - 51b31c3
+     - sign-off
+     - -4.6
+     - -4.6
+     - +3.9
+     - 0
+     - 0 (sign-off drc passes)
+     - 110.43 x 269.73 um die, 54.4%, 43,705 cells

@@ -186,3 +186,40 @@ hook up to hold repair, so that one idea took about 3 minutes (1 thread).
      - 57.7 ps
      - converged in three passes
 
+
+Sign-off of the routed slice
+----------------------------
+
+Two full ``signoff run`` of the slice with this flow, each at 8 jobs with
+``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout of 0e426fa
+     - layout of 51b31c3
+   * - setup at SS
+     - -2.9 ps, 3 endpoints
+     - -4.6 ps, 1 endpoint
+   * - hold at SS / FF
+     - -6.6 ps (``scan_in[2]`` to its first flop) / +1.0 ps
+     - +10.0 ps / +3.9 ps
+   * - port buffers
+     - ``scan_in[1]`` and ``scan_in[2]`` without one
+     - met
+   * - placed cells, utilization
+     - 43,677, 54.4%
+     - 43,705, 54.4%
+   * - checks passed
+     - 26
+     - 26, with setup open
+
+The flow had put no buffer on any scan input, and the old chains passed
+only because hold buffers stood there. Commit 51b31c3 buffers every scan
+input in the stitching and keeps 12 ps of setup margin in the repair after
+the tree. The remaining miss is one MAC-to-row-update path that reads worse
+on extracted parasitics than on the flow's estimates. The slice's own clock
+session on the second layout reads its registers from 223.6 to 432.7 ps at
+SS, far from the 59.8 ps spread estimated after the tree, and the cause of
+that gap has not been found.
