@@ -357,12 +357,14 @@ proc gather { pins part kind } {
   }
 }
 
-# Registers are the edge-triggered flops. The slice's abstract has timing
-# checks on its clock pin, so the timer counts it as a register, and it is
-# kept apart like the SRAM clock pins.
+# Registers are the edge-triggered flops. The slice's abstract and the SRAMs
+# have timing checks on their clock pins, so the timer counts them as
+# registers; both are kept apart (the SRAMs are clocked early on purpose,
+# and counting them put the slice's earliest register 100 ps ahead).
 set registers {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  if { [get_property [$pin instance] ref_name] ne "tcu_slice" } {
+  set master [get_property [$pin instance] ref_name]
+  if { $master ne "tcu_slice" && ![string match fakeram* $master] } {
     lappend registers $pin
   }
 }

@@ -29,14 +29,19 @@ set target [expr { $register_mean - $advance }]
 puts [format "register mean arrival %.1f ps, SRAM target %.1f ps" $register_mean $target]
 
 # Candidate nets are those of the ungated tree: from the clock port
-# through the tree's buffers, never behind a clock gate.
+# through the tree's buffers, never behind a clock gate. The nets of the
+# gate balance's series buffers are left out: each is driven by a BUFx2
+# sized for one gate pin, and three SRAM buffers on one of them (layout of
+# 51b31c3) gave it a 149 ps edge, made the 512 registers behind
+# u_row_update.u_new_gate about 90 ps late at SS and lost those SRAMs'
+# advance.
 set taps {}
 set nets [list [$block findNet clk]]
 while { [llength $nets] > 0 } {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
   set driver [$net getFirstOutput]
-  if { $driver ne "NULL" } {
+  if { $driver ne "NULL" && ![string match gate_clkbuf_* [[$driver getInst] getName]] } {
     set inst [$driver getInst]
     lassign [$inst getLocation] x y
     lappend taps [list $net [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
