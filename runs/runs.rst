@@ -174,3 +174,12 @@ of judged markers.
      - 0
      - 0 (sign-off drc passes)
      - 110.43 x 269.73 um die, 54.4%, 43,705 cells
+   * - slice, SRAM clocks off the gate balance's nets (:doc:`slice_closure`)
+     - dbab37a
+     - sign-off
+     - +11.7
+     - 0
+     - +0.9
+     - 0
+     - 0 (sign-off drc passes)
+     - 110.43 x 269.73 um die, 54.0%, 42,183 cells

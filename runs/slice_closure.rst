@@ -223,3 +223,70 @@ on extracted parasitics than on the flow's estimates. The slice's own clock
 session on the second layout reads its registers from 223.6 to 432.7 ps at
 SS, far from the 59.8 ps spread estimated after the tree, and the cause of
 that gap has not been found.
+
+Clock spread on extracted parasitics
+------------------------------------
+
+The slice's own clock session on the layout of 51b31c3 read its registers
+from 223.6 to 432.7 ps at SS, where the flow had estimated a 59.8 ps spread.
+A listing of every register's clock arrival on that layout (sign-off's SS
+parasitics) showed two faults:
+
+- The earliest "registers" were four SRAM clock pins. The SRAMs carry
+  timing checks, so the timer lists them among the registers, and the
+  check's session counted them. ``scripts/timing_levels.tcl`` now keeps
+  them apart, as it did the slice's abstract at the top.
+- The 512 registers behind ``u_row_update.u_new_gate`` came about 90 ps
+  after the rest (late arrival 420 to 470 ps against 300 to 380 ps). The
+  SRAM clock step had hung three SRAM clock buffers (``u_row0``, ``u_row2``,
+  ``u_weight1``) on ``gate_clk_22``, the net between two BUFx2 that the
+  gate balance had put in series ahead of that gate. The BUFx2 then drove
+  22.9 fF with a 149 ps edge::
+
+     4   22.9  149.3   78.7 1165.6 ^ gate_clkbuf_22/Y (BUFx2_ASAP7_75t_L)
+     1    1.5   19.4   39.0 1204.6 ^ gate_clkbuf_23/Y (BUFx2_ASAP7_75t_L)
+     1    1.0   16.3   18.0 1222.6 ^ u_row_update.u_new_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
+
+  The same edge cost those three SRAMs their clock advance (344 ps, after
+  the registers' mean). The SRAM clock step now leaves the balance's
+  series nets out of its candidates (``flow/scripts/slice_cts_post.tcl``).
+
+.. list-table:: Sign-off of the slice, before and after the fix
+   :header-rows: 1
+
+   * - figure
+     - layout of 51b31c3
+     - layout of dbab37a
+   * - registers at SS (own clock session)
+     - 223.6 to 432.7 ps (SRAMs counted)
+     - 296.8 to 357.4 ps, spread 60.6 ps
+   * - registers at TT, FF
+     - 163.8 to 314.8, 131.1 to 250.8 ps
+     - 217.9 to 269.1, 175.4 to 220.0 ps
+   * - SRAM clocks at SS
+     - 223.6 to 324.1 ps
+     - 228.0 to 262.4 ps (63 to 97 ps ahead of the mean)
+   * - setup at SS
+     - -4.6 ps, 1 endpoint
+     - +11.7 ps
+   * - hold at FF
+     - +3.9 ps
+     - +0.9 ps (``rd_valid`` to ``u_row_update.request_valid``)
+   * - hold buffers at global route
+     - 1,682
+     - 198
+   * - placed cells, utilization
+     - 43,705, 54.4%
+     - 42,183, 54.0%
+   * - IR drop
+     - 0.41%
+     - 0.34%
+   * - checks passed
+     - 26, setup failed
+     - 27, no check failed but the stale open item of setup
+
+Three SRAMs (``u_row0``, ``u_row2``, ``u_weight0``) now take their clock
+from tree nets up to 197 um away and stand 66 to 69 ps ahead of the mean at
+the flow's estimate, against the 100 ps asked for. Hold repair covers their
+inputs. The run's verdict read FAIL only because the open item of the old
+setup miss was still listed; that row is removed.
