@@ -14,7 +14,7 @@ CHECKS_SLICE_VIEWS ?= build/flow_top/slice_abstract
 CHECKS_IDEAL_CLOCKS ?= 0
 CHECKS_STA := $(CHECKS_BUILD)/sta
 CHECKS_ECO_REPORTS ?= build/flow_top/reports/base_eco
-OWN_CHECKS := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing check-eco
+OWN_CHECKS := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing check-slice-views check-eco
 
 # Runs an openroad check script with the given environment, keeps its log
 # and prints it from the table's header on.
@@ -26,7 +26,7 @@ define checks_openroad
 		grep -q '^$(1): PASS' $(CHECKS_BUILD)/$(1).log && [ $$status -eq 0 ]
 endef
 
-.PHONY: own-checks $(OWN_CHECKS) checks-sta-slice checks-sta-top checks-sta-flat checks-trial-views
+.PHONY: own-checks $(OWN_CHECKS) checks-sta-slice checks-sta-top checks-sta-flat checks-trial-views check-slice-views
 
 own-checks:
 	@failed=""; \
@@ -97,6 +97,48 @@ check-flat-timing:
 	@python3 scripts/check_flat_timing.py --flat $(CHECKS_STA)/flat/timing.tsv \
 		--slice $(CHECKS_SLICE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json \
 		--top-ports $(CHECKS_STA)/top/ports.tsv --flat-ports $(CHECKS_STA)/flat/ports.tsv
+
+# SLICE VIEWS
+# One slice in a wrapper whose ports are the slice's own, timed flat and
+# with the slice's view, with the slice SDC's derates and with its port
+# budgets taken from the ideal clock edge at the wrapper's clock port.
+# Setup and hold are each timed with the data inputs at the transition
+# that the views' constraints of that check are written for.
+CHECKS_VIEWS := $(CHECKS_BUILD)/slice_views
+CHECKS_VIEWS_PIN_SLEW ?= 40
+CHECKS_VIEWS_HOLD_SLEW ?= 5
+CHECKS_VIEWS_CLOCK_SLEW ?= 30
+
+check-slice-views:
+	@rm -rf $(CHECKS_VIEWS)
+	@mkdir -p $(CHECKS_VIEWS)
+	@for check in setup hold; do \
+		sed -E -e "/set_driving_cell/ s/.*/set_input_transition $$(case $$check in setup) echo $(CHECKS_VIEWS_PIN_SLEW) ;; hold) echo $(CHECKS_VIEWS_HOLD_SLEW) ;; esac) [all_inputs -no_clocks]/" \
+			-e 's/^set outside .*/set outside {-clock clk}/' constraints/tcu_slice_func.sdc > $(CHECKS_VIEWS)/$$check.sdc; \
+		grep -q '^set outside {-clock clk}$$' $(CHECKS_VIEWS)/$$check.sdc && grep -q '^set_input_transition' $(CHECKS_VIEWS)/$$check.sdc \
+			|| { echo "check-slice-views: cannot run, no driving cell or port budget in the slice SDC"; exit 1; }; \
+		echo 'set_input_transition $(CHECKS_VIEWS_CLOCK_SLEW) [get_ports clk]' >> $(CHECKS_VIEWS)/$$check.sdc; \
+	done
+	@for corner in SS FF; do \
+		python3 scripts/slice_wrapper_spef.py --spef $(CHECKS_SLICE_OUT)/parasitics/$$corner.spef --instance slice \
+			--design tcu_slice_wrapper --out $(CHECKS_VIEWS)/wrapper_$$corner.spef || exit 1; \
+	done
+	@for corner in SS FF; do \
+		view=$(CHECKS_SLICE_VIEWS)/tcu_slice_$$(case $$corner in SS) echo slow ;; FF) echo fast ;; esac).lib; \
+		for check in setup hold; do \
+			for session in flat view; do \
+				env FLOW_HOME=$(CHECKS_FLOW_HOME) VIEW_SESSION=$$session VIEW_CORNER=$$corner VIEW_CHECK=$$check \
+					VIEW_SDC=$(CHECKS_VIEWS)/$$check.sdc VIEW_RESULTS=$(CHECKS_VIEWS)/$${session}_$${corner}_$$check \
+					VIEW_SLICE_NETLIST=$(CHECKS_SLICE_OUT)/layout/final.v VIEW_WRAPPER_SPEF=$(CHECKS_VIEWS)/wrapper_$$corner.spef \
+					VIEW_LIBERTY=$$view VIEW_THREADS=1 \
+					timeout 1h sta -no_init -no_splash -exit scripts/slice_view_timing.tcl \
+					> $(CHECKS_VIEWS)/$${session}_$${corner}_$$check.log 2>&1 & \
+			done; \
+			wait; \
+			grep -h '^slice_view_timing' $(CHECKS_VIEWS)/*_$${corner}_$$check.log; \
+		done; \
+	done
+	@python3 scripts/check_slice_views.py --results $(CHECKS_VIEWS) --details $(CHECKS_VIEWS)/ports.tsv
 
 # TRIAL VIEWS
 # Placed databases written as sign-off out folders, with estimated
