@@ -29,27 +29,36 @@ top_key = $(shell { echo '$(3)'; \
 
 # SLICE ABSTRACT
 # The slice's own flow writes its database. The abstract is written one
-# corner per session, from the slice SDC with the clock's driving cell taken
-# off, because write_timing_model would count that cell into every arc. The
-# timer's constraints are scalars taken at one input transition, so each
-# corner is written twice: setup with the data inputs at the largest
-# transition that the top may deliver to a slice pin, hold with the strong
-# driving cell, and the clock at the transition that the top's tree gives
-# the slice's clock pin. slice_view_merge.py joins them and makes that
-# largest transition the pins' limit.
+# corner per session, from the slice SDC with input transitions in place of
+# its driving cell: write_timing_model would count a driver on the clock
+# into every arc, and a driver on a data input puts its delay into the
+# slice's own port net, where the top's driver brings its own. The timer's
+# constraints are scalars taken at one input transition, so each corner is
+# written twice: setup with the data inputs at the largest transition that
+# the top may deliver to a slice pin, hold at the kit's smallest transition,
+# and the clock at the transition that the top's tree gives the slice's
+# clock pin. The timer also leaves out the derates, so each session times
+# the slice's ports again with them, from the ideal clock edge at the
+# slice's clock port. slice_view_merge.py joins the two views, puts in those
+# derated figures, divides the clock-to-output delays by the top's derates,
+# which the top applies to those arcs, and makes the largest transition the
+# pins' limit.
 TOP_SLICE_RESULTS ?= build/flow/tcu_slice/results
 TOP_SLICE_DB ?= $(lastword $(wildcard $(TOP_SLICE_RESULTS)/3_place.odb $(TOP_SLICE_RESULTS)/6_final.odb))
 TOP_SLICE_SPEF ?= $(wildcard $(basename $(TOP_SLICE_DB)).spef)
 TOP_SLICE_SDC ?= constraints/tcu_slice_func.sdc
 TOP_SLICE_PIN_SLEW := 40
+TOP_SLICE_HOLD_SLEW := 5
 TOP_SLICE_CLOCK_SLEW := 30
 TOP_ABSTRACT := $(TOP_BUILD)/slice_abstract
 TOP_ABSTRACT_SCRIPT := flow/scripts/top_slice_abstract.tcl
 TOP_ABSTRACT_MERGE := flow/scripts/slice_view_merge.py
 TOP_SLICE_VIEWS ?= $(TOP_ABSTRACT)
+TOP_DERATE_EARLY := $(shell sed -n 's/^set_timing_derate -early \([0-9.]*\)$$/\1/p' $(TOP_CONSTRAINTS)/tcu_func.sdc)
+TOP_DERATE_LATE := $(shell sed -n 's/^set_timing_derate -late \([0-9.]*\)$$/\1/p' $(TOP_CONSTRAINTS)/tcu_func.sdc)
 
 ifeq ($(TOP_SLICE_VIEWS),$(TOP_ABSTRACT))
-TOP_ABSTRACT_KEY := $(call top_key,$(TOP_SLICE_DB) $(TOP_SLICE_SPEF) $(TOP_SLICE_SDC) $(TOP_ABSTRACT_SCRIPT) $(TOP_ABSTRACT_MERGE),NONE,$(TOP_SLICE_PIN_SLEW) $(TOP_SLICE_CLOCK_SLEW))
+TOP_ABSTRACT_KEY := $(call top_key,$(TOP_SLICE_DB) $(TOP_SLICE_SPEF) $(TOP_SLICE_SDC) $(TOP_ABSTRACT_SCRIPT) $(TOP_ABSTRACT_MERGE),NONE,$(TOP_SLICE_PIN_SLEW) $(TOP_SLICE_HOLD_SLEW) $(TOP_SLICE_CLOCK_SLEW) $(TOP_DERATE_EARLY) $(TOP_DERATE_LATE))
 TOP_VIEWS_STAMP := $(TOP_KEYS)/abstract.$(TOP_ABSTRACT_KEY)
 else
 TOP_ABSTRACT_KEY := $(call top_key,$(wildcard $(TOP_SLICE_VIEWS)/tcu_slice*),NONE)
@@ -61,12 +70,15 @@ top-abstract: $(TOP_KEYS)/abstract.$(TOP_ABSTRACT_KEY)
 
 $(TOP_KEYS)/abstract.$(TOP_ABSTRACT_KEY):
 	test -f $(TOP_SLICE_DB)
+	test -n "$(TOP_DERATE_EARLY)" && test -n "$(TOP_DERATE_LATE)"
 	mkdir -p $(TOP_ABSTRACT) $(TOP_KEYS)
-	sed -E '/set_driving_cell/ s/\[all_inputs\]/[all_inputs -no_clocks]/' $(TOP_SLICE_SDC) > $(TOP_ABSTRACT)/tcu_slice_abstract_hold.sdc
-	! grep set_driving_cell $(TOP_ABSTRACT)/tcu_slice_abstract_hold.sdc | grep -v -- '-no_clocks'
+	sed -E '/set_driving_cell/ s/.*/set_input_transition $(TOP_SLICE_HOLD_SLEW) [all_inputs -no_clocks]/' $(TOP_SLICE_SDC) > $(TOP_ABSTRACT)/tcu_slice_abstract_hold.sdc
 	sed -E '/set_driving_cell/ s/.*/set_input_transition $(TOP_SLICE_PIN_SLEW) [all_inputs -no_clocks]/' $(TOP_SLICE_SDC) > $(TOP_ABSTRACT)/tcu_slice_abstract_setup.sdc
-	grep -q '^set_input_transition $(TOP_SLICE_PIN_SLEW) ' $(TOP_ABSTRACT)/tcu_slice_abstract_setup.sdc
 	for pass in setup hold; do \
+		! grep -q set_driving_cell $(TOP_ABSTRACT)/tcu_slice_abstract_$$pass.sdc || exit 1; \
+		grep -q '^set_input_transition [0-9]* \[all_inputs -no_clocks\]$$' $(TOP_ABSTRACT)/tcu_slice_abstract_$$pass.sdc || exit 1; \
+		sed -i -E 's/^set outside .*/set outside {-clock clk}/' $(TOP_ABSTRACT)/tcu_slice_abstract_$$pass.sdc; \
+		grep -q '^set outside {-clock clk}$$' $(TOP_ABSTRACT)/tcu_slice_abstract_$$pass.sdc || exit 1; \
 		echo 'set_input_transition $(TOP_SLICE_CLOCK_SLEW) [get_ports clk]' >> $(TOP_ABSTRACT)/tcu_slice_abstract_$$pass.sdc; \
 	done
 	for corner in slow typical fast; do \
@@ -75,8 +87,10 @@ $(TOP_KEYS)/abstract.$(TOP_ABSTRACT_KEY):
 			TOP_CORNER=$$corner TOP_PASS=$$pass openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_ABSTRACT_SCRIPT) \
 				> $(TOP_ABSTRACT)/abstract_$${corner}_$$pass.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/abstract_$${corner}_$$pass.log; exit 1; }; \
 		done; \
-		python3 $(TOP_ABSTRACT_MERGE) $(TOP_ABSTRACT)/tcu_slice_$${corner}_setup.lib $(TOP_ABSTRACT)/tcu_slice_$${corner}_hold.lib \
-			$(TOP_SLICE_PIN_SLEW) $(TOP_ABSTRACT)/tcu_slice_$$corner.lib || exit 1; \
+		python3 $(TOP_ABSTRACT_MERGE) --setup-lib $(TOP_ABSTRACT)/tcu_slice_$${corner}_setup.lib \
+			--hold-lib $(TOP_ABSTRACT)/tcu_slice_$${corner}_hold.lib --setup-figures $(TOP_ABSTRACT)/tcu_slice_$${corner}_setup.derated \
+			--hold-figures $(TOP_ABSTRACT)/tcu_slice_$${corner}_hold.derated --max-transition $(TOP_SLICE_PIN_SLEW) \
+			--top-early $(TOP_DERATE_EARLY) --top-late $(TOP_DERATE_LATE) --out $(TOP_ABSTRACT)/tcu_slice_$$corner.lib || exit 1; \
 	done
 	rm -f $(TOP_KEYS)/abstract.*
 	touch $@

@@ -35,6 +35,71 @@ if { [llength [get_cells -quiet -hierarchical -filter "ref_name =~ CLKBUF*"]] > 
 }
 set_clock_latency -source 0 [all_clocks]
 
+# DERATED FIGURES
+# write_timing_model leaves out set_timing_derate, so the figures that the
+# top takes from the view are timed here with the derates on and written
+# for slice_view_merge.py. The input delays of the SDC are taken from the
+# ideal clock edge at the slice's clock port, and the uncertainty is left
+# to the top, so that each constraint is the one that the top's check arc
+# needs (the top derates no check arc). Outputs give the arrival at the
+# port, the late arrival from the setup pass's session and the early one
+# from the hold pass's. This comes ahead of write_timing_model, which
+# leaves the outputs without the SDC's load. Without the uncertainty, the
+# timer's clock-to-output tables move by a constant, and
+# slice_view_merge.py sets their level from these figures anyway.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set picoseconds [expr { [sta::time_ui_sta 1.0] * 1e12 }]
+set period [expr { [get_property [get_clocks clk] period] * $picoseconds }]
+proc port_figure { port side rf } {
+  global picoseconds
+  if { [get_property $port direction] eq "input" } {
+    set ends [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set ends [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  }
+  if { $ends eq {} } {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set arrival {}
+  foreach point [get_property $end points] {
+    if { [get_full_name [get_property $point pin]] eq [get_full_name $port] } {
+      set arrival [expr { [get_property $point arrival] * $picoseconds }]
+    }
+  }
+  return [list $arrival [expr { [get_property $end slack] * $picoseconds }]]
+}
+
+set figures [open $abstract/tcu_slice_${corner}_$pass.derated w]
+puts $figures [join {pin kind rf value_ps load_ff} \t]
+set side [dict get {setup max hold min} $pass]
+foreach port [all_inputs -no_clocks] {
+  foreach rf {rise fall} {
+    set figure [port_figure $port $side $rf]
+    if { $figure eq {} } {
+      continue
+    }
+    lassign $figure arrival slack
+    if { $pass eq "setup" } {
+      set value [expr { $period - $arrival - $slack }]
+    } else {
+      set value [expr { $arrival - $slack }]
+    }
+    puts $figures [join [list [get_full_name $port] $pass $rf [format %.3f $value] {}] \t]
+  }
+}
+foreach port [all_outputs] {
+  set load [format %.3f [expr { ([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15 }]]
+  foreach rf {rise fall} {
+    set figure [port_figure $port $side $rf]
+    if { $figure ne {} } {
+      puts $figures [join [list [get_full_name $port] $side $rf [format %.3f [lindex $figure 0]] $load] \t]
+    }
+  }
+}
+close $figures
+
 # VIEWS
 write_timing_model -library_name tcu_slice_$corner $abstract/tcu_slice_${corner}_$pass.lib
 if { $pass eq "setup" } {
