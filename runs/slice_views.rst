@@ -143,3 +143,271 @@ The comparison on a routed top, on all eight slices, and on the top of the
 chains has not been run. The chains of the spine
 (specification, Spine chains) put a register stage at each slice's pins, so
 the transitions there fall well inside the 40 ps limit.
+
+Derated views
+=============
+
+The views now carry the derates. We measured them against flat timing on a
+wrapper that holds one slice with every port wired straight to a top port,
+so that no routed top is needed (``make check-slice-views``).
+
+Cause
+-----
+
+``write_timing_model`` times the slice without ``set_timing_derate``. With
+one of main's views in the wrapper, the top's own derates were found to
+act on the view's clock-to-output arcs but not on its check arcs. The arc
+to ``rd_data[5]`` at SS reads 500.9 ps without derates and 526.0 ps with
+the late derate of 1.05, while the setup constraint of ``ld_data[3]``
+reads -125.5 ps either way. Two faults follow:
+
+* the setup and hold constraints leave out the 5% on the slice's clock and
+  data paths, which the top never adds;
+* each output has a single clock-to-output arc, taken from the late path,
+  so the top times hold at an output on the late path with the early
+  derate (12.5 ps late at SS on ``ld_credit``, 21.5 ps on ``scan_out``).
+
+The late arcs of some outputs were also early (``rd_data`` by up to 9 ps
+for setup at SS). We did not trace this further, because the new arcs are
+set from the timed arrival.
+
+Fix
+---
+
+Each abstract session now times every slice port with the derates on,
+before ``write_timing_model``, and writes the figures next to its view
+(``tcu_slice_<corner>_<pass>.derated``). The SDC's port budgets are taken
+from the ideal clock edge at the slice's clock port and the uncertainty is
+taken off, so that a figure is the one that the top's arc needs.
+``slice_view_merge.py`` then:
+
+* writes every setup and hold constraint from the derated figure of its
+  pass;
+* gives every output a late and an early clock-to-output arc, each table
+  moved so that it reads, at the SDC's 5 fF load, the derated arrival
+  divided by the top's derate (1.05 late, 0.95 early, read from the top's
+  SDC and part of the abstract's key);
+* marks the two arcs ``when : "clk"`` and ``when : "!clk"``, because
+  OpenSTA keeps only one of two unconditioned arcs between the same pins
+  (without the conditions, hold at the outputs still took the late arc).
+
+Three further faults showed up on the way and are fixed:
+
+* ``write_timing_model`` leaves the session's outputs without the SDC's
+  load (an output path read 614.7 ps after it and 626.5 ps before), so the
+  figures are taken first;
+* OpenSTA puts a driving cell's delay on the port's net, so a hold figure
+  taken with the ``BUFx4`` driver left out its delay into the slice's own
+  port net (20.2 ps on ``rd_group[1]``, whose net holds 8.8 fF). The hold
+  pass now drives the data inputs at 5 ps, the kit's smallest transition,
+  which is the pessimistic side for hold;
+* the slice SPEF read under an instance path (``read_spef -path``) left
+  all 401 port nets of the wrapper partly unannotated. The clock port net
+  read 2.3 fF in place of 13.7 fF, and the first clock buffer 33.8 ps in
+  place of 55.7 ps. The check therefore renames the slice's SPEF into the
+  wrapper (``scripts/slice_wrapper_spef.py``). Whether the flat session
+  of ``check-flat-timing``, which reads the slice SPEF with ``-path`` at
+  each instance, joins the slice's port nets to the top's was not
+  examined.
+
+Check
+-----
+
+The wrapper is timed twice in ``sta``, one corner a session: flat, with
+the slice's netlist and renamed SPEF, and with the view of that corner.
+Both read the same SDC, made from the slice's own with the port budgets
+taken from the ideal clock edge at the wrapper's clock port, the derates
+on, 5 fF output loads, the clock propagated and driven at 30 ps. Setup is
+timed with the data inputs at 40 ps and hold at 5 ps, the transitions that
+each check's constraints are written for. For each bus (a port name
+without its index) the worst ten ports by flat slack are compared, and
+the check fails where view and flat slack differ by more than 5 ps, or
+where a port has a path in one session only. ``scan_en`` has no path in
+function mode.
+
+The database is the routed slice of the layout of commit 51b31c3, with
+sign-off's netlist and extracted parasitics in the flat sessions (one
+extraction for every corner) and the flow's database of that layout, with
+the same parasitics, for the views.
+
+Comparison
+----------
+
+Main's views (written by main's scripts from the same database) fail 61 of
+the 72 rows of the check, and the new views pass every row::
+
+   corner check  bus            dir    ports flat worst  median  largest  verdict
+   SS     hold   rd_group       input      2     -281.5   +32.1    +40.9  FAIL
+   SS     hold   scan_out       output     8      390.1   +19.6    +21.5  FAIL
+   check_slice_views: FAIL, 61 buses or sessions off by more than 5.0 ps or not compared
+
+   SS     hold   rd_group       input      2     -281.5    +0.0     +0.0  pass
+   SS     hold   scan_out       output     8      390.1    +0.7     +1.0  pass
+   check_slice_views: PASS, 308 ports within 5.0 ps
+
+.. list-table:: Largest gap over the compared ports, view minus flat slack, ps
+   :header-rows: 1
+
+   * - corner, check
+     - inputs (55 ports), main's views
+     - inputs, new views
+     - outputs (22 ports), main's views
+     - outputs, new views
+   * - SS, setup
+     - +26.9
+     - 0.0
+     - +9.0
+     - -1.1
+   * - SS, hold
+     - +40.9
+     - 0.0
+     - +21.5
+     - +1.0
+   * - FF, setup
+     - +17.8
+     - 0.0
+     - +9.9
+     - -0.9
+   * - FF, hold
+     - +20.0
+     - 0.0
+     - +10.6
+     - +0.8
+
+A positive gap is an optimistic view. By bus:
+
+.. list-table:: Largest gap on the worst ten ports of each bus, view minus flat slack, ps, main's views / new views
+   :header-rows: 1
+
+   * - bus
+     - direction
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - ``ld_addr``
+     - input
+     - +21.8 / 0.0
+     - +26.8 / 0.0
+     - +12.6 / 0.0
+     - +14.0 / 0.0
+   * - ``ld_credit``
+     - output
+     - +0.3 / 0.0
+     - +12.4 / 0.0
+     - +0.4 / 0.0
+     - +6.9 / 0.0
+   * - ``ld_data``
+     - input
+     - +21.8 / 0.0
+     - +26.2 / 0.0
+     - +12.6 / 0.0
+     - +13.8 / 0.0
+   * - ``ld_kind``
+     - input
+     - +21.8 / 0.0
+     - +26.9 / 0.0
+     - +12.5 / 0.0
+     - +14.0 / 0.0
+   * - ``ld_valid``
+     - input
+     - +13.8 / 0.0
+     - +23.8 / 0.0
+     - +8.5 / 0.0
+     - +12.6 / 0.0
+   * - ``par_credit``
+     - output
+     - +0.5 / 0.0
+     - +12.5 / 0.0
+     - +0.4 / 0.0
+     - +6.8 / 0.0
+   * - ``par_data``
+     - input
+     - +21.2 / 0.0
+     - +26.1 / 0.0
+     - +12.3 / 0.0
+     - +13.4 / 0.0
+   * - ``par_last``
+     - input
+     - +20.7 / 0.0
+     - +24.4 / 0.0
+     - +12.1 / 0.0
+     - +13.1 / 0.0
+   * - ``par_valid``
+     - input
+     - +11.1 / 0.0
+     - +23.4 / 0.0
+     - +7.0 / 0.0
+     - +12.5 / 0.0
+   * - ``rd_data``
+     - output
+     - +9.0 / 0.0
+     - +19.0 / 0.0
+     - +9.9 / 0.0
+     - +9.0 / 0.0
+   * - ``rd_data_valid``
+     - output
+     - +3.1 / 0.0
+     - +9.8 / 0.0
+     - +3.3 / 0.0
+     - +3.1 / 0.0
+   * - ``rd_done``
+     - output
+     - +0.4 / 0.0
+     - +12.4 / 0.0
+     - +0.3 / 0.0
+     - +6.7 / 0.0
+   * - ``rd_group``
+     - input
+     - +19.0 / 0.0
+     - +40.9 / 0.0
+     - +12.2 / 0.0
+     - +20.0 / 0.0
+   * - ``rd_row``
+     - input
+     - +21.6 / 0.0
+     - +25.1 / 0.0
+     - +12.7 / 0.0
+     - +13.7 / 0.0
+   * - ``rd_valid``
+     - input
+     - +21.7 / 0.0
+     - +26.3 / 0.0
+     - +12.8 / 0.0
+     - +13.8 / 0.0
+   * - ``rst_n``
+     - input
+     - +26.9 / 0.0
+     - +24.2 / 0.0
+     - +17.8 / 0.0
+     - +13.5 / 0.0
+   * - ``scan_in``
+     - input
+     - +21.8 / 0.0
+     - +26.3 / 0.0
+     - +14.2 / 0.0
+     - +15.1 / 0.0
+   * - ``scan_out``
+     - output
+     - -0.6 / -1.1
+     - +21.5 / +1.0
+     - -0.3 / -0.9
+     - +10.6 / +0.8
+
+The check times the wrapper at the conditions that the figures were taken
+at (5 fF loads, 40 ps and 5 ps data edges, 30 ps clock edge), so it shows
+that the derates reach the top in the right arcs, not how the view follows
+other loads and edges. Run once more with every data input at 20 ps, the
+same views read pessimistic by up to 7.6 ps for setup and 5.2 ps for hold
+at SS (29 rows over 5 ps), because the constraints stay scalars. A top
+that drives a slice pin between 5 and 40 ps therefore sees setup and hold
+at the pin on the safe side of flat timing.
+
+Not run
+-------
+
+``check-flat-timing`` was not run, because no routed top has sign-off
+outputs. Its top session reads the new views unchanged (the same file
+names, and the two conditioned arcs load in OpenSTA and OpenROAD without
+a warning), and its comparison at the slice pins is still open. The TT
+views and shift mode were not compared.

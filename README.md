@@ -35,11 +35,13 @@ Neither level is **signed off** on the current sources.
   SIGNOFF FAIL (setup -21.5 ps, hold -2.4 ps, 206 slew misses, 4 ring-clock
   pins, `runs/top_route.rst`).
 - Flat timing read the top 79 ps worse than the top with the slice's view.
-  One cause is fixed: the view's scalar constraints were taken at a strong
-  driver's transition. A second remains: `write_timing_model` ignores the
-  5% derates, so the view is 10 to 18 ps optimistic at the slice pins
-  (`runs/slice_views.rst`). No top figure with the slice's view is trusted
-  until that is fixed.
+  Both causes found are fixed: the view's scalar constraints were taken at
+  a strong driver's transition, and `write_timing_model` ignores the 5%
+  derates. On a wrapper around the routed slice of commit 51b31c3, view
+  and flat slack now agree within 1.1 ps on the worst ten ports of every
+  bus at SS and FF, where main's views were off by up to 41 ps
+  (`runs/slice_views.rst`). The views have not yet been held against a
+  flat routed top.
 - The routed-database ECO is a stage of the top flow (`make top-eco-route`).
   On the routed slice, a trial ECO of 158 cells routed its 371 nets to 0
   violations (`runs/top_eco_trial.rst`); the top has not been through it.
@@ -97,6 +99,7 @@ The project's own checks cover what the command does not measure:
 | clocks | `make check-clocks` | skew, insertion delay and the SRAM clock advance, at each level and flat |
 | IR split | `make check-ir-split` | slice drop within 1% and top drop within 2% of the supply |
 | flat timing | `make check-flat-timing` | the top with eight routed slices in one `sta` session, every mode and corner |
+| slice views | `make check-slice-views` | one slice in a wrapper, timed flat and with its view, slack at the worst ports of each bus |
 
 On the routed slice of commit 0e426fa's configuration, `check-floorplan-targets`
 passes the slice's utilization (54.4%, band 52 to 56%) and aspect, and on
