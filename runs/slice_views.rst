@@ -399,9 +399,10 @@ at (5 fF loads, 40 ps and 5 ps data edges, 30 ps clock edge), so it shows
 that the derates reach the top in the right arcs, not how the view follows
 other loads and edges. Run once more with every data input at 20 ps, the
 same views read pessimistic by up to 7.6 ps for setup and 5.2 ps for hold
-at SS (29 rows over 5 ps), because the constraints stay scalars. A top
-that drives a slice pin between 5 and 40 ps therefore sees setup and hold
-at the pin on the safe side of flat timing.
+at SS (29 rows over 5 ps), because the constraints stay scalars. As setup
+is written at the slowest edge and hold at the fastest, a top that drives
+a slice pin between 5 and 40 ps should see both on the safe side of flat
+timing, which was checked at 20 ps only.
 
 Not run
 -------
