@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-# Slack at every port of a wrapper around one slice, from the slice's view
-# against its netlist and SPEF, on the worst ports of each bus.
-
 import argparse
 import csv
 import os

@@ -1,4 +1,3 @@
-# Run: VIEW_SESSION=flat|view VIEW_CORNER=SS|FF VIEW_CHECK=setup|hold VIEW_SDC=... VIEW_RESULTS=... sta -exit THIS
 set session $::env(VIEW_SESSION)
 set corner $::env(VIEW_CORNER)
 set check $::env(VIEW_CHECK)

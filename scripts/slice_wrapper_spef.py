@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-# The slice's SPEF renamed for a wrapper whose ports are the slice's own,
-# wired straight to an instance of the slice.
-
 import argparse
 import re
 import sys
