@@ -197,8 +197,9 @@ Three further faults showed up on the way and are fixed:
   load (an output path read 614.7 ps after it and 626.5 ps before), so the
   figures are taken first;
 * OpenSTA puts a driving cell's delay on the port's net, so a hold figure
-  taken with the ``BUFx4`` driver left out its delay into the slice's own
-  port net (20.2 ps on ``rd_group[1]``, whose net holds 8.8 fF). The hold
+  taken with the ``BUFx4`` driver came out short by that driver's delay
+  into the slice's own port net (20.2 ps on ``rd_group[1]``, whose net
+  holds 8.8 fF). The hold
   pass now drives the data inputs at 5 ps, the kit's smallest transition,
   which is the pessimistic side for hold;
 * the slice SPEF read under an instance path (``read_spef -path``) left
