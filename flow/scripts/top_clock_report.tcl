@@ -75,6 +75,19 @@ foreach clock {clk ring_clk} {
   set means($clock) $mean
 }
 
+# The lockup latches are timed at their falling edge, which a chain of
+# the tree's buffers delays more than the rising one.
+set latch_pins [lmap pin [all_registers -level_sensitive -clock_pins] { get_full_name $pin }]
+set values {}
+dict for {pin corners} [dict get $latencies clk] {
+  if { [get_full_name $pin] ni $latch_pins } {
+    lappend values [sta::time_sta_ui [dict get $corners slow]]
+  }
+}
+lassign [figures $values] count mean low high
+puts $out [format "%-26s %6d %8.1f %8.1f %8.1f %8.1f" "clk, flip-flops only" $count $mean $low $high \
+  [expr { $high - $low }]]
+
 # Top registers by the nearest slice clock pin, as the trunk's taps take them
 set pin_xs [lsort -real [lmap cell [get_cells -filter "ref_name == tcu_slice" *] {
   lindex [[[sta::sta_to_db_inst $cell] findITerm clk] getAvgXY] 1 }]]

@@ -107,7 +107,23 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/tcu/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/tcu_flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export TOP_CLOCK_DELAY_INVERTER = INVx8_ASAP7_75t_L
+# The hook before the tree builds the trunks of clk and ring_clk and adds
+# their taps to these arguments as -clk_nets. Leaf clusters are bounded
+# to 20 sinks and 30 um: the stock builder sized them by the buffer's load
+# limit, and one leaf of the ring clock spanned 92 um. The builder's repair
+# of long clock wires is left out, because it put a buffer into the ring
+# clock's trunk.
+export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30
+export TOP_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+# Heights of the trunks' horizontal runs and the longest branch between
+# two trunk buffers, in um
+export TOP_SLICE_TRUNK_Y = 36
+export TOP_TRUNK_Y = 30
+export TOP_RING_TRUNK_Y = 5
+export TOP_TRUNK_SPAN = 130
+export TOP_RING_TAP_WIDTH = 60
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export TOP_SETUP_REPAIR_ITERATIONS = 300

@@ -7,68 +7,176 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SLICE CLOCK BALANCE
-# The tree builder balances the top's registers against the latest slice
-# only, and the slices near the centre come out up to 200 ps early. Each
-# slice's clock pin gets a chain of buffers that brings its own registers
-# to the top's mean: the pin's arrival plus the slice's mean insertion from
-# its view.
+# TAP BALANCE
+# The slices' registers arrive at their clock pin plus the slice's mean
+# insertion from its view, and the top's registers at their tap's leaf
+# tree. Every slice and every tap of clk is brought to the latest of them,
+# and every tap of ring_clk to its latest tap. The delay that every tap of
+# clk needs goes ahead of the register trunk's head buffer, the rest ahead
+# of each tap buffer or slice buffer, in two rounds.
+#
+# The delay is made of inverter pairs. A chain of the trunk's buffers is
+# slower on a falling edge, by 4 ps a buffer, which put the falling-edge
+# lockup latches behind a chain of 13 buffers 90 ps after the flops of
+# their tap.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set views [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]]
 set file [open $views/tcu_slice_slow.insertion]
 set slice_mean [string trim [read $file]]
 close $file
-set chain_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_BUFFER)]
-set buffer_delay 22.0
+set delay_master [[ord::get_db] findMaster $::env(TOP_CLOCK_DELAY_INVERTER)]
 
-proc slice_pin_arrival { inst } {
-  set pin [get_pins [$inst getName]/clk]
+proc slow_arrival { pin } {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+  if { ![dict size $arrivals] } {
+    utl::error FLW 956 "No clock arrival at [get_full_name $pin]."
+  }
+  return [sta::time_sta_ui [dict get $arrivals [lindex [dict keys $arrivals] 0] slow]]
 }
 
-proc add_chain { inst count master round } {
+proc pin_of { iterm } {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Register clock pins below a tap, through the leaf tree's buffers
+proc tree_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if { [string match clkload* [$inst getName]] } {
+      continue
+    } elseif { $output ne "NULL" && [$output getNet] ne "NULL" } {
+      set sinks [concat $sinks [tree_sinks [$output getNet]]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Mean arrival of the registers below a tap buffer, or of a slice's
+# registers below its slice buffer. The arrivals are read from the timer's
+# paths, which the worst slack brings up to date.
+proc registers_at { inst slice_mean } {
+  sta::worst_slack_cmd max
+  set sinks [tree_sinks [[$inst findITerm Y] getNet]]
+  set sum 0.0
+  foreach iterm $sinks {
+    set sum [expr { $sum + [slow_arrival [pin_of $iterm]] }]
+  }
+  set mean [expr { $sum / [llength $sinks] }]
+  if { [[[[lindex $sinks 0] getInst] getMaster] isBlock] } {
+    set mean [expr { $mean + $slice_mean }]
+  }
+  return $mean
+}
+
+# Inverter pairs ahead of the input pin of a trunk buffer, stacked towards
+# the middle of the spine
+proc add_delay { iterm pairs master name } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set iterm [$inst findITerm clk]
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
-  set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
+  set step [expr { $y < 20 * $dbu ? $dbu : -$dbu }]
   $iterm disconnect
-  for { set i 0 } { $i < $count } { incr i } {
-    set index ${round}_$i
-    set buffer [odb::dbInst_create $block $master "${name}_clock_delay_$index"]
-    $buffer setLocation [expr { round($x) }] [expr { round($y) - (3 + $i) * $dbu }]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_clock_delay_net_$index"]
+  for { set i 0 } { $i < 2 * $pairs } { incr i } {
+    set inverter [odb::dbInst_create $block $master "${name}_$i"]
+    $inverter setLocation [expr { round($x) }] [expr { round($y) + (2 + $i / 2) * $step }]
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_${i}_net"]
     $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    [$inverter findITerm Y] connect $net
   }
   $iterm connect $net
 }
 
-set slices [lsort [lmap inst [$block getInsts] { expr { [[$inst getMaster] getName] eq "tcu_slice" ? $inst : [continue] } }]]
-for { set round 0 } { $round < 2 } { incr round } {
-  set register_mean [mean_clock_arrival clk slow]
-  foreach inst $slices {
-    set deficit [expr { $register_mean - $slice_mean - [slice_pin_arrival $inst] }]
-    set count [expr { int(round($deficit / $buffer_delay)) }]
-    if { $count > 0 } {
-      add_chain $inst $count $chain_master $round
-    }
-  }
+proc settle { } {
   global_connect
   detailed_placement
   estimate_parasitics -placement
 }
-set register_mean [mean_clock_arrival clk slow]
-foreach inst $slices {
-  set arrival [slice_pin_arrival $inst]
-  puts [format "%s/clk %.1f ps; its registers at %.1f ps, top register mean %.1f ps" \
-    [$inst getName] $arrival [expr { $arrival + $slice_mean }] $register_mean]
+
+proc trunk_insts { pattern } {
+  return [lmap inst [[ord::get_db_block] getInsts] { expr { [regexp $pattern [$inst getName]] ? $inst : [continue] } }]
 }
+set slice_buffers [trunk_insts {^clock_trunk_slice_[0-9]+$}]
+set clock_taps [trunk_insts {^clock_tap_[0-9]+$}]
+set ring_taps [trunk_insts {^ring_tap_[0-9]+$}]
+set head [$block findInst clock_regs_head]
+proc measure { insts slice_mean } {
+  return [concat {*}[lmap inst $insts { list $inst [registers_at $inst $slice_mean] }]]
+}
+
+# Common delay, with the pair's delay measured on it
+set arrivals [measure [concat $slice_buffers $clock_taps $ring_taps] $slice_mean]
+set clock_target [tcl::mathfunc::max {*}[lmap inst [concat $slice_buffers $clock_taps] { dict get $arrivals $inst }]]
+set ring_target [tcl::mathfunc::max {*}[lmap inst $ring_taps { dict get $arrivals $inst }]]
+set common [tcl::mathfunc::min {*}[lmap inst $clock_taps { expr { $clock_target - [dict get $arrivals $inst] } }]]
+set pair_delay 20.0
+set pairs [expr { int($common / $pair_delay) }]
+if { $pairs > 0 } {
+  set before [slow_arrival [get_pins clock_regs_head/A]]
+  add_delay [$head findITerm A] $pairs $delay_master clock_regs_head_delay
+  settle
+  sta::worst_slack_cmd max
+  set pair_delay [expr { ([slow_arrival [get_pins clock_regs_head/A]] - $before) / $pairs }]
+}
+utl::info FLW 957 [format "%d inverter pairs ahead of the register trunk, %.1f ps a pair." $pairs $pair_delay]
+
+# Delay in the branches
+# Each branch of the register trunk gets what all taps below it still
+# need, so that taps share as much of their delay as they can. Tap k lies
+# below the branches named by the bits of k, w for 0 and e for 1, from the
+# highest bit.
+set arrivals [measure $clock_taps $slice_mean]
+set remaining {}
+set paths {}
+foreach tap $clock_taps {
+  regexp {^clock_tap_([0-9]+)$} [$tap getName] -> k
+  dict set paths $tap [string map {0 w 1 e} [format %03b $k]]
+  dict set remaining $tap [expr { ($clock_target - [dict get $arrivals $tap]) / $pair_delay }]
+}
+foreach length {1 2 3} {
+  foreach prefix [lsort -unique [lmap path [dict values $paths] { string range $path 0 [expr { $length - 1 }] }]] {
+    set below [dict keys [dict filter $paths value ${prefix}*]]
+    set pairs [expr { int(floor([tcl::mathfunc::min {*}[lmap tap $below { dict get $remaining $tap }]])) }]
+    if { $pairs > 0 } {
+      add_delay [[$block findInst clock_regs_${prefix}_0] findITerm A] $pairs $delay_master clock_regs_${prefix}_delay
+      foreach tap $below {
+        dict set remaining $tap [expr { [dict get $remaining $tap] - $pairs }]
+      }
+    }
+  }
+}
+settle
+
+# Each tap and slice, in two rounds
+# The target stays that of the first measurement, so that a tap a pair
+# too late does not draw every slice after it.
+for { set round 0 } { $round < 2 } { incr round } {
+  set arrivals [measure [concat $slice_buffers $clock_taps $ring_taps] $slice_mean]
+  foreach inst [concat $slice_buffers $clock_taps $ring_taps] {
+    set target [expr { [lsearch -exact $ring_taps $inst] >= 0 ? $ring_target : $clock_target }]
+    set count [expr { int(round(($target - [dict get $arrivals $inst]) / $pair_delay)) }]
+    if { $count > 0 } {
+      add_delay [$inst findITerm A] $count $delay_master "[$inst getName]_delay_$round"
+    }
+  }
+  settle
+}
+set arrivals [measure [concat $slice_buffers $clock_taps $ring_taps] $slice_mean]
+foreach inst [concat $slice_buffers $clock_taps $ring_taps] {
+  utl::info FLW 953 [format "Registers below %s at %.1f ps." [$inst getName] [dict get $arrivals $inst]]
+}
+utl::info FLW 955 [format "Mean of the top's clk registers %.1f ps, target %.1f ps." \
+  [mean_clock_arrival clk slow] $clock_target]
 
 # SINKS FAR FROM THEIR LEAF
 # The tree builder's clusters left a few sinks, the scan lockup latches
@@ -188,7 +296,7 @@ foreach cell $port_registers {
       set driver [$other getInst]
     }
   }
-  if { $driver eq "" || [lsearch -exact $leaves $driver] < 0 || [leaf_domain $driver] ne "clk_regs" } {
+  if { $driver eq "" || [lsearch -exact $leaves $driver] < 0 || ![string match clock_tap_* [leaf_domain $driver]] } {
     continue
   }
   set clock_pin [get_pins [$inst getName]/CLK]
@@ -201,7 +309,7 @@ foreach cell $port_registers {
   set best $driver
   set best_error [expr { abs($arrival - $register_mean) }]
   foreach other $leaves {
-    if { [leaf_domain $other] ne "clk_regs" || [distance [centre_of $other] $position] > $near_limit } {
+    if { ![string match clock_tap_* [leaf_domain $other]] || [distance [centre_of $other] $position] > $near_limit } {
       continue
     }
     set error [expr { abs([rise_arrival [get_pins [$other getName]/Y]] + $wire - $register_mean) }]
