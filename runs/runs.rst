@@ -174,3 +174,12 @@ of judged markers.
      - 0
      - 0 (sign-off drc passes)
      - 110.43 x 269.73 um die, 54.4%, 43,705 cells
+   * - top, clock trunks on the placement of the chains top (:doc:`top_clock`)
+     - cb639d9 (placement), ab2e42d (tree)
+     - global route with repair
+     - -79.1 on 1 scan input (flow SDC)
+     - -79.1 (flow)
+     - +10.0 (flow)
+     - 0
+     - not run
+     - 989.1 x 311.9 um, 54,067 cells
