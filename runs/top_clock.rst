@@ -195,7 +195,13 @@ Open
   15 to 50 ps later than the east ones, where the placement estimate had
   them within 3 ps. The slices' registers are then up to 44.3 ps after the
   top's mean, against the 47 ps allowed. The balance is done on placement
-  estimates, and the router's layers are not fixed for the trunk.
+  estimates, and the router's layers are not fixed for the trunk. In a
+  trial, the hook after the tree made a global route of the whole design
+  and measured the taps and slices again on it, but that route put the
+  east half later instead (slices' registers at 643 to 651 ps in the west,
+  656 to 671 ps in the east), so balancing on a trial route is no fix. The
+  trunk's layers have to be fixed, for instance by routing its nets before
+  the rest; that was not tried.
 * The lockup latches are still up to 42 ps after the latest flip-flop at
   global route, from the BUFx12 of the trunks and leaf trees. With them the
   top's registers span 114.6 ps against 94.3 ps allowed; the flip-flops
