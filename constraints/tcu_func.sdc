@@ -141,3 +141,12 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[11]}]
 # structure on the slice netlist). Hold from a falling-edge launch keeps
 # half a period and stays checked.
 set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name == tcu_slice" *] -filter "name =~ scan_in*"]
+
+# The top's own chains 8 to 10 start at scan ports on the west edge, and
+# chain 10's first flop stands in the east third of the spine, about
+# 600 um away, which no repeater chain crosses within the 377 ps input
+# budget. Each of these ports reaches only the scan pin of its chain's first
+# flop, whose scan enable comes from scan_en, held 0 here (make
+# check-top-scan-inputs on the top netlist), so the setup check is false in
+# this mode. Shift mode times these paths, and hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[8] scan_in[9] scan_in[10]}]
