@@ -20,8 +20,12 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(TOP_GRT_ADJUSTMENT)
 utl::info FLW 944 "Layers derated by $::env(TOP_GRT_ADJUSTMENT) for global routing."
 
-# The repair on the global routes keeps 20% below the slew and capacitance
-# limits, which the detailed routes then use up in part.
-set ::env(SLEW_MARGIN) 20
-set ::env(CAP_MARGIN) 20
-utl::info FLW 951 "Repair on global routes with 20% slew and capacitance margins."
+# The repair on the global routes keeps 35% below the slew and capacitance
+# limits. The estimate on global routes reads wire capacitance about a
+# third below sign-off's extraction: on the routed chains top a 106 um scan
+# hop from an SDFHx1 output (u_cdc/_0156_) read 19.6 fF there and 29.8 fF
+# extracted, and with a 20% margin 165 pins passed the 320 ps slew limit
+# at SS, up to 412 ps, where the estimate had left 9.
+set ::env(SLEW_MARGIN) 35
+set ::env(CAP_MARGIN) 35
+utl::info FLW 951 "Repair on global routes with 35% slew and capacitance margins."
