@@ -14,7 +14,12 @@ CHECKS_SLICE_VIEWS ?= build/flow_top/slice_abstract
 CHECKS_IDEAL_CLOCKS ?= 0
 CHECKS_STA := $(CHECKS_BUILD)/sta
 CHECKS_ECO_REPORTS ?= build/flow_top/reports/base_eco
-OWN_CHECKS := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing check-eco
+CHECKS_ECO_TOP_BASE ?= build/flow_top/results/asap7/tcu/base/5_route.odb
+CHECKS_ECO_TOP_DB ?= build/flow_top/results/asap7/tcu/eco_rev/6_final.odb
+CHECKS_ECO_SLICE_BASE ?= $(CHECKS_SLICE_DB)
+CHECKS_ECO_SLICE_DB ?= $(CHECKS_SLICE_DB)
+OWN_CHECKS := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing check-eco \
+	check-eco-cells check-eco-pins
 
 # Runs an openroad check script with the given environment, keeps its log
 # and prints it from the table's header on.
@@ -53,6 +58,17 @@ check-ir-split:
 # other nets' wires kept
 check-eco:
 	@python3 scripts/check_eco.py --reports $(CHECKS_ECO_REPORTS)
+
+# The ECO revision against the routed base that it starts from: cells added
+# and moved at each level, and the output group's edge, third, order and
+# pitch. The revision leaves the slice as it is, so both of its databases
+# are the slice's own unless an ECO of the slice names another.
+check-eco-cells:
+	@$(call checks_openroad,check_eco_cells,ECO_CELLS_TOP_BASE=$(CHECKS_ECO_TOP_BASE) ECO_CELLS_TOP_ECO=$(CHECKS_ECO_TOP_DB) \
+		ECO_CELLS_SLICE_BASE=$(CHECKS_ECO_SLICE_BASE) ECO_CELLS_SLICE_ECO=$(CHECKS_ECO_SLICE_DB))
+
+check-eco-pins:
+	@$(call checks_openroad,check_eco_pins,ECO_PINS_DB=$(CHECKS_ECO_TOP_DB))
 
 # STA SESSIONS
 # One session for each level alone and one flat. A session is skipped when
