@@ -1,0 +1,132 @@
+include = ["signoff/tcu.limits.toml", "signoff/tcu_power.toml"]
+design = "designs/tcu.json"
+
+# The ECO revision has the base's RTL, so its netlist is proved against the
+# base's synthesis.
+[files]
+synth = "build/flow_top/results/asap7/tcu/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/tcu/eco_rev/6_final.odb"
+gds = "build/flow_top/results/asap7/tcu/eco_rev/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcu_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcu_shift.sdc"]
+
+# PORT BUDGETS OF THE ECO REVISION
+[[timing.port]]
+name = "par_*"
+modes = ["func"]
+input_ns = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+
+[[timing.port]]
+name = "ld_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# Scan ports in function mode keep the base revision's budget, since the
+# revision changes only the three buses and the scan pins do not move
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
+# Shift mode: the tester's budget, 30% of the 10 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# FROZEN BASE
+# The start is the routed base after its own ECO, which the revision reads.
+[frozen]
+start = "build/flow_top/results/asap7/tcu/base/5_route.odb"
+keep = ["ports", "clock_tree", "logic", "outline"]
+reason = "the revision moves the output group to the west third (pins, and pin_order along the south edge, are left out; scripts/check_eco_pins.tcl holds the group's edge, third, order and pitch), removes the base route's repeaters and buffers and repairs the port paths (netlist and placement are left out; scripts/check_eco_cells.tcl holds cells added and moved to 800 at the top and 300 in the slice), and routes those nets again on the layers that the base uses (base_layers is left out)"
+
+# The hardened slice; its views are the abstract of its latest database
+[[macro]]
+name = "tcu_slice"
+lef = "build/flow_top/slice_abstract/tcu_slice.lef"
+gds = "build/flow/tcu_slice/results/6_final.gds"
+lib = { slow = "build/flow_top/slice_abstract/tcu_slice_slow.lib", typical = "build/flow_top/slice_abstract/tcu_slice_typical.lib", fast = "build/flow_top/slice_abstract/tcu_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+lib = "build/views/fakeram_256x128.lib"
+
+[[macro]]
+name = "fakeram7_256x32"
+lib = "build/views/fakeram7_256x32.lib"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL ties the top chains' outputs low"
+
+# The workload and the supply feed points are in the generated
+# signoff/tcu_power.toml (make power-sources).
+
+# The scan lockup latches at the slice boundaries (the plan's scan
+# architecture): one on each chain into slices 1 to 7
+[[allow]]
+what = "latch"
+names = ["gen_slice*u_lockup.u_cell"]
+reason = "scan lockup latches between slices, open while the clock is low, used only while shifting"
+
+# CLOCK DOMAIN CROSSINGS
+# clk and ring_clk are asynchronous; the reset pins are asynchronous.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "core reset pin into its two-flop synchronizer, which asserts and releases the core reset on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1"]
+modes = ["func"]
+reason = "ring reset pin into its two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_n_out", "u_ring_reset.rst_n_out"]
+modes = ["func"]
+reason = "each domain's synchronized reset state enters a two-flop synchronizer in the other domain (u_cdc.u_core_state, u_cdc.u_ring_state)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge"]
+reason = "request and acknowledge toggles of the configuration handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_data", "u_cdc.held_index"]
+to = ["u_cdc.received_scale", "u_cdc.received_shift"]
+reason = "held configuration, stable from the request toggle until its acknowledge; sampled only when the synchronized request differs from the acknowledge"
