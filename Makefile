@@ -31,13 +31,15 @@ check-gate: slice-gpl
 ci: check-bench check-reset-sim slice-gpl check-gate check-slice-scan-inputs check-early check-floorplan
 
 # FULL SIGN-OFF
-# Both levels from the sources to GDS, the sign-off command at each level,
-# then the own scripts. A failing step does not stop the others, and the
-# target fails at the end if any step did.
+# Both levels from the sources to GDS, the ECO revision on the routed base,
+# the sign-off command at each level and on the revision, then the own
+# scripts. A failing step does not stop the others, and the target fails
+# at the end if any step did.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS ?= slice-final signoff-slice check-slice-scan-inputs top-final signoff-top check-scan-shift check-reset-sim own-checks
+SIGNOFF_STEPS ?= slice-final signoff-slice check-slice-scan-inputs top-final signoff-top top-eco-revision-final signoff-eco \
+	check-scan-shift check-reset-sim own-checks
 
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top signoff-eco
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -56,12 +58,16 @@ signoff-slice: sram-views slice-final
 signoff-top: sram-views top-final
 	signoff run signoff/tcu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tcu
 
+signoff-eco: sram-views top-eco-revision-final
+	signoff run signoff/tcu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tcu_eco
+
 help:
 	@echo "make ci          checks that CI runs (bench, slice flow to global placement, early sign-off, floorplan)"
 	@echo "make sim         own bench runs"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make slice-place slice flow through placement"
-	@echo "make signoff     both levels to GDS, sign-off and own scripts (hours)"
+	@echo "make signoff     both levels and the ECO revision to GDS, sign-off and own scripts (hours)"
+	@echo "make signoff-eco the ECO revision on the routed base, and its sign-off"
 
 check-early: sram-views slice-early top-early
 

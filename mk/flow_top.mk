@@ -194,6 +194,86 @@ top-detail-route: $(TOP_KEYS)/route-base.$(TOP_DRT_KEY)
 top-eco-route: $(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY)
 top-final: $(TOP_KEYS)/final-base.$(TOP_FINAL_KEY)
 
+# ECO REVISION
+# The feature scratchpad's revision, on the routed base after its own ECO:
+# the output group moves to the west third, the base route's repeaters go,
+# the new route is buffered and the port paths are repaired under the
+# revised budgets with the clock network held (flow/tcu/eco_revision.tcl).
+# A first session takes the M6 reserve off a copy of the base, the same two
+# sessions as the base's ECO then run the edits, and the flow's final steps
+# write its GDS, netlist and SPEF into a results folder of its own. The
+# edits write the ECO SDC as read, for the final report.
+# The incremental global route of the revision ends with 100 to 250
+# overflowing edges on M2 and M4 in the trials on the globally routed base,
+# though M6 stays under a fifth used, and the base's ECO session stops on
+# congestion. A run-time copy of that session lets it pass, so that the
+# detailed router clears it, and the session still fails on any routing
+# violation.
+TOP_ECO_REVISION := eco_rev
+TOP_ECO_REVISION_RESULTS := $(TOP_RESULTS)/$(TOP_ECO_REVISION)
+TOP_ECO_REVISION_REPORTS := $(TOP_BUILD)/reports/$(TOP_ECO_REVISION)
+TOP_ECO_REVISION_FILES := flow/tcu/eco_release.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl \
+	flow/tcu/eco_revision.tcl flow/scripts/edge_pins.tcl $(TOP_ECO_SDC) $(TOP_BASE_SDC)
+TOP_ECO_REVISION_KEY := $(call top_key,$(TOP_ECO_REVISION_FILES),ROUTING,eco revision $(TOP_ECO_ROUTE_KEY))
+TOP_ECO_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_ECO_REVISION_KEY))
+TOP_ECO_REVISION_ENV = FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) ECO_REPORTS=$(TOP_ECO_REVISION_REPORTS) \
+	ECO_BASE=$(TOP_RESULTS)/base/5_route.odb ECO_IN=$(TOP_ECO_REVISION_RESULTS)/5_route_base.odb \
+	ECO_OUT=$(TOP_ECO_REVISION_RESULTS)/5_route.odb \
+	ECO_SPEF=$(TOP_ECO_REVISION_REPORTS)/routed.spef ECO_SDC=$(TOP_ECO_SDC) ECO_DONT_USE='$(TOP_DONT_USE)' \
+	ECO_SLOW_VIEWS=$(TOP_SLICE_VIEWS)/tcu_slice_slow.lib ECO_FAST_VIEWS=$(TOP_SLICE_VIEWS)/tcu_slice_fast.lib \
+	ECO_EDITS=flow/tcu/eco_revision.tcl ECO_SIGNAL_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
+	ECO_CLOCK_LAYERS=M4-$(TOP_MAX_LAYER) ECO_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT)
+
+$(TOP_KEYS)/eco-revision.$(TOP_ECO_REVISION_KEY): | $(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY)
+	rm -f $(TOP_KEYS)/eco-revision.* $(TOP_KEYS)/final-eco-revision.*
+	test -f $(TOP_RESULTS)/base/5_route.odb
+	rm -rf $(TOP_ECO_REVISION_REPORTS) $(TOP_ECO_REVISION_RESULTS) $(TOP_BUILD)/logs/asap7/tcu/$(TOP_ECO_REVISION)
+	mkdir -p $(TOP_ECO_REVISION_REPORTS) $(TOP_ECO_REVISION_RESULTS)
+	$(TOP_ECO_REVISION_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/tcu/eco_release.tcl \
+		> $(TOP_ECO_REVISION_REPORTS)/release.log 2>&1 || { tail -20 $(TOP_ECO_REVISION_REPORTS)/release.log; exit 1; }
+	$(TOP_ECO_REVISION_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_extract.tcl \
+		> $(TOP_ECO_REVISION_REPORTS)/extract.log 2>&1 || { tail -20 $(TOP_ECO_REVISION_REPORTS)/extract.log; exit 1; }
+	sed 's/^global_route -end_incremental /global_route -end_incremental -allow_congestion /' flow/scripts/eco_route.tcl \
+		> $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl
+	grep -q -- '^global_route -end_incremental -allow_congestion ' $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl
+	$(TOP_ECO_REVISION_ENV) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl \
+		> $(TOP_ECO_REVISION_REPORTS)/eco.log 2>&1 || { tail -20 $(TOP_ECO_REVISION_REPORTS)/eco.log; exit 1; }
+	grep -E 'FLW-09(6[0-4]|7[0-9])|GRT-0(096|115)' $(TOP_ECO_REVISION_REPORTS)/eco.log
+	python3 scripts/check_eco.py --reports $(TOP_ECO_REVISION_REPORTS)
+	cp $(TOP_ECO_REVISION_REPORTS)/eco_revision.sdc $(TOP_ECO_REVISION_RESULTS)/5_route.sdc
+	touch $@
+
+$(TOP_KEYS)/final-eco-revision.$(TOP_ECO_FINAL_KEY): | $(TOP_KEYS)/eco-revision.$(TOP_ECO_REVISION_KEY)
+	rm -f $(TOP_KEYS)/final-eco-revision.*
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_REVISION) TOP_REVISION=eco SDC_FILE=$(TOP_FLOW_SDC) \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# A trial of the same edits on the base after global routing, with global
+# routes for parasitics, written to a folder of its own
+TOP_ECO_TRIAL_REPORTS := $(TOP_BUILD)/reports/$(TOP_ECO_REVISION)_grt
+TOP_ECO_TRIAL_RESULTS := $(TOP_RESULTS)/$(TOP_ECO_REVISION)_grt
+TOP_ECO_TRIAL_KEY := $(call top_key,flow/tcu/eco_release.tcl flow/scripts/eco_grt_trial.tcl flow/tcu/eco_revision.tcl \
+	flow/scripts/edge_pins.tcl $(TOP_ECO_SDC) $(TOP_BASE_SDC),ROUTING,eco trial $(TOP_GRT_KEY))
+TOP_ECO_TRIAL_ENV = $(TOP_ECO_REVISION_ENV) ECO_REPORTS=$(TOP_ECO_TRIAL_REPORTS) ECO_BASE=$(TOP_RESULTS)/base/5_1_grt.odb \
+	ECO_IN=$(TOP_ECO_TRIAL_RESULTS)/5_1_grt_base.odb ECO_OUT=$(TOP_ECO_TRIAL_RESULTS)/5_1_grt.odb
+
+$(TOP_KEYS)/eco-revision-grt.$(TOP_ECO_TRIAL_KEY): | $(TOP_KEYS)/grt-base.$(TOP_GRT_KEY)
+	rm -f $(TOP_KEYS)/eco-revision-grt.*
+	rm -rf $(TOP_ECO_TRIAL_REPORTS) $(TOP_ECO_TRIAL_RESULTS)
+	mkdir -p $(TOP_ECO_TRIAL_REPORTS) $(TOP_ECO_TRIAL_RESULTS)
+	$(TOP_ECO_TRIAL_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/tcu/eco_release.tcl \
+		> $(TOP_ECO_TRIAL_REPORTS)/release.log 2>&1 || { tail -20 $(TOP_ECO_TRIAL_REPORTS)/release.log; exit 1; }
+	$(TOP_ECO_TRIAL_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_grt_trial.tcl \
+		> $(TOP_ECO_TRIAL_REPORTS)/trial.log 2>&1 || { tail -20 $(TOP_ECO_TRIAL_REPORTS)/trial.log; exit 1; }
+	grep -E 'FLW-09(6[0-4]|7[0-9]|80)|GRT-0(096|115)' $(TOP_ECO_TRIAL_REPORTS)/trial.log
+	touch $@
+
+.PHONY: top-eco-revision top-eco-revision-final top-eco-revision-grt
+top-eco-revision: $(TOP_KEYS)/eco-revision.$(TOP_ECO_REVISION_KEY)
+top-eco-revision-final: $(TOP_KEYS)/final-eco-revision.$(TOP_ECO_FINAL_KEY)
+top-eco-revision-grt: $(TOP_KEYS)/eco-revision-grt.$(TOP_ECO_TRIAL_KEY)
+
 # ECO TRIAL
 # The ECO revision's pins and budgets on the placed base, as the ECO will
 # take the routed base: registers and clock stay, and only the output
