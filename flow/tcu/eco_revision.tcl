@@ -75,7 +75,7 @@ foreach obstruction [$block getObstructions] {
 # A repeater is a plain or hold buffer that repair placed. The port buffers
 # stay and move with their pins. For out_ready the repeaters of its whole
 # cone, three gates deep, go too: repair had chained its high-fanout nets
-# (up to five buffers in series ahead of the output stage's slot
+# (up to six buffers in series ahead of the output stage's slot
 # registers), and those trees are built again below.
 proc is_repeater { inst } {
   return [expr { [regexp {^(BUF|HB)} [[$inst getMaster] getName]]

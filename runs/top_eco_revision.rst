@@ -1,0 +1,212 @@
+ECO revision of the top
+=======================
+
+The ECO revision moves the output group (``out_valid``, ``out_ready``,
+``out_data[143:0]``) to the inner end of the west third of the south edge and
+tightens the parent and output budgets to 472 ps and the load budget to
+425 ps (``constraints/tcu_eco_func.sdc``). It is a stage of its own on the
+routed base, ``make top-eco-revision``, which runs three sessions:
+
+- ``flow/tcu/eco_release.tcl`` takes the base's M6 reserve off a copy of the
+  routed database. It runs ahead of the ECO because the incremental global
+  route reads the routing capacity once, when it starts.
+- ``flow/scripts/eco_extract.tcl`` writes the SPEF of that copy.
+- the routed-database ECO session (``flow/scripts/eco_route.tcl``) sources
+  ``flow/tcu/eco_revision.tcl`` as its edits.
+
+``make top-eco-revision-final`` then runs the flow's final steps in
+``results/asap7/tcu/eco_rev``, and ``make signoff-eco`` runs the sign-off
+command on ``signoff/tcu_eco.toml``. ``make signoff`` builds and signs the
+revision after the base.
+
+The edits, in order:
+
+- every clock net and every cell that drives one is held, and the clock
+  network, sinks included, is compared at the end (FLW-0979);
+- the repeaters of the base output route go, and for ``out_ready`` those of
+  its cone three gates deep, where repair had chained the high-fanout nets
+  (six buffers in series ahead of the slot registers);
+- the pins move, in the same order and at the same pitch of 10 M5 tracks,
+  to x 258.1 to 327.7 µm on this die (989.1 µm wide, third at 329.7 µm);
+- each port buffer stands at its pin, the ``out_ready`` buffer a BUFx16f;
+- each output's wire of about 200 µm gets one BUFx12f beside the gate that
+  drives it;
+- every net of the ``out_ready`` cone with more than 24 loads is split into
+  clusters of at most 24 behind one BUFx16f each, the hold enable of the
+  145 output registers among them;
+- the paths from and to the parent, load and output ports within 20 ps of
+  their budgets are repaired (sizing, flavour swaps, buffering) on
+  placement estimates with M4 wires and 30 ps of setup margin, with every
+  other cell and net held.
+
+Trial on the globally routed base
+---------------------------------
+
+No routed top of the current design existed during this work. The edits were
+run on the top after global routing (``make top-grt`` on commit cb639d9, the
+die of 989.10 x 311.85 µm) by ``flow/scripts/eco_grt_trial.tcl``, which
+reads that database as the ECO session reads the routed one, sources the same
+edits, legalizes with every unchanged cell locked, routes the changed nets
+incrementally and times the result on global routes at SS and FF
+(``make top-eco-revision-grt TOP_THREADS=2`` on commit fd1dba4). The build
+folder held copies of the base's results but not its stage keys, so make was
+told to take the global-route stage as done (``-o``)::
+
+   [INFO FLW-0967] Released 4 M6 reserve obstructions.
+   [INFO FLW-0970] Clock network held: 646 nets, 644 drivers, 8359 cells in all.
+   [INFO FLW-0973] Removed 315 repeaters of the base output route; the cone of out_ready holds 310 gates.
+   [INFO FLW-0974] Output group at x 258.096 to 327.720 um.
+   [INFO FLW-0976] Output repeaters: 145.
+   [INFO FLW-0975] Trees of the out_ready cone: 12 cluster buffers.
+   [INFO FLW-0977] Repair reaches 2760 cells and 2288 nets of the port paths.
+   [INFO FLW-0979] Clock network unchanged in cells, places and connections.
+   [INFO FLW-0961] ECO cells: 183 added, 315 removed, 39 resized, 145 moved.
+   M2             2827265        639524           22.62%             3 /  0 / 64
+   M4             2434802        565635           23.23%             2 /  0 / 29
+   M6             1765602        344778           19.53%             0 /  0 /  0
+   Total         14402254       1842538           12.79%             5 /  0 / 93
+   [WARNING GRT-0115] Global routing finished with congestion.
+   [INFO FLW-0960] after the ECO, on global routes: setup -55.0 ps, hold -1.2 ps (slow and fast corners)
+
+.. list-table:: Worst slack of each port group at the revised budgets, global routes (ps)
+   :header-rows: 1
+
+   * - group
+     - base, before the ECO (setup / hold)
+     - ECO revision (setup / hold)
+   * - parent inputs
+     - -72.5 / +10.1
+     - +38.8 / +4.1
+   * - ``par_ready``
+     - +60.0 / +84.9
+     - +59.9 / +85.7
+   * - load inputs
+     - -103.7 / +6.2
+     - +7.1 / -1.2
+   * - ``ld_ready``
+     - +67.4 / +117.7
+     - +67.3 / +117.7
+   * - ``out_ready``
+     - -120.3 / +9.6
+     - -32.4 / +28.7
+   * - ``out_valid``
+     - +98.5 / +142.0
+     - +80.1 / +173.6
+   * - ``out_data``
+     - +31.2 / +129.5
+     - +30.3 / +111.3
+
+The base column has the base's pins at the revised budgets, so it shows what
+the tighter budgets alone cost. The outputs' long wires took M6 (234 to
+254 µm of M6 each on the nets read), the ``out_ready`` wire did not (66 µm on
+M2 from its port buffer to the first repeater).
+
+The worst ``out_ready`` path runs from the pin through the port buffer, one
+repeater, the enable gate (an OR2x6, 52 ps), one cluster buffer and four
+gates of the output stage's tile count to ``out_data[143]``. Its capturing
+register is clocked 107 ps ahead of the registers' mean, against which the
+budget counts, and the frozen tree leaves that as it is.
+
+The base's own ECO repair (``make top-eco-route``) had not run on this
+database, so paths that the revision does not touch keep the base's misses
+at global route: setup -55.0 ps on a scan input of the requantizer
+(``u_requant/gen_lane[3].upper_sum2[21]``) and -11.9 ps from ``rst_n`` to
+its synchronizer, both the same before and after the edits.
+
+Cells
+~~~~~
+
+``make check-eco-cells`` with the globally routed base as the start and the
+trial's database as the revision::
+
+   level           base       ECO   added   moved  resized  removed  added+moved  limit  verdict
+   tcu            58248     58116     183     156       28      315          339    800  pass
+   tcu_slice      47886     47886       0       0        0        0            0    300  pass
+   check_eco_cells: PASS, cells added and moved within 800 at the top and 300 in the slice
+
+The check counts a cell that was both resized and moved as moved, so it reads
+156 moved where the session, which counts it as resized, reads 145.
+
+The slice is not changed by the revision, so its count is 0 by construction.
+Fill is left out of the count, since the ECO session removes it and places it
+again.
+
+Pins
+~~~~
+
+``make check-eco-pins`` on the trial's database::
+
+   pins on the south edge         146 of 146                all  pass
+   pins in the west third         146 of 146    x <= 329.700 um  pass
+   gap to the third's end           1.980 um        0 to 5.0 um  pass
+   pins out of order                       0                  0  pass
+   steps off the pitch                     0       0 (0.480 um)  pass
+   pins off M5                             0                  0  pass
+   check_eco_pins: PASS, the output group stands at the inner end of the west third in order
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- ``check-eco-pins`` on the base (pins from 661.4 to 731.0 µm): FAIL, 0 of
+  146 pins in the west third.
+- ``check-eco-cells`` with the placed base as the start and the globally
+  routed base as the revision: FAIL, 6,450 added and 5,128 moved at the top
+  against 800.
+
+What the trials found
+---------------------
+
+- ``remove_buffers`` merges nets, and with the incremental global route
+  open it stopped the router (GRT-0703) or crashed it in
+  ``GlobalRouter::removeNet``. The edits take repeaters out in odb and keep
+  the input net, and repair never removes a buffer.
+- Repair on the nets left to the estimator's own incremental updates
+  stopped with EST-0104. The edits estimate every net from placement before
+  the repair.
+- With every net held except those of the port paths, repair stopped when it
+  buffered a net with a held load (RSZ-3006), and when a clone or pin swap
+  connected to a held net (ODB-0373). Loads of the port paths' nets may now
+  change, and repair only sizes, swaps flavours and buffers.
+- Hold repair on placement estimates saw 1,376 hold misses that the global
+  routes do not show, and its buffers on the ``ld_valid`` trunk cost the load
+  paths 66 ps of setup. The edits do not repair hold.
+- The ``out_ready`` wire, split by repair into two, ran on M2 and M4 and
+  took 117 ps from the pin to its first gate. Held as one net of 264 µm, it
+  ran on M2 almost whole and the path fell to -258.9 ps, so repair may split
+  it again. The router gives the outputs' long wires M6 but not this one.
+- The reserve's obstructions, removed inside the ECO session, stayed in the
+  incremental router's capacity, and the router stopped on GRT-0183. They
+  are now removed in a session ahead of it.
+- A run of commit fd1dba4 just before the one above (the same edits, with
+  comments that changed later) stopped in the incremental global route on
+  GRT-0183 (heap underflow during 3D maze routing) for ``eco_enable_net_2``,
+  one of the new cluster nets. The repair differs slightly between runs
+  (183 cells added in both, 15.8 µm of largest legalization move in the
+  failed one), and the cause was not found.
+- The incremental global route ends with 93 overflowing edges (M2 and M4),
+  where the base had none. M6 stays under a fifth used. Its place was not
+  found, because the router writes no congestion report in incremental mode.
+  The ECO session on the routed base stops on congestion, so the stage runs a
+  copy of it that lets congestion pass to the detailed router.
+
+Open
+----
+
+- ``out_ready`` misses its 472 ps budget by 32.4 ps on global routes, with
+  the output stage's registers clocked 107 ps early. What is left to the
+  ECO is the wire's layer and the output stage's logic after the enable
+  gate.
+- Hold on the load inputs reads -1.2 ps at FF on global routes
+  (``u_load_dist/bubble``), after the setup repair sped up its path. Hold is
+  not repaired by the edits.
+- The overflow of the incremental global route and the intermittent
+  GRT-0183 above.
+- The revision has not been detail-routed, extracted, finished or signed
+  off. The detailed route of the current top (the base it starts from) was
+  still running when this record was written, so ``make top-eco-revision``,
+  ``make top-eco-revision-final`` and ``make signoff-eco`` have not run, and
+  neither has ``check-eco-cells`` or ``check-eco-pins`` on a routed revision.
+- The equivalence of the revision with the RTL, the frozen clock tree, logic
+  and outline, and the port budgets on extracted parasitics are for
+  ``signoff/tcu_eco.toml`` to judge. ``signoff validate`` read it as valid.
+  It was not run, and its lock check could not be tried from this worktree.
