@@ -213,7 +213,7 @@ TOP_ECO_REVISION := eco_rev
 TOP_ECO_REVISION_RESULTS := $(TOP_RESULTS)/$(TOP_ECO_REVISION)
 TOP_ECO_REVISION_REPORTS := $(TOP_BUILD)/reports/$(TOP_ECO_REVISION)
 TOP_ECO_REVISION_FILES := flow/tcu/eco_release.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl \
-	flow/tcu/eco_revision.tcl flow/scripts/edge_pins.tcl $(TOP_ECO_SDC) $(TOP_BASE_SDC)
+	flow/tcu/eco_revision.tcl flow/tcu/eco_empty_nets.tcl flow/scripts/edge_pins.tcl $(TOP_ECO_SDC) $(TOP_BASE_SDC)
 TOP_ECO_REVISION_KEY := $(call top_key,$(TOP_ECO_REVISION_FILES),ROUTING,eco revision $(TOP_ECO_ROUTE_KEY))
 TOP_ECO_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_ECO_REVISION_KEY))
 TOP_ECO_REVISION_ENV = FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) ECO_REPORTS=$(TOP_ECO_REVISION_REPORTS) \
@@ -240,6 +240,8 @@ $(TOP_KEYS)/eco-revision.$(TOP_ECO_REVISION_KEY): | $(TOP_KEYS)/eco-base.$(TOP_E
 		> $(TOP_ECO_REVISION_REPORTS)/eco.log 2>&1 || { tail -20 $(TOP_ECO_REVISION_REPORTS)/eco.log; exit 1; }
 	grep -E 'FLW-09(6[0-4]|7[0-9])|GRT-0(096|115)' $(TOP_ECO_REVISION_REPORTS)/eco.log
 	python3 scripts/check_eco.py --reports $(TOP_ECO_REVISION_REPORTS)
+	$(TOP_ECO_REVISION_ENV) openroad -no_init -threads 1 -exit flow/tcu/eco_empty_nets.tcl \
+		> $(TOP_ECO_REVISION_REPORTS)/empty_nets.log 2>&1 || { tail -20 $(TOP_ECO_REVISION_REPORTS)/empty_nets.log; exit 1; }
 	cp $(TOP_ECO_REVISION_REPORTS)/eco_revision.sdc $(TOP_ECO_REVISION_RESULTS)/5_route.sdc
 	touch $@
 
@@ -253,7 +255,7 @@ $(TOP_KEYS)/final-eco-revision.$(TOP_ECO_FINAL_KEY): | $(TOP_KEYS)/eco-revision.
 # routes for parasitics, written to a folder of its own
 TOP_ECO_TRIAL_REPORTS := $(TOP_BUILD)/reports/$(TOP_ECO_REVISION)_grt
 TOP_ECO_TRIAL_RESULTS := $(TOP_RESULTS)/$(TOP_ECO_REVISION)_grt
-TOP_ECO_TRIAL_KEY := $(call top_key,flow/tcu/eco_release.tcl flow/scripts/eco_grt_trial.tcl flow/tcu/eco_revision.tcl \
+TOP_ECO_TRIAL_KEY := $(call top_key,flow/tcu/eco_release.tcl flow/scripts/eco_grt_trial.tcl flow/tcu/eco_revision.tcl flow/tcu/eco_empty_nets.tcl \
 	flow/scripts/edge_pins.tcl $(TOP_ECO_SDC) $(TOP_BASE_SDC),ROUTING,eco trial $(TOP_GRT_KEY))
 TOP_ECO_TRIAL_ENV = $(TOP_ECO_REVISION_ENV) ECO_REPORTS=$(TOP_ECO_TRIAL_REPORTS) ECO_BASE=$(TOP_RESULTS)/base/5_1_grt.odb \
 	ECO_IN=$(TOP_ECO_TRIAL_RESULTS)/5_1_grt_base.odb ECO_OUT=$(TOP_ECO_TRIAL_RESULTS)/5_1_grt.odb
@@ -267,6 +269,9 @@ $(TOP_KEYS)/eco-revision-grt.$(TOP_ECO_TRIAL_KEY): | $(TOP_KEYS)/grt-base.$(TOP_
 	$(TOP_ECO_TRIAL_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_grt_trial.tcl \
 		> $(TOP_ECO_TRIAL_REPORTS)/trial.log 2>&1 || { tail -20 $(TOP_ECO_TRIAL_REPORTS)/trial.log; exit 1; }
 	grep -E 'FLW-09(6[0-4]|7[0-9]|80)|GRT-0(096|115)' $(TOP_ECO_TRIAL_REPORTS)/trial.log
+	$(TOP_ECO_TRIAL_ENV) openroad -no_init -threads 1 -exit flow/tcu/eco_empty_nets.tcl \
+		> $(TOP_ECO_TRIAL_REPORTS)/empty_nets.log 2>&1 || { tail -20 $(TOP_ECO_TRIAL_REPORTS)/empty_nets.log; exit 1; }
+	grep FLW-0969 $(TOP_ECO_TRIAL_REPORTS)/empty_nets.log
 	touch $@
 
 .PHONY: top-eco-revision top-eco-revision-final top-eco-revision-grt

@@ -24,8 +24,9 @@ def read_counts(path):
     return counts
 
 
-def read_routes(path):
-    """Each net's routed segments, as sorted text, from a DEF's NETS section."""
+def read_routes(path, pinless=None):
+    """Each net's routed segments, as sorted text, from a DEF's NETS section.
+    Nets without a pin are added to pinless when it is given."""
     routes = {}
     inside = False
     name = None
@@ -51,6 +52,9 @@ def read_routes(path):
                 start = joined.find("+ ROUTED")
                 routed = joined[start:] if start >= 0 else ""
                 routes[name] = sorted(part.strip() for part in re.split(r"\+ ROUTED|\bNEW\b", routed) if part.strip())
+                connections = joined[:start] if start >= 0 else joined
+                if pinless is not None and "(" not in connections:
+                    pinless.add(name)
                 name = None
     if not inside:
         raise RuntimeError(f"{path} has no NETS section")
@@ -68,12 +72,16 @@ def main():
         with open(f"{folder}/eco_nets.txt") as stream:
             rerouted = set(stream.read().split())
         before = read_routes(f"{folder}/eco_before.def")
-        after = read_routes(f"{folder}/eco_after.def")
+        # The revision's edits leave the output nets of removed repeaters
+        # without pins, and such a net needs no route.
+        pinless = set()
+        after = read_routes(f"{folder}/eco_after.def", pinless)
     except (OSError, RuntimeError) as error:
         print(f"check_eco: cannot run, {error}")
         return 1
 
-    open_nets = [name for name in rerouted if name in after and not after[name] and before.get(name, ["new"])]
+    open_nets = [name for name in rerouted if name in after and not after[name] and before.get(name, ["new"])
+                 and name not in pinless]
     missing = [name for name in rerouted if name not in after]
     untouched = [name for name in before if name not in rerouted]
     gone = [name for name in untouched if name not in after]

@@ -153,7 +153,10 @@ foreach name $output_ports {
 # The repeaters are taken out in odb, with the loads moved to the input
 # net, because remove_buffers merges nets, and with the incremental global
 # route open that stopped the router (GRT-0703) or crashed it. For the same
-# reason repair below never removes a buffer.
+# reason repair below never removes a buffer. The output net of a repeater
+# is left empty, since with those nets destroyed the incremental route
+# stopped on GRT-0183 in three of six trials; the stage deletes them once
+# the routes are done (flow/tcu/eco_empty_nets.tcl).
 proc remove_repeater { inst } {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -171,13 +174,17 @@ proc remove_repeater { inst } {
     $iterm disconnect
   }
   odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  set wire [$output getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
 }
 
-set repeaters [lsort -unique $repeaters]
+# By name, so that every run edits in the same order
+set repeaters [lsort -unique [lmap inst $repeaters { $inst getName }]]
 set enable_gates [lmap gate $enable_gates { $gate getName }]
-foreach inst $repeaters {
-  remove_repeater $inst
+foreach name $repeaters {
+  remove_repeater [$block findInst $name]
 }
 utl::info FLW 973 "Removed [llength $repeaters] repeaters of the base output route; the cone of out_ready holds [llength $enable_gates] gates."
 
