@@ -175,11 +175,11 @@ of judged markers.
      - 0 (sign-off drc passes)
      - 110.43 x 269.73 um die, 54.4%, 43,705 cells
    * - top, ECO revision on the globally routed base (:doc:`top_eco_revision`)
-     - cb639d9 (base), fd1dba4 (ECO)
-     - incremental global route of 500 nets, revised budgets
-     - -32.4 on the port paths (``out_ready``), -55.0 overall (base's scan input)
+     - cb639d9 (base), c7cb1f7 (ECO)
+     - incremental global route of the changed nets, revised budgets
+     - -26.5 on the port paths (``out_ready``), -55.0 overall (base's scan input)
      - not read
-     - -1.2 (``u_load_dist/bubble``)
-     - 93
+     - -0.4 (``u_load_dist/bubble``)
+     - 105
      - not run
-     - 183 cells added, 145 moved, pins at 258.1 to 327.7 um
+     - 181 cells added, 145 moved, pins at 258.1 to 327.7 um

@@ -5,14 +5,18 @@ The ECO revision moves the output group (``out_valid``, ``out_ready``,
 ``out_data[143:0]``) to the inner end of the west third of the south edge and
 tightens the parent and output budgets to 472 ps and the load budget to
 425 ps (``constraints/tcu_eco_func.sdc``). It is a stage of its own on the
-routed base, ``make top-eco-revision``, which runs three sessions:
+routed base, ``make top-eco-revision``, which runs four sessions:
 
 - ``flow/tcu/eco_release.tcl`` takes the base's M6 reserve off a copy of the
   routed database. It runs ahead of the ECO because the incremental global
   route reads the routing capacity once, when it starts.
 - ``flow/scripts/eco_extract.tcl`` writes the SPEF of that copy.
-- the routed-database ECO session (``flow/scripts/eco_route.tcl``) sources
-  ``flow/tcu/eco_revision.tcl`` as its edits.
+- the routed-database ECO session sources ``flow/tcu/eco_revision.tcl`` as
+  its edits. It is a run-time copy of ``flow/scripts/eco_route.tcl`` whose
+  incremental global route lets congestion pass (see below), and it still
+  fails on any routing violation.
+- ``flow/tcu/eco_empty_nets.tcl`` deletes the nets that the edits left
+  without pins, once no incremental route is open.
 
 ``make top-eco-revision-final`` then runs the flow's final steps in
 ``results/asap7/tcu/eco_rev``, and ``make signoff-eco`` runs the sign-off
@@ -48,9 +52,10 @@ die of 989.10 x 311.85 µm) by ``flow/scripts/eco_grt_trial.tcl``, which
 reads that database as the ECO session reads the routed one, sources the same
 edits, legalizes with every unchanged cell locked, routes the changed nets
 incrementally and times the result on global routes at SS and FF
-(``make top-eco-revision-grt TOP_THREADS=2`` on commit fd1dba4). The build
-folder held copies of the base's results but not its stage keys, so make was
-told to take the global-route stage as done (``-o``)::
+(``make top-eco-revision-grt TOP_THREADS=2`` on commit c7cb1f7, and once on
+the same edits just before that commit, with the same figures). The build folder held copies of the base's results but
+not its stage keys, so make was told to take the global-route stage as done
+(``-o``)::
 
    [INFO FLW-0967] Released 4 M6 reserve obstructions.
    [INFO FLW-0970] Clock network held: 646 nets, 644 drivers, 8359 cells in all.
@@ -58,52 +63,64 @@ told to take the global-route stage as done (``-o``)::
    [INFO FLW-0974] Output group at x 258.096 to 327.720 um.
    [INFO FLW-0976] Output repeaters: 145.
    [INFO FLW-0975] Trees of the out_ready cone: 12 cluster buffers.
-   [INFO FLW-0977] Repair reaches 2760 cells and 2288 nets of the port paths.
    [INFO FLW-0979] Clock network unchanged in cells, places and connections.
-   [INFO FLW-0961] ECO cells: 183 added, 315 removed, 39 resized, 145 moved.
-   M2             2827265        639524           22.62%             3 /  0 / 64
-   M4             2434802        565635           23.23%             2 /  0 / 29
-   M6             1765602        344778           19.53%             0 /  0 /  0
-   Total         14402254       1842538           12.79%             5 /  0 / 93
+   [INFO FLW-0961] ECO cells: 181 added, 315 removed, 34 resized, 145 moved.
+   M2             2827265        639254           22.61%             3 /  0 / 71
+   M4             2434802        567603           23.31%             2 /  0 / 33
+   M6             1765602        343181           19.44%             1 /  0 /  1
+   Total         14402254       1842588           12.79%             6 /  0 / 105
    [WARNING GRT-0115] Global routing finished with congestion.
-   [INFO FLW-0960] after the ECO, on global routes: setup -55.0 ps, hold -1.2 ps (slow and fast corners)
+   [INFO FLW-0960] after the ECO, on global routes: setup -55.0 ps, hold -0.4 ps (slow and fast corners)
+   [INFO FLW-0969] Deleted 315 nets without pins.
 
 .. list-table:: Worst slack of each port group at the revised budgets, global routes (ps)
    :header-rows: 1
 
    * - group
      - base, before the ECO (setup / hold)
-     - ECO revision (setup / hold)
+     - ECO, commit fd1dba4
+     - ECO, commit c7cb1f7
    * - parent inputs
      - -72.5 / +10.1
+     - +38.8 / +4.1
      - +38.8 / +4.1
    * - ``par_ready``
      - +60.0 / +84.9
      - +59.9 / +85.7
+     - +59.9 / +85.7
    * - load inputs
      - -103.7 / +6.2
      - +7.1 / -1.2
+     - +5.9 / -0.4
    * - ``ld_ready``
      - +67.4 / +117.7
      - +67.3 / +117.7
+     - +67.4 / +117.7
    * - ``out_ready``
      - -120.3 / +9.6
      - -32.4 / +28.7
+     - -26.5 / +30.9
    * - ``out_valid``
      - +98.5 / +142.0
      - +80.1 / +173.6
+     - +50.5 / +194.5
    * - ``out_data``
      - +31.2 / +129.5
      - +30.3 / +111.3
+     - +30.2 / +111.3
 
 The base column has the base's pins at the revised budgets, so it shows what
-the tighter budgets alone cost. The outputs' long wires took M6 (234 to
-254 µm of M6 each on the nets read), the ``out_ready`` wire did not (66 µm on
-M2 from its port buffer to the first repeater).
+the tighter budgets alone cost. Commit fd1dba4 destroyed the repeaters'
+output nets and edited in an order that changed from run to run, and
+c7cb1f7 keeps those nets until after routing and edits in name order. Of
+the three output wires read, one ran 234 µm on M6, one 109 µm on M6 and
+145 µm on M4, and one 167 µm on M4. The ``out_ready`` wire ran 66 µm on M2
+from its port buffer to the first repeater.
 
-The worst ``out_ready`` path runs from the pin through the port buffer, one
-repeater, the enable gate (an OR2x6, 52 ps), one cluster buffer and four
-gates of the output stage's tile count to ``out_data[143]``. Its capturing
+In the run of commit fd1dba4 the worst ``out_ready`` path runs from the pin
+through the port buffer, one repeater, the enable gate (an OR2x6, 52 ps),
+one cluster buffer and four gates of the output stage's tile count to
+``out_data[143]``. Its capturing
 register is clocked 107 ps ahead of the registers' mean, against which the
 budget counts, and the frozen tree leaves that as it is.
 
@@ -117,16 +134,15 @@ Cells
 ~~~~~
 
 ``make check-eco-cells`` with the globally routed base as the start and the
-trial's database as the revision::
+trial's database (commit c7cb1f7) as the revision::
 
    level           base       ECO   added   moved  resized  removed  added+moved  limit  verdict
-   tcu            58248     58116     183     156       28      315          339    800  pass
+   tcu            58248     58114     181     156       23      315          337    800  pass
    tcu_slice      47886     47886       0       0        0        0            0    300  pass
    check_eco_cells: PASS, cells added and moved within 800 at the top and 300 in the slice
 
 The check counts a cell that was both resized and moved as moved, so it reads
 156 moved where the session, which counts it as resized, reads 145.
-
 The slice is not changed by the revision, so its count is 0 by construction.
 Fill is left out of the count, since the ECO session removes it and places it
 again.
@@ -134,7 +150,7 @@ again.
 Pins
 ~~~~
 
-``make check-eco-pins`` on the trial's database::
+``make check-eco-pins`` on the same database::
 
    pins on the south edge         146 of 146                all  pass
    pins in the west third         146 of 146    x <= 329.700 um  pass
@@ -174,33 +190,38 @@ What the trials found
   took 117 ps from the pin to its first gate. Held as one net of 264 µm, it
   ran on M2 almost whole and the path fell to -258.9 ps, so repair may split
   it again. The router gives the outputs' long wires M6 but not this one.
+- Clusters of only the loads that reach registers through the hold
+  multiplexers, with the logic loads left on the gate, read -40.1 ps for
+  ``out_ready`` in one run, and were not kept.
 - The reserve's obstructions, removed inside the ECO session, stayed in the
   incremental router's capacity, and the router stopped on GRT-0183. They
   are now removed in a session ahead of it.
-- A run of commit fd1dba4 just before the one above (the same edits, with
-  comments that changed later) stopped in the incremental global route on
-  GRT-0183 (heap underflow during 3D maze routing) for ``eco_enable_net_2``,
-  one of the new cluster nets. The repair differs slightly between runs
-  (183 cells added in both, 15.8 µm of largest legalization move in the
-  failed one), and the cause was not found.
-- The incremental global route ends with 93 overflowing edges (M2 and M4),
-  where the base had none. M6 stays under a fifth used. Its place was not
-  found, because the router writes no congestion report in incremental mode.
+- With the repeaters' output nets destroyed inside the edits, three of six
+  trials stopped in the incremental global route on GRT-0183 (heap underflow
+  during 3D maze routing), on a new cluster net (``eco_enable_net_2`` twice,
+  ``eco_enable_net_8`` once). The cause was not found. The edits now leave
+  those nets empty, and a session after routing deletes them. The three
+  runs of that form passed the global route. ``scripts/check_eco.py`` takes
+  a net without pins as needing no route.
+- The incremental global route ends with 93 to 118 overflowing edges (M2
+  and M4), where the base had none, and M6 stays under a fifth used. Its
+  place was not found, because the router wrote no congestion report in
+  incremental mode.
   The ECO session on the routed base stops on congestion, so the stage runs a
   copy of it that lets congestion pass to the detailed router.
 
 Open
 ----
 
-- ``out_ready`` misses its 472 ps budget by 32.4 ps on global routes, with
+- ``out_ready`` misses its 472 ps budget by 26.5 ps on global routes, with
   the output stage's registers clocked 107 ps early. What is left to the
   ECO is the wire's layer and the output stage's logic after the enable
   gate.
-- Hold on the load inputs reads -1.2 ps at FF on global routes
+- Hold on the load inputs reads -0.4 ps at FF on global routes
   (``u_load_dist/bubble``), after the setup repair sped up its path. Hold is
   not repaired by the edits.
-- The overflow of the incremental global route and the intermittent
-  GRT-0183 above.
+- The overflow of the incremental global route, and GRT-0183, whose cause
+  was worked around and not found.
 - The revision has not been detail-routed, extracted, finished or signed
   off. The detailed route of the current top (the base it starts from) was
   still running when this record was written, so ``make top-eco-revision``,
