@@ -71,8 +71,7 @@ foreach inst [$block getInsts] {
 }
 
 # EDITS
-# The edits start from placement estimates, as on the routed database,
-# where only the SPEF is read.
+# Placement estimates from here on, which the edits also use for repair
 estimate_parasitics -placement
 source $::env(ECO_EDITS)
 
@@ -117,8 +116,8 @@ foreach name [array names before] {
 utl::info FLW 961 "ECO cells: $added added, $removed removed, $resized resized, $moved moved."
 
 # GLOBAL ROUTES OF THE CHANGED NETS
-# The trial lets congestion pass, so that its figures are printed. The
-# stage on the routed database stops on it.
+# Congestion passes, as in the stage on the routed database, where the
+# detailed router must clear it.
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/eco_congestion.rpt
 estimate_parasitics -global_routing
 summary "after the ECO, on global routes"
