@@ -169,6 +169,32 @@ Checks seen to fail
   routed base as the revision: FAIL, 6,450 added and 5,128 moved at the top
   against 800.
 
+On the detail-routed base
+-------------------------
+
+A detailed route of the current top (``5_2_route.odb`` of the same base,
+without fill, and without the base's own ECO) came out at the end of this
+work. On a copy of it, with the edits of commit c7cb1f7, the reserve was
+released and the SPEF extracted (41 s), and the ECO session ran up to the
+end of its incremental global route. That session was a run-time copy of
+``flow/scripts/eco_route.tcl`` that stops before detailed routing and does
+not ask for fill; it stayed under 3.9 GB::
+
+   [INFO FLW-0960] before the ECO: setup -122.1 ps, hold -7.7 ps (slow and fast corners)
+   [INFO FLW-0977] Repair reaches 2996 cells and 2520 nets of the port paths.
+   [INFO FLW-0979] Clock network unchanged in cells, places and connections.
+   [INFO FLW-0961] ECO cells: 177 added, 315 removed, 32 resized, 145 moved; 862 nets routed again,
+     685 of them had wires (224 destroyed here; 0 nets outside the edits had lost theirs in the repair).
+
+Every changed net got a guide. ``check-eco-cells`` read 177 added and 157
+moved (334 against 800), and ``check-eco-pins`` passed. The slack that the
+session prints after the edits (setup -45.5 ps, hold -56.7 ps) is on
+placement estimates for every net, because the edits estimate the whole
+design for the repair, and is not a result. Detailed routing, extraction
+and the final stage were not run: the full detailed route of this top
+peaked at 14.3 GB, and the ECO's detailed route loads the whole design, over
+the 8 GB that this work was allowed.
+
 What the trials found
 ---------------------
 
@@ -223,10 +249,10 @@ Open
 - The overflow of the incremental global route, and GRT-0183, whose cause
   was worked around and not found.
 - The revision has not been detail-routed, extracted, finished or signed
-  off. The detailed route of the current top (the base it starts from) was
-  still running when this record was written, so ``make top-eco-revision``,
-  ``make top-eco-revision-final`` and ``make signoff-eco`` have not run, and
-  neither has ``check-eco-cells`` or ``check-eco-pins`` on a routed revision.
+  off. ``make top-eco-revision``, ``make top-eco-revision-final`` and
+  ``make signoff-eco`` have not run, and the base they start from (routed,
+  with its own ECO and fill) has not been built. The port timing of the
+  revision on extracted parasitics is therefore unknown.
 - The equivalence of the revision with the RTL, the frozen clock tree, logic
   and outline, and the port budgets on extracted parasitics are for
   ``signoff/tcu_eco.toml`` to judge. ``signoff validate`` read it as valid.
