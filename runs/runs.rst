@@ -192,3 +192,12 @@ of judged markers.
      - 0
      - not run
      - 989.1 x 311.9 um, 54,067 cells
+   * - top, ECO revision on the globally routed base (:doc:`top_eco_revision`)
+     - cb639d9 (base), c7cb1f7 (ECO)
+     - incremental global route of the changed nets, revised budgets
+     - -26.5 on the port paths (``out_ready``), -55.0 overall (base's scan input)
+     - not read
+     - -0.4 (``u_load_dist/bubble``)
+     - 105
+     - not run
+     - 181 cells added, 145 moved, pins at 258.1 to 327.7 um
