@@ -289,4 +289,6 @@ Three SRAMs (``u_row0``, ``u_row2``, ``u_weight0``) now take their clock
 from tree nets up to 197 um away and stand 66 to 69 ps ahead of the mean at
 the flow's estimate, against the 100 ps asked for. Hold repair covers their
 inputs. The run's verdict read FAIL only because the open item of the old
-setup miss was still listed; that row is removed.
+setup miss was still listed; that row is removed. A second full run on the
+same layout with the list as it now stands (commit afcfbf6, 4 jobs) gave
+SIGNOFF PASS with 28 checks passed (``runs/excerpts/signoff_tcu_slice_afcfbf6.txt``).
