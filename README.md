@@ -9,21 +9,15 @@ along their south edge: 56 SRAMs in all.
 
 ![Routed slice (picture of the sign-off run on commit db17ac8; the rebuild of 3cf8105 gave the same figures)](runs/img/slice_route.png)
 
-Neither level is **signed off** on the current sources.
+The slice is **signed off** on the current sources; the top is not.
 
-- The slice gave SIGNOFF PASS on the sources of commit 1d117b0. Its merge has
-  changed since (a pass now takes at most parents + keys + 1 cycles, review
-  run `bounds`), and its flow now stitches the chains along the clock tree,
-  balances the clock gates, buffers every scan input and sizes the core for
-  54% of the routed area. The full `signoff run` of that slice (layout of
-  commit 51b31c3, whose RTL differs from the current one only by the
-  restart's state assignment rewritten for Icarus in cb53473) passed 26
-  checks and missed setup by 4.6 ps at SS on 1 of 15,259 endpoints, a row of
-  `signoff/pending`. Its verdict read FAIL because an open item that had
-  been fixed was still listed; with the list as it now stands it would read
-  OPEN. The routed slice has 43,705 cells (48,404 before, with 1,682 hold
-  buffers at global route against 8,629) and is at 54.4%
-  (`runs/slice_closure.rst`, `runs/signoff.csv`).
+- The slice gave SIGNOFF PASS (28 checks) on the layout of commit dbab37a,
+  whose slice sources are those of this commit: setup +11.7 ps at SS, hold
+  +0.9 ps at FF, 42,183 placed cells at 54.0% utilization, IR drop 0.34%
+  (`runs/slice_closure.rst`, `runs/excerpts/signoff_tcu_slice_afcfbf6.txt`).
+  The fix that closed it: the SRAM clock buffers had been hung on a net of
+  the clock-gate balance, which made 512 registers 90 ps late. The slice's
+  registers now lie within 60.6 ps at SS (`make check-clocks`, slice part).
 - The top's distribution is now a chain in each half of the spine that
   passes from slice to slice (specification, Spine chains, reviewed in
   `doc/design_review.rst`), which carries at most about 460 wires across the
