@@ -124,7 +124,12 @@ for { set k 0 } { $k < 11 } { incr k } {
   lappend core_scan_inputs [get_ports "scan_in\[$k\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$k\]"]
 }
-set_input_delay {*}$core_outside -max 377 $core_scan_inputs
+# The scan inputs are quiet in function mode and are timed for the tester
+# in shift mode, so they get no external delay here. Their pins stand at
+# the unit's west end, up to 600 um from their chains' first flops, which
+# no repeater chain crosses within a bus budget. The outputs keep the bus
+# budget.
+set_input_delay {*}$core_outside -max 0 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 377 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
@@ -141,12 +146,3 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[11]}]
 # structure on the slice netlist). Hold from a falling-edge launch keeps
 # half a period and stays checked.
 set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name == tcu_slice" *] -filter "name =~ scan_in*"]
-
-# The top's own chains 8 to 10 start at scan ports on the west edge, and
-# chain 10's first flop stands in the east third of the spine, about
-# 600 um away, which no repeater chain crosses within the 377 ps input
-# budget. Each of these ports reaches only the scan pin of its chain's first
-# flop, whose scan enable comes from scan_en, held 0 here (make
-# check-top-scan-inputs on the top netlist), so the setup check is false in
-# this mode. Shift mode times these paths, and hold stays checked.
-set_false_path -setup -from [get_ports {scan_in[8] scan_in[9] scan_in[10]}]

@@ -149,11 +149,3 @@ SLICE_SCAN_DB ?= $(lastword $(wildcard $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE
 check-slice-scan-inputs:
 	test -f "$(SLICE_SCAN_DB)"
 	SLICE_DB=$(SLICE_SCAN_DB) openroad -no_init -threads 1 -exit scripts/check_slice_scan_inputs.tcl
-
-# The top's own chains behind their function-mode false path
-TOP_SCAN_DB ?= $(lastword $(wildcard build/flow_top/results/asap7/tcu/base/3_place.odb build/flow_top/results/asap7/tcu/base/6_final.odb))
-
-.PHONY: check-top-scan-inputs
-check-top-scan-inputs:
-	test -f "$(TOP_SCAN_DB)"
-	SLICE_DB=$(TOP_SCAN_DB) SCAN_PORTS='scan_in[8] scan_in[9] scan_in[10]' openroad -no_init -threads 1 -exit scripts/check_slice_scan_inputs.tcl

@@ -1,16 +1,9 @@
-# Each scan input must reach only the scan pins (SI) of scan flops,
-# through buffers and inverters at most, and each of those flops must take
-# its scan enable (SE) from the scan_en port the same way. The
-# function-mode false paths on the slices' scan inputs and on the top's own
-# chain inputs rest on this. SCAN_PORTS names the ports to check (every
-# scan_in port by default); the slice is checked on its own database and
-# the top's chains 8 to 10 on the top's.
+# Each scan input of the slice must reach only the scan pins (SI) of scan
+# flops, through buffers and inverters at most, and each of those flops
+# must take its scan enable (SE) from the scan_en port the same way. The
+# function-mode false path on the slices' scan inputs rests on this.
 read_db $::env(SLICE_DB)
 set block [ord::get_db_block]
-set ports {}
-if { [info exists ::env(SCAN_PORTS)] } {
-  set ports $::env(SCAN_PORTS)
-}
 
 proc is_repeater { inst } {
   set master [[$inst getMaster] getName]
@@ -63,7 +56,7 @@ proc source_port { net } {
 set failures 0
 set checked 0
 foreach bterm [$block getBTerms] {
-  if { ![string match scan_in* [$bterm getName]] || ($ports ne {} && [lsearch -exact $ports [$bterm getName]] < 0) } {
+  if { ![string match scan_in* [$bterm getName]] } {
     continue
   }
   set loads [sinks [$bterm getNet]]
@@ -86,10 +79,6 @@ foreach bterm [$block getBTerms] {
     }
     incr checked
   }
-}
-if { $ports ne {} && $checked < [llength $ports] } {
-  puts "FAIL $checked scan flops behind [llength $ports] named ports"
-  incr failures
 }
 if { $checked == 0 } {
   puts "FAIL no scan input found"

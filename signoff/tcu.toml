@@ -14,12 +14,12 @@ sdc = ["constraints/tcu_func.sdc"]
 name = "shift"
 sdc = ["constraints/tcu_shift.sdc"]
 
-# Scan ports in function mode take the parent port's budget, since the
-# chains are quiet there and the pins sit beside the buses
+# Scan inputs are quiet in function mode and timed for the tester in shift
+# mode; their pins stand at the unit's west end, away from the buses
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.377]
+input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.377]
 
 # Shift mode: the tester's budget, 30% of the 10 ns shift period

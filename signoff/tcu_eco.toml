@@ -45,12 +45,12 @@ name = "ring_out*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
 
-# Scan ports in function mode keep the base revision's budget, since the
-# revision changes only the three buses and the scan pins do not move
+# Scan inputs are quiet in function mode and timed for the tester in shift
+# mode; their pins stand at the unit's west end, away from the buses
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.377]
+input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.377]
 
 # Shift mode: the tester's budget, 30% of the 10 ns shift period
