@@ -213,8 +213,36 @@ if { $unguided ne {} } {
   error "eco_route: [llength $unguided] changed nets have no guide, [lrange $unguided 0 9]"
 }
 
+# A pin next to the edits can lose its access point while its own net
+# keeps its wires (DRT-1231, on a scan enable pin of the routed chains top).
+# The wires of that pin's net are then taken off too, and routing starts
+# again, a few times at most.
 set start [clock seconds]
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set retries 0
+while { 1 } {
+  utl::redirectStringBegin
+  set failed [catch { detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if { !$failed } {
+    break
+  }
+  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name] || [incr retries] > 5 } {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+  set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] }]
+  if { $iterm eq "NULL" } {
+    error "eco_route: no pin $pin_name after DRT-1231"
+  }
+  set net [$iterm getNet]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set changed_nets([$net getName]) $net
+  utl::info FLW 965 "Pin $pin_name had no access point; wires of [$net getName] taken off, routing again."
+}
 set route_minutes [expr { ([clock seconds] - $start) / 60.0 }]
 set drc [open $reports/eco_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $drc]]
