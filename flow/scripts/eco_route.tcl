@@ -182,6 +182,17 @@ foreach name [array names before] {
   }
 }
 
+# The scan enable pins next to the edits lost their access points one at a
+# time on the routed chains top (DRT-1231, four pins on four nets of the
+# scan enable tree in four attempts), while those nets kept their wires. The
+# scan enable tree is routed again with the edits.
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+    set changed_nets([[$iterm getNet] getName]) [$iterm getNet]
+  }
+}
+
 set destroyed 0
 set lost 0
 foreach name [array names changed_nets] {
@@ -213,10 +224,8 @@ if { $unguided ne {} } {
   error "eco_route: [llength $unguided] changed nets have no guide, [lrange $unguided 0 9]"
 }
 
-# A pin next to the edits can lose its access point while its own net
-# keeps its wires (DRT-1231, on a scan enable pin of the routed chains top).
-# The wires of that pin's net are then taken off too, and routing starts
-# again, a few times at most.
+# Any other pin that loses its access point (DRT-1231) has its net's
+# wires taken off too, and routing starts again, a few times at most.
 set start [clock seconds]
 set retries 0
 while { 1 } {
