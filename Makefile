@@ -36,7 +36,7 @@ ci: check-bench check-reset-sim slice-gpl check-gate check-slice-scan-inputs che
 # scripts. A failing step does not stop the others, and the target fails
 # at the end if any step did.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS ?= slice-final signoff-slice check-slice-scan-inputs top-final signoff-top top-eco-revision-final signoff-eco \
+SIGNOFF_STEPS ?= slice-final signoff-slice check-slice-scan-inputs top-final signoff-top top-eco-revision-final signoff-eco handoff \
 	check-scan-shift check-reset-sim own-checks
 
 .PHONY: signoff signoff-slice signoff-top signoff-eco

@@ -364,28 +364,93 @@ power-sources: $(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY)
 		openroad -no_init -threads 1 -exit scripts/power_sources.tcl
 
 # HAND-OFF VIEWS
-# What a chip team takes: for each level the GDS, the routed netlist, its
-# SPEF, the SDC of each mode, and the abstract LEF and a Liberty view for
-# each corner (the slice's are those the top was built with).
+# For the slice and both revisions of the top: GDS, abstract LEF, final
+# netlist, SPEF of each extraction corner, SDC of each mode, and a Liberty
+# view for each mode at SS, TT and FF. Netlist and SPEFs are sign-off's
+# where its layout is the flow's final database, else the flow's own
+# (one extraction for every corner).
+# The views are written as the slice's views for the top are (SLICE
+# ABSTRACT): one corner and pass a session, setup with the data inputs at
+# 40 ps, hold at 5 ps, the clock at 30 ps, joined by slice_view_merge.py
+# with the derated figures of each session. The top's views read the
+# slice's hand-off views of the same mode, so the top keeps its own
+# timing as sign-off checks it and the sessions stay small; make
+# check-views holds each view against flat timing.
 HANDOFF := build/handoff
+HANDOFF_THREADS ?= 1
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SCRIPT := flow/scripts/handoff_views.tcl
+
+HANDOFF_RESULTS_tcu_slice = $(TOP_SLICE_RESULTS)
+HANDOFF_RESULTS_tcu = $(TOP_RESULTS)/base
+HANDOFF_RESULTS_tcu_eco = $(TOP_ECO_REVISION_RESULTS)
+HANDOFF_SDC_tcu_slice := func=$(TOP_CONSTRAINTS)/tcu_slice_func.sdc shift=$(TOP_CONSTRAINTS)/tcu_slice_shift.sdc
+HANDOFF_SDC_tcu := func=$(TOP_CONSTRAINTS)/tcu_func.sdc shift=$(TOP_CONSTRAINTS)/tcu_shift.sdc
+HANDOFF_SDC_tcu_eco := func=$(TOP_CONSTRAINTS)/tcu_eco_func.sdc shift=$(TOP_CONSTRAINTS)/tcu_shift.sdc
+HANDOFF_BLOCKS_tcu_slice :=
+HANDOFF_BLOCKS_tcu := tcu_slice
+HANDOFF_BLOCKS_tcu_eco := tcu_slice
+HANDOFF_PREREQ_tcu_slice ?= slice-final
+HANDOFF_PREREQ_tcu ?= top-final handoff-tcu_slice
+HANDOFF_PREREQ_tcu_eco ?= top-eco-revision-final handoff-tcu_slice
+
+# One level: name
+define handoff_level
+.PHONY: handoff-$(1)
+handoff-$(1): $$(HANDOFF_PREREQ_$(1))
+	test -f $$(HANDOFF_RESULTS_$(1))/6_final.odb && test -f $$(HANDOFF_RESULTS_$(1))/6_final.gds
+	test -n "$(TOP_DERATE_EARLY)" && test -n "$(TOP_DERATE_LATE)"
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/sessions
+	signoff=build/signoff/$(1); \
+	if cmp -s $$$$signoff/layout/final.odb $$(HANDOFF_RESULTS_$(1))/6_final.odb \
+		&& test -f $$$$signoff/layout/final.v && test -f $$$$signoff/parasitics/SS.spef \
+		&& test -f $$$$signoff/parasitics/TT.spef && test -f $$$$signoff/parasitics/FF.spef; then \
+		echo "handoff $(1): netlist and SPEFs of sign-off"; \
+		cp $$$$signoff/layout/final.v $(HANDOFF)/$(1)/$(1).v; \
+		for corner in $(HANDOFF_CORNERS); do cp $$$$signoff/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; done; \
+	else \
+		echo "handoff $(1): no sign-off outputs of this layout, netlist and SPEF of the flow"; \
+		cp $$(HANDOFF_RESULTS_$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v; \
+		for corner in $(HANDOFF_CORNERS); do cp $$(HANDOFF_RESULTS_$(1))/6_final.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; done; \
+	fi
+	cp $$(HANDOFF_RESULTS_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	for entry in $$(HANDOFF_SDC_$(1)); do \
+		mode=$$$${entry%%=*}; sdc=$$$${entry#*=}; \
+		for pass in setup hold; do \
+			python3 flow/scripts/view_sdc.py --sdc $$$$sdc --kind $$$$pass --pin-slew $(TOP_SLICE_PIN_SLEW) \
+				--hold-slew $(TOP_SLICE_HOLD_SLEW) --clock-slew $(TOP_SLICE_CLOCK_SLEW) \
+				--out $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$$pass.sdc || exit 1; \
+		done; \
+		for corner in $(HANDOFF_CORNERS); do \
+			sessions=""; \
+			for pass in setup hold; do \
+				FLOW_HOME=$(TOP_FLOW_HOME) VIEW_NAME=$(1)_$$$$mode VIEW_CORNER=$$$$corner VIEW_PASS=$$$$pass \
+				VIEW_OUT=$(HANDOFF)/$(1)/sessions VIEW_DB=$$(HANDOFF_RESULTS_$(1))/6_final.odb \
+				VIEW_SDC=$(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$$pass.sdc VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$$$$corner.spef \
+				VIEW_LIBS="$$(foreach block,$$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$$(block)/$$(block)_$$$${mode}_$$$$corner.lib)" \
+				VIEW_LEF=$$$$(test $$$$mode$$$$corner = funcSS && echo $(HANDOFF)/$(1)/$(1).lef) \
+				VIEW_REFERENCE=$$$$(test $$$$corner = SS && echo $(HANDOFF)/$(1)/sessions/$(1)_$$$$mode.reference) \
+					openroad -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SCRIPT) \
+					> $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_$$$$pass.log 2>&1 & \
+				sessions="$$$$sessions $$$$!"; \
+			done; \
+			for session in $$$$sessions; do \
+				wait $$$$session || { tail -n 20 $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_*.log; exit 1; }; \
+			done; \
+			python3 $(TOP_ABSTRACT_MERGE) --setup-lib $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_setup.lib \
+				--hold-lib $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_hold.lib \
+				--setup-figures $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_setup.derated \
+				--hold-figures $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_hold.derated \
+				--max-transition $(TOP_SLICE_PIN_SLEW) --top-early $(TOP_DERATE_EARLY) --top-late $(TOP_DERATE_LATE) \
+				--out $(HANDOFF)/$(1)/$(1)_$$$${mode}_$$$$corner.lib || exit 1; \
+		done; \
+		python3 flow/scripts/view_sdc.py --sdc $$$$sdc --kind handoff --reference $(HANDOFF)/$(1)/sessions/$(1)_$$$$mode.reference \
+			--out $(HANDOFF)/$(1)/$(1)_$$$$mode.sdc || exit 1; \
+	done
+	ls -l $(HANDOFF)/$(1)
+endef
+$(foreach level,tcu_slice tcu tcu_eco,$(eval $(call handoff_level,$(level))))
 
 .PHONY: handoff
-handoff: top-final
-	mkdir -p $(HANDOFF)/tcu $(HANDOFF)/tcu_slice
-	sed -E '/set_driving_cell/ s/\[all_inputs\]/[all_inputs -no_clocks]/' $(TOP_BASE_SDC) > $(HANDOFF)/tcu/tcu_handoff.sdc
-	for corner in slow typical fast; do \
-		FLOW_HOME=$(TOP_FLOW_HOME) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/tcu HANDOFF_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
-		HANDOFF_DB=$(TOP_RESULTS)/base/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/base/6_final.spef \
-			openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/handoff_views.tcl \
-			> $(HANDOFF)/tcu/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/tcu/views_$$corner.log; exit 1; }; \
-	done
-	cp $(TOP_RESULTS)/base/6_final.gds $(HANDOFF)/tcu/tcu.gds
-	cp $(TOP_RESULTS)/base/6_final.v $(HANDOFF)/tcu/tcu.v
-	cp $(TOP_RESULTS)/base/6_final.spef $(HANDOFF)/tcu/tcu.spef
-	cp $(TOP_CONSTRAINTS)/tcu_func.sdc $(TOP_CONSTRAINTS)/tcu_shift.sdc $(HANDOFF)/tcu/
-	cp $(TOP_SLICE_RESULTS)/6_final.gds $(HANDOFF)/tcu_slice/tcu_slice.gds
-	cp $(TOP_SLICE_RESULTS)/6_final.v $(HANDOFF)/tcu_slice/tcu_slice.v
-	cp $(TOP_SLICE_RESULTS)/6_final.spef $(HANDOFF)/tcu_slice/tcu_slice.spef
-	cp $(TOP_SLICE_VIEWS)/tcu_slice.lef $(TOP_SLICE_VIEWS)/tcu_slice_*.lib $(HANDOFF)/tcu_slice/
-	cp $(TOP_CONSTRAINTS)/tcu_slice_func.sdc $(TOP_CONSTRAINTS)/tcu_slice_shift.sdc $(HANDOFF)/tcu_slice/
-	ls -l $(HANDOFF)/tcu $(HANDOFF)/tcu_slice
+handoff: handoff-tcu_slice handoff-tcu handoff-tcu_eco
