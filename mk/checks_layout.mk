@@ -18,7 +18,7 @@ CHECKS_ECO_TOP_BASE ?= build/flow_top/results/asap7/tcu/base/5_route.odb
 CHECKS_ECO_TOP_DB ?= build/flow_top/results/asap7/tcu/eco_rev/6_final.odb
 CHECKS_ECO_SLICE_BASE ?= $(CHECKS_SLICE_DB)
 CHECKS_ECO_SLICE_DB ?= $(CHECKS_SLICE_DB)
-OWN_CHECKS := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing check-slice-views \
+OWN_CHECKS := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing check-slice-views check-views \
 	check-eco check-eco-cells check-eco-pins
 
 # Runs an openroad check script with the given environment, keeps its log
@@ -31,7 +31,7 @@ define checks_openroad
 		grep -q '^$(1): PASS' $(CHECKS_BUILD)/$(1).log && [ $$status -eq 0 ]
 endef
 
-.PHONY: own-checks $(OWN_CHECKS) checks-sta-slice checks-sta-top checks-sta-flat checks-trial-views check-slice-views
+.PHONY: own-checks $(OWN_CHECKS) checks-sta-slice checks-sta-top checks-sta-flat checks-trial-views
 
 own-checks:
 	@failed=""; \
@@ -114,47 +114,95 @@ check-flat-timing:
 		--slice $(CHECKS_SLICE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json \
 		--top-ports $(CHECKS_STA)/top/ports.tsv --flat-ports $(CHECKS_STA)/flat/ports.tsv
 
-# SLICE VIEWS
-# One slice in a wrapper whose ports are the slice's own, timed flat and
-# with the slice's view, with the slice SDC's derates and with its port
-# budgets taken from the ideal clock edge at the wrapper's clock port.
-# Setup and hold are each timed with the data inputs at the transition
-# that the views' constraints of that check are written for.
-CHECKS_VIEWS := $(CHECKS_BUILD)/slice_views
+# VIEWS AGAINST FLAT TIMING
+# A level timed flat and with its view, one mode, corner and check a
+# session: flat from its netlist and SPEF, with the netlists of the slices
+# inside it and their SPEFs joined into its own (scripts/join_spef.py,
+# since read_spef -path leaves the slices' port nets partly unannotated),
+# and with the view in a wrapper whose ports are the level's own. Both
+# read the level's SDC with the port budgets taken from the ideal clock
+# edge at the clock port, the view's without the constraints inside the
+# level. Setup and hold are each timed with the data inputs at the
+# transition that the views' constraints of that check are written for.
+# check-slice-views holds the slice's views that the top is built with,
+# check-views those of the hand-off.
+CHECKS_VIEWS := $(CHECKS_BUILD)/views
 CHECKS_VIEWS_PIN_SLEW ?= 40
 CHECKS_VIEWS_HOLD_SLEW ?= 5
 CHECKS_VIEWS_CLOCK_SLEW ?= 30
+CHECKS_HANDOFF ?= build/handoff
+CHECKS_VIEWS_MODES ?= func shift
+CHECKS_VIEWS_SESSION = env FLOW_HOME=$(CHECKS_FLOW_HOME) VIEW_THREADS=1 timeout 2h sta -no_init -no_splash -exit scripts/view_timing.tcl
 
-check-slice-views:
-	@rm -rf $(CHECKS_VIEWS)
-	@mkdir -p $(CHECKS_VIEWS)
-	@for check in setup hold; do \
-		sed -E -e "/set_driving_cell/ s/.*/set_input_transition $$(case $$check in setup) echo $(CHECKS_VIEWS_PIN_SLEW) ;; hold) echo $(CHECKS_VIEWS_HOLD_SLEW) ;; esac) [all_inputs -no_clocks]/" \
-			-e 's/^set outside .*/set outside {-clock clk}/' constraints/tcu_slice_func.sdc > $(CHECKS_VIEWS)/$$check.sdc; \
-		grep -q '^set outside {-clock clk}$$' $(CHECKS_VIEWS)/$$check.sdc && grep -q '^set_input_transition' $(CHECKS_VIEWS)/$$check.sdc \
-			|| { echo "check-slice-views: cannot run, no driving cell or port budget in the slice SDC"; exit 1; }; \
-		echo 'set_input_transition $(CHECKS_VIEWS_CLOCK_SLEW) [get_ports clk]' >> $(CHECKS_VIEWS)/$$check.sdc; \
-	done
-	@for corner in SS FF; do \
-		python3 scripts/slice_wrapper_spef.py --spef $(CHECKS_SLICE_OUT)/parasitics/$$corner.spef --instance slice \
-			--design tcu_slice_wrapper --out $(CHECKS_VIEWS)/wrapper_$$corner.spef || exit 1; \
-	done
-	@for corner in SS FF; do \
-		view=$(CHECKS_SLICE_VIEWS)/tcu_slice_$$(case $$corner in SS) echo slow ;; FF) echo fast ;; esac).lib; \
+# One check: name, level, view ({mode}, {corner} and {speed} for
+# slow or fast), netlist, SPEF ({corner}), slice netlist, slice SPEF
+# ({corner}), modes as mode=SDC
+define checks_views
+.PHONY: $(1)
+$(1): CHECKS_VIEWS_ENTRIES = $$(filter $$(addsuffix =%,$$(CHECKS_VIEWS_MODES)),$(8))
+$(1):
+	@rm -rf $(CHECKS_VIEWS)/$(1)
+	@mkdir -p $(CHECKS_VIEWS)/$(1)
+	@test -n "$$(CHECKS_VIEWS_ENTRIES)" || { echo "$(1): cannot run, no mode"; exit 1; }
+	@for entry in $$(CHECKS_VIEWS_ENTRIES); do \
+		mode=$$$${entry%%=*}; sdc=$$$${entry#*=}; \
 		for check in setup hold; do \
 			for session in flat view; do \
-				env FLOW_HOME=$(CHECKS_FLOW_HOME) VIEW_SESSION=$$session VIEW_CORNER=$$corner VIEW_CHECK=$$check \
-					VIEW_SDC=$(CHECKS_VIEWS)/$$check.sdc VIEW_RESULTS=$(CHECKS_VIEWS)/$${session}_$${corner}_$$check \
-					VIEW_SLICE_NETLIST=$(CHECKS_SLICE_OUT)/layout/final.v VIEW_WRAPPER_SPEF=$(CHECKS_VIEWS)/wrapper_$$corner.spef \
-					VIEW_LIBERTY=$$view VIEW_THREADS=1 \
-					timeout 1h sta -no_init -no_splash -exit scripts/slice_view_timing.tcl \
-					> $(CHECKS_VIEWS)/$${session}_$${corner}_$$check.log 2>&1 & \
+				python3 flow/scripts/view_sdc.py --sdc $$$$sdc --kind $$$$check --pin-slew $(CHECKS_VIEWS_PIN_SLEW) \
+					--hold-slew $(CHECKS_VIEWS_HOLD_SLEW) --clock-slew $(CHECKS_VIEWS_CLOCK_SLEW) $$$$(test $$$$session = view && echo --ports-only) \
+					--out $(CHECKS_VIEWS)/$(1)/$$$${session}_$$$${mode}_$$$$check.sdc \
+					|| { echo "$(1): cannot run, no driving cell or port budget in $$$$sdc"; exit 1; }; \
 			done; \
-			wait; \
-			grep -h '^slice_view_timing' $(CHECKS_VIEWS)/*_$${corner}_$$check.log; \
 		done; \
 	done
-	@python3 scripts/check_slice_views.py --results $(CHECKS_VIEWS) --details $(CHECKS_VIEWS)/ports.tsv
+	@for corner in SS FF; do \
+		spef=$$$$(echo '$(strip $(5))' | sed "s/{corner}/$$$$corner/"); \
+		if [ -n "$(strip $(7))" ]; then \
+			python3 scripts/join_spef.py --parent $$$$spef --block $$$$(echo '$(strip $(7))' | sed "s/{corner}/$$$$corner/") --master tcu_slice \
+				--out $(CHECKS_VIEWS)/$(1)/flat_$$$$corner.spef || exit 1; \
+			spef=$(CHECKS_VIEWS)/$(1)/flat_$$$$corner.spef; \
+		fi; \
+		speed=$$$$(case $$$$corner in SS) echo slow ;; FF) echo fast ;; esac); \
+		for entry in $$(CHECKS_VIEWS_ENTRIES); do \
+			mode=$$$${entry%%=*}; \
+			view=$$$$(echo '$(strip $(3))' | sed -e "s/{mode}/$$$$mode/" -e "s/{corner}/$$$$corner/" -e "s/{speed}/$$$$speed/"); \
+			for check in setup hold; do \
+				for session in flat view; do \
+					VIEW_SESSION=$$$$session VIEW_BLOCK=$(2) VIEW_CORNER=$$$$corner VIEW_CHECK=$$$$check \
+					VIEW_SDC=$(CHECKS_VIEWS)/$(1)/$$$${session}_$$$${mode}_$$$$check.sdc \
+					VIEW_RESULTS=$(CHECKS_VIEWS)/$(1)/$$$${session}_$$$${mode}_$$$${corner}_$$$$check \
+					VIEW_NETLIST=$(strip $(4)) VIEW_BLOCK_NETLISTS='$(strip $(6))' VIEW_SPEF=$$$$spef VIEW_LIBERTY=$$$$view \
+						$(CHECKS_VIEWS_SESSION) > $(CHECKS_VIEWS)/$(1)/$$$${session}_$$$${mode}_$$$${corner}_$$$$check.log 2>&1 & \
+				done; \
+				wait; \
+				grep -h '^view_timing' $(CHECKS_VIEWS)/$(1)/*_$$$${mode}_$$$${corner}_$$$$check.log; \
+			done; \
+		done; \
+		rm -f $(CHECKS_VIEWS)/$(1)/flat_$$$$corner.spef; \
+	done
+	@python3 scripts/check_views.py --results $(CHECKS_VIEWS)/$(1) --modes $$(foreach entry,$$(CHECKS_VIEWS_ENTRIES),$$(firstword $$(subst =, ,$$(entry)))) \
+		--details $(CHECKS_VIEWS)/$(1)/ports.tsv
+endef
+
+$(eval $(call checks_views,check-slice-views,tcu_slice,$(CHECKS_SLICE_VIEWS)/tcu_slice_{speed}.lib,$(CHECKS_SLICE_OUT)/layout/final.v,\
+	$(CHECKS_SLICE_OUT)/parasitics/{corner}.spef,,,func=constraints/tcu_slice_func.sdc))
+$(eval $(call checks_views,check-views-tcu_slice,tcu_slice,$(CHECKS_HANDOFF)/tcu_slice/tcu_slice_{mode}_{corner}.lib,\
+	$(CHECKS_HANDOFF)/tcu_slice/tcu_slice.v,$(CHECKS_HANDOFF)/tcu_slice/tcu_slice_{corner}.spef,,,\
+	func=constraints/tcu_slice_func.sdc shift=constraints/tcu_slice_shift.sdc))
+$(eval $(call checks_views,check-views-tcu,tcu,$(CHECKS_HANDOFF)/tcu/tcu_{mode}_{corner}.lib,\
+	$(CHECKS_HANDOFF)/tcu/tcu.v,$(CHECKS_HANDOFF)/tcu/tcu_{corner}.spef,$(CHECKS_HANDOFF)/tcu_slice/tcu_slice.v,\
+	$(CHECKS_HANDOFF)/tcu_slice/tcu_slice_{corner}.spef,func=constraints/tcu_func.sdc shift=constraints/tcu_shift.sdc))
+$(eval $(call checks_views,check-views-tcu_eco,tcu,$(CHECKS_HANDOFF)/tcu_eco/tcu_eco_{mode}_{corner}.lib,\
+	$(CHECKS_HANDOFF)/tcu_eco/tcu_eco.v,$(CHECKS_HANDOFF)/tcu_eco/tcu_eco_{corner}.spef,$(CHECKS_HANDOFF)/tcu_slice/tcu_slice.v,\
+	$(CHECKS_HANDOFF)/tcu_slice/tcu_slice_{corner}.spef,func=constraints/tcu_eco_func.sdc shift=constraints/tcu_shift.sdc))
+
+.PHONY: check-views
+check-views:
+	@failed=""; \
+	for level in tcu_slice tcu tcu_eco; do \
+		$(MAKE) --no-print-directory check-views-$$level || failed="$$failed $$level"; \
+	done; \
+	[ -z "$$failed" ] || { echo "check-views: FAIL at$$failed"; exit 1; }
 
 # TRIAL VIEWS
 # Placed databases written as sign-off out folders, with estimated
