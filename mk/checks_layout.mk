@@ -149,7 +149,7 @@ $(1):
 		for check in setup hold; do \
 			for session in flat view; do \
 				python3 flow/scripts/view_sdc.py --sdc $$$$sdc --kind $$$$check --pin-slew $(CHECKS_VIEWS_PIN_SLEW) \
-					--hold-slew $(CHECKS_VIEWS_HOLD_SLEW) --clock-slew $(CHECKS_VIEWS_CLOCK_SLEW) $$$$(test $$$$session = view && echo --ports-only) \
+					--hold-slew $(CHECKS_VIEWS_HOLD_SLEW) --clock-slew $(CHECKS_VIEWS_CLOCK_SLEW) $$$$(test $$$$session = view && echo --ports-only || echo --flat) \
 					--out $(CHECKS_VIEWS)/$(1)/$$$${session}_$$$${mode}_$$$$check.sdc \
 					|| { echo "$(1): cannot run, no driving cell or port budget in $$$$sdc"; exit 1; }; \
 			done; \

@@ -56,6 +56,13 @@ set_clock_latency -source 0 [all_clocks]
 # port, the late one from the setup pass and the early one from the hold
 # pass. This comes ahead of write_timing_model, which leaves the outputs
 # without the SDC's load.
+set stream [open $::env(VIEW_SDC)]
+set sdc [read $stream]
+close $stream
+set setup_uncertainty {}
+foreach {match value clock} [regexp -all -inline {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks (\w+)\]} $sdc] {
+  dict set setup_uncertainty $clock $value
+}
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set picoseconds [expr { [sta::time_ui_sta 1.0] * 1e12 }]
@@ -78,7 +85,8 @@ proc port_figure { port side rf } {
   }
   set capture [get_property $end endpoint_clock]
   set period [expr { [get_property $capture period] * $picoseconds }]
-  return [list $arrival [expr { [get_property $end slack] * $picoseconds }] $period]
+  return [list $arrival [expr { [get_property $end slack] * $picoseconds }] $period \
+    [get_name $capture] [$end is_path_delay]]
 }
 
 set figures [open $out/${name}_${corner}_$pass.derated w]
@@ -90,10 +98,16 @@ foreach port [all_inputs -no_clocks] {
     if { $figure eq {} } {
       continue
     }
-    lassign $figure arrival slack period
-    # A setup figure counts one period of the capturing clock.
+    lassign $figure arrival slack period capture bounded
+    # A setup figure counts one period of the capturing clock. A path-delay
+    # bound (the reset pins' set_max_delay) carries no clock uncertainty,
+    # which the reader adds to every setup arc, so its figure is written
+    # short by the capturing clock's setup uncertainty.
     if { $pass eq "setup" } {
       set value [expr { $period - $arrival - $slack }]
+      if { $bounded } {
+        set value [expr { $value - [dict get $setup_uncertainty $capture] }]
+      }
     } else {
       set value [expr { $arrival - $slack }]
     }
