@@ -38,11 +38,6 @@ def sections(path):
     return header, names, ports, nets
 
 
-def net_name(block, names):
-    token = block[0].split()[1]
-    return names[int(token[1:])] if token.startswith("*") else token
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--parent", required=True, help="the parent level's SPEF, with the blocks as macros")
@@ -64,9 +59,12 @@ def main():
     # own nodes on it are renumbered into the parent net's node space.
     port_nets = {}
     for block in block_nets:
-        name = net_name(block, block_names)
-        if name in ports:
-            port_nets[name] = block
+        for line in block:
+            if line.startswith("*P "):
+                port_nets[line.split()[1]] = block
+    if set(port_nets) != ports:
+        sys.exit(f"join_spef: {len(ports - set(port_nets))} ports of {arguments.block} without a net")
+    port_net_names = {block[0].split()[1] for block in port_nets.values()}
 
     # NAMES
     # The block's names follow the parent's under offsets of their own, one
@@ -191,7 +189,7 @@ def main():
         # BLOCK NETS
         for instance in sorted(offsets, key=offsets.get):
             for block in block_nets:
-                if net_name(block, block_names) in ports:
+                if block[0].split()[1] in port_net_names:
                     continue
                 fields = block[0].split()
                 out.write(f"*D_NET {block_token(fields[1], instance)} {fields[2]}\n")
@@ -201,7 +199,7 @@ def main():
                     else:
                         out.write(block_line(line, instance))
     print(f"join_spef: {len(offsets)} instances of {arguments.master}, {joined} port nets joined into the parent's nets, "
-          f"{len(block_nets) - len(port_nets)} nets of each instance")
+          f"{len(block_nets) - len(port_net_names)} nets of each instance")
 
 
 if __name__ == "__main__":
