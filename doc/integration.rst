@@ -31,8 +31,9 @@ Hand-off views
      - abstract with size, pins and routing obstructions on M1 to M7
      - revision
    * - Liberty
-     - timing model of the unit's ports
-     - revision and corner (SS, TT, FF)
+     - timing model of the unit's ports, with the derates of the
+       level that reads it already applied to the check arcs
+     - revision, mode and corner (SS, TT, FF)
    * - netlist
      - Verilog of the top with eight ``tcu_slice`` instances, and of the
        slice
@@ -43,6 +44,16 @@ Hand-off views
    * - SDC
      - clocks, port delays and exceptions
      - revision and mode (``func``, ``shift``)
+
+The views are in ``build/handoff/tcu`` (base revision), ``build/handoff/tcu_eco``
+(ECO revision) and ``build/handoff/tcu_slice``. Each Liberty view holds
+the port timing of the layout at one corner, with the setup constraints
+written for a 40 ps edge at a data input and the hold constraints for a
+5 ps edge, and each data input is limited to 40 ps. Its clock-to-output
+arcs come in pairs, a late one marked ``when : "clk"`` and an early one
+marked ``when : "!clk"``, for a reader that derates cell delays by 1.05
+late and 0.95 early. The SDC of each mode names the register that its
+port budgets are taken from.
 
 Setup is timed at SS (0.63 V, 100 °C) and hold at SS, TT and FF, with 5% OCV.
 The SRAMs have a typical-only timing view, used with a 10% derate. Every

@@ -99,7 +99,8 @@ The project's own checks cover what the command does not measure:
 | clocks | `make check-clocks` | skew, insertion delay and the SRAM clock advance, at each level and flat |
 | IR split | `make check-ir-split` | slice drop within 1% and top drop within 2% of the supply |
 | flat timing | `make check-flat-timing` | the top with eight routed slices in one `sta` session, every mode and corner |
-| slice views | `make check-slice-views` | one slice in a wrapper, timed flat and with its view, slack at the worst ports of each bus |
+| slice views | `make check-slice-views` | the slice's views that the top is built with, timed flat and in a wrapper, slack at the worst ports of each bus |
+| hand-off views | `make check-views` | the same for the hand-off views of the slice and both top revisions, in both modes, the top flat with the slices' netlists and SPEFs |
 
 On the routed slice of commit 0e426fa's configuration, `check-floorplan-targets`
 passes the slice's utilization (54.4%, band 52 to 56%) and aspect, and on
@@ -154,7 +155,7 @@ first stage whose inputs changed.
 | `make cases` / `make model-test` | regenerate the cases, check the model |
 | `make slice-final` | slice flow to the routed database and GDS |
 | `make top-final` | top flow to the routed database and GDS, with the slice's views |
-| `make handoff` | the views of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty by mode and corner, netlist, SPEF by corner and SDC by mode of the slice and both top revisions, in `build/handoff` |
 | `make signoff` | both levels to GDS, the sign-off command and the own checks |
 | `make own-checks` | the own layout, clock, IR and flat timing checks |
 
