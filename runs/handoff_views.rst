@@ -370,7 +370,22 @@ top's own timing as sign-off reads it. The one bus over the tolerance is
 a listed miss of the trial. It is on the safe side, and the check was
 left at 5 ps.
 
-Shift mode of the trial top was not compared.
+In shift mode the trial top fails three rows, all on ``scan_in`` and all
+pessimistic, for the same cause, and every other bus is within 0.0 ps.
+There the setup path of ``scan_in[0]`` to ``scan_in[7]`` is timed into
+slice 0, whose setup constraints are written for a 40 ps edge where the
+top brings a faster one::
+
+   shift  SS     setup  scan_in        input     10     6872.3    -6.4     -7.9  FAIL
+   shift  SS     hold   scan_in        input     10     -751.1    -4.8     -5.8  FAIL
+   shift  FF     setup  scan_in        input     10     6841.4    -6.4     -7.9  FAIL
+   check_views: FAIL, 3 buses or sessions off by more than 5.0 ps or not compared
+
+Over both modes of the trial top the largest gaps are -7.9 ps at the
+inputs and +4.4 ps at the outputs (hold at SS on ``scan_out``). The check
+of the routed top is expected to fail on the same rows until the slice's
+scan inputs get constraints that follow the edge, or the chains get a
+register of the top ahead of slice 0.
 
 Not run
 -------
