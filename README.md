@@ -9,38 +9,40 @@ along their south edge: 56 SRAMs in all.
 
 ![Routed slice (picture of the sign-off run on commit db17ac8; the rebuild of 3cf8105 gave the same figures)](runs/img/slice_route.png)
 
-The slice is **signed off** on the current sources; the top is not.
+The slice is **signed off** on the current sources. The top (`tcu`, base
+revision) and the ECO revision (`tcu_eco`) are **not signed off**, and
+release 1.0 has not been made.
 
-- The slice gave SIGNOFF PASS (28 checks) on the layout of commit dbab37a,
-  whose slice sources are those of this commit: setup +11.7 ps at SS, hold
+- Slice: SIGNOFF PASS (28 checks) on the layout of commit dbab37a, whose
+  slice sources are those of this commit: setup +11.7 ps at SS, hold
   +0.9 ps at FF, 42,183 placed cells at 54.0% utilization, IR drop 0.34%
   (`runs/slice_closure.rst`, `runs/excerpts/signoff_tcu_slice_afcfbf6.txt`).
-  The fix that closed it: the SRAM clock buffers had been hung on a net of
-  the clock-gate balance, which made 512 registers 90 ps late. The slice's
-  registers now lie within 60.6 ps at SS (`make check-clocks`, slice part).
-- The top's distribution is now a chain in each half of the spine that
+  The SRAM clock buffers had been hung on a net of the clock-gate balance,
+  which made 512 registers 90 ps late; the slice's registers now lie within
+  60.6 ps at SS.
+- Top, base revision: the spine's distribution is a chain in each half that
   passes from slice to slice (specification, Spine chains, reviewed in
-  `doc/design_review.rst`), which carries at most about 460 wires across the
-  spine where the quarter points carried 999 (`runs/top_spine.rst`). The top
-  of the chains is placed and globally routed without overflow on a 40 um
-  spine (956.4 x 301.6 um on the previous slice outline,
-  `runs/top_place.rst`), but is not routed. The last routed top is the
-  quarter-point design of commit 1d117b0, whose full `signoff run` gave
-  SIGNOFF FAIL (setup -21.5 ps, hold -2.4 ps, 206 slew misses, 4 ring-clock
-  pins, `runs/top_route.rst`).
-- Flat timing read the top 79 ps worse than the top with the slice's view.
-  Both causes found are fixed: the view's scalar constraints were taken at
-  a strong driver's transition, and `write_timing_model` ignores the 5%
-  derates. On a wrapper around the routed slice of commit 51b31c3, view
-  and flat slack now agree within 1.1 ps on the worst ten ports of every
-  bus at SS and FF, where main's views were off by up to 41 ps
-  (`runs/slice_views.rst`). The views have not yet been held against a
-  flat routed top.
-- The routed-database ECO is a stage of the top flow (`make top-eco-route`).
-  On the routed slice, a trial ECO of 158 cells routed its 371 nets to 0
-  violations (`runs/top_eco_trial.rst`); the top has not been through it.
-
-![Routed top (quarter-point layout of commit 1d117b0)](runs/img/top_route.png)
+  `doc/design_review.rst`), with at most about 460 wires across the spine
+  where the quarter points carried 999 (`runs/top_spine.rst`). The clock is
+  built by script as trunks from the `clk` pin (`runs/top_clock.rst`). This
+  top is detail-routed with 0 violations on a 989.1 x 311.85 um die, and
+  its repair on global routes now keeps 35% below the slew limit, which
+  left 2 slew misses after routing where a trial had 165
+  (`runs/top_chains_route.rst`). Extracted, it misses setup by 94.4 ps on
+  the core reset into the ring crossing's core registers, which the ECO
+  stage of the flow repairs; that stage and sign-off of this top are
+  running or open, as `runs/top_chains_route.rst` states.
+- The slice's views now carry the 5% derates, and on a wrapper of the
+  routed slice view and flat slack agree within 1.1 ps at the worst ports
+  of every bus (`runs/slice_views.rst`). `make handoff` writes the views of
+  the slice and both revisions in both modes (`runs/handoff_views.rst`).
+- ECO revision: the output group moves to x 258.1 to 327.7 um by a script
+  on the routed base (`flow/tcu/eco_revision.tcl`, `make
+  top-eco-revision`), with the clock network held and checked unchanged.
+  On the globally routed base it added 181 cells and moved 145, and left
+  `out_ready` 26.5 ps short of its 472 ps budget
+  (`runs/top_eco_revision.rst`). It has not been routed to the end or
+  signed off.
 
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
@@ -55,24 +57,28 @@ setup and at FF for hold, with 3% setup uncertainty, 8 ps hold uncertainty
 and 5% derates. SRAM timing and power rest on the kit's typical-only views,
 so every figure that touches an SRAM is an estimate.
 
-| target | limit | `tcu_slice` | `tcu` | run |
+| target | limit | `tcu_slice` (layout of dbab37a) | `tcu` base | run |
 | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | -4.6 ps, 1 endpoint (missed, layout of 51b31c3) | -21.5 ps, 7 endpoints (missed, quarter-point top of 1d117b0; flat -101 ps) | runs/signoff.csv, runs/top_route.rst |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +3.9 ps (+10.0 ps at SS) | -2.4 ps, 6 endpoints (missed) | same |
-| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | shift +148 ps setup at SS, hold as in function | runs/signoff.csv, runs/top_route.rst |
-| base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports 519 ps, met | in the SDC, timed by sign-off with the routed top (see the setup and hold rows) | constraints/, runs/top_route.rst |
-| SLVT share | <= 25% of cells | 9.0% (layout of 1d117b0) | 16.8% (9.8% over the unit) | make check-slvt, routed top of 1d117b0 |
-| slice utilization | 54% | 54.4% (routed, layout of 51b31c3) | | runs/signoff.csv, make check-floorplan-targets |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | chains top, extracted before its ECO stage: -94.4 ps, 30 endpoints (flow's own extraction, not sign-off) | runs/signoff.csv, runs/top_chains_route.rst |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | same: -7.3 ps | same |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | not signed | runs/signoff.csv |
+| base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports, met | in the SDC, timed by sign-off with the routed top | constraints/ |
+| SLVT share | <= 25% of cells | 9.0% (layout of 1d117b0) | 16.8% (quarter-point top of 1d117b0) | make check-slvt |
+| slice utilization | 54% | 54.0% (routed) | | runs/signoff.csv, make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | same |
-| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | chains top at global route: 956.4 x 301.6 um (3.17:1, 288,400 um2), 11.93 to 11.94 um; routed quarter-point top of 1d117b0: 1007.4 x 321.6 um (323,900 um2, over the goal) | runs/top_place.rst, make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.41% | 0.61% (top of 1d117b0) | runs/signoff.csv |
-| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC | M2-M7, 0 DRC (sign-off drc passes) | runs/top_route.rst |
-| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed after the tree and at global route | 12 chains, shift simulation passed on the routed netlists of 1d117b0 | make check-scan-shift |
+| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.17:1, 308,450 um2) | runs/top_chains_route.rst |
+| static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.61% (top of 1d117b0) | runs/signoff.csv |
+| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing | runs/top_chains_route.rst |
+| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, shift simulation passed on the routed netlists of 1d117b0 | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 43,705 placed (39,046 synthesized) | 48,463 placed (quarter-point top); chains top 51,439 at global route | runs/signoff.csv, runs/top_place.rst |
+| cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | chains top about 55,000 after global route | runs/signoff.csv |
 | coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.4% | CI |
 | mutants | 26/30, 14/20 | 29/30, 18/20 | 27/30, 19/20 | CI |
 | four-state reset | no unknown control output | passes | passes | make check-reset-sim |
+
+The ECO revision (`tcu_eco`, budgets of 472 ps for parent and output and
+425 ps for load) has only the figures of its trial on the globally routed
+base (`runs/top_eco_revision.rst`).
 
 ## Sign-off
 
@@ -96,19 +102,15 @@ The project's own checks cover what the command does not measure:
 | slice views | `make check-slice-views` | the slice's views that the top is built with, timed flat and in a wrapper, slack at the worst ports of each bus |
 | hand-off views | `make check-views` | the same for the hand-off views of the slice and both top revisions, in both modes, the top flat with the slices' netlists and SPEFs |
 
-On the routed slice of commit 0e426fa's configuration, `check-floorplan-targets`
-passes the slice's utilization (54.4%, band 52 to 56%) and aspect, and on
-that of 51b31c3 the slice's own clock session reads its registers from
-223.6 to 432.7 ps at SS,
-against a tenth of the period (`signoff/pending`). The other own checks
-(`make own-checks`) last ran on the quarter-point top of commit 1d117b0,
-where `check-slvt` and `check-ir-split` passed, `check-clocks` missed skew
-at every level, and `check-flat-timing` missed setup at SS (-101 ps flat)
-and hold at FF (-2.4 ps). `check-flat-timing` now also holds the slice's
-view against the flat netlist at the slice pins, and fails on the views of
-this configuration (`runs/slice_views.rst`). Both scan shift simulations
-and the reset simulation passed on the netlists named above. Each open item
-is a row of `signoff/pending`.
+On the routed slice of commit dbab37a, `check-floorplan-targets` passes
+the slice's utilization (54.0%, band 52 to 56%) and aspect, the slice part
+of `check-clocks` passes (registers within 60.6 ps at SS, SRAMs 63 to 97 ps
+ahead), `check-slice-views` and `check-views` pass on the slice, and the
+slice's scan shift simulation passes (8 chains, 7,168 flops). The top's own
+checks have not run on the chains top; they last ran on the quarter-point
+top of commit 1d117b0, where `check-slvt` and `check-ir-split` passed and
+`check-clocks` and `check-flat-timing` failed. The reset simulation passes
+in CI. Each open item is a row of `signoff/pending`.
 
 ## Layout of the repository
 
