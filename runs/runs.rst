@@ -201,3 +201,21 @@ of judged markers.
      - 105
      - not run
      - 181 cells added, 145 moved, pins at 258.1 to 327.7 um
+   * - top, chains and trunks, derated slice views (:doc:`top_chains_route`)
+     - af6914e (to detailed route), a8273af (ECO stage)
+     - detailed route; ECO stage running
+     - +0.03 at global route (flow); -94.4 extracted before the ECO
+     - -4,281.7 extracted before the ECO
+     - +10.0 at global route (flow); -7.3 extracted before the ECO
+     - 0
+     - 0 (router)
+     - 989.1 x 311.85 um
+   * - top, detailed-route trial of the chains top (:doc:`top_chains_route`)
+     - cb639d9
+     - detailed route, 4 threads, 1 h 58 min
+     - -47.5 extracted
+     - -645.7 extracted
+     - -7.7 extracted
+     - 0
+     - 0 (router), 165 slew misses at SS
+     - 989.1 x 311.85 um
