@@ -125,11 +125,11 @@ for { set k 0 } { $k < 11 } { incr k } {
   lappend core_scan_outputs [get_ports "scan_out\[$k\]"]
 }
 # The scan inputs are quiet in function mode and are timed for the tester
-# in shift mode, so they get no external delay here. Their pins stand at
-# the unit's west end, up to 600 um from their chains' first flops, which
-# no repeater chain crosses within a bus budget. The outputs keep the bus
-# budget.
-set_input_delay {*}$core_outside -max 0 $core_scan_inputs
+# in shift mode, so they keep a tenth of the period here, not a bus budget.
+# Their pins stand at the unit's west end, up to 600 um from their chains'
+# first flops, which no repeater chain crosses within a bus budget. The
+# outputs keep the bus budget.
+set_input_delay {*}$core_outside -max 94 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 377 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs

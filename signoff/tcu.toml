@@ -15,11 +15,12 @@ name = "shift"
 sdc = ["constraints/tcu_shift.sdc"]
 
 # Scan inputs are quiet in function mode and timed for the tester in shift
-# mode; their pins stand at the unit's west end, away from the buses
+# mode, so they keep a tenth of the period; their pins stand at the unit's
+# west end, away from the buses
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.094]
 output_ns = [0.0, 0.377]
 
 # Shift mode: the tester's budget, 30% of the 10 ns shift period
