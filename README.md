@@ -7,7 +7,7 @@ ASAP7 at 1.06 GHz (943 ps). It is built as eight copies of one hardened slice
 (`tcu_slice`, 7 SRAMs each) in a row, and a top level (`tcu`) in a spine
 along their south edge: 56 SRAMs in all.
 
-![Routed slice (picture of the sign-off run on commit db17ac8; the rebuild of 3cf8105 gave the same figures)](runs/img/slice_route.png)
+![Routed unit: eight slices (blue) over the spine of top cells (green), the ECO track reserve hatched in the west half (layout of commit af6914e)](runs/img/top_chains_route.png)
 
 The slice is **signed off** on the current sources. The top (`tcu`, base
 revision) and the ECO revision (`tcu_eco`) are **not signed off**, and
@@ -25,13 +25,15 @@ release 1.0 has not been made.
   `doc/design_review.rst`), with at most about 460 wires across the spine
   where the quarter points carried 999 (`runs/top_spine.rst`). The clock is
   built by script as trunks from the `clk` pin (`runs/top_clock.rst`). This
-  top is detail-routed with 0 violations on a 989.1 x 311.85 um die, and
-  its repair on global routes now keeps 35% below the slew limit, which
-  left 2 slew misses after routing where a trial had 165
-  (`runs/top_chains_route.rst`). Extracted, it misses setup by 94.4 ps on
-  the core reset into the ring crossing's core registers, which the ECO
-  stage of the flow repairs; that stage and sign-off of this top are
-  running or open, as `runs/top_chains_route.rst` states.
+  top is routed with 0 violations on a 989.1 x 311.85 um die (layout of
+  commit af6914e, `runs/top_chains_route.rst`). Its `signoff run` fails on
+  slack and electrical only: setup -94.4 ps at SS (the core reset
+  synchronizer into the ring crossing's core registers, clocked 164 ps
+  apart), hold -7.3 ps at SS and -3.3 ps at FF, and 2 pins over the slew
+  limit, where the quarter-point top had 206. Clocks, IR drop, routing,
+  equivalence and the rest pass. The flow's ECO stage met setup and hold on
+  estimates, but its detailed routing stopped at 250 violations, so that
+  layout was not kept.
 - The slice's views now carry the 5% derates, and on a wrapper of the
   routed slice view and flat slack agree within 1.1 ps at the worst ports
   of every bus (`runs/slice_views.rst`). `make handoff` writes the views of
@@ -59,19 +61,19 @@ so every figure that touches an SRAM is an estimate.
 
 | target | limit | `tcu_slice` (layout of dbab37a) | `tcu` base | run |
 | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | chains top, extracted before its ECO stage: -94.4 ps, 30 endpoints (flow's own extraction, not sign-off) | runs/signoff.csv, runs/top_chains_route.rst |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | same: -7.3 ps | same |
-| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | not signed | runs/signoff.csv |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | -94.4 ps, 120 endpoints (missed, layout of af6914e) | runs/signoff.csv, runs/top_chains_route.rst |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | -3.3 ps at FF, 19 endpoints; -7.3 ps at SS, 1 endpoint (missed) | same |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | ring and shift paths within the setup and hold rows above | same |
 | base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports, met | in the SDC, timed by sign-off with the routed top | constraints/ |
-| SLVT share | <= 25% of cells | 9.0% (layout of 1d117b0) | 16.8% (quarter-point top of 1d117b0) | make check-slvt |
+| SLVT share | <= 25% of cells | 9.6% | 20.6% (11.1% over the unit) | make check-slvt |
 | slice utilization | 54% | 54.0% (routed) | | runs/signoff.csv, make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | same |
-| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.17:1, 308,450 um2) | runs/top_chains_route.rst |
+| unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | make check-floorplan-targets |
 | static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.61% (top of 1d117b0) | runs/signoff.csv |
-| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing | runs/top_chains_route.rst |
-| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, shift simulation passed on the routed netlists of 1d117b0 | make check-scan-shift |
+| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing, sign-off routing passes | runs/top_chains_route.rst |
+| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | chains top about 55,000 after global route | runs/signoff.csv |
+| cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | 55,131 placed at the top, 392,595 in the unit | make check-slvt |
 | coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.4% | CI |
 | mutants | 26/30, 14/20 | 29/30, 18/20 | 27/30, 19/20 | CI |
 | four-state reset | no unknown control output | passes | passes | make check-reset-sim |
