@@ -8,11 +8,13 @@ delivered, the base revision and the ECO revision, which differ only in the
 place of the output bus and in the port budgets. The ports, registers, resets
 and tile sequence are given in the interface specification.
 
-The slice is routed and signed off. The unit is not yet routed or signed
-off, so its views below are not yet delivered; ``make handoff`` collects
-them once the top's flow has finished. The slice's views (GDS, abstract LEF,
-Liberty for SS, TT and FF, netlist, SPEF and SDC) exist, and the top is
-built with them.
+The slice is routed and signed off (layout of commit dbab37a). The unit's
+base revision is routed (layout of commit af6914e, 989.1 x 311.85 um) but
+not signed off: it misses setup by 94.4 ps and hold by 7.3 ps, and 2 pins
+pass the slew limit. The ECO revision is scripted but not yet routed. The
+views of the two revisions below are therefore not yet delivered, and
+``make handoff`` writes them once each revision's flow has finished. The
+slice's views exist, and the unit is built with them.
 
 Hand-off views
 --------------
@@ -62,7 +64,8 @@ figure that includes an SRAM path is therefore an estimate.
 Pins
 ----
 
-Within each bus the handshake pins come first and the data bits rise from
+The bus pins are on M5 at a pitch of 0.48 µm, and the west and east pins on
+M4. Within each bus the handshake pins come first and the data bits rise from
 west to east, in the feature scratchpad's pin order. Positions are measured
 from the unit's west edge.
 
@@ -77,23 +80,23 @@ from the unit's west edge.
    * - core clock, reset
      - ``clk``, ``rst_n``
      - south
-     - centre, x about 500 µm
+     - x 494.6 and 495.0 µm
    * - parent
      - ``par_valid``, ``par_ready``, ``par_last``, ``par_data[159:0]``
      - south
-     - west of ``clk``
+     - x 415.8 to 493.6 µm
    * - load
      - ``ld_valid``, ``ld_ready``, ``ld_data[63:0]``
      - south
-     - east of ``clk``
+     - x 496.0 to 527.2 µm
    * - output, base
      - ``out_valid``, ``out_ready``, ``out_data[143:0]``
      - south
-     - x about 669 to 739 µm
+     - x 661.4 to 731.0 µm
    * - output, ECO
      - as in the base revision
      - south
-     - x about 262 to 332 µm
+     - x 258.1 to 327.7 µm
    * - ring in
      - ``ring_clk``, ``ring_rst_n``, ``ring_in[9:0]``
      - west
@@ -145,9 +148,29 @@ Scan
 The unit has twelve scan chains. ``scan_en`` is low in ``func`` mode and high
 while shifting. Chains 0 to 7 each run through all eight slices, from slice 0
 at the west to slice 7 at the east, with lockup latches between slices.
-Chains 8 to 11 belong to the top, and one of them holds the flops clocked by
-``ring_clk``, so the tester must pulse both clock ports while shifting. Chain
-lengths will be given with the netlist.
+Chains 8 to 11 belong to the top, and chain 11 holds the flops clocked by
+``ring_clk``, so the tester must pulse both clock ports while shifting. The
+lengths below are those of the routed netlists (``make check-scan-shift``).
+Chain 10 inverts once, since ASAP7's scan flop has only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - lockup latches
+   * - 0 to 7
+     - 7,168 each
+     - 7 each
+   * - 8 and 9
+     - 2,266 each
+     - 0
+   * - 10
+     - 2,267
+     - 0
+   * - 11 (``ring_clk``)
+     - 452
+     - 0
 
 Port budgets
 ------------
@@ -186,6 +209,16 @@ the period less the budget and the setup uncertainty (28 ps for ``clk``,
      - 2.0 ns
      - 2.85 ns
      - 2.85 ns
+   * - ``scan_in`` in ``func``
+     - 94 ps
+     - 94 ps
+     - 821 ps
+     - 821 ps
+   * - ``scan_out`` in ``func``
+     - 377 ps
+     - 377 ps
+     - 538 ps
+     - 538 ps
 
 Every input of the three buses except ``out_ready`` is registered near its
 pin, and every output leaves a register. ``out_ready`` drives the output
@@ -220,7 +253,9 @@ What the NPU provides
 Not yet delivered
 -----------------
 
-The design is not yet routed or signed off. None of the hand-off views exists
-yet. Pin coordinates, chain lengths, the power figures and the timing of each
-revision will be added here as the flow reaches them, with the sign-off
-result of each level.
+The unit's base revision is routed and its sign-off misses setup, hold and
+slew as stated above, so its views are not delivered. The ECO revision has
+been run only up to global routing. The unit's Liberty views, its power
+figure from the workload and the timing of each revision will be given
+here with the sign-off result of each revision. In shift mode, sign-off
+times the unit with the slice's function-mode views.
