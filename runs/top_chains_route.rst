@@ -80,3 +80,60 @@ the wires off the scan enable tree with the edits, and on DRT-1231 takes
 off those of the pin's net and starts routing again, up to five times
 (``flow/scripts/eco_route.tcl``). Each restart costs the whole detailed
 route of the changed nets.
+
+Sign-off of the routed layout
+-----------------------------
+
+The layout before the ECO stage was finished by the flow's final stage
+(fill, report, GDS merge) and given to ``signoff run`` (8 jobs). The
+command's slack, electrical and clocks read::
+
+   fail setup/func/SS: -0.094386 ns (at least 0), u_core_reset/rst_n_out$_DFF_P_/QN to u_cdc/received_shift[91]$_SDFFE_PN0P_/D; 120 of 16566 endpoints miss
+   fail hold/func/SS: -0.007312 ns (at least 0), u_cdc/held_index[4]$_DFFE_PP_/QN to u_ring_node/scale[9]$_SDFFE_PN0P_/SI; 1 of 16624 endpoints miss
+   fail hold/func/FF: -0.003316 ns (at least 0), u_load_dist/gen_stage[1].u_stage/data[16]$_DFF_P_/QN to gen_slice[1].u_slice/ld_data[16]; 19 of 16624 endpoints miss
+   fail slew/func/SS: 2 pins over; worst u_cdc/wire23637/A 0.3436 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed
+
+A first run failed sign-off's sdc check as well: the scan inputs had no
+external delay in function mode (commit 2209521), and the check asks every
+timed input for a budget above zero. They now keep 94 ps, a tenth of the
+period (commit 874d9f8), and the check passes with unchanged slack.
+
+.. list-table:: The top against the quarter-point top of commit 1d117b0
+   :header-rows: 1
+
+   * - figure
+     - quarter-point top
+     - chains top
+   * - setup at SS
+     - -21.5 ps, 7 endpoints
+     - -94.4 ps, 120 endpoints (core reset into the crossing's core side)
+   * - hold at FF
+     - -2.4 ps, 6 endpoints
+     - -3.3 ps, 19 endpoints
+   * - pins over the slew limit at SS
+     - 206
+     - 2
+   * - clock pins over 60 ps at TT
+     - 4
+     - 0
+   * - top registers at SS (own clock check)
+     - spread 106.5 ps
+     - 647.0 to 700.6 ps, spread 53.6 ps
+   * - slices' registers after the top's mean at SS
+     - 65 ps
+     - 65.5 ps
+   * - SLVT share at the top
+     - 16.8%
+     - 20.6%
+   * - die
+     - 1007.4 x 321.6 um (323,900 um2)
+     - 989.1 x 311.85 um (308,450 um2)
+
+The routed netlists passed the scan shift simulation of all twelve chains
+(64,595 flops), and the floorplan, SLVT and slice-outline checks pass on
+this layout.
+
+Not run on this layout: the ECO stage to the end (stopped at 250
+violations), the flat timing check (running when this was written), and
+the ECO revision.
