@@ -134,6 +134,35 @@ The routed netlists passed the scan shift simulation of all twelve chains
 (64,595 flops), and the floorplan, SLVT and slice-outline checks pass on
 this layout.
 
+The own flat session (``make checks-sta-flat``, the top netlist with the
+eight slices' netlists and SPEFs) read the same setup as the top with the
+slices' views:
+
+.. list-table:: Function mode, ps
+   :header-rows: 1
+
+   * - corner
+     - setup, top with views
+     - setup, flat
+     - hold, top with views
+     - hold, flat
+   * - SS
+     - -94.4 (121)
+     - -94.4 (121)
+     - -7.3 (1)
+     - -7.3 (1)
+   * - TT
+     - +40.5
+     - +40.5
+     - -4.0 (1)
+     - -4.0 (1)
+   * - FF
+     - +103.2
+     - +103.2
+     - -3.3 (11)
+     - -1.3 (4)
+
 Not run on this layout: the ECO stage to the end (stopped at 250
-violations), the flat timing check (running when this was written), and
+violations), the flat check's comparison at each slice pin (its per-pin
+loop had covered about 470 of some 6,400 rows when this was written), and
 the ECO revision.

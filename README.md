@@ -36,7 +36,9 @@ release 1.0 has not been made.
   layout was not kept.
 - The slice's views now carry the 5% derates, and on a wrapper of the
   routed slice view and flat slack agree within 1.1 ps at the worst ports
-  of every bus (`runs/slice_views.rst`). `make handoff` writes the views of
+  of every bus (`runs/slice_views.rst`). On the routed top, flat timing now
+  reads setup -94.4 ps at SS on 121 endpoints, the same as the top with
+  the views, where the quarter-point top read 79 ps worse flat. `make handoff` writes the views of
   the slice and both revisions in both modes (`runs/handoff_views.rst`).
 - ECO revision: the output group moves to x 258.1 to 327.7 um by a script
   on the routed base (`flow/tcu/eco_revision.tcl`, `make
