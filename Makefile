@@ -55,7 +55,7 @@ SIGNOFF_RECORD ?=
 signoff-slice: sram-views slice-final
 	signoff run signoff/tcu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tcu_slice
 
-signoff-top: sram-views top-final
+signoff-top: sram-views top-final power-sources
 	signoff run signoff/tcu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tcu
 
 signoff-eco: sram-views top-eco-revision-final

@@ -1,22 +1,39 @@
 name,figure,value
-tcu,bench_dense_end_ns,9797.3
-tcu,bench_dense_start_ns,3116.6
+tcu,bench_block_mac_cycles,6912
+tcu,bench_block_pair_cycles_fewest,10.41
+tcu,bench_block_pair_cycles_most,10.41
+tcu,bench_block_tile_cycles,8992
+tcu,bench_dense_end_ns,10007.8
+tcu,bench_dense_start_ns,3325.2
+tcu,bench_dropped_beats,7159
+tcu,bench_dropped_cycles,7159
+tcu,bench_early_end_beat_to_row,24
+tcu,bench_empty_tile_cycles,47
+tcu,bench_line_tile_cycles,11192
+tcu,bench_lines_mac_cycles,4608
+tcu,bench_lines_pair_cycles_fewest,14.62
+tcu,bench_lines_pair_cycles_most,14.62
+tcu,bench_lines_tile_cycles,8422
+tcu,bench_mac_bound_cycles,3122
+tcu,bench_mac_bound_limit,3127
+tcu,bench_merge_bound_cycles,1203
+tcu,bench_merge_bound_limit,1203
 tcu,bench_merge_cycles,2.08
 tcu,bench_pair_cycles,8
 tcu,bench_tile_pair_cycles,8.19
-tcu,cell_area_um2,7177.4
-tcu,core_area_um2,321057
-tcu,die_area_um2,323938
+tcu,cell_area_um2,8056.14
+tcu,core_area_um2,305634
+tcu,die_area_um2,308451
 tcu,excepted_endpoints,1492
 tcu,exceptions,29
-tcu,hold_slack_ns,-0.00236
+tcu,hold_slack_ns,-0.007312
 tcu,max_delays_ns,5.943
 tcu,period_ns,0.943
-tcu,power_mw,147.096
-tcu,setup_slack_ns,-0.02147
-tcu,synth_cells,41285
-tcu,timed_endpoints,28064
-tcu,wire_length_um,954777
+tcu,power_mw,149.218
+tcu,setup_slack_ns,-0.094386
+tcu,synth_cells,43194
+tcu,timed_endpoints,33532
+tcu,wire_length_um,1.0021e+06
 tcu_slice,bench_block_mac_cycles,6912
 tcu_slice,bench_block_pair_cycles_fewest,10.41
 tcu_slice,bench_block_pair_cycles_most,10.41
