@@ -257,3 +257,19 @@ Open
   and outline, and the port budgets on extracted parasitics are for
   ``signoff/tcu_eco.toml`` to judge. ``signoff validate`` read it as valid.
   It was not run, and its lock check could not be tried from this worktree.
+
+On the routed chains top
+------------------------
+
+``make top-eco-revision`` on the routed chains top (layout of af6914e,
+sources of b5da4c0's parent) released the reserve and extracted the
+routes, read the base at setup -94.4 ps and hold -7.3 ps, held 806 clock
+nets, and then stopped::
+
+   [ERROR FLW-0972] Port out_ready has no port buffer.
+
+The trial bases had a port buffer on ``out_ready``, and this base, built
+with the current flow, does not. The edits must take the port net's
+first load in that case. The revision was not run further, and neither
+its routing, its final stage nor its sign-off was run.
+
