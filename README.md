@@ -26,12 +26,15 @@ release 1.0 has not been made.
   where the quarter points carried 999 (`runs/top_spine.rst`). The clock is
   built by script as trunks from the `clk` pin (`runs/top_clock.rst`). This
   top is routed with 0 violations on a 989.1 x 311.85 um die (layout of
-  commit af6914e, `runs/top_chains_route.rst`). Its `signoff run` fails on
-  slack and electrical only: setup -94.4 ps at SS (the core reset
-  synchronizer into the ring crossing's core registers, clocked 164 ps
-  apart), hold -7.3 ps at SS and -3.3 ps at FF, and 2 pins over the slew
-  limit, where the quarter-point top had 206. Clocks, IR drop, routing,
-  equivalence and the rest pass. The flow's ECO stage met setup and hold on
+  commit af6914e, `runs/top_chains_route.rst`). Its full `signoff run`
+  (commit 874d9f8, `runs/excerpts/signoff_tcu_874d9f8.txt`) passed 26
+  checks, drc, LVS, clocks, routing and equivalence among them. Slack and
+  electrical stay open: setup -94.4 ps at SS (the core reset synchronizer
+  into the ring crossing's core registers, clocked 164 ps apart), hold
+  -7.3 ps at SS and -3.3 ps at FF, and 2 pins over the slew limit, where
+  the quarter-point top had 206. The ir check failed because the committed
+  feed points were those of an older, wider die; they are generated again
+  from this top, and `make signoff` now regenerates them. The flow's ECO stage met setup and hold on
   estimates, but its detailed routing stopped at 250 violations, so that
   layout was not kept.
 - The slice's views now carry the 5% derates, and on a wrapper of the
@@ -45,8 +48,9 @@ release 1.0 has not been made.
   top-eco-revision`), with the clock network held and checked unchanged.
   On the globally routed base it added 181 cells and moved 145, and left
   `out_ready` 26.5 ps short of its 472 ps budget
-  (`runs/top_eco_revision.rst`). It has not been routed to the end or
-  signed off.
+  (`runs/top_eco_revision.rst`). On the routed chains top it stopped at
+  once, since that base has no port buffer on `out_ready`. It has not been
+  routed or signed off.
 
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
