@@ -34,7 +34,10 @@ release 1.0 has not been made.
   -7.3 ps at SS and -3.3 ps at FF, and 2 pins over the slew limit, where
   the quarter-point top had 206. The ir check failed because the committed
   feed points were those of an older, wider die; they are generated again
-  from this top, and `make signoff` now regenerates them. The flow's ECO stage met setup and hold on
+  from this top, `make signoff` now regenerates them, and the ir check
+  alone then passed with 0.58% on VDD and 0.52% on VSS (commit b5da4c0,
+  `runs/excerpts/signoff_tcu_ir_b5da4c0.txt`). With those, the top's
+  verdict would read OPEN, not PASS; a full run with them was not made. The flow's ECO stage met setup and hold on
   estimates, but its detailed routing stopped at 250 violations, so that
   layout was not kept.
 - The slice's views now carry the 5% derates, and on a wrapper of the
@@ -75,7 +78,7 @@ so every figure that touches an SRAM is an estimate.
 | slice utilization | 54% | 54.0% (routed) | | runs/signoff.csv, make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.61% (top of 1d117b0) | runs/signoff.csv |
+| static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.58% VDD, 0.52% VSS (ir check alone, commit b5da4c0) | runs/excerpts |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing, sign-off routing passes | runs/top_chains_route.rst |
 | scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
