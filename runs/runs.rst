@@ -202,8 +202,8 @@ of judged markers.
      - not run
      - 181 cells added, 145 moved, pins at 258.1 to 327.7 um
    * - top, chains and trunks, derated slice views (:doc:`top_chains_route`)
-     - af6914e (to detailed route), a8273af (ECO stage)
-     - detailed route; ECO stage running
+     - af6914e (layout), 874d9f8 (sign-off)
+     - sign-off: 26 passed, slack and electrical open; ECO stage stopped at 250 violations
      - +0.03 at global route (flow); -94.4 extracted before the ECO
      - -4,281.7 extracted before the ECO
      - +10.0 at global route (flow); -7.3 extracted before the ECO
