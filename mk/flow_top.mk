@@ -122,7 +122,7 @@ TOP_FLOW_SDC := $(TOP_CONSTRAINTS)/tcu_flow.sdc
 TOP_ECO_SDC := $(TOP_CONSTRAINTS)/tcu_eco_func.sdc
 TOP_FLOORPLAN_FILES := flow/tcu/floorplan.tcl flow/tcu/pins.tcl flow/tcu/pdn.tcl flow/tcu/reserve.tcl \
 	flow/tcu/scan_swap.tcl flow/scripts/top_die_area.tcl flow/scripts/edge_pins.tcl flow/scripts/scan_replace.tcl
-TOP_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/tcu/post_global_place.tcl flow/tcu/place_repair.tcl flow/tcu/join_regions.tcl \
+TOP_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/scripts/fanout_trees.tcl flow/tcu/post_global_place.tcl flow/tcu/place_repair.tcl flow/tcu/join_regions.tcl \
 	flow/tcu/release_regions.tcl \
 	flow/tcu/post_place_repair.tcl
 TOP_ECO_FILES := flow/scripts/top_eco_trial.tcl flow/tcu/pins.tcl flow/tcu/join_regions.tcl $(TOP_ECO_SDC)
@@ -150,7 +150,7 @@ TOP_CTS_FILES := flow/tcu/cts_pre.tcl flow/tcu/cts_post.tcl constraints/tcu_flow
 TOP_CTS_KEY := $(call top_key,$(TOP_CTS_FILES),CLOCK TREE,$(TOP_PLACE_KEY_base))
 TOP_GRT_KEY := $(call top_key,flow/tcu/grt_pre.tcl,ROUTING,$(TOP_CTS_KEY))
 TOP_DRT_KEY := $(call top_key,,ROUTING,route $(TOP_GRT_KEY))
-TOP_ECO_ROUTE_FILES := flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/tcu/eco_repair.tcl $(TOP_BASE_SDC)
+TOP_ECO_ROUTE_FILES := flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_attempts.sh flow/tcu/eco_repair.tcl $(TOP_BASE_SDC)
 TOP_ECO_ROUTE_KEY := $(call top_key,$(TOP_ECO_ROUTE_FILES),ROUTING,eco $(TOP_DRT_KEY))
 TOP_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_ECO_ROUTE_KEY))
 
@@ -186,7 +186,7 @@ TOP_ECO_ENV = FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) ECO_REPORTS=$(TO
 	ECO_SPEF=$(TOP_ECO_REPORTS)/routed.spef ECO_SDC=$(TOP_BASE_SDC) ECO_DONT_USE='$(TOP_DONT_USE)' \
 	ECO_SLOW_VIEWS=$(TOP_SLICE_VIEWS)/tcu_slice_slow.lib ECO_FAST_VIEWS=$(TOP_SLICE_VIEWS)/tcu_slice_fast.lib \
 	ECO_EDITS=flow/tcu/eco_repair.tcl ECO_SIGNAL_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
-	ECO_CLOCK_LAYERS=M4-$(TOP_MAX_LAYER) ECO_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT)
+	ECO_CLOCK_LAYERS=M4-$(TOP_MAX_LAYER) ECO_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) ECO_SE_RADIUS=10
 
 $(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY): | $(TOP_KEYS)/route-base.$(TOP_DRT_KEY)
 	rm -f $(TOP_KEYS)/eco-base.*
@@ -195,8 +195,7 @@ $(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY): | $(TOP_KEYS)/route-base.$(TOP_DRT_KE
 	mkdir -p $(TOP_ECO_REPORTS)
 	$(TOP_ECO_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_extract.tcl \
 		> $(TOP_ECO_REPORTS)/extract.log 2>&1 || { tail -20 $(TOP_ECO_REPORTS)/extract.log; exit 1; }
-	$(TOP_ECO_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_route.tcl \
-		> $(TOP_ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(TOP_ECO_REPORTS)/eco.log; exit 1; }
+	$(TOP_ECO_ENV) flow/scripts/eco_attempts.sh $(TOP_THREADS) flow/scripts/eco_route.tcl
 	grep -E 'FLW-09(60|61|64)' $(TOP_ECO_REPORTS)/eco.log
 	python3 scripts/check_eco.py --reports $(TOP_ECO_REPORTS)
 	touch $@
@@ -226,7 +225,7 @@ top-final: $(TOP_KEYS)/final-base.$(TOP_FINAL_KEY)
 TOP_ECO_REVISION := eco_rev
 TOP_ECO_REVISION_RESULTS := $(TOP_RESULTS)/$(TOP_ECO_REVISION)
 TOP_ECO_REVISION_REPORTS := $(TOP_BUILD)/reports/$(TOP_ECO_REVISION)
-TOP_ECO_REVISION_FILES := flow/tcu/eco_release.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl \
+TOP_ECO_REVISION_FILES := flow/tcu/eco_release.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_attempts.sh \
 	flow/tcu/eco_revision.tcl flow/tcu/eco_empty_nets.tcl flow/scripts/edge_pins.tcl $(TOP_ECO_SDC) $(TOP_BASE_SDC)
 TOP_ECO_REVISION_KEY := $(call top_key,$(TOP_ECO_REVISION_FILES),ROUTING,eco revision $(TOP_ECO_ROUTE_KEY))
 TOP_ECO_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_ECO_REVISION_KEY))
@@ -236,7 +235,7 @@ TOP_ECO_REVISION_ENV = FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) ECO_REP
 	ECO_SPEF=$(TOP_ECO_REVISION_REPORTS)/routed.spef ECO_SDC=$(TOP_ECO_SDC) ECO_DONT_USE='$(TOP_DONT_USE)' \
 	ECO_SLOW_VIEWS=$(TOP_SLICE_VIEWS)/tcu_slice_slow.lib ECO_FAST_VIEWS=$(TOP_SLICE_VIEWS)/tcu_slice_fast.lib \
 	ECO_EDITS=flow/tcu/eco_revision.tcl ECO_SIGNAL_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
-	ECO_CLOCK_LAYERS=M4-$(TOP_MAX_LAYER) ECO_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT)
+	ECO_CLOCK_LAYERS=M4-$(TOP_MAX_LAYER) ECO_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) ECO_SE_RADIUS=10
 
 $(TOP_KEYS)/eco-revision.$(TOP_ECO_REVISION_KEY): | $(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY)
 	rm -f $(TOP_KEYS)/eco-revision.* $(TOP_KEYS)/final-eco-revision.*
@@ -250,8 +249,7 @@ $(TOP_KEYS)/eco-revision.$(TOP_ECO_REVISION_KEY): | $(TOP_KEYS)/eco-base.$(TOP_E
 	sed 's/^global_route -end_incremental /global_route -end_incremental -allow_congestion /' flow/scripts/eco_route.tcl \
 		> $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl
 	grep -q -- '^global_route -end_incremental -allow_congestion ' $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl
-	$(TOP_ECO_REVISION_ENV) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl \
-		> $(TOP_ECO_REVISION_REPORTS)/eco.log 2>&1 || { tail -20 $(TOP_ECO_REVISION_REPORTS)/eco.log; exit 1; }
+	$(TOP_ECO_REVISION_ENV) flow/scripts/eco_attempts.sh $(TOP_THREADS) $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl
 	grep -E 'FLW-09(6[0-4]|7[0-9])|GRT-0(096|115)' $(TOP_ECO_REVISION_REPORTS)/eco.log
 	python3 scripts/check_eco.py --reports $(TOP_ECO_REVISION_REPORTS)
 	$(TOP_ECO_REVISION_ENV) openroad -no_init -threads 1 -exit flow/tcu/eco_empty_nets.tcl \

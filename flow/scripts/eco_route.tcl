@@ -184,14 +184,62 @@ foreach name [array names before] {
 
 # The scan enable pins next to the edits lost their access points one at a
 # time on the routed chains top (DRT-1231, four pins on four nets of the
-# scan enable tree in four attempts), while those nets kept their wires. The
-# scan enable tree is routed again with the edits.
+# scan enable tree in four attempts), while those nets kept their wires.
+# Each scan enable net with a pin within ECO_SE_RADIUS um of a cell that
+# was added, resized or moved is routed again with the edits. Routing every
+# net of the tree again (547 nets in all with the edits) left 250
+# violations that no later pass cleared.
+set dbu [$block getDbUnitsPerMicron]
+set radius [expr { int($::env(ECO_SE_RADIUS) * $dbu) }]
+set edited_boxes {}
 foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
-    set changed_nets([[$iterm getNet] getName]) [$iterm getNet]
+  set name [$inst getName]
+  if { ![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    lappend edited_boxes [$inst getBBox]
   }
 }
+set near_se 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set net [$iterm getNet]
+  if { [info exists changed_nets([$net getName])] } {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach box $edited_boxes {
+    if { [$cell xMax] >= [$box xMin] - $radius && [$cell xMin] <= [$box xMax] + $radius
+         && [$cell yMax] >= [$box yMin] - $radius && [$cell yMin] <= [$box yMax] + $radius } {
+      set changed_nets([$net getName]) $net
+      incr near_se
+      break
+    }
+  }
+}
+utl::info FLW 966 "$near_se scan enable nets near the edits routed again."
+
+# Nets named by earlier attempts of this stage, whose pins had no access
+# point (DRT-1231)
+set extra_file $reports/eco_extra_nets.txt
+set extra 0
+if { [file exists $extra_file] } {
+  set stream [open $extra_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    if { $name eq "" } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "eco_route: no net $name from $extra_file"
+    }
+    set changed_nets($name) $net
+    incr extra
+  }
+  close $stream
+}
+utl::info FLW 967 "$extra nets from earlier attempts routed again."
 
 set destroyed 0
 set lost 0
@@ -224,33 +272,36 @@ if { $unguided ne {} } {
   error "eco_route: [llength $unguided] changed nets have no guide, [lrange $unguided 0 9]"
 }
 
-# Any other pin that loses its access point (DRT-1231) has its net's
-# wires taken off too, and routing starts again, a few times at most.
+# Any other pin that loses its access point (DRT-1231) stops the session:
+# its net is written to the list of nets to route again, and the stage
+# starts again from the routed database (flow/scripts/eco_attempts.sh), since a
+# second detailed routing in the same session kept violations that no pass
+# cleared (250 on the routed chains top).
 set start [clock seconds]
-set retries 0
-while { 1 } {
-  utl::redirectStringBegin
-  set failed [catch { detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message]
-  set output [utl::redirectStringEnd]
-  puts -nonewline $output
-  if { !$failed } {
-    break
+utl::redirectStringBegin
+set failed [catch { detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message]
+set output [utl::redirectStringEnd]
+puts -nonewline $output
+if { $failed } {
+  if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name] } {
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr { $slash - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] }]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "eco_route: no pin or net for $pin_name after DRT-1231"
+    }
+    set stream [open $extra_file a]
+    puts $stream [[$iterm getNet] getName]
+    close $stream
+    utl::info FLW 965 "Pin $pin_name had no access point; [[$iterm getNet] getName] joins the nets to route again."
+    set stream [open $reports/eco_restart w]
+    close $stream
   }
-  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name] || [incr retries] > 5 } {
-    error $message
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-  set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] }]
-  if { $iterm eq "NULL" } {
-    error "eco_route: no pin $pin_name after DRT-1231"
-  }
-  set net [$iterm getNet]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set changed_nets([$net getName]) $net
-  utl::info FLW 965 "Pin $pin_name had no access point; wires of [$net getName] taken off, routing again."
+  error $message
 }
 set route_minutes [expr { ([clock seconds] - $start) / 60.0 }]
 set drc [open $reports/eco_route_drc.rpt]

@@ -92,6 +92,12 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/tcu/post_global_place.tcl
 export SCAN_CHAINS = 8:clk 9:clk 10:clk 11:ring_clk
 export SCAN_SYNC_FIRST_STAGES = *stage1*
+# High-fanout nets get trees of buffers by place ahead of the design
+# repair, which would chain them (flow/scripts/fanout_trees.tcl).
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/fanout_trees.tcl
+export FANOUT_TREE_MIN = 100
+export FANOUT_TREE_GROUP = 16
+export FANOUT_TREE_BUFFER = BUFx6f_ASAP7_75t_L
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/tcu/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/tcu/join_regions.tcl
 # The placement optimizer after legalization stays off: it moved cells out

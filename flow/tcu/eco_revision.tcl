@@ -92,6 +92,45 @@ proc port_buffer { bterm } {
   return NULL
 }
 
+# A port whose buffer the base's repair removed (out_ready on the routed
+# chains top, whose port net ran straight to the cone's gates) gets one
+# again, named as the flow names port buffers, so that it moves with its
+# pin below.
+proc insert_port_buffer { bterm } {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set prefix [expr { [$bterm getIoType] eq "INPUT" ? "input" : "output" }]
+  set number 0
+  while { [$block findInst $prefix$number] ne "NULL" } {
+    incr number
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $prefix$number]
+  set pin [$bterm getBBox]
+  $buffer setLocation [expr { ([$pin xMin] + [$pin xMax]) / 2 }] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block eco_port_net_$prefix$number]
+  if { $prefix eq "input" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  return $buffer
+}
+
 # Repeaters and gates in the combinational fan-out of a net, to a depth
 # counted in gates, registers and macros excluded
 proc cone { net depth } {
@@ -132,7 +171,8 @@ foreach name $output_ports {
   set bterm [$block findBTerm $name]
   set buffer [port_buffer $bterm]
   if { $buffer eq "NULL" } {
-    utl::error FLW 972 "Port $name has no port buffer."
+    set buffer [insert_port_buffer $bterm]
+    utl::info FLW 972 "Port $name had no port buffer; [$buffer getName] inserted."
   }
   lappend port_buffers $buffer
   if { [$bterm getIoType] eq "OUTPUT" } {

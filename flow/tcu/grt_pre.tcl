@@ -29,3 +29,11 @@ utl::info FLW 944 "Layers derated by $::env(TOP_GRT_ADJUSTMENT) for global routi
 set ::env(SLEW_MARGIN) 35
 set ::env(CAP_MARGIN) 35
 utl::info FLW 951 "Repair on global routes with 35% slew and capacitance margins."
+
+# Hold is repaired on the global routes with 20 ps of margin in place of
+# the 10 ps after the tree: on the routed chains top, sign-off read hold at
+# -7.3 ps at SS (ring crossing into the ring node) and -3.3 ps at FF (load
+# stages into the slices), where the repair on global routes works to a
+# 10 ps margin on estimated parasitics.
+set ::env(HOLD_SLACK_MARGIN) 20
+utl::info FLW 952 "Hold repaired on global routes with a 20 ps margin."
