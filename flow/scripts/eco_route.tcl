@@ -218,7 +218,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 966 "$near_se scan enable nets near the edits routed again."
+utl::info FLW 958 "$near_se scan enable nets near the edits routed again."
 
 # Nets named by earlier attempts of this stage, whose pins had no access
 # point (DRT-1231)
@@ -239,7 +239,7 @@ if { [file exists $extra_file] } {
   }
   close $stream
 }
-utl::info FLW 967 "$extra nets from earlier attempts routed again."
+utl::info FLW 959 "$extra nets from earlier attempts routed again."
 
 set destroyed 0
 set lost 0

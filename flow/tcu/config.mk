@@ -98,6 +98,11 @@ export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/fanout_trees.tcl
 export FANOUT_TREE_MIN = 100
 export FANOUT_TREE_GROUP = 16
 export FANOUT_TREE_BUFFER = BUFx6f_ASAP7_75t_L
+# Timing repair keeps every buffer. Removing them undid the trees and left
+# long wires unbuffered: at placement, 27 removals took the worst slack
+# from -145 to -329 ps, on a 400 um wire of the ring crossing's update
+# (one BUFx12f stage of 492 ps).
+export SKIP_BUFFER_REMOVAL = 1
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/tcu/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/tcu/join_regions.tcl
 # The placement optimizer after legalization stays off: it moved cells out

@@ -83,19 +83,40 @@ proc is_repeater { inst } {
                  && ![$inst isDoNotTouch] }]
 }
 
-proc port_buffer { bterm } {
-  foreach iterm [[$bterm getNet] getITerms] {
-    if { [regexp {^(input|output)[0-9]+$} [[$iterm getInst] getName]] } {
-      return [$iterm getInst]
+# The port buffer of a port, and the repeaters that repair put between the
+# port and its buffer (out_ready on the routed chains top ran through two
+# of them to input328)
+proc port_route { bterm } {
+  set net [$bterm getNet]
+  set between {}
+  while { [llength $between] < 50 } {
+    set repeater NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [regexp {^(input|output)[0-9]+$} [$inst getName]] } {
+        return [list $inst $between]
+      }
+      if { [is_repeater $inst] } {
+        set repeater $iterm
+      }
     }
+    if { $repeater eq "NULL" } {
+      break
+    }
+    set inst [$repeater getInst]
+    lappend between $inst
+    set next [expr { [[$repeater getMTerm] getName] eq "A" ? "Y" : "A" }]
+    set net [[$inst findITerm $next] getNet]
   }
-  return NULL
+  return [list NULL $between]
 }
 
-# A port whose buffer the base's repair removed (out_ready on the routed
-# chains top, whose port net ran straight to the cone's gates) gets one
-# again, named as the flow names port buffers, so that it moves with its
-# pin below.
+proc port_buffer { bterm } {
+  return [lindex [port_route $bterm] 0]
+}
+
+# A port whose buffer the base's repair removed gets one again, named as
+# the flow names port buffers, so that it moves with its pin below.
 proc insert_port_buffer { bterm } {
   set block [ord::get_db_block]
   set net [$bterm getNet]
@@ -169,7 +190,8 @@ set port_buffers {}
 set enable_gates {}
 foreach name $output_ports {
   set bterm [$block findBTerm $name]
-  set buffer [port_buffer $bterm]
+  lassign [port_route $bterm] buffer between
+  set repeaters [concat $repeaters $between]
   if { $buffer eq "NULL" } {
     set buffer [insert_port_buffer $bterm]
     utl::info FLW 972 "Port $name had no port buffer; [$buffer getName] inserted."
