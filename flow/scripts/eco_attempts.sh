@@ -12,7 +12,7 @@ script=$2
 attempts=${ECO_ATTEMPTS:-6}
 for attempt in $(seq 1 "$attempts"); do
     rm -f "$ECO_REPORTS/eco_restart"
-    openroad -no_init -threads "$threads" -exit "$script" > "$ECO_REPORTS/eco_$attempt.log" 2>&1
+    ECO_LOG="$ECO_REPORTS/eco_$attempt.log" openroad -no_init -threads "$threads" -exit "$script" > "$ECO_REPORTS/eco_$attempt.log" 2>&1
     status=$?
     cp "$ECO_REPORTS/eco_$attempt.log" "$ECO_REPORTS/eco.log"
     if [ "$status" -eq 0 ]; then

@@ -123,10 +123,25 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New and resized cells keep ECO_PADDING sites free on either side, so that
+# the untouched cells beside them keep the pin access they were routed
+# with. On the routed chains top, pins of untouched cells near the edits
+# lost their access points in detailed routing (DRT-1231), one a run.
+set padded 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![$inst isFixed] && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
+       && (![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]) } {
+    dpl::set_padding_inst $inst $::env(ECO_PADDING) $::env(ECO_PADDING)
+    incr padded
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+utl::info FLW 954 "$padded new and resized cells placed with $::env(ECO_PADDING) free sites on either side."
+
 check_placement -verbose
 summary "after the edits, with estimates for the changed nets"
 
@@ -277,12 +292,15 @@ if { $unguided ne {} } {
 # starts again from the routed database (flow/scripts/eco_attempts.sh), since a
 # second detailed routing in the same session kept violations that no pass
 # cleared (250 on the routed chains top).
+# The router's messages stay in the session's log (ECO_LOG), so that its
+# progress can be followed, and the pin is read back from there.
 set start [clock seconds]
-utl::redirectStringBegin
 set failed [catch { detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message]
-set output [utl::redirectStringEnd]
-puts -nonewline $output
 if { $failed } {
+  flush stdout
+  set stream [open $::env(ECO_LOG)]
+  set output [read $stream]
+  close $stream
   if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name] } {
     set slash [string last / $pin_name]
     set inst_name [string range $pin_name 0 [expr { $slash - 1 }]]
