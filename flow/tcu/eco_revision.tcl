@@ -62,6 +62,131 @@ foreach net [$block getNets] {
 utl::info FLW 970 "Clock network held: [llength [lindex $clock_before 0]] nets, [array size clock_driver] drivers,\
   [llength [lindex $clock_before 1]] cells in all."
 
+# ROUTED NETS
+# Placement estimates give the frozen clock tree about 2.5 times the
+# resistance of its routed wires: the ring clock reached u_cdc 90 ps later
+# on them and its hold fell from 18.9 to -51.2 ps, with no cell changed.
+# Only the nets that lose their wires, pins or cells are therefore
+# estimated below, and every other net keeps the base extraction.
+proc net_signature { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                    [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pins [list [$bterm getName] [$box xMin] [$box yMin]]
+  }
+  return [lsort $pins]
+}
+
+array set routed_before {}
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    set routed_before([$net getName]) [net_signature $net]
+  }
+}
+
+# A name as the SPEF writes it, without escapes, since the SPEF escapes
+# more characters than the database
+proc plain_name { name } {
+  return [string map {\\ {}} $name]
+}
+
+# Every net is estimated, and the estimates are written out for each
+# corner. The base extraction of the nets that still match it and the
+# estimates of the others are then read as one SPEF per corner, because
+# read_spef drops all the parasitics that it does not read.
+proc estimate_changed_nets { } {
+  global routed_before reports
+  set block [ord::get_db_block]
+  array set kept {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [info exists routed_before($name)] && [$net getWire] ne "NULL"
+         && $routed_before($name) eq [net_signature $net] } {
+      set kept([plain_name $name]) 1
+    }
+  }
+  estimate_parasitics -placement -spef_file $reports/eco_estimates.spef
+
+  # Couplings to the pins of removed repeaters stay in the base extraction
+  # and are dropped on reading (STA-1650).
+  suppress_message STA 1650
+  foreach corner {slow fast} {
+    set estimated [merge_parasitics $reports/eco_estimates_$corner.spef kept $reports/eco_parasitics_$corner.spef]
+    read_spef -corner $corner $reports/eco_parasitics_$corner.spef
+  }
+  unsuppress_message STA 1650
+  utl::info FLW 981 "Placement estimates for $estimated changed nets, the base extraction for [array size kept] nets."
+}
+
+# The estimates are written in fF, kohm and ps, and the base extraction
+# in pF, ohm and ns, so the estimated values are scaled to the base's
+# units.
+proc merge_parasitics { estimates kept_name merged } {
+  upvar $kept_name kept
+  set target [open $merged w]
+  set source [open $::env(ECO_SPEF)]
+  set in_map 0
+  set copy 1
+  array set names {}
+  while { [gets $source line] >= 0 } {
+    if { [string match {\*D_NET *} $line] } {
+      set in_map 0
+      regexp {^\*D_NET (\S+)} $line -> index
+      set name [expr { [info exists names($index)] ? $names($index) : [plain_name $index] }]
+      set copy [info exists kept($name)]
+    } elseif { $in_map && [regexp {^(\*[0-9]+) (.*)$} $line -> index name] } {
+      set names($index) [plain_name $name]
+    } elseif { $line eq "*NAME_MAP" } {
+      set in_map 1
+    } elseif { [string match {\*PORTS*} $line] } {
+      set in_map 0
+    }
+    if { $copy } {
+      puts $target $line
+    }
+    if { $line eq "*END" } {
+      set copy 1
+    }
+  }
+  close $source
+
+  set source [open $estimates]
+  set copy 0
+  set scale 1
+  set estimated 0
+  while { [gets $source line] >= 0 } {
+    if { [regexp {^\*D_NET (\S+) (\S+)$} $line -> name total] } {
+      set copy [expr { ![info exists kept([plain_name $name])] }]
+      if { $copy } {
+        puts $target "*D_NET $name [expr { $total * 1e-3 }]"
+        incr estimated
+      }
+      continue
+    }
+    if { !$copy } {
+      continue
+    }
+    if { $line eq "*CAP" } {
+      set scale 1e-3
+    } elseif { $line eq "*RES" } {
+      set scale 1e3
+    } elseif { $line eq "*END" } {
+      set copy 0
+    } elseif { [regexp {^([0-9]+ .*\s)(\S+)$} $line -> fields value] } {
+      set line $fields[expr { $value * $scale }]
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  return $estimated
+}
+
 # M6 RESERVE
 # The reserve's obstructions were taken off ahead of the ECO
 # (flow/tcu/eco_release.tcl).
@@ -396,12 +521,13 @@ utl::info FLW 975 "Trees of the out_ready cone: $clusters cluster buffers."
 # change only the cells and nets of paths from and to those ports that come
 # within 20 ps of their budget, and every other cell and net is held.
 
-# Repair times the design on placement estimates, with every wire taken
-# as M4, the slower of the spine's two long-wire layers. With the nets
-# changed above left to its own incremental estimates it stopped
-# (EST-0104). The platform's wire values return after the repair.
+# Repair times the changed nets on placement estimates, with every wire
+# taken as M4, the slower of the spine's two long-wire layers. Left to the
+# estimator's own incremental updates they stopped it (EST-0104), so they
+# are estimated here first. The platform's wire values return after the
+# repair.
 set_wire_rc -signal -layer M4
-estimate_parasitics -placement
+estimate_changed_nets
 set inputs [get_ports {par_valid par_last par_data[*] ld_valid ld_data[*] out_ready}]
 set outputs [get_ports {par_ready ld_ready out_valid out_data[*]}]
 set path_insts {}
@@ -468,7 +594,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 30 -max_iterations 300 -sequence "sizeup,vt_swap,buffer" \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+estimate_changed_nets
 
 # Hold is not repaired here. On placement estimates 1,376 endpoints read as
 # hold misses that the global routes do not show, and the hold buffers put
