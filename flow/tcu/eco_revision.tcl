@@ -120,6 +120,7 @@ proc estimate_changed_nets { } {
     read_spef -corner $corner $reports/eco_parasitics_$corner.spef
   }
   unsuppress_message STA 1650
+  file delete {*}[glob $reports/eco_estimates_*.spef $reports/eco_parasitics_*.spef]
   utl::info FLW 981 "Placement estimates for $estimated changed nets, the base extraction for [array size kept] nets."
 }
 
@@ -590,9 +591,29 @@ utl::info FLW 977 "Repair reaches [llength $path_insts] cells and [llength $path
 # margin of 30 ps covers the detours of the global routes: with 5 ps the
 # output paths met on these estimates and missed by 11 to 25 ps on the
 # global routes.
+array set hold_master {}
+foreach inst $path_insts {
+  if { [regexp {(^|/)hold[0-9]+$} [$inst getName]] } {
+    set hold_master([$inst getName]) [[$inst getMaster] getName]
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 30 -max_iterations 300 -sequence "sizeup,vt_swap,buffer" \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+
+# The base's hold buffers on the port paths go back to their own cells.
+# Repair sized and swapped them for setup, and par_last then missed hold
+# by 15.0 ps at the fast corner. With them back the parent and load inputs
+# keep 1.0 and 2.7 ps of setup on these estimates.
+set restored 0
+foreach name [array names hold_master] {
+  set inst [$block findInst $name]
+  if { [[$inst getMaster] getName] ne $hold_master($name) } {
+    $inst swapMaster [[ord::get_db] findMaster $hold_master($name)]
+    incr restored
+  }
+}
+utl::info FLW 982 "Hold buffers restored after the repair: $restored of [array size hold_master]."
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_changed_nets
 
