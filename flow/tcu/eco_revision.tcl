@@ -468,6 +468,20 @@ utl::info FLW 976 "Output repeaters: $output_repeaters."
 # insert_buffer crashed in a session whose detailed placer had not yet run.
 set cluster_size 24
 set clusters 0
+
+# A load whose gate drives a tree of the cone itself stays on the net, so
+# that the enable passes only one cluster buffer on its way to a register
+# (out_ready crossed two buffers, 44 ps, ahead of u_out_stage/_5123_).
+array set hub {}
+foreach name $enable_gates {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+         && [llength [[$iterm getNet] getITerms]] > $cluster_size + 1 } {
+      set hub($name) 1
+    }
+  }
+}
+
 foreach name $enable_gates {
   set gate [$block findInst $name]
   foreach iterm [$gate getITerms] {
@@ -477,7 +491,7 @@ foreach name $enable_gates {
     }
     set loads {}
     foreach load [$net getITerms] {
-      if { [$load isInputSignal] } {
+      if { [$load isInputSignal] && ![info exists hub([[$load getInst] getName])] } {
         lassign [$load getAvgXY] found x y
         lappend loads [list $x $y $load]
       }
@@ -515,7 +529,7 @@ foreach name $enable_gates {
     }
   }
 }
-utl::info FLW 975 "Trees of the out_ready cone: $clusters cluster buffers."
+utl::info FLW 975 "Trees of the out_ready cone: $clusters cluster buffers, [array size hub] gates kept on their nets."
 
 # PORT PATHS REPAIRED
 # The revised budgets bind the parent, load and output ports. Repair may
@@ -586,17 +600,18 @@ foreach net $path_nets {
 }
 utl::info FLW 977 "Repair reaches [llength $path_insts] cells and [llength $path_nets] nets of the port paths."
 
-# Only sizing, flavour swaps and buffering, because cloning a gate or
-# swapping its pins would connect to a held net (ODB-0373). The setup
-# margin of 30 ps covers the detours of the global routes: with 5 ps the
-# output paths met on these estimates and missed by 11 to 25 ps on the
-# global routes.
 array set hold_master {}
 foreach inst $path_insts {
   if { [regexp {(^|/)hold[0-9]+$} [$inst getName]] } {
     set hold_master([$inst getName]) [[$inst getMaster] getName]
   }
 }
+
+# Only sizing, flavour swaps and buffering, because cloning a gate or
+# swapping its pins would connect to a held net (ODB-0373). The setup
+# margin of 30 ps covers the detours of the global routes: with 5 ps the
+# output paths met on these estimates and missed by 11 to 25 ps on the
+# global routes.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 30 -max_iterations 300 -sequence "sizeup,vt_swap,buffer" \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
