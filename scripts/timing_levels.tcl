@@ -268,54 +268,144 @@ dict for {mode sdc} $modes {
 close $table
 
 # SLICE PORTS
-# Arrival and required time at each slice data pin on its worst path, setup
+# Arrival and required time at slice data pins on their worst path, setup
 # at SS and hold at FF in function mode. The top session reads them from the
 # slice's view and the flat session from its netlist, so that the view can
 # be held against flat timing. Both are taken on the top's side of the
 # boundary, at the top's driver of a slice input and at the top's first
 # load of a slice output, because a path lists leaf pins only and flat has
 # no leaf pin at the boundary itself.
-if { $session in {top flat} } {
-  set table [open $results/ports.tsv w]
-  puts $table [join {slice pin direction corner check top_pin arrival_ps required_ps slack_ps} \t]
-  foreach cell [get_cells -filter "ref_name == tcu_slice" *] {
-    set instance [get_full_name $cell]
-    foreach pin [get_pins -of_objects $cell] {
-      set name [get_property $pin name]
-      if { [regexp {^(clk|scan_)} $name] } {
-        continue
-      }
-      set direction [get_property $pin direction]
-      foreach {corner side check} {SS max setup FF min hold} {
-        set ends [find_timing_paths -through $pin -scenes func_$corner -path_delay $side \
-          -group_path_count 1 -endpoint_path_count 1]
-        if { $ends eq {} } {
-          puts $table [join [list $instance $name $direction $corner $check NA NA NA NA] \t]
-          continue
-        }
-        set end [lindex $ends 0]
-        set reference {}
-        set arrival {}
-        set crossed 0
-        foreach point [get_property $end points] {
-          set point_name [get_full_name [get_property $point pin]]
-          if { [string first $instance/ $point_name] == 0 } {
-            set crossed 1
-          } elseif { ($direction eq "input" && !$crossed) || ($direction eq "output" && $crossed && $arrival eq {}) } {
-            set reference $point_name
-            set arrival [get_property $point arrival]
+# A path search through a hierarchical pin takes one to two seconds, hours
+# for every pin flat, so only the worst few pins of each bus are searched.
+# The pins are ranked by the worst slack in the scene at the leaf loads past
+# the boundary, which both sessions have: the slice's pin itself (top) or
+# the loads inside the slice (flat) for an input, and the top's loads for an
+# output. That is the slack of the worst path through the pin, except that
+# the stored required times can be a few picoseconds late (rst_n flat, by 4
+# to 7 ps), so the figures of the searched pins come from the search. Every
+# other pin gets a row with its ranking slack and "-" for the figures, so
+# that a pin which only one session ranks among the worst of its bus is
+# still held against the other's slack.
+proc boundary_slack { pin instance scene side } {
+  set input [expr { [get_property $pin direction] eq "input" }]
+  set worst {}
+  set connected [$pin connected_pin_iterator]
+  while { [$connected has_next] } {
+    set load [$connected next]
+    set inside [expr { [string first $instance/ [get_full_name $load]] == 0 }]
+    if { ![$load is_load] || $inside != $input } {
+      continue
+    }
+    foreach vertex [$load vertices] {
+      foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition $side]
+        while { [$paths has_next] } {
+          set path [$paths next]
+          if { [regexp {^\S+ (\S+) } [$path tag] -> path_scene] && $path_scene eq $scene } {
+            set slack [$path slack]
+            if { $worst eq {} || $slack < $worst } {
+              set worst $slack
+            }
           }
         }
-        if { $arrival eq {} } {
-          puts "timing_levels $session: cannot run, the worst path through [get_full_name $pin] has no top pin beside it"
-          exit 1
-        }
-        set arrival [expr { $arrival * $picoseconds }]
-        set slack [expr { [get_property $end slack] * $picoseconds }]
-        set required [expr { $side eq "max" ? $arrival + $slack : $arrival - $slack }]
-        puts $table [join [list $instance $name $direction $corner $check $reference [format %.1f $arrival] \
-          [format %.1f $required] [format %.1f $slack]] \t]
+        $paths finish
       }
+    }
+  }
+  $connected finish
+  # Unconstrained paths have no required time.
+  if { $worst ne {} && $worst > 1.0 } {
+    set worst {}
+  }
+  return $worst
+}
+
+if { $session in {top flat} } {
+  sta::find_requireds
+  set table [open $results/ports.tsv w]
+  puts $table [join {slice pin direction corner check top_pin arrival_ps required_ps slack_ps} \t]
+  set ranks {}
+  foreach cell [get_cells -filter "ref_name == tcu_slice" *] {
+    set instance [get_full_name $cell]
+
+    # Buses
+    # The view lists the supply pins as data pins, which the slice netlist
+    # does not have.
+    set buses {}
+    foreach pin [get_pins -of_objects $cell] {
+      set name [get_property $pin name]
+      if { [regexp {^(clk|scan_)} $name] || $name in {VDD VSS} } {
+        continue
+      }
+      regsub {\[\d+\]$} $name {} bus
+      dict lappend buses $bus $pin
+    }
+
+    # Ranking
+    # The path searches below leave the required times out of date, so
+    # every pin is ranked before the first search.
+    foreach {corner side check} {SS max setup FF min hold} {
+      dict for {bus pins} $buses {
+        set ranked {}
+        foreach pin $pins {
+          set slack [boundary_slack $pin $instance func_$corner $side]
+          if { $slack eq {} } {
+            puts $table [join [list $instance [get_property $pin name] [get_property $pin direction] $corner $check \
+              NA NA NA NA] \t]
+          } else {
+            lappend ranked [list [get_property $pin name] $pin [expr { $slack * 1e12 }]]
+          }
+        }
+        dict set ranks [list $instance $corner $side $check $bus] $ranked
+      }
+    }
+  }
+
+  # Worst pins
+  set worst_count 3
+  dict for {key ranked} $ranks {
+    lassign $key instance corner side check
+    set ranked [lsort -real -index 2 [lsort -dictionary -index 0 $ranked]]
+    foreach entry [lrange $ranked $worst_count end] {
+      lassign $entry name pin slack
+      puts $table [join [list $instance $name [get_property $pin direction] $corner $check - - - [format %.1f $slack]] \t]
+    }
+    foreach entry [lrange $ranked 0 $worst_count-1] {
+      lassign $entry name pin ranked_slack
+      set direction [get_property $pin direction]
+      set ends [find_timing_paths -through $pin -scenes func_$corner -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if { $ends eq {} } {
+        puts "timing_levels $session: cannot run, no path through [get_full_name $pin], whose loads have a slack of\
+          [format %.1f $ranked_slack] ps"
+        exit 1
+      }
+      set end [lindex $ends 0]
+      set reference {}
+      set arrival {}
+      set crossed 0
+      foreach point [get_property $end points] {
+        set point_name [get_full_name [get_property $point pin]]
+        if { [string first $instance/ $point_name] == 0 } {
+          set crossed 1
+        } elseif { ($direction eq "input" && !$crossed) || ($direction eq "output" && $crossed && $arrival eq {}) } {
+          set reference $point_name
+          set arrival [get_property $point arrival]
+        }
+      }
+      if { $arrival eq {} } {
+        puts "timing_levels $session: cannot run, the worst path through [get_full_name $pin] has no top pin beside it"
+        exit 1
+      }
+      set arrival [expr { $arrival * $picoseconds }]
+      set slack [expr { [get_property $end slack] * $picoseconds }]
+      if { abs($slack - $ranked_slack) > 0.5 } {
+        puts "timing_levels $session: [get_full_name $pin] $check, slack [format %.1f $slack] ps on its worst path,\
+          [format %.1f $ranked_slack] ps at its loads"
+      }
+      set required [expr { $side eq "max" ? $arrival + $slack : $arrival - $slack }]
+      puts $table [join [list $instance $name $direction $corner $check $reference [format %.1f $arrival] \
+        [format %.1f $required] [format %.1f $slack]] \t]
     }
   }
   close $table
