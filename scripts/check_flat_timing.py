@@ -6,6 +6,7 @@
 import argparse
 import csv
 import json
+import re
 import sys
 
 MODES = ("func", "shift")
@@ -28,56 +29,162 @@ def number(text):
 
 
 # The slice's view must give the top the timing that the flat netlist has
-# at the slice pins, on the worst ten pins of each direction and check.
+# at the slice pins. Each session searches the worst pins of every bus by
+# its own ranking, so the two sets can differ. Pins searched in both are
+# held on arrival and required time, and the worst slack of each bus on its
+# searched pins is held where the sessions differ on its worst pin, so that
+# a pin that is worst in one session only still counts. The ranking slack of the other pins is not held, since
+# it can be far off. Both sessions must list the same pins, so a bus or pin
+# missing from either, or a row that does not parse, is a miss.
 VIEW_TOLERANCE_PS = 5.0
-VIEW_PINS = 10
+PORT_FIELDS = ("slice", "pin", "direction", "corner", "check", "top_pin", "arrival_ps", "required_ps", "slack_ps")
+PORT_CORNERS = {"setup": "SS", "hold": "FF"}
 
 
 def read_ports(path):
+    """Rows of a session's ports.tsv by (slice, pin, check)."""
+    ports = {}
     with open(path) as stream:
-        rows = list(csv.DictReader(stream, delimiter="\t"))
-    if not rows:
+        reader = csv.reader(stream, delimiter="\t")
+        header = next(reader, None)
+        if header != list(PORT_FIELDS):
+            raise RuntimeError(f"{path} has the header {header}")
+        for line, fields in enumerate(reader, start=2):
+            where = f"{path} line {line}"
+            if len(fields) != len(PORT_FIELDS):
+                raise RuntimeError(f"{where} has {len(fields)} fields, not {len(PORT_FIELDS)}")
+            row = dict(zip(PORT_FIELDS, fields))
+            if PORT_CORNERS.get(row["check"]) != row["corner"] or row["direction"] not in ("input", "output"):
+                raise RuntimeError(f"{where} has the check {row['check']} at {row['corner']} on an {row['direction']}")
+            figures = (row["top_pin"], row["arrival_ps"], row["required_ps"])
+            try:
+                if figures == ("NA", "NA", "NA") and row["slack_ps"] == "NA":
+                    row["slack"], row["searched"] = None, False
+                elif figures == ("-", "-", "-"):
+                    row["slack"], row["searched"] = float(row["slack_ps"]), False
+                elif row["top_pin"] not in ("", "NA", "-"):
+                    row["slack"], row["searched"] = float(row["slack_ps"]), True
+                    row["arrival"], row["required"] = float(row["arrival_ps"]), float(row["required_ps"])
+                else:
+                    raise ValueError
+            except ValueError:
+                raise RuntimeError(f"{where} does not parse: {' '.join(fields)}") from None
+            key = (row["slice"], row["pin"], row["check"])
+            if key in ports:
+                raise RuntimeError(f"{where} repeats {row['slice']}/{row['pin']} {row['check']}")
+            row["bus"] = re.sub(r"\[\d+\]$", "", row["pin"])
+            ports[key] = row
+    if not ports:
         raise RuntimeError(f"{path} has no rows")
-    return {(row["slice"], row["pin"], row["check"]): row for row in rows}
+    return ports
+
+
+def group_buses(ports):
+    buses = {}
+    for row in ports.values():
+        buses.setdefault((row["slice"], row["bus"], row["check"]), []).append(row)
+    return buses
 
 
 def compare_views(top_path, flat_path):
-    """Print the view against flat on the worst pins, return the misses."""
+    """Print the view against flat on the worst pins of each bus, return the misses."""
     try:
-        top = read_ports(top_path)
-        flat = read_ports(flat_path)
-    except (OSError, KeyError, RuntimeError) as error:
+        sessions = {"view": read_ports(top_path), "flat": read_ports(flat_path)}
+    except (OSError, RuntimeError) as error:
         print(f"slice views: cannot compare, {error}")
         return 1
+    buses = {name: group_buses(ports) for name, ports in sessions.items()}
     misses = 0
-    print(f"slice pins, view (top session) against flat, worst {VIEW_PINS} by flat slack, ps, at the top's")
-    print("driver of each slice input and the top's first load of each slice output")
-    print(f"{'check':<6} {'dir':<6} {'pin':<34} {'view arr':>9} {'flat arr':>9} {'view req':>9} {'flat req':>9} "
-          f"{'flat slack':>10}  verdict")
-    for check in ("setup", "hold"):
-        for direction in ("input", "output"):
-            rows = [row for key, row in flat.items()
-                    if key[2] == check and row["direction"] == direction and row["slack_ps"] != "NA"]
-            if not rows:
-                print(f"{check:<6} {direction:<6} no flat path through any pin  FAIL")
+    for name, other in (("view", "flat"), ("flat", "view")):
+        for key in sorted(set(buses[name]) - set(buses[other])):
+            print(f"slice views: {key[0]}/{key[1]} {key[2]} is in the {name} session only  FAIL")
+            misses += 1
+        for key in sorted(set(sessions[name]) - set(sessions[other])):
+            print(f"slice views: pin {key[0]}/{key[1]} {key[2]} is in the {name} session only  FAIL")
+            misses += 1
+    for name, grouped in buses.items():
+        for key, rows in sorted(grouped.items()):
+            timed = [row for row in rows if row["slack"] is not None]
+            if timed and min(row["slack"] for row in timed) < min(
+                    (row["slack"] for row in timed if row["searched"]), default=float("inf")):
+                print(f"slice views: the {name} session did not search the worst pin of {key[0]}/{key[1]} {key[2]}  FAIL")
                 misses += 1
+
+    # Each bus on its searched pins
+    summary = {}
+    failed = []
+    for key in sorted(set(buses["view"]) & set(buses["flat"])):
+        instance, bus, check = key
+        entry = summary.setdefault((check, bus), {"direction": buses["flat"][key][0]["direction"], "pins": 0,
+                                                  "worst": None, "gap": None, "misses": 0})
+        searched = {}
+        for flat in buses["flat"][key]:
+            view = sessions["view"].get((instance, flat["pin"], check))
+            if view is None:
                 continue
-            rows.sort(key=lambda row: float(row["slack_ps"]))
-            for row in rows[:VIEW_PINS]:
-                key = (row["slice"], row["pin"], check)
-                view = top.get(key)
-                name = f"{row['slice']}/{row['pin']}"
-                if view is None or view["arrival_ps"] == "NA":
-                    print(f"{check:<6} {direction:<6} {name:<34} no path through the view's pin  FAIL")
-                    misses += 1
-                    continue
-                gaps = [abs(float(view[field]) - float(row[field])) for field in ("arrival_ps", "required_ps")]
-                ok = max(gaps) <= VIEW_TOLERANCE_PS
-                misses += not ok
-                note = "" if view["top_pin"] == row["top_pin"] else f" (view at {view['top_pin']}, flat at {row['top_pin']})"
-                print(f"{check:<6} {direction:<6} {name:<34} {float(view['arrival_ps']):9.1f} {float(row['arrival_ps']):9.1f} "
-                      f"{float(view['required_ps']):9.1f} {float(row['required_ps']):9.1f} {float(row['slack_ps']):10.1f}  "
-                      f"{'pass' if ok else 'FAIL'}{note}")
+            name = f"{instance}/{flat['pin']}"
+            if (view["slack"] is None) != (flat["slack"] is None):
+                side = "view" if view["slack"] is None else "flat netlist"
+                failed.append((float("inf"), f"{check:<6} {name:<36} {'no path in the ' + side:>66}  FAIL"))
+                entry["misses"] += 1
+                continue
+            for session, row in (("view", view), ("flat", flat)):
+                if row["searched"]:
+                    searched.setdefault(session, []).append((row["slack"], flat["pin"]))
+            if not (view["searched"] and flat["searched"]):
+                continue
+            gap = max(abs(view[field] - flat[field]) for field in ("arrival", "required"))
+            entry["pins"] += 1
+            if entry["gap"] is None or gap > entry["gap"][0]:
+                entry["gap"] = (gap, name)
+            if gap > VIEW_TOLERANCE_PS:
+                failed.append((gap, f"{check:<6} {name:<36} {view['arrival']:9.1f} {flat['arrival']:9.1f} "
+                                    f"{view['required']:9.1f} {flat['required']:9.1f} {view['slack']:9.1f} "
+                                    f"{flat['slack']:9.1f} {gap:6.1f}  FAIL"))
+                entry["misses"] += 1
+        if not searched:
+            continue
+        if len(searched) < 2:
+            failed.append((float("inf"), f"{check:<6} {instance + '/' + bus:<36} {'searched in one session only':>66}  FAIL"))
+            entry["misses"] += 1
+            continue
+        view_worst, flat_worst = min(searched["view"]), min(searched["flat"])
+        if view_worst[1] == flat_worst[1]:
+            worst = entry["worst"]
+            if worst is None or flat_worst[0] < worst[0]:
+                entry["worst"] = (flat_worst[0], f"{instance}/{flat_worst[1]}")
+            continue
+        gap = abs(view_worst[0] - flat_worst[0])
+        name = f"{instance}/{bus}, worst"
+        if entry["worst"] is None or flat_worst[0] < entry["worst"][0]:
+            entry["worst"] = (flat_worst[0], f"{instance}/{flat_worst[1]}")
+        if entry["gap"] is None or gap > entry["gap"][0]:
+            entry["gap"] = (gap, name)
+        if gap > VIEW_TOLERANCE_PS:
+            pins = f"view at {view_worst[1]}, flat at {flat_worst[1]}"
+            failed.append((gap, f"{check:<6} {name:<36} {pins:>39} {view_worst[0]:9.1f} {flat_worst[0]:9.1f} "
+                                f"{gap:6.1f}  FAIL"))
+            entry["misses"] += 1
+
+    print("slice pins, view (top session) against flat, ps, on the pins that each session ranks among the worst")
+    print("of each bus, at the top's driver of each slice input and the top's worst load of each slice output;")
+    print("pins are those searched in both sessions, and the gap also takes the worst slack of each bus")
+    print(f"{'check':<6} {'bus':<14} {'dir':<6} {'pins':>4}  {'worst flat slack':<43} {'largest gap':<43} verdict")
+    for (check, bus), entry in sorted(summary.items()):
+        misses += entry["misses"]
+        verdict = "FAIL" if entry["misses"] else "pass"
+        if entry["worst"] is None:
+            print(f"{check:<6} {bus:<14} {entry['direction']:<6} {0:>4}  {'no path in either session':<87} {verdict}")
+            continue
+        worst = f"{entry['worst'][0]:7.1f} {entry['worst'][1]}"
+        gap = f"{entry['gap'][0]:7.1f} {entry['gap'][1]}"
+        print(f"{check:<6} {bus:<14} {entry['direction']:<6} {entry['pins']:>4}  {worst:<43} {gap:<43} {verdict}")
+    if failed:
+        print(f"misses over {VIEW_TOLERANCE_PS:.0f} ps, largest gap first")
+        print(f"{'check':<6} {'pin':<36} {'view arr':>9} {'flat arr':>9} {'view req':>9} {'flat req':>9} "
+              f"{'view slk':>9} {'flat slk':>9} {'gap':>6}  verdict")
+        for gap, line in sorted(failed, key=lambda item: -item[0]):
+            print(line)
     return misses
 
 
