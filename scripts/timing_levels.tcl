@@ -280,12 +280,12 @@ close $table
 # The pins are ranked by the worst slack in the scene at the leaf loads past
 # the boundary, which both sessions have: the slice's pin itself (top) or
 # the loads inside the slice (flat) for an input, and the top's loads for an
-# output. That is the slack of the worst path through the pin, except that
-# the stored required times can be a few picoseconds late (rst_n flat, by 4
-# to 7 ps), so the figures of the searched pins come from the search. Every
-# other pin gets a row with its ranking slack and "-" for the figures, so
-# that a pin which only one session ranks among the worst of its bus is
-# still held against the other's slack.
+# output. That is mostly the slack of the worst path through the pin, but
+# the stored required times at some loads are late (rst_n flat by 4 to 7 ps,
+# par_credit of two slices at the top by 71 and 94 ps), so the ranking only
+# picks the pins and their figures come from the search. Every other pin
+# gets a row with its ranking slack and "-" for the figures, so that both
+# sessions list the same pins.
 proc boundary_slack { pin instance scene side } {
   set input [expr { [get_property $pin direction] eq "input" }]
   set worst {}
