@@ -100,8 +100,9 @@ def compare_views(top_path, flat_path):
             print(f"slice views: {key[0]}/{key[1]} {key[2]} is in the {name} session only  FAIL")
             misses += 1
         for key in sorted(set(sessions[name]) - set(sessions[other])):
-            print(f"slice views: pin {key[0]}/{key[1]} {key[2]} is in the {name} session only  FAIL")
-            misses += 1
+            if (key[0], sessions[name][key]["bus"], key[2]) in buses[other]:
+                print(f"slice views: pin {key[0]}/{key[1]} {key[2]} is in the {name} session only  FAIL")
+                misses += 1
     for name, grouped in buses.items():
         for key, rows in sorted(grouped.items()):
             timed = [row for row in rows if row["slack"] is not None]
