@@ -49,7 +49,7 @@ Fix
 Flow figures
 ------------
 
-Sources of commit 5eebe57 (flow) on the RTL, constraints and slice views of
+Sources of commit 5eebe57 up to detailed routing and 779f7d5 for the ECO stage and the final stage (flow) on the RTL, constraints and slice views of
 the chains top, 8 threads.
 
 .. list-table::
@@ -71,3 +71,13 @@ the chains top, 8 threads.
    * - placed cells after global route
      - 55,131 (sign-off)
      - 58,258
+   * - detailed route
+     - 0 violations, 47 minutes
+     - 0 violations after 9 passes (29,397 after the first), 55 minutes
+   * - extracted, before the ECO stage
+     - setup -94.4 ps, hold -7.3 ps
+     - setup -31.0 ps, hold -8.1 ps (slow and fast corners in one session)
+   * - ECO stage (``runs/top_eco_stage.rst``)
+     - stopped at 250 violations
+     - 125 cells added, 6 resized, 0 violations; setup -15.5 ps, hold
+       +5.1 ps extracted

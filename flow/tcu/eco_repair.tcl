@@ -37,5 +37,8 @@ utl::info FLW 963 "$upsized clock leaf buffers upsized."
 
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
+# Setup is repaired to 20 ps of margin. The estimates for the rerouted
+# nets read 15.5 ps better than their extraction after the ECO on the top
+# with fanout trees (setup 0.0 ps estimated, -15.5 ps extracted).
+repair_timing -setup -setup_margin 20 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 5 -verbose
