@@ -21,16 +21,16 @@ tcu,bench_merge_bound_limit,1203
 tcu,bench_merge_cycles,2.08
 tcu,bench_pair_cycles,8
 tcu,bench_tile_pair_cycles,8.19
-tcu,cell_area_um2,8056.14
+tcu,cell_area_um2,8305.1
 tcu,core_area_um2,305634
 tcu,die_area_um2,308451
 tcu,excepted_endpoints,1492
 tcu,exceptions,29
-tcu,hold_slack_ns,-0.007312
+tcu,hold_slack_ns,0.005185
 tcu,max_delays_ns,5.943
 tcu,period_ns,0.943
 tcu,power_mw,149.218
-tcu,setup_slack_ns,-0.094386
+tcu,setup_slack_ns,-0.015595
 tcu,synth_cells,43194
 tcu,timed_endpoints,33532
 tcu,wire_length_um,1.0021e+06

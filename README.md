@@ -7,7 +7,7 @@ ASAP7 at 1.06 GHz (943 ps). It is built as eight copies of one hardened slice
 (`tcu_slice`, 7 SRAMs each) in a row, and a top level (`tcu`) in a spine
 along their south edge: 56 SRAMs in all.
 
-![Routed unit: eight slices (blue) over the spine of top cells (green), the ECO track reserve hatched in the west half (layout of commit af6914e)](runs/img/top_chains_route.png)
+![Routed unit: eight slices (blue) over the spine of top cells (green), the ECO track reserve hatched in the west half (layout of commits 5eebe57 and 779f7d5)](runs/img/top_trees_route.png)
 
 The slice is **signed off** on the current sources. The top (`tcu`, base
 revision) and the ECO revision (`tcu_eco`) are **not signed off**, and
@@ -24,22 +24,23 @@ release 1.0 has not been made.
   passes from slice to slice (specification, Spine chains, reviewed in
   `doc/design_review.rst`), with at most about 460 wires across the spine
   where the quarter points carried 999 (`runs/top_spine.rst`). The clock is
-  built by script as trunks from the `clk` pin (`runs/top_clock.rst`). This
-  top is routed with 0 violations on a 989.1 x 311.85 um die (layout of
-  commit af6914e, `runs/top_chains_route.rst`). Its full `signoff run`
-  (commit 874d9f8, `runs/excerpts/signoff_tcu_874d9f8.txt`) passed 26
-  checks, drc, LVS, clocks, routing and equivalence among them. Slack and
-  electrical stay open: setup -94.4 ps at SS (the core reset synchronizer
-  into the ring crossing's core registers, clocked 164 ps apart), hold
-  -7.3 ps at SS and -3.3 ps at FF, and 2 pins over the slew limit, where
-  the quarter-point top had 206. The ir check failed because the committed
-  feed points were those of an older, wider die; they are generated again
-  from this top, `make signoff` now regenerates them, and the ir check
-  alone then passed with 0.58% on VDD and 0.52% on VSS (commit b5da4c0,
-  `runs/excerpts/signoff_tcu_ir_b5da4c0.txt`). With those, the top's
-  verdict would read OPEN, not PASS; a full run with them was not made. The flow's ECO stage met setup and hold on
-  estimates, but its detailed routing stopped at 250 violations, so that
-  layout was not kept.
+  built by script as trunks from the `clk` pin (`runs/top_clock.rst`).
+  Nets of over 100 loads now get buffer trees by place ahead of the design
+  repair, which had chained the core reset and the tile's first beat into
+  800 ps paths (`runs/top_fanout_trees.rst`). This top is routed with
+  0 violations on a 989.1 x 311.85 um die (flow of commit 5eebe57 to
+  detailed routing), and the flow's ECO stage then routed its 125 new
+  cells to 0 violations (commit 779f7d5, `runs/top_eco_stage.rst`). Its
+  full `signoff run` (commit 779f7d5) passed 27 checks, drc, LVS, ir,
+  clocks, routing and equivalence among them, and hold now passes (+5.2 ps
+  at FF). Slack stays open: setup -12.3 ps at SS on 4 endpoints,
+  `out_valid` 15.6 ps over its output budget and -7.8 ps in shift mode
+  (was -94.4 ps on the chains top of af6914e). Electrical failed only
+  because its open item had been met and was still listed; sign-off's
+  record check failed on the moved figures, which were then renewed with
+  `--only ... --record`. The ECO stage now repairs setup to 20 ps of
+  margin, since the extraction read 15.5 ps below its estimates; that
+  layout has not been signed off.
 - The slice's views now carry the 5% derates, and on a wrapper of the
   routed slice view and flat slack agree within 1.1 ps at the worst ports
   of every bus (`runs/slice_views.rst`). On the routed top, flat timing now
