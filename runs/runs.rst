@@ -219,3 +219,31 @@ of judged markers.
      - 0
      - 0 (router), 165 slew misses at SS
      - 989.1 x 311.85 um
+   * - top, fanout trees, hold margin of 20 ps on global routes (:doc:`top_fanout_trees`)
+     - 5eebe57 (layout), 779f7d5 (ECO stage, final, sign-off)
+     - sign-off: 27 passed, slack open, electrical failed on its stale open item (passes once removed), record renewed
+     - -12.3 (4 endpoints); ``out_valid`` -15.6 against its budget; shift -7.8
+     - -29.4 at SS (function mode)
+     - +5.2
+     - 0
+     - 0 (router, after the ECO stage), sign-off drc passes
+     - 989.1 x 311.85 um, 58,383 cells at the top
+   * - top, ECO stage on the chains top, restart on DRT-1231 (:doc:`top_eco_stage`)
+     - af6914e (layout), 3a160e3 (ECO stage)
+     - ECO detailed routing stopped on DRT-1231 in each of two attempts, stopped for memory
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - 109 cells added, 46 resized
+   * - ECO revision on the routed top with fanout trees (:doc:`top_eco_revision`)
+     - 5eebe57 (base layout), 779f7d5 (revision)
+     - detailed route 0 violations, final, sign-off: slack open, electrical failed
+     - -106.0 (``out_ready``); ``out_valid`` -147.7 against its budget
+     - not read
+     - +4.1 in the session
+     - not run
+     - 0 (router)
+     - 184 cells added, 144 moved, 329 removed
+

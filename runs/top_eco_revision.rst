@@ -273,3 +273,52 @@ with the current flow, does not. The edits must take the port net's
 first load in that case. The revision was not run further, and neither
 its routing, its final stage nor its sign-off was run.
 
+
+The port buffer of ``out_ready`` was there, behind two repeaters that repair
+had put between the port and it (``input328``). The edits now find a port
+buffer through such repeaters, which go with the base route, and insert one
+where none is found. The edits-only trials on the chains top also showed
+that estimating every net from placement put the frozen ring clock's
+capture at ``u_cdc`` 90 ps late (hold -51.2 ps). Only the nets that the
+edits change are now estimated, and the others keep the base extraction
+(FLW-0981).
+
+On the routed top with fanout trees
+-----------------------------------
+
+The revision ran on the base after its first ECO stage (flow of 5eebe57 to
+detailed routing, ECO stage and revision of 779f7d5, 6 threads), through
+detailed routing and the final stage, and ``signoff run
+signoff/tcu_eco.toml`` ran on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - base, extracted, with the revised budgets
+     - setup -110.5 ps, hold +5.1 ps
+   * - edits
+     - 329 base repeaters removed, 145 output repeaters, 14 cluster buffers;
+       184 cells added, 34 resized, 144 moved; clock network unchanged
+   * - after the edits (estimates for the 555 changed nets)
+     - setup -91.8 ps, hold +4.1 ps
+   * - detailed routing
+     - first attempt, 0 violations, 35.1 minutes (1,090 nets routed again)
+   * - after the ECO, extracted in the session
+     - setup -145.3 ps, hold +4.1 ps
+   * - sign-off (checks finished at the time of writing)
+     - frozen, equiv, crossings, lvs, routing, ir, clocks pass; slack open
+       (setup -106.0 ps at SS on 160 endpoints from ``out_ready``,
+       ``out_valid`` -147.7 ps against its output budget); electrical fails
+       on 74 pins over the 320 ps slew limit at SS, worst at the output port
+       buffers (``output589/A`` 689 ps)
+
+The output repeaters drive about 200 um of wire to the new port buffers
+each, and the repair of the edits left those wires unbuffered, so the slew
+misses and most of the output setup miss are on the same nets. The
+``out_ready`` path still starts at a register clocked about 100 ps before
+the mean that its budget counts from.
+
+Since then the base's ECO stage repairs setup to 20 ps of margin, which
+changes the base, so ``make`` would build this revision again.

@@ -71,19 +71,19 @@ so every figure that touches an SRAM is an estimate.
 
 | target | limit | `tcu_slice` (layout of dbab37a) | `tcu` base | run |
 | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | -94.4 ps, 120 endpoints (missed, layout of af6914e) | runs/signoff.csv, runs/top_chains_route.rst |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | -3.3 ps at FF, 19 endpoints; -7.3 ps at SS, 1 endpoint (missed) | same |
-| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | ring and shift paths within the setup and hold rows above | same |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | -12.3 ps, 4 endpoints; `out_valid` -15.6 ps against its budget (missed, layout of 5eebe57 and 779f7d5) | runs/signoff.csv, runs/top_fanout_trees.rst |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +5.2 ps at FF, +31.9 ps at SS | same |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | shift -7.8 ps at SS on 2 endpoints (the ring crossing's 943 ps maximum delay, which applies in both modes) | same |
 | base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports, met | in the SDC, timed by sign-off with the routed top | constraints/ |
-| SLVT share | <= 25% of cells | 9.6% | 20.6% (11.1% over the unit) | make check-slvt |
+| SLVT share | <= 25% of cells | 9.6% | 19.3% (11.0% over the unit) | make check-slvt |
 | slice utilization | 54% | 54.0% (routed) | | runs/signoff.csv, make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.58% VDD, 0.52% VSS (ir check alone, commit b5da4c0) | runs/excerpts |
-| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing, sign-off routing passes | runs/top_chains_route.rst |
-| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | make check-scan-shift |
+| static IR drop | 1.0% slice + 2.0% top | 0.34% | ir check passes (sign-off of 779f7d5) | runs/excerpts |
+| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after the ECO stage, sign-off drc and routing pass | runs/top_eco_stage.rst |
+| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists (779f7d5) | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | 55,131 placed at the top, 392,595 in the unit | make check-slvt |
+| cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | 58,383 placed at the top, 395,847 in the unit | make check-slvt |
 | coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.4% | CI |
 | mutants | 26/30, 14/20 | 29/30, 18/20 | 27/30, 19/20 | CI |
 | four-state reset | no unknown control output | passes | passes | make check-reset-sim |
