@@ -50,11 +50,12 @@ release 1.0 has not been made.
 - ECO revision: the output group moves to x 258.1 to 327.7 um by a script
   on the routed base (`flow/tcu/eco_revision.tcl`, `make
   top-eco-revision`), with the clock network held and checked unchanged.
-  On the globally routed base it added 181 cells and moved 145, and left
-  `out_ready` 26.5 ps short of its 472 ps budget
-  (`runs/top_eco_revision.rst`). On the routed chains top it stopped at
-  once, since that base has no port buffer on `out_ready`. It has not been
-  routed or signed off.
+  On the base with fanout trees it added 184 cells, moved 144 and removed
+  329 repeaters, and routed to 0 violations. Its `signoff run` passes
+  frozen, equivalence, LVS, routing and clocks, but it is **not signed
+  off**: `out_ready` misses its 472 ps budget by 106 ps, `out_valid` its
+  output budget by 148 ps, and 74 pins break the slew limit at the moved
+  outputs (`runs/top_eco_revision.rst`).
 
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
@@ -89,8 +90,8 @@ so every figure that touches an SRAM is an estimate.
 | four-state reset | no unknown control output | passes | passes | make check-reset-sim |
 
 The ECO revision (`tcu_eco`, budgets of 472 ps for parent and output and
-425 ps for load) has only the figures of its trial on the globally routed
-base (`runs/top_eco_revision.rst`).
+425 ps for load) misses setup by 106 ps and the output budget by 148 ps,
+and 74 pins break the slew limit (`runs/top_eco_revision.rst`).
 
 ## Sign-off
 
