@@ -59,3 +59,35 @@ Base flow of commit 5eebe57 to detailed routing, ECO stage of 779f7d5,
        29.6 minutes
    * - after the ECO (extracted again in the session)
      - setup -15.5 ps, hold +5.1 ps
+
+Second run, 20 ps setup margin
+------------------------------
+
+After the first run read 15.5 ps below its estimates once extracted, the
+stage repairs setup to 20 ps of margin (commit 06403f8). It ran again from
+the same routed database, at 6 threads, outside make, and its database and
+reports were then put in place of the first run's (``make top-final`` then
+ran only the final stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (5 ps margin)
+     - second run (20 ps margin)
+   * - cells added, resized
+     - 125, 6
+     - 125, 22
+   * - nets routed again (with wires)
+     - 552 (427)
+     - 633 (508)
+   * - detailed routing
+     - 0 violations, 29.6 minutes
+     - 0 violations, 38.1 minutes, first attempt
+   * - after the ECO, extracted in the session
+     - setup -15.5 ps, hold +5.1 ps
+     - setup -13.2 ps, hold +5.1 ps
+
+The wider margin bought 2.3 ps: the paths left are not the repair's
+estimate error. ``make check-eco`` passes on the second run (other nets
+changed by the router: 214 of 59,031, 590 allowed).

@@ -119,11 +119,16 @@ On the routed slice of commit dbab37a, `check-floorplan-targets` passes
 the slice's utilization (54.0%, band 52 to 56%) and aspect, the slice part
 of `check-clocks` passes (registers within 60.6 ps at SS, SRAMs 63 to 97 ps
 ahead), `check-slice-views` and `check-views` pass on the slice, and the
-slice's scan shift simulation passes (8 chains, 7,168 flops). The top's own
-checks have not run on the chains top; they last ran on the quarter-point
-top of commit 1d117b0, where `check-slvt` and `check-ir-split` passed and
-`check-clocks` and `check-flat-timing` failed. The reset simulation passes
-in CI. Each open item is a row of `signoff/pending`.
+slice's scan shift simulation passes (8 chains, 7,168 flops). On the routed top
+with fanout trees (sign-off outputs of 779f7d5), `check-slvt` (19.3% at
+the top), `check-floorplan-targets` and the top's scan shift simulation
+(12 chains, 64,595 flops) pass, and `check-clocks` fails: flat, the unit's
+registers spread over 119.7 ps at SS against 94.3, and slice 4's lie
+57.2 ps after the top's mean against 47.2. `check-flat-timing` now
+compares view and flat at the worst three pins of each bus (about 30
+minutes flat); on the chains top it failed with 165 view-against-flat
+misses, up to 49.8 ps on `rd_data` setup. The reset simulation passes in
+CI. Each open item is a row of `signoff/pending`.
 
 ## Layout of the repository
 
