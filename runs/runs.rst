@@ -246,4 +246,13 @@ of judged markers.
      - not run
      - 0 (router)
      - 184 cells added, 144 moved, 329 removed
+   * - top, fanout trees, ECO stage with 20 ps setup margin (:doc:`top_eco_stage`)
+     - 5eebe57 (layout), 06403f8 (ECO stage, 6 threads), e11ff6d (sign-off)
+     - sign-off OPEN: 29 passed, slack open
+     - -6.3 (2 endpoints); ``out_valid`` -13.7 against its budget; shift -6.3
+     - -11.3 at SS (function mode)
+     - +5.1
+     - 0
+     - 0 (router), sign-off drc passes
+     - 989.1 x 311.85 um, 125 ECO cells added, 22 resized
 

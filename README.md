@@ -30,22 +30,21 @@ release 1.0 has not been made.
   800 ps paths (`runs/top_fanout_trees.rst`). This top is routed with
   0 violations on a 989.1 x 311.85 um die (flow of commit 5eebe57 to
   detailed routing), and the flow's ECO stage then routed its 125 new
-  cells to 0 violations (commit 779f7d5, `runs/top_eco_stage.rst`). Its
-  full `signoff run` (commit 779f7d5) passed 27 checks, drc, LVS, ir,
-  clocks, routing and equivalence among them, and hold now passes (+5.2 ps
-  at FF). Slack stays open: setup -12.3 ps at SS on 4 endpoints,
-  `out_valid` 15.6 ps over its output budget and -7.8 ps in shift mode
-  (was -94.4 ps on the chains top of af6914e). Electrical failed only
-  because its open item had been met and was still listed; sign-off's
-  record check failed on the moved figures, which were then renewed with
-  `--only ... --record`. The ECO stage now repairs setup to 20 ps of
-  margin, since the extraction read 15.5 ps below its estimates; that
-  layout has not been signed off.
+  cells to 0 violations (commit 779f7d5, `runs/top_eco_stage.rst`). With the ECO stage's 20 ps margin (commit 06403f8),
+  its full `signoff run` (commit e11ff6d,
+  `runs/excerpts/signoff_tcu_e11ff6d.txt`) reads **SIGNOFF OPEN**: 29
+  checks pass, drc, LVS, ir, electrical, clocks, routing and equivalence
+  among them, and hold passes (+5.1 ps). Only slack is open: setup
+  -6.3 ps at SS on 2 endpoints of the ring crossing's maximum-delay path
+  and `out_valid` 13.7 ps over its output budget (-94.4 ps on the chains
+  top of af6914e, -12.3 ps after the first ECO run).
 - The slice's views now carry the 5% derates, and on a wrapper of the
   routed slice view and flat slack agree within 1.1 ps at the worst ports
-  of every bus (`runs/slice_views.rst`). On the routed top, flat timing now
-  reads setup -94.4 ps at SS on 121 endpoints, the same as the top with
-  the views, where the quarter-point top read 79 ps worse flat. `make handoff` writes the views of
+  of every bus (`runs/slice_views.rst`). On the routed top with fanout trees
+  (779f7d5), flat timing reads setup -12 ps at SS, as the top with the
+  views does, and meets hold, where the quarter-point top read 79 ps worse
+  flat; view and flat differ by 5 to 7 ps at most ports and by up to
+  18.9 ps on `rd_data`. `make handoff` writes the views of
   the slice and both revisions in both modes (`runs/handoff_views.rst`).
 - ECO revision: the output group moves to x 258.1 to 327.7 um by a script
   on the routed base (`flow/tcu/eco_revision.tcl`, `make
@@ -72,15 +71,15 @@ so every figure that touches an SRAM is an estimate.
 
 | target | limit | `tcu_slice` (layout of dbab37a) | `tcu` base | run |
 | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | -12.3 ps, 4 endpoints; `out_valid` -15.6 ps against its budget (missed, layout of 5eebe57 and 779f7d5) | runs/signoff.csv, runs/top_fanout_trees.rst |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +5.2 ps at FF, +31.9 ps at SS | same |
-| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | shift -7.8 ps at SS on 2 endpoints (the ring crossing's 943 ps maximum delay, which applies in both modes) | same |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | -6.3 ps, 2 endpoints; `out_valid` -13.7 ps against its budget (missed, layout of 5eebe57 and 06403f8) | runs/signoff.csv, runs/top_eco_stage.rst |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +5.1 ps (worst corner) | same |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | shift -6.3 ps at SS on 2 endpoints (the ring crossing's 943 ps maximum delay, which applies in both modes) | same |
 | base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports, met | in the SDC, timed by sign-off with the routed top | constraints/ |
 | SLVT share | <= 25% of cells | 9.6% | 19.3% (11.0% over the unit) | make check-slvt |
 | slice utilization | 54% | 54.0% (routed) | | runs/signoff.csv, make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.34% | ir check passes (sign-off of 779f7d5) | runs/excerpts |
+| static IR drop | 1.0% slice + 2.0% top | 0.34% | ir check passes (sign-off of e11ff6d) | runs/excerpts |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after the ECO stage, sign-off drc and routing pass | runs/top_eco_stage.rst |
 | scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists (779f7d5) | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
