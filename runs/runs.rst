@@ -247,7 +247,7 @@ of judged markers.
      - 0 (router)
      - 184 cells added, 144 moved, 329 removed
    * - top, fanout trees, ECO stage with 20 ps setup margin (:doc:`top_eco_stage`)
-     - 5eebe57 (layout), 06403f8 (ECO stage, 6 threads), e11ff6d (sign-off)
+     - 5eebe57 (layout), 06403f8 (ECO stage, 6 threads), 0902250 (sign-off)
      - sign-off OPEN: 29 passed, slack open
      - -6.3 (2 endpoints); ``out_valid`` -13.7 against its budget; shift -6.3
      - -11.3 at SS (function mode)

@@ -307,8 +307,10 @@ signoff/tcu_eco.toml`` ran on it.
      - first attempt, 0 violations, 35.1 minutes (1,090 nets routed again)
    * - after the ECO, extracted in the session
      - setup -145.3 ps, hold +4.1 ps
-   * - sign-off (checks finished at the time of writing)
-     - frozen, equiv, crossings, lvs, routing, ir, clocks pass; slack open
+   * - sign-off (commit 06403f8, ``runs/excerpts/signoff_tcu_eco_06403f8.txt``)
+     - SIGNOFF FAIL, 28 passed (frozen, equiv, crossings, drc, lvs,
+       routing, ir, clocks among them); record failed, since
+       ``runs/signoff.csv`` had no row for ``tcu_eco``; slack open
        (setup -106.0 ps at SS on 160 endpoints from ``out_ready``,
        ``out_valid`` -147.7 ps against its output budget); electrical fails
        on 74 pins over the 320 ps slew limit at SS, worst at the output port

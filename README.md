@@ -31,8 +31,8 @@ release 1.0 has not been made.
   0 violations on a 989.1 x 311.85 um die (flow of commit 5eebe57 to
   detailed routing), and the flow's ECO stage then routed its 125 new
   cells to 0 violations (commit 779f7d5, `runs/top_eco_stage.rst`). With the ECO stage's 20 ps margin (commit 06403f8),
-  its full `signoff run` (commit e11ff6d,
-  `runs/excerpts/signoff_tcu_e11ff6d.txt`) reads **SIGNOFF OPEN**: 29
+  its full `signoff run` (commit 0902250,
+  `runs/excerpts/signoff_tcu_0902250.txt`) reads **SIGNOFF OPEN**: 29
   checks pass, drc, LVS, ir, electrical, clocks, routing and equivalence
   among them, and hold passes (+5.1 ps). Only slack is open: setup
   -6.3 ps at SS on 2 endpoints of the ring crossing's maximum-delay path
@@ -79,7 +79,7 @@ so every figure that touches an SRAM is an estimate.
 | slice utilization | 54% | 54.0% (routed) | | runs/signoff.csv, make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.34% | ir check passes (sign-off of e11ff6d) | runs/excerpts |
+| static IR drop | 1.0% slice + 2.0% top | 0.34% | ir check passes (sign-off of 0902250) | runs/excerpts |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after the ECO stage, sign-off drc and routing pass | runs/top_eco_stage.rst |
 | scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists (779f7d5) | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
