@@ -34,6 +34,13 @@ tcu,setup_slack_ns,-0.015595
 tcu,synth_cells,43194
 tcu,timed_endpoints,33532
 tcu,wire_length_um,1.0021e+06
+tcu_eco,cell_area_um2,8271.61
+tcu_eco,core_area_um2,305634
+tcu_eco,die_area_um2,308451
+tcu_eco,hold_slack_ns,0.003349
+tcu_eco,period_ns,0.943
+tcu_eco,setup_slack_ns,-0.147662
+tcu_eco,synth_cells,43194
 tcu_slice,bench_block_mac_cycles,6912
 tcu_slice,bench_block_pair_cycles_fewest,10.41
 tcu_slice,bench_block_pair_cycles_most,10.41
