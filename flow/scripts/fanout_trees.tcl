@@ -62,6 +62,42 @@ proc tree_is_clock { net } {
   return 0
 }
 
+# A load that drives an output port, itself or through the port's buffer,
+# stays on the driver. The port gates of the core reset (par_ready,
+# ld_ready, out_valid) stand beside its synchronizer, and through the tree
+# the reset ran 110 um west and back to them: out_valid missed its output
+# budget by 13.7 ps on the routed top, 235 ps of it in three tree buffers.
+proc tree_drives_port { inst depth } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    if { $depth == 0 } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set next [$load getInst]
+      if { [$load isInputSignal] && [[$next getMaster] getName] in $::tree_port_buffers \
+        && [tree_drives_port $next [expr { $depth - 1 }]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set ::tree_port_buffers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [string match BUF* [$master getName]] } {
+      lappend ::tree_port_buffers [$master getName]
+    }
+  }
+}
+
 set candidates {}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net isDoNotTouch] } {
@@ -81,10 +117,14 @@ foreach net [$block getNets] {
 set trees 0
 set buffers 0
 set largest 0
+set kept 0
 foreach net $candidates {
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && [tree_drives_port [$iterm getInst] 1] } {
+      incr kept
+      utl::info FLW 983 "[[$iterm getInst] getName] drives a port and stays on [$net getName]."
+    } elseif { [$iterm isInputSignal] } {
       lassign [$iterm getAvgXY] found x y
       if { !$found } {
         set box [[$iterm getInst] getBBox]
@@ -129,4 +169,4 @@ foreach net $candidates {
   incr trees
 }
 global_connect
-utl::info FLW 931 "Fanout trees: $trees nets over $tree_min loads (largest $largest), $buffers buffers."
+utl::info FLW 931 "Fanout trees: $trees nets over $tree_min loads (largest $largest), $buffers buffers, $kept port loads kept on their driver."

@@ -145,6 +145,12 @@ proc requant_band { lane } {
 }
 
 # Members by instance name
+# The ring crossing's held registers stand at the centre and its core-side
+# copies in their lane's band beside the requantizer's own copies. Left out
+# of the regions, the copies spread to x 140 to 905 um, the held registers
+# stayed by the ring node, and the crossing's 943 ps maximum delay missed
+# by 6.3 ps over 720 um of wire on the routed top. The ring side has a
+# 5 ns period to reach the centre.
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     continue
@@ -160,6 +166,11 @@ foreach inst [$block getInsts] {
     claim $inst centre
   } elseif { [regexp {^(u_parent_broadcast|u_load_dist|u_readout|u_spine_reset)/gen_stage\[([1-6])\]\.} $name -> unit stage] } {
     claim $inst stage$stage
+  } elseif { [regexp {^u_cdc/held_(index|data)\[} $name] } {
+    claim $inst centre
+  } elseif { [regexp {^u_cdc/received_(scale|shift)\[([0-9]+)\]} $name -> word bit] } {
+    set lane [expr { $bit / [dict get {scale 16 shift 6} $word] % 4 }]
+    claim $inst [requant_band $lane]
   } elseif { [regexp {^u_requant/gen_lane\[([0-3])\]\.} $name -> lane] } {
     claim $inst [requant_band $lane]
   } elseif { [regexp {^u_requant/(scale|shift|factor|amount|word|out_data|out_clip)\[([0-9]+)\]} $name -> word bit] } {
