@@ -401,8 +401,8 @@ utl::info FLW 974 [format "Output group at x %.3f to %.3f um." [microns [$first 
 
 # PORT BUFFERS AT THE NEW PINS
 # Each port buffer stands over its pin and leaves the placement region of
-# its old place. The out_ready buffer is the strongest of the kit, because
-# it drives about 230 um of wire to the output stage.
+# its old place. The out_ready buffer is a BUFx16f, because it drives the
+# first stretch of the line to the output stage.
 set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 foreach buffer $port_buffers {
   if { [$buffer getGroup] ne "NULL" } {
@@ -426,52 +426,138 @@ foreach buffer $port_buffers {
   }
 }
 
+# REPEATER LINES
+# A line of repeaters at the given fractions of the straight line from
+# start to end. The first is driven from the net, and the last drives the
+# loads. Its cells and nets are named by prefix and a number.
+proc repeater_line { net loads start end fractions master prefix } {
+  set block [ord::get_db_block]
+  lassign $start x0 y0
+  lassign $end x1 y1
+  set made {}
+  set input $net
+  foreach fraction $fractions {
+    set number 0
+    while { [$block findInst $prefix$number] ne "NULL" } {
+      incr number
+    }
+    set repeater [odb::dbInst_create $block $master $prefix$number]
+    $repeater setLocation [expr { round($x0 + $fraction * ($x1 - $x0)) }] [expr { round($y0 + $fraction * ($y1 - $y0)) }]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $input
+    set input [odb::dbNet_create $block ${prefix}net_$number]
+    [$repeater findITerm Y] connect $input
+    lappend made $repeater
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return $made
+}
+
+proc distance { start end } {
+  return [expr { abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1]) }]
+}
+
 # OUTPUT REPEATERS
-# Each output's long wire, about 200 um from the output stage to its port
-# buffer, gets a strong repeater beside the gate that drives it, in place
-# of the chain of small ones that the base route had.
+# Each output's wire, 180 to 250 um from the output stage to its port
+# buffer, gets a line of strong repeaters: one beside the gate that drives
+# it and one at every further 80 um at most, on the straight line to the
+# port buffer. One repeater beside the gate left the rest of the wire
+# unbuffered, and the port buffers read up to 689 ps of slew at SS on the
+# routed wires, most of which had taken M2. Other loads of the gate stay
+# ahead of the line.
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set output_spacing [expr { 80 * $dbu }]
 set output_repeaters 0
+set output_lines 0
+set longest 0
 foreach name $output_ports {
   set bterm [$block findBTerm $name]
   if { [$bterm getIoType] ne "OUTPUT" } {
     continue
   }
-  set port_net [[[port_buffer $bterm] findITerm A] getNet]
+  set port_load [[port_buffer $bterm] findITerm A]
+  set port_net [$port_load getNet]
   set driver [$port_net getFirstOutput]
   if { $driver eq "NULL" } {
     continue
   }
   lassign [$driver getAvgXY] found x y
-  set repeater [odb::dbInst_create $block $repeater_master eco_output_$output_repeaters]
-  $repeater setLocation [expr { round($x) }] [expr { round($y) }]
-  $repeater setPlacementStatus PLACED
-  set wire [odb::dbNet_create $block eco_output_net_$output_repeaters]
-  foreach iterm [$port_net getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $wire
-    }
+  set start [list $x $y]
+  set end [[$port_load getInst] getLocation]
+  set length [distance $start $end]
+  set longest [expr { max($longest, $length) }]
+  set segments [expr { max(1, int(ceil(double($length) / $output_spacing))) }]
+  set fractions {}
+  for { set step 0 } { $step < $segments } { incr step } {
+    lappend fractions [expr { double($step) / $segments }]
   }
-  [$repeater findITerm A] connect $port_net
-  [$repeater findITerm Y] connect $wire
-  incr output_repeaters
+  set line [repeater_line $port_net [list $port_load] $start $end $fractions $repeater_master eco_output_]
+  incr output_repeaters [llength $line]
+  incr output_lines
 }
-utl::info FLW 976 "Output repeaters: $output_repeaters."
+utl::info FLW 976 [format "Output repeaters: %d on %d lines, the longest %.1f um." $output_repeaters $output_lines [microns $longest]]
+
+# OUT_READY LINE
+# The out_ready wire, about 250 um from its port buffer to the output
+# stage's enable gate, gets a line of INVx8 in pairs, one at every 60 um at
+# most. Repair had split it with two buffers of its own, and on the routed
+# wires the pin reached the enable gate 160 ps after the port. A line of
+# four BUFx16f took 164 ps on estimates, most of it in the buffers, where
+# an INVx8 at the same load switches in half the time.
+set ready_spacing [expr { 60 * $dbu }]
+set ready_master [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
+set ready_buffer [port_buffer [$block findBTerm out_ready]]
+set ready_net [[$ready_buffer findITerm Y] getNet]
+set ready_loads {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$ready_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend ready_loads $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+}
+set start [$ready_buffer getLocation]
+set end [list [expr { $sum_x / [llength $ready_loads] }] [expr { $sum_y / [llength $ready_loads] }]]
+set length [distance $start $end]
+set segments [expr { max(1, int(ceil(double($length) / $ready_spacing))) }]
+set fractions {}
+if { $segments % 2 == 0 } {
+  incr segments
+}
+for { set step 1 } { $step < $segments } { incr step } {
+  lappend fractions [expr { double($step) / $segments }]
+}
+set ready_line [repeater_line $ready_net $ready_loads $start $end $fractions $ready_master eco_ready_]
+utl::info FLW 984 [format "out_ready line: %d inverters over %.1f um to %d loads at x %.1f um." \
+  [llength $ready_line] [microns $length] [llength $ready_loads] [microns [lindex $end 0]]]
 
 # OUT_READY TREES
-# Every net of the out_ready cone with more than 24 loads, the hold enable
-# of the output register's 145 multiplexers among them, is split into
-# clusters of at most 24 loads by place, in two bands over the spine's
-# height, each behind one strong buffer at its centre. Every load is then
-# one buffer from its gate. The buffers are made in odb, because
-# insert_buffer crashed in a session whose detailed placer had not yet run.
-set cluster_size 24
+# Every gate of the out_ready cone with more than 16 loads, the enable gates
+# of the output register's 145 hold multiplexers among them, is split into
+# clusters of at most 16 loads by place, in two bands over the spine's
+# height. Each cluster is driven by a copy of the gate at its centre, with
+# the gate's own inputs, so that every load is one gate from the line.
+# Behind one BUFx16f for each cluster, the enable took 136 ps from
+# u_out_stage/_5123_, an OAI21x1 with no larger size, to its loads. A gate
+# with more than one output gets a BUFx16f for each cluster instead. The
+# cells are made in odb, because insert_buffer crashed in a session whose
+# detailed placer had not yet run.
+set cluster_size 16
 set clusters 0
+set copies 0
+set shared_buffers 0
+set tree_nets {}
 
 # A load whose gate drives a tree of the cone itself stays on the net, so
-# that the enable passes only one cluster buffer on its way to a register
-# (out_ready crossed two buffers, 44 ps, ahead of u_out_stage/_5123_).
+# that the enable passes only one copy on its way to a register (out_ready
+# crossed two buffers, 44 ps, ahead of u_out_stage/_5123_). A gate left
+# with no load drives the first cluster itself.
 array set hub {}
 foreach name $enable_gates {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -481,55 +567,121 @@ foreach name $enable_gates {
     }
   }
 }
+set hubs [array size hub]
 
 foreach name $enable_gates {
   set gate [$block findInst $name]
+  set outputs {}
   foreach iterm [$gate getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
-      continue
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend outputs $iterm
     }
+  }
+  foreach output $outputs {
+    set net [$output getNet]
     set loads {}
+    set kept 0
     foreach load [$net getITerms] {
-      if { [$load isInputSignal] && ![info exists hub([[$load getInst] getName])] } {
-        lassign [$load getAvgXY] found x y
-        lappend loads [list $x $y $load]
+      if { ![$load isInputSignal] } {
+        continue
       }
+      if { [info exists hub([[$load getInst] getName])] } {
+        incr kept
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      lappend loads [list $x $y $load]
     }
     if { [llength $loads] <= $cluster_size } {
       continue
     }
     set loads [lsort -integer -index 1 $loads]
     set half [expr { [llength $loads] / 2 }]
+    set groups {}
     foreach band [list [lrange $loads 0 [expr { $half - 1 }]] [lrange $loads $half end]] {
       set band [lsort -integer -index 0 $band]
       set count [expr { ([llength $band] + $cluster_size - 1) / $cluster_size }]
       set each [expr { ([llength $band] + $count - 1) / $count }]
       for { set i 0 } { $i < [llength $band] } { incr i $each } {
-        set group [lrange $band $i [expr { $i + $each - 1 }]]
-        set sum_x 0
-        set sum_y 0
-        foreach load $group {
-          incr sum_x [lindex $load 0]
-          incr sum_y [lindex $load 1]
-        }
-        set buffer [odb::dbInst_create $block $strong eco_enable_$clusters]
-        $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
-        $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block eco_enable_net_$clusters]
-        foreach load $group {
-          set iterm [lindex $load 2]
-          $iterm disconnect
-          $iterm connect $branch
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $branch
-        incr clusters
+        lappend groups [lrange $band $i [expr { $i + $each - 1 }]]
       }
+    }
+    lappend tree_nets $net
+    if { $kept == 0 && [llength $outputs] == 1 } {
+      set groups [lrange $groups 1 end]
+    }
+
+    # An input from outside the cone reaches the copies through one BUFx12f
+    # beside the gate. Taken straight to the copies, the output stage's
+    # out_full register read 346 ps of slew on its net.
+    array unset shared
+    if { [llength $outputs] == 1 } {
+      foreach iterm [$gate getITerms] {
+        set input [$iterm getNet]
+        if { ![$iterm isInputSignal] || $input eq "NULL" } {
+          continue
+        }
+        set source [$input getFirstOutput]
+        set source_name [expr { $source eq "NULL" ? "" : [[$source getInst] getName] }]
+        if { $source_name ne "" && ([lsearch -exact $enable_gates $source_name] >= 0 || [string match eco_* $source_name]) } {
+          continue
+        }
+        set number 0
+        while { [$block findInst eco_shared_$number] ne "NULL" } {
+          incr number
+        }
+        set buffer [odb::dbInst_create $block $repeater_master eco_shared_$number]
+        lassign [$gate getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        set shared([[$iterm getMTerm] getName]) [odb::dbNet_create $block eco_shared_net_$number]
+        [$buffer findITerm Y] connect $shared([[$iterm getMTerm] getName])
+        incr shared_buffers
+      }
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+      }
+      set branch [odb::dbNet_create $block eco_enable_net_$clusters]
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      if { [llength $outputs] == 1 } {
+        set cell [odb::dbInst_create $block [$gate getMaster] eco_enable_$clusters]
+        foreach iterm [$gate getITerms] {
+          set terminal [[$iterm getMTerm] getName]
+          if { [info exists shared($terminal)] } {
+            [$cell findITerm $terminal] connect $shared($terminal)
+          } elseif { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+            [$cell findITerm $terminal] connect [$iterm getNet]
+          }
+        }
+        [$cell findITerm [[$output getMTerm] getName]] connect $branch
+        if { [info exists hub($name)] } {
+          set hub([$cell getName]) 1
+        }
+        incr copies
+      } else {
+        set cell [odb::dbInst_create $block $strong eco_enable_$clusters]
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $branch
+      }
+      $cell setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+      $cell setPlacementStatus PLACED
+      lappend tree_nets $branch
+      incr clusters
     }
   }
 }
-utl::info FLW 975 "Trees of the out_ready cone: $clusters cluster buffers, [array size hub] gates kept on their nets."
+utl::info FLW 975 "Trees of the out_ready cone: $clusters clusters, $copies of them on copies of their gate,\
+  $shared_buffers buffers for inputs from outside the cone, $hubs gates kept on their nets."
 
 # PORT PATHS REPAIRED
 # The revised budgets bind the parent, load and output ports. Repair may
@@ -598,7 +750,16 @@ foreach net $path_nets {
     $net setDoNotTouch 0
   }
 }
-utl::info FLW 977 "Repair reaches [llength $path_insts] cells and [llength $path_nets] nets of the port paths."
+# The nets of the out_ready trees are held, so that every load stays one
+# cluster buffer from its gate, while the gates and buffers can still be
+# sized. On the routed wires repair had put two buffers of its own between
+# the enable gate and the cluster buffers (56 ps).
+set tree_nets [lsort -unique $tree_nets]
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
+utl::info FLW 977 "Repair reaches [llength $path_insts] cells and [llength $path_nets] nets of the port paths;\
+  [llength $tree_nets] nets of the out_ready trees are held."
 
 array set hold_master {}
 foreach inst $path_insts {
