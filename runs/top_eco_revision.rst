@@ -324,3 +324,83 @@ the mean that its budget counts from.
 
 Since then the base's ECO stage repairs setup to 20 ps of margin, which
 changes the base, so ``make`` would build this revision again.
+
+Repeater lines and gate copies
+------------------------------
+
+The sign-off of the revision above failed on slew at the moved outputs'
+port buffers and on ``out_ready``. Each output had one BUFx12f beside its
+gate and then about 200 µm of wire, most of it on M2, to its port buffer.
+The repair after the edits may touch only the port paths within 20 ps of
+their budgets, so it never buffered those wires. The edits now build the
+routes of the output group as follows (commit c2c8b34):
+
+- each output gets a line of BUFx12f on the straight line from its gate to
+  its port buffer, one beside the gate and one at every further 80 µm at
+  most (FLW-0976). Other loads of the gate stay ahead of the line;
+- ``out_ready`` gets a line of INVx8 in pairs, one at every 60 µm at most,
+  from its port buffer to its two loads in the output stage (FLW-0984);
+- every gate of the ``out_ready`` cone with more than 16 loads is copied for
+  each cluster of at most 16 loads, and each copy drives its cluster from
+  its centre. An input from outside the cone reaches the copies through one
+  BUFx12f beside the gate (FLW-0975). The nets of these trees are held in
+  the repair, while their cells can still be sized (FLW-0977).
+
+The cone as read on the base (``base_m20``, the routed base after its own
+ECO stage): the port buffer drives ``u_out_stage/_5121_`` (OR2x6, at x
+509.2, y 3.2 µm) and one NOR2x1 beside it. The OR2 is the enable of the
+145 hold multiplexers (OA211x2), and one of its loads,
+``u_out_stage/_5123_`` (OAI21x1, the largest OAI21 of the kit), drives the
+145 AOI21 ahead of the data registers. The whole output stage stands in a
+box of 26 by 24 µm (x 483 to 509 µm). With the new pins ``out_ready`` is at
+x 258.6 µm, 252 µm of line from its loads.
+
+The edits were tried on that base with a run-time copy of
+``flow/scripts/eco_route.tcl`` that stops after legalization and reports the
+port paths on placement estimates for the changed nets (6 minutes, 4.8 GB,
+4 threads). In order of the trials:
+
+.. list-table:: Port paths after the edits, base_m20, estimates for the changed nets, SS (ps)
+   :header-rows: 1
+
+   * - edits
+     - ``out_ready``
+     - ``out_valid``
+     - ``out_data``
+     - pins over 320 ps of slew
+   * - base before the ECO, revised budgets
+     - -38.4
+     - -108.2
+     - -4.4
+     - 0
+   * - commit ea10b28 (one repeater, cluster buffers)
+     - -53.2
+     - -91.5
+     - +10.9
+     - 66, worst ``output571/A`` 418.5 ps
+   * - output lines, BUFx16f line, cluster buffers with held nets
+     - -75.6
+     - -97.3
+     - +66.4
+     - 0
+   * - as above, copies of the gates in place of the cluster buffers
+     - -51.1
+     - -98.0
+     - +66.4
+     - 1 (``eco_enable_5/B`` 345.7 ps, the ``out_full`` register's net)
+   * - commit c2c8b34 (INVx8 line, shared input buffers)
+     - -23.7
+     - -64.8
+     - +66.4
+     - 0
+
+With the cluster buffers held, the critical path ran through ``_5123_``,
+which took 82 ps into six cluster buffers and 54 ps more to its loads. The
+BUFx16f line took 164 ps from the port to the enable gate, most of it in
+the buffers, and the INVx8 line (sized to INVx11 and INVx13 by the repair)
+takes 156 ps with the port buffer. The worst ``out_ready`` path is now
+the port buffer, four inverters, the OR2, ``_5123_`` (15 loads, 72 ps) and
+one AOI21 to ``u_out_stage/out_data[3]``, whose clock arrives 113 ps before
+the mean arrival against which the budget counts. ``out_valid`` still
+starts at the base's reset fan-out tree, 208 ps from the reset
+synchronizer to its gate, which the current base flow no longer builds.
