@@ -396,7 +396,7 @@ port paths on placement estimates for the changed nets (6 minutes, 4.8 GB,
 
 With the cluster buffers held, the critical path ran through ``_5123_``,
 which took 82 ps into six cluster buffers and 54 ps more to its loads. The
-BUFx16f line took 164 ps from the port to the enable gate, most of it in
+BUFx16f line took 182 ps from the port to the enable gate, most of it in
 the buffers, and the INVx8 line (sized to INVx11 and INVx13 by the repair)
 takes 156 ps with the port buffer. The worst ``out_ready`` path is now
 the port buffer, four inverters, the OR2, ``_5123_`` (15 loads, 72 ps) and
@@ -404,3 +404,71 @@ one AOI21 to ``u_out_stage/out_data[3]``, whose clock arrives 113 ps before
 the mean arrival against which the budget counts. ``out_valid`` still
 starts at the base's reset fan-out tree, 208 ps from the reset
 synchronizer to its gate, which the current base flow no longer builds.
+
+The stage then ran by hand on the same base, as ``make top-eco-revision``
+runs it (release, extraction, ``flow/scripts/eco_attempts.sh 4`` on the copy
+that lets congestion pass, ``scripts/check_eco.py``, the empty nets), with
+4 threads and commit c2c8b34. The result was timed at SS and FF on the
+session's own extraction (``eco_after.spef``) with the revised SDC::
+
+   [INFO FLW-0961] ECO cells: 489 added, 329 removed, 33 resized, 144 moved; 1414 nets routed again,
+     925 of them had wires (450 destroyed here; 0 nets outside the edits had lost theirs in the repair).
+   [INFO FLW-0964] Detailed routing of the ECO: 0 violations, 44.2 minutes.
+   [INFO FLW-0969] Deleted 329 nets without pins.
+   check_eco: PASS
+
+The detailed route passed in the first attempt and peaked at 14.6 GB.
+``scripts/check_eco_cells.tcl`` against the base read 489 added and 168
+moved at the top (657 against 800), and nothing in the slice.
+
+.. list-table:: Routed and extracted, SS (ps)
+   :header-rows: 1
+
+   * - figure
+     - sign-off of 06403f8 (older base)
+     - commit c2c8b34 (base_m20)
+   * - pins over 320 ps of slew
+     - 74, worst ``output589/A`` 689
+     - 0, worst on the lines ``eco_output_235/A`` 181
+   * - ``out_ready`` setup
+     - -106.0
+     - -29.6
+   * - ``out_ready`` data path, port to register
+     - 409
+     - 325
+   * - ``out_valid`` setup
+     - -147.7
+     - -128.4
+   * - ``out_data`` setup
+     - met
+     - -24.1 (``out_data[7]``)
+   * - parent, load inputs setup
+     - 
+     - -3.6, -10.8
+   * - hold, worst
+     - 
+     - +2.4
+
+The sign-off column is the sign-off command on an older base and the other
+this stage's own timing, so they compare the paths and not the tools.
+Sign-off was not run on this result.
+
+Open:
+
+- ``out_ready`` misses by 29.6 ps. Its path is the port buffer, the four
+  inverters (120 ps from the port to the OR2), the OR2 (46 ps), ``_5123_``
+  driving its own cluster of 15 AOI21 (81 ps, 173 ps of slew) and one AOI21.
+  ``_5123_`` keeps the first cluster because it has no load of its own, and
+  a smaller cluster for an OAI21x1 would be the next step.
+- ``out_data[7]`` misses by 24.1 ps, where the estimates read +66.4. Its
+  INVx2 (RVT) took 81 ps into the first repeater, which legalization had
+  moved 13 µm away. The repair did not reach it, because it came within
+  20 ps of its budget only on the routed wires.
+- ``out_valid`` misses by 128.4 ps, mostly in the reset fan-out tree of
+  this base (the reset synchronizer reaches the output's gate 208 ps after
+  its clock). It is to be judged on a base from the current flow.
+- The INVx8 line departs from the buffers that the plan of this section
+  named. The frozen-logic rule allows inverter pairs and cloned gates, but
+  equivalence and the frozen check were not run on this result.
+- The detailed route changed the wires of 195 other nets, nine clock leaf
+  nets among them (within the 1% that ``check_eco`` allows).
