@@ -439,14 +439,14 @@ moved at the top (657 against 800), and nothing in the slice.
    * - ``out_valid`` setup
      - -147.7
      - -128.4
-   * - ``out_data`` setup
-     - met
-     - -24.1 (``out_data[7]``)
-   * - parent, load inputs setup
-     - 
-     - -3.6, -10.8
+   * - output endpoints missing their budget
+     - 32 of 169, ``out_valid`` worst
+     - ``out_data`` worst -24.1 (``out_data[7]``)
+   * - parent and load inputs, setup
+     - not given
+     - -3.6 and -10.8
    * - hold, worst
-     - 
+     - not given
      - +2.4
 
 The sign-off column is the sign-off command on an older base and the other
