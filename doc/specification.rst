@@ -993,6 +993,10 @@ instance of a stage module, and ``s`` is the slice at whose pins it stands.
    * - ``u_requant/gen_lane[2]``, ``[3]``, ``gen_coefficients[2]``,
        ``[3]``
      - east requantizer band, x about 535 to 600 µm
+   * - ``u_cdc``, registers ``held_index`` and ``held_data``
+     - centre region
+   * - ``u_cdc``, registers ``received_scale[c]`` and ``received_shift[c]``
+     - the band of the lane that serves channel ``c`` (lane ``c`` mod 4)
 
 The stages at slices 1 and 6 also drive slices 0 and 7 and hold their credit
 and ``rd_done`` registers. Each stage's registers stand in the rows nearest
@@ -1029,8 +1033,11 @@ generate index escaped (``gen_stage\[3\]``).
   stages face the output region. Whether either band's cut fits its tracks
   is shown only by the trial placement and global route.
 * The ring node sits at the west end with ``ring_clk``, ``ring_rst_n`` and
-  ``ring_in``. The configuration crossing runs from it to the core's copies
-  beside the requantizer on about 30 wires. ``ring_out`` is driven from a
+  ``ring_in``. The configuration crossing's held registers stand at the
+  centre, so that the ring side's 5 ns period covers the long run from the
+  ring node, and the held word then reaches each core copy (beside its
+  lane's own copy in the requantizer bands) within the crossing's 943 ps
+  maximum delay. ``ring_out`` is driven from a
   register at the east end, and its reset gating sits beside that register,
   not in the ring node, so its 10 wires cross the spine once.
 
