@@ -469,6 +469,31 @@ proc distance { start end } {
 # routed wires, most of which had taken M2. Other loads of the gate stay
 # ahead of the line.
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+
+# LINE DRIVERS
+# The gate that drives a line's first repeater becomes its SLVT twin of the
+# same size and footprint. Legalization moved the first repeater of
+# out_data[7] 13 um from its INVx2 (RVT), and the routed wire between them
+# read 14.5 fF and 1.3 kohm where the estimates read 4.6 fF, so the INVx2
+# took 81 ps and the output missed by 24.1 ps, with +66.4 on the estimates.
+# The twins stay in place through legalization (below), because a resized
+# cell is placed again there and would count as moved.
+set line_drivers {}
+proc swap_line_driver { inst } {
+  global line_drivers
+  set master [$inst getMaster]
+  if { [$master isSequential] || [$inst isDoNotTouch]
+       || ![regexp {^(.+)_ASAP7_75t_(R|L)$} [$master getName] -> cell vt] } {
+    return
+  }
+  set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+  if { $twin eq "NULL" || [$twin getWidth] != [$master getWidth] } {
+    return
+  }
+  $inst swapMaster $twin
+  lappend line_drivers [list $inst $twin]
+}
+
 set output_spacing [expr { 80 * $dbu }]
 set output_repeaters 0
 set output_lines 0
@@ -484,6 +509,7 @@ foreach name $output_ports {
   if { $driver eq "NULL" } {
     continue
   }
+  swap_line_driver [$driver getInst]
   lassign [$driver getAvgXY] found x y
   set start [list $x $y]
   set end [[$port_load getInst] getLocation]
@@ -498,7 +524,8 @@ foreach name $output_ports {
   incr output_repeaters [llength $line]
   incr output_lines
 }
-utl::info FLW 976 [format "Output repeaters: %d on %d lines, the longest %.1f um." $output_repeaters $output_lines [microns $longest]]
+utl::info FLW 976 [format "Output repeaters: %d on %d lines, the longest %.1f um; %d line drivers swapped to SLVT." \
+  $output_repeaters $output_lines [microns $longest] [llength $line_drivers]]
 
 # OUT_READY LINE
 # The out_ready wire, about 250 um from its port buffer to the output
@@ -548,7 +575,40 @@ utl::info FLW 984 [format "out_ready line: %d inverters over %.1f um to %d loads
 # with more than one output gets a BUFx16f for each cluster instead. The
 # cells are made in odb, because insert_buffer crashed in a session whose
 # detailed placer had not yet run.
+#
+# A gate whose kit has no size above x1 gets clusters of at most 6 loads.
+# u_out_stage/_5123_ (OAI21x1) took 81 ps with 173 ps of slew into its own
+# cluster of 15 loads on the routed wires. Its copies are hubs on the OR2's
+# net, which grows by about 0.6 fF for each copy.
 set cluster_size 16
+set weak_cluster_size 6
+
+proc strongest_size { master } {
+  if { ![regexp {^(.+?)x([0-9]*)(p[0-9]+)?f?_ASAP7} [$master getName] -> family whole fraction] } {
+    return 0
+  }
+  set strongest 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if { [regexp {^(.+?)x([0-9]*)(p[0-9]+)?f?_ASAP7} [$other getName] -> other_family whole fraction]
+           && $other_family eq $family } {
+        set size [expr { ($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]") }]
+        set strongest [expr { max($strongest, $size) }]
+      }
+    }
+  }
+  return $strongest
+}
+
+array set gate_cluster_size {}
+set weak_gates {}
+foreach name $enable_gates {
+  set gate_cluster_size($name) $cluster_size
+  if { [strongest_size [[$block findInst $name] getMaster]] <= 1 } {
+    set gate_cluster_size($name) $weak_cluster_size
+    lappend weak_gates $name
+  }
+}
 set clusters 0
 set copies 0
 set shared_buffers 0
@@ -562,7 +622,7 @@ array set hub {}
 foreach name $enable_gates {
   foreach iterm [[$block findInst $name] getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
-         && [llength [[$iterm getNet] getITerms]] > $cluster_size + 1 } {
+         && [llength [[$iterm getNet] getITerms]] > $gate_cluster_size($name) + 1 } {
       set hub($name) 1
     }
   }
@@ -592,7 +652,8 @@ foreach name $enable_gates {
       lassign [$load getAvgXY] found x y
       lappend loads [list $x $y $load]
     }
-    if { [llength $loads] <= $cluster_size } {
+    set size $gate_cluster_size($name)
+    if { [llength $loads] <= $size } {
       continue
     }
     set loads [lsort -integer -index 1 $loads]
@@ -600,7 +661,7 @@ foreach name $enable_gates {
     set groups {}
     foreach band [list [lrange $loads 0 [expr { $half - 1 }]] [lrange $loads $half end]] {
       set band [lsort -integer -index 0 $band]
-      set count [expr { ([llength $band] + $cluster_size - 1) / $cluster_size }]
+      set count [expr { ([llength $band] + $size - 1) / $size }]
       set each [expr { ([llength $band] + $count - 1) / $count }]
       for { set i 0 } { $i < [llength $band] } { incr i $each } {
         lappend groups [lrange $band $i [expr { $i + $each - 1 }]]
@@ -681,7 +742,8 @@ foreach name $enable_gates {
   }
 }
 utl::info FLW 975 "Trees of the out_ready cone: $clusters clusters, $copies of them on copies of their gate,\
-  $shared_buffers buffers for inputs from outside the cone, $hubs gates kept on their nets."
+  $shared_buffers buffers for inputs from outside the cone, $hubs gates kept on their nets;\
+  clusters of $weak_cluster_size for [llength $weak_gates] gates with no size above x1."
 
 # PORT PATHS REPAIRED
 # The revised budgets bind the parent, load and output ports. Repair may
@@ -761,12 +823,19 @@ foreach net $tree_nets {
 utl::info FLW 977 "Repair reaches [llength $path_insts] cells and [llength $path_nets] nets of the port paths;\
   [llength $tree_nets] nets of the out_ready trees are held."
 
-array set hold_master {}
+# The base's hold buffers on the port paths are held in the repair. Sized
+# and swapped for setup, they left par_last 15.0 ps short of hold at the
+# fast corner, and put back to their own cells after the repair they left
+# the load inputs at -10.8 ps on the routed wires (u_load_dist/u_skid/hold33334,
+# a BUFx2 of RVT, 49 ps), where the repair had seen its own faster cells.
+set held_hold_buffers 0
 foreach inst $path_insts {
-  if { [regexp {(^|/)hold[0-9]+$} [$inst getName]] } {
-    set hold_master([$inst getName]) [[$inst getMaster] getName]
+  if { [regexp {(^|/)hold[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    incr held_hold_buffers
   }
 }
+utl::info FLW 982 "Hold buffers held in the repair: $held_hold_buffers."
 
 # Only sizing, flavour swaps and buffering, because cloning a gate or
 # swapping its pins would connect to a held net (ODB-0373). The setup
@@ -777,19 +846,17 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 30 -max_iterations 300 -sequence "sizeup,vt_swap,buffer" \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 
-# The base's hold buffers on the port paths go back to their own cells.
-# Repair sized and swapped them for setup, and par_last then missed hold
-# by 15.0 ps at the fast corner. With them back the parent and load inputs
-# keep 1.0 and 2.7 ps of setup on these estimates.
-set restored 0
-foreach name [array names hold_master] {
-  set inst [$block findInst $name]
-  if { [[$inst getMaster] getName] ne $hold_master($name) } {
-    $inst swapMaster [[ord::get_db] findMaster $hold_master($name)]
-    incr restored
+# A line driver that the repair left as its twin is held in place through
+# legalization. Its pins are those of the cell it replaced.
+set held_drivers 0
+foreach entry $line_drivers {
+  lassign $entry inst twin
+  if { [$inst getMaster] eq $twin } {
+    $inst setPlacementStatus FIRM
+    incr held_drivers
   }
 }
-utl::info FLW 982 "Hold buffers restored after the repair: $restored of [array size hold_master]."
+utl::info FLW 985 "Line drivers held in place: $held_drivers of [llength $line_drivers]."
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_changed_nets
 
