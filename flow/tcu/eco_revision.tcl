@@ -533,7 +533,8 @@ utl::info FLW 976 [format "Output repeaters: %d on %d lines, the longest %.1f um
 # most. Repair had split it with two buffers of its own, and on the routed
 # wires the pin reached the enable gate 160 ps after the port. A line of
 # four BUFx16f took 164 ps on estimates, most of it in the buffers, where
-# an INVx8 at the same load switches in half the time.
+# an INVx8 at the same load switches in half the time. Six inverters, one
+# every 40 um, took 11 ps more than four.
 set ready_spacing [expr { 60 * $dbu }]
 set ready_master [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
 set ready_buffer [port_buffer [$block findBTerm out_ready]]
@@ -578,8 +579,11 @@ utl::info FLW 984 [format "out_ready line: %d inverters over %.1f um to %d loads
 #
 # A gate whose kit has no size above x1 gets clusters of at most 6 loads.
 # u_out_stage/_5123_ (OAI21x1) took 81 ps with 173 ps of slew into its own
-# cluster of 15 loads on the routed wires. Its copies are hubs on the OR2's
-# net, which grows by about 0.6 fF for each copy.
+# cluster of 15 loads on the routed wires.
+#
+# A copy takes an input that a copied gate drives from the nearest copy of
+# that gate. With all 25 copies of _5123_ on the net of the OR2 itself, the
+# OR2 drove 24 loads and 43.5 fF, and the copies read 93 ps of slew.
 set cluster_size 16
 set weak_cluster_size 6
 
@@ -613,6 +617,25 @@ set clusters 0
 set copies 0
 set shared_buffers 0
 set tree_nets {}
+array set copy_nets {}
+
+proc nearest_copy_net { net x y } {
+  global copy_nets
+  if { ![info exists copy_nets([$net getName])] } {
+    return $net
+  }
+  set nearest $net
+  set best -1
+  foreach entry $copy_nets([$net getName]) {
+    lassign $entry copy_x copy_y copy_net
+    set distance [expr { abs($copy_x - $x) + abs($copy_y - $y) }]
+    if { $best < 0 || $distance < $best } {
+      set best $distance
+      set nearest $copy_net
+    }
+  }
+  return $nearest
+}
 
 # A load whose gate drives a tree of the cone itself stays on the net, so
 # that the enable passes only one copy on its way to a register (out_ready
@@ -701,6 +724,10 @@ foreach name $enable_gates {
         incr shared_buffers
       }
     }
+    if { [llength $outputs] == 1 } {
+      lassign [$gate getLocation] x y
+      lappend copy_nets([$net getName]) [list $x $y $net]
+    }
     foreach group $groups {
       set sum_x 0
       set sum_y 0
@@ -708,6 +735,8 @@ foreach name $enable_gates {
         incr sum_x [lindex $load 0]
         incr sum_y [lindex $load 1]
       }
+      set center_x [expr { $sum_x / [llength $group] }]
+      set center_y [expr { $sum_y / [llength $group] }]
       set branch [odb::dbNet_create $block eco_enable_net_$clusters]
       foreach load $group {
         set iterm [lindex $load 2]
@@ -721,10 +750,11 @@ foreach name $enable_gates {
           if { [info exists shared($terminal)] } {
             [$cell findITerm $terminal] connect $shared($terminal)
           } elseif { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-            [$cell findITerm $terminal] connect [$iterm getNet]
+            [$cell findITerm $terminal] connect [nearest_copy_net [$iterm getNet] $center_x $center_y]
           }
         }
         [$cell findITerm [[$output getMTerm] getName]] connect $branch
+        lappend copy_nets([$net getName]) [list $center_x $center_y $branch]
         if { [info exists hub($name)] } {
           set hub([$cell getName]) 1
         }
@@ -734,7 +764,7 @@ foreach name $enable_gates {
         [$cell findITerm A] connect $net
         [$cell findITerm Y] connect $branch
       }
-      $cell setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+      $cell setLocation $center_x $center_y
       $cell setPlacementStatus PLACED
       lappend tree_nets $branch
       incr clusters
