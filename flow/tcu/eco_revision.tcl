@@ -855,9 +855,10 @@ utl::info FLW 977 "Repair reaches [llength $path_insts] cells and [llength $path
 
 # The base's hold buffers on the port paths are held in the repair. Sized
 # and swapped for setup, they left par_last 15.0 ps short of hold at the
-# fast corner, and put back to their own cells after the repair they left
-# the load inputs at -10.8 ps on the routed wires (u_load_dist/u_skid/hold33334,
-# a BUFx2 of RVT, 49 ps), where the repair had seen its own faster cells.
+# fast corner. Put back to their own cells after the repair, they took back
+# the setup that the repair had counted on, and the load inputs kept 2.4 ps
+# on the estimates and missed by 10.8 ps on the routed wires (two BUFx2 of
+# RVT, 79 ps, on the ld_valid path).
 set held_hold_buffers 0
 foreach inst $path_insts {
   if { [regexp {(^|/)hold[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch] } {
