@@ -472,3 +472,116 @@ Open:
   equivalence and the frozen check were not run on this result.
 - The detailed route changed the wires of 195 other nets, nine clock leaf
   nets among them (within the 1% that ``check_eco`` allows).
+
+Weak gates, line drivers and hold buffers
+-----------------------------------------
+
+We read the routed result of c2c8b34 again on its own extraction to find
+the causes of its misses, and changed the edits as follows (commits
+960b1b3 and c447f1c):
+
+- a gate of the ``out_ready`` cone whose kit has no size above x1
+  (``_5123_``, OAI21x1) is copied for each cluster of at most 6 loads, not
+  16. A copy takes an input that a copied gate drives from the nearest copy
+  of that gate, because with all 25 copies of ``_5123_`` on the OR2's own
+  net the OR2 drove 24 loads (43.5 fF) and the copies read 93 ps of slew;
+- the gate ahead of each output line becomes its SLVT twin of the same size
+  and footprint, and is held in place through legalization (FLW-0976,
+  FLW-0985), so that it counts as resized and not as moved;
+- the base's hold buffers on the port paths are held in the repair in
+  place of being put back after it (FLW-0982).
+
+On the routed wires of c2c8b34 the INVx2 (RVT) ahead of ``out_data[7]``
+drove 14.5 fF and 1.3 kΩ into its first repeater, 13 µm away after
+legalization, where the estimates read 4.6 fF. The repair runs before
+legalization, with that repeater on the gate, and the estimates miss the
+detours of the routes in the output stage, so we made the gate faster
+rather than trusting a wider reach of the repair. Swapping the 144 line
+drivers in the timer on that extraction gave:
+
+.. list-table:: Worst ``out_data`` on the extraction of c2c8b34, line drivers swapped in the timer, SS (ps)
+   :header-rows: 1
+
+   * - line drivers
+     - worst ``out_data``
+   * - as routed (INVx1 and INVx2, RVT)
+     - -24.1
+   * - SLVT twins, same footprint
+     - +9.3
+   * - INVx3, SLVT
+     - +17.8
+   * - INVx4, SLVT
+     - +21.2
+
+With the twins the worst is ``out_data[23]``, whose second line stage took
+97 ps into 25.6 fF of routed wire. Larger drivers change the footprint and
+would be placed again, about 145 cells more against the limit of 800.
+
+On the load inputs, ``ld_valid`` crossed two BUFx2 (RVT) hold buffers for
+79 ps. The repair had sized them and the restore had then taken that setup
+back, which left 2.4 ps on the estimates and -10.8 ps on the routed wires.
+With the hold buffers held, the repair works on the rest of the path.
+
+The edits ran as before, on base_m20 with the copy of
+``flow/scripts/eco_route.tcl`` that stops after legalization (6 minutes,
+4.8 GB, 4 threads). The figures are placement estimates for the changed
+nets and the base extraction for the others, and nothing was routed.
+``scripts/check_eco_cells.tcl`` was run on the legalized edits, where it
+reads 657 for c2c8b34, as on the routed result.
+
+.. list-table:: Port paths after the edits, base_m20, estimates for the changed nets, SS and FF (ps)
+   :header-rows: 1
+
+   * - figure
+     - c2c8b34
+     - 960b1b3
+     - c447f1c
+   * - ``out_ready`` setup
+     - -23.7
+     - -22.2
+     - -20.8
+   * - ``out_data`` setup
+     - +66.4
+     - +99.4
+     - +99.4
+   * - ``out_valid`` setup
+     - -64.8
+     - -64.8
+     - -64.8
+   * - parent inputs, setup and hold
+     - -9.8, +5.3
+     - +11.8, +5.3
+     - +11.8, +5.3
+   * - load inputs, setup and hold
+     - +2.4, +4.1
+     - +48.1, -0.2
+     - +33.0, -0.2
+   * - ``par_ready`` and ``ld_ready`` setup
+     - +38.2, +6.4
+     - +31.3, +6.7
+     - +31.3, +6.4
+   * - cells added and moved (of 800)
+     - 489 + 168 = 657
+     - 505 + 174 = 679
+     - 505 + 173 = 678
+
+A line of six inverters, one every 40 µm, took 149 ps from the port to
+the OR2 against 138 ps for four, and was dropped. With c447f1c the path
+through ``_5123_`` reads +15.6 ps (38.5 ps in the gate, 6 loads) and the
+paths through its copies +7.1 ps and better.
+
+Open:
+
+- ``out_ready`` still misses by 20.8 ps on the estimates, now on the
+  output stage's ``read_pointer`` and ``row_free`` logic. An OR2 copy
+  (``eco_enable_6``, 16 loads, 44 ps) feeds an AND3, AO32 and AO21 and one
+  more gate to the register, whose clock arrives 108 ps before the mean
+  arrival. The repair stops at -14.8 ps against its 30 ps margin, with
+  ``out_valid`` as its worst.
+- Hold of the load inputs is -0.2 ps on the estimates (ld_valid to
+  ``u_load_dist/remaining[0]``). The repair sized ``input327`` from BUFx3
+  (LVT) to BUFx6f (SLVT) and an AND3 for setup. On c2c8b34 the routed hold
+  read 4.3 ps above its estimate.
+- The line drivers stay FIRM in the database after legalization.
+- None of these edits has been routed, extracted or signed off, and the
+  frozen and equivalence checks were not run on them.
