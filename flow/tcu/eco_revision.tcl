@@ -868,6 +868,26 @@ foreach inst $path_insts {
 }
 utl::info FLW 982 "Hold buffers held in the repair: $held_hold_buffers."
 
+# Cells of the input port paths within 10 ps of hold are held as well.
+# The repair had sized input327 and an AND3 on the ld_valid path for setup,
+# and its hold at the fast corner fell from 4.1 to -0.2 ps.
+set held_hold_cells 0
+foreach path_end [find_timing_paths -from $inputs -path_delay min -slack_max 10 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm ne "NULL" && ![[[$iterm getInst] getMaster] isSequential] && ![[$iterm getInst] isDoNotTouch] } {
+      [$iterm getInst] setDoNotTouch 1
+      incr held_hold_cells
+    }
+  }
+}
+utl::info FLW 986 "Cells of input paths within 10 ps of hold held in the repair: $held_hold_cells."
+
 # Only sizing, flavour swaps and buffering, because cloning a gate or
 # swapping its pins would connect to a held net (ODB-0373). The setup
 # margin of 30 ps covers the detours of the global routes: with 5 ps the
