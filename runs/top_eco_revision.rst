@@ -478,7 +478,7 @@ Weak gates, line drivers and hold buffers
 
 We read the routed result of c2c8b34 again on its own extraction to find
 the causes of its misses, and changed the edits as follows (commits
-960b1b3 and c447f1c):
+960b1b3, c447f1c and e2ea1ed):
 
 - a gate of the ``out_ready`` cone whose kit has no size above x1
   (``_5123_``, OAI21x1) is copied for each cluster of at most 6 loads, not
@@ -489,7 +489,8 @@ the causes of its misses, and changed the edits as follows (commits
   and footprint, and is held in place through legalization (FLW-0976,
   FLW-0985), so that it counts as resized and not as moved;
 - the base's hold buffers on the port paths are held in the repair in
-  place of being put back after it (FLW-0982).
+  place of being put back after it (FLW-0982), and so is every cell of an
+  input port path within 10 ps of hold (FLW-0986, 110 cells).
 
 On the routed wires of c2c8b34 the INVx2 (RVT) ahead of ``out_data[7]``
 drove 14.5 fF and 1.3 kΩ into its first repeater, 13 µm away after
@@ -520,7 +521,10 @@ would be placed again, about 145 cells more against the limit of 800.
 On the load inputs, ``ld_valid`` crossed two BUFx2 (RVT) hold buffers for
 79 ps. The repair had sized them and the restore had then taken that setup
 back, which left 2.4 ps on the estimates and -10.8 ps on the routed wires.
-With the hold buffers held, the repair works on the rest of the path.
+With the hold buffers held, the repair works on the rest of the path. It
+then sized ``input327`` from BUFx3 (LVT) to BUFx6f (SLVT) and an AND3
+behind it, and the hold of ``ld_valid`` to ``u_load_dist/remaining[0]``
+fell to -0.2 ps, so the cells of the input paths near hold are held too.
 
 The edits ran as before, on base_m20 with the copy of
 ``flow/scripts/eco_route.tcl`` that stops after legalization (6 minutes,
@@ -536,15 +540,19 @@ reads 657 for c2c8b34, as on the routed result.
      - c2c8b34
      - 960b1b3
      - c447f1c
+     - e2ea1ed
    * - ``out_ready`` setup
      - -23.7
      - -22.2
+     - -20.8
      - -20.8
    * - ``out_data`` setup
      - +66.4
      - +99.4
      - +99.4
+     - +99.4
    * - ``out_valid`` setup
+     - -64.8
      - -64.8
      - -64.8
      - -64.8
@@ -552,23 +560,33 @@ reads 657 for c2c8b34, as on the routed result.
      - -9.8, +5.3
      - +11.8, +5.3
      - +11.8, +5.3
+     - +11.8, +5.3
    * - load inputs, setup and hold
      - +2.4, +4.1
      - +48.1, -0.2
      - +33.0, -0.2
+     - +31.2, +5.2
    * - ``par_ready`` and ``ld_ready`` setup
      - +38.2, +6.4
      - +31.3, +6.7
      - +31.3, +6.4
+     - +31.3, +6.4
+   * - worst hold, all paths
+     - +4.1
+     - -0.2
+     - -0.2
+     - +2.7
    * - cells added and moved (of 800)
      - 489 + 168 = 657
      - 505 + 174 = 679
      - 505 + 173 = 678
+     - 508 + 173 = 681
 
 A line of six inverters, one every 40 µm, took 149 ps from the port to
 the OR2 against 138 ps for four, and was dropped. With c447f1c the path
-through ``_5123_`` reads +15.6 ps (38.5 ps in the gate, 6 loads) and the
-paths through its copies +7.1 ps and better.
+through ``_5123_`` reads +15.6 ps (38.5 ps in the gate, 6 loads), and the
+worst ``out_data`` register endpoints after the three of the next item read
++7.1 ps and better.
 
 Open:
 
@@ -576,12 +594,17 @@ Open:
   output stage's ``read_pointer`` and ``row_free`` logic. An OR2 copy
   (``eco_enable_6``, 16 loads, 44 ps) feeds an AND3, AO32 and AO21 and one
   more gate to the register, whose clock arrives 108 ps before the mean
-  arrival. The repair stops at -14.8 ps against its 30 ps margin, with
-  ``out_valid`` as its worst.
-- Hold of the load inputs is -0.2 ps on the estimates (ld_valid to
-  ``u_load_dist/remaining[0]``). The repair sized ``input327`` from BUFx3
-  (LVT) to BUFx6f (SLVT) and an AND3 for setup. On c2c8b34 the routed hold
-  read 4.3 ps above its estimate.
+  arrival. The same logic feeds ``row_free`` (-14.0 ps) and
+  ``out_data[143]`` (-10.1 ps). The repair ends unable to fix 54 endpoints
+  against its 30 ps margin, with ``out_valid`` as its worst.
+- The worst hold on the estimates, +2.7 ps, is not on a port path, and the
+  worst port path hold is +5.2 ps. On c2c8b34 the routed hold of the load
+  inputs read 4.3 ps above its estimate, and the worst routed hold was
+  +2.4 ps.
+- The ``out_data`` figure of +99.4 ps is on estimates, which read 90 ps
+  high on ``out_data[7]`` in c2c8b34. The timer's swap on that routed
+  extraction gave +9.3 ps, so the outputs may still come within 10 ps of
+  their budget once routed.
 - The line drivers stay FIRM in the database after legalization.
 - None of these edits has been routed, extracted or signed off, and the
   frozen and equivalence checks were not run on them.
