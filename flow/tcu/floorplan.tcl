@@ -145,12 +145,16 @@ proc requant_band { lane } {
 }
 
 # Members by instance name
-# The ring crossing's held registers stand at the centre and its core-side
-# copies in their lane's band beside the requantizer's own copies. Left out
-# of the regions, the copies spread to x 140 to 905 um, the held registers
-# stayed by the ring node, and the crossing's 943 ps maximum delay missed
-# by 6.3 ps over 720 um of wire on the routed top. The ring side has a
-# 5 ns period to reach the centre.
+# The ring crossing's held registers, its core-side synchronizers and the
+# acknowledge register stand at the centre, and its core-side copies in
+# their lane's band beside the requantizer's own copies. Left out of the
+# regions, the copies spread to x 140 to 905 um, the held registers stayed
+# by the ring node, and the crossing's 943 ps maximum delay missed by
+# 6.3 ps over 720 um of wire on the routed top. With only the held
+# registers and the copies placed, the update's decode stayed by the
+# synchronizers at x 215 um, 190 um west of the held registers, and the
+# path still missed by 32 ps after routing. The ring side has a 5 ns period
+# to reach the centre.
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     continue
@@ -166,7 +170,7 @@ foreach inst [$block getInsts] {
     claim $inst centre
   } elseif { [regexp {^(u_parent_broadcast|u_load_dist|u_readout|u_spine_reset)/gen_stage\[([1-6])\]\.} $name -> unit stage] } {
     claim $inst stage$stage
-  } elseif { [regexp {^u_cdc/held_(index|data)\[} $name] } {
+  } elseif { [regexp {^u_cdc/(held_(index|data)\[|u_request/|u_ring_state/|acknowledge\$)} $name] } {
     claim $inst centre
   } elseif { [regexp {^u_cdc/received_(scale|shift)\[([0-9]+)\]} $name -> word bit] } {
     set lane [expr { $bit / [dict get {scale 16 shift 6} $word] % 4 }]

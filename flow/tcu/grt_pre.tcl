@@ -37,3 +37,23 @@ utl::info FLW 951 "Repair on global routes with 35% slew and capacitance margins
 # 10 ps margin on estimated parasitics.
 set ::env(HOLD_SLACK_MARGIN) 20
 utl::info FLW 952 "Hold repaired on global routes with a 20 ps margin."
+
+# Layer capacitance for the repair on global routes, from the extraction of
+# the routed top: a least-squares fit of each net's extracted capacitance to
+# its routed length on each layer (9,662 signal nets over 20 um, layout of
+# commit ea10b28) reads 0.183 fF/um on M3, 0.205 on M4, 0.225 on M5 and
+# 0.233 on M6, where the platform's figures are 0.154, 0.189, 0.172 and
+# 0.176; M2 and the resistances agree within the fit. On the platform's
+# figures the ring crossing's maximum-delay path read 33 ps better on global
+# routes than after routing. M7 carries almost no signal wire and takes
+# M6's figure.
+foreach {layer resistance capacitance} {
+  M3 3.63251E-02 1.828E-01
+  M4 2.03083E-02 2.054E-01
+  M5 1.93005E-02 2.252E-01
+  M6 1.18619E-02 2.327E-01
+  M7 1.25311E-02 2.327E-01
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+utl::info FLW 987 "Layer capacitance of M3 to M7 from the routed top's extraction."
