@@ -35,6 +35,22 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 963 "$upsized clock leaf buffers upsized."
 
+# ESTIMATES FOR THE CHANGED NETS
+# Repair estimates again only the nets that it changes, from the source
+# that estimate_parasitics last set. With none set it gave them no wire at
+# all (EST-0027): on the routed top with fanout trees the ECO read setup at
+# +18.8 ps after its edits and -33.0 ps on their extraction, on the ring
+# crossing's long decode nets. Placement estimates are therefore made the
+# source, with the wire capacitance that the routed top's extraction
+# gives at equal Steiner length (0.220 fF/um: 16% more per um routed and
+# 10% more routed length than the platform's 0.173), and the extraction is
+# then read back for every net.
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance 2.20E-01
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Setup is repaired to 20 ps of margin. The estimates for the rerouted
