@@ -256,3 +256,21 @@ of judged markers.
      - 0 (router), sign-off drc passes
      - 989.1 x 311.85 um, 125 ECO cells added, 22 resized
 
+   * - top, port gates on the reset's own net, crossing registers in regions (:doc:`top_crossing_ports`)
+     - ea10b28 (layout, ECO stage, final), 55539ea (sign-off)
+     - sign-off OPEN: 29 passed, slack open
+     - -33.0 (14 endpoints, ring crossing); ``out_valid`` met; shift -22.9
+     - -321.1 at SS (function mode)
+     - +3.8
+     - 0
+     - 0 (router), sign-off drc passes
+     - 989.1 x 311.85 um, 58,247 cells at the top, 228 ECO cells added, 25 resized
+   * - ECO revision with repeater lines and gate copies, on the base of ea10b28 (:doc:`top_eco_revision`)
+     - ea10b28 (base), 55539ea (revision, sign-off)
+     - detailed route 0 violations, final, sign-off: slack open, electrical passes once its stale open item is removed
+     - -64.7 (``out_ready``); outputs met; shift -26.1 (the base's crossing)
+     - not read
+     - -4.9 at FF (3 output-stage endpoints)
+     - not run
+     - 0 (router), sign-off drc not finished at this writing
+     - 511 cells added, 189 moved (700 of 800), 174 resized, 339 removed

@@ -608,3 +608,69 @@ Open:
 - The line drivers stay FIRM in the database after legalization.
 - None of these edits has been routed, extracted or signed off, and the
   frozen and equivalence checks were not run on them.
+
+Routed on the base of ea10b28
+-----------------------------
+
+The revision of 55539ea (repeater lines, the inverter line of
+``out_ready``, gate copies with clusters of 6 for gates with no larger
+size, SLVT line drivers, held hold buffers) ran through ``make
+top-eco-revision-final`` at 6 threads on the routed base of ea10b28 (the
+base with the port gates on the reset's own net), and then its full
+``signoff run``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off of 06403f8 (base of 5eebe57)
+     - this run (base of ea10b28)
+   * - cells added, moved (own check, limit 800)
+     - 184, 144
+     - 511, 189 (700)
+   * - detailed routing of the revision
+     - 0 violations, 35 min
+     - 0 violations, 39.2 min, first attempt
+   * - extracted in the session, setup and hold
+     - -145.3 ps
+     - -64.4 ps, hold -4.9 ps
+   * - pins over the slew limit at SS
+     - 74, worst 689 ps
+     - 0 (the pending row is stale and comes out)
+   * - ``out_ready`` setup
+     - -106.0 ps
+     - -64.7 ps
+   * - ``out_valid`` and ``out_data``
+     - -147.7 ps, 32 of 169 outputs miss
+     - every output meets its budget
+   * - hold at FF
+     - passes
+     - -4.9 ps on 3 endpoints (``u_out_stage/out_full`` into
+       ``slot_complete``)
+   * - frozen, equiv, LVS, routing, clocks
+     - pass
+     - pass
+
+The ``out_ready`` path on the sign-off's extraction::
+
+   1.2036 ^ out_ready (in)
+   1.2233 ^ input328/Y (BUFx16f_ASAP7_75t_SL)
+   1.3415 ^ eco_ready_3/Y (INVx8_ASAP7_75t_SL)       four inverters over 252 um
+   1.4569 ^ u_out_stage/rebuffer39330/Y (BUFx2_ASAP7_75t_L)   three repair buffers, 115 ps
+   1.4775 ^ u_out_stage/_5121_/Y (OR2x6_ASAP7_75t_SL)
+   1.5321 v u_out_stage/_5123_/Y (OAI21x1_ASAP7_75t_SL)       6 loads, 21.4 fF, 160 ps slew
+   1.5940 ^ u_out_stage/out_data[98]$_DFFE_PP_/D    required 1.5292
+
+The inverter line itself takes 118 ps for 252 um. The repair put three
+buffers (115 ps) between the line's end and the enable gate to isolate the
+line's other loads, and the weak OAI21x1 still drives 21 fF of wire. On
+estimates the revision had read -33.0 ps after its edits (the base's
+crossing) with ``out_ready`` better than that, so the estimate missed this
+path by more than 30 ps, as it missed the base's crossing.
+
+Open: the line should end on the enable gate and its copies with the other
+loads behind a buffer of their own, and the OAI21's copies need loads
+placed close enough to stay within 40 ps on the extraction. Hold in the
+output stage needs a repair of its own, on the routed revision or with
+estimates that the routes confirm. ``check-views`` on the revision's
+hand-off views was not run.

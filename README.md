@@ -7,7 +7,7 @@ ASAP7 at 1.06 GHz (943 ps). It is built as eight copies of one hardened slice
 (`tcu_slice`, 7 SRAMs each) in a row, and a top level (`tcu`) in a spine
 along their south edge: 56 SRAMs in all.
 
-![Routed unit: eight slices (blue) over the spine of top cells (green), the ECO track reserve hatched in the west half (layout of commits 5eebe57 and 779f7d5)](runs/img/top_trees_route.png)
+![Routed unit: eight slices (blue) over the spine of top cells (green), the ECO track reserve hatched in the west half (layout of commit ea10b28)](runs/img/top_crossing_route.png)
 
 The slice is **signed off** on the current sources. The top (`tcu`, base
 revision) and the ECO revision (`tcu_eco`) are **not signed off**, and
@@ -25,36 +25,44 @@ release 1.0 has not been made.
   `doc/design_review.rst`), with at most about 460 wires across the spine
   where the quarter points carried 999 (`runs/top_spine.rst`). The clock is
   built by script as trunks from the `clk` pin (`runs/top_clock.rst`).
-  Nets of over 100 loads now get buffer trees by place ahead of the design
-  repair, which had chained the core reset and the tile's first beat into
-  800 ps paths (`runs/top_fanout_trees.rst`). This top is routed with
-  0 violations on a 989.1 x 311.85 um die (flow of commit 5eebe57 to
-  detailed routing), and the flow's ECO stage then routed its 125 new
-  cells to 0 violations (commit 779f7d5, `runs/top_eco_stage.rst`). With the ECO stage's 20 ps margin (commit 06403f8),
-  its full `signoff run` (commit 0902250,
-  `runs/excerpts/signoff_tcu_0902250.txt`) reads **SIGNOFF OPEN**: 29
-  checks pass, drc, LVS, ir, electrical, clocks, routing and equivalence
-  among them, and hold passes (+5.1 ps). Only slack is open: setup
-  -6.3 ps at SS on 2 endpoints of the ring crossing's maximum-delay path
-  and `out_valid` 13.7 ps over its output budget (-94.4 ps on the chains
-  top of af6914e, -12.3 ps after the first ECO run).
-- The slice's views now carry the 5% derates, and on a wrapper of the
-  routed slice view and flat slack agree within 1.1 ps at the worst ports
-  of every bus (`runs/slice_views.rst`). On the routed top with fanout trees
-  (779f7d5), flat timing reads setup -12 ps at SS, as the top with the
-  views does, and meets hold, where the quarter-point top read 79 ps worse
-  flat; view and flat differ by 5 to 7 ps at most ports and by up to
-  18.9 ps on `rd_data`. `make handoff` writes the views of
-  the slice and both revisions in both modes (`runs/handoff_views.rst`).
+  Nets of over 100 loads get buffer trees by place ahead of the design
+  repair (`runs/top_fanout_trees.rst`), and a load that drives an output
+  port stays on the net's driver. The latest top (flow of commit ea10b28
+  to GDS at 8 threads) is routed with 0 violations on a 989.1 x 311.85 um
+  die, and its ECO stage routed 228 new cells to 0 violations. Its full
+  `signoff run` (commit 55539ea, `runs/excerpts/signoff_tcu_55539ea.txt`)
+  reads **SIGNOFF OPEN**: 29 checks pass, drc, LVS, ir, electrical,
+  clocks, routing and equivalence among them, hold passes (+3.8 ps at FF)
+  and `out_valid` now meets its output budget. Only slack is open: the
+  ring crossing's 943 ps maximum-delay path misses by 33.0 ps at SS on 14
+  endpoints (22.9 ps in shift mode). Its update decode stood by the
+  crossing's synchronizers, 190 um west of the held registers, and the ECO
+  stage's repair had given the nets that it changed no wire
+  (`runs/top_crossing_ports.rst`). The layout before (sign-off of
+  0902250) read -6.3 ps with `out_valid` 13.7 ps over its budget.
+- The flow in this commit carries the fixes for that miss: the crossing's
+  synchronizers stand at the centre, the repair on global routes uses wire
+  capacitance fitted to the routed top's extraction, and the ECO stage's
+  repair estimates the nets that it changes. A run of it was started on
+  these sources and had not finished when this was written; no figure here
+  comes from it.
+- The slice's views carry the 5% derates (`runs/slice_views.rst`). On the
+  routed top of ea10b28, flat timing reads setup -45 ps at SS and meets
+  hold; view and flat differ by 5 to 7 ps at most ports and by up to
+  33.9 ps on `rd_data`. `make handoff` wrote the views of the slice and of
+  this top; `check-views` passes on the slice (612 ports within 5 ps).
 - ECO revision: the output group moves to x 258.1 to 327.7 um by a script
   on the routed base (`flow/tcu/eco_revision.tcl`, `make
   top-eco-revision`), with the clock network held and checked unchanged.
-  On the base with fanout trees it added 184 cells, moved 144 and removed
-  329 repeaters, and routed to 0 violations. Its `signoff run` passes
-  frozen, equivalence, LVS, routing and clocks, but it is **not signed
-  off**: `out_ready` misses its 472 ps budget by 106 ps, `out_valid` its
-  output budget by 148 ps, and 74 pins break the slew limit at the moved
-  outputs (`runs/top_eco_revision.rst`).
+  Each moved output now gets a line of repeaters, `out_ready` a line of
+  inverter pairs, and the cone's gates are copied per cluster of loads. On
+  the base of ea10b28 it added 511 cells and moved 189 (700 of 800), and
+  routed to 0 violations in 39.2 minutes. Its `signoff run` (commit
+  55539ea) passes frozen, equivalence, LVS, routing, clocks and now
+  electrical (no pin over the slew limit, where 74 were), but it is **not
+  signed off**: `out_ready` misses its 472 ps budget by 64.7 ps, three
+  output-stage registers miss hold by 4.9 ps at FF, and shift mode has the
+  base's crossing (`runs/top_eco_revision.rst`).
 
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
@@ -71,26 +79,29 @@ so every figure that touches an SRAM is an estimate.
 
 | target | limit | `tcu_slice` (layout of dbab37a) | `tcu` base | run |
 | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | -6.3 ps, 2 endpoints; `out_valid` -13.7 ps against its budget (missed, layout of 5eebe57 and 06403f8) | runs/signoff.csv, runs/top_eco_stage.rst |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +5.1 ps (worst corner) | same |
-| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | shift -6.3 ps at SS on 2 endpoints (the ring crossing's 943 ps maximum delay, which applies in both modes) | same |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | -33.0 ps, 14 endpoints of the ring crossing; `out_valid` met (missed, layout of ea10b28, sign-off of 55539ea) | runs/excerpts/signoff_tcu_55539ea.txt, runs/top_crossing_ports.rst |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +3.8 ps (worst corner) | same |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | shift -22.9 ps at SS on 7 endpoints (the ring crossing's 943 ps maximum delay, which applies in both modes) | same |
 | base budgets: parent 377, load 330, output 377 ps, ring 2.0 ns | in the SDC, met | slice ports, met | in the SDC, timed by sign-off with the routed top | constraints/ |
-| SLVT share | <= 25% of cells | 9.6% | 19.3% (11.0% over the unit) | make check-slvt |
+| SLVT share | <= 25% of cells | 9.6% | 19.1% (11.0% over the unit) | make check-slvt |
 | slice utilization | 54% | 54.0% (routed) | | runs/signoff.csv, make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.34% | ir check passes (sign-off of 0902250) | runs/excerpts |
+| static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.59% (ir check passes, sign-off of 55539ea) | make check-ir-split |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after the ECO stage, sign-off drc and routing pass | runs/top_eco_stage.rst |
-| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists (779f7d5) | make check-scan-shift |
+| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists (ea10b28) | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | 58,383 placed at the top, 395,847 in the unit | make check-slvt |
+| cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | 58,247 placed at the top, 395,711 in the unit | make check-slvt |
 | coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.4% | CI |
 | mutants | 26/30, 14/20 | 29/30, 18/20 | 27/30, 19/20 | CI |
 | four-state reset | no unknown control output | passes | passes | make check-reset-sim |
 
 The ECO revision (`tcu_eco`, budgets of 472 ps for parent and output and
-425 ps for load) misses setup by 106 ps and the output budget by 148 ps,
-and 74 pins break the slew limit (`runs/top_eco_revision.rst`).
+425 ps for load, on the base of ea10b28, sign-off of 55539ea) meets every
+output budget and the slew limit, and misses `out_ready`'s budget by
+64.7 ps and hold by 4.9 ps at FF on three output-stage registers; its cells
+added and moved are 700 of 800 and its pins pass `make check-eco-pins`
+(`runs/top_eco_revision.rst`).
 
 ## Sign-off
 
@@ -118,16 +129,18 @@ On the routed slice of commit dbab37a, `check-floorplan-targets` passes
 the slice's utilization (54.0%, band 52 to 56%) and aspect, the slice part
 of `check-clocks` passes (registers within 60.6 ps at SS, SRAMs 63 to 97 ps
 ahead), `check-slice-views` and `check-views` pass on the slice, and the
-slice's scan shift simulation passes (8 chains, 7,168 flops). On the routed top
-with fanout trees (sign-off outputs of 779f7d5), `check-slvt` (19.3% at
-the top), `check-floorplan-targets` and the top's scan shift simulation
-(12 chains, 64,595 flops) pass, and `check-clocks` fails: flat, the unit's
-registers spread over 119.7 ps at SS against 94.3, and slice 4's lie
-57.2 ps after the top's mean against 47.2. `check-flat-timing` now
-compares view and flat at the worst three pins of each bus (about 30
-minutes flat); on the chains top it failed with 165 view-against-flat
-misses, up to 49.8 ps on `rd_data` setup. The reset simulation passes in
-CI. Each open item is a row of `signoff/pending`.
+slice's scan shift simulation passes (8 chains, 7,168 flops). On the routed
+top of ea10b28 (sign-off outputs of 55539ea), `check-slvt` (19.1% at the
+top), `check-floorplan-targets`, `check-ir-split` (0.93% summed), `check-eco`
+and the top's scan shift simulation (12 chains, 64,595 flops) pass, and so
+do `check-eco-cells` (700 of 800) and `check-eco-pins` on the ECO revision.
+`check-clocks` fails: flat, the unit's registers spread over 105.4 ps at SS
+and 98.2 ps at TT against 94.3 (119.7 ps on the layout before), while every
+slice now lies within 47.2 ps of the top's mean. `check-flat-timing` fails:
+flat setup reads -45 ps at SS, and view and flat differ by more than 5 ps on
+174 rows, up to 33.9 ps on `rd_data`. `check-views` on the top's hand-off
+views had not finished at this writing. The reset simulation passes in CI.
+Each open item is a row of `signoff/pending`.
 
 ## Layout of the repository
 
