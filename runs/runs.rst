@@ -267,10 +267,10 @@ of judged markers.
      - 989.1 x 311.85 um, 58,247 cells at the top, 228 ECO cells added, 25 resized
    * - ECO revision with repeater lines and gate copies, on the base of ea10b28 (:doc:`top_eco_revision`)
      - ea10b28 (base), 55539ea (revision, sign-off)
-     - detailed route 0 violations, final, sign-off: slack open, electrical passes once its stale open item is removed
+     - detailed route 0 violations, final, sign-off FAIL: 28 passed, slack open, electrical failed on its stale open item and record on figures not yet recorded (both then renewed)
      - -64.7 (``out_ready``); outputs met; shift -26.1 (the base's crossing)
      - not read
      - -4.9 at FF (3 output-stage endpoints)
      - not run
-     - 0 (router), sign-off drc not finished at this writing
+     - 0 (router), sign-off drc passes
      - 511 cells added, 189 moved (700 of 800), 174 resized, 339 removed

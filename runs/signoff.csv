@@ -34,12 +34,34 @@ tcu,setup_slack_ns,-0.015595
 tcu,synth_cells,43194
 tcu,timed_endpoints,33532
 tcu,wire_length_um,1.0021e+06
-tcu_eco,cell_area_um2,8271.61
+tcu_eco,bench_block_mac_cycles,6912
+tcu_eco,bench_block_pair_cycles_fewest,10.41
+tcu_eco,bench_block_pair_cycles_most,10.41
+tcu_eco,bench_block_tile_cycles,8992
+tcu_eco,bench_dense_end_ns,10007.8
+tcu_eco,bench_dense_start_ns,3325.2
+tcu_eco,bench_dropped_beats,7159
+tcu_eco,bench_dropped_cycles,7159
+tcu_eco,bench_early_end_beat_to_row,24
+tcu_eco,bench_empty_tile_cycles,47
+tcu_eco,bench_line_tile_cycles,11192
+tcu_eco,bench_lines_mac_cycles,4608
+tcu_eco,bench_lines_pair_cycles_fewest,14.62
+tcu_eco,bench_lines_pair_cycles_most,14.62
+tcu_eco,bench_lines_tile_cycles,8422
+tcu_eco,bench_mac_bound_cycles,3122
+tcu_eco,bench_mac_bound_limit,3127
+tcu_eco,bench_merge_bound_cycles,1203
+tcu_eco,bench_merge_bound_limit,1203
+tcu_eco,bench_merge_cycles,2.08
+tcu_eco,bench_pair_cycles,8
+tcu_eco,bench_tile_pair_cycles,8.19
+tcu_eco,cell_area_um2,8269.89
 tcu_eco,core_area_um2,305634
 tcu_eco,die_area_um2,308451
-tcu_eco,hold_slack_ns,0.003349
+tcu_eco,hold_slack_ns,-0.004947
 tcu_eco,period_ns,0.943
-tcu_eco,setup_slack_ns,-0.147662
+tcu_eco,setup_slack_ns,-0.064727
 tcu_eco,synth_cells,43194
 tcu_slice,bench_block_mac_cycles,6912
 tcu_slice,bench_block_pair_cycles_fewest,10.41

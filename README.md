@@ -43,9 +43,9 @@ release 1.0 has not been made.
 - The flow in this commit carries the fixes for that miss: the crossing's
   synchronizers stand at the centre, the repair on global routes uses wire
   capacitance fitted to the routed top's extraction, and the ECO stage's
-  repair estimates the nets that it changes. A run of it was started on
-  these sources and had not finished when this was written; no figure here
-  comes from it.
+  repair estimates the nets that it changes. A run of it (flow of 271e2dc
+  towards detailed routing) was started and had not finished when this
+  was written; no figure here comes from it.
 - The slice's views carry the 5% derates (`runs/slice_views.rst`). On the
   routed top of ea10b28, flat timing reads setup -45 ps at SS and meets
   hold; view and flat differ by 5 to 7 ps at most ports and by up to
@@ -58,9 +58,11 @@ release 1.0 has not been made.
   inverter pairs, and the cone's gates are copied per cluster of loads. On
   the base of ea10b28 it added 511 cells and moved 189 (700 of 800), and
   routed to 0 violations in 39.2 minutes. Its `signoff run` (commit
-  55539ea) passes frozen, equivalence, LVS, routing, clocks and now
-  electrical (no pin over the slew limit, where 74 were), but it is **not
-  signed off**: `out_ready` misses its 472 ps budget by 64.7 ps, three
+  55539ea, `runs/excerpts/signoff_tcu_eco_55539ea.txt`) passes frozen,
+  equivalence, LVS, drc, routing and clocks, and no pin is over the slew
+  limit any more, where 74 were (its verdict was SIGNOFF FAIL on the stale
+  open item of slew and on figures not yet recorded, both since renewed).
+  It is **not signed off**: `out_ready` misses its 472 ps budget by 64.7 ps, three
   output-stage registers miss hold by 4.9 ps at FF, and shift mode has the
   base's crossing (`runs/top_eco_revision.rst`).
 
