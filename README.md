@@ -193,5 +193,5 @@ simulation, the slice flow through global placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the scan input structure check, `signoff run
 --early` at both levels, and the floorplan and scan check of the placed
-slice. On a clean clone it took 25 minutes on 8 cores (commit 779f7d5), most
+slice. On a clean clone it took 24 minutes on 8 cores (commit 07b4713), most
 of it in the two mutant checks and global placement.
