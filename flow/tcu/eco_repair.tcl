@@ -35,6 +35,59 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 963 "$upsized clock leaf buffers upsized."
 
+# REGISTER TRUNK TRIM
+# The tree is balanced on placement estimates, and the extraction slows the
+# slices' trunk more than the register trunk (81 to 127 ps against 42 ps on
+# the routed top of ea10b28). There the slices' registers came up to 42 ps
+# after the top's mean in flat timing, and the unit's registers spread over
+# 105.4 ps at SS, where 94.3 ps is allowed. The register trunk gets
+# inverter pairs ahead of its head delay for the difference of the two
+# means on the extraction, with the slice's registers at its clock pin plus
+# the mean insertion of its view, as the tree was balanced.
+set file [open [file dirname $::env(ECO_SLOW_VIEWS)]/tcu_slice_slow.insertion]
+set slice_insertion [string trim [read $file]]
+close $file
+sta::worst_slack_cmd max
+set top_mean [mean_clock_arrival clk slow]
+set slice_arrivals {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "tcu_slice" } {
+    continue
+  }
+  set pin [get_pins [string map {[ \[ ] \]} [$inst getName]]/clk]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  lappend slice_arrivals [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+if { [llength $slice_arrivals] != 8 } {
+  utl::error FLW 991 "Clock arrivals found at [llength $slice_arrivals] slices, not 8."
+}
+set slice_mean [expr { [tcl::mathop::+ {*}$slice_arrivals] / 8.0 + $slice_insertion }]
+# Two pairs side by side at the head, with placement estimates for their
+# nets, took 21.1 ps at SS on the routed top of ea10b28.
+set pair_delay 11.0
+set trim_pairs [expr { max(0, int(round(($slice_mean - $top_mean) / $pair_delay))) }]
+set delay_master [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
+set head_first [$block findInst clock_regs_head_delay_0]
+if { $head_first eq "NULL" } {
+  set head_first [$block findInst clock_regs_head]
+}
+set head_input [$head_first findITerm A]
+set net [$head_input getNet]
+lassign [$head_input getAvgXY] found x y
+$head_input disconnect
+for { set i 0 } { $i < 2 * $trim_pairs } { incr i } {
+  set inverter [odb::dbInst_create $block $delay_master clock_regs_head_trim_$i]
+  $inverter setLocation [expr { round($x) }] [expr { round($y) }]
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm A] connect $net
+  set net [odb::dbNet_create $block clock_regs_head_trim_${i}_net]
+  $net setSigType CLOCK
+  [$inverter findITerm Y] connect $net
+}
+$head_input connect $net
+utl::info FLW 989 [format "Register trunk: top registers at %.1f ps, slices' at %.1f ps (SS, extracted); %d inverter pairs added." \
+  $top_mean $slice_mean $trim_pairs]
+
 # ESTIMATES FOR THE CHANGED NETS
 # Repair estimates again only the nets that it changes, from the source
 # that estimate_parasitics last set. With none set it gave them no wire at

@@ -565,6 +565,15 @@ set ready_line [repeater_line $ready_net $ready_loads $start $end $fractions $re
 utl::info FLW 984 [format "out_ready line: %d inverters over %.1f um to %d loads at x %.1f um." \
   [llength $ready_line] [microns $length] [llength $ready_loads] [microns [lindex $end 0]]]
 
+# The line's nets are held in the repair, while its inverters can still be
+# sized. On the routed wires of the revision before this one, repair had
+# put three buffers of its own between the last inverter and the enable
+# gate, and they took 115 ps of the 472 ps budget.
+set ready_nets [list $ready_net]
+foreach inverter $ready_line {
+  lappend ready_nets [[$inverter findITerm Y] getNet]
+}
+
 # OUT_READY TREES
 # Every gate of the out_ready cone with more than 16 loads, the enable gates
 # of the output register's 145 hold multiplexers among them, is split into
@@ -586,6 +595,8 @@ utl::info FLW 984 [format "out_ready line: %d inverters over %.1f um to %d loads
 # OR2 drove 24 loads and 43.5 fF, and the copies read 93 ps of slew.
 set cluster_size 16
 set weak_cluster_size 6
+set critical_size 3
+set critical_loads 0
 
 proc strongest_size { master } {
   if { ![regexp {^(.+?)x([0-9]*)(p[0-9]+)?f?_ASAP7} [$master getName] -> family whole fraction] } {
@@ -679,6 +690,38 @@ foreach name $enable_gates {
     if { [llength $loads] <= $size } {
       continue
     }
+
+    # The loads within 20 ps of the net's worst setup slack, at most
+    # three, get a copy of their own. On the routed wires the enable's copy
+    # of 17 loads took 79 ps, and the output stage's pointer logic behind
+    # one of them then missed by 18 ps on estimates.
+    set critical {}
+    if { $size == $cluster_size } {
+      set rated {}
+      foreach load $loads {
+        set iterm [lindex $load 2]
+        set pin [get_pins -quiet [string map {[ \[ ] \]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if { [llength $pin] == 1 } {
+          set slack [get_property $pin slack_max]
+          if { [string is double -strict $slack] } {
+            lappend rated [list $slack $load]
+          }
+        }
+      }
+      set rated [lsort -real -index 0 $rated]
+      if { [llength $rated] > 0 } {
+        set worst [lindex $rated 0 0]
+        foreach entry [lrange $rated 0 [expr { $critical_size - 1 }]] {
+          if { [lindex $entry 0] <= $worst + 20 } {
+            lappend critical [lindex $entry 1]
+          }
+        }
+      }
+      foreach load $critical {
+        set loads [lsearch -all -inline -not -exact $loads $load]
+      }
+      incr critical_loads [llength $critical]
+    }
     set loads [lsort -integer -index 1 $loads]
     set half [expr { [llength $loads] / 2 }]
     set groups {}
@@ -693,6 +736,9 @@ foreach name $enable_gates {
     lappend tree_nets $net
     if { $kept == 0 && [llength $outputs] == 1 } {
       set groups [lrange $groups 1 end]
+    }
+    if { [llength $critical] > 0 } {
+      lappend groups $critical
     }
 
     # An input from outside the cone reaches the copies through one BUFx12f
@@ -772,7 +818,8 @@ foreach name $enable_gates {
   }
 }
 utl::info FLW 975 "Trees of the out_ready cone: $clusters clusters, $copies of them on copies of their gate,\
-  $shared_buffers buffers for inputs from outside the cone, $hubs gates kept on their nets;\
+  $shared_buffers buffers for inputs from outside the cone, $hubs gates kept on their nets,\
+  $critical_loads loads on copies of their own;\
   clusters of $weak_cluster_size for [llength $weak_gates] gates with no size above x1."
 
 # PORT PATHS REPAIRED
@@ -850,8 +897,11 @@ set tree_nets [lsort -unique $tree_nets]
 foreach net $tree_nets {
   $net setDoNotTouch 1
 }
+foreach net $ready_nets {
+  $net setDoNotTouch 1
+}
 utl::info FLW 977 "Repair reaches [llength $path_insts] cells and [llength $path_nets] nets of the port paths;\
-  [llength $tree_nets] nets of the out_ready trees are held."
+  [llength $tree_nets] nets of the out_ready trees and [llength $ready_nets] of its line are held."
 
 # The base's hold buffers on the port paths are held in the repair. Sized
 # and swapped for setup, they left par_last 15.0 ps short of hold at the
@@ -911,10 +961,6 @@ utl::info FLW 985 "Line drivers held in place: $held_drivers of [llength $line_d
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_changed_nets
 
-# Hold is not repaired here. On placement estimates 1,376 endpoints read as
-# hold misses that the global routes do not show, and the hold buffers put
-# on the ld_valid trunk for them cost its paths 66 ps of setup.
-
 # DONT-TOUCH FLAGS RESTORED
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -924,6 +970,74 @@ foreach net [$block getNets] {
   set name [$net getName]
   $net setDoNotTouch [expr { [info exists touch_before(n,$name)] && $touch_before(n,$name) }]
 }
+
+# HOLD ON THE EDITED PATHS
+# Hold is not repaired by repair_timing here. On placement estimates for
+# every net 1,376 endpoints read as hold misses that the global routes do
+# not show, and the hold buffers put on the ld_valid trunk for them cost its
+# paths 66 ps of setup. With only the changed nets estimated, the misses
+# left are those of the edits: the repair sized u_out_stage/_6291_ up for
+# out_ready, and out_full reached slot_complete[2] through it 4.9 ps short
+# of hold at FF on the routed wires. Each path within 5 ps of hold gets a
+# BUFx2 (RVT) ahead of the input nearest its end whose setup slack is
+# 30 ps or more, in two rounds, once the repair's dont-touch flags are
+# cleared.
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_buffers 0
+for { set round 0 } { $round < 2 } { incr round } {
+  # The paths' pins first, since a slack query or an edit frees the path
+  # ends found
+  set hold_paths {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
+    set pins {}
+    foreach point [lreverse [get_property $path_end points]] {
+      set pin [get_property $point pin]
+      if { ![get_property $pin is_port] && [get_property $pin direction] eq "input" } {
+        lappend pins $pin
+      }
+    }
+    lappend hold_paths $pins
+  }
+  set hold_pins {}
+  foreach pins $hold_paths {
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"
+           || [[$iterm getNet] isDoNotTouch] || [[$iterm getInst] isDoNotTouch] } {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if { [string is double -strict $slack] && $slack >= 30 } {
+        lappend hold_pins $iterm
+        break
+      }
+    }
+  }
+  set hold_pins [lsort -unique $hold_pins]
+  foreach iterm $hold_pins {
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set number 0
+    while { [$block findInst eco_hold_$number] ne "NULL" } {
+      incr number
+    }
+    set buffer [odb::dbInst_create $block $hold_master eco_hold_$number]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set delayed [odb::dbNet_create $block eco_hold_net_$number]
+    [$buffer findITerm Y] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  if { [llength $hold_pins] == 0 } {
+    break
+  }
+  incr hold_buffers [llength $hold_pins]
+  estimate_changed_nets
+}
+utl::info FLW 988 "Hold buffers on paths within 5 ps of hold: $hold_buffers."
 
 # CLOCK NETWORK UNCHANGED
 set clock_after [clock_network $block]
