@@ -674,3 +674,59 @@ placed close enough to stay within 40 ps on the extraction. Hold in the
 output stage needs a repair of its own, on the routed revision or with
 estimates that the routes confirm. ``check-views`` on the revision's
 hand-off views was not run.
+
+Line held, critical copy and hold buffers
+-----------------------------------------
+
+We changed the edits at the three causes above (commit 89e622e):
+
+- the nets of the ``out_ready`` line are held in the repair, while its
+  inverters can still be sized, so that no repair buffer stands between
+  the line and the enable gate (FLW-0977 counts them);
+- of each strong gate's loads in the cone, the three or fewer within 20 ps
+  of the net's worst setup slack get a copy of the gate of their own
+  (FLW-0975). Behind the enable's copy of 17 loads (79 ps), the output
+  stage's pointer logic (``_6278_``, then three AO gates to
+  ``read_pointer[1]``) was the worst path once the line was held;
+- after the repair, each path within 5 ps of hold gets a BUFx2 (RVT) ahead
+  of the input nearest its end whose setup slack is 30 ps or more, in two
+  rounds (FLW-0988). The repair had sized ``u_out_stage/_6291_`` up for
+  ``out_ready``, and ``out_full`` reached ``slot_complete[2]`` through it.
+  A buffer at the register's own input does not serve there, since that
+  input is on the ``out_ready`` path.
+
+The edits ran on the base of ea10b28 (its released copy and extraction)
+with a run-time copy of ``flow/scripts/eco_route.tcl`` that stops after
+legalization, 4 threads, about 8 minutes a trial. Figures are placement
+estimates for the changed nets and the base extraction for the others,
+worst slack at SS for setup and FF for hold:
+
+.. list-table:: Edits-only trials on the base of ea10b28 (ps)
+   :header-rows: 1
+
+   * - edits
+     - ``out_ready`` setup
+     - worst hold
+     - hold buffers
+   * - commit 55539ea, as routed for sign-off
+     - not printed (worst setup -33.0, the base's crossing)
+     - -8.0
+     - 0
+   * - line nets held, buffers at register inputs within 3 ps
+     - -17.8
+     - +3.4
+     - 9
+   * - as above, clusters of 10 in place of 16
+     - -21.8
+     - -7.9
+     - 7
+   * - line nets held, critical copy, buffers ahead of the first input
+       with 30 ps of setup (commit 89e622e)
+     - +2.8
+     - +2.0
+     - 11
+
+Clusters of 10 gave the line's last inverter more copies to drive, and
+the copies were no faster, so 16 stays. The estimates missed the routed
+``out_ready`` path by more than 30 ps in the revision before, so +2.8 ps
+is not a margin. Only the routed revision on the next base decides.
