@@ -39,7 +39,9 @@ SLICE_REPORT_FILES := flow/scripts/slice_report.tcl
 SLICE_CTS_FILES := flow/scripts/slice_cts_pre.tcl flow/scripts/slice_cts_post.tcl flow/scripts/slice_clock_gates.tcl \
 	flow/scripts/scan_restitch.tcl constraints/tcu_slice_flow.sdc
 
-SLICE_SYNTH_KEY := $(call slice_key,$(SLICE_RTL) $(SLICE_SDC),SYNTHESIS,$(SLICE_ORFS_ARGS))
+# The flow's arguments name the checkout's own folder, which the key leaves
+# out, so that a checkout elsewhere finds the stages that it built.
+SLICE_SYNTH_KEY := $(call slice_key,$(SLICE_RTL) $(SLICE_SDC),SYNTHESIS,$(subst $(CURDIR)/,,$(SLICE_ORFS_ARGS)))
 SLICE_FLOORPLAN_KEY := $(call slice_key,$(SLICE_FLOORPLAN_FILES),FLOORPLAN,$(SLICE_SYNTH_KEY))
 SLICE_GPL_KEY := $(call slice_key,$(SLICE_GPL_FILES),PLACEMENT,$(SLICE_FLOORPLAN_KEY))
 SLICE_PLACE_KEY := $(call slice_key,$(SLICE_PLACE_FILES),PLACEMENT,$(SLICE_GPL_KEY))
