@@ -152,7 +152,9 @@ TOP_GRT_KEY := $(call top_key,flow/tcu/grt_pre.tcl,ROUTING,$(TOP_CTS_KEY))
 TOP_DRT_KEY := $(call top_key,,ROUTING,route $(TOP_GRT_KEY))
 TOP_ECO_ROUTE_FILES := flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_attempts.sh flow/tcu/eco_repair.tcl $(TOP_BASE_SDC)
 TOP_ECO_ROUTE_KEY := $(call top_key,$(TOP_ECO_ROUTE_FILES),ROUTING,eco $(TOP_DRT_KEY))
-TOP_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_ECO_ROUTE_KEY))
+TOP_ECO2_FILES := flow/tcu/eco_repair_final.tcl
+TOP_ECO2_KEY := $(call top_key,$(TOP_ECO2_FILES),ROUTING,eco2 $(TOP_ECO_ROUTE_KEY))
+TOP_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_ECO2_KEY))
 
 # One stage: name, key, ORFS steps, prerequisite stamp, further commands
 define top_stage
@@ -169,7 +171,7 @@ $(eval $(call top_stage,cts,$(TOP_CTS_KEY),do-4_1_cts do-4_cts,$(TOP_KEYS)/place
 $(eval $(call top_stage,grt,$(TOP_GRT_KEY),do-5_1_grt,$(TOP_KEYS)/cts-base.$(TOP_CTS_KEY)))
 $(eval $(call top_stage,route,$(TOP_DRT_KEY),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_KEYS)/grt-base.$(TOP_GRT_KEY),\
 	cp $(TOP_RESULTS)/base/5_route.odb $(TOP_RESULTS)/base/5_route_pre_eco.odb))
-$(eval $(call top_stage,final,$(TOP_FINAL_KEY),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY)))
+$(eval $(call top_stage,final,$(TOP_FINAL_KEY),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_KEYS)/eco2-base.$(TOP_ECO2_KEY)))
 
 # ECO ON THE ROUTED TOP
 # Timing and slew repair on the extracted routes (flow/tcu/eco_repair.tcl).
@@ -198,13 +200,38 @@ $(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY): | $(TOP_KEYS)/route-base.$(TOP_DRT_KE
 	$(TOP_ECO_ENV) flow/scripts/eco_attempts.sh $(TOP_THREADS) flow/scripts/eco_route.tcl
 	grep -E 'FLW-09(60|61|64)' $(TOP_ECO_REPORTS)/eco.log
 	python3 scripts/check_eco.py --reports $(TOP_ECO_REPORTS)
+	cp $(TOP_RESULTS)/base/5_route.odb $(TOP_RESULTS)/base/5_route_eco1.odb
 	touch $@
 
-.PHONY: top-cts top-grt top-detail-route top-eco-route top-final
+# SECOND ECO ROUND
+# The first round repairs on placement estimates for the nets that it
+# changes, and on the top of 89e622e it read setup +20.4 ps and hold
+# +5.1 ps after its edits and -7.2 ps and -2.4 ps on their extraction. A
+# second session on the first round's routes repairs again on their
+# extraction (flow/tcu/eco_repair_final.tcl) and writes 5_route.odb for
+# the final stage.
+TOP_ECO2_REPORTS := $(TOP_BUILD)/reports/base_eco2
+TOP_ECO2_ENV = $(subst $(TOP_ECO_REPORTS),$(TOP_ECO2_REPORTS),$(subst 5_route_pre_eco.odb,5_route_eco1.odb,$(subst \
+	flow/tcu/eco_repair.tcl,flow/tcu/eco_repair_final.tcl,$(TOP_ECO_ENV))))
+
+$(TOP_KEYS)/eco2-base.$(TOP_ECO2_KEY): | $(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY)
+	rm -f $(TOP_KEYS)/eco2-base.* $(TOP_KEYS)/final-base.*
+	test -f $(TOP_RESULTS)/base/5_route_eco1.odb
+	rm -rf $(TOP_ECO2_REPORTS)
+	mkdir -p $(TOP_ECO2_REPORTS)
+	$(TOP_ECO2_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_extract.tcl \
+		> $(TOP_ECO2_REPORTS)/extract.log 2>&1 || { tail -20 $(TOP_ECO2_REPORTS)/extract.log; exit 1; }
+	$(TOP_ECO2_ENV) flow/scripts/eco_attempts.sh $(TOP_THREADS) flow/scripts/eco_route.tcl
+	grep -E 'FLW-09(60|61|64|92|93)' $(TOP_ECO2_REPORTS)/eco.log
+	python3 scripts/check_eco.py --reports $(TOP_ECO2_REPORTS)
+	touch $@
+
+.PHONY: top-cts top-grt top-detail-route top-eco-route top-eco2-route top-final
 top-cts: $(TOP_KEYS)/cts-base.$(TOP_CTS_KEY)
 top-grt: $(TOP_KEYS)/grt-base.$(TOP_GRT_KEY)
 top-detail-route: $(TOP_KEYS)/route-base.$(TOP_DRT_KEY)
 top-eco-route: $(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY)
+top-eco2-route: $(TOP_KEYS)/eco2-base.$(TOP_ECO2_KEY)
 top-final: $(TOP_KEYS)/final-base.$(TOP_FINAL_KEY)
 
 # ECO REVISION
@@ -227,7 +254,7 @@ TOP_ECO_REVISION_RESULTS := $(TOP_RESULTS)/$(TOP_ECO_REVISION)
 TOP_ECO_REVISION_REPORTS := $(TOP_BUILD)/reports/$(TOP_ECO_REVISION)
 TOP_ECO_REVISION_FILES := flow/tcu/eco_release.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_attempts.sh \
 	flow/tcu/eco_revision.tcl flow/tcu/eco_empty_nets.tcl flow/scripts/edge_pins.tcl $(TOP_ECO_SDC) $(TOP_BASE_SDC)
-TOP_ECO_REVISION_KEY := $(call top_key,$(TOP_ECO_REVISION_FILES),ROUTING,eco revision $(TOP_ECO_ROUTE_KEY))
+TOP_ECO_REVISION_KEY := $(call top_key,$(TOP_ECO_REVISION_FILES),ROUTING,eco revision $(TOP_ECO2_KEY))
 TOP_ECO_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_ECO_REVISION_KEY))
 TOP_ECO_REVISION_ENV = FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) ECO_REPORTS=$(TOP_ECO_REVISION_REPORTS) \
 	ECO_BASE=$(TOP_RESULTS)/base/5_route.odb ECO_IN=$(TOP_ECO_REVISION_RESULTS)/5_route_base.odb \
@@ -237,7 +264,7 @@ TOP_ECO_REVISION_ENV = FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) ECO_REP
 	ECO_EDITS=flow/tcu/eco_revision.tcl ECO_SIGNAL_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
 	ECO_CLOCK_LAYERS=M4-$(TOP_MAX_LAYER) ECO_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) ECO_SE_RADIUS=10 ECO_PADDING=2
 
-$(TOP_KEYS)/eco-revision.$(TOP_ECO_REVISION_KEY): | $(TOP_KEYS)/eco-base.$(TOP_ECO_ROUTE_KEY)
+$(TOP_KEYS)/eco-revision.$(TOP_ECO_REVISION_KEY): | $(TOP_KEYS)/eco2-base.$(TOP_ECO2_KEY)
 	rm -f $(TOP_KEYS)/eco-revision.* $(TOP_KEYS)/final-eco-revision.*
 	test -f $(TOP_RESULTS)/base/5_route.odb
 	rm -rf $(TOP_ECO_REVISION_REPORTS) $(TOP_ECO_REVISION_RESULTS) $(TOP_BUILD)/logs/asap7/tcu/$(TOP_ECO_REVISION)
