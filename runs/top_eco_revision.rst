@@ -730,3 +730,46 @@ Clusters of 10 gave the line's last inverter more copies to drive, and
 the copies were no faster, so 16 stays. The estimates missed the routed
 ``out_ready`` path by more than 30 ps in the revision before, so +2.8 ps
 is not a margin. Only the routed revision on the next base decides.
+
+On the base of ed6b12c
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revision of 89e622e ran on the signed-off base of ed6b12c (its
+second ECO round included), 6 threads, ``make top-eco-revision-final``::
+
+   [INFO FLW-0960] before the ECO: setup -76.2 ps, hold 9.9 ps (slow and fast corners)
+   [INFO FLW-0975] Trees of the out_ready cone: 34 clusters, 34 of them on copies of their gate, ... 1 loads on copies of their own
+   [INFO FLW-0977] Repair reaches 2182 cells and 1912 nets of the port paths; 36 nets of the out_ready trees and 5 of its line are held.
+   [INFO FLW-0988] Hold buffers on paths within 5 ps of hold: 0.
+   [INFO FLW-0979] Clock network unchanged in cells, places and connections.
+   [INFO FLW-0960] after the edits, with estimates for the changed nets: setup -18.1 ps, hold 6.2 ps (slow and fast corners)
+   [INFO FLW-0961] ECO cells: 517 added, 350 removed, 207 resized, 145 moved; 1673 nets routed again
+   [INFO FLW-0964] Detailed routing of the ECO: 0 violations, 31.8 minutes.
+   [INFO FLW-0960] after the ECO: setup -13.2 ps, hold 3.5 ps (slow and fast corners)
+
+``make check-eco-cells`` read 517 added and 184 moved at the top (701 of
+800) and nothing in the slice, and ``make check-eco-pins`` passed. The
+base's second round had left no path within 5 ps of hold, so the
+revision's own hold step added nothing, where it had added 137 buffers on
+the first round's base.
+
+``signoff run signoff/tcu_eco.toml --only
+size,placement,design,bench,parasitics,slack,exceptions,constrained,power,routing
+--record`` (6 cores) renewed the revision's figures. Hold passes at every
+corner and shift mode passes; setup misses by 16.6 ps at SS on 11
+endpoints, all from ``out_ready`` into the output stage's pointer logic::
+
+   1.2281 v out_ready (in)
+   1.2500 v input328/Y (BUFx16f_ASAP7_75t_SL)
+   1.3754 v eco_ready_3/Y (INVx13_ASAP7_75t_SL)      four inverters, sized up by the repair, 254 um
+   1.4362 v eco_enable_10/Y (OR2x6_ASAP7_75t_SL)     the critical load's own copy, 1 load, 61 ps
+   1.5711 v u_out_stage/read_pointer[1]$_SDFFE_PN0P_/D   after _6278_, _6324_, _6325_, _6329_
+   1.5545   data required time (register clocked 1.6003, 108 ps before the mean)
+
+The line held as one chain now takes 147 ps from the pin to its end, where
+the repair's buffers had added 115 ps behind it. The critical copy has one
+load but keeps the master of the gate that it copies: an OR2x6 takes 61 ps
+into 1.2 fF with 46 ps of input slew, about what the copy of 17 loads took on
+estimates. A smaller OR2 for the copy, or the copy placed beside
+``_6278_``, would be the next change. It was not made in this work, since a
+run of the revision and its sign-off take about two and a half hours.
