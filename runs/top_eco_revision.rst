@@ -766,6 +766,14 @@ endpoints, all from ``out_ready`` into the output stage's pointer logic::
    1.5711 v u_out_stage/read_pointer[1]$_SDFFE_PN0P_/D   after _6278_, _6324_, _6325_, _6329_
    1.5545   data required time (register clocked 1.6003, 108 ps before the mean)
 
+Of the five worst endpoints, four are behind ``eco_enable_10``
+(``read_pointer[1]``, ``read_pointer[0]``, ``row_free``, ``out_data[143]``,
+-16.6 to -6.8 ps). The fifth is ``par_last`` into
+``u_parent_broadcast/u_skid/in_ready`` (-7.6 ps): the path crosses six of the
+base's hold buffers (BUFx2 of RVT, 165 ps in all), which the revision holds
+in its repair (FLW-0982), into a register clocked 98 ps before the mean. At
+the base's 377 ps budget the same path has 95 ps more.
+
 The line held as one chain now takes 147 ps from the pin to its end, where
 the repair's buffers had added 115 ps behind it. The critical copy has one
 load but keeps the master of the gate that it copies: an OR2x6 takes 61 ps
