@@ -21,19 +21,19 @@ tcu,bench_merge_bound_limit,1203
 tcu,bench_merge_cycles,2.08
 tcu,bench_pair_cycles,8
 tcu,bench_tile_pair_cycles,8.19
-tcu,cell_area_um2,8305.1
+tcu,cell_area_um2,8311.15
 tcu,core_area_um2,305634
 tcu,die_area_um2,308451
 tcu,excepted_endpoints,1492
 tcu,exceptions,29
-tcu,hold_slack_ns,0.005185
+tcu,hold_slack_ns,0.009882
 tcu,max_delays_ns,5.943
 tcu,period_ns,0.943
-tcu,power_mw,149.218
-tcu,setup_slack_ns,-0.015595
+tcu,power_mw,149.35
+tcu,setup_slack_ns,0.018718
 tcu,synth_cells,43194
 tcu,timed_endpoints,33532
-tcu,wire_length_um,1.0021e+06
+tcu,wire_length_um,976552
 tcu_eco,bench_block_mac_cycles,6912
 tcu_eco,bench_block_pair_cycles_fewest,10.41
 tcu_eco,bench_block_pair_cycles_most,10.41
@@ -56,13 +56,19 @@ tcu_eco,bench_merge_bound_limit,1203
 tcu_eco,bench_merge_cycles,2.08
 tcu_eco,bench_pair_cycles,8
 tcu_eco,bench_tile_pair_cycles,8.19
-tcu_eco,cell_area_um2,8269.89
+tcu_eco,cell_area_um2,8352.87
 tcu_eco,core_area_um2,305634
 tcu_eco,die_area_um2,308451
-tcu_eco,hold_slack_ns,-0.004947
+tcu_eco,excepted_endpoints,1492
+tcu_eco,exceptions,29
+tcu_eco,hold_slack_ns,0.005049
+tcu_eco,max_delays_ns,5.943
 tcu_eco,period_ns,0.943
-tcu_eco,setup_slack_ns,-0.064727
+tcu_eco,power_mw,149.505
+tcu_eco,setup_slack_ns,-0.016617
 tcu_eco,synth_cells,43194
+tcu_eco,timed_endpoints,33532
+tcu_eco,wire_length_um,984775
 tcu_slice,bench_block_mac_cycles,6912
 tcu_slice,bench_block_pair_cycles_fewest,10.41
 tcu_slice,bench_block_pair_cycles_most,10.41
