@@ -1,20 +1,20 @@
 Integration notes
 =================
 
-The TCU is delivered to the NPU as one hard macro of about 1,001 x 316 µm in
+The TCU is delivered to the NPU as one hard macro of 989.1 x 311.85 µm in
 ASAP7. It contains eight copies of the slice and the top logic, routes
 signals on M1 to M7 and has its supply pins on M7. Two revisions are
 delivered, the base revision and the ECO revision, which differ only in the
-place of the output bus and in the port budgets. The ports, registers, resets
-and tile sequence are given in the interface specification.
+place of the output bus, in the port budgets and in the cells of the
+revision's ECO. The ports, registers, resets and tile sequence are given in
+the interface specification.
 
-The slice is routed and signed off (layout of commit dbab37a). The unit's
-base revision is routed (layout of commit af6914e, 989.1 x 311.85 um) but
-not signed off: it misses setup by 94.4 ps and hold by 7.3 ps, and 2 pins
-pass the slew limit. The ECO revision is scripted but not yet routed. The
-views of the two revisions below are therefore not yet delivered, and
-``make handoff`` writes them once each revision's flow has finished. The
-slice's views exist, and the unit is built with them.
+The slice (layout of commit dbab37a) and the base revision (layout of
+commit ed6b12c) are signed off. The ECO revision is routed on that base
+(revision of commit 89e622e) and is not signed off: it misses setup by
+16.6 ps at SS on ``out_ready`` and ``par_last`` (see Port budgets).
+``make handoff`` writes the views of the slice and of both revisions from
+these layouts.
 
 Hand-off views
 --------------
@@ -220,6 +220,12 @@ the period less the budget and the setup uncertainty (28 ps for ``clk``,
      - 538 ps
      - 538 ps
 
+In the base revision every port meets its budget in sign-off. In the ECO
+revision ``out_ready`` misses by 16.6 ps into the output stage's pointer
+logic and ``par_last`` by 7.6 ps into the parent skid's ready register, at
+SS, and every other port meets its budget. Hold is met at every port in both
+revisions.
+
 Every input of the three buses except ``out_ready`` is registered near its
 pin, and every output leaves a register. ``out_ready`` drives the output
 register's hold enable directly. Port timing assumes a ``BUFx4_ASAP7_75t_R``
@@ -250,12 +256,18 @@ What the NPU provides
 * Port timing within the budgets of the revision in use, and the buses in the
   feature scratchpad's pin order at the positions above.
 
-Not yet delivered
------------------
+Open
+----
 
-The unit's base revision is routed and its sign-off misses setup, hold and
-slew as stated above, so its views are not delivered. The ECO revision has
-been run only up to global routing. The unit's Liberty views, its power
-figure from the workload and the timing of each revision will be given
-here with the sign-off result of each revision. In shift mode, sign-off
-times the unit with the slice's function-mode views.
+* The ECO revision misses setup at two ports, as stated above, and is not
+  signed off. Its IR split, SLVT share and scan shift simulation were not
+  run.
+* The Liberty views of both top revisions were written by ``make handoff``,
+  but their check against flat timing (``make check-views``) was not run on
+  these layouts. The slice's view that the top was built with misses the
+  5 ps agreement with flat timing at 166 pins, most by 5.1 to 5.2 ps.
+* In shift mode, sign-off times the unit with the slice's function-mode
+  views.
+* The unit's cell power is sign-off's figure from the workload's activity
+  without cell delays (149.4 mW in the base revision, glitch power left
+  out).
