@@ -268,6 +268,6 @@ Open
   5 ps agreement with flat timing at 166 pins, most by 5.1 to 5.2 ps.
 * In shift mode, sign-off times the unit with the slice's function-mode
   views.
-* The unit's cell power is sign-off's figure from the workload's activity
-  without cell delays (149.4 mW in the base revision, glitch power left
-  out).
+* The unit's power is sign-off's figure from the workload's activity
+  without cell delays, 149.4 mW in the base revision, with each slice
+  counted at the 15.84 mW of its own run and glitch power left out.
