@@ -274,3 +274,30 @@ of judged markers.
      - not run
      - 0 (router), sign-off drc passes
      - 511 cells added, 189 moved (700 of 800), 174 resized, 339 removed
+   * - top, crossing at the centre, first ECO round with trunk trim (:doc:`top_eco_rounds`)
+     - 408f530 (layout), 89e622e (ECO stage and sign-off)
+     - sign-off stopped after 632 s, once slack, electrical and clocks were judged
+     - -7.2 (7 endpoints, ring crossing)
+     - -34.3 at SS (function mode)
+     - -2.4 at FF (19 endpoints, ``rd_data`` into the readout stages)
+     - 0
+     - 0 (router), sign-off drc not reached
+     - 989.1 x 311.85 um, 204 ECO cells added, 18 resized; 2 pins over the slew limit, 1 clock sink at 91.5 ps of slew
+   * - top, second ECO round on the first round's extraction (:doc:`top_eco_rounds`)
+     - ed6b12c (layout), e0b3539 (sign-off)
+     - sign-off PASS: 29 passed
+     - +18.7
+     - 0
+     - +9.9
+     - 0
+     - 0 (router), sign-off drc passes
+     - 989.1 x 311.85 um, 58,551 cells at the top, 187 ECO cells added in the second round
+   * - ECO revision with the line held, a critical copy and hold buffers, on the base of ed6b12c (:doc:`top_eco_revision`)
+     - ed6b12c (base), 89e622e (revision), 09808c6 (sign-off of the timing and layout groups)
+     - detailed route 0 violations, final; sign-off with ``--only``: FAIL on slack, 9 groups passed
+     - -16.6 (11 endpoints, ``out_ready`` and ``par_last``)
+     - -68.4 at SS (function mode)
+     - +5.0
+     - not run
+     - 0 (router), sign-off drc not run
+     - 517 cells added, 184 moved (701 of 800), 168 resized, 350 removed
