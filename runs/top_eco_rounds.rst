@@ -89,3 +89,87 @@ its driver to the nearest leaf buffer of its clock::
    [INFO FLW-0992] Clock sink gen_slice\[6\].gen_scan_lockup.gen_chain\[0\].u_lockup/u_cell moves from clknet_2_2_0_clock_tap_5_net (94.6 um) to clkbuf_leaf_0_clock_tap_6_net (38.6 um).
    [INFO FLW-0960] after the edits, with estimates for the changed nets: setup 17.4 ps, hold 10.0 ps (slow and fast corners)
    [INFO FLW-0961] ECO cells: 187 added, 0 removed, 2 resized, 0 moved; 639 nets routed again, 452 of them had wires
+   [INFO FLW-0964] Detailed routing of the ECO: 0 violations, 23.5 minutes.
+   [INFO FLW-0960] after the ECO: setup 18.6 ps, hold 9.9 ps (slow and fast corners)
+
+Of the 187 cells, 186 are hold buffers (349 endpoints within 10 ps of hold
+on the first round's extraction) and one is a slew buffer. Setup needed two
+resized cells to reach +20.3 ps in the repair. After legalization the
+estimates read +17.4 ps, and the extraction then read setup 1.2 ps better
+and hold 0.1 ps worse: in this round nearly every net that the timer read
+was extracted.
+
+Sign-off
+--------
+
+``signoff run signoff/tcu.toml --record`` on the layout of ed6b12c (commit
+e0b3539, whose flow files equal ed6b12c's), 8 cores:
+
+::
+
+   PASS  parasitics   3 of 3 items passed, 341 s
+   PASS  electrical   13 of 13 items passed, 346 s
+   PASS  slack        30 of 30 items passed, 348 s
+   PASS  clocks       16 of 16 items passed, 574 s
+   PASS  lvs          7 of 7 items passed, 762 s
+   PASS  ir           2 of 2 items passed, 814 s
+   PASS  mutants      2 of 2 items passed, 1422 s
+   PASS  drc          3 of 3 items passed, 3656 s
+   SIGNOFF PASS tcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The whole run is in ``runs/excerpts/signoff_tcu_e0b3539.txt``, and its 35
+figures are in ``runs/signoff.csv``.
+
+.. list-table:: Before and after (sign-off's figures)
+   :header-rows: 1
+
+   * - figure
+     - layout of ea10b28 (sign-off of 55539ea)
+     - first round (stopped run of 89e622e)
+     - second round (sign-off of e0b3539)
+   * - setup at SS
+     - -33.0 ps, 14 endpoints
+     - -7.2 ps, 7 endpoints
+     - +18.7 ps
+   * - hold at FF
+     - +3.8 ps
+     - -2.4 ps, 19 endpoints
+     - +9.9 ps
+   * - pins over the slew limit
+     - 0
+     - 2
+     - 0
+   * - clock pins over 60 ps at TT
+     - 0
+     - 1
+     - 0
+   * - IR drop at the top
+     - 0.59%
+     - not reached
+     - 0.62%
+   * - unit's registers flat at SS (own check, 94.3 ps allowed)
+     - 105.4 ps
+     - not run
+     - 93.1 ps
+   * - cells at the top
+     - 58,247
+     - 58,364
+     - 58,551
+
+Own checks on this layout: ``check-slvt`` (19.0% at the top),
+``check-floorplan-targets``, ``check-ir-split`` (0.96% summed),
+``check-clocks`` and the top's scan shift simulation pass.
+``check-clocks`` reads every slice within 21.2 ps of the top's mean flat,
+where slice 1 stood 42.3 ps after it before. ``check-flat-timing`` meets
+setup and hold flat in both modes at every corner (setup +12 ps at SS, hold
++3 ps at TT), and fails on the slice's view against flat timing: 166 rows
+over the 5 ps tolerance, most by 5.1 to 5.2 ps, one by 27.1 ps
+(``rd_data[81]`` of slice 4, setup), and 58.3 ps between the worst pins of
+``rd_data``, which view and flat rank differently.
+
+Not run: ``check-views`` on the new hand-off views, and ``make signoff``
+from a clean checkout end to end. Each stage of this layout was built by
+``make`` from committed files, in a build folder reused across sessions
+by the stages' content keys, except one copy by hand: the first round
+had run before its stage wrote ``5_route_eco1.odb``, so that file was
+copied from its output once.
