@@ -71,13 +71,13 @@ so every figure that touches an SRAM is an estimate.
 | hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +9.9 ps (worst corner) | +5.0 ps (worst corner) | same |
 | ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | met in both modes | met in both modes | same |
 | port budgets: parent, load, output, ring | base 377, 330, 377 ps, 2.0 ns; ECO 472, 425, 472 ps, 2.0 ns | slice ports, met | met (sign-off's slack and constrained checks) | `out_ready` and `par_last` miss (above) | constraints/ |
-| SLVT share | <= 25% of cells | 9.6% | 19.0% (11.0% over the unit) | not measured | make check-slvt |
+| SLVT share | <= 25% of cells | 9.6% | 19.0% (11.0% over the unit) | 20.2% (11.2% over the unit) | make check-slvt |
 | slice utilization | 54% | 54.0% (routed) | | | make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | same outline (frozen) | make check-floorplan-targets |
 | static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.62% (0.96% summed with the slice) | not run | make check-ir-split |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after each ECO round, sign-off drc and routing pass | 0 violations after its detailed route, routing passes, drc not run | runs/top_eco_rounds.rst |
-| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | not run | make check-scan-shift |
+| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | shift simulation passed on the revision's netlist | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | 8.00 | 8.00 | runs/bench.rst |
 | cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | 58,551 placed at the top, 396,015 in the unit | 517 added and 184 moved (701 of 800), none in the slice | make check-slvt, make check-eco-cells |
 | moved pins | west third, order kept | | | inner end of the west third, order and pitch kept | make check-eco-pins |
@@ -122,8 +122,8 @@ at every corner and fails only on the view against flat: 166 rows are over
 the 5 ps tolerance, most by 5.1 to 5.2 ps, one pin of `rd_data` by 27.1 ps.
 On the ECO revision, `check-eco-cells` (701 of 800) and `check-eco-pins`
 pass. `check-views` was not run on the new hand-off views of either top
-revision, and the revision's scan shift, IR split and SLVT share were not
-run. The reset simulation passes in CI. Each open item is a row of
+revision. On the revision, `check-slvt` (20.2% at the top) and the scan
+shift simulation pass, and `check-ir-split` was not run. The reset simulation passes in CI. Each open item is a row of
 `signoff/pending`.
 
 ## Layout of the repository
