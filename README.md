@@ -52,6 +52,11 @@ made, since the ECO revision is not signed off and the release runs at
   166 rows of the slice's view against flat timing, most by 5.1 to 5.2 ps
   over the 5 ps tolerance.
 
+- Hand-off: `make handoff` wrote the views of the slice and of both top
+  revisions from these layouts (GDS, LEF, Liberty at SS, TT and FF in each
+  mode, netlist, SPEF by corner, SDC by mode). `check-views` passes on the
+  slice's views and was not run on the two tops'.
+
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
 
