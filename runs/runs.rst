@@ -301,3 +301,12 @@ of judged markers.
      - not run
      - 0 (router), sign-off drc not run
      - 517 cells added, 184 moved (701 of 800), 168 resized, 350 removed
+   * - release runs, ``signoff run --release`` at the three levels (:doc:`top_eco_rounds`, :doc:`top_eco_revision`)
+     - 5a9d586 (layouts of dbab37a, ed6b12c and the revision of 89e622e)
+     - ``tcu_slice`` PASS (29), ``tcu`` PASS (30), ``tcu_eco`` FAIL on slack alone (30 passed)
+     - ``tcu_eco`` -16.6; ``tcu`` +18.7
+     - ``tcu_eco`` -68.4
+     - ``tcu_eco`` +5.0; ``tcu`` +9.9
+     - 0
+     - sign-off drc passes at every level
+     - record compared at every level

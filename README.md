@@ -11,9 +11,16 @@ along their south edge: 56 SRAMs in all.
 
 The slice and the base revision of the top are **signed off**. The ECO
 revision (`tcu_eco`) is routed within its cell limits and **not signed
-off**: it misses setup by 16.6 ps on `out_ready` and `par_last`. Release 1.0 has not been
-made, since the ECO revision is not signed off and the release runs at
-`tcu_slice` and `tcu` had not finished when this was written.
+off**: it misses setup by 16.6 ps on `out_ready` and `par_last`, and
+every other check passes. Release 1.0 is
+commit 5a9d586: `signoff run --release` passes there at `tcu_slice`
+(`runs/excerpts/release_tcu_slice_5a9d586.txt`) and at `tcu`
+(`runs/excerpts/release_tcu_5a9d586.txt`), and fails at `tcu_eco` on slack alone, where the other 30 checks pass
+(drc, LVS, equivalence and frozen among them,
+`runs/excerpts/release_tcu_eco_5a9d586.txt`). The ECO revision in release
+1.0 is therefore not signed off. The release
+runs were started one at a time on the built layouts, not by one `make
+signoff` from a clean checkout, which has not been run end to end.
 
 - Slice: SIGNOFF PASS (28 checks) on the layout of commit dbab37a, whose
   slice sources are those of this commit: setup +11.7 ps at SS, hold
@@ -36,9 +43,9 @@ made, since the ECO revision is not signed off and the release runs at
   on the routed base (`flow/tcu/eco_revision.tcl`, `make
   top-eco-revision`), with the clock network held and checked unchanged.
   On the base of ed6b12c it added 517 cells and moved 184 (701 of 800) and
-  routed to 0 violations in 31.8 minutes. A sign-off run of the timing and
-  layout groups (`--only`, commit 09808c6,
-  `runs/excerpts/signoff_tcu_eco_09808c6_quick.txt`, `runs/top_eco_revision.rst`):
+  routed to 0 violations in 31.8 minutes. Its release run (commit 5a9d586,
+  `runs/excerpts/release_tcu_eco_5a9d586.txt`, `runs/top_eco_revision.rst`)
+  passes frozen, equivalence, LVS, drc, electrical and clocks:
   hold passes at every corner and shift mode passes, but setup misses by
   16.6 ps at SS on 11 endpoints. Most are `out_ready` into the output
   stage's pointer logic through the enable gate's copy for its most
@@ -70,9 +77,9 @@ setup and at FF for hold, with 3% setup uncertainty, 8 ps hold uncertainty
 and 5% derates. SRAM timing and power rest on the kit's typical-only views,
 so every figure that touches an SRAM is an estimate.
 
-| target | limit | `tcu_slice` (layout of dbab37a) | `tcu` base (layout of ed6b12c, sign-off of e0b3539) | `tcu_eco` (revision of 89e622e on that base, run of 09808c6) | run |
+| target | limit | `tcu_slice` (layout of dbab37a) | `tcu` base (layout of ed6b12c, sign-off of e0b3539) | `tcu_eco` (revision of 89e622e on that base, release run of 5a9d586) | run |
 | --- | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | +18.7 ps | -16.6 ps on 11 endpoints (`out_ready` into the output stage's pointer logic, `par_last` into the parent skid) | runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/signoff_tcu_eco_09808c6_quick.txt |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | +18.7 ps | -16.6 ps on 11 endpoints (`out_ready` into the output stage's pointer logic, `par_last` into the parent skid) | runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/release_tcu_eco_5a9d586.txt |
 | hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +9.9 ps (worst corner) | +5.0 ps (worst corner) | same |
 | ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | met in both modes | met in both modes | same |
 | port budgets: parent, load, output, ring | base 377, 330, 377 ps, 2.0 ns; ECO 472, 425, 472 ps, 2.0 ns | slice ports, met | met (sign-off's slack and constrained checks) | `out_ready` and `par_last` miss (above) | constraints/ |
@@ -80,8 +87,8 @@ so every figure that touches an SRAM is an estimate.
 | slice utilization | 54% | 54.0% (routed) | | | make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | same outline (frozen) | make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.62% (0.96% summed with the slice) | not run | make check-ir-split |
-| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after each ECO round, sign-off drc and routing pass | 0 violations after its detailed route, routing passes, drc not run | runs/top_eco_rounds.rst |
+| static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.62% (0.96% summed with the slice) | 0.62% (sign-off's ir check passes; the own split check reads only the base) | make check-ir-split |
+| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after each ECO round, sign-off drc and routing pass | 0 violations after its detailed route, sign-off drc and routing pass | runs/top_eco_rounds.rst |
 | scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | shift simulation passed on the revision's netlist | make check-scan-shift |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | 8.00 | 8.00 | runs/bench.rst |
 | cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | 58,551 placed at the top, 396,015 in the unit | 517 added and 184 moved (701 of 800), none in the slice | make check-slvt, make check-eco-cells |
@@ -128,7 +135,8 @@ the 5 ps tolerance, most by 5.1 to 5.2 ps, one pin of `rd_data` by 27.1 ps.
 On the ECO revision, `check-eco-cells` (701 of 800) and `check-eco-pins`
 pass. `check-views` was not run on the new hand-off views of either top
 revision. On the revision, `check-slvt` (20.2% at the top) and the scan
-shift simulation pass, and `check-ir-split` was not run. The reset simulation passes in CI. Each open item is a row of
+shift simulation pass. `check-ir-split` reads only the base's report, and
+the revision's IR drop is sign-off's 0.62% at the top. The reset simulation passes in CI. Each open item is a row of
 `signoff/pending`.
 
 ## Layout of the repository
