@@ -781,3 +781,9 @@ into 1.2 fF with 46 ps of input slew, about what the copy of 17 loads took on
 estimates. A smaller OR2 for the copy, or the copy placed beside
 ``_6278_``, would be the next change. It was not made in this work, since a
 run of the revision and its sign-off take about two and a half hours.
+
+The release run at commit 5a9d586 (``signoff run signoff/tcu_eco.toml
+--release``, ``runs/excerpts/release_tcu_eco_5a9d586.txt``) judged the whole
+revision: 30 checks pass, frozen, equiv, rtl, LVS, drc, ir, electrical,
+clocks and record among them, and slack fails with the figures above, so
+the revision is not signed off.
