@@ -248,13 +248,16 @@ top-final: $(TOP_KEYS)/final-base.$(TOP_FINAL_KEY)
 # though M6 stays under a fifth used, and the base's ECO session stops on
 # congestion. A run-time copy of that session lets it pass, so that the
 # detailed router clears it, and the session still fails on any routing
-# violation.
+# violation. The copy also routes by resistance (-resistance_aware), so that
+# the revision's long lines take the spine's M6 tracks; the flags are part
+# of the stage's key.
+TOP_ECO_REVISION_GRT_FLAGS := -allow_congestion -resistance_aware
 TOP_ECO_REVISION := eco_rev
 TOP_ECO_REVISION_RESULTS := $(TOP_RESULTS)/$(TOP_ECO_REVISION)
 TOP_ECO_REVISION_REPORTS := $(TOP_BUILD)/reports/$(TOP_ECO_REVISION)
 TOP_ECO_REVISION_FILES := flow/tcu/eco_release.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_attempts.sh \
 	flow/tcu/eco_revision.tcl flow/tcu/eco_empty_nets.tcl flow/scripts/edge_pins.tcl $(TOP_ECO_SDC) $(TOP_BASE_SDC)
-TOP_ECO_REVISION_KEY := $(call top_key,$(TOP_ECO_REVISION_FILES),ROUTING,eco revision $(TOP_ECO2_KEY))
+TOP_ECO_REVISION_KEY := $(call top_key,$(TOP_ECO_REVISION_FILES),ROUTING,eco revision $(TOP_ECO_REVISION_GRT_FLAGS) $(TOP_ECO2_KEY))
 TOP_ECO_FINAL_KEY := $(call top_key,$(wildcard $(TOP_SLICE_RESULTS)/6_final.gds),ROUTING,final $(TOP_ECO_REVISION_KEY))
 TOP_ECO_REVISION_ENV = FLOW_HOME=$(TOP_FLOW_HOME) PROJECT_ROOT=$(CURDIR) ECO_REPORTS=$(TOP_ECO_REVISION_REPORTS) \
 	ECO_BASE=$(TOP_RESULTS)/base/5_route.odb ECO_IN=$(TOP_ECO_REVISION_RESULTS)/5_route_base.odb \
@@ -273,9 +276,9 @@ $(TOP_KEYS)/eco-revision.$(TOP_ECO_REVISION_KEY): | $(TOP_KEYS)/eco2-base.$(TOP_
 		> $(TOP_ECO_REVISION_REPORTS)/release.log 2>&1 || { tail -20 $(TOP_ECO_REVISION_REPORTS)/release.log; exit 1; }
 	$(TOP_ECO_REVISION_ENV) openroad -no_init -threads $(TOP_THREADS) -exit flow/scripts/eco_extract.tcl \
 		> $(TOP_ECO_REVISION_REPORTS)/extract.log 2>&1 || { tail -20 $(TOP_ECO_REVISION_REPORTS)/extract.log; exit 1; }
-	sed 's/^global_route -end_incremental /global_route -end_incremental -allow_congestion /' flow/scripts/eco_route.tcl \
+	sed 's/^global_route -end_incremental /global_route -end_incremental $(TOP_ECO_REVISION_GRT_FLAGS) /' flow/scripts/eco_route.tcl \
 		> $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl
-	grep -q -- '^global_route -end_incremental -allow_congestion ' $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl
+	grep -q -- '^global_route -end_incremental $(TOP_ECO_REVISION_GRT_FLAGS) ' $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl
 	$(TOP_ECO_REVISION_ENV) flow/scripts/eco_attempts.sh $(TOP_THREADS) $(TOP_ECO_REVISION_REPORTS)/eco_route.tcl
 	grep -E 'FLW-09(6[0-4]|7[0-9])|GRT-0(096|115)' $(TOP_ECO_REVISION_REPORTS)/eco.log
 	python3 scripts/check_eco.py --reports $(TOP_ECO_REVISION_REPORTS)

@@ -529,13 +529,17 @@ utl::info FLW 976 [format "Output repeaters: %d on %d lines, the longest %.1f um
 
 # OUT_READY LINE
 # The out_ready wire, about 250 um from its port buffer to the output
-# stage's enable gate, gets a line of INVx8 in pairs, one at every 60 um at
-# most. Repair had split it with two buffers of its own, and on the routed
-# wires the pin reached the enable gate 160 ps after the port. A line of
-# four BUFx16f took 164 ps on estimates, most of it in the buffers, where
-# an INVx8 at the same load switches in half the time. Six inverters, one
-# every 40 um, took 11 ps more than four.
-set ready_spacing [expr { 60 * $dbu }]
+# stage's enable gate, gets a line of INVx8 in pairs at equal steps of at
+# most 65 um, the last inverter at the centre of the loads that it drives
+# (placed there once the trees below are built). Repair had split the wire
+# with two buffers of its own, and on the routed wires the pin reached the
+# enable gate 160 ps after the port. A line of four BUFx16f took 164 ps on
+# estimates, most of it in the buffers, where an INVx8 at the same load
+# switches in half the time. Six inverters, one every 40 um, took 11 ps
+# more than four. With the last inverter a full step short of its loads,
+# as in the revision of 89e622e, its net ran 50 um to 13 loads, and the
+# enable's critical copy read 82 ps of slew and 23 ps of wire delay at SS.
+set ready_spacing [expr { 65 * $dbu }]
 set ready_master [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
 set ready_buffer [port_buffer [$block findBTerm out_ready]]
 set ready_net [[$ready_buffer findITerm Y] getNet]
@@ -553,13 +557,13 @@ foreach iterm [$ready_net getITerms] {
 set start [$ready_buffer getLocation]
 set end [list [expr { $sum_x / [llength $ready_loads] }] [expr { $sum_y / [llength $ready_loads] }]]
 set length [distance $start $end]
-set segments [expr { max(1, int(ceil(double($length) / $ready_spacing))) }]
-set fractions {}
-if { $segments % 2 == 0 } {
-  incr segments
+set ready_count [expr { max(2, int(ceil(double($length) / $ready_spacing))) }]
+if { $ready_count % 2 == 1 } {
+  incr ready_count
 }
-for { set step 1 } { $step < $segments } { incr step } {
-  lappend fractions [expr { double($step) / $segments }]
+set fractions {}
+for { set step 1 } { $step <= $ready_count } { incr step } {
+  lappend fractions [expr { double($step) / $ready_count }]
 }
 set ready_line [repeater_line $ready_net $ready_loads $start $end $fractions $ready_master eco_ready_]
 utl::info FLW 984 [format "out_ready line: %d inverters over %.1f um to %d loads at x %.1f um." \
@@ -597,6 +601,7 @@ set cluster_size 16
 set weak_cluster_size 6
 set critical_size 3
 set critical_loads 0
+set light_copies 0
 
 proc strongest_size { master } {
   if { ![regexp {^(.+?)x([0-9]*)(p[0-9]+)?f?_ASAP7} [$master getName] -> family whole fraction] } {
@@ -613,6 +618,53 @@ proc strongest_size { master } {
     }
   }
   return $strongest
+}
+
+# A copy for the critical loads takes the strongest size of its gate's
+# family and threshold whose inputs load the line no more than those of the
+# family's lightest size. In the revision of 89e622e the critical copy was
+# an OR2x6 like its gate, with 1.0 fF on each input against 0.5 fF on the
+# OR2x4, and took 38 ps into its one load.
+proc input_load { master_name } {
+  set load 0
+  foreach pin [get_lib_pins -quiet */$master_name/*] {
+    if { [get_property $pin direction] eq "input" } {
+      set load [expr { max($load, [get_property $pin capacitance]) }]
+    }
+  }
+  return $load
+}
+
+proc light_master { master } {
+  if { ![regexp {^(.+?)x[0-9]+f?_ASAP7_75t_([A-Z]+)$} [$master getName] -> family vt] } {
+    return $master
+  }
+  set sizes {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      set name [$other getName]
+      if { [regexp "^[string map {. \\.} $family]x(\[0-9\]+)f?_ASAP7_75t_${vt}\$" $name -> size] } {
+        set load [input_load $name]
+        if { $load > 0 } {
+          lappend sizes [list $size $load $other]
+        }
+      }
+    }
+  }
+  if { $sizes eq {} } {
+    return $master
+  }
+  set lightest [lindex [lsort -real -index 1 $sizes] 0 1]
+  set best $master
+  set best_size -1
+  foreach entry $sizes {
+    lassign $entry size load other
+    if { $load <= 1.05 * $lightest && $size > $best_size } {
+      set best $other
+      set best_size $size
+    }
+  }
+  return $best
 }
 
 array set gate_cluster_size {}
@@ -790,7 +842,12 @@ foreach name $enable_gates {
         $iterm connect $branch
       }
       if { [llength $outputs] == 1 } {
-        set cell [odb::dbInst_create $block [$gate getMaster] eco_enable_$clusters]
+        set copy_master [$gate getMaster]
+        if { $group eq $critical } {
+          set copy_master [light_master $copy_master]
+          incr light_copies
+        }
+        set cell [odb::dbInst_create $block $copy_master eco_enable_$clusters]
         foreach iterm [$gate getITerms] {
           set terminal [[$iterm getMTerm] getName]
           if { [info exists shared($terminal)] } {
@@ -819,8 +876,34 @@ foreach name $enable_gates {
 }
 utl::info FLW 975 "Trees of the out_ready cone: $clusters clusters, $copies of them on copies of their gate,\
   $shared_buffers buffers for inputs from outside the cone, $hubs gates kept on their nets,\
-  $critical_loads loads on copies of their own;\
+  $critical_loads loads on $light_copies copies of their own;\
   clusters of $weak_cluster_size for [llength $weak_gates] gates with no size above x1."
+
+# The line's last inverter goes to the centre of the loads that the trees
+# left on its net, and the others to equal steps from the port buffer.
+set last_net [[[lindex $ready_line end] findITerm Y] getNet]
+set sum_x 0
+set sum_y 0
+set count 0
+foreach iterm [$last_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+}
+set end [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+lassign $start x0 y0
+lassign $end x1 y1
+set step 0
+foreach inverter $ready_line {
+  incr step
+  set fraction [expr { double($step) / [llength $ready_line] }]
+  $inverter setLocation [expr { round($x0 + $fraction * ($x1 - $x0)) }] [expr { round($y0 + $fraction * ($y1 - $y0)) }]
+}
+utl::info FLW 996 [format "out_ready line: last inverter at (%.1f, %.1f) um, the centre of its %d loads; steps of %.1f um." \
+  [microns $x1] [microns $y1] $count [microns [expr { [distance $start $end] / [llength $ready_line] }]]]
 
 # PORT PATHS REPAIRED
 # The revised budgets bind the parent, load and output ports. Repair may
@@ -834,6 +917,90 @@ utl::info FLW 975 "Trees of the out_ready cone: $clusters clusters, $copies of t
 # repair.
 set_wire_rc -signal -layer M4
 estimate_changed_nets
+
+# HOLD CHAINS AHEAD OF THE INPUT PORT BUFFERS
+# The base put chains of hold buffers between some input ports and their
+# port buffers, for the base budgets. Under the revised budgets such a
+# chain can take the setup that the port needs: in the revision of 89e622e
+# par_last reached the parent skid's in_ready through five BUFx2 (RVT,
+# 148 ps at SS) and missed by 7.6 ps at SS, with 18.7 ps of hold left at
+# FF. For each parent and load input whose worst setup slack is under
+# 10 ps ahead of the repair, the chain's buffers go one at a time from the
+# port side, while the port's worst hold slack at the fast corner, less the
+# buffer's delay there, stays at 5 ps or more, the margin of the hold step
+# below. The buffer's delays are read on the path through it at each
+# corner. On the estimates ahead of the repair, par_last had 19.5 ps of
+# hold at FF and its first buffer 12.4 ps.
+proc buffer_delay { inst delay corner } {
+  set name [$inst getName]
+  set ends [find_timing_paths -through [get_pins $name/Y] -path_delay $delay -corner $corner -group_path_count 1]
+  set arrival_a ""
+  set arrival_y ""
+  foreach point [get_property [lindex $ends 0] points] {
+    set pin [get_full_name [get_property $point pin]]
+    if { $pin eq "$name/A" } {
+      set arrival_a [get_property $point arrival]
+    } elseif { $pin eq "$name/Y" } {
+      set arrival_y [get_property $point arrival]
+    }
+  }
+  if { ![string is double -strict $arrival_a] || ![string is double -strict $arrival_y] } {
+    utl::error FLW 994 "No $delay delay of $name at the $corner corner."
+  }
+  return [expr { $arrival_y - $arrival_a }]
+}
+
+proc port_slack { port delay corner } {
+  set worst ""
+  foreach path_end [find_timing_paths -from $port -path_delay $delay -corner $corner -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if { [string is double -strict $slack] && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set trim_setup 10
+set trim_hold 5
+set trimmed {}
+foreach port [get_ports {par_valid par_last par_data[*] ld_valid ld_data[*]}] {
+  set name [get_full_name $port]
+  set setup [port_slack $port max slow]
+  set hold [port_slack $port min fast]
+  if { $setup eq "" || $hold eq "" } {
+    continue
+  }
+  set stop ""
+  while { $setup < $trim_setup } {
+    set iterms [[[$block findBTerm $name] getNet] getITerms]
+    set inst [expr { [llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : "NULL" }]
+    if { $inst eq "NULL" || ![regexp {^hold[0-9]+$} [$inst getName]]
+         || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
+      set stop "no hold buffer next"
+      break
+    }
+    set fast [buffer_delay $inst min fast]
+    set slow [buffer_delay $inst max slow]
+    if { $hold - $fast < $trim_hold } {
+      set stop [format "%s kept, %.1f ps at FF" [$inst getName] $fast]
+      break
+    }
+    lappend trimmed [$inst getName]
+    utl::info FLW 995 [format "%s: hold buffer %s removed ahead of its port buffer (%.1f ps at SS, %.1f ps at FF)." \
+      $name [$inst getName] $slow $fast]
+    remove_repeater $inst
+    set setup [expr { $setup + $slow }]
+    set hold [expr { $hold - $fast }]
+  }
+  if { $stop ne "" } {
+    utl::info FLW 995 [format "%s: setup %.1f ps at SS, hold %.1f ps at FF; %s." $name $setup $hold $stop]
+  }
+}
+if { $trimmed ne {} } {
+  estimate_changed_nets
+}
+
 set inputs [get_ports {par_valid par_last par_data[*] ld_valid ld_data[*] out_ready}]
 set outputs [get_ports {par_ready ld_ready out_valid out_data[*]}]
 set path_insts {}
@@ -1048,7 +1215,10 @@ utl::info FLW 979 "Clock network unchanged in cells, places and connections."
 write_sdc $reports/eco_revision.sdc
 
 # ROUTES OF THE CHANGED NETS
-# The router assigns layers by resistance on the critical nets. The outputs'
-# long wires then took M6 in the trial on global routes, and the out_ready
-# wire still ran 66 um of its 170 um on M2.
-grt::set_resistance_aware 1
+# The stage's incremental global route assigns layers by resistance
+# (global_route -resistance_aware, in the stage's copy of the ECO session,
+# mk/flow_top.mk). Set here, the mode did not hold, since global_route sets
+# it again from its own flags: the revision of 89e622e ran the out_ready
+# line on M2 (37 of 55 um from the first inverter) and M4, with 15 to 23 ps
+# of wire delay on each step of about 50 um. With the flag, a global-route
+# trial gave the line's four steps 42 to 72 um of M6 each.
