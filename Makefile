@@ -37,7 +37,7 @@ ci: check-bench check-reset-sim slice-gpl check-gate check-slice-scan-inputs che
 # at the end if any step did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS ?= slice-final signoff-slice check-slice-scan-inputs top-final signoff-top top-eco-revision-final signoff-eco handoff \
-	check-scan-shift check-reset-sim own-checks
+	check-scan-shift check-reset-sim own-checks own-checks-eco
 
 .PHONY: signoff signoff-slice signoff-top signoff-eco
 signoff:

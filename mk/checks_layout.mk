@@ -18,6 +18,10 @@ CHECKS_ECO_TOP_BASE ?= build/flow_top/results/asap7/tcu/base/5_route.odb
 CHECKS_ECO_TOP_DB ?= build/flow_top/results/asap7/tcu/eco_rev/6_final.odb
 CHECKS_ECO_SLICE_BASE ?= $(CHECKS_SLICE_DB)
 CHECKS_ECO_SLICE_DB ?= $(CHECKS_SLICE_DB)
+# The top's sign-off run and function-mode SDC: the base's, or the ECO
+# revision's (own-checks-eco)
+CHECKS_TOP_NAME ?= tcu
+CHECKS_TOP_FUNC_SDC ?= constraints/tcu_func.sdc
 OWN_CHECKS := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing check-slice-views check-views \
 	check-eco check-eco-cells check-eco-pins
 
@@ -31,7 +35,7 @@ define checks_openroad
 		grep -q '^$(1): PASS' $(CHECKS_BUILD)/$(1).log && [ $$status -eq 0 ]
 endef
 
-.PHONY: own-checks $(OWN_CHECKS) checks-sta-slice checks-sta-top checks-sta-flat checks-trial-views
+.PHONY: own-checks own-checks-eco $(OWN_CHECKS) checks-sta-slice checks-sta-top checks-sta-flat checks-trial-views
 
 own-checks:
 	@failed=""; \
@@ -45,6 +49,28 @@ own-checks:
 	done; \
 	[ -z "$$failed" ]
 
+# The base's own checks on the ECO revision: its final database, its
+# sign-off outputs and SDC, and its netlist in the scan shift simulation,
+# each in a checks folder of its own. The reset simulation is of the RTL,
+# which the revision leaves as it is. The view checks and the ECO's own
+# counts are in own-checks.
+OWN_CHECKS_ECO := check-slvt check-floorplan-targets check-clocks check-ir-split check-flat-timing check-scan-shift-top
+CHECKS_ECO_OVERRIDES := CHECKS_BUILD=build/checks/eco CHECKS_SIM=build/checks/eco CHECKS_TOP_DB=$(CHECKS_ECO_TOP_DB) \
+	CHECKS_TOP_OUT=build/signoff/tcu_eco CHECKS_TOP_FUNC_SDC=constraints/tcu_eco_func.sdc CHECKS_TOP_NAME=tcu_eco \
+	SCAN_TOP_NETLIST=$(basename $(CHECKS_ECO_TOP_DB)).v
+
+own-checks-eco:
+	@failed=""; \
+	for target in $(OWN_CHECKS_ECO); do \
+		echo "== $$target (ECO revision)"; \
+		$(MAKE) --no-print-directory $$target $(CHECKS_ECO_OVERRIDES) || failed="$$failed $$target"; \
+	done; \
+	echo "== own checks of the ECO revision"; \
+	for target in $(OWN_CHECKS_ECO); do \
+		case " $$failed " in *" $$target "*) printf '%-26s FAIL\n' $$target ;; *) printf '%-26s pass\n' $$target ;; esac; \
+	done; \
+	[ -z "$$failed" ]
+
 check-slvt:
 	@$(call checks_openroad,check_slvt,SLVT_SLICE_DB=$(CHECKS_SLICE_DB) SLVT_TOP_DB=$(CHECKS_TOP_DB))
 
@@ -52,7 +78,8 @@ check-floorplan-targets:
 	@$(call checks_openroad,check_floorplan_targets,TARGETS_SLICE_DB=$(CHECKS_SLICE_DB) TARGETS_TOP_DB=$(CHECKS_TOP_DB))
 
 check-ir-split:
-	@python3 scripts/check_ir_split.py --slice $(CHECKS_SLICE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json
+	@python3 scripts/check_ir_split.py --slice $(CHECKS_SLICE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json \
+		--top-name $(CHECKS_TOP_NAME)
 
 # The top's ECO stage: its cell counts, no routing violations, and the
 # other nets' wires kept
@@ -77,9 +104,9 @@ check-eco-pins:
 CHECKS_SLICE_FILES = $(CHECKS_SLICE_OUT)/layout/final.v $(addprefix $(CHECKS_SLICE_OUT)/parasitics/,SS.spef TT.spef FF.spef)
 CHECKS_TOP_FILES = $(CHECKS_TOP_OUT)/layout/final.v $(addprefix $(CHECKS_TOP_OUT)/parasitics/,SS.spef TT.spef FF.spef)
 CHECKS_STA_FILES_slice = $(CHECKS_SLICE_FILES) constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc
-CHECKS_STA_FILES_top = $(CHECKS_TOP_FILES) constraints/tcu_func.sdc constraints/tcu_shift.sdc \
+CHECKS_STA_FILES_top = $(CHECKS_TOP_FILES) $(CHECKS_TOP_FUNC_SDC) constraints/tcu_shift.sdc \
 	$(addprefix $(CHECKS_SLICE_VIEWS)/tcu_slice_,slow.lib typical.lib fast.lib)
-CHECKS_STA_FILES_flat = $(CHECKS_SLICE_FILES) $(CHECKS_TOP_FILES) constraints/tcu_func.sdc constraints/tcu_shift.sdc
+CHECKS_STA_FILES_flat = $(CHECKS_SLICE_FILES) $(CHECKS_TOP_FILES) $(CHECKS_TOP_FUNC_SDC) constraints/tcu_shift.sdc
 
 define checks_session
 checks-sta-$(1):
@@ -94,6 +121,7 @@ checks-sta-$(1):
 		env FLOW_HOME=$(CHECKS_FLOW_HOME) LEVELS_SESSION=$(1) LEVELS_RESULTS=$(CHECKS_STA)/$(1) \
 			LEVELS_SLICE_OUT=$(CHECKS_SLICE_OUT) LEVELS_TOP_OUT=$(CHECKS_TOP_OUT) LEVELS_SLICE_VIEWS=$(CHECKS_SLICE_VIEWS) \
 			LEVELS_THREADS=$(CHECKS_THREADS) LEVELS_IDEAL_CLOCKS=$(CHECKS_IDEAL_CLOCKS) \
+			LEVELS_TOP_FUNC_SDC=$(if $(filter slice,$(1)),,$(CHECKS_TOP_FUNC_SDC)) \
 			timeout 4h sta -no_init -no_splash -exit scripts/timing_levels.tcl > $(CHECKS_STA)/$(1).log 2>&1; \
 		status=$$$$?; \
 		grep -v '^Warning' $(CHECKS_STA)/$(1).log | tail -n 12; \
@@ -112,7 +140,7 @@ check-flat-timing:
 	@$(MAKE) --no-print-directory -k checks-sta-top checks-sta-flat || true
 	@python3 scripts/check_flat_timing.py --flat $(CHECKS_STA)/flat/timing.tsv \
 		--slice $(CHECKS_SLICE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json \
-		--top-ports $(CHECKS_STA)/top/ports.tsv --flat-ports $(CHECKS_STA)/flat/ports.tsv
+		--top-ports $(CHECKS_STA)/top/ports.tsv --flat-ports $(CHECKS_STA)/flat/ports.tsv --top-name $(CHECKS_TOP_NAME)
 
 # VIEWS AGAINST FLAT TIMING
 # A level timed flat and with its view, one mode, corner and check a

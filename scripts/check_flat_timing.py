@@ -196,7 +196,9 @@ def main():
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
     parser.add_argument("--top-ports", required=True, help="ports.tsv of the top session")
     parser.add_argument("--flat-ports", required=True, help="ports.tsv of the flat session")
+    parser.add_argument("--top-name", default="tcu", help="name of the top's sign-off run: tcu, or tcu_eco for the ECO revision")
     arguments = parser.parse_args()
+    levels_named = ("tcu_slice", arguments.top_name)
 
     try:
         with open(arguments.flat) as stream:
@@ -209,7 +211,7 @@ def main():
     # flat figures are still shown.
     failures = 0
     figures = {}
-    for name, path in zip(LEVELS, (arguments.slice, arguments.top)):
+    for name, path in zip(levels_named, (arguments.slice, arguments.top)):
         try:
             figures[name] = level_figures(path, name)
         except (OSError, ValueError, RuntimeError) as error:
@@ -225,7 +227,7 @@ def main():
         for corner in CORNERS:
             row = flat.get((mode, corner))
             for check, prefix in (("setup", "setup"), ("hold", "hold")):
-                levels = [figures[name].get(f"{check}_slack_{mode}_{corner}_ns") for name in LEVELS]
+                levels = [figures[name].get(f"{check}_slack_{mode}_{corner}_ns") for name in levels_named]
                 if row is None:
                     print(f"{mode:<6} {corner:<6} {check:<6} {'no flat result':>29}  FAIL")
                     failures += 1
@@ -247,7 +249,7 @@ def main():
 
     failures += compare_views(arguments.top_ports, arguments.flat_ports)
 
-    missing = sorted({name for name in LEVELS for mode in MODES for corner in CORNERS for check in ("setup", "hold")
+    missing = sorted({name for name in levels_named for mode in MODES for corner in CORNERS for check in ("setup", "hold")
                       if f"{check}_slack_{mode}_{corner}_ns" not in figures[name]})
     if missing:
         print(f"no level figure in the report of {', '.join(missing)}")

@@ -41,10 +41,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice", required=True, help="report.json of the slice's sign-off run")
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
+    parser.add_argument("--top-name", default="tcu",
+                        help="name of the top's sign-off run: tcu, or tcu_eco for the ECO revision, whose share is the top's")
     arguments = parser.parse_args()
+    top = arguments.top_name
+    shares = {"tcu_slice": SHARES["tcu_slice"], top: SHARES["tcu"]}
 
     levels = {}
-    for name, path in (("tcu_slice", arguments.slice), ("tcu", arguments.top)):
+    for name, path in (("tcu_slice", arguments.slice), (top, arguments.top)):
         try:
             levels[name] = read_level(path, name)
         except RuntimeError as error:
@@ -54,16 +58,16 @@ def main():
     failures = 0
     print(f"{'level':<12} {'rails':<28} {'worst %':>8} {'share %':>8}  verdict")
     for name, (worst, rails) in levels.items():
-        ok = worst <= SHARES[name]
+        ok = worst <= shares[name]
         failures += not ok
         listed = ", ".join(f"{rail} {value:.3f}" for rail, value in sorted(rails.items())) or "none listed"
-        print(f"{name:<12} {listed:<28} {worst:>8.3f} {SHARES[name]:>8.1f}  {'pass' if ok else 'FAIL'}")
+        print(f"{name:<12} {listed:<28} {worst:>8.3f} {shares[name]:>8.1f}  {'pass' if ok else 'FAIL'}")
 
     # Rails by name where both levels list them, else the worst rails
-    slice_rails, top_rails = levels["tcu_slice"][1], levels["tcu"][1]
+    slice_rails, top_rails = levels["tcu_slice"][1], levels[top][1]
     shared = sorted(slice_rails.keys() & top_rails.keys())
     sums = {rail: slice_rails[rail] + top_rails[rail] for rail in shared}
-    sums["worst rails"] = levels["tcu_slice"][0] + levels["tcu"][0]
+    sums["worst rails"] = levels["tcu_slice"][0] + levels[top][0]
     for rail, total in sums.items():
         ok = total <= BUDGET
         failures += not ok

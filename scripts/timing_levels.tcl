@@ -33,6 +33,11 @@ if { $session in {top flat} } {
 set design [dict get {slice tcu_slice top tcu flat tcu} $session]
 set sdc_prefix [dict get {slice constraints/tcu_slice top constraints/tcu flat constraints/tcu} $session]
 set modes [dict create func ${sdc_prefix}_func.sdc shift ${sdc_prefix}_shift.sdc]
+# The ECO revision's top and flat sessions read its own function-mode SDC
+# (LEVELS_TOP_FUNC_SDC, constraints/tcu_eco_func.sdc).
+if { $session ne "slice" && [info exists ::env(LEVELS_TOP_FUNC_SDC)] && $::env(LEVELS_TOP_FUNC_SDC) ne "" } {
+  dict set modes func $::env(LEVELS_TOP_FUNC_SDC)
+}
 set inputs [concat $netlists $spefs [dict values $modes]]
 if { $session eq "top" } {
   foreach corner $corners {
