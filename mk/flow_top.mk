@@ -321,6 +321,16 @@ top-eco-revision: $(TOP_KEYS)/eco-revision.$(TOP_ECO_REVISION_KEY)
 top-eco-revision-final: $(TOP_KEYS)/final-eco-revision.$(TOP_ECO_FINAL_KEY)
 top-eco-revision-grt: $(TOP_KEYS)/eco-revision-grt.$(TOP_ECO_TRIAL_KEY)
 
+# Picture of the revision's spine from the output group to the centre, with
+# the cells that it added (named eco_*) in orange, written to
+# runs/img/top_eco_revision.png
+.PHONY: top-eco-picture
+top-eco-picture: $(TOP_KEYS)/final-eco-revision.$(TOP_ECO_FINAL_KEY)
+	PICTURE_DB=$(TOP_ECO_REVISION_RESULTS)/6_final.odb PICTURE_SHAPES=$(TOP_ECO_REVISION_REPORTS)/layout_shapes.txt \
+		openroad -no_init -threads 1 -exit flow/scripts/eco_picture.tcl
+	$${PYTHON_EXE:-python3} flow/tcu/picture.py $(TOP_ECO_REVISION_REPORTS)/layout_shapes.txt runs/img/top_eco_revision.png \
+		240 0 540 45 1800 270
+
 # ECO TRIAL
 # The ECO revision's pins and budgets on the placed base, as the ECO will
 # take the routed base: registers and clock stay, and only the output

@@ -310,3 +310,12 @@ of judged markers.
      - 0
      - sign-off drc passes at every level
      - record compared at every level
+   * - ECO revision routed by resistance, line ending at its loads, one hold buffer trimmed, on the base of ed6b12c (:doc:`top_eco_revision`)
+     - ed6b12c (base), de5b73e (revision), ae7ae73 (sign-off of the timing and layout groups)
+     - detailed route 0 violations, final; sign-off with ``--only``: slack met at every corner, FAIL only on its open item, then removed
+     - +0.7 (``ld_valid``); ``out_ready`` +10.7, ``par_last`` +5.6
+     - 0
+     - +5.9
+     - not run
+     - 0 (router), sign-off drc not run
+     - 519 cells added, 183 moved (702 of 800), 168 resized, 351 removed

@@ -787,3 +787,81 @@ The release run at commit 5a9d586 (``signoff run signoff/tcu_eco.toml
 revision: 30 checks pass, frozen, equiv, rtl, LVS, drc, ir, electrical,
 clocks and record among them, and slack fails with the figures above, so
 the revision is not signed off.
+
+Routed by resistance, on the base of ed6b12c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read on the release run's layout and extraction (a timing session on
+``layout/final.odb`` and ``parasitics/SS.spef``), the ``out_ready`` path
+spent its time in wires more than in cells::
+
+   input328/Y   -> eco_ready_0/A   15.1 ps wire
+   eco_ready_0/Y -> eco_ready_1/A  22.8 ps wire     37 um of M2 and 13 um of M4
+   eco_ready_1/Y -> eco_ready_2/A  15.1 ps wire
+   eco_ready_2/Y -> eco_ready_3/A  15.6 ps wire
+   eco_ready_3/Y -> eco_enable_10/A 22.6 ps wire    13 loads, 35.3 fF, 82 ps of slew at the copy
+   eco_enable_10 (OR2x6)           38.2 ps
+
+The line's nets had taken M2 and M4 though the M6 reserve had been
+released. The stage's edits had set the router's resistance-aware mode
+(``grt::set_resistance_aware 1``), but ``global_route`` sets the mode again
+from its own flags, so the ECO session's ``global_route -end_incremental``
+had cleared it. Two global-route trials of the same edits, stopped after the
+incremental global route, gave the line's steps 42 to 72 um of M6 each with
+``-resistance_aware``, alike with and without ``-critical_nets_percentage
+10``.
+
+The revision of de5b73e makes four changes, each from the paths above:
+
+* The stage's copy of the ECO session routes with ``-allow_congestion
+  -resistance_aware`` (``TOP_ECO_REVISION_GRT_FLAGS``, part of the stage's
+  key).
+* The ``out_ready`` line's last inverter stands at the centre of the loads
+  that the trees leave on its net, and the other three at equal steps from
+  the port buffer (62.7 um), where before the last one stood a full step
+  short of its loads.
+* The copy of an enable gate for its critical loads takes the strongest
+  size of the gate's family whose inputs load the line no more than the
+  lightest size's (OR2x4 for OR2x6). The repair sized it back to OR2x6.
+* Hold buffers between a parent or load input and its port buffer go one
+  at a time from the port side while the port's setup is under 10 ps ahead
+  of the repair and its hold at FF, less the buffer's delay there, stays at
+  5 ps or more. One went, on ``par_last``::
+
+   [INFO FLW-0995] par_valid: setup -76.2 ps at SS, hold 13.5 ps at FF; hold39457 kept, 11.2 ps at FF.
+   [INFO FLW-0995] par_last: hold buffer hold39562 removed ahead of its port buffer (27.1 ps at SS, 12.4 ps at FF).
+   [INFO FLW-0995] par_last: setup -43.5 ps at SS, hold 7.1 ps at FF; hold39306 kept, 12.5 ps at FF.
+   [INFO FLW-0995] ld_valid: setup -56.2 ps at SS, hold 19.6 ps at FF; hold32030 kept, 17.1 ps at FF.
+
+``make top-eco-revision-final TOP_THREADS=8`` ran in a clean clone of
+de5b73e with the build folder of the base reused by content keys; only the
+revision's stages ran::
+
+   [INFO FLW-0996] out_ready line: last inverter at (498.4, 11.9) um, the centre of its 13 loads; steps of 62.7 um.
+   [INFO FLW-0960] after the edits, with estimates for the changed nets: setup -19.1 ps, hold 9.0 ps (slow and fast corners)
+   [INFO FLW-0961] ECO cells: 519 added, 351 removed, 206 resized, 145 moved; 1676 nets routed again
+   [INFO FLW-0964] Detailed routing of the ECO: 0 violations, 26.1 minutes.
+   [INFO FLW-0960] after the ECO: setup -0.3 ps, hold 6.3 ps (slow and fast corners)
+
+The line's nets now run 58 to 61 um on M6 each, and the last one 34 um on
+M6 and 31 um on M7. On the routed line the wires still take 11 to 17 ps a
+step; the gain is at the line's end, where the wire to the critical copy
+takes 4.2 ps and the copy 31.0 ps with 42 ps of input slew. ``make
+check-eco-cells`` read 519 added and 183 moved at the top (702 of 800) and
+nothing in the slice; ``make check-eco-pins`` passed.
+
+``signoff run signoff/tcu_eco.toml --only
+size,placement,design,bench,parasitics,slack,exceptions,constrained,power,routing
+--record -j 8`` at commit ae7ae73 (whose revision files are those of
+de5b73e) met setup and hold at every corner in both modes, and failed only
+on the open item of slack that nothing failed under any more. The worst
+paths at SS in function mode::
+
+   +0.7 ps  ld_valid into u_load_dist/u_skid/count[0]   (+0.4 ps in the revision before; the base's hold buffers, held)
+   +2.6 ps  u_out_stage/out_full into out_valid          (the register's QN drives 14.6 fF at 187 ps of slew)
+   +5.6 ps  par_last into u_parent_broadcast/u_skid/in_ready  (-7.6 ps before)
+  +10.7 ps  out_ready into u_out_stage/read_pointer[1]   (-16.6 ps before)
+
+Hold is +5.9 ps at FF. The open item was removed, and the figures renewed
+``runs/signoff.csv``. The margins are small: the revision meets its budgets
+with under 3 ps on two paths.
