@@ -9,12 +9,11 @@ place of the output bus, in the port budgets and in the cells of the
 revision's ECO. The ports, registers, resets and tile sequence are given in
 the interface specification.
 
-The slice (layout of commit dbab37a) and the base revision (layout of
-commit ed6b12c) are signed off. The ECO revision is routed on that base
-(revision of commit 89e622e) and is not signed off: it misses setup by
-16.6 ps at SS on ``out_ready`` and ``par_last`` (see Port budgets).
-``make handoff`` writes the views of the slice and of both revisions from
-these layouts.
+The slice (layout of commit dbab37a), the base revision (layout of commit
+ed6b12c) and the ECO revision routed on that base (revision of commit
+de5b73e) are signed off; release 1.0 is commit cbaa5f9, where sign-off's
+release run passes at all three. ``make handoff`` writes the views of the
+slice and of both revisions from these layouts.
 
 Hand-off views
 --------------
@@ -220,11 +219,13 @@ the period less the budget and the setup uncertainty (28 ps for ``clk``,
      - 538 ps
      - 538 ps
 
-In the base revision every port meets its budget in sign-off. In the ECO
-revision ``out_ready`` misses by 16.6 ps into the output stage's pointer
-logic and ``par_last`` by 7.6 ps into the parent skid's ready register, at
-SS, and every other port meets its budget. Hold is met at every port in both
-revisions.
+Every port meets its budget in sign-off in both revisions. The ECO
+revision's margins at SS are small: ``ld_valid`` +0.7 ps into the load
+skid's count register, behind the base's hold buffers, ``out_full`` into
+``out_valid`` +2.6 ps, ``par_last`` +5.6 ps into the parent skid's ready
+register and ``out_ready`` +10.7 ps into the output stage's pointer logic.
+Hold is met at every port in both revisions, by +5.9 ps at FF in the ECO
+revision.
 
 Every input of the three buses except ``out_ready`` is registered near its
 pin, and every output leaves a register. ``out_ready`` drives the output
@@ -259,13 +260,16 @@ What the NPU provides
 Open
 ----
 
-* The ECO revision misses setup at two ports, as stated above, and is not
-  signed off. Its SLVT share (20.2% at the top) and scan shift simulation
-  pass, and its IR drop at the top is 0.62% in sign-off.
-* The Liberty views of both top revisions were written by ``make handoff``,
-  but their check against flat timing (``make check-views``) was not run on
-  these layouts. The slice's view that the top was built with misses the
-  5 ps agreement with flat timing at 166 pins, most by 5.1 to 5.2 ps.
+* The base revision's Liberty views agree with flat timing within 0.05 ps
+  on every parent, load, output and ring bus (``make check-views-tcu``),
+  and miss the 5 ps agreement on ``scan_in`` by 1.3 to 1.8 ps, the view the
+  more pessimistic side, because the top's views are written from the
+  slice's views, whose constraints are taken at the 40 ps and 5 ps input
+  transitions. The ECO revision's views were not checked this way.
+* The slice's view that the top was built with misses the 5 ps agreement
+  with flat timing at 166 pins, most by 5.1 to 5.2 ps: pessimistic at the
+  inputs' hold, and optimistic by up to 11.3 ps at the outputs' hold, where
+  flat timing of the unit still meets hold (``make check-flat-timing``).
 * In shift mode, sign-off times the unit with the slice's function-mode
   views.
 * The unit's power is sign-off's figure from the workload's activity

@@ -319,3 +319,21 @@ of judged markers.
      - not run
      - 0 (router), sign-off drc not run
      - 519 cells added, 183 moved (702 of 800), 168 resized, 351 removed
+   * - release runs, ``make signoff-slice``, ``signoff-top`` and ``signoff-eco`` with ``SIGNOFF_RECORD=--release`` in a clean clone (:doc:`top_eco_rounds`, :doc:`top_eco_revision`)
+     - cbaa5f9 (layouts of dbab37a, ed6b12c and the revision of de5b73e)
+     - ``tcu_slice`` PASS (29), ``tcu`` PASS (30), ``tcu_eco`` PASS (31)
+     - ``tcu_eco`` +0.7; ``tcu`` +18.7; ``tcu_slice`` +11.7
+     - 0
+     - ``tcu_eco`` +5.9; ``tcu`` +9.9; ``tcu_slice`` +0.9
+     - 0
+     - sign-off drc passes at every level
+     - record compared at every level
+   * - own checks of the base in the same clone, on the release runs' outputs (:doc:`top_eco_rounds`)
+     - cbaa5f9
+     - ``check-flat-timing`` FAIL (flat hold at FF, view against flat), ``check-views-tcu`` FAIL (``scan_in``), the other layout, clock, IR, view, scan and reset checks pass
+     - flat +11.7
+     - 0
+     - flat -12.0 at FF (2 endpoints, slice 2's ``rd_data[82]`` into the readout stage)
+     - not run
+     - not run
+     - layout of ed6b12c

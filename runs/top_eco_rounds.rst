@@ -173,3 +173,44 @@ from a clean checkout end to end. Each stage of this layout was built by
 by the stages' content keys, except one copy by hand: the first round
 had run before its stage wrote ``5_route_eco1.odb``, so that file was
 copied from its output once.
+
+Release run and own checks at commit cbaa5f9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a clean clone of cbaa5f9, with the build folder reused by content keys,
+``make signoff-top SIGNOFF_RECORD=--release SIGNOFF_JOBS=7`` ran sign-off's
+release run on this layout: SIGNOFF PASS, 30 checks, record compared, setup
++18.7 ps, hold +9.9 ps, IR drop 0.62%
+(``runs/excerpts/release_tcu_cbaa5f9.txt``). No flow stage ran again.
+
+The own checks then ran in the same clone on the release runs' outputs, as
+single targets (``make check-slvt``, ``check-floorplan-targets``,
+``check-clocks``, ``check-ir-split``, ``check-flat-timing``, ``check-eco``,
+``check-eco-cells``, ``check-eco-pins``, ``check-slice-views``), and
+``check-scan-shift`` and ``check-reset-sim`` ran in the same clone at
+de5b73e, whose simulation files are those of cbaa5f9; ``check-views-tcu``
+ran in the earlier worktree on the same hand-off views. The timing sessions ran again,
+since their script had changed (the ECO revision's SDC option). All pass
+but two:
+
+* ``check-flat-timing``: flat, setup passes in both modes at every corner
+  (+11.7 ps at SS) and hold at SS (+22.4 ps) and TT (+2.8 ps), but hold at
+  FF misses by 12.0 ps on two endpoints in each mode (TNS -22.1 ps), from
+  slice 2's ``rd_data[82]`` into ``u_readout/gen_stage[2].u_stage/word_data[82]``.
+  Sign-off, which times the slices with their view, reads the top's hold
+  at FF as +9.9 ps, and the check's view rows put the view 22.4 ps
+  optimistic on ``rd_data`` hold. The record above gave +3 ps at TT as the
+  worst flat hold of this layout; that session's results were not kept, the
+  netlists and SPEFs of this one match the hand-off copies written from
+  the same layout, and the cause of the difference was not found. The
+  view's rows are over the tolerance as before (166 rows).
+* ``check-views-tcu``: the base's hand-off views agree with flat timing
+  within 0.05 ps on every parent, load, output and ring bus, and miss on
+  ``scan_in`` by 6.3 to 6.8 ps (function SS hold, shift SS setup and hold,
+  shift FF setup), the view the more pessimistic side; ``scan_out`` reads
+  3.3 to 4.8 ps. The top's views are written from the slice's hand-off
+  views, whose constraints are scalars taken at the 40 ps and 5 ps input
+  transitions.
+
+No hold buffer was added for the flat miss: it would change the signed-off
+base, and the ECO revision on it, after the release runs.

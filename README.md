@@ -9,18 +9,22 @@ along their south edge: 56 SRAMs in all.
 
 ![Routed unit: eight slices (blue) over the spine of top cells (green), the ECO track reserve hatched in the west half (layout of commit ed6b12c)](runs/img/top_route_ed6b12c.png)
 
-The slice and the base revision of the top are **signed off**. The ECO
-revision (`tcu_eco`) is routed within its cell limits and **not signed
-off**: it misses setup by 16.6 ps on `out_ready` and `par_last`, and
-every other check passes. Release 1.0 is
-commit 5a9d586: `signoff run --release` passes there at `tcu_slice`
-(`runs/excerpts/release_tcu_slice_5a9d586.txt`) and at `tcu`
-(`runs/excerpts/release_tcu_5a9d586.txt`), and fails at `tcu_eco` on slack alone, where the other 30 checks pass
-(drc, LVS, equivalence and frozen among them,
-`runs/excerpts/release_tcu_eco_5a9d586.txt`). The ECO revision in release
-1.0 is therefore not signed off. The release
-runs were started one at a time on the built layouts, not by one `make
-signoff` from a clean checkout, which has not been run end to end.
+The slice and both revisions of the top, the base revision (`tcu`) and
+the ECO revision (`tcu_eco`), are **signed off**. Release 1.0 is commit
+cbaa5f9: `signoff run --release` passes there at `tcu_slice`
+(`runs/excerpts/release_tcu_slice_cbaa5f9.txt`), at `tcu`
+(`runs/excerpts/release_tcu_cbaa5f9.txt`) and at `tcu_eco`
+(`runs/excerpts/release_tcu_eco_cbaa5f9.txt`). The three release runs were
+started by `make signoff-slice`, `make signoff-top` and `make signoff-eco`
+(`SIGNOFF_RECORD=--release`) in a clean clone of that commit, with the build
+folder of the earlier runs reused by its content keys, so that no flow
+stage ran again; `make signoff` as one command from an empty build folder
+has not been run end to end. Two own checks fail (below and
+`signoff/pending`): flat timing of the whole unit misses hold at FF by
+12.0 ps on two endpoints, which sign-off does not see through the slice's
+view, and the slice's view that the top is built with misses the 5 ps
+agreement with flat timing on 166 rows (by up to 27.1 ps at one pin); the
+base's hand-off views miss it on `scan_in` alone, by up to 6.8 ps.
 
 - Slice: SIGNOFF PASS (28 checks) on the layout of commit dbab37a, whose
   slice sources are those of this commit: setup +11.7 ps at SS, hold
@@ -42,22 +46,28 @@ signoff` from a clean checkout, which has not been run end to end.
 - ECO revision: the output group moves to x 258.1 to 327.7 um by a script
   on the routed base (`flow/tcu/eco_revision.tcl`, `make
   top-eco-revision`), with the clock network held and checked unchanged.
-  On the base of ed6b12c it added 517 cells and moved 184 (701 of 800) and
-  routed to 0 violations in 31.8 minutes. Its release run (commit 5a9d586,
-  `runs/excerpts/release_tcu_eco_5a9d586.txt`, `runs/top_eco_revision.rst`)
-  passes frozen, equivalence, LVS, drc, electrical and clocks:
-  hold passes at every corner and shift mode passes, but setup misses by
-  16.6 ps at SS on 11 endpoints. Most are `out_ready` into the output
-  stage's pointer logic through the enable gate's copy for its most
-  critical load, an OR2x6 with one load that takes 61 ps, and one is
-  `par_last` behind six of the base's hold buffers (-7.6 ps).
-- Own checks on the base of ed6b12c: `check-clocks` now passes (the unit's
-  registers spread over 93.1 ps at SS flat, against 94.3), as do
-  `check-slvt` (19.0% at the top), `check-floorplan-targets` and the top's
-  scan shift simulation (12 chains, 64,595 flops). `check-flat-timing`
-  meets setup and hold flat in both modes at every corner, and fails on
-  166 rows of the slice's view against flat timing, most by 5.1 to 5.2 ps
-  over the 5 ps tolerance.
+  The revision of de5b73e routes its changed nets by resistance, so that
+  the `out_ready` line and the output lines take the spine's M6 tracks, ends
+  the `out_ready` line at the centre of its loads, and removes one of the
+  base's hold buffers ahead of `par_last`'s port buffer where hold allows.
+  On the base of ed6b12c it added 519 cells and moved 183 (702 of 800) and
+  routed to 0 violations in 26.1 minutes. Sign-off meets setup at +0.7 ps
+  (`ld_valid`, behind the base's hold buffers; `out_ready` +10.7 ps,
+  `par_last` +5.6 ps) and hold at +5.9 ps (`runs/top_eco_revision.rst`,
+  `runs/excerpts/release_tcu_eco_cbaa5f9.txt`).
+
+![ECO revision: the spine from the moved output group (west, red pins at the south edge) to the output stage at the centre, with the revision's cells in orange (layout of the revision of de5b73e)](runs/img/top_eco_revision.png)
+
+- Own checks on the base of ed6b12c, run in the clean clone of cbaa5f9 on
+  the release run's outputs: `check-clocks` (the unit's registers spread
+  over 93.1 ps at SS flat, against 94.3), `check-slvt` (19.0% at the top),
+  `check-floorplan-targets`, `check-ir-split` (0.96% summed),
+  `check-slice-views`, `check-eco`, `check-eco-cells`, `check-eco-pins`,
+  the scan shift simulation of both levels and the reset simulation pass.
+  `check-flat-timing` fails: flat, the unit misses hold at FF by 12.0 ps on
+  two endpoints (slice 2's `rd_data[82]` into the readout stage), where
+  sign-off with the slice's view reads +9.9 ps, and 166 rows of the slice's
+  view against flat timing are over the 5 ps tolerance.
 
 - Hand-off: `make handoff` wrote the views of the slice and of both top
   revisions from these layouts (GDS, LEF, Liberty at SS, TT and FF in each
@@ -77,21 +87,21 @@ setup and at FF for hold, with 3% setup uncertainty, 8 ps hold uncertainty
 and 5% derates. SRAM timing and power rest on the kit's typical-only views,
 so every figure that touches an SRAM is an estimate.
 
-| target | limit | `tcu_slice` (layout of dbab37a) | `tcu` base (layout of ed6b12c, sign-off of e0b3539) | `tcu_eco` (revision of 89e622e on that base, release run of 5a9d586) | run |
+| target | limit | `tcu_slice` (layout of dbab37a) | `tcu` base (layout of ed6b12c, sign-off of e0b3539) | `tcu_eco` (revision of de5b73e on that base, release run of cbaa5f9) | run |
 | --- | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | +18.7 ps | -16.6 ps on 11 endpoints (`out_ready` into the output stage's pointer logic, `par_last` into the parent skid) | runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/release_tcu_eco_5a9d586.txt |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +9.9 ps (worst corner) | +5.0 ps (worst corner) | same |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | +18.7 ps | +0.7 ps (`ld_valid`; `out_ready` +10.7 ps, `par_last` +5.6 ps) | runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/release_tcu_eco_cbaa5f9.txt |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +9.9 ps (worst corner) | +5.9 ps (worst corner) | same |
 | ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | met in both modes | met in both modes | same |
-| port budgets: parent, load, output, ring | base 377, 330, 377 ps, 2.0 ns; ECO 472, 425, 472 ps, 2.0 ns | slice ports, met | met (sign-off's slack and constrained checks) | `out_ready` and `par_last` miss (above) | constraints/ |
-| SLVT share | <= 25% of cells | 9.6% | 19.0% (11.0% over the unit) | 20.2% (11.2% over the unit) | make check-slvt |
+| port budgets: parent, load, output, ring | base 377, 330, 377 ps, 2.0 ns; ECO 472, 425, 472 ps, 2.0 ns | slice ports, met | met (sign-off's slack and constrained checks) | met (same checks) | constraints/ |
+| SLVT share | <= 25% of cells | 9.6% | 19.0% (11.0% over the unit) | 20.2% (11.2% over the unit) | make check-slvt, make own-checks-eco |
 | slice utilization | 54% | 54.0% (routed) | | | make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | same outline (frozen) | make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.62% (0.96% summed with the slice) | 0.62% (sign-off's ir check passes; the own split check reads only the base) | make check-ir-split |
+| static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.62% (0.96% summed with the slice) | 0.62% (0.96% summed with the slice) | make check-ir-split, make own-checks-eco |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after each ECO round, sign-off drc and routing pass | 0 violations after its detailed route, sign-off drc and routing pass | runs/top_eco_rounds.rst |
-| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | shift simulation passed on the revision's netlist | make check-scan-shift |
+| scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | 12 chains, 64,595 flops, shift simulation passed on the revision's netlist | make check-scan-shift, make own-checks-eco |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | 8.00 | 8.00 | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | 58,551 placed at the top, 396,015 in the unit | 517 added and 184 moved (701 of 800), none in the slice | make check-slvt, make check-eco-cells |
+| cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | 58,551 placed at the top, 396,015 in the unit | 519 added and 183 moved (702 of 800), none in the slice | make check-slvt, make check-eco-cells |
 | moved pins | west third, order kept | | | inner end of the west third, order and pitch kept | make check-eco-pins |
 | coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.6% | | CI |
 | mutants | 26/30, 14/20 | 29/30, 18/20 | 26/30, 18/20 | | CI |
@@ -100,10 +110,13 @@ so every figure that touches an SRAM is an estimate.
 ## Sign-off
 
 `signoff` is the installed sign-off command, and only SIGNOFF PASS counts as
-signed off. `make signoff` rebuilds both levels from the sources to GDS, runs
-the command at each level and then the project's own checks, and fails at
-the end if any step failed. It takes hours. `SIGNOFF_RECORD=--record`
-renews `runs/signoff.csv`.
+signed off. `make signoff` rebuilds both levels from the sources to GDS and
+the ECO revision on the routed base, runs the command at each level and on
+the revision, writes the hand-off views, then runs the project's own checks
+on the base (`make own-checks`) and again on the revision (`make
+own-checks-eco`), and fails at the end if any step failed. It takes hours.
+`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_RECORD=--release` makes the runs release runs.
 
 The project's own checks cover what the command does not measure:
 
@@ -122,21 +135,30 @@ The project's own checks cover what the command does not measure:
 On the routed slice of commit dbab37a, `check-floorplan-targets` passes
 the slice's utilization (54.0%, band 52 to 56%) and aspect, the slice part
 of `check-clocks` passes (registers within 60.6 ps at SS, SRAMs 63 to 97 ps
-ahead), `check-slice-views` and `check-views` pass on the slice, and the
-slice's scan shift simulation passes (8 chains, 7,168 flops). On the routed
-top of ed6b12c (sign-off outputs of e0b3539), `check-slvt` (19.0% at the
-top), `check-floorplan-targets`, `check-ir-split` (0.96% summed),
-`check-clocks` and the top's scan shift simulation (12 chains, 64,595 flops)
-pass. Flat, the unit's registers spread over 93.1 ps at SS against 94.3
-(105.4 ps on the layout of ea10b28), and every slice lies within 21.2 ps of
-the top's mean. `check-flat-timing` meets setup and hold flat in both modes
-at every corner and fails only on the view against flat: 166 rows are over
-the 5 ps tolerance, most by 5.1 to 5.2 ps, one pin of `rd_data` by 27.1 ps.
-On the ECO revision, `check-eco-cells` (701 of 800) and `check-eco-pins`
-pass. `check-views` was not run on the new hand-off views of either top
-revision. On the revision, `check-slvt` (20.2% at the top) and the scan
-shift simulation pass. `check-ir-split` reads only the base's report, and
-the revision's IR drop is sign-off's 0.62% at the top. The reset simulation passes in CI. Each open item is a row of
+ahead), `check-slice-views` passes (308 ports within 5 ps; run at
+cbaa5f9), `check-views` passed on the slice's hand-off views in an earlier
+run, and the slice's scan shift simulation passes (8 chains, 7,168 flops).
+
+In a clean clone of cbaa5f9, on the release runs' outputs, the base's own
+checks `check-slvt` (19.0% at the top), `check-floorplan-targets`,
+`check-ir-split` (0.96% summed), `check-clocks`, `check-eco`,
+`check-eco-cells` and `check-eco-pins` pass, and so do the scan shift
+simulation of both levels (12 chains, 64,595 flops at the top) and the
+reset simulation. Flat, the unit's registers spread over 93.1 ps at SS
+against 94.3, and every slice lies within 21.2 ps of the top's mean.
+`check-flat-timing` fails: flat, setup passes everywhere, but hold at FF
+misses by 12.0 ps on two endpoints (slice 2's `rd_data[82]` into the
+readout stage), which sign-off with the slice's view reads as met, and
+166 rows of the slice's view against flat timing are over the 5 ps
+tolerance. `check-views-tcu` fails on `scan_in` alone (6.3 to 6.8 ps).
+
+On the ECO revision, `make own-checks-eco` runs the same checks on its
+layout: `check-slvt` (20.2% at the top), `check-floorplan-targets`,
+`check-clocks`, `check-ir-split` (0.96% summed) and the top's scan shift
+simulation on its netlist (12 chains, 64,595 flops) pass, and
+`check-flat-timing` fails as on the base (hold at FF -11 ps on the same
+path) and on one more path: `out_full` into `out_valid` reads -10.0 ps flat
+at SS against +2.6 ps in sign-off. Each open item is a row of
 `signoff/pending`.
 
 ## Layout of the repository
@@ -181,6 +203,7 @@ first stage whose inputs changed.
 | `make handoff` | GDS, LEF, Liberty by mode and corner, netlist, SPEF by corner and SDC by mode of the slice and both top revisions, in `build/handoff` |
 | `make signoff` | both levels to GDS, the sign-off command and the own checks |
 | `make own-checks` | the own layout, clock, IR and flat timing checks |
+| `make own-checks-eco` | the same layout, clock, IR, flat timing and top scan shift checks on the ECO revision |
 
 The test command is `make ci`. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the four-state reset
