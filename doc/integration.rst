@@ -227,6 +227,14 @@ register and ``out_ready`` +10.7 ps into the output stage's pointer logic.
 Hold is met at every port in both revisions, by +5.9 ps at FF in the ECO
 revision.
 
+In the ECO revision each output runs from its register's gate to its port
+buffer through a line of BUFx12f repeaters at most 80 µm apart, on the
+spine's M6 tracks that the base kept free, and ``out_ready`` runs 254 µm on
+M6 through four inverters (placed as INVx8, sized to INVx11 and INVx13 by
+the repair), the last at the centre of the output stage's enable gates;
+copies of those gates drive clusters of at most 16 loads
+(``flow/tcu/eco_revision.tcl``, ``runs/top_eco_revision.rst``).
+
 Every input of the three buses except ``out_ready`` is registered near its
 pin, and every output leaves a register. ``out_ready`` drives the output
 register's hold enable directly. Port timing assumes a ``BUFx4_ASAP7_75t_R``
@@ -260,12 +268,18 @@ What the NPU provides
 Open
 ----
 
+* Flat timing of the whole unit (``make check-flat-timing``) misses hold at
+  FF by 12.0 ps in the base and 11 ps in the ECO revision, on two endpoints
+  from slice 2's ``rd_data[82]`` into the readout stage, which sign-off
+  with the slice's view reads as met. In the ECO revision ``out_valid``
+  also reads -10.0 ps flat at SS against +2.6 ps in sign-off.
 * The base revision's Liberty views agree with flat timing within 0.05 ps
   on every parent, load, output and ring bus (``make check-views-tcu``),
   and miss the 5 ps agreement on ``scan_in`` by 1.3 to 1.8 ps, the view the
   more pessimistic side, because the top's views are written from the
   slice's views, whose constraints are taken at the 40 ps and 5 ps input
-  transitions. The ECO revision's views were not checked this way.
+  transitions. The ECO revision's views give the same figures
+  (``make check-views-tcu_eco``).
 * The slice's view that the top was built with misses the 5 ps agreement
   with flat timing at 166 pins, most by 5.1 to 5.2 ps: pessimistic at the
   inputs' hold, and optimistic by up to 11.3 ps at the outputs' hold, where

@@ -865,3 +865,44 @@ paths at SS in function mode::
 Hold is +5.9 ps at FF. The open item was removed, and the figures renewed
 ``runs/signoff.csv``. The margins are small: the revision meets its budgets
 with under 3 ps on two paths.
+
+Release run and own checks at commit cbaa5f9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-eco SIGNOFF_RECORD=--release SIGNOFF_JOBS=7`` in a clean
+clone of cbaa5f9, with the build folder reused by content keys, gave SIGNOFF
+PASS with 31 checks, frozen, equiv, rtl, LVS, drc, electrical, clocks and
+record among them (``runs/excerpts/release_tcu_eco_cbaa5f9.txt``). The
+figures are those of the partial run above, and IR drop is 0.62%.
+
+``make handoff-tcu_eco`` then wrote the revision's views from the release
+run's netlist and SPEFs, and ``make own-checks-eco`` ran the base's own
+checks on the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-slvt``
+     - pass, 20.2% at the top (11,850 of 58,719 cells), 11.2% over the unit
+   * - ``check-floorplan-targets``
+     - pass
+   * - ``check-clocks``
+     - pass, flat skew 91.9 ps at SS against 94.3
+   * - ``check-ir-split``
+     - pass, 0.96% summed with the slice
+   * - ``check-scan-shift-top``
+     - pass, 12 chains, 64,595 flops on the revision's netlist
+   * - ``check-flat-timing``
+     - FAIL: flat setup -10.0 ps at SS on ``u_out_stage/out_full`` into
+       ``out_valid`` (+2.6 ps in sign-off), flat hold -11 ps at FF on the
+       base's path from slice 2's ``rd_data[82]``, and 166 rows of the
+       slice's view over the 5 ps tolerance
+   * - ``check-views-tcu_eco``
+     - FAIL on ``scan_in`` alone (6.3 to 6.8 ps); every other bus within
+       0.05 ps
+
+The ``out_valid`` path lies wholly in the top, so the flat miss comes from
+the port budget's reference clock arrival or from the top's clock in the
+flat session. Its cause was not examined.

@@ -71,8 +71,11 @@ base's hand-off views miss it on `scan_in` alone, by up to 6.8 ps.
 
 - Hand-off: `make handoff` wrote the views of the slice and of both top
   revisions from these layouts (GDS, LEF, Liberty at SS, TT and FF in each
-  mode, netlist, SPEF by corner, SDC by mode). `check-views` passes on the
-  slice's views and was not run on the two tops'.
+  mode, netlist, SPEF by corner, SDC by mode); the revision's were written
+  again from its release run's outputs (`make handoff-tcu_eco`). `check-views`
+  passes on the slice's views, and on both tops' views every bus agrees
+  with flat timing within 0.05 ps but `scan_in`, which misses the 5 ps
+  tolerance by up to 1.8 ps.
 
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
@@ -150,7 +153,8 @@ against 94.3, and every slice lies within 21.2 ps of the top's mean.
 misses by 12.0 ps on two endpoints (slice 2's `rd_data[82]` into the
 readout stage), which sign-off with the slice's view reads as met, and
 166 rows of the slice's view against flat timing are over the 5 ps
-tolerance. `check-views-tcu` fails on `scan_in` alone (6.3 to 6.8 ps).
+tolerance. `check-views-tcu` fails on `scan_in` alone (6.3 to 6.8 ps),
+and every other bus of the base's hand-off views agrees within 0.05 ps.
 
 On the ECO revision, `make own-checks-eco` runs the same checks on its
 layout: `check-slvt` (20.2% at the top), `check-floorplan-targets`,
@@ -158,8 +162,9 @@ layout: `check-slvt` (20.2% at the top), `check-floorplan-targets`,
 simulation on its netlist (12 chains, 64,595 flops) pass, and
 `check-flat-timing` fails as on the base (hold at FF -11 ps on the same
 path) and on one more path: `out_full` into `out_valid` reads -10.0 ps flat
-at SS against +2.6 ps in sign-off. Each open item is a row of
-`signoff/pending`.
+at SS against +2.6 ps in sign-off. `check-views-tcu_eco` on the revision's
+hand-off views fails as on the base, on `scan_in` alone (6.3 to 6.8 ps).
+Each open item is a row of `signoff/pending`.
 
 ## Layout of the repository
 
