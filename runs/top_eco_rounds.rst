@@ -212,5 +212,20 @@ but two:
   views, whose constraints are scalars taken at the 40 ps and 5 ps input
   transitions.
 
-No hold buffer was added for the flat miss: it would change the signed-off
-base, and the ECO revision on it, after the release runs.
+A flat session of the same inputs, stopped after reading the constraints,
+gave the path at FF in function mode (``report_checks -path_delay min``)::
+
+   423.5 ^ gen_slice[2].u_slice/u_row_update.rd_data[82]$_DFF_P_/CLK   the slice's gated data_clk branch
+   454.3 ^ .../rd_data[82]$_DFF_P_/QN
+   479.3 v gen_slice[2].u_slice/output371/Y (BUFx2_ASAP7_75t_L)
+   511.3 v u_readout/gen_stage[2].u_stage/word_data[82]$_DFF_P_/D       data arrival
+   512.0 ^ u_readout/gen_stage[2].u_stage/word_data[82]$_DFF_P_/CLK     clock_tap_2's leaf
+   523.3   required (8.0 uncertainty, -2.1 reconvergence, 5.5 hold time)
+   -12.0   slack
+
+The capture register's clock arrives 88.5 ps after the launch register's,
+and the data path takes 87.8 ps. The slice register sits on the early,
+gated branch of the slice's tree, while the top balances its registers to
+the slices' mean. No hold buffer was added for the flat miss: it would
+change the signed-off base, and the ECO revision on it, after the release
+runs.
