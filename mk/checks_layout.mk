@@ -100,13 +100,15 @@ check-eco-pins:
 # STA SESSIONS
 # One session for each level alone and one flat. A session is skipped when
 # the hash of its inputs matches that of its last complete run, so that the
-# clock and flat timing checks share the flat run.
+# clock and flat timing checks share the flat run. The port budgets take
+# the reference registers of the level's sign-off run (its effective SDC).
 CHECKS_SLICE_FILES = $(CHECKS_SLICE_OUT)/layout/final.v $(addprefix $(CHECKS_SLICE_OUT)/parasitics/,SS.spef TT.spef FF.spef)
 CHECKS_TOP_FILES = $(CHECKS_TOP_OUT)/layout/final.v $(addprefix $(CHECKS_TOP_OUT)/parasitics/,SS.spef TT.spef FF.spef)
-CHECKS_STA_FILES_slice = $(CHECKS_SLICE_FILES) constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc
-CHECKS_STA_FILES_top = $(CHECKS_TOP_FILES) $(CHECKS_TOP_FUNC_SDC) constraints/tcu_shift.sdc \
+CHECKS_REFERENCES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(1)/timing/$(mode)/$(corner)/effective.sdc))
+CHECKS_STA_FILES_slice = $(CHECKS_SLICE_FILES) $(call CHECKS_REFERENCES,$(CHECKS_SLICE_OUT)) constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc
+CHECKS_STA_FILES_top = $(CHECKS_TOP_FILES) $(call CHECKS_REFERENCES,$(CHECKS_TOP_OUT)) $(CHECKS_TOP_FUNC_SDC) constraints/tcu_shift.sdc \
 	$(addprefix $(CHECKS_SLICE_VIEWS)/tcu_slice_,slow.lib typical.lib fast.lib)
-CHECKS_STA_FILES_flat = $(CHECKS_SLICE_FILES) $(CHECKS_TOP_FILES) $(CHECKS_TOP_FUNC_SDC) constraints/tcu_shift.sdc
+CHECKS_STA_FILES_flat = scripts/join_spef.py $(CHECKS_SLICE_FILES) $(CHECKS_TOP_FILES) $(call CHECKS_REFERENCES,$(CHECKS_TOP_OUT)) $(CHECKS_TOP_FUNC_SDC) constraints/tcu_shift.sdc
 
 define checks_session
 checks-sta-$(1):

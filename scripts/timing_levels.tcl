@@ -119,16 +119,27 @@ if { $session eq "flat" } {
 }
 
 # PARASITICS
-# One set a corner, the top's and a copy of the slice's at each instance
+# One set a corner. Flat, each slice's SPEF is joined into the top's
+# (join_spef.py), because read_spef -path gives a slice's port nets only
+# the top's part of their wiring: on slice 2's rd_data[82] the driver then
+# saw 9.9 fF in place of 24.7 fF, and hold at FF read 12 ps short.
 foreach corner $corners {
-  if { $session in {top flat} } {
+  if { $session eq "top" } {
     read_spef -name $corner $top_out/parasitics/$corner.spef
   }
   if { $session eq "slice" } {
     read_spef -name $corner $slice_out/parasitics/$corner.spef
   }
-  foreach instance $slices {
-    read_spef -name $corner -path $instance $slice_out/parasitics/$corner.spef
+  if { $session eq "flat" } {
+    set joined $results/flat_$corner.spef
+    if { [catch { exec python3 [file dirname [info script]]/join_spef.py --parent $top_out/parasitics/$corner.spef \
+      --block $slice_out/parasitics/$corner.spef --master tcu_slice --out $joined } message] } {
+      puts "timing_levels flat: cannot run, the SPEFs of $corner were not joined: $message"
+      exit 1
+    }
+    puts $message
+    read_spef -name $corner $joined
+    file delete $joined
   }
 }
 set incomplete 0
@@ -169,60 +180,123 @@ if { $incomplete } {
 # MODES AND SCENES
 # Scenes bind to a mode when they are defined, and constraints go to the
 # mode of the command scene, so the modes are made empty, then the scenes,
-# then each mode's SDC is read with one of its own scenes current.
+# then each SDC is read with its scene current. Each scene has a mode of
+# its own, because the port budgets' reference register differs by corner.
 set empty $results/empty.sdc
 close [open $empty w]
 dict for {mode sdc} $modes {
-  read_sdc -mode $mode $empty
+  foreach corner $corners {
+    read_sdc -mode ${mode}_$corner $empty
+  }
 }
 dict for {mode sdc} $modes {
   foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner] -spef $corner
+    define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [dict get $corner_libraries $corner] -spef $corner
   }
 }
 if { !$ideal } {
   set clock_tree_built 1
 }
+
+# PORT BUDGET REFERENCES
+# The SDC takes each clock's reference register from at_mean_arrival, which
+# sign-off runs one mode and corner a session. Here several scenes share a
+# session, and flat the mean also takes in the slices' registers (it picked
+# a register of slice 0 in place of the top's own, and every top port
+# budget moved with it). So each scene takes the register that sign-off's
+# session of that mode and corner chose, from its effective SDC, through a
+# wrapper around the helper that each SDC sources. With ideal clocks the
+# helper gives the clock alone, as before the tree.
+set references {}
+if { !$ideal } {
+  set reference_out [expr { $session eq "slice" ? $slice_out : $top_out }]
+  foreach mode [dict keys $modes] {
+    foreach corner $corners {
+      set effective $reference_out/timing/$mode/$corner/effective.sdc
+      if { ![file readable $effective] } {
+        puts "timing_levels $session: cannot run, missing input:\n  $effective"
+        exit 1
+      }
+      set stream [open $effective]
+      set text [read $stream]
+      close $stream
+      foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        if { [dict exists $references ${mode}_$corner $clock] && [dict get $references ${mode}_$corner $clock] ne $pin } {
+          puts "timing_levels $session: cannot run, $effective gives $clock two reference registers"
+          exit 1
+        }
+        dict set references ${mode}_$corner $clock $pin
+      }
+      puts "reference registers of ${mode}_$corner: [dict get $references ${mode}_$corner]"
+    }
+  }
+  rename ::source ::levels_source
+  proc ::source { args } {
+    set code [catch { uplevel 1 [list ::levels_source {*}$args] } result options]
+    if { !$code && [file tail [lindex $args end]] eq "sdc.tcl" && [info procs ::at_mean_arrival] ne {} } {
+      catch { rename ::levels_at_mean_arrival {} }
+      rename ::at_mean_arrival ::levels_at_mean_arrival
+      proc ::at_mean_arrival { clock } {
+        global references scene
+        if { ![dict exists $references $scene $clock] } {
+          error "timing_levels: sign-off's $scene session gives no reference register for $clock"
+        }
+        set name [dict get $references $scene $clock]
+        set pin [sta::find_pin $name]
+        if { $pin eq "NULL" || $pin eq {} } {
+          error "timing_levels: the reference register pin $name is not in the netlist"
+        }
+        return [list -clock $clock -reference_pin $pin]
+      }
+    }
+    return -options $options $result
+  }
+}
+
 set picoseconds [expr { [sta::time_ui_sta 1.0] * 1e12 }]
 set periods {}
 dict for {mode sdc} $modes {
-  sta::set_cmd_scene [sta::find_scene ${mode}_SS]
-  # The port budget helper refuses a second delay on a port that already has
-  # one with a reference pin. It keeps one list for the session, and each
-  # mode has constraints of its own, so the list is emptied between modes.
-  if { [info exists ::clock_arrival::referenced] } {
-    set ::clock_arrival::referenced {}
-  }
-  read_sdc -mode $mode $sdc
-  if { $mode eq "func" } {
-    foreach clock [all_clocks] {
-      dict set periods [get_name $clock] [expr { [get_property $clock period] * $picoseconds }]
+  foreach corner $corners {
+    set scene ${mode}_$corner
+    sta::set_cmd_scene [sta::find_scene $scene]
+    # The port budget helper refuses a second delay on a port that already
+    # has one with a reference pin. It keeps one list for the session, and
+    # each mode has constraints of its own, so the list is emptied between
+    # modes.
+    if { [info exists ::clock_arrival::referenced] } {
+      set ::clock_arrival::referenced {}
     }
-  }
-  if { !$ideal } {
-    set_propagated_clock [all_clocks]
-  }
-  # The top's function-mode false path on the slices' scan inputs names
-  # the slices' pins, which end paths only while the slice is a macro.
-  # Flat, they are hierarchical pins, and the same exception goes through
-  # them.
-  if { $session eq "flat" && $mode eq "func" } {
-    foreach instance $slices {
-      set pattern [string map {[ \\[ ] \\]} $instance]/scan_in*
-      set pins [get_pins $pattern]
-      if { $pins eq {} } {
-        puts "timing_levels flat: cannot run, no scan input pins on $instance"
-        exit 1
+    read_sdc -mode $scene $sdc
+    if { $scene eq "func_SS" } {
+      foreach clock [all_clocks] {
+        dict set periods [get_name $clock] [expr { [get_property $clock period] * $picoseconds }]
       }
-      set_false_path -setup -through $pins
     }
-  }
-  # The top's SDC names no SRAM, so the flat session adds the slice's derate
-  # of their typical-only views.
-  if { $session eq "flat" } {
-    set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-    set_timing_derate -early -cell_delay 0.90 $memories
-    set_timing_derate -late -cell_delay 1.10 $memories
+    if { !$ideal } {
+      set_propagated_clock [all_clocks]
+    }
+    # The top's function-mode false path on the slices' scan inputs names
+    # the slices' pins, which end paths only while the slice is a macro.
+    # Flat, they are hierarchical pins, and the same exception goes through
+    # them.
+    if { $session eq "flat" && $mode eq "func" } {
+      foreach instance $slices {
+        set pattern [string map {[ \\[ ] \\]} $instance]/scan_in*
+        set pins [get_pins $pattern]
+        if { $pins eq {} } {
+          puts "timing_levels flat: cannot run, no scan input pins on $instance"
+          exit 1
+        }
+        set_false_path -setup -through $pins
+      }
+    }
+    # The top's SDC names no SRAM, so the flat session adds the slice's
+    # derate of their typical-only views.
+    if { $session eq "flat" } {
+      set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+      set_timing_derate -early -cell_delay 0.90 $memories
+      set_timing_derate -late -cell_delay 1.10 $memories
+    }
   }
 }
 
