@@ -44,7 +44,10 @@ top_key = $(shell { echo '$(3)'; \
 # which the top applies to those arcs, and makes the largest transition the
 # pins' limit.
 TOP_SLICE_RESULTS ?= build/flow/tcu_slice/results
-TOP_SLICE_DB ?= $(lastword $(wildcard $(TOP_SLICE_RESULTS)/3_place.odb $(TOP_SLICE_RESULTS)/6_final.odb))
+# The top is built on the slice's final database alone. With a placed slice
+# as the fallback, a slice route that had failed let the top build on views
+# without the slice's tree, and its hold repair ran out of buffers.
+TOP_SLICE_DB ?= $(TOP_SLICE_RESULTS)/6_final.odb
 TOP_SLICE_SPEF ?= $(wildcard $(basename $(TOP_SLICE_DB)).spef)
 TOP_SLICE_SDC ?= constraints/tcu_slice_func.sdc
 TOP_SLICE_PIN_SLEW := 40
