@@ -413,12 +413,18 @@ power-sources: $(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY)
 # The views are written as the slice's views for the top are (SLICE
 # ABSTRACT): one corner and pass a session, setup with the data inputs at
 # 40 ps, hold at 5 ps, the clock at 30 ps, joined by slice_view_merge.py
-# with the derated figures of each session. The top's views read the
-# slice's hand-off views of the same mode, so the top keeps its own
-# timing as sign-off checks it and the sessions stay small; make
-# check-views holds each view against flat timing.
+# with the derated figures of each session. Each pass also runs with the
+# data inputs at every transition of HANDOFF_SLEWS, and view_tables.py
+# makes each setup and hold constraint a table over that transition: the
+# next level drives the pins at other transitions than the two scalars
+# were taken at (a top's view missed flat timing by 6.8 ps on scan_in).
+# The top's views read the slice's hand-off views of the same mode, so the
+# top keeps its own timing as sign-off checks it and the sessions stay
+# small; make check-views holds each view against flat timing.
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 1
+HANDOFF_SLEWS := 5 10 20 40
+HANDOFF_TABLES := flow/scripts/view_tables.py
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPT := flow/scripts/handoff_views.tcl
 
@@ -456,34 +462,45 @@ handoff-$(1): $$(HANDOFF_PREREQ_$(1))
 		for corner in $(HANDOFF_CORNERS); do cp $$(HANDOFF_RESULTS_$(1))/6_final.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; done; \
 	fi
 	cp $$(HANDOFF_RESULTS_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	test -n "$(filter $(TOP_SLICE_PIN_SLEW),$(HANDOFF_SLEWS))" && test -n "$(filter $(TOP_SLICE_HOLD_SLEW),$(HANDOFF_SLEWS))"
 	for entry in $$(HANDOFF_SDC_$(1)); do \
 		mode=$$$${entry%%=*}; sdc=$$$${entry#*=}; \
-		for pass in setup hold; do \
-			python3 flow/scripts/view_sdc.py --sdc $$$$sdc --kind $$$$pass --pin-slew $(TOP_SLICE_PIN_SLEW) \
-				--hold-slew $(TOP_SLICE_HOLD_SLEW) --clock-slew $(TOP_SLICE_CLOCK_SLEW) \
-				--out $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$$pass.sdc || exit 1; \
+		for slew in $(HANDOFF_SLEWS); do \
+			mkdir -p $(HANDOFF)/$(1)/sessions/$$$$slew; \
+			for pass in setup hold; do \
+				python3 flow/scripts/view_sdc.py --sdc $$$$sdc --kind $$$$pass --pin-slew $$$$slew \
+					--hold-slew $$$$slew --clock-slew $(TOP_SLICE_CLOCK_SLEW) \
+					--out $(HANDOFF)/$(1)/sessions/$$$$slew/$(1)_$$$${mode}_$$$$pass.sdc || exit 1; \
+			done; \
 		done; \
 		for corner in $(HANDOFF_CORNERS); do \
-			sessions=""; \
 			for pass in setup hold; do \
-				FLOW_HOME=$(TOP_FLOW_HOME) VIEW_NAME=$(1)_$$$$mode VIEW_CORNER=$$$$corner VIEW_PASS=$$$$pass \
-				VIEW_OUT=$(HANDOFF)/$(1)/sessions VIEW_DB=$$(HANDOFF_RESULTS_$(1))/6_final.odb \
-				VIEW_SDC=$(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$$pass.sdc VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$$$$corner.spef \
-				VIEW_LIBS="$$(foreach block,$$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$$(block)/$$(block)_$$$${mode}_$$$$corner.lib)" \
-				VIEW_LEF=$$$$(test $$$$mode$$$$corner = funcSS && echo $(HANDOFF)/$(1)/$(1).lef) \
-				VIEW_REFERENCE=$$$$(test $$$$corner = SS && echo $(HANDOFF)/$(1)/sessions/$(1)_$$$$mode.reference) \
-					openroad -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SCRIPT) \
-					> $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_$$$$pass.log 2>&1 & \
-				sessions="$$$$sessions $$$$!"; \
+				sessions=""; \
+				for slew in $(HANDOFF_SLEWS); do \
+					base=$$$$(test $$$$pass$$$$slew = hold$(TOP_SLICE_HOLD_SLEW) && echo yes); \
+					FLOW_HOME=$(TOP_FLOW_HOME) VIEW_NAME=$(1)_$$$$mode VIEW_CORNER=$$$$corner VIEW_PASS=$$$$pass \
+					VIEW_OUT=$(HANDOFF)/$(1)/sessions/$$$$slew VIEW_DB=$$(HANDOFF_RESULTS_$(1))/6_final.odb \
+					VIEW_SDC=$(HANDOFF)/$(1)/sessions/$$$$slew/$(1)_$$$${mode}_$$$$pass.sdc VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$$$$corner.spef \
+					VIEW_LIBS="$$(foreach block,$$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$$(block)/$$(block)_$$$${mode}_$$$$corner.lib)" \
+					VIEW_LEF=$$$$(test $$$$mode$$$$corner$$$$base = funcSSyes && echo $(HANDOFF)/$(1)/$(1).lef) \
+					VIEW_REFERENCE=$$$$(test $$$$corner$$$$base = SSyes && echo $(HANDOFF)/$(1)/sessions/$(1)_$$$$mode.reference) \
+						openroad -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SCRIPT) \
+						> $(HANDOFF)/$(1)/sessions/$$$$slew/$(1)_$$$${mode}_$$$${corner}_$$$$pass.log 2>&1 & \
+					sessions="$$$$sessions $$$$!"; \
+				done; \
+				for session in $$$$sessions; do \
+					wait $$$$session || { tail -n 20 $(HANDOFF)/$(1)/sessions/*/$(1)_$$$${mode}_$$$${corner}_$$$$pass.log; exit 1; }; \
+				done; \
 			done; \
-			for session in $$$$sessions; do \
-				wait $$$$session || { tail -n 20 $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_*.log; exit 1; }; \
-			done; \
-			python3 $(TOP_ABSTRACT_MERGE) --setup-lib $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_setup.lib \
-				--hold-lib $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_hold.lib \
-				--setup-figures $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_setup.derated \
-				--hold-figures $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_hold.derated \
+			python3 $(TOP_ABSTRACT_MERGE) --setup-lib $(HANDOFF)/$(1)/sessions/$(TOP_SLICE_PIN_SLEW)/$(1)_$$$${mode}_$$$${corner}_setup.lib \
+				--hold-lib $(HANDOFF)/$(1)/sessions/$(TOP_SLICE_HOLD_SLEW)/$(1)_$$$${mode}_$$$${corner}_hold.lib \
+				--setup-figures $(HANDOFF)/$(1)/sessions/$(TOP_SLICE_PIN_SLEW)/$(1)_$$$${mode}_$$$${corner}_setup.derated \
+				--hold-figures $(HANDOFF)/$(1)/sessions/$(TOP_SLICE_HOLD_SLEW)/$(1)_$$$${mode}_$$$${corner}_hold.derated \
 				--max-transition $(TOP_SLICE_PIN_SLEW) --top-early $(TOP_DERATE_EARLY) --top-late $(TOP_DERATE_LATE) \
+				--out $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_scalar.lib || exit 1; \
+			python3 $(HANDOFF_TABLES) --lib $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_scalar.lib \
+				$$(foreach slew,$(HANDOFF_SLEWS),--table $$(slew) $(HANDOFF)/$(1)/sessions/$$(slew)/$(1)_$$$${mode}_$$$${corner}_setup.derated \
+					$(HANDOFF)/$(1)/sessions/$$(slew)/$(1)_$$$${mode}_$$$${corner}_hold.derated) \
 				--out $(HANDOFF)/$(1)/$(1)_$$$${mode}_$$$$corner.lib || exit 1; \
 		done; \
 		python3 flow/scripts/view_sdc.py --sdc $$$$sdc --kind handoff --reference $(HANDOFF)/$(1)/sessions/$(1)_$$$$mode.reference \
