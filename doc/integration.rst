@@ -48,9 +48,13 @@ Hand-off views
 
 The views are in ``build/handoff/tcu`` (base revision), ``build/handoff/tcu_eco``
 (ECO revision) and ``build/handoff/tcu_slice``. Each Liberty view holds
-the port timing of the layout at one corner, with the setup constraints
-written for a 40 ps edge at a data input and the hold constraints for a
-5 ps edge, and each data input is limited to 40 ps. Its clock-to-output
+the port timing of the layout at one corner, with each setup and hold
+constraint a table over the data input's transition at 5, 10, 20 and
+40 ps, and each data input is limited to 40 ps. The clock-to-output arcs
+are written for a 30 ps edge at the clock port. Held against flat timing
+(``make check-views``), the slice's views agree within 5 ps at every port,
+and each top revision's within 0.05 ps on every bus but ``scan_in`` and
+``scan_out``, which reach the slices' scan chains and agree within 4.8 ps. Its clock-to-output
 arcs come in pairs, a late one marked ``when : "clk"`` and an early one
 marked ``when : "!clk"``, for a reader that derates cell delays by 1.05
 late and 0.95 early. The SDC of each mode names the register that its
@@ -58,7 +62,11 @@ port budgets are taken from.
 
 Setup is timed at SS (0.63 V, 100 °C) and hold at SS, TT and FF, with 5% OCV.
 The SRAMs have a typical-only timing view, used with a 10% derate. Every
-figure that includes an SRAM path is therefore an estimate.
+figure that includes an SRAM path is therefore an estimate. Flat timing of
+the whole unit, with the slices' netlists and parasitics in one session,
+meets setup and hold in both modes at every corner in both revisions:
+setup +11.7 ps at SS and hold +5.4 ps at FF in the base, +0.7 ps and
++5.9 ps in the ECO revision (``make check-flat-timing``).
 
 Pins
 ----
@@ -268,22 +276,14 @@ What the NPU provides
 Open
 ----
 
-* Flat timing of the whole unit (``make check-flat-timing``) misses hold at
-  FF by 12.0 ps in the base and 11 ps in the ECO revision, on two endpoints
-  from slice 2's ``rd_data[82]`` into the readout stage, which sign-off
-  with the slice's view reads as met. In the ECO revision ``out_valid``
-  also reads -10.0 ps flat at SS against +2.6 ps in sign-off.
-* The base revision's Liberty views agree with flat timing within 0.05 ps
-  on every parent, load, output and ring bus (``make check-views-tcu``),
-  and miss the 5 ps agreement on ``scan_in`` by 1.3 to 1.8 ps, the view the
-  more pessimistic side, because the top's views are written from the
-  slice's views, whose constraints are taken at the 40 ps and 5 ps input
-  transitions. The ECO revision's views give the same figures
-  (``make check-views-tcu_eco``).
 * The slice's view that the top was built with misses the 5 ps agreement
-  with flat timing at 166 pins, most by 5.1 to 5.2 ps: pessimistic at the
-  inputs' hold, and optimistic by up to 11.3 ps at the outputs' hold, where
-  flat timing of the unit still meets hold (``make check-flat-timing``).
+  with flat timing on 153 rows. It is the pessimistic side at the inputs
+  (by up to 7.1 ps on hold), because it was written at 30 ps of clock
+  transition, where the top's trunk gives 10 to 17 ps, and with scalar
+  constraints at 5 and 40 ps of data transition. At the outputs it reads
+  ``rd_data`` up to 9.1 ps late on hold, because ``write_timing_model``
+  lumps the slice's wire from port buffer to pin with the load. Flat
+  timing meets every one of these paths.
 * In shift mode, sign-off times the unit with the slice's function-mode
   views.
 * The unit's power is sign-off's figure from the workload's activity

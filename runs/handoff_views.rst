@@ -387,6 +387,61 @@ of the routed top is expected to fail on the same rows until the slice's
 scan inputs get constraints that follow the edge, or the chains get a
 register of the top ahead of slice 0.
 
+Constraint tables
+-----------------
+
+On the routed base (ed6b12c) and the ECO revision, ``check-views-tcu`` and
+``check-views-tcu_eco`` failed on ``scan_in`` alone, by 6.3 to 6.8 ps, the
+view the pessimistic side, as the trial above had shown. The slice's
+hand-off views gave each setup and hold constraint as one scalar, taken at
+40 ps (setup) and 5 ps (hold) at the data input. The slices' scan inputs
+are driven by the top's buffers at other transitions, and the top's views
+are written from the slice's.
+
+Each view session now runs at 5, 10, 20 and 40 ps of data transition, and
+``flow/scripts/view_tables.py`` turns every setup and hold constraint into a
+table over the constrained pin's transition, from the derated figures of
+those sessions (``HANDOFF_SLEWS``). The scalars at 40 and 5 ps stay points
+of the tables, and the script stops if one is not. ``slice_view_merge.py``
+and the top's build views are not changed. The hold constraint of the
+slice's ``scan_in[0]`` at SS, for example::
+
+   rise_constraint(constraint_transition) {
+     index_1("5.00000, 10.00000, 20.00000, 40.00000");
+     values("189.11600, 187.33700, 183.87600, 177.14600");
+   }
+
+``make handoff-tcu_slice``, ``handoff-tcu`` and ``handoff-tcu_eco`` wrote the
+views again from the release outputs, and ``check-views`` ran on them at
+d9531a2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before (scalars)
+     - after (tables)
+   * - ``check-views-tcu_slice``
+     - pass
+     - PASS, 612 ports within 5 ps
+   * - ``check-views-tcu``, ``scan_in``
+     - -6.3 to -6.8 ps, FAIL
+     - -4.1 to +4.8 ps, PASS with 608 ports within 5 ps
+   * - ``check-views-tcu``, ``scan_out``
+     - 3.3 to 4.8 ps
+     - 3.5 to 4.8 ps
+   * - ``check-views-tcu_eco``
+     - ``scan_in`` -6.3 to -6.8 ps, FAIL
+     - ``scan_in`` -4.1 to +4.8 ps, PASS with 608 ports within 5 ps
+
+Every other bus agrees within 0.05 ps, as before. ``scan_in`` and
+``scan_out`` keep up to 4.8 ps, close to the tolerance: the slice's views
+are written for a 30 ps edge at its clock pin, where the top's trunk gives
+10 to 17 ps, and the wires between the slices' pins and their first cells
+are lumped with the load (:doc:`flat_timing`). Sign-off's sessions take one
+reference register a corner (``timing/MODE/CORNER/effective.sdc``), and the
+hand-off SDC names the SS one.
+
 Not run
 -------
 
@@ -397,8 +452,10 @@ Not run
 * The TT views are written but not compared.
 * The check times the views at the edges and loads they were written for,
   so it does not show how a view follows other edges (:doc:`slice_views`).
-* The hand-off SDC names the register that ``at_mean_arrival`` picks at SS
-  alone, where sign-off picks it over SS, TT and FF.
+* The hand-off SDC names the register that ``at_mean_arrival`` picks at SS.
+  Sign-off runs one corner a session and picks one a corner, so its TT and
+  FF budgets refer to other registers, a few picoseconds apart
+  (:doc:`flat_timing`).
 * Sign-off times the top's shift mode with the slice's function views
   (``signoff/tcu.toml``). The shift views now exist, and the difference was
   not measured.

@@ -337,3 +337,39 @@ of judged markers.
      - not run
      - not run
      - layout of ed6b12c
+   * - own checks at 61ed0b5 on the release outputs, flat session with joined SPEFs and sign-off's reference registers (:doc:`flat_timing`)
+     - 61ed0b5
+     - flat timing met in both modes at every corner in both revisions; ``check-flat-timing`` FAIL on the slice's view against flat (153 rows base, 152 revision); ``check-clocks`` passes
+     - flat +11.7 (base), +0.7 (revision)
+     - 0
+     - flat +5.4 (base), +5.9 (revision)
+     - not run
+     - not run
+     - layouts of ed6b12c and the revision of de5b73e
+   * - hand-off views with constraint tables over the data transition, ``check-views`` on the release outputs (:doc:`handoff_views`)
+     - d9531a2
+     - ``check-views-tcu_slice`` PASS (612 ports), ``check-views-tcu`` and ``check-views-tcu_eco`` PASS (608 ports each), ``scan_in`` from -6.8 to within 4.8 ps
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - not run
+     - layouts of dbab37a, ed6b12c and the revision of de5b73e
+   * - ``make signoff`` from an empty build folder, first attempt (:doc:`signoff_full`)
+     - 17f078d
+     - slice route stopped by the memory limit twice (other sessions beside it); the top then took the placed slice's views and stopped at CTS (RSZ-0060, hold -338 ps); stopped by hand
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - slice to global route only
+   * - ``make signoff`` from an empty build folder, second attempt, with the top tied to the slice's final database (:doc:`signoff_full`)
+     - 1a263be
+     - slice route stopped by the memory limit once more, then routed when ``signoff-slice`` asked for it again; the slice's final database and DEF are byte for byte those of the signed-off layout; the run went on beyond this record
+     - slice as signed off
+     - 0
+     - slice as signed off
+     - 0
+     - not read
+     - slice as signed off

@@ -1,0 +1,164 @@
+Flat timing of the unit
+=======================
+
+``make check-flat-timing`` on the release layouts (base of ed6b12c, ECO
+revision of de5b73e, sign-off outputs of the release runs at cbaa5f9) had
+failed on hold at FF, by 12.0 ps on the base and 11 ps on the revision,
+from slice 2's ``rd_data[82]`` into ``u_readout/gen_stage[2].u_stage``, and
+on the revision also on setup at SS, by 10.0 ps on ``out_full`` into
+``out_valid``. Sign-off had both revisions met. We read the paths in probe
+sessions of our own before touching the layout, and both misses were faults
+of the flat session, not of the design.
+
+Boundary nets
+-------------
+
+The flat session read each slice's SPEF with ``read_spef -path`` on the top's
+SPEF. A net that crosses a slice pin then keeps only the top's part of its
+wiring. The driver of ``rd_data[82]`` inside slice 2 saw the top's wire
+alone::
+
+   with read_spef -path              joined SPEF (join_spef.py)
+   Net gen_slice[2].u_slice/rd_data[82]
+    Wire capacitance: 9.506           Wire capacitance: 24.290-24.290
+   output371/Y   9.92 fF   479.3 ps   output371/Y  24.70 fF   480.1 ps
+   _243_/A2                492.3 ps   _243_/A2               529.6 ps
+   slack                   -12.0 ps   slack (the path now meets)
+
+The parasitics check of the session passed, because the driver was
+annotated, only with the wrong network. Slice 2 drives this pin through
+24 fF of its own wire (58 ps at FF to the pin, alone). The view sessions of
+``make check-views`` had already joined the SPEFs with
+``scripts/join_spef.py``, for this reason, and the flat session now does the
+same, one joined SPEF a corner.
+
+Port budget references
+----------------------
+
+Each SDC takes its budgets' reference register from ``at_mean_arrival``,
+over every register of the session. Sign-off runs one mode and corner a
+session, with the slices as macros. The flat session had both modes and
+three corners in one session, and the slices' registers in the mean, so
+the reference for ``clk`` was a register of slice 0
+(``u_row_update.new_row[313]``) in place of the top's own, and every top port
+budget moved with it. Taking the top session's register for all three
+corners still left the choice across corners: shift-mode hold at FF then
+read -6.5 ps on ``par_data[123]`` in the top session as well as flat, where
+sign-off's FF session, with its own register, reads +9.9 ps.
+
+The sessions now give each mode and corner a mode of its own, and hand the
+SDC the register that sign-off's session of that mode and corner chose (read
+from its ``effective.sdc``). The top and slice sessions then repeat
+sign-off's figures exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - sign-off ``tcu`` (base)
+     - +18.7
+     - +9.9
+   * - top session, base
+     - +18.7
+     - +9.9
+   * - sign-off ``tcu_eco``
+     - +0.7
+     - +5.9
+   * - top session, revision
+     - +0.7
+     - +5.9
+   * - sign-off ``tcu_slice``
+     - +11.7
+     - +0.9
+   * - slice session
+     - +11.7
+     - +0.9
+
+Result
+------
+
+Flat, both revisions now meet setup and hold in both modes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat session
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - worst hold path
+   * - base, before
+     - +11.7
+     - -12.0 (2 endpoints)
+     - slice 2 ``rd_data[82]`` into the readout stage
+   * - base, joined SPEF, one reference for all corners
+     - +11.7
+     - +5.4 in function mode, -6.5 in shift mode (134 endpoints)
+     - ``par_data[123]`` into the parent skid buffer (shift)
+   * - base, joined SPEF, sign-off's references
+     - +11.7
+     - +5.4 in both modes
+     - slice 2 ``rd_data[86]`` into the readout stage
+   * - revision, before
+     - -10.0 (``out_valid``)
+     - -11
+     - slice 2 ``rd_data[82]``
+   * - revision, joined SPEF, sign-off's references
+     - +0.7 (``ld_valid``)
+     - +5.9 in both modes
+     - ``par_last`` into the parent skid buffer
+
+The base's worst setup path flat is the slice's own (``u_mac`` lanes in
+slice 6), which flat timing reads as the slice alone does. The revision's
+worst paths flat are the top's own, at sign-off's figures. The clock check
+gives the same figures as before the change (the unit's registers within
+93.1 ps at SS flat in the base, 91.9 ps in the revision). The figures are
+those of ``make check-clocks`` and ``make check-flat-timing`` in the main
+checkout at 61ed0b5, on the release outputs.
+
+The slice's view against flat timing
+------------------------------------
+
+``check-flat-timing`` still fails, on its second part: the slice's view that
+the top is built with, held against flat timing at the worst pins of each
+bus, misses the 5 ps tolerance on 153 rows of the base and 152 of the
+revision. With the flat side now correct, the differences have three
+causes, each of a few picoseconds, which we measured in probe sessions of
+the slice alone at FF:
+
+* The clock. The view is written with 30 ps of transition at ``clk``, and
+  the top's trunk delivers 10 to 17 ps at the slice pins. At 16 ps the
+  slice's registers are clocked 1.7 ps earlier (``rd_done`` 246.4 against
+  244.1 ps).
+* The data inputs. Hold constraints are scalars taken at 5 ps of
+  transition, and the top delivers about 12 ps (``ld_addr[0]`` of slice 7,
+  11.9 ps at the pin), where the constraint is 2.2 ps smaller. Setup
+  constraints are taken at 40 ps. Together with the clock, this is 3.9 of
+  the 5.4 ps gap on ``ld_addr[0]``. The view is the pessimistic side at
+  every input.
+* The boundary nets. Several slice outputs reach their pins through long
+  wires from the port buffers (``rd_data[82]``: 24 fF and 58 ps at FF), and
+  ``write_timing_model`` lumps that wire with the load at the pin, while
+  the top continues it with its own. This is most of the output rows
+  (``rd_data`` hold up to 9.1 ps, the view later, so optimistic) and of the
+  setup rows of ``rd_data`` at SS, where the two sessions also rank
+  different pins worst (view ``rd_data[54]`` at +349.8 ps, flat
+  ``rd_data[114]`` at +291.4 ps).
+
+Flat timing, which has none of these, meets every path, so no figure of the
+design rests on the view's error. Closing the gap needs views written at the
+top's clock transition with constraint tables over the data transition,
+and port buffers placed at the slice pins. The first changes the top's build
+views and so every top stage from synthesis, the second the slice's layout,
+so neither was done on the released layouts.
+
+Not run
+-------
+
+The top's build views were not written again, so the view's misses stand
+as they are, and sign-off still times the slices with those views. The
+hand-off views now carry constraint tables over the data transition
+(:doc:`handoff_views`), which brought ``check-views-tcu`` within the
+tolerance on ``scan_in``. The clock transition and the lumped boundary wires
+remain in them too.

@@ -1,0 +1,49 @@
+make signoff from an empty build folder
+=======================================
+
+``make signoff`` rebuilds every level from the committed files and runs
+sign-off and the own checks on the result. We ran it in a clean clone,
+with ``build/`` linked to an empty cache folder and the thread counts of the
+Makefile (slice 8, top 4, sign-off 8), while other sessions ran beside it.
+
+First attempt (17f078d)
+-----------------------
+
+The slice's detailed route was stopped twice by the machine's memory limit::
+
+   Command terminated by signal 9
+   Elapsed time: 17:13.79[h:]min:sec. ... Peak memory: 19165340KB.
+
+Two flat timing sessions of about 15 GB each ran beside the router's 19 GB.
+``make signoff`` goes on after a failed step, so ``top-final`` ran next, and
+the top's abstract took the placed slice (``3_place.odb``), which the top
+flow had kept as a fallback for early runs. The top's views then had no
+clock tree, and hold repair at the top's CTS ran out of buffers::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 10622 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+with -337.9 ps left on a scan lockup latch between slices. We stopped the
+run. The top flow now takes the slice's final database alone
+(``TOP_SLICE_DB``), so a missing one stops the abstract at its ``test -f``
+(1a263be). CI's early top check names the placed slice itself and is not
+changed, and the keys of the existing build stay as they were.
+
+Second attempt (1a263be)
+------------------------
+
+The run reused the first attempt's slice stages through global routing,
+whose keys had not changed. Its detailed route was stopped once more by
+the memory limit, while a flat session and the hand-off sessions ran
+beside it, and ``signoff-slice`` then asked for the stage again and it
+routed. The rebuilt slice is the signed-off one: ``6_final.odb``,
+``6_final.def``, ``6_final.v`` and the synthesized netlist are byte for byte
+those of the cache that the release runs used. The global route database
+differs in its bytes, and the final database does not.
+
+Not run
+-------
+
+The run had not passed the top when this record was written, and no
+verdict of it is given here.

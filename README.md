@@ -19,12 +19,15 @@ started by `make signoff-slice`, `make signoff-top` and `make signoff-eco`
 (`SIGNOFF_RECORD=--release`) in a clean clone of that commit, with the build
 folder of the earlier runs reused by its content keys, so that no flow
 stage ran again; `make signoff` as one command from an empty build folder
-has not been run end to end. Two own checks fail (below and
-`signoff/pending`): flat timing of the whole unit misses hold at FF by
-12.0 ps on two endpoints, which sign-off does not see through the slice's
-view, and the slice's view that the top is built with misses the 5 ps
-agreement with flat timing on 166 rows (by up to 27.1 ps at one pin); the
-base's hand-off views miss it on `scan_in` alone, by up to 6.8 ps.
+has not been run end to end. Flat timing of the whole unit, with the
+slices' netlists and parasitics in one session, meets setup and hold in
+both modes at every corner in both revisions (`runs/flat_timing.rst`).
+One own check fails (below and `signoff/pending`): the slice's view that
+the top is built with misses the 5 ps agreement with flat timing on 153
+rows (pessimistic at the inputs, up to 9.1 ps optimistic on `rd_data`
+hold). The hand-off views, whose constraints are now tables over the data
+transition, agree with flat timing within 5 ps at every port of the slice
+and of both top revisions (`runs/handoff_views.rst`).
 
 - Slice: SIGNOFF PASS (28 checks) on the layout of commit dbab37a, whose
   slice sources are those of this commit: setup +11.7 ps at SS, hold
@@ -64,18 +67,20 @@ base's hand-off views miss it on `scan_in` alone, by up to 6.8 ps.
   `check-floorplan-targets`, `check-ir-split` (0.96% summed),
   `check-slice-views`, `check-eco`, `check-eco-cells`, `check-eco-pins`,
   the scan shift simulation of both levels and the reset simulation pass.
-  `check-flat-timing` fails: flat, the unit misses hold at FF by 12.0 ps on
-  two endpoints (slice 2's `rd_data[82]` into the readout stage), where
-  sign-off with the slice's view reads +9.9 ps, and 166 rows of the slice's
-  view against flat timing are over the 5 ps tolerance.
+  `check-flat-timing` times the unit flat: setup +11.7 ps at SS and hold
+  +5.4 ps at FF, in both modes (the earlier -12.0 ps came from the flat
+  session, which had dropped the slices' part of their port nets, and
+  took a slice register as the budgets' reference). The check still fails
+  on its second part, 153 rows of the slice's view against flat timing over
+  the 5 ps tolerance (`runs/flat_timing.rst`).
 
 - Hand-off: `make handoff` wrote the views of the slice and of both top
   revisions from these layouts (GDS, LEF, Liberty at SS, TT and FF in each
-  mode, netlist, SPEF by corner, SDC by mode); the revision's were written
-  again from its release run's outputs (`make handoff-tcu_eco`). `check-views`
-  passes on the slice's views, and on both tops' views every bus agrees
-  with flat timing within 0.05 ps but `scan_in`, which misses the 5 ps
-  tolerance by up to 1.8 ps.
+  mode, netlist, SPEF by corner, SDC by mode). At d9531a2 the views were
+  written again with each setup and hold constraint a table over the data
+  input's transition (5 to 40 ps), and `check-views` passes on all three:
+  612 ports of the slice and 608 of each top within 5 ps, `scan_in` and
+  `scan_out` within 4.8 ps and every other bus within 0.05 ps.
 
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
@@ -94,6 +99,7 @@ so every figure that touches an SRAM is an estimate.
 | --- | --- | --- | --- | --- | --- |
 | core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | +18.7 ps | +0.7 ps (`ld_valid`; `out_ready` +10.7 ps, `par_last` +5.6 ps) | runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/release_tcu_eco_cbaa5f9.txt |
 | hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +9.9 ps (worst corner) | +5.9 ps (worst corner) | same |
+| flat timing of the unit (own check) | slack >= 0 | | setup +11.7 ps at SS, hold +5.4 ps at FF, both modes | setup +0.7 ps, hold +5.9 ps, both modes | runs/flat_timing.rst |
 | ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | met in both modes | met in both modes | same |
 | port budgets: parent, load, output, ring | base 377, 330, 377 ps, 2.0 ns; ECO 472, 425, 472 ps, 2.0 ns | slice ports, met | met (sign-off's slack and constrained checks) | met (same checks) | constraints/ |
 | SLVT share | <= 25% of cells | 9.6% | 19.0% (11.0% over the unit) | 20.2% (11.2% over the unit) | make check-slvt, make own-checks-eco |
@@ -138,32 +144,30 @@ The project's own checks cover what the command does not measure:
 On the routed slice of commit dbab37a, `check-floorplan-targets` passes
 the slice's utilization (54.0%, band 52 to 56%) and aspect, the slice part
 of `check-clocks` passes (registers within 60.6 ps at SS, SRAMs 63 to 97 ps
-ahead), `check-slice-views` passes (308 ports within 5 ps; run at
-cbaa5f9), `check-views` passed on the slice's hand-off views in an earlier
-run, and the slice's scan shift simulation passes (8 chains, 7,168 flops).
+ahead), `check-slice-views` passes (308 ports within 5 ps, run at
+cbaa5f9), `check-views` passes on the hand-off views of the slice and of
+both top revisions (612 and 608 ports within 5 ps, run at d9531a2), and
+the slice's scan shift simulation passes (8 chains, 7,168 flops).
 
 In a clean clone of cbaa5f9, on the release runs' outputs, the base's own
 checks `check-slvt` (19.0% at the top), `check-floorplan-targets`,
-`check-ir-split` (0.96% summed), `check-clocks`, `check-eco`,
-`check-eco-cells` and `check-eco-pins` pass, and so do the scan shift
-simulation of both levels (12 chains, 64,595 flops at the top) and the
-reset simulation. Flat, the unit's registers spread over 93.1 ps at SS
-against 94.3, and every slice lies within 21.2 ps of the top's mean.
-`check-flat-timing` fails: flat, setup passes everywhere, but hold at FF
-misses by 12.0 ps on two endpoints (slice 2's `rd_data[82]` into the
-readout stage), which sign-off with the slice's view reads as met, and
-166 rows of the slice's view against flat timing are over the 5 ps
-tolerance. `check-views-tcu` fails on `scan_in` alone (6.3 to 6.8 ps),
-and every other bus of the base's hand-off views agrees within 0.05 ps.
+`check-ir-split` (0.96% summed), `check-eco`, `check-eco-cells` and
+`check-eco-pins` pass, and so do the scan shift simulation of both levels
+(12 chains, 64,595 flops at the top) and the reset simulation. At 61ed0b5,
+on the same outputs, `check-clocks` passes (flat, the unit's registers
+spread over 93.1 ps at SS against 94.3, and every slice lies within
+21.2 ps of the top's mean), and `check-flat-timing` times the unit flat
+within the limits in both modes at every corner (setup +11.7 ps at SS,
+hold +5.4 ps at FF) but fails on 153 rows of the slice's view against flat
+timing over the 5 ps tolerance (`runs/flat_timing.rst`).
 
 On the ECO revision, `make own-checks-eco` runs the same checks on its
 layout: `check-slvt` (20.2% at the top), `check-floorplan-targets`,
-`check-clocks`, `check-ir-split` (0.96% summed) and the top's scan shift
-simulation on its netlist (12 chains, 64,595 flops) pass, and
-`check-flat-timing` fails as on the base (hold at FF -11 ps on the same
-path) and on one more path: `out_full` into `out_valid` reads -10.0 ps flat
-at SS against +2.6 ps in sign-off. `check-views-tcu_eco` on the revision's
-hand-off views fails as on the base, on `scan_in` alone (6.3 to 6.8 ps).
+`check-ir-split` (0.96% summed) and the top's scan shift simulation on its
+netlist (12 chains, 64,595 flops) pass at cbaa5f9, and at 61ed0b5
+`check-clocks` passes (91.9 ps flat) and `check-flat-timing` meets the
+limits flat (setup +0.7 ps, hold +5.9 ps) and fails on 152 rows of the
+slice's view, as on the base.
 Each open item is a row of `signoff/pending`.
 
 ## Layout of the repository
