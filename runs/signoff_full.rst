@@ -40,7 +40,15 @@ beside it, and ``signoff-slice`` then asked for the stage again and it
 routed. The rebuilt slice is the signed-off one: ``6_final.odb``,
 ``6_final.def``, ``6_final.v`` and the synthesized netlist are byte for byte
 those of the cache that the release runs used. The global route database
-differs in its bytes, and the final database does not.
+differs in its bytes, and the final database does not. ``signoff-slice``
+then gave::
+
+   SIGNOFF PASS tcu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``check-slice-scan-inputs`` passed. The top's synthesized netlist and its
+placement and CTS databases are again byte for byte those of the signed-off
+build. Its global route took 51 minutes and its database differs in bytes,
+as the slice's did.
 
 Not run
 -------
