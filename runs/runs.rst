@@ -366,7 +366,7 @@ of judged markers.
      - slice to global route only
    * - ``make signoff`` from an empty build folder, second attempt, with the top tied to the slice's final database (:doc:`signoff_full`)
      - 1a263be
-     - slice route stopped by the memory limit once more, then routed when ``signoff-slice`` asked for it again; the slice's final database and DEF are byte for byte those of the signed-off layout, ``tcu_slice`` SIGNOFF PASS (29); the top's placement and CTS databases byte for byte as signed off; the run went on beyond this record
+     - slice route stopped by the memory limit once more, then routed when ``signoff-slice`` asked for it again; the slice's final database and DEF are byte for byte those of the signed-off layout, ``tcu_slice`` SIGNOFF PASS (29); the top's placement, CTS and routed (ahead of the ECO stage) databases byte for byte as signed off; the run went on beyond this record
      - slice as signed off
      - 0
      - slice as signed off

@@ -48,10 +48,15 @@ then gave::
 and ``check-slice-scan-inputs`` passed. The top's synthesized netlist and its
 placement and CTS databases are again byte for byte those of the signed-off
 build. Its global route took 51 minutes and its database differs in bytes,
-as the slice's did.
+as the slice's did. Its detailed route took 78 minutes to 0 violations, and
+the routed database ahead of the ECO stage (``5_route_pre_eco.odb``) is byte
+for byte the signed-off build's. The routed-database ECO rounds of the base
+were running when this record was written.
 
 Not run
 -------
 
-The run had not passed the top when this record was written, and no
-verdict of it is given here.
+The run had not finished the top's ECO rounds when this record was
+written, so sign-off of the top and of the revision, the hand-off and the
+own checks of this run have no verdict here. A rerun of ``make signoff`` on
+the same build folder takes up the stages by their keys.
