@@ -122,8 +122,12 @@ so every figure that touches an SRAM is an estimate.
 signed off. `make signoff` rebuilds both levels from the sources to GDS and
 the ECO revision on the routed base, runs the command at each level and on
 the revision, writes the hand-off views, then runs the project's own checks
-on the base (`make own-checks`) and again on the revision (`make
-own-checks-eco`), and fails at the end if any step failed. It takes hours.
+on the base (the steps of `make own-checks`) and again on the revision
+(those of `make own-checks-eco`), and fails at the end if any step failed.
+Steps run side by side once the steps they read are done, at most
+`SIGNOFF_PARALLEL` (3) at a time so that the memory stays within 47 GB, and
+each leaves its log and a status line in `build/signoff/steps`. It takes
+hours.
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_RECORD=--release` makes the runs release runs.
 
