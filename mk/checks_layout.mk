@@ -118,7 +118,7 @@ checks-sta-$(1):
 	if [ "$$$$(cat $(CHECKS_STA)/$(1)/key 2>/dev/null)" = "$$$$key" ]; then \
 		echo "sta $(1): inputs unchanged, results of $(CHECKS_STA)/$(1) kept"; \
 	else \
-		rm -f $(CHECKS_STA)/$(1)/key $(CHECKS_STA)/$(1)/timing.tsv $(CHECKS_STA)/$(1)/clocks.tsv $(CHECKS_STA)/$(1)/ports.tsv; \
+		rm -f $(CHECKS_STA)/$(1)/key $(CHECKS_STA)/$(1)/timing.tsv $(CHECKS_STA)/$(1)/clocks.tsv $(CHECKS_STA)/$(1)/ports.tsv $(CHECKS_STA)/$(1)/electrical.tsv; \
 		echo "sta $(1): running, log in $(CHECKS_STA)/$(1).log"; \
 		env FLOW_HOME=$(CHECKS_FLOW_HOME) LEVELS_SESSION=$(1) LEVELS_RESULTS=$(CHECKS_STA)/$(1) \
 			LEVELS_SLICE_OUT=$(CHECKS_SLICE_OUT) LEVELS_TOP_OUT=$(CHECKS_TOP_OUT) LEVELS_SLICE_VIEWS=$(CHECKS_SLICE_VIEWS) \
@@ -142,7 +142,8 @@ check-flat-timing:
 	@$(MAKE) --no-print-directory -k checks-sta-top checks-sta-flat || true
 	@python3 scripts/check_flat_timing.py --flat $(CHECKS_STA)/flat/timing.tsv \
 		--slice $(CHECKS_SLICE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json \
-		--top-ports $(CHECKS_STA)/top/ports.tsv --flat-ports $(CHECKS_STA)/flat/ports.tsv --top-name $(CHECKS_TOP_NAME)
+		--top-ports $(CHECKS_STA)/top/ports.tsv --flat-ports $(CHECKS_STA)/flat/ports.tsv \
+		--top-electrical $(CHECKS_STA)/top/electrical.tsv --flat-electrical $(CHECKS_STA)/flat/electrical.tsv --top-name $(CHECKS_TOP_NAME)
 
 # VIEWS AGAINST FLAT TIMING
 # A level timed flat and with its view, one mode, corner and check a

@@ -153,11 +153,76 @@ and port buffers placed at the slice pins. The first changes the top's build
 views and so every top stage from synthesis, the second the slice's layout,
 so neither was done on the released layouts.
 
+Slice outputs into the top's loads
+----------------------------------
+
+We read the worst output row, slice 0's ``rd_data[114]`` into the readout
+stage of slice 1, in probe sessions of our own at SS in function mode, the
+top with the slice's build view against flat::
+
+   top session, slice's view                 flat
+   driver  gen_slice[0].u_slice/rd_data[114]  gen_slice[0].u_slice/wire4599/Y (BUFx16f)
+           53.4 fF, 54.9 ps                  53.4 fF, 22.5 ps
+   _202_/B1 of u_readout/gen_stage[1].u_stage
+           wire 45.3 ps, slew 149.2 ps       wire 149.4 ps, slew 451.4 ps
+   _202_/Y 47.2 ps                           68.1 ps
+   slack   +372.9 ps                         +291.4 ps
+
+The slice's own part of the net is 15.6 fF with one segment of 2,348 ohm
+between the port buffer and the pin (the slice's SPEF at SS). Flat, that
+resistance lies in series with the top's part of the net, about 38 fF, and
+the far end slews at 451 ps. The view puts the slice's wire capacitance on
+the port and has no resistance there, so the top's load sees a 55 ps edge.
+The cause is in the slice's constraints: ``set_load 5`` on every output,
+so the slice's repair saw 2.3 kohm into 5 fF (about 12 ps) and had no
+reason to move the buffer to the pin. 45 of the slice's 132 outputs have a
+segment over 500 ohm, all of them ``rd_data``, up to 3,024 ohm on
+``rd_data[125]``.
+
+Flat, this is an electrical miss as well as a view error. In every mode and
+corner, 32 pins of the readout stages are over the kit's 320 ps slew limit,
+at SS from 320.3 to 451.4 ps (``u_readout/gen_stage[1].u_stage/_202_/B1``),
+at FF up to 435.1 ps, on stages 1, 4 and 6. The pins that we traced take
+slice words (stage 1's ``_202_/B1`` from slice 0's ``rd_data[114]``, stage 4's
+``_273_/A2`` from slice 4's ``rd_data[82]``). The top's sign-off passes its
+electrical check, and the top session with the view has no pin over its
+limit (worst slack +5.9 ps), because both see the slices through the view.
+Flat timing still meets setup and hold on these paths. ``check-flat-timing``
+now counts slew and capacitance misses flat from the same session
+(``electrical.tsv``, with the pins in ``electrical.rpt``) and fails on any.
+
+The fix is at the slice's outputs: loads in the slice's SDC that are those
+of the top (about 40 fF on ``rd_data``), so that the slice's repair buffers
+at its pins, or a port buffer placed at each output pin. Either changes the
+slice's layout and so every top stage, and neither was made on the released
+layouts.
+
+The hand-off views at the top
+-----------------------------
+
+To see how much of the input rows the view's scalar constraints explain,
+we timed the top with the slice's hand-off views (constraint tables over
+the data transition, :doc:`handoff_views`) in place of its build views, in a
+probe of the top session against the flat session above. Every input bus
+then meets the 5 ps tolerance on hold (largest gap 4.8 ps) and all but
+three on setup (``rd_row``, ``rd_valid`` and ``rst_n``, each worst on slice 7,
+at 5.1 to 5.2 ps). With the build views, 14 rows of input buses miss (9 on
+hold, 5 on setup). The same 8 rows of output buses miss with either view,
+and the misses fall from 153 to 52, since the tables do not change the
+boundary nets. The top was not built with these views, so
+this is a measurement of the views only.
+
 Not run
 -------
 
 The top's build views were not written again, so the view's misses stand
-as they are, and sign-off still times the slices with those views. The
+as they are, and sign-off still times the slices with those views. The flat
+slew misses were found by the probes above on the release outputs. The ECO
+revision keeps the base's slices and readout wiring, and a probe of its
+flat session gives the same 32 pins (451.4 ps at SS).
+``check-flat-timing`` with the slew count ran in the main checkout on the
+base's release outputs (``FAIL, 154 misses``: 153 view rows and the slew
+count), and not yet on the revision. The
 hand-off views now carry constraint tables over the data transition
 (:doc:`handoff_views`), which brought ``check-views-tcu`` within the
 tolerance on ``scan_in``. The clock transition and the lumped boundary wires

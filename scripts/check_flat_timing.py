@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Flat slack of the unit in every mode and corner, against the slack that
-# each level's sign-off run reports. A flat miss fails, and so does a level
-# report that is missing or lacks the figure.
+# each level's sign-off run reports, and the flat electrical limits. A flat
+# miss fails, and so does a level report that is missing or lacks the
+# figure.
 
 import argparse
 import csv
@@ -189,6 +190,41 @@ def compare_views(top_path, flat_path):
     return misses
 
 
+# Slew and capacitance flat, over every mode and corner. The top's
+# sign-off run sees a slice's port nets through the slice's view, so a
+# slice port wire that slows the top's load is seen flat only.
+ELECTRICAL_FIELDS = ("max_slew_violations", "max_slew_worst_slack_ps", "max_slew_limit_ps", "max_capacitance_violations")
+
+
+def read_electrical(path):
+    with open(path) as stream:
+        rows = list(csv.reader(stream, delimiter="\t"))
+    if len(rows) != 2 or rows[0] != list(ELECTRICAL_FIELDS) or len(rows[1]) != len(ELECTRICAL_FIELDS):
+        raise RuntimeError(f"{path} is not one row of {', '.join(ELECTRICAL_FIELDS)}")
+    values = dict(zip(ELECTRICAL_FIELDS, rows[1]))
+    return {key: (float(text) if key.endswith("_ps") else int(text)) for key, text in values.items()}
+
+
+def check_electrical(flat_path, top_path):
+    """Misses of the flat session's electrical limits, with the top session's figures beside them."""
+    sessions = {}
+    for name, path in (("flat", flat_path), ("top", top_path)):
+        try:
+            sessions[name] = read_electrical(path)
+        except (OSError, ValueError, RuntimeError) as error:
+            print(f"electrical: no {name} figures, {error}  FAIL")
+            return 1
+    print("electrical limits over every mode and corner, the top session with the slice's view")
+    print(f"{'session':<8} {'slew over':>10} {'worst slew slack':>17} {'limit':>7} {'cap over':>9}  verdict")
+    for name, figures in sessions.items():
+        misses = figures["max_slew_violations"] + figures["max_capacitance_violations"]
+        verdict = ("FAIL" if misses else "pass") if name == "flat" else "shown"
+        print(f"{name:<8} {figures['max_slew_violations']:>10} {figures['max_slew_worst_slack_ps']:>14.1f} ps "
+              f"{figures['max_slew_limit_ps']:>4.0f} ps {figures['max_capacitance_violations']:>9}  {verdict}")
+    flat = sessions["flat"]
+    return int(flat["max_slew_violations"] + flat["max_capacitance_violations"] > 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True, help="timing.tsv of the flat session")
@@ -196,6 +232,8 @@ def main():
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
     parser.add_argument("--top-ports", required=True, help="ports.tsv of the top session")
     parser.add_argument("--flat-ports", required=True, help="ports.tsv of the flat session")
+    parser.add_argument("--flat-electrical", required=True, help="electrical.tsv of the flat session")
+    parser.add_argument("--top-electrical", required=True, help="electrical.tsv of the top session")
     parser.add_argument("--top-name", default="tcu", help="name of the top's sign-off run: tcu, or tcu_eco for the ECO revision")
     arguments = parser.parse_args()
     levels_named = ("tcu_slice", arguments.top_name)
@@ -248,6 +286,7 @@ def main():
         print(f"worst {line}")
 
     failures += compare_views(arguments.top_ports, arguments.flat_ports)
+    failures += check_electrical(arguments.flat_electrical, arguments.top_electrical)
 
     missing = sorted({name for name in levels_named for mode in MODES for corner in CORNERS for check in ("setup", "hold")
                       if f"{check}_slack_{mode}_{corner}_ns" not in figures[name]})

@@ -12,7 +12,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corners {SS TT FF}
 set views_corner {SS slow TT typical FF fast}
 file mkdir $results
-file delete -force $results/timing.tsv $results/clocks.tsv
+file delete -force $results/timing.tsv $results/clocks.tsv $results/electrical.tsv
 sta::set_thread_count $::env(LEVELS_THREADS)
 
 # INPUTS
@@ -345,6 +345,28 @@ dict for {mode sdc} $modes {
   }
 }
 close $table
+
+# ELECTRICAL
+# Slew and capacitance against the Liberty limits, counted over every
+# scene. Flat, a slice's port wire drives the top's load, which the top
+# session sees only through the slice's view (slice 0's rd_data[114] reaches
+# its load at 451 ps flat and 149 ps with the view). The fanout count is
+# left out, because it crashes the timer when no limit is set.
+set table [open $results/electrical.tsv w]
+puts $table [join {max_slew_violations max_slew_worst_slack_ps max_slew_limit_ps max_capacitance_violations} \t]
+set slew_slack [expr { [sta::max_slew_check_slack] * $picoseconds }]
+set slew_limit [expr { [sta::max_slew_check_limit] * $picoseconds }]
+puts $table [join [list [sta::max_slew_violation_count] [format %.1f $slew_slack] [format %.1f $slew_limit] \
+  [sta::max_capacitance_violation_count]] \t]
+close $table
+sta::redirect_file_begin $results/electrical.rpt
+dict for {mode sdc} $modes {
+  foreach corner $corners {
+    puts "scene ${mode}_$corner"
+    report_check_types -scenes ${mode}_$corner -max_slew -max_capacitance -violators -digits 1
+  }
+}
+sta::redirect_file_end
 
 # SLICE PORTS
 # Arrival and required time at slice data pins on their worst path, setup

@@ -22,10 +22,15 @@ stage ran again; `make signoff` as one command from an empty build folder
 has not been run end to end. Flat timing of the whole unit, with the
 slices' netlists and parasitics in one session, meets setup and hold in
 both modes at every corner in both revisions (`runs/flat_timing.rst`).
-One own check fails (below and `signoff/pending`): the slice's view that
-the top is built with misses the 5 ps agreement with flat timing on 153
-rows (pessimistic at the inputs, up to 9.1 ps optimistic on `rd_data`
-hold). The hand-off views, whose constraints are now tables over the data
+One own check fails (below and `signoff/pending`). Flat, 32 input pins of
+the readout stages are over the kit's 320 ps slew limit in both revisions
+(451.4 ps at SS), on slice `rd_data` outputs whose port wires keep up to
+3 kohm between the port buffer and the pin, since the slice's SDC puts
+5 fF on every output. The top's sign-off sees the slices through their
+views and does not see these pins. The same wires, with the view's clock
+transition and scalar constraints, make the slice's view that the top is
+built with miss the 5 ps agreement with flat timing on 153 rows
+(pessimistic at the inputs, optimistic on `rd_data`). The hand-off views, whose constraints are now tables over the data
 transition, agree with flat timing within 5 ps at every port of the slice
 and of both top revisions (`runs/handoff_views.rst`).
 
@@ -100,6 +105,7 @@ so every figure that touches an SRAM is an estimate.
 | core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | +18.7 ps | +0.7 ps (`ld_valid`; `out_ready` +10.7 ps, `par_last` +5.6 ps) | runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/release_tcu_eco_cbaa5f9.txt |
 | hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +9.9 ps (worst corner) | +5.9 ps (worst corner) | same |
 | flat timing of the unit (own check) | slack >= 0 | | setup +11.7 ps at SS, hold +5.4 ps at FF, both modes | setup +0.7 ps, hold +5.9 ps, both modes | runs/flat_timing.rst |
+| slew flat across the hierarchy (own check) | <= 320 ps (kit limit) | | **missed**: 32 readout stage pins over, up to 451.4 ps at SS | **missed**: the same 32 pins, 451.4 ps | runs/flat_timing.rst |
 | ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | met in both modes | met in both modes | same |
 | port budgets: parent, load, output, ring | base 377, 330, 377 ps, 2.0 ns; ECO 472, 425, 472 ps, 2.0 ns | slice ports, met | met (sign-off's slack and constrained checks) | met (same checks) | constraints/ |
 | SLVT share | <= 25% of cells | 9.6% | 19.0% (11.0% over the unit) | 20.2% (11.2% over the unit) | make check-slvt, make own-checks-eco |
@@ -163,7 +169,10 @@ spread over 93.1 ps at SS against 94.3, and every slice lies within
 21.2 ps of the top's mean), and `check-flat-timing` times the unit flat
 within the limits in both modes at every corner (setup +11.7 ps at SS,
 hold +5.4 ps at FF) but fails on 153 rows of the slice's view against flat
-timing over the 5 ps tolerance (`runs/flat_timing.rst`).
+timing over the 5 ps tolerance (`runs/flat_timing.rst`). Since the check
+also counts slew and capacitance flat, it fails on 32 pins over the slew
+limit (probe sessions and `check-flat-timing` in the main checkout on the
+same outputs).
 
 On the ECO revision, `make own-checks-eco` runs the same checks on its
 layout: `check-slvt` (20.2% at the top), `check-floorplan-targets`,
