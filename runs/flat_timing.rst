@@ -175,9 +175,13 @@ the far end slews at 451 ps. The view puts the slice's wire capacitance on
 the port and has no resistance there, so the top's load sees a 55 ps edge.
 The cause is in the slice's constraints: ``set_load 5`` on every output,
 so the slice's repair saw 2.3 kohm into 5 fF (about 12 ps) and had no
-reason to move the buffer to the pin. 45 of the slice's 132 outputs have a
+reason to move the buffer to the pin. 45 of the slice's 132 output nets have a
 segment over 500 ohm, all of them ``rd_data``, up to 3,024 ohm on
-``rd_data[125]``.
+``rd_data[125]``. On the slice's final database, 46 of its 140 output ports
+have their driver more than 20 um from the pin, up to 153.4 um
+(``rd_data[82]``, port buffer ``output371``, a BUFx2): the placer kept the
+port buffers beside the row update's registers, since the pin's load was
+5 fF.
 
 Flat, this is an electrical miss as well as a view error. In every mode and
 corner, 32 pins of the readout stages are over the kit's 320 ps slew limit,
@@ -191,9 +195,9 @@ Flat timing still meets setup and hold on these paths. ``check-flat-timing``
 now counts slew and capacitance misses flat from the same session
 (``electrical.tsv``, with the pins in ``electrical.rpt``) and fails on any.
 
-The fix is at the slice's outputs: loads in the slice's SDC that are those
-of the top (about 40 fF on ``rd_data``), so that the slice's repair buffers
-at its pins, or a port buffer placed at each output pin. Either changes the
+The fix is at the slice's outputs: the top's loads in the slice's SDC (up
+to 37.3 fF of the top's wire on ``rd_data``, 34.9 fF on ``scan_out``, read
+from the top's SPEF at SS), and each port buffer placed at its pin. Either changes the
 slice's layout and so every top stage, and neither was made on the released
 layouts.
 

@@ -374,7 +374,7 @@ of judged markers.
      - not read
      - slice as signed off
    * - probe sessions at SS and flat slew count, ``check-flat-timing`` on the base's release outputs (:doc:`flat_timing`)
-     - this commit's scripts, outputs of cbaa5f9
+     - ddbec2c (scripts), outputs of cbaa5f9
      - flat: 32 readout stage pins over the 320 ps slew limit in both revisions (slice ``rd_data`` port wires up to 3,024 ohm, 5 fF in the slice's SDC); ``check-flat-timing`` FAIL, 154 misses (153 view rows and the slew count); with the hand-off views the input rows meet 5 ps but three at 5.2 ps, 52 misses
      - flat +11.7
      - 0

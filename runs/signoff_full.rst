@@ -53,6 +53,49 @@ the routed database ahead of the ECO stage (``5_route_pre_eco.odb``) is byte
 for byte the signed-off build's. The routed-database ECO rounds of the base
 were running when this record was written.
 
+Third attempt (fc356e0, checks of ddbec2c)
+------------------------------------------
+
+Run one after the other, the steps after the top's route add up to about
+ten hours by their earlier run times, so ``make signoff`` now runs them side
+by side once the steps they read are done, at most three at a time, each
+with its log and a status line in ``build/signoff/steps`` (fc356e0). We
+stopped the second attempt's run during the base's first ECO round and
+started ``make signoff`` at fc356e0 on the same build folder. Its stages
+before the ECO rounds were found done by their keys. The own checks'
+scripts of ddbec2c, which add the flat slew count, were pulled into the
+clone while the top's last ECO round ran, before any step that reads them
+started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - status
+     - minutes
+     - result
+   * - ``slice-final``, ``check-reset-sim``, ``check-slice-scan-inputs``
+     - pass
+     - 0
+     - stages found done; reset simulation and scan input check run again
+   * - ``signoff-slice``
+     - pass
+     - 15
+     - ``SIGNOFF PASS tcu_slice: 29 passed``
+   * - ``handoff-tcu_slice``
+     - pass
+     - 15
+     - the views (Liberty, SDC, LEF, netlist) are byte for byte those that
+       ``check-views-tcu_slice`` passed at d9531a2; SPEF and GDS differ in
+       their date fields only
+   * - ``top-final``
+     - pass
+     - 91
+     - both ECO rounds and the final stage; ``5_route.odb``, ``6_final.odb``,
+       ``6_final.def`` and ``6_final.v`` byte for byte those of the
+       signed-off build, and the GDS differs only in the dates of its 240
+       library and structure headers
+
 Not run
 -------
 
