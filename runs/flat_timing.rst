@@ -201,6 +201,36 @@ from the top's SPEF at SS), and each port buffer placed at its pin. Either chang
 slice's layout and so every top stage, and neither was made on the released
 layouts.
 
+We tried the fix's first half on the slice's placed database, with
+placement parasitics at SS and 40 fF on every ``rd_data`` pin (37 fF on
+``scan_out``), in a probe outside the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed slice
+     - worst slew at an output pin
+     - outputs over 100 ps
+     - worst ``rd_data`` budget slack
+   * - as placed
+     - 750.7 ps (``rd_data[82]``)
+     - 128
+     - -28.4 ps
+   * - 46 port drivers moved to their pins, legalized
+     - 204.9 ps
+     - 102
+     - -108.9 ps
+   * - then ``repair_design``
+     - 203.1 ps
+     - 102
+     - -108.9 ps
+
+With the top's load in its SDC, the slice's own flow sees the miss (the
+5 fF of today hides it). Moving the port buffers to the pins takes the
+long wire inside, where the BUFx2 port buffers are then too small for the
+load and the wire before them is slow, so the fix also needs the flow's
+timing repair on the output paths, which the probe did not run.
+
 The hand-off views at the top
 -----------------------------
 
