@@ -276,13 +276,20 @@ What the NPU provides
 Open
 ----
 
+* Flat, 32 input pins of the readout stages are over the 320 ps slew
+  limit in both revisions (451.4 ps at SS). The slice's ``rd_data`` port
+  buffers sit up to 153 µm from their pins, because the slice was built for
+  5 fF on each output, and the top's wire adds up to 37 fF behind up to
+  3 kΩ of the slice's own. The slice's views do not show this resistance,
+  so neither the top's sign-off nor a reader of the slice's hand-off view
+  sees these slews. A slice output should not drive more than 5 fF outside
+  the slice until this is fixed.
 * The slice's view that the top was built with misses the 5 ps agreement
   with flat timing on 153 rows. It is the pessimistic side at the inputs
   (by up to 7.1 ps on hold), because it was written at 30 ps of clock
   transition, where the top's trunk gives 10 to 17 ps, and with scalar
   constraints at 5 and 40 ps of data transition. At the outputs it reads
-  ``rd_data`` up to 9.1 ps late on hold, because ``write_timing_model``
-  lumps the slice's wire from port buffer to pin with the load. Flat
+  ``rd_data`` up to 9.1 ps late on hold, for the port wires above. Flat
   timing meets every one of these paths.
 * In shift mode, sign-off times the unit with the slice's function-mode
   views.
