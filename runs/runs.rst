@@ -382,3 +382,12 @@ of judged markers.
      - not run
      - not run
      - layouts of ed6b12c and the revision of de5b73e
+   * - ``make signoff``, third attempt, steps side by side on the build folder of the first two (:doc:`signoff_full`)
+     - fc356e0 (own checks of ddbec2c)
+     - ``tcu_slice`` PASS (29), ``tcu`` PASS (30), ``tcu_eco`` PASS (31); every own check passes but ``check-flat-timing`` at both revisions (view rows and 32 pins over the slew limit flat); layout databases byte for byte as in the release runs; 4 h 32 min
+     - ``tcu_eco`` +0.7; ``tcu`` +18.7; ``tcu_slice`` +11.7
+     - 0
+     - ``tcu_eco`` +5.9; ``tcu`` +9.9; ``tcu_slice`` +0.9
+     - 0
+     - sign-off drc passes at every level
+     - as released

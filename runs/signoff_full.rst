@@ -95,11 +95,68 @@ started.
        ``6_final.def`` and ``6_final.v`` byte for byte those of the
        signed-off build, and the GDS differs only in the dates of its 240
        library and structure headers
+   * - ``handoff-tcu``
+     - pass
+     - 21
+     - base views with constraint tables
+   * - ``check-scan-shift``, ``check-slvt``, ``check-floorplan-targets``,
+       ``check-slice-views``
+     - pass
+     - 0 to 3
+     - slice and top chains shifted on the routed netlists
+   * - ``signoff-top``
+     - pass
+     - 52
+     - ``SIGNOFF PASS tcu: 30 passed``
+   * - ``top-eco-revision-final``
+     - pass
+     - 53
+     - the revision's ``6_final.odb``, ``.def`` and ``.v`` byte for byte those
+       of the signed-off revision
+   * - ``check-ir-split``, ``handoff-tcu_eco``, ``check-eco``,
+       ``check-eco-cells``, ``check-eco-pins``, ``eco-check-slvt``,
+       ``eco-check-floorplan-targets``, ``eco-check-scan-shift-top``
+     - pass
+     - 0 to 20
+     - 0.96% IR drop summed
+   * - ``check-clocks``
+     - pass
+     - 24
+     - flat 93.1 ps at SS against 94.3
+   * - ``check-flat-timing``
+     - FAIL
+     - 0
+     - flat setup +11.7 ps, hold +5.4 ps; 153 view rows over 5 ps and 32
+       pins over the slew limit flat (``FAIL, 154 misses``)
+   * - ``signoff-eco``
+     - pass
+     - 52
+     - ``SIGNOFF PASS tcu_eco: 31 passed``
+   * - ``eco-check-ir-split``, ``eco-check-clocks``
+     - pass
+     - 0, 21
+     - 0.96% summed, flat 91.9 ps at SS
+   * - ``eco-check-flat-timing``
+     - FAIL
+     - 0
+     - flat setup +0.7 ps, hold +5.9 ps; 152 view rows and the same 32 pins
+       (``FAIL, 153 misses``)
+   * - ``check-views``
+     - pass
+     - 104
+     - ``tcu_slice`` PASS (612 ports), ``tcu`` PASS (608 ports), ``tcu_eco``
+       PASS (608 ports), all within 5 ps
 
-Not run
--------
+The run ended with::
 
-The run had not finished the top's ECO rounds when this record was
-written, so sign-off of the top and of the revision, the hand-off and the
-own checks of this run have no verdict here. A rerun of ``make signoff`` on
-the same build folder takes up the stages by their keys.
+   make signoff: failed: check-flat-timing eco-check-flat-timing
+
+The sign-off command passes at all three levels, every other own check
+passes at both revisions, and the rebuilt layout databases are those of the
+release runs. ``check-flat-timing`` fails at both revisions on the two open
+items of ``signoff/pending`` (:doc:`flat_timing`), so the design is not
+signed off. This run of ``make signoff`` took 4 h 32 min (20:39 to 01:12),
+with the slice and the top's stages before its ECO rounds taken from the
+earlier attempts by their keys. Those stages were not timed in one piece,
+since the first two attempts were stopped and taken up again. The step
+table is in ``runs/excerpts/signoff_full_fc356e0.txt``.

@@ -10,29 +10,32 @@ along their south edge: 56 SRAMs in all.
 ![Routed unit: eight slices (blue) over the spine of top cells (green), the ECO track reserve hatched in the west half (layout of commit ed6b12c)](runs/img/top_route_ed6b12c.png)
 
 The slice and both revisions of the top, the base revision (`tcu`) and
-the ECO revision (`tcu_eco`), are **signed off**. Release 1.0 is commit
-cbaa5f9: `signoff run --release` passes there at `tcu_slice`
+the ECO revision (`tcu_eco`), each pass the sign-off command, but the
+design is **not signed off**, because one own check fails at both
+revisions (below and `signoff/pending`). Release 1.0 is commit cbaa5f9:
+`signoff run --release` passes there at `tcu_slice`
 (`runs/excerpts/release_tcu_slice_cbaa5f9.txt`), at `tcu`
 (`runs/excerpts/release_tcu_cbaa5f9.txt`) and at `tcu_eco`
-(`runs/excerpts/release_tcu_eco_cbaa5f9.txt`). The three release runs were
-started by `make signoff-slice`, `make signoff-top` and `make signoff-eco`
-(`SIGNOFF_RECORD=--release`) in a clean clone of that commit, with the build
-folder of the earlier runs reused by its content keys, so that no flow
-stage ran again; `make signoff` as one command from an empty build folder
-has not been run end to end. Flat timing of the whole unit, with the
-slices' netlists and parasitics in one session, meets setup and hold in
-both modes at every corner in both revisions (`runs/flat_timing.rst`).
-One own check fails (below and `signoff/pending`). Flat, 32 input pins of
-the readout stages are over the kit's 320 ps slew limit in both revisions
-(451.4 ps at SS), on slice `rd_data` outputs whose port wires keep up to
-3 kohm between the port buffer and the pin, since the slice's SDC puts
-5 fF on every output. The top's sign-off sees the slices through their
-views and does not see these pins. The same wires, with the view's clock
-transition and scalar constraints, make the slice's view that the top is
-built with miss the 5 ps agreement with flat timing on 153 rows
-(pessimistic at the inputs, optimistic on `rd_data`). The hand-off views, whose constraints are now tables over the data
-transition, agree with flat timing within 5 ps at every port of the slice
-and of both top revisions (`runs/handoff_views.rst`).
+(`runs/excerpts/release_tcu_eco_cbaa5f9.txt`). `make signoff` at fc356e0
+(own checks of ddbec2c) rebuilt every layout database byte for byte as in the release runs
+from the stages of two earlier attempts from an empty folder, and gave
+SIGNOFF PASS at all three levels, with every own check passing except
+`check-flat-timing` (`runs/signoff_full.rst`).
+
+Flat timing of the whole unit, with the slices' netlists and parasitics in
+one session, meets setup and hold in both modes at every corner in both
+revisions, but 32 input pins of the readout stages are over the kit's
+320 ps slew limit flat in both revisions (451.4 ps at SS). They are driven
+by slice `rd_data` outputs whose port buffers sit up to 153 um from their
+pins, behind up to 3 kohm of wire, since the slice's SDC puts 5 fF on every
+output. The top's sign-off sees the slices through their views and does
+not see these pins. The same wires, with the view's clock transition and
+scalar constraints, make the slice's view that the top is built with miss
+the 5 ps agreement with flat timing on 153 rows (pessimistic at the
+inputs, optimistic on `rd_data`) (`runs/flat_timing.rst`). The hand-off
+views, whose constraints are now tables over the data transition, agree
+with flat timing within 5 ps at every port of the slice and of both top
+revisions (`runs/handoff_views.rst`).
 
 - Slice: SIGNOFF PASS (28 checks) on the layout of commit dbab37a, whose
   slice sources are those of this commit: setup +11.7 ps at SS, hold
@@ -124,8 +127,9 @@ so every figure that touches an SRAM is an estimate.
 
 ## Sign-off
 
-`signoff` is the installed sign-off command, and only SIGNOFF PASS counts as
-signed off. `make signoff` rebuilds both levels from the sources to GDS and
+`signoff` is the installed sign-off command. The design counts as signed
+off when one `make signoff` gives SIGNOFF PASS at every level and every own
+check passes. `make signoff` rebuilds both levels from the sources to GDS and
 the ECO revision on the routed base, runs the command at each level and on
 the revision, writes the hand-off views, then runs the project's own checks
 on the base (the steps of `make own-checks`) and again on the revision
