@@ -11,8 +11,10 @@ the interface specification.
 
 The slice (layout of commit dbab37a), the base revision (layout of commit
 ed6b12c) and the ECO revision routed on that base (revision of commit
-de5b73e) are signed off; release 1.0 is commit cbaa5f9, where sign-off's
-release run passes at all three. ``make handoff`` writes the views of the
+de5b73e) each pass the sign-off command, and release 1.0 is commit cbaa5f9,
+where sign-off's release run passes at all three. The unit is not signed
+off as a whole, because flat timing finds slew misses at the readout stages
+that the levels' sign-off does not see (see Open below). ``make handoff`` writes the views of the
 slice and of both revisions from these layouts.
 
 Hand-off views
