@@ -9,7 +9,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# The top's wire on a slice output reaches 37.3 fF (rd_data[114] of slice 0,
+# top SPEF at SS of the base revision), plus the pins that it serves.
+set_load 40 [all_outputs]
 
 # DERATES
 set_timing_derate -early 0.95

@@ -10,7 +10,8 @@ set_case_analysis 1 [get_ports rst_n]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# The top's wire as in function mode
+set_load 40 [all_outputs]
 
 # DERATES
 set_timing_derate -early 0.95

@@ -34,7 +34,7 @@ SLICE_RTL := $(or $(SLICE_VERILOG_FILES),$(sort $(wildcard $(addprefix rtl/,tcu_
 SLICE_SDC := constraints/tcu_slice_flow.sdc constraints/tcu_slice_func.sdc
 SLICE_FLOORPLAN_FILES := $(addprefix flow/scripts/,slice_pins.tcl edge_pins.tcl slice_macros.tcl scan_replace.tcl slice_pdn.tcl)
 SLICE_GPL_FILES := flow/scripts/scan_stitch.tcl
-SLICE_PLACE_FILES := flow/scripts/place_repair.tcl
+SLICE_PLACE_FILES := flow/scripts/port_buffers.tcl flow/scripts/place_repair.tcl
 SLICE_REPORT_FILES := flow/scripts/slice_report.tcl
 SLICE_CTS_FILES := flow/scripts/slice_cts_pre.tcl flow/scripts/slice_cts_post.tcl flow/scripts/slice_clock_gates.tcl \
 	flow/scripts/scan_restitch.tcl constraints/tcu_slice_flow.sdc

@@ -7,7 +7,7 @@
 TOP_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 TOP_BUILD := build/flow_top
 TOP_KEYS := $(TOP_BUILD)/keys
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/tcu
 TOP_CONSTRAINTS ?= constraints
 
@@ -33,16 +33,20 @@ top_key = $(shell { echo '$(3)'; \
 # its driving cell: write_timing_model would count a driver on the clock
 # into every arc, and a driver on a data input puts its delay into the
 # slice's own port net, where the top's driver brings its own. The timer's
-# constraints are scalars taken at one input transition, so each corner is
-# written twice: setup with the data inputs at the largest transition that
-# the top may deliver to a slice pin, hold at the kit's smallest transition,
-# and the clock at the transition that the top's tree gives the slice's
-# clock pin. The timer also leaves out the derates, so each session times
-# the slice's ports again with them, from the ideal clock edge at the
-# slice's clock port. slice_view_merge.py joins the two views, puts in those
+# constraints are scalars taken at one input transition, so each corner and
+# pass (setup, hold) is written at every data input transition of
+# TOP_SLICE_SLEWS, with the clock at the transition that the top's trunk
+# gives the slice's clock pins (10 to 17 ps on the base revision of
+# cbaa5f9, so 15). The timer also leaves out the derates, so each session
+# times the slice's ports again with them, from the ideal clock edge at the
+# slice's clock port. slice_view_merge.py joins the setup view at the
+# largest transition with the hold view at the smallest, puts in those
 # derated figures, divides the clock-to-output delays by the top's derates,
-# which the top applies to those arcs, and makes the largest transition the
-# pins' limit.
+# which the top applies to those arcs, makes the largest transition the
+# inputs' limit and the SDC's output load the outputs' limit beyond their
+# own capacitance. view_tables.py then makes each constraint a table over
+# the data input transition, since the top drives the pins at other
+# transitions than the two scalars were taken at.
 TOP_SLICE_RESULTS ?= build/flow/tcu_slice/results
 # The top is built on the slice's final database alone. With a placed slice
 # as the fallback, a slice route that had failed let the top build on views
@@ -50,18 +54,23 @@ TOP_SLICE_RESULTS ?= build/flow/tcu_slice/results
 TOP_SLICE_DB ?= $(TOP_SLICE_RESULTS)/6_final.odb
 TOP_SLICE_SPEF ?= $(wildcard $(basename $(TOP_SLICE_DB)).spef)
 TOP_SLICE_SDC ?= constraints/tcu_slice_func.sdc
+TOP_SLICE_SLEWS := 5 10 20 40
 TOP_SLICE_PIN_SLEW := 40
 TOP_SLICE_HOLD_SLEW := 5
-TOP_SLICE_CLOCK_SLEW := 30
+TOP_SLICE_CLOCK_SLEW := 15
+TOP_SLICE_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' $(TOP_SLICE_SDC))
 TOP_ABSTRACT := $(TOP_BUILD)/slice_abstract
 TOP_ABSTRACT_SCRIPT := flow/scripts/top_slice_abstract.tcl
 TOP_ABSTRACT_MERGE := flow/scripts/slice_view_merge.py
+TOP_ABSTRACT_TABLES := flow/scripts/view_tables.py
+TOP_ABSTRACT_THREADS ?= 1
 TOP_SLICE_VIEWS ?= $(TOP_ABSTRACT)
 TOP_DERATE_EARLY := $(shell sed -n 's/^set_timing_derate -early \([0-9.]*\)$$/\1/p' $(TOP_CONSTRAINTS)/tcu_func.sdc)
 TOP_DERATE_LATE := $(shell sed -n 's/^set_timing_derate -late \([0-9.]*\)$$/\1/p' $(TOP_CONSTRAINTS)/tcu_func.sdc)
 
 ifeq ($(TOP_SLICE_VIEWS),$(TOP_ABSTRACT))
-TOP_ABSTRACT_KEY := $(call top_key,$(TOP_SLICE_DB) $(TOP_SLICE_SPEF) $(TOP_SLICE_SDC) $(TOP_ABSTRACT_SCRIPT) $(TOP_ABSTRACT_MERGE),NONE,$(TOP_SLICE_PIN_SLEW) $(TOP_SLICE_HOLD_SLEW) $(TOP_SLICE_CLOCK_SLEW) $(TOP_DERATE_EARLY) $(TOP_DERATE_LATE))
+TOP_ABSTRACT_KEY := $(call top_key,$(TOP_SLICE_DB) $(TOP_SLICE_SPEF) $(TOP_SLICE_SDC) $(TOP_ABSTRACT_SCRIPT) $(TOP_ABSTRACT_MERGE) \
+	$(TOP_ABSTRACT_TABLES),NONE,$(TOP_SLICE_SLEWS) $(TOP_SLICE_PIN_SLEW) $(TOP_SLICE_HOLD_SLEW) $(TOP_SLICE_CLOCK_SLEW) $(TOP_DERATE_EARLY) $(TOP_DERATE_LATE))
 TOP_VIEWS_STAMP := $(TOP_KEYS)/abstract.$(TOP_ABSTRACT_KEY)
 else
 TOP_ABSTRACT_KEY := $(call top_key,$(wildcard $(TOP_SLICE_VIEWS)/tcu_slice*),NONE)
@@ -71,30 +80,50 @@ endif
 .PHONY: top-abstract
 top-abstract: $(TOP_KEYS)/abstract.$(TOP_ABSTRACT_KEY)
 
+# The eight sessions of a corner run side by side.
 $(TOP_KEYS)/abstract.$(TOP_ABSTRACT_KEY):
 	test -f $(TOP_SLICE_DB)
-	test -n "$(TOP_DERATE_EARLY)" && test -n "$(TOP_DERATE_LATE)"
+	test -n "$(TOP_DERATE_EARLY)" && test -n "$(TOP_DERATE_LATE)" && test -n "$(TOP_SLICE_LOAD)"
+	test -n "$(filter $(TOP_SLICE_PIN_SLEW),$(TOP_SLICE_SLEWS))" && test -n "$(filter $(TOP_SLICE_HOLD_SLEW),$(TOP_SLICE_SLEWS))"
+	rm -rf $(TOP_ABSTRACT)
 	mkdir -p $(TOP_ABSTRACT) $(TOP_KEYS)
-	sed -E '/set_driving_cell/ s/.*/set_input_transition $(TOP_SLICE_HOLD_SLEW) [all_inputs -no_clocks]/' $(TOP_SLICE_SDC) > $(TOP_ABSTRACT)/tcu_slice_abstract_hold.sdc
-	sed -E '/set_driving_cell/ s/.*/set_input_transition $(TOP_SLICE_PIN_SLEW) [all_inputs -no_clocks]/' $(TOP_SLICE_SDC) > $(TOP_ABSTRACT)/tcu_slice_abstract_setup.sdc
-	for pass in setup hold; do \
-		! grep -q set_driving_cell $(TOP_ABSTRACT)/tcu_slice_abstract_$$pass.sdc || exit 1; \
-		grep -q '^set_input_transition [0-9]* \[all_inputs -no_clocks\]$$' $(TOP_ABSTRACT)/tcu_slice_abstract_$$pass.sdc || exit 1; \
-		sed -i -E 's/^set outside .*/set outside {-clock clk}/' $(TOP_ABSTRACT)/tcu_slice_abstract_$$pass.sdc; \
-		grep -q '^set outside {-clock clk}$$' $(TOP_ABSTRACT)/tcu_slice_abstract_$$pass.sdc || exit 1; \
-		echo 'set_input_transition $(TOP_SLICE_CLOCK_SLEW) [get_ports clk]' >> $(TOP_ABSTRACT)/tcu_slice_abstract_$$pass.sdc; \
+	for slew in $(TOP_SLICE_SLEWS); do \
+		mkdir -p $(TOP_ABSTRACT)/$$slew; \
+		sdc=$(TOP_ABSTRACT)/$$slew/tcu_slice_abstract.sdc; \
+		sed -E "/set_driving_cell/ s/.*/set_input_transition $$slew [all_inputs -no_clocks]/" $(TOP_SLICE_SDC) > $$sdc; \
+		! grep -q set_driving_cell $$sdc || exit 1; \
+		grep -q "^set_input_transition $$slew \[all_inputs -no_clocks\]$$" $$sdc || exit 1; \
+		sed -i -E 's/^set outside .*/set outside {-clock clk}/' $$sdc; \
+		grep -q '^set outside {-clock clk}$$' $$sdc || exit 1; \
+		echo 'set_input_transition $(TOP_SLICE_CLOCK_SLEW) [get_ports clk]' >> $$sdc; \
 	done
 	for corner in slow typical fast; do \
+		sessions=""; \
 		for pass in setup hold; do \
-			FLOW_HOME=$(TOP_FLOW_HOME) TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_SLICE_SPEF='$(TOP_SLICE_SPEF)' TOP_ABSTRACT=$(TOP_ABSTRACT) \
-			TOP_CORNER=$$corner TOP_PASS=$$pass openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_ABSTRACT_SCRIPT) \
-				> $(TOP_ABSTRACT)/abstract_$${corner}_$$pass.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/abstract_$${corner}_$$pass.log; exit 1; }; \
+			for slew in $(TOP_SLICE_SLEWS); do \
+				base=$$(test $$pass$$slew = hold$(TOP_SLICE_HOLD_SLEW) && echo yes); \
+				FLOW_HOME=$(TOP_FLOW_HOME) TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_SLICE_SPEF='$(TOP_SLICE_SPEF)' TOP_ABSTRACT=$(TOP_ABSTRACT) \
+				TOP_ABSTRACT_OUT=$(TOP_ABSTRACT)/$$slew TOP_ABSTRACT_BASE=$$base TOP_CORNER=$$corner TOP_PASS=$$pass \
+					openroad -no_init -threads $(TOP_ABSTRACT_THREADS) -exit $(TOP_ABSTRACT_SCRIPT) \
+					> $(TOP_ABSTRACT)/$$slew/abstract_$${corner}_$$pass.log 2>&1 & \
+				sessions="$$sessions $$!"; \
+			done; \
 		done; \
-		python3 $(TOP_ABSTRACT_MERGE) --setup-lib $(TOP_ABSTRACT)/tcu_slice_$${corner}_setup.lib \
-			--hold-lib $(TOP_ABSTRACT)/tcu_slice_$${corner}_hold.lib --setup-figures $(TOP_ABSTRACT)/tcu_slice_$${corner}_setup.derated \
-			--hold-figures $(TOP_ABSTRACT)/tcu_slice_$${corner}_hold.derated --max-transition $(TOP_SLICE_PIN_SLEW) \
-			--top-early $(TOP_DERATE_EARLY) --top-late $(TOP_DERATE_LATE) --out $(TOP_ABSTRACT)/tcu_slice_$$corner.lib || exit 1; \
+		for session in $$sessions; do \
+			wait $$session || { tail -n 20 $(TOP_ABSTRACT)/*/abstract_$${corner}_*.log; exit 1; }; \
+		done; \
+		python3 $(TOP_ABSTRACT_MERGE) --setup-lib $(TOP_ABSTRACT)/$(TOP_SLICE_PIN_SLEW)/tcu_slice_$${corner}_setup.lib \
+			--hold-lib $(TOP_ABSTRACT)/$(TOP_SLICE_HOLD_SLEW)/tcu_slice_$${corner}_hold.lib \
+			--setup-figures $(TOP_ABSTRACT)/$(TOP_SLICE_PIN_SLEW)/tcu_slice_$${corner}_setup.derated \
+			--hold-figures $(TOP_ABSTRACT)/$(TOP_SLICE_HOLD_SLEW)/tcu_slice_$${corner}_hold.derated \
+			--max-transition $(TOP_SLICE_PIN_SLEW) --max-load $(TOP_SLICE_LOAD) \
+			--top-early $(TOP_DERATE_EARLY) --top-late $(TOP_DERATE_LATE) --out $(TOP_ABSTRACT)/tcu_slice_$${corner}_scalar.lib || exit 1; \
+		python3 $(TOP_ABSTRACT_TABLES) --lib $(TOP_ABSTRACT)/tcu_slice_$${corner}_scalar.lib \
+			$(foreach slew,$(TOP_SLICE_SLEWS),--table $(slew) $(TOP_ABSTRACT)/$(slew)/tcu_slice_$${corner}_setup.derated \
+				$(TOP_ABSTRACT)/$(slew)/tcu_slice_$${corner}_hold.derated) \
+			--out $(TOP_ABSTRACT)/tcu_slice_$$corner.lib || exit 1; \
 	done
+	test -f $(TOP_ABSTRACT)/tcu_slice.lef
 	rm -f $(TOP_KEYS)/abstract.*
 	touch $@
 
@@ -412,8 +441,9 @@ power-sources: $(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY)
 # (one extraction for every corner).
 # The views are written as the slice's views for the top are (SLICE
 # ABSTRACT): one corner and pass a session, setup with the data inputs at
-# 40 ps, hold at 5 ps, the clock at 30 ps, joined by slice_view_merge.py
-# with the derated figures of each session. Each pass also runs with the
+# 40 ps, hold at 5 ps, the clock at 15 ps, joined by slice_view_merge.py
+# with the derated figures of each session (the slice's outputs limited to
+# its SDC's load beyond the pin). Each pass also runs with the
 # data inputs at every transition of HANDOFF_SLEWS, and view_tables.py
 # makes each setup and hold constraint a table over that transition: the
 # next level drives the pins at other transitions than the two scalars
@@ -423,7 +453,7 @@ power-sources: $(TOP_KEYS)/floorplan.$(TOP_FLOORPLAN_KEY)
 # small; make check-views holds each view against flat timing.
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 1
-HANDOFF_SLEWS := 5 10 20 40
+HANDOFF_SLEWS := $(TOP_SLICE_SLEWS)
 HANDOFF_TABLES := flow/scripts/view_tables.py
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPT := flow/scripts/handoff_views.tcl
@@ -437,6 +467,7 @@ HANDOFF_SDC_tcu_eco := func=$(TOP_CONSTRAINTS)/tcu_eco_func.sdc shift=$(TOP_CONS
 HANDOFF_BLOCKS_tcu_slice :=
 HANDOFF_BLOCKS_tcu := tcu_slice
 HANDOFF_BLOCKS_tcu_eco := tcu_slice
+HANDOFF_LOAD_tcu_slice := --max-load $(TOP_SLICE_LOAD)
 HANDOFF_PREREQ_tcu_slice ?= slice-final
 HANDOFF_PREREQ_tcu ?= top-final handoff-tcu_slice
 HANDOFF_PREREQ_tcu_eco ?= top-eco-revision-final handoff-tcu_slice
@@ -496,7 +527,7 @@ handoff-$(1): $$(HANDOFF_PREREQ_$(1))
 				--hold-lib $(HANDOFF)/$(1)/sessions/$(TOP_SLICE_HOLD_SLEW)/$(1)_$$$${mode}_$$$${corner}_hold.lib \
 				--setup-figures $(HANDOFF)/$(1)/sessions/$(TOP_SLICE_PIN_SLEW)/$(1)_$$$${mode}_$$$${corner}_setup.derated \
 				--hold-figures $(HANDOFF)/$(1)/sessions/$(TOP_SLICE_HOLD_SLEW)/$(1)_$$$${mode}_$$$${corner}_hold.derated \
-				--max-transition $(TOP_SLICE_PIN_SLEW) --top-early $(TOP_DERATE_EARLY) --top-late $(TOP_DERATE_LATE) \
+				--max-transition $(TOP_SLICE_PIN_SLEW) $$(HANDOFF_LOAD_$(1)) --top-early $(TOP_DERATE_EARLY) --top-late $(TOP_DERATE_LATE) \
 				--out $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_scalar.lib || exit 1; \
 			python3 $(HANDOFF_TABLES) --lib $(HANDOFF)/$(1)/sessions/$(1)_$$$${mode}_$$$${corner}_scalar.lib \
 				$$(foreach slew,$(HANDOFF_SLEWS),--table $$(slew) $(HANDOFF)/$(1)/sessions/$$(slew)/$(1)_$$$${mode}_$$$${corner}_setup.derated \

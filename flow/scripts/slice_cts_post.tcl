@@ -12,6 +12,74 @@ proc rise_arrival { pin_name } {
   return [sta::time_sta_ui [dict get $arrivals clk slow]]
 }
 
+# REGISTERS ON TRUNK NETS
+# The tree builder can leave a register on a net that also drives the
+# tree's buffers: u_ingress.ld_credit hung on a level-2 net 38 um from its
+# driver and missed the 60 ps clock slew limit at TT. Each such register
+# moves to the nearest leaf net below its own net, through buffers only,
+# so that its clock stays the same.
+proc tree_leaves { net } {
+  set leaves {}
+  set below {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      lappend below [[$inst findITerm Y] getNet]
+    }
+  }
+  if { [llength $below] == 0 } {
+    return [list $net]
+  }
+  foreach net $below {
+    lappend leaves {*}[tree_leaves $net]
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+set moved_registers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set registers {}
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { ![$iterm isInputSignal] } {
+      continue
+    } elseif { [regexp {^BUF} $master] } {
+      incr tree_loads
+    } elseif { [regexp {^(SDF|DFF)} $master] } {
+      lappend registers $iterm
+    }
+  }
+  if { $tree_loads == 0 || [llength $registers] == 0 } {
+    continue
+  }
+  set leaves [tree_leaves $net]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best NULL
+    set best_distance 1e12
+    foreach leaf $leaves {
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_registers
+    puts [format "%s: from trunk net %s to leaf net %s, %.1f um from its driver" [[$iterm getInst] getName] \
+      [$net getName] [$best getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+  }
+}
+utl::info FLW 997 "Registers moved from trunk nets to leaf nets: $moved_registers."
+estimate_parasitics -placement
+
 # CLOCK GATE BALANCE
 source $::env(FLOW_SCRIPTS)/slice_clock_gates.tcl
 

@@ -89,6 +89,8 @@ def main():
     parser.add_argument("--setup-figures", required=True, help="derated figures of the setup pass's session")
     parser.add_argument("--hold-figures", required=True, help="derated figures of the hold pass's session")
     parser.add_argument("--max-transition", required=True, type=float, help="limit of each data input, ps")
+    parser.add_argument("--max-load", type=float,
+                        help="external load of each output in the block's SDC, fF, which becomes the output's limit")
     parser.add_argument("--top-early", required=True, type=float, help="the top's early derate of cell delays")
     parser.add_argument("--top-late", required=True, type=float, help="the top's late derate of cell delays")
     parser.add_argument("--out", required=True)
@@ -119,6 +121,8 @@ def main():
     # case analysis holds.
     merged = hold_text
     counts = {"setup": 0, "hold": 0, "output": 0, "limited": 0}
+    if arguments.max_load is not None:
+        counts["loaded"] = 0
     for name, (start, end) in sorted(hold_pins.items(), key=lambda item: -item[1][0]):
         hold_pin = merged[start:end]
         setup_pin = setup_text[slice(*setup_pins[name])]
@@ -172,6 +176,13 @@ def main():
             new_pin = re.sub(r"(direction\s*:\s*input;)", rf"\1\n      max_transition : {arguments.max_transition:.1f};",
                              new_pin, count=1)
             counts["limited"] += 1
+        if not is_input and arguments.max_load is not None:
+            # The block is repaired for this load beyond its pin, so the next
+            # level's repair must keep its own wire and pins within it.
+            capacitance = float(re.search(r"^\s*capacitance\s*:\s*([\d.]+)", new_pin, re.M).group(1))
+            new_pin = re.sub(r"(direction\s*:\s*output;)",
+                             rf"\1\n      max_capacitance : {capacitance + arguments.max_load:.4f};", new_pin, count=1)
+            counts["loaded"] += 1
         merged = merged[:start] + new_pin + merged[end:]
 
     if 0 in counts.values():
@@ -184,7 +195,8 @@ def main():
     with open(arguments.out, "w") as out:
         out.write(f"/* {note} */\n" + merged)
     print(f"slice_view_merge: {counts['setup']} setup and {counts['hold']} hold groups and {counts['output']} outputs "
-          f"from derated figures, {counts['limited']} inputs limited to {arguments.max_transition:.1f} ps")
+          f"from derated figures, {counts['limited']} inputs limited to {arguments.max_transition:.1f} ps"
+          + (f", {counts['loaded']} outputs to {arguments.max_load:.1f} fF beyond the pin" if arguments.max_load is not None else ""))
 
 
 if __name__ == "__main__":

@@ -1,9 +1,13 @@
 # One corner a session: with both loaded, the fast view would take the
 # slow clock-to-output and hide hold misses at the top. Each corner is
-# written twice (setup and hold), with the inputs' transitions of its SDC.
+# written for setup and for hold, at each data input transition of the
+# abstract (one SDC a transition), and the session at the hold pass's base
+# transition also writes the LEF and the insertion delay.
 set corner $::env(TOP_CORNER)
 set pass $::env(TOP_PASS)
 set abstract $::env(TOP_ABSTRACT)
+set out $::env(TOP_ABSTRACT_OUT)
+set base [expr { $::env(TOP_ABSTRACT_BASE) eq "yes" }]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set process [dict get {slow SS typical TT fast FF} $corner]
 
@@ -22,7 +26,7 @@ read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
 # SLICE DATABASE
 read_db $::env(TOP_SLICE_DB)
-read_sdc $abstract/tcu_slice_abstract_$pass.sdc
+read_sdc $out/tcu_slice_abstract.sdc
 source $platform/setRC.tcl
 if { $::env(TOP_SLICE_SPEF) ne {} } {
   read_spef $::env(TOP_SLICE_SPEF)
@@ -71,7 +75,7 @@ proc port_figure { port side rf } {
   return [list $arrival [expr { [get_property $end slack] * $picoseconds }]]
 }
 
-set figures [open $abstract/tcu_slice_${corner}_$pass.derated w]
+set figures [open $out/tcu_slice_${corner}_$pass.derated w]
 puts $figures [join {pin kind rf value_ps load_ff} \t]
 set side [dict get {setup max hold min} $pass]
 foreach port [all_inputs -no_clocks] {
@@ -101,8 +105,8 @@ foreach port [all_outputs] {
 close $figures
 
 # VIEWS
-write_timing_model -library_name tcu_slice_$corner $abstract/tcu_slice_${corner}_$pass.lib
-if { $pass eq "setup" } {
+write_timing_model -library_name tcu_slice_$corner $out/tcu_slice_${corner}_$pass.lib
+if { $pass eq "setup" || !$base } {
   exit
 }
 if { $corner eq "slow" } {

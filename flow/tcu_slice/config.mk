@@ -55,6 +55,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+# Sign-off's extraction read 333 ps on a 122-load select net that the
+# flow's repair had left under the 320 ps limit, so repair keeps 20%.
+export SLEW_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # CLOCK TREE
