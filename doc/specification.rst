@@ -1082,6 +1082,15 @@ inside, in both directions. Every slice port is constrained with 519 ps
 outside, which leaves 424 ps inside before the 28 ps uncertainty. The unit's
 port budgets are listed in the integration notes.
 
+Each slice port has its buffer on the core edge beside its pin, and every
+slice output is built to drive 40 fF beyond its pin. The top's wire reached
+37.3 fF on one readout word bit of slice 0 in the routed base revision of
+commit ed6b12c, so the 40 fF cover it with the stage's pins. The slice's view
+gives each output that load as its limit, and the top's repair keeps its own
+wire and pins within it. A port buffer placed beside its logic, not at the
+pin, leaves the top's load behind the slice's own wire, whose resistance the
+view cannot show.
+
 With the chains the top's side of every slice port is short. A stage register
 drives its own slice's inputs over a few microns, through the load's steering
 multiplexer at most, and a slice's readout word passes one AND-OR gate into

@@ -391,3 +391,21 @@ of judged markers.
      - 0
      - sign-off drc passes at every level
      - as released
+   * - slice, port buffers beside their pins and 40 fF on every output, first run (:doc:`slice_ports`)
+     - 670944d without its slew margin and trunk-net step
+     - ``tcu_slice`` SIGNOFF FAIL (27 passed) on electrical (34 pins at up to 333.0 ps on a 122-load select net) and clocks (one register on a level-2 tree net, 62.5 ps at TT); output drivers within 3.9 um of their pins
+     - +8.1
+     - 0
+     - +3.7
+     - 0
+     - sign-off drc passes
+     - 29,786 um2 die, 1,853 + 61 hold buffers
+   * - slice, second run with a 20% slew margin and registers moved off trunk nets (:doc:`slice_ports`)
+     - 670944d
+     - ``tcu_slice`` SIGNOFF PASS (29); no output driver over 4.0 um from its pin, no port net segment over 500 ohm (3,024 ohm before)
+     - +10.4
+     - 0
+     - +0.0 (``rd_group[0]`` input budget path at FF)
+     - 0
+     - sign-off drc passes
+     - 29,786 um2 die, 54.2%, 1,990 + 153 hold buffers

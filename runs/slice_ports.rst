@@ -1,0 +1,122 @@
+Slice ports: buffers at the pins, outputs built for the top's load
+==================================================================
+
+Flat timing of the released unit found 32 readout stage pins over the
+kit's 320 ps slew limit (451.4 ps at SS), behind slice ``rd_data`` outputs
+whose port buffers stood up to 153.4 um from their pins, with up to
+3,024 ohm of the slice's wire between buffer and pin and up to 37.3 fF of
+the top's wire after it (:doc:`flat_timing`). The slice's SDC put 5 fF on
+every output, so the slice's repair saw no reason to move the buffers, and
+its view lumps the port wire into the pin's capacitance, so neither the
+top's sign-off nor the top's flow saw the resistance.
+
+Changes
+-------
+
+- ``flow/scripts/port_buffers.tcl`` (``PRE_RESIZE_TCL``) moves each port
+  buffer to the core edge beside its pin, after global placement and
+  ahead of the placement repair. The long wire then lies between the
+  register and the buffer, where the slice's repair sees and buffers it,
+  and the port net is a stub. The hook moved 392 buffers. The 8 ``scan_in``
+  ports have none at that stage and get theirs beside the pin when the
+  chains are stitched again after the tree.
+- ``set_load 40`` on every slice output in both modes, in place of 5 fF:
+  the top's wire reached 37.3 fF on slice 0's ``rd_data[114]`` (top SPEF
+  at SS of the base revision of ed6b12c), plus the stage's pins.
+- The top's build views of the slice are written as the hand-off views
+  are: each corner and pass at 5, 10, 20 and 40 ps of data input transition
+  (24 sessions, 8 at a time), with each setup and hold constraint a table
+  over that transition (``view_tables.py``), and with 15 ps at the clock
+  port, which is what the top's trunk gave the slice pins (10 to 17 ps on
+  the base revision of cbaa5f9), in place of 30 ps. Each output of the view
+  carries ``max_capacitance`` of the SDC's 40 fF beyond its own
+  capacitance, so the top's repair keeps its wire and pins within the
+  load that the slice was built for, and sign-off at the top checks it.
+
+First run
+---------
+
+The slice flow from synthesis with these changes (8 threads) met setup and
+hold, at +8.1 ps (SS) and +3.7 ps (FF) in sign-off, which failed two other
+checks (27 passed)::
+
+   FAIL  electrical   11 of 13 items passed, 189 s
+           fail slew/func/SS: 34 pins over; worst _59977_/A 0.333 ns (at most 0.32), _59978_/A1 0.333 ns (at most 0.32)
+   FAIL  clocks       8 of 10 items passed, 534 s
+           fail slew/func/TT: 62.518 ps (at most 60), u_ingress.ld_credit$_SDFF_PN0_/CLK; 1 of 7168 pins over
+
+The worst slew misses were the loads of ``net6398``, one BUFx5 of the
+placement repair's tree on the parent queue's ``read_pointer[1]`` (122
+loads), and the list also held a scan enable pin of a clock gate
+(``u_mac.u_lane_gate.u_cell/SE``, 322.3 ps). The flow's repair had judged them with no
+margin on its own parasitics and left them under the limit, and sign-off's
+extraction read 4% more. The clock miss was a tree builder's choice: it had
+hung ``u_ingress.ld_credit`` directly on a level-2 net
+(``clknet_2_2__leaf_clk_regs``), beside 11 leaf buffers and 38 um from their
+driver. Both follow from the new placement near the pins rather than from
+the ports. The release slice had neither.
+
+Two changes followed:
+
+- ``SLEW_MARGIN = 20`` for the slice's repair (placement section, since the
+  placement repair reads it first).
+- The post-tree hook moves every register that it finds on a net of the
+  tree that also drives tree buffers to the nearest leaf net below that net,
+  through buffers only, so that its clock stays the same. On the first
+  run's final database the step moved ``ld_credit`` to a leaf 12.3 um away.
+  In the second run the tree left no register on a trunk net, and the step
+  moved none (``FLW-0997``).
+
+Second run
+----------
+
+The slice of commit 670944d (8 threads) gives SIGNOFF PASS with 29 checks
+passed (``runs/excerpts/signoff_tcu_slice_670944d.txt``). The release slice
+is the layout of dbab37a (:doc:`slice_closure`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release slice
+     - second run
+   * - output ports whose driver is over 20 um from the pin, worst
+     - 46, 153.4 um (``rd_data[82]``)
+     - 0, 4.0 um
+   * - input ports with a load over 20 um from the pin, worst (``clk`` left out)
+     - 4, 100.8 um (``rd_valid``)
+     - 0, 7.5 um
+   * - output port nets with a segment over 500 ohm, largest (SPEF of the flow)
+     - 45, 3,024 ohm
+     - 0, 71 ohm
+   * - hold buffers after the tree, at global route
+     - 1,535, 198
+     - 1,990, 153
+   * - utilization, cell area with taps and SRAMs
+     - 54.0%, 15,198 um2
+     - 54.2%, 15,257 um2
+   * - sign-off setup at SS, hold at FF
+     - +11.7 ps, +0.9 ps
+     - +10.4 ps, +0.0 ps
+   * - sign-off power
+     - 15.84 mW
+     - 15.91 mW
+   * - insertion delay of the top's view at SS
+     - 185.4 ps (30 ps clock edge)
+     - 180.9 ps (15 ps clock edge)
+
+The worst hold path at FF is the input budget path from ``rd_group[0]``
+(external minimum delay 0 from the registers' mean arrival) into
+``u_row_update.request_group[0]``, at 0.0 ps (0.046 ps in sign-off's
+figures). The input buffer now stands at the pin, and a BUFx12f drives the
+16 fF of wire to the register. The flow repaired hold to 15 ps on its own
+estimate. Inside the unit the path starts at a stage register of the top,
+whose clock and wire add to this figure, so flat timing decides whether it
+holds there. It is the thinnest figure of the new slice.
+
+On the second run's final netlist, ``make check-scan-shift-slice`` passes
+(7,168 of 7,168 scan flops on the 8 chains) and ``make
+check-slice-scan-inputs`` passes (8 scan flops behind the scan inputs).
+The slice's hand-off views and the checks that need the top
+(``check-slice-views``, ``check-clocks``, ``check-flat-timing``) wait for
+the top, which is rebuilt from synthesis on these views.
