@@ -53,7 +53,9 @@ The views are in ``build/handoff/tcu`` (base revision), ``build/handoff/tcu_eco`
 the port timing of the layout at one corner, with each setup and hold
 constraint a table over the data input's transition at 5, 10, 20 and
 40 ps, and each data input is limited to 40 ps. The clock-to-output arcs
-are written for a 30 ps edge at the clock port. Held against flat timing
+are written for a 15 ps edge at the clock port (30 ps in the views of the
+release layouts). From commit 670944d each slice output is limited to
+40 fF beyond its own capacitance, the load that the slice is built for. Held against flat timing
 (``make check-views``), the slice's views agree within 5 ps at every port,
 and each top revision's within 0.05 ps on every bus but ``scan_in`` and
 ``scan_out``, which reach the slices' scan chains and agree within 4.8 ps. Its clock-to-output

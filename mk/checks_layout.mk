@@ -160,7 +160,8 @@ check-flat-timing:
 CHECKS_VIEWS := $(CHECKS_BUILD)/views
 CHECKS_VIEWS_PIN_SLEW ?= 40
 CHECKS_VIEWS_HOLD_SLEW ?= 5
-CHECKS_VIEWS_CLOCK_SLEW ?= 30
+# The clock edge that the views are written for (TOP_SLICE_CLOCK_SLEW)
+CHECKS_VIEWS_CLOCK_SLEW ?= 15
 CHECKS_HANDOFF ?= build/handoff
 CHECKS_VIEWS_MODES ?= func shift
 CHECKS_VIEWS_SESSION = env FLOW_HOME=$(CHECKS_FLOW_HOME) VIEW_THREADS=1 timeout 2h sta -no_init -no_splash -exit scripts/view_timing.tcl
