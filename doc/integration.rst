@@ -286,8 +286,11 @@ Open
   5 fF on each output, and the top's wire adds up to 37 fF behind up to
   3 kΩ of the slice's own. The slice's views do not show this resistance,
   so neither the top's sign-off nor a reader of the slice's hand-off view
-  sees these slews. A slice output should not drive more than 5 fF outside
-  the slice until this is fixed.
+  sees these slews. A slice output of those layouts should not drive more
+  than 5 fF outside the slice. From commit 670944d the slice's port buffers
+  stand beside their pins and every output is built for 40 fF, which its
+  view gives as the output's limit. The rebuilt slice passes sign-off, and
+  the unit rebuilt on it has not yet been checked flat.
 * The slice's view that the top was built with misses the 5 ps agreement
   with flat timing on 153 rows. It is the pessimistic side at the inputs
   (by up to 7.1 ps on hold), because it was written at 30 ps of clock

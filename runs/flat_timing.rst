@@ -246,6 +246,20 @@ and the misses fall from 153 to 52, since the tables do not change the
 boundary nets. The top was not built with these views, so
 this is a measurement of the views only.
 
+The fix in the flow
+-------------------
+
+From commit 670944d the slice's flow moves every port buffer to its pin
+ahead of the placement repair and builds every output for 40 fF beyond the
+pin, and the top's build views are written as constraint tables over the
+data transition, at 15 ps of clock edge, with each output limited to the
+40 fF (:doc:`slice_ports`). The rebuilt slice gives SIGNOFF PASS, with no
+output driver over 4.0 um from its pin and no port net segment over
+71 ohm, and ``check-slice-views`` and ``check-views-tcu_slice`` pass on it
+(308 and 612 ports within 5 ps). The top and its revision are rebuilt on
+it, and this record's figures stay those of the release layouts until
+``check-flat-timing`` has run on the new ones.
+
 Not run
 -------
 

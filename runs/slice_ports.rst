@@ -117,6 +117,52 @@ holds there. It is the thinnest figure of the new slice.
 On the second run's final netlist, ``make check-scan-shift-slice`` passes
 (7,168 of 7,168 scan flops on the 8 chains) and ``make
 check-slice-scan-inputs`` passes (8 scan flops behind the scan inputs).
-The slice's hand-off views and the checks that need the top
-(``check-slice-views``, ``check-clocks``, ``check-flat-timing``) wait for
-the top, which is rebuilt from synthesis on these views.
+``make check-slvt`` and ``make check-floorplan-targets``, run with the
+release top's database in place of the top (``CHECKS_TOP_DB``), pass on
+the slice: 9.8% SLVT (4,218 of 42,841 cells, 9.6% before), utilization
+54.2% in the 52 to 56% band, core 1:2.501. ``make check-slice-views``
+passes (308 ports within 5 ps of flat timing) and so does ``make
+check-views-tcu_slice`` on the new hand-off views (612 ports within 5 ps),
+both with the clock at the views' 15 ps edge. The checks that need the top
+(``check-clocks``, ``check-flat-timing``, ``check-ir-split``) wait for the
+top, which is rebuilt from synthesis on these views.
+
+The top on the new slice
+------------------------
+
+The top of commit 670944d was built from synthesis on the new slice's build
+views (8 threads, from 04:00 to 06:20 for synthesis to detailed route, and
+the two ECO rounds of the routed-database stage to 07:15). Against the
+release top of ed6b12c (4 threads), which had the release slice's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, SS for setup, FF for hold)
+     - release top (ed6b12c)
+     - top of 670944d
+   * - hold buffers after the tree, at global route
+     - 636, 1,636
+     - 522, 90
+   * - detailed route, first iteration's violations, final
+     - 29,303, 0
+     - 30,108, 0
+   * - routed, before the ECO stage (extracted)
+     - -21.8 ps setup, -8.1 ps hold
+     - +1.9 ps setup, -6.2 ps hold
+   * - first ECO round: cells added and resized, nets routed again, result
+     - 204 and 18, 806, -7.2 ps and -2.4 ps
+     - 22 and 13, 274, +18.8 ps and -1.6 ps
+   * - second ECO round: cells added, nets routed again, result
+     - 187, 639, +18.6 ps and +9.9 ps
+     - 74, 286, +9.5 ps and +9.8 ps
+   * - placed cells at the top, SLVT (``make check-slvt``)
+     - 58,551, 19.0%
+     - 58,850, 19.3%
+
+We did not count where the release top's hold buffers stood. The old
+views' hold constraints at the slice inputs were pessimistic by up to
+7.1 ps against flat timing (:doc:`flat_timing`), which would explain most
+of the drop. The outline, the
+slices' row and the channels are unchanged (``make
+check-floorplan-targets`` passes on both levels).

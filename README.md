@@ -9,25 +9,39 @@ along their south edge: 56 SRAMs in all.
 
 ![Routed unit: eight slices (blue) over the spine of top cells (green), the ECO track reserve hatched in the west half (layout of commit ed6b12c)](runs/img/top_route_ed6b12c.png)
 
-The slice and both revisions of the top, the base revision (`tcu`) and
-the ECO revision (`tcu_eco`), each pass the sign-off command, but the
-design is **not signed off**, because one own check fails at both
-revisions (below and `signoff/pending`). Release 1.0 is commit cbaa5f9:
-`signoff run --release` passes there at `tcu_slice`
-(`runs/excerpts/release_tcu_slice_cbaa5f9.txt`), at `tcu`
-(`runs/excerpts/release_tcu_cbaa5f9.txt`) and at `tcu_eco`
-(`runs/excerpts/release_tcu_eco_cbaa5f9.txt`). `make signoff` at fc356e0
-(own checks of ddbec2c) rebuilt every layout database byte for byte as in the release runs
-from the stages of two earlier attempts from an empty folder, and gave
-SIGNOFF PASS at all three levels, with every own check passing except
-`check-flat-timing` (`runs/signoff_full.rst`).
+The design is **not signed off**. Release 1.0 is commit cbaa5f9: there the
+slice and both revisions of the top, the base revision (`tcu`) and the ECO
+revision (`tcu_eco`), each pass the sign-off command (`signoff run
+--release`: `runs/excerpts/release_tcu_slice_cbaa5f9.txt`,
+`runs/excerpts/release_tcu_cbaa5f9.txt`,
+`runs/excerpts/release_tcu_eco_cbaa5f9.txt`), and `make signoff` at fc356e0
+(own checks of ddbec2c) rebuilt every layout database byte for byte and
+gave SIGNOFF PASS at all three levels, with every own check passing except
+`check-flat-timing` at both revisions (`runs/signoff_full.rst`).
 
-Flat timing of the whole unit, with the slices' netlists and parasitics in
-one session, meets setup and hold in both modes at every corner in both
-revisions, but 32 input pins of the readout stages are over the kit's
+From commit 670944d the flow removes the cause of that failure in the
+slice: every port buffer stands beside its pin, every output is built for
+40 fF beyond it, and the top is built on slice views with constraint tables,
+a 15 ps clock edge and that load as each output's limit
+(`runs/slice_ports.rst`). The slice so rebuilt gives SIGNOFF PASS (29
+checks, `runs/excerpts/signoff_tcu_slice_670944d.txt`), with no output
+driver over 4.0 um from its pin (153.4 um before) and no port net segment
+over 71 ohm (3,024 ohm before), and its view checks pass. The top rebuilt on it from synthesis (same
+commit) routes to 0 violations and ends the routed-database ECO stage at
++9.5 ps setup and +9.8 ps hold on its own extraction, and its SLVT share,
+floorplan targets and scan shift simulation pass (`runs/slice_ports.rst`).
+Its sign-off run, the ECO revision on it and the flat checks have not yet
+run to the end.
+Until the rebuilt top and its revision pass sign-off and every own check,
+the top figures below are those of the release layouts, which were built on
+the release slice (layout of dbab37a).
+
+On the release layouts, flat timing of the whole unit, with the slices'
+netlists and parasitics in one session, meets setup and hold in both modes
+at every corner in both revisions, but 32 input pins of the readout stages are over the kit's
 320 ps slew limit flat in both revisions (451.4 ps at SS). They are driven
-by slice `rd_data` outputs whose port buffers sit up to 153 um from their
-pins, behind up to 3 kohm of wire, since the slice's SDC puts 5 fF on every
+by slice `rd_data` outputs whose port buffers sat up to 153 um from their
+pins, behind up to 3 kohm of wire, since the slice's SDC put 5 fF on every
 output. The top's sign-off sees the slices through their views and does
 not see these pins. The same wires, with the view's clock transition and
 scalar constraints, make the slice's view that the top is built with miss
@@ -37,10 +51,13 @@ views, whose constraints are now tables over the data transition, agree
 with flat timing within 5 ps at every port of the slice and of both top
 revisions (`runs/handoff_views.rst`).
 
-- Slice: SIGNOFF PASS (28 checks) on the layout of commit dbab37a, whose
-  slice sources are those of this commit: setup +11.7 ps at SS, hold
-  +0.9 ps at FF, 42,183 placed cells at 54.0% utilization, IR drop 0.34%
-  (`runs/slice_closure.rst`, `runs/excerpts/signoff_tcu_slice_afcfbf6.txt`).
+- Slice: SIGNOFF PASS (29 checks) on the layout of commit 670944d, whose
+  slice sources are those of this commit: setup +10.4 ps at SS, hold
+  +0.0 ps at FF (the `rd_group[0]` input budget path), 42,841 placed cells
+  at 54.2% utilization, IR drop 0.35% (`runs/slice_ports.rst`,
+  `runs/excerpts/signoff_tcu_slice_670944d.txt`). The release slice
+  (layout of dbab37a) gave +11.7 ps, +0.9 ps, 42,183 cells and 54.0%
+  (`runs/slice_closure.rst`).
 - Top, base revision: SIGNOFF PASS (29 checks) on the layout of
   commit ed6b12c, sign-off of commit e0b3539, whose flow files are those of
   ed6b12c (`runs/excerpts/signoff_tcu_e0b3539.txt`, `runs/top_eco_rounds.rst`):
@@ -103,23 +120,23 @@ setup and at FF for hold, with 3% setup uncertainty, 8 ps hold uncertainty
 and 5% derates. SRAM timing and power rest on the kit's typical-only views,
 so every figure that touches an SRAM is an estimate.
 
-| target | limit | `tcu_slice` (layout of dbab37a) | `tcu` base (layout of ed6b12c, sign-off of e0b3539) | `tcu_eco` (revision of de5b73e on that base, release run of cbaa5f9) | run |
+| target | limit | `tcu_slice` (layout of 670944d) | `tcu` base (layout of ed6b12c, sign-off of e0b3539) | `tcu_eco` (revision of de5b73e on that base, release run of cbaa5f9) | run |
 | --- | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +11.7 ps | +18.7 ps | +0.7 ps (`ld_valid`; `out_ready` +10.7 ps, `par_last` +5.6 ps) | runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/release_tcu_eco_cbaa5f9.txt |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +0.9 ps | +9.9 ps (worst corner) | +5.9 ps (worst corner) | same |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +10.4 ps | +18.7 ps | +0.7 ps (`ld_valid`; `out_ready` +10.7 ps, `par_last` +5.6 ps) | runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/release_tcu_eco_cbaa5f9.txt |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +0.0 ps (+0.046 ps) | +9.9 ps (worst corner) | +5.9 ps (worst corner) | same |
 | flat timing of the unit (own check) | slack >= 0 | | setup +11.7 ps at SS, hold +5.4 ps at FF, both modes | setup +0.7 ps, hold +5.9 ps, both modes | runs/flat_timing.rst |
 | slew flat across the hierarchy (own check) | <= 320 ps (kit limit) | | **missed**: 32 readout stage pins over, up to 451.4 ps at SS | **missed**: the same 32 pins, 451.4 ps | runs/flat_timing.rst |
-| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.40 ns | met in both modes | met in both modes | same |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.41 ns | met in both modes | met in both modes | same |
 | port budgets: parent, load, output, ring | base 377, 330, 377 ps, 2.0 ns; ECO 472, 425, 472 ps, 2.0 ns | slice ports, met | met (sign-off's slack and constrained checks) | met (same checks) | constraints/ |
-| SLVT share | <= 25% of cells | 9.6% | 19.0% (11.0% over the unit) | 20.2% (11.2% over the unit) | make check-slvt, make own-checks-eco |
-| slice utilization | 54% | 54.0% (routed) | | | make check-floorplan-targets |
+| SLVT share | <= 25% of cells | 9.8% | 19.0% (11.0% over the unit) | 20.2% (11.2% over the unit) | make check-slvt, make own-checks-eco |
+| slice utilization | 54% | 54.2% (routed) | | | make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | same outline (frozen) | make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.34% | 0.62% (0.96% summed with the slice) | 0.62% (0.96% summed with the slice) | make check-ir-split, make own-checks-eco |
+| static IR drop | 1.0% slice + 2.0% top | 0.35% | 0.62% (0.96% summed with the slice) | 0.62% (0.96% summed with the slice) | make check-ir-split, make own-checks-eco |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after each ECO round, sign-off drc and routing pass | 0 violations after its detailed route, sign-off drc and routing pass | runs/top_eco_rounds.rst |
 | scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | 12 chains, 64,595 flops, shift simulation passed on the revision's netlist | make check-scan-shift, make own-checks-eco |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | 8.00 | 8.00 | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 42,183 placed (38,683 synthesized) | 58,551 placed at the top, 396,015 in the unit | 519 added and 183 moved (702 of 800), none in the slice | make check-slvt, make check-eco-cells |
+| cells (estimate) | about 27,000 / 15,000 | 42,841 placed (38,683 synthesized) | 58,551 placed at the top, 396,015 in the unit | 519 added and 183 moved (702 of 800), none in the slice | make check-slvt, make check-eco-cells |
 | moved pins | west third, order kept | | | inner end of the west third, order and pitch kept | make check-eco-pins |
 | coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.6% | | CI |
 | mutants | 26/30, 14/20 | 29/30, 18/20 | 26/30, 18/20 | | CI |
