@@ -165,4 +165,6 @@ views' hold constraints at the slice inputs were pessimistic by up to
 7.1 ps against flat timing (:doc:`flat_timing`), which would explain most
 of the drop. The outline, the
 slices' row and the channels are unchanged (``make
-check-floorplan-targets`` passes on both levels).
+check-floorplan-targets`` passes on both levels), and ``make
+check-scan-shift-top`` passes on the new netlists (12 chains, 64,595 of
+64,595 scan flops).
