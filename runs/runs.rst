@@ -411,10 +411,10 @@ of judged markers.
      - 29,786 um2 die, 54.2%, 1,990 + 153 hold buffers
    * - top rebuilt from synthesis on the new slice's views, through the routed-database ECO stage (:doc:`slice_ports`)
      - 670944d
-     - final database, 0 routing violations after detailed route and after each ECO round; flow's extracted figures after the second round; sign-off not run in this record
-     - +9.5 (flow)
-     - not read
-     - +9.8 (flow)
+     - final database, 0 routing violations after detailed route and after each ECO round (flow +9.5 ps setup, +9.8 ps hold); ``tcu`` SIGNOFF PASS (30)
+     - +7.2
      - 0
-     - not run
+     - +9.7
+     - 0
+     - sign-off drc passes
      - 989.1 x 311.85 um, 58,850 cells at the top, 522 + 90 hold buffers

@@ -168,3 +168,12 @@ slices' row and the channels are unchanged (``make
 check-floorplan-targets`` passes on both levels), and ``make
 check-scan-shift-top`` passes on the new netlists (12 chains, 64,595 of
 64,595 scan flops).
+
+Sign-off of that top (``make signoff-top``, 10 jobs, 49 minutes) gives
+SIGNOFF PASS with 30 checks passed (``runs/excerpts/signoff_tcu_670944d.txt``):
+setup +7.2 ps at SS (``par_valid`` into ``u_parent_broadcast/end_count[3]``),
+hold +9.7 ps at FF (``par_data[86]`` into the parent skid buffer), IR drop
+0.62%, power 149.9 mW. The electrical check now also holds the top's load on
+each slice output to the view's 40 fF limit, and passes. The ECO revision was
+not rebuilt on this base, and ``check-clocks``, ``check-ir-split``,
+``check-flat-timing`` and the top's hand-off views were not run on it.

@@ -29,9 +29,14 @@ driver over 4.0 um from its pin (153.4 um before) and no port net segment
 over 71 ohm (3,024 ohm before), and its view checks pass. The top rebuilt on it from synthesis (same
 commit) routes to 0 violations and ends the routed-database ECO stage at
 +9.5 ps setup and +9.8 ps hold on its own extraction, and its SLVT share,
-floorplan targets and scan shift simulation pass (`runs/slice_ports.rst`).
-Its sign-off run, the ECO revision on it and the flat checks have not yet
-run to the end.
+floorplan targets and scan shift simulation pass, and it gives SIGNOFF
+PASS (30 checks): setup +7.2 ps at SS (`par_valid` into the broadcast's end
+count), hold +9.7 ps at FF, IR drop 0.62%, with the slice outputs' 40 fF
+limit now checked at the top (`runs/slice_ports.rst`,
+`runs/excerpts/signoff_tcu_670944d.txt`). The ECO revision on this base, its
+sign-off, the top's hand-off views and the flat checks (`check-clocks`,
+`check-ir-split`, `check-flat-timing`, `check-views`) have not yet been run
+on it.
 Until the rebuilt top and its revision pass sign-off and every own check,
 the top figures below are those of the release layouts, which were built on
 the release slice (layout of dbab37a).
