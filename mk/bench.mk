@@ -115,7 +115,7 @@ sim-queue:
 # Review runs, outside the signed-off bench, one part each and with a probe
 # bound into every slice: credits against beats, the merge's pass bound, and
 # the MAC's idle cycles in each pass.
-BENCH_REVIEW_PARTS := config early marker deal bounds
+BENCH_REVIEW_PARTS := config early marker deal bounds walk
 
 .PHONY: sim-review
 sim-review:
@@ -125,9 +125,10 @@ sim-review:
 # Faults of the review findings, outside the signed-off bench. Each copies one
 # RTL file with one line changed as the finding describes, and the review part
 # written for it must fail: a second end marker merged into the flag of its
-# pair, the credits of a dropped parent and a popped entry merged into one, and
-# readout started on the slices' rd_done before the ninth end beat.
-BENCH_FAULTS := marker_flag marker_credit early_readout
+# pair, the credits of a dropped parent and a popped entry merged into one,
+# readout started on the slices' rd_done before the ninth end beat, and a
+# look-ahead walk that needs the y and x children of its parent.
+BENCH_FAULTS := marker_flag marker_credit early_readout walk_window
 BENCH_FAULT_FILE_marker_flag := tcu_pair_queue.sv
 BENCH_FAULT_PART_marker_flag := marker
 BENCH_FAULT_EDIT_marker_flag := s/else if \(close_last\)/else if (close_last \&\& !close_last)/
@@ -137,6 +138,9 @@ BENCH_FAULT_EDIT_marker_credit := s/4.\(parent_pop\) \+ 4.\(parent_dropped\)/(pa
 BENCH_FAULT_FILE_early_readout := tcu_tile_ctrl.sv
 BENCH_FAULT_PART_early_readout := early
 BENCH_FAULT_EDIT_early_readout := s/if \(passes_done\)/if (passes_done || all_done)/
+BENCH_FAULT_FILE_walk_window := tcu_merge.sv
+BENCH_FAULT_PART_walk_window := walk
+BENCH_FAULT_EDIT_walk_window := s/(current_exists +<=) next_empty \? child_z\[11:10\] == 2.b00 : window_exists;/\1 window_exists;/
 
 .PHONY: sim-faults
 sim-faults:

@@ -968,6 +968,28 @@ def review_bounds():
     return case
 
 
+def review_walk():
+    rng = random.Random(706)
+    case = Case("review_walk", "look-ahead walk behind a pass whose first parent has no y child in the next")
+    weights = random_weights(rng, -3, 3)
+    keys = line_keys(0, 0, range(1024)) + line_keys(1, 2, range(512)) + line_keys(1, 4, range(512))
+
+    # The first parent of pass (1,2) has y child -1 in pass (2,0), which reaches
+    # only odd planes, so the merge walks plane 0 while the bench holds
+    # par_valid low for 400 cycles ahead of pass (2,0). The 200 parents of that
+    # pass fall on line (1,1), inside every slice's key box and below every key
+    # of plane 1, and must then be taken one a cycle.
+    passes = empty_passes()
+    passes[pass_number(1, 2)] = [(make_key(0, 0, 8), random_features(rng, -6, 6))]
+    passes[pass_number(2, 0)] = [(make_key(0, 1, px), random_features(rng, -6, 6)) for px in range(9, 209)]
+    tile = Tile(keys, passes, "one parent in pass (1,2), 200 parents without pairs in pass (2,0)")
+    tile.loads = weight_load(weight_image(weights), 0, USED_UNITS)
+    tile.ring_writes = case.changed_writes([1] * CHANNELS, [4] * CHANNELS)
+    tile.pass_pairs = True
+    case.add(tile)
+    return case
+
+
 # REPORT
 
 def print_summary(cases):
@@ -999,7 +1021,8 @@ def main():
         random_case("random_2", 302, [(400, 160), (2048, 90), (64, 60), (900, 300), (250, 80)]),
         config(),
         workload_case,
-    ] + reset_cases() + [review_marker(), review_early(), review_deal(), review_config(), review_bounds()]
+    ] + reset_cases() + [review_marker(), review_early(), review_deal(), review_config(), review_bounds(),
+                         review_walk()]
     for case in cases:
         case.write(arguments.output)
     if not arguments.quiet:

@@ -147,8 +147,10 @@ module tcu_merge (
   // LOOK-AHEAD WALK
   // While no parent of a new pass has arrived, the pointer walks over the keys
   // below the z plane that the last pass's first parent has in the new pass.
-  // The first parent stops the walk, and returns to key 0 when the walk has
-  // moved and its window starts below that plane.
+  // The walk needs that plane alone, so it also runs when the parent's y or x
+  // children fall outside the key range. The first parent stops the walk, and
+  // returns to key 0 when the walk has moved and its window starts below that
+  // plane.
   logic walk_move;
   logic take_head;
   logic take;
@@ -439,7 +441,7 @@ module tcu_merge (
 
   always_ff @(posedge current_clk) begin
     current_walk     <= next_empty;
-    current_exists   <= window_exists;
+    current_exists   <= next_empty ? child_z[11:10] == 2'b00 : window_exists;
     current_odd      <= parent_x[0];
     current_line     <= next_empty ? {child_z[9:0], 11'd0} : {child_z[9:0], child_y[10:0]};
     current_low_x    <= next_empty ? 11'd0 : low_x;

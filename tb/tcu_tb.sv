@@ -12,14 +12,14 @@ module tcu_tb;
   localparam int RESET_RING_CYCLES = 8;   // 40 ns, the minimum reset
   localparam real RING_PERIOD_NS = 5.0;
 
-  typedef enum int {BEAT, WRITE} par_kind_t;
+  typedef enum int {BEAT, WRITE, GAP} par_kind_t;
 
   typedef struct {
     par_kind_t    kind;
     bit           last;
     logic [159:0] data;
     logic [7:0]   address;
-    logic [15:0]  value;
+    logic [15:0]  value;                  // ring data, or the idle cycles of a GAP
   } par_item_t;
 
   typedef struct {
@@ -242,6 +242,11 @@ module tcu_tb;
         ring_write(item.address, item.value);
         ring_wait_synced();
         parent_config_busy = 1'b0;
+      end else if (par_queue.size() > 0 && par_queue[0].kind == GAP) begin
+        item = par_queue.pop_front();
+        par_valid <= 1'b0;
+        repeat (int'(item.value) - 1)
+          @(posedge clk);
       end else if (par_queue.size() > 0 && !chance(parent_gap_percent)) begin
         item = par_queue.pop_front();
         par_valid <= 1'b1;
@@ -2252,10 +2257,51 @@ module tcu_tb;
       fail(miss);
   endtask
 
+  // The first parent of pass (1,2) has y child -1 in pass (2,0), and par_valid
+  // is then low for 400 cycles, in which the merge must walk plane 0. The 200
+  // parents of pass (2,0) miss every key and are queued in every slice, so the
+  // port must take them one a cycle.
+  task automatic review_walk();
+    localparam int IDLE_CYCLES = 400;
+    localparam int WALK_PASS = 6;           // (2,0)
+    int index;
+    int ends;
+    int parents;
+    longint first;
+    longint last;
+    read_case("review_walk");
+
+    index = 0;
+    ends = 0;
+    while (index < case_par.size() && ends < WALK_PASS) begin
+      if (case_par[index].kind == BEAT && case_par[index].last)
+        ends++;
+      index++;
+    end
+    case_par.insert(index, '{GAP, 1'b0, 160'd0, 8'h00, 16'(IDLE_CYCLES)});
+
+    review_first = tile_log.size();
+    run_case("review_walk");
+    if (tile_log.size() - review_first != case_tile_numbers.size())
+      fail($sformatf("review_walk: %0d tiles ended, the case has %0d", tile_log.size() - review_first,
+                     case_tile_numbers.size()));
+    show_passes(0);
+
+    parents = case_pass_beats[WALK_PASS] - 1;
+    first = beat_cycle(0, WALK_PASS, 0);
+    last = beat_cycle(0, WALK_PASS, parents - 1);
+    $display("tile %0d: end beat of pass (1,2) at cycle %0d, first parent of pass (2,0) at cycle %0d",
+             case_tile_numbers[0], beat_cycle(0, WALK_PASS - 1, case_pass_beats[WALK_PASS - 1] - 1), first);
+    $display("FIGURE walk_parent_cycles %0d", last - first + 1);
+    if (last - first + 1 != parents)
+      fail($sformatf("the %0d parents of pass (2,0) took %0d cycles at the parent port, not one a cycle",
+                     parents, last - first + 1));
+  endtask
+
   task automatic test_review();
     string parts [$];
     bit found;
-    parts = '{"config", "early", "marker", "deal", "bounds"};
+    parts = '{"config", "early", "marker", "deal", "bounds", "walk"};
     found = 1'b0;
     foreach (parts[i]) begin
       if (review_part != "" && review_part != parts[i])
@@ -2273,6 +2319,7 @@ module tcu_tb;
         "early": review_early();
         "marker": review_marker();
         "bounds": review_bounds();
+        "walk": review_walk();
         default: review_deal();
       endcase
     end
