@@ -285,9 +285,8 @@ The results are those runs, recorded in the bench run record.
        empty-window parents at a pass start or the beats dropped after an
        early end.
      - low
-     - Confirmed as a figure. The MAC idles 184 to 223 cycles at seven of
-       the nine pass starts, and the tile takes 8,977 cycles for 6,912 of
-       MAC work.
+     - Confirmed as a figure, which Specification, Throughput gives with
+       the tile's cycles.
      - ``review`` part ``deal``, ``make sim-review``
 
 The same reading asked for a tile of no keys and for a read request of

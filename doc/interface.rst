@@ -174,7 +174,7 @@ A load transfer is one header word followed by its data words.
      - weights: number of 128-bit units (0 to 512)
    * - ``[43:32]``
      - keys: number of keys ``n`` (0 to 2048)
-   * - others
+   * - others, and the fields of the other target
      - ignored
 
 A weight load is followed by two data words for each 128-bit unit, low half
@@ -261,9 +261,10 @@ Output rows
 -----------
 
 After the ninth end beat, and once every pair of the tile has reached its
-row, the unit sends one output row for each key of the list, in key order, at
-most one row every four cycles. Rows of keys that had no pair are sent with
-all channels zero (requantized from zero).
+row, the unit sends one output row for each key of the list, in key order,
+one row every four cycles while ``out_ready`` is high. Rows held by a stall
+can then leave on consecutive cycles. Rows of keys that had no pair are sent
+with all channels zero (requantized from zero).
 
 .. list-table:: Output row ``out_data``
    :header-rows: 1
@@ -464,7 +465,8 @@ The reset is the core's synchronized reset, used synchronously.
      - load command: 0 weight half word (``ld_addr`` is the 64-bit unit:
        address ``[9:2]``, weight memory ``[1]``, upper half ``[0]``),
        1 key (``ld_addr[7:0]`` row, key in ``ld_data[31:0]``), 2 key count
-       (``ld_data[8:0]``, 0 to 256, before the keys of a list)
+       (``ld_data[8:0]``, 0 to 256, before the keys of a list); other bits
+       are ignored
    * - ``ld_credit``
      - out
      - one-cycle pulse for each free entry of the load queue (4 entries),
@@ -481,7 +483,8 @@ The reset is the core's synchronized reset, used synchronously.
    * - ``rd_done``
      - out
      - one-cycle pulse when the ninth end marker of a tile has left the row
-       update
+       update. A parent that ends a pass early is that pass's end marker, so
+       ``rd_done`` can come before the ninth end beat reaches the slice.
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - scan chains 0 to 7 of this slice

@@ -191,8 +191,13 @@ the slice's keys (``z``, ``y`` and ``x`` ranges of the list) and drops a
 parent whose window misses it, returning its credit at once. Since parent
 keys do not fall within a pass, the first parent beyond the box also ends the
 pass in the slice, and the rest of the pass, its end beat included, is
-dropped. After an end marker the merge walks ahead over the keys of planes
-that the next pass cannot reach.
+dropped. A parent is beyond the box when its window's ``z`` is above the
+box's ``z`` range, or is the highest ``z`` of the box with its ``y`` above
+the box's ``y`` range. A parent with an empty window is dropped and ends no
+pass. After an end marker the merge walks ahead over the keys of planes
+that the next pass cannot reach. These are the planes below the one that the
+last pass's first parent reaches in the next pass, whether or not its ``y``
+and ``x`` children fall in range.
 
 Merge
 -----
@@ -571,14 +576,16 @@ The broadcast sends one beat a cycle while every slice drops or queues one a
 cycle, which the parent filter needs to pass runs of parents without pairs
 (see Spine chains).
 
-The pair queue covers short runs without pairs, not every run. On a block of
-2 x 32 x 32 keys the MAC idles 184 to 223 cycles at seven of the nine pass
+The pair queue covers short runs without pairs, not every run. Take a block
+of 2 x 32 x 32 keys at (z, y, x) = (4, 16, 32), with all 578 of its parents
+in every pass. The MAC idles 185 to 227 cycles at seven of the nine pass
 starts, where a plane of 17 x 17 parents with empty windows passes before
 the first pair, and after an early pass end, while the 288 beats behind it
-are dropped. That tile takes 8,977 cycles for 6,912 cycles of MAC work
-(bench run record, review run on the RTL of commit 9ff5a80). The bound of 8
-cycles a pair therefore holds on sustained dense stretches such as the
-workload's, and not on tiles whose passes are short against these runs.
+are dropped. From its first beat to its first row that tile takes 8,992
+cycles for 6,912 cycles of MAC work (bench run record, Merge look-ahead
+walk). The bound of 8 cycles a pair therefore holds on sustained dense
+stretches such as the workload's, and not on tiles whose passes are short
+against these runs.
 
 Clocks and resets
 -----------------

@@ -152,16 +152,18 @@ Review of the slice throughput change
 -------------------------------------
 
 The findings U1 to U6 of the design review were turned into the run
-``test=review``, in ``make sim`` and in the bench of both sign-off levels.
-It runs five parts one after another behind a core reset (``+part=NAME``
-runs one), each on a case written by the model generator, and checks every
-row, the transfer counts and the port rules as the other runs do. Besides,
-``make sim-review`` runs each part with a probe bound into every slice
-(credits against beats, merge cycles of every pass, MAC idle cycles of every
-pass), ``make sim-faults`` runs three parts against RTL copies that carry the
-faults of U1, U2 and U5, and the workload run now also fails when
-``pair_cycles`` reads above 8.0. All of it was run on the RTL of commit
-9ff5a80, which this branch does not change.
+``test=review``, in ``make sim`` and in the bench of both sign-off levels. It
+runs six parts one after another behind a core reset (``+part=NAME`` runs
+one), each on a case written by the model generator, and checks every row,
+the transfer counts and the port rules as the other runs do. The sixth part,
+``walk``, was added for the merge's look-ahead walk (see Merge look-ahead
+walk). Besides, ``make sim-review`` runs each part with a probe bound into
+every slice (credits against beats, merge cycles of every pass, MAC idle
+cycles of every pass), ``make sim-faults`` runs parts against RTL copies
+that carry the faults of U1, U2 and U5 and the walk's fault, and the workload run now
+also fails when ``pair_cycles`` reads above 8.0. The first five parts were
+run on the RTL of commit 9ff5a80, and the figures below are of that commit
+unless they name another.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +194,11 @@ faults of U1, U2 and U5, and the workload run now also fails when
      - merge and MAC bounds of a pass
      - **fail**: the merge-bound tile takes 1,213 cycles against a bound of
        1,209
+   * - ``walk``
+     - look-ahead walk behind a pass whose first parent has no ``y`` child
+       in the next pass
+     - not in this run: it fails on 33bdf0d and passes on commit f07f82d
+       (see Merge look-ahead walk)
 
 The failing part prints::
 
@@ -219,7 +226,8 @@ specification states the bound with these cycles or the merge loses them,
 and the part stays failing until then. The MAC-bound tile (1,024 parents
 of a dense line) stays within its bound by 12 cycles.
 
-Figures of ``test=review`` (``make sim``, commit 9ff5a80):
+Figures of ``test=review`` (``make sim``, commit 9ff5a80, and the U6 rows on
+commit f07f82d):
 
 .. list-table::
    :header-rows: 1
@@ -236,11 +244,12 @@ Figures of ``test=review`` (``make sim``, commit 9ff5a80):
      - 640 and 512, 15.23 and 19.04
    * - U3: MAC idle in passes (0,0) to (0,2), probe
      - about 800 cycles a pass on the slices with fewer pairs
-   * - U6, 2 x 32 x 32 block: first beat to first row
-     - 8,977 cycles against 6,912 of MAC work (864 pairs a slice)
-   * - U6: MAC idle per pass, probe (passes 0 to 8)
-     - 0, 184, 209, 0, 184, 208, 223, 184, 209 (slices 0 to 3) and
-       0, 188, 205, 0, 188, 204, 223, 188, 205 (slices 4 to 7)
+   * - U6, 2 x 32 x 32 block: first beat to first row (``make sim``,
+       ``test=review``)
+     - 8,992 cycles against 6,912 of MAC work (864 pairs a slice)
+   * - U6: MAC idle per pass, probe (``make sim-review``, passes 0 to 8)
+     - 0, 185 to 190, 206 to 211, 0, 188 to 192, 203 to 208, 223 to 227,
+       185 to 190, 206 to 211 (range over the eight slices)
    * - merge-bound tile, bound
      - 1,213, 1,209
    * - MAC-bound tile, bound
@@ -278,6 +287,11 @@ The new checks were each seen to fail once:
    * - readout started on the slices' ``rd_done`` (U2)
      - ``early``
      - ``out_valid is high while no tile has ended its passes``
+   * - the walk's parent register loaded from ``window_exists`` (commit
+       f07f82d)
+     - ``walk``
+     - ``the 200 parents of pass (2,0) took 328 cycles at the parent port,
+       not one a cycle``
 
 The ``pair_cycles`` limit fails the workload with the 4-entry queue of
 ``make sim-queue`` (``pair_cycles reads 8.69, above the 8.0``), which that
@@ -528,3 +542,127 @@ gives slice 7 up to three credits too many. No run then sends slice 7 more
 beats than its queue holds, because the other slices' credits limit the
 broadcast until slice 7 falls behind. A tile that stalls only slice 7 right
 after a core reset would show it; the bench has none, and it stays listed.
+
+Merge look-ahead walk
+---------------------
+
+After an end marker the merge walks ahead over the keys of the planes that
+the next pass cannot reach. For the walk, the parent register holds the plane
+that the last pass's first parent reaches in the next pass. On the RTL of
+commit 33bdf0d that register also took ``window_exists`` for the walk, which
+needs the parent's ``y`` child and ``x`` window in range as well. Where the
+``y`` child fell outside 0 to 2047 (``py`` of 0 before a pass with ``dy`` of
+0, or 1,024 before a pass with ``dy`` of 1), the walk ended at once and
+passed no key. The first parents of the next pass then waited while the merge
+passed the unreachable plane, and ``par_ready`` fell. The register now takes
+only the ``z`` range of the plane for a walk (``tcu_merge``, working tree
+after 33bdf0d). Rows do not change.
+
+The part ``walk`` of ``test=review`` runs the case. Its 2,048 keys are
+``(0, 0, 0..1023)``, ``(1, 2, 0..511)`` and ``(1, 4, 0..511)``. Pass (1,2)
+has the one parent ``(0, 0, 8)``, whose window every slice queues and whose
+``y`` child in pass (2,0) is -1, and ``par_valid`` is then low for 400
+cycles. Pass (2,0) offers the 200 parents ``(0, 1, 9)`` to ``(0, 1, 208)``
+back to back. Their windows lie on line ``(1, 1)``, inside every slice's key
+box and below every key of plane 1, and the other passes are empty. Pass
+(2,0) reaches only odd planes, so the walk passes plane 0 (128 keys in each
+slice) within the idle cycles, each parent then leaves the merge in one
+cycle, and the broadcast sends one a cycle (Specification, Throughput and
+Parent filter). The part checks every row against the model and fails unless
+the 200 parents take exactly 200 cycles at the parent port, counted from the
+first handshake to the last. The idle cycles are a ``GAP`` item of the
+bench's parent stream, because the case format has no line for them.
+
+On 33bdf0d the part fails::
+
+   FIGURE walk_parent_cycles 328
+   BENCH FAIL: the 200 parents of pass (2,0) took 328 cycles at the parent port, not one a cycle (at 11807.080 ns)
+
+The 128 extra cycles are the 128 keys of plane 0 in each slice, passed while
+``par_valid`` stayed high. Figures of ``test=review``, all parts, with the
+same bench on both RTL states (``make sim-build`` and the bench's binary with
+``+test=review +period_ns=0.943``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 33bdf0d
+     - commit f07f82d
+   * - ``walk_parent_cycles``
+     - 328, fails
+     - 200
+   * - U6 tile (``block_tile_cycles``)
+     - 8,992
+     - 8,992
+   * - empty tile, merge-bound tile and its bound
+     - 47, 1,203, 1,203
+     - 47, 1,203, 1,203
+   * - MAC-bound tile and its bound
+     - 3,122, 3,127
+     - 3,122, 3,127
+   * - U1 line tile, dropped beats and their cycles
+     - 11,192, 7,159, 7,159
+     - 11,192, 7,159, 7,159
+   * - U2, ninth end beat to first row
+     - 24
+     - 24
+   * - U3 tile (``lines_tile_cycles``)
+     - 8,422
+     - 8,422
+
+The U6 block of part ``deal`` lies at ``(4, 16, 32)``, and every pass offers
+all 578 of its parents (272 of them have children in the block in each
+pass). Every one of them (``py`` 8 to 24, ``px`` 16 to 32) has its ``y``
+child and ``x`` window in range in every pass, so the fault does not reach
+the block, and the probe's MAC idle cycles of every pass are the same on both
+RTL states. The same block at the origin,
+measured outside the repository with the bench's binary and a copy of the
+``deal`` case, took 9,116 cycles from its first beat to its first row on
+33bdf0d and 8,988 on the working tree.
+
+On commit f07f82d ``make sim`` passes all twelve runs (``test=review`` in
+3.3 s, ``test=saturate`` in 11.3 s), ``make sim-review`` passes its six
+parts, and every slice's probe counts 8 credits more than beats in the part
+``walk`` with no pass over the merge bound, so the probe does not see this
+fault and the port check does. ``make sim-faults`` sees all four faults fail
+their parts. Not run on this commit: ``make sim-params`` and ``make
+sim-queue``.
+
+``make check-bench`` (sign-off's lock, design, bench, mutants and coverage
+checks at both levels, 4 jobs) passes on f07f82d with the scores of the
+earlier RTL: 29 of 30 and 18 of 20 mutants at the slice, 26 of 30 and 18 of
+20 at the top. The draw changed with the RTL, and its survivors are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - survivor
+     - reason
+   * - ``tcu_slice``
+     - ``load_owed[2]`` stuck at 1 in the ingress's load credit return
+     - a load credit, which matters at no port (see Mutants)
+   * - ``tcu_slice``
+     - ``current_exists`` stuck at 1 where the merge clears its mark after
+       a walk
+     - the ingress drops every parent whose window misses the key box, so a
+       parent that reaches the merge has an existing window, and the term
+       differs only for the walk's parent, which the term excludes
+       (reasoned, not proved)
+   * - ``tcu_slice``
+     - ``!current_valid`` stuck at 1 in ``walk_move``
+     - the walk's hint is set only by an end marker that leaves no parent
+       held, and cleared by every parent load, so no parent is held while
+       it is set (reasoned, not proved)
+   * - ``tcu``
+     - ``ld_credit`` of slice 6 inverted, the key credit check stuck at 1,
+       the load queue's write pointer reset bit, the ``box_y_low`` clear
+       value of slice 2, and the credit register's reset value in the
+       stage at slice 6
+     - as listed under Mutants and in the chains record above
+   * - ``tcu``
+     - ``restart_run`` stuck at 0 in the merge's ``follow`` (slice 4)
+     - a parent behind an end beat then enters the merge a cycle later
+       through the parent buffer, which changes no row. No run of the
+       bench fails with it, and it stays listed as a weakness of the bench.
