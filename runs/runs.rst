@@ -418,3 +418,12 @@ of judged markers.
      - 0
      - sign-off drc passes
      - 989.1 x 311.85 um, 58,850 cells at the top, 522 + 90 hold buffers
+   * - slice with the merge's look-ahead walk fixed, from synthesis (:doc:`merge_walk`)
+     - f07f82d
+     - ``tcu_slice`` SIGNOFF PASS (28, figures recorded); 0 routing violations
+     - +18.0
+     - 0
+     - +3.3 (``rd_valid`` input at FF)
+     - 0
+     - sign-off drc passes
+     - 29,786 um2 die, 1,357 + 45 hold buffers

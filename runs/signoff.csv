@@ -91,15 +91,16 @@ tcu_slice,bench_merge_bound_limit,1203
 tcu_slice,bench_merge_cycles,2.08
 tcu_slice,bench_pair_cycles,8
 tcu_slice,bench_tile_pair_cycles,8.19
-tcu_slice,cell_area_um2,6298.08
+tcu_slice,bench_walk_parent_cycles,200
+tcu_slice,cell_area_um2,6273.02
 tcu_slice,core_area_um2,28162.7
 tcu_slice,die_area_um2,29786.3
 tcu_slice,excepted_endpoints,0
 tcu_slice,exceptions,3
-tcu_slice,hold_slack_ns,0.000851
+tcu_slice,hold_slack_ns,0.003309
 tcu_slice,period_ns,0.943
-tcu_slice,power_mw,15.8415
-tcu_slice,setup_slack_ns,0.011723
-tcu_slice,synth_cells,38683
+tcu_slice,power_mw,15.8948
+tcu_slice,setup_slack_ns,0.017954
+tcu_slice,synth_cells,38822
 tcu_slice,timed_endpoints,30798
-tcu_slice,wire_length_um,282772
+tcu_slice,wire_length_um,282810
