@@ -68,3 +68,44 @@ slice's own checks on this layout: ``make check-slice-scan-inputs`` (8 scan
 flops behind the scan inputs) and ``make check-scan-shift-slice`` (8 chains,
 7,168 of 7,168 scan flops) pass. ``make handoff-tcu_slice`` wrote the
 slice's hand-off views.
+
+Top
+---
+
+``make top-final`` (8 threads) started on the new slice's views at 20:02
+UTC and reached its stages at these times: views 6 minutes, synthesis to
+placement 21 minutes, the tree 4 minutes, global route with its repair 83
+minutes, detailed route 62 minutes (``DRT-0267``: 6 h 45 min of CPU,
+elapsed 1 h 01 min). Global route ends with no overflow (11.7% of the
+resources used), and detailed routing ends at 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, SS for setup, FF for hold)
+     - top of 670944d
+     - top of f07f82d
+   * - hold buffers after the tree, at global route
+     - 522, 90
+     - 386, 1,250
+   * - detailed route, first iteration's violations, final
+     - 30,108, 0
+     - 29,286, 0
+   * - routed, before the ECO stage (extracted)
+     - +1.9 ps setup, -6.2 ps hold
+     - -29.6 ps setup, -12.6 ps hold
+   * - first ECO round: cells added and resized, nets routed again
+     - 22 and 13, 274
+     - 18 and 28, 333 (estimate after the edits +19.6 ps and +5.2 ps)
+
+At global route the hold repair found 2,844 endpoints inside its 10 ps
+margin. Its worst slack was positive after 40 iterations (the first was
+``gen_slice[6].u_slice/rd_valid`` at -11.1 ps, then slice ``ld_data``
+inputs and readout scan inputs), and the rest of the 1,250 buffers bring
+endpoints from 0 up to the margin. The views of the slice of 670944d were
+lost with the build folder, so we could not compare the two views' hold
+constraints pin by pin, and the cause of the higher count is not known.
+
+The first ECO round's route stopped once on a pin without an access point
+(``FLW-0965``, ``u_readout/gen_stage[6].u_stage/word_data[28]`` scan enable)
+and was started again with that net added (``flow/scripts/eco_attempts.sh``).
