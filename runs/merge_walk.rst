@@ -67,7 +67,11 @@ was left on a trunk net, and detailed routing ended at 0 violations. The
 slice's own checks on this layout: ``make check-slice-scan-inputs`` (8 scan
 flops behind the scan inputs) and ``make check-scan-shift-slice`` (8 chains,
 7,168 of 7,168 scan flops) pass. ``make handoff-tcu_slice`` wrote the
-slice's hand-off views.
+slice's hand-off views. ``make check-slvt`` and ``make
+check-floorplan-targets``, run with the top's routed database ahead of its
+ECO stage (``CHECKS_TOP_DB``), pass on the slice with 41,739 cells, 10.5%
+SLVT, 53.9% utilization and the 1:2.501 core (the slice of 670944d: 42,841
+cells, 9.8%, 54.2%).
 
 Top
 ---
@@ -109,3 +113,18 @@ constraints pin by pin, and the cause of the higher count is not known.
 The first ECO round's route stopped once on a pin without an access point
 (``FLW-0965``, ``u_readout/gen_stage[6].u_stage/word_data[28]`` scan enable)
 and was started again with that net added (``flow/scripts/eco_attempts.sh``).
+
+The first round's extraction gives +16.6 ps setup and +2.2 ps hold
+(``FLW-0960``), so the top meets both on the flow's extraction after one
+round. The second round added 93 cells and resized 4 (estimate +6.3 ps setup
+and +10.0 ps hold, 361 nets routed again) and was still in its detailed
+route at 00:13 UTC, 4 hours 10 minutes after the top's flow started. Its
+result, ``make signoff-top``, the ECO revision and the own checks that read
+the finished top were not reached in this run and are not recorded here.
+
+Not checked
+-----------
+
+- The top's sign-off and every own check of the top on f07f82d.
+- The ECO revision on the new base, its sign-off and its checks.
+- ``make sim-params`` and ``make sim-queue`` on f07f82d.

@@ -427,3 +427,12 @@ of judged markers.
      - 0
      - sign-off drc passes
      - 29,786 um2 die, 1,357 + 45 hold buffers
+   * - top built again from synthesis on the slice of f07f82d, through the first ECO round (:doc:`merge_walk`)
+     - f07f82d
+     - routed, 0 violations; first ECO round on its extraction +16.6 ps setup, +2.2 ps hold; second round not finished, no sign-off
+     - -29.6 before the ECO stage (flow extraction)
+     - not read
+     - -12.6 before the ECO stage
+     - 0
+     - 0 after detailed route (flow)
+     - 989.1 x 311.85 um, 58,044 cells at the top before the ECO stage, 386 + 1,250 hold buffers

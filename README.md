@@ -19,52 +19,43 @@ revision (`tcu_eco`), each pass the sign-off command (`signoff run
 gave SIGNOFF PASS at all three levels, with every own check passing except
 `check-flat-timing` at both revisions (`runs/signoff_full.rst`).
 
-From commit 670944d the flow removes the cause of that failure in the
-slice: every port buffer stands beside its pin, every output is built for
-40 fF beyond it, and the top is built on slice views with constraint tables,
-a 15 ps clock edge and that load as each output's limit
-(`runs/slice_ports.rst`). The slice so rebuilt gives SIGNOFF PASS (29
-checks, `runs/excerpts/signoff_tcu_slice_670944d.txt`), with no output
-driver over 4.0 um from its pin (153.4 um before) and no port net segment
-over 71 ohm (3,024 ohm before), and its view checks pass. The top rebuilt on it from synthesis (same
-commit) routes to 0 violations and ends the routed-database ECO stage at
-+9.5 ps setup and +9.8 ps hold on its own extraction, and its SLVT share,
-floorplan targets and scan shift simulation pass, and it gives SIGNOFF
-PASS (30 checks): setup +7.2 ps at SS (`par_valid` into the broadcast's end
-count), hold +9.7 ps at FF, IR drop 0.62%, with the slice outputs' 40 fF
-limit now checked at the top (`runs/slice_ports.rst`,
-`runs/excerpts/signoff_tcu_670944d.txt`). The ECO revision on this base, its
-sign-off, the top's hand-off views and the flat checks (`check-clocks`,
-`check-ir-split`, `check-flat-timing`, `check-views`) have not yet been run
-on it.
-Until the rebuilt top and its revision pass sign-off and every own check,
-the top figures below are those of the release layouts, which were built on
-the release slice (layout of dbab37a).
+Since then the flow has removed the cause of that failure (commit 670944d):
+every slice port buffer stands beside its pin, every slice output is built
+for 40 fF beyond it, and the top is built on slice views with constraint
+tables, a 15 ps clock edge and that load as each output's limit
+(`runs/slice_ports.rst`). Commit f07f82d then fixed the merge's look-ahead
+walk, which passed no key after a pass whose first parent had no `y` child
+in the next pass, so that the next pass's first parents waited (bench part
+`walk`, `runs/bench.rst`, `runs/merge_walk.rst`). The slice's netlist
+changed with it, so the slice and the top were built again on f07f82d from
+an empty build folder.
 
-On the release layouts, flat timing of the whole unit, with the slices'
-netlists and parasitics in one session, meets setup and hold in both modes
-at every corner in both revisions, but 32 input pins of the readout stages are over the kit's
-320 ps slew limit flat in both revisions (451.4 ps at SS). They are driven
-by slice `rd_data` outputs whose port buffers sat up to 153 um from their
-pins, behind up to 3 kohm of wire, since the slice's SDC put 5 fF on every
-output. The top's sign-off sees the slices through their views and does
-not see these pins. The same wires, with the view's clock transition and
-scalar constraints, make the slice's view that the top is built with miss
-the 5 ps agreement with flat timing on 153 rows (pessimistic at the
-inputs, optimistic on `rd_data`) (`runs/flat_timing.rst`). The hand-off
-views, whose constraints are now tables over the data transition, agree
-with flat timing within 5 ps at every port of the slice and of both top
-revisions (`runs/handoff_views.rst`).
+On f07f82d the slice gives SIGNOFF PASS. The top, built on its views from
+synthesis at 8 threads, has no overflow at global route and 0 violations
+after detailed routing (with 386 + 1,250 hold buffers), and the first round
+of its routed-database ECO stage brings it from -29.6 ps to +16.6 ps setup
+and from -12.6 ps to +2.2 ps hold on its own extraction. The second round
+was still routing at this commit, so the top's sign-off, the ECO revision on
+it, the top's hand-off views and the flat checks have not been run on
+f07f82d (`runs/merge_walk.rst`, open item `tcu_rebuild_f07f82d` in
+`signoff/pending`).
+Until the top and its revision pass sign-off and every own check on this
+RTL, the top figures below are those of the release layouts, built on the
+RTL before f07f82d and the release slice (layout of dbab37a). The two RTL
+states differ only in the merge's walk, which changes no row.
 
-- Slice: SIGNOFF PASS (29 checks) on the layout of commit 670944d, whose
-  slice sources are those of this commit: setup +10.4 ps at SS, hold
-  +0.0 ps at FF (the `rd_group[0]` input budget path), 42,841 placed cells
-  at 54.2% utilization, IR drop 0.35% (`runs/slice_ports.rst`,
-  `runs/excerpts/signoff_tcu_slice_670944d.txt`). The release slice
-  (layout of dbab37a) gave +11.7 ps, +0.9 ps, 42,183 cells and 54.0%
-  (`runs/slice_closure.rst`).
-- Top, base revision: SIGNOFF PASS (29 checks) on the layout of
-  commit ed6b12c, sign-off of commit e0b3539, whose flow files are those of
+- Slice: SIGNOFF PASS (28 checks, figures recorded) on the layout of
+  commit f07f82d, whose slice sources are those of this commit: setup
+  +18.0 ps at SS, hold +3.3 ps at FF (the `rd_valid` input), shift mode
+  +6.33 ns, IR drop 0.35% on VDD and 0.53% on VSS, 15.89 mW on the workload
+  (`runs/merge_walk.rst`, `runs/excerpts/signoff_tcu_slice_f07f82d.txt`).
+  Its scan shift simulation (8 chains, 7,168 flops) and scan input check
+  pass, and `check-slvt` and `check-floorplan-targets` (run with the top's
+  routed database ahead of its ECO stage) give 41,739 cells, 10.5% SLVT and
+  53.9% utilization. The slice of 670944d gave +10.4 ps and +0.046 ps
+  (`runs/slice_ports.rst`).
+- Top, base revision, release layout: SIGNOFF PASS (29 checks) on the
+  layout of commit ed6b12c, sign-off of commit e0b3539, whose flow files are those of
   ed6b12c (`runs/excerpts/signoff_tcu_e0b3539.txt`, `runs/top_eco_rounds.rst`):
   setup +18.7 ps at SS, hold +9.9 ps at FF, 58,551 placed cells at the top
   on a 989.1 x 311.85 um die. The spine's distribution is a chain in each
@@ -76,7 +67,7 @@ revisions (`runs/handoff_views.rst`).
   (`runs/top_crossing_ports.rst`). The routed-database ECO stage trims the
   register trunk for the slices' extracted clock lag and repairs in two
   rounds, the second on the first round's extraction.
-- ECO revision: the output group moves to x 258.1 to 327.7 um by a script
+- ECO revision, release layout: the output group moves to x 258.1 to 327.7 um by a script
   on the routed base (`flow/tcu/eco_revision.tcl`, `make
   top-eco-revision`), with the clock network held and checked unchanged.
   The revision of de5b73e routes its changed nets by resistance, so that
@@ -91,7 +82,7 @@ revisions (`runs/handoff_views.rst`).
 
 ![ECO revision: the spine from the moved output group (west, red pins at the south edge) to the output stage at the centre, with the revision's cells in orange (layout of the revision of de5b73e)](runs/img/top_eco_revision.png)
 
-- Own checks on the base of ed6b12c, run in the clean clone of cbaa5f9 on
+- Own checks on the release base of ed6b12c, run in the clean clone of cbaa5f9 on
   the release run's outputs: `check-clocks` (the unit's registers spread
   over 93.1 ps at SS flat, against 94.3), `check-slvt` (19.0% at the top),
   `check-floorplan-targets`, `check-ir-split` (0.96% summed),
@@ -125,23 +116,23 @@ setup and at FF for hold, with 3% setup uncertainty, 8 ps hold uncertainty
 and 5% derates. SRAM timing and power rest on the kit's typical-only views,
 so every figure that touches an SRAM is an estimate.
 
-| target | limit | `tcu_slice` (layout of 670944d) | `tcu` base (layout of ed6b12c, sign-off of e0b3539) | `tcu_eco` (revision of de5b73e on that base, release run of cbaa5f9) | run |
+| target | limit | `tcu_slice` (layout of f07f82d) | `tcu` base (release layout of ed6b12c, RTL before f07f82d, sign-off of e0b3539) | `tcu_eco` (revision of de5b73e on that base, release run of cbaa5f9) | run |
 | --- | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +10.4 ps | +18.7 ps | +0.7 ps (`ld_valid`; `out_ready` +10.7 ps, `par_last` +5.6 ps) | runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/release_tcu_eco_cbaa5f9.txt |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +0.0 ps (+0.046 ps) | +9.9 ps (worst corner) | +5.9 ps (worst corner) | same |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +18.0 ps | +18.7 ps | +0.7 ps (`ld_valid`; `out_ready` +10.7 ps, `par_last` +5.6 ps) | runs/excerpts/signoff_tcu_slice_f07f82d.txt, runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/release_tcu_eco_cbaa5f9.txt |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +3.3 ps | +9.9 ps (worst corner) | +5.9 ps (worst corner) | same |
 | flat timing of the unit (own check) | slack >= 0 | | setup +11.7 ps at SS, hold +5.4 ps at FF, both modes | setup +0.7 ps, hold +5.9 ps, both modes | runs/flat_timing.rst |
 | slew flat across the hierarchy (own check) | <= 320 ps (kit limit) | | **missed**: 32 readout stage pins over, up to 451.4 ps at SS | **missed**: the same 32 pins, 451.4 ps | runs/flat_timing.rst |
-| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.41 ns | met in both modes | met in both modes | same |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.33 ns | met in both modes | met in both modes | same |
 | port budgets: parent, load, output, ring | base 377, 330, 377 ps, 2.0 ns; ECO 472, 425, 472 ps, 2.0 ns | slice ports, met | met (sign-off's slack and constrained checks) | met (same checks) | constraints/ |
-| SLVT share | <= 25% of cells | 9.8% | 19.0% (11.0% over the unit) | 20.2% (11.2% over the unit) | make check-slvt, make own-checks-eco |
-| slice utilization | 54% | 54.2% (routed) | | | make check-floorplan-targets |
+| SLVT share | <= 25% of cells | 10.5% | 19.0% (11.0% over the unit) | 20.2% (11.2% over the unit) | make check-slvt, make own-checks-eco |
+| slice utilization | 54% | 53.9% (routed) | | | make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | same outline (frozen) | make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.35% | 0.62% (0.96% summed with the slice) | 0.62% (0.96% summed with the slice) | make check-ir-split, make own-checks-eco |
+| static IR drop | 1.0% slice + 2.0% top | 0.35% VDD, 0.53% VSS | 0.62% (0.96% summed with the slice) | 0.62% (0.96% summed with the slice) | make check-ir-split, make own-checks-eco |
 | routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after each ECO round, sign-off drc and routing pass | 0 violations after its detailed route, sign-off drc and routing pass | runs/top_eco_rounds.rst |
 | scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | 12 chains, 64,595 flops, shift simulation passed on the revision's netlist | make check-scan-shift, make own-checks-eco |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | 8.00 | 8.00 | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 42,841 placed (38,683 synthesized) | 58,551 placed at the top, 396,015 in the unit | 519 added and 183 moved (702 of 800), none in the slice | make check-slvt, make check-eco-cells |
+| cells (estimate) | about 27,000 / 15,000 | 41,739 placed (38,822 synthesized) | 58,551 placed at the top, 396,015 in the unit | 519 added and 183 moved (702 of 800), none in the slice | make check-slvt, make check-eco-cells |
 | moved pins | west third, order kept | | | inner end of the west third, order and pitch kept | make check-eco-pins |
 | coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.6% | | CI |
 | mutants | 26/30, 14/20 | 29/30, 18/20 | 26/30, 18/20 | | CI |
@@ -177,15 +168,19 @@ The project's own checks cover what the command does not measure:
 | slice views | `make check-slice-views` | the slice's views that the top is built with, timed flat and in a wrapper, slack at the worst ports of each bus |
 | hand-off views | `make check-views` | the same for the hand-off views of the slice and both top revisions, in both modes, the top flat with the slices' netlists and SPEFs |
 
-On the routed slice of commit dbab37a, `check-floorplan-targets` passes
-the slice's utilization (54.0%, band 52 to 56%) and aspect, the slice part
-of `check-clocks` passes (registers within 60.6 ps at SS, SRAMs 63 to 97 ps
-ahead), `check-slice-views` passes (308 ports within 5 ps, run at
-cbaa5f9), `check-views` passes on the hand-off views of the slice and of
-both top revisions (612 and 608 ports within 5 ps, run at d9531a2), and
-the slice's scan shift simulation passes (8 chains, 7,168 flops).
+On the routed slice of commit f07f82d, `check-floorplan-targets` passes
+the slice's utilization (53.9%, band 52 to 56%) and aspect, `check-slvt`
+gives 10.5% SLVT, and the slice's scan shift simulation (8 chains, 7,168
+flops) and `check-slice-scan-inputs` pass (`runs/merge_walk.rst`). The
+checks that need the finished top (`check-clocks`, `check-ir-split`,
+`check-flat-timing`, `check-slice-views`, `check-views`) have not run on
+f07f82d. On the release slice (layout of dbab37a) the slice part of
+`check-clocks` passed (registers within 60.6 ps at SS, SRAMs 63 to 97 ps
+ahead), `check-slice-views` passed (308 ports within 5 ps, run at
+cbaa5f9), and `check-views` passed on the hand-off views of the slice and
+of both top revisions (612 and 608 ports within 5 ps, run at d9531a2).
 
-In a clean clone of cbaa5f9, on the release runs' outputs, the base's own
+The paragraphs below are of the release layouts. In a clean clone of cbaa5f9, on the release runs' outputs, the base's own
 checks `check-slvt` (19.0% at the top), `check-floorplan-targets`,
 `check-ir-split` (0.96% summed), `check-eco`, `check-eco-cells` and
 `check-eco-pins` pass, and so do the scan shift simulation of both levels
@@ -259,5 +254,6 @@ simulation, the slice flow through global placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the scan input structure check, `signoff run
 --early` at both levels, and the floorplan and scan check of the placed
-slice. On a clean clone it took 24 minutes on 8 cores (commit 07b4713), most
-of it in the two mutant checks and global placement.
+slice. On a clean clone of commit 2492199 `.ci/run` took 31 minutes on 8
+cores while a layout run shared the machine, most of it in the two mutant
+checks and global placement.
