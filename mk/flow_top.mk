@@ -363,6 +363,17 @@ top-eco-picture: $(TOP_KEYS)/final-eco-revision.$(TOP_ECO_FINAL_KEY)
 	$${PYTHON_EXE:-python3} flow/tcu/picture.py $(TOP_ECO_REVISION_REPORTS)/layout_shapes.txt runs/img/top_eco_revision.png \
 		240 0 540 45 1800 270
 
+# Picture of the routed base ahead of its final stage, with the ECO reserve
+# hatched, written to runs/img/top_route_base.png
+.PHONY: top-picture
+top-picture: $(TOP_KEYS)/final-base.$(TOP_FINAL_KEY)
+	mkdir -p $(TOP_BUILD)/reports/picture_base
+	FLOW_HOME=$(TOP_FLOW_HOME) TOP_DB=$(TOP_RESULTS)/base/5_route.odb TOP_SDC=$(TOP_BASE_SDC) TOP_REVISION=base \
+	TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_REPORTS=$(TOP_BUILD)/reports/picture_base \
+		openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_REPORT_FILES) \
+		> $(TOP_BUILD)/reports/picture_base/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/reports/picture_base/picture.log; exit 1; }
+	$${PYTHON_EXE:-python3} flow/tcu/picture.py $(TOP_BUILD)/reports/picture_base/layout_shapes.txt runs/img/top_route_base.png
+
 # ECO TRIAL
 # The ECO revision's pins and budgets on the placed base, as the ECO will
 # take the routed base: registers and clock stay, and only the output

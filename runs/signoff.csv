@@ -21,19 +21,20 @@ tcu,bench_merge_bound_limit,1203
 tcu,bench_merge_cycles,2.08
 tcu,bench_pair_cycles,8
 tcu,bench_tile_pair_cycles,8.19
-tcu,cell_area_um2,8311.15
+tcu,bench_walk_parent_cycles,200
+tcu,cell_area_um2,8326.73
 tcu,core_area_um2,305634
 tcu,die_area_um2,308451
 tcu,excepted_endpoints,1492
 tcu,exceptions,29
-tcu,hold_slack_ns,0.009882
+tcu,hold_slack_ns,0.008324
 tcu,max_delays_ns,5.943
 tcu,period_ns,0.943
-tcu,power_mw,149.35
-tcu,setup_slack_ns,0.018718
+tcu,power_mw,149.875
+tcu,setup_slack_ns,0.007015
 tcu,synth_cells,43194
 tcu,timed_endpoints,33532
-tcu,wire_length_um,976552
+tcu,wire_length_um,973749
 tcu_eco,bench_block_mac_cycles,6912
 tcu_eco,bench_block_pair_cycles_fewest,10.41
 tcu_eco,bench_block_pair_cycles_most,10.41
@@ -56,19 +57,20 @@ tcu_eco,bench_merge_bound_limit,1203
 tcu_eco,bench_merge_cycles,2.08
 tcu_eco,bench_pair_cycles,8
 tcu_eco,bench_tile_pair_cycles,8.19
-tcu_eco,cell_area_um2,8352.84
+tcu_eco,bench_walk_parent_cycles,200
+tcu_eco,cell_area_um2,8366.44
 tcu_eco,core_area_um2,305634
 tcu_eco,die_area_um2,308451
 tcu_eco,excepted_endpoints,1492
 tcu_eco,exceptions,29
-tcu_eco,hold_slack_ns,0.005923
+tcu_eco,hold_slack_ns,0.002497
 tcu_eco,max_delays_ns,5.943
 tcu_eco,period_ns,0.943
-tcu_eco,power_mw,149.489
-tcu_eco,setup_slack_ns,0.000696
+tcu_eco,power_mw,150.02
+tcu_eco,setup_slack_ns,0.004971
 tcu_eco,synth_cells,43194
 tcu_eco,timed_endpoints,33532
-tcu_eco,wire_length_um,984709
+tcu_eco,wire_length_um,983472
 tcu_slice,bench_block_mac_cycles,6912
 tcu_slice,bench_block_pair_cycles_fewest,10.41
 tcu_slice,bench_block_pair_cycles_most,10.41
