@@ -626,8 +626,9 @@ On commit f07f82d ``make sim`` passes all twelve runs (``test=review`` in
 parts, and every slice's probe counts 8 credits more than beats in the part
 ``walk`` with no pass over the merge bound, so the probe does not see this
 fault and the port check does. ``make sim-faults`` sees all four faults fail
-their parts. Not run on this commit: ``make sim-params`` and ``make
-sim-queue``.
+their parts. ``make sim-params`` passes its three runs at 16, 24 and 32
+multipliers, and ``make sim-queue`` behaves as it must: a queue of 4 fails
+the workload at ``pair_cycles`` 8.74, and a queue of 64 reads 8.00.
 
 ``make check-bench`` (sign-off's lock, design, bench, mutants and coverage
 checks at both levels, 4 jobs) passes on f07f82d with the scores of the

@@ -436,3 +436,21 @@ of judged markers.
      - 0
      - 0 after detailed route (flow)
      - 989.1 x 311.85 um, 58,044 cells at the top before the ECO stage, 386 + 1,250 hold buffers
+   * - the same top through its second ECO round and final stage, sign-off and own checks (:doc:`merge_walk`)
+     - f07f82d (sign-off on the sources of 47565d3)
+     - ``tcu`` SIGNOFF PASS (29, figures recorded); second ECO round 0 violations (flow +6.7 ps setup, +10.0 ps hold); every own check passes but ``check-flat-timing`` (flat limits met, 6 ``ld_credit`` view rows 5.1 to 5.3 ps from flat at FF hold)
+     - +7.0
+     - 0
+     - +8.3
+     - 0
+     - sign-off drc passes
+     - 989.1 x 311.85 um, 58,155 cells at the top, 19.5% SLVT
+   * - ECO revision on that base (:doc:`merge_walk`)
+     - f07f82d (sign-off on the sources of 47565d3)
+     - ``tcu_eco`` SIGNOFF PASS (30, figures recorded); 0 violations after its detailed route; ``check-flat-timing`` fails on the same 6 view rows, every other own check passes
+     - +5.0 (``out_ready``)
+     - 0
+     - +2.5
+     - 0
+     - sign-off drc passes
+     - 511 cells added and 223 moved (734 of 800), 20.7% SLVT

@@ -7,101 +7,85 @@ ASAP7 at 1.06 GHz (943 ps). It is built as eight copies of one hardened slice
 (`tcu_slice`, 7 SRAMs each) in a row, and a top level (`tcu`) in a spine
 along their south edge: 56 SRAMs in all.
 
-![Routed unit: eight slices (blue) over the spine of top cells (green), the ECO track reserve hatched in the west half (layout of commit ed6b12c)](runs/img/top_route_ed6b12c.png)
+![Routed unit: eight slices (blue) over the spine of top cells (green), the ECO track reserve hatched in the west half (layout of commit f07f82d)](runs/img/top_route_base.png)
 
-The design is **not signed off**. Release 1.0 is commit cbaa5f9: there the
-slice and both revisions of the top, the base revision (`tcu`) and the ECO
-revision (`tcu_eco`), each pass the sign-off command (`signoff run
---release`: `runs/excerpts/release_tcu_slice_cbaa5f9.txt`,
-`runs/excerpts/release_tcu_cbaa5f9.txt`,
-`runs/excerpts/release_tcu_eco_cbaa5f9.txt`), and `make signoff` at fc356e0
-(own checks of ddbec2c) rebuilt every layout database byte for byte and
-gave SIGNOFF PASS at all three levels, with every own check passing except
-`check-flat-timing` at both revisions (`runs/signoff_full.rst`).
+The design is **not signed off**. On commit f07f82d, whose RTL fixes the
+merge's look-ahead walk (bench part `walk`, `runs/bench.rst`), the slice,
+the base revision of the top (`tcu`) and its ECO revision (`tcu_eco`) were
+built from an empty build folder and each gives SIGNOFF PASS
+(`runs/merge_walk.rst`). Every own check passes except `check-flat-timing`.
+The unit meets setup and hold flat in both modes at every corner, with no
+pin over the slew limit, but six rows of the slice's view (`ld_credit` at
+FF hold) differ from flat timing by 5.1 to 5.3 ps, against a 5 ps tolerance.
+These are open items in `signoff/pending`. The steps of `make signoff`
+were run one at a time over two sessions, not as one `make signoff`.
 
-Since then the flow has removed the cause of that failure (commit 670944d):
-every slice port buffer stands beside its pin, every slice output is built
-for 40 fF beyond it, and the top is built on slice views with constraint
-tables, a 15 ps clock edge and that load as each output's limit
-(`runs/slice_ports.rst`). Commit f07f82d then fixed the merge's look-ahead
-walk, which passed no key after a pass whose first parent had no `y` child
-in the next pass, so that the next pass's first parents waited (bench part
-`walk`, `runs/bench.rst`, `runs/merge_walk.rst`). The slice's netlist
-changed with it, so the slice and the top were built again on f07f82d from
-an empty build folder.
-
-On f07f82d the slice gives SIGNOFF PASS. The top, built on its views from
-synthesis at 8 threads, has no overflow at global route and 0 violations
-after detailed routing (with 386 + 1,250 hold buffers), and the first round
-of its routed-database ECO stage brings it from -29.6 ps to +16.6 ps setup
-and from -12.6 ps to +2.2 ps hold on its own extraction. The second round
-was still routing at this commit, so the top's sign-off, the ECO revision on
-it, the top's hand-off views and the flat checks have not been run on
-f07f82d (`runs/merge_walk.rst`, open item `tcu_rebuild_f07f82d` in
-`signoff/pending`).
-Until the top and its revision pass sign-off and every own check on this
-RTL, the top figures below are those of the release layouts, built on the
-RTL before f07f82d and the release slice (layout of dbab37a). The two RTL
-states differ only in the merge's walk, which changes no row.
+Release 1.0 is commit cbaa5f9, on the RTL before f07f82d. There the slice
+and both top revisions pass `signoff run --release`, and `make signoff` at
+fc356e0 rebuilt every layout byte for byte, with every own check passing
+except `check-flat-timing` at both revisions (`runs/signoff_full.rst`).
+Commit 670944d then moved every slice port buffer beside its pin, built
+every slice output for 40 fF beyond it, and gave the top slice views with
+constraint tables at a 15 ps clock edge (`runs/slice_ports.rst`). That
+removed the 32 pins over the slew limit that the release layouts showed
+flat.
 
 - Slice: SIGNOFF PASS (28 checks, figures recorded) on the layout of
   commit f07f82d, whose slice sources are those of this commit: setup
   +18.0 ps at SS, hold +3.3 ps at FF (the `rd_valid` input), shift mode
   +6.33 ns, IR drop 0.35% on VDD and 0.53% on VSS, 15.89 mW on the workload
-  (`runs/merge_walk.rst`, `runs/excerpts/signoff_tcu_slice_f07f82d.txt`).
-  Its scan shift simulation (8 chains, 7,168 flops) and scan input check
-  pass, and `check-slvt` and `check-floorplan-targets` (run with the top's
-  routed database ahead of its ECO stage) give 41,739 cells, 10.5% SLVT and
-  53.9% utilization. The slice of 670944d gave +10.4 ps and +0.046 ps
-  (`runs/slice_ports.rst`).
-- Top, base revision, release layout: SIGNOFF PASS (29 checks) on the
-  layout of commit ed6b12c, sign-off of commit e0b3539, whose flow files are those of
-  ed6b12c (`runs/excerpts/signoff_tcu_e0b3539.txt`, `runs/top_eco_rounds.rst`):
-  setup +18.7 ps at SS, hold +9.9 ps at FF, 58,551 placed cells at the top
-  on a 989.1 x 311.85 um die. The spine's distribution is a chain in each
-  half that passes from slice to slice (`runs/top_spine.rst`), the clock is
-  built by script as trunks from the `clk` pin (`runs/top_clock.rst`), and
-  nets of over 100 loads get buffer trees by place (`runs/top_fanout_trees.rst`).
-  The ring crossing's synchronizers now stand at the centre, where its
-  decode had stood 190 um from the held registers
-  (`runs/top_crossing_ports.rst`). The routed-database ECO stage trims the
-  register trunk for the slices' extracted clock lag and repairs in two
-  rounds, the second on the first round's extraction.
-- ECO revision, release layout: the output group moves to x 258.1 to 327.7 um by a script
+  (`runs/excerpts/signoff_tcu_slice_f07f82d.txt`). Its scan shift
+  simulation (8 chains, 7,168 flops) and scan input check pass, with
+  41,739 cells, 10.5% SLVT and 53.9% utilization.
+- Top, base revision: SIGNOFF PASS (29 checks, figures recorded) on the
+  layout of commit f07f82d, sign-off run on the sources of 47565d3, whose
+  RTL, constraints and flow files are those of f07f82d
+  (`runs/excerpts/signoff_tcu_f07f82d.txt`): setup +7.0 ps at SS
+  (`par_valid` into the parent broadcast's end count), hold +8.3 ps at FF,
+  58,155 placed cells at the top on a 989.1 x 311.85 um die. The spine's
+  distribution is a chain in each half that passes from slice to slice
+  (`runs/top_spine.rst`), the clock is built by script as trunks from the
+  `clk` pin (`runs/top_clock.rst`), and nets of over 100 loads get buffer
+  trees by place (`runs/top_fanout_trees.rst`). The ring crossing's
+  synchronizers stand at the centre (`runs/top_crossing_ports.rst`). The
+  routed-database ECO stage trims the register trunk for the slices'
+  extracted clock lag and repairs in two rounds, the second on the first
+  round's extraction (`runs/top_eco_rounds.rst`).
+- ECO revision: the output group moves to x 258.1 to 327.7 um by a script
   on the routed base (`flow/tcu/eco_revision.tcl`, `make
   top-eco-revision`), with the clock network held and checked unchanged.
-  The revision of de5b73e routes its changed nets by resistance, so that
-  the `out_ready` line and the output lines take the spine's M6 tracks, ends
-  the `out_ready` line at the centre of its loads, and removes one of the
-  base's hold buffers ahead of `par_last`'s port buffer where hold allows.
-  On the base of ed6b12c it added 519 cells and moved 183 (702 of 800) and
-  routed to 0 violations in 26.1 minutes. Sign-off meets setup at +0.7 ps
-  (`ld_valid`, behind the base's hold buffers; `out_ready` +10.7 ps,
-  `par_last` +5.6 ps) and hold at +5.9 ps (`runs/top_eco_revision.rst`,
-  `runs/excerpts/release_tcu_eco_cbaa5f9.txt`).
+  The revision routes its changed nets by resistance, so that the
+  `out_ready` line and the output lines take the spine's M6 tracks, ends
+  the `out_ready` line at the centre of its loads, and removes the base's
+  hold buffers ahead of parent and load port buffers where hold allows. On
+  the base of f07f82d it added 511 cells and moved 223 (734 of 800) and
+  routed to 0 violations in 40.8 minutes. Its sign-off gives SIGNOFF PASS
+  (30 checks, figures recorded) with setup +5.0 ps (`out_ready` into the
+  output register) and hold +2.5 ps
+  (`runs/excerpts/signoff_tcu_eco_f07f82d.txt`, `runs/merge_walk.rst`,
+  `runs/top_eco_revision.rst`).
 
-![ECO revision: the spine from the moved output group (west, red pins at the south edge) to the output stage at the centre, with the revision's cells in orange (layout of the revision of de5b73e)](runs/img/top_eco_revision.png)
+![ECO revision: the spine from the moved output group (west, red pins at the south edge) to the output stage at the centre, with the revision's cells in orange (layout of the revision on the base of f07f82d)](runs/img/top_eco_revision.png)
 
-- Own checks on the release base of ed6b12c, run in the clean clone of cbaa5f9 on
-  the release run's outputs: `check-clocks` (the unit's registers spread
-  over 93.1 ps at SS flat, against 94.3), `check-slvt` (19.0% at the top),
-  `check-floorplan-targets`, `check-ir-split` (0.96% summed),
-  `check-slice-views`, `check-eco`, `check-eco-cells`, `check-eco-pins`,
-  the scan shift simulation of both levels and the reset simulation pass.
-  `check-flat-timing` times the unit flat: setup +11.7 ps at SS and hold
-  +5.4 ps at FF, in both modes (the earlier -12.0 ps came from the flat
-  session, which had dropped the slices' part of their port nets, and
-  took a slice register as the budgets' reference). The check still fails
-  on its second part, 153 rows of the slice's view against flat timing over
-  the 5 ps tolerance (`runs/flat_timing.rst`).
+- Own checks on the layouts of f07f82d, base and revision: `check-slvt`
+  (19.5% and 20.7% at the top), `check-floorplan-targets`, `check-ir-split`
+  (1.10% summed on the worst rails), `check-clocks` (flat skew 85.7 and
+  85.3 ps at SS against 94.3), the top's scan shift simulation (12 chains,
+  64,595 flops), `check-eco`, `check-eco-cells` and `check-eco-pins` pass,
+  and so do the slice's scan shift simulation, `check-slice-scan-inputs`,
+  `check-slice-views` (308 ports within 5 ps) and the reset simulation.
+  `check-flat-timing` meets every timing and slew limit flat at both
+  revisions (setup +7 and +5 ps at SS, hold +8 and +3 ps at FF, read to
+  1 ps) and fails on the six `ld_credit` view rows above, by 0.1 to 0.3 ps
+  over the tolerance (`runs/merge_walk.rst`).
 
-- Hand-off: `make handoff` wrote the views of the slice and of both top
-  revisions from these layouts (GDS, LEF, Liberty at SS, TT and FF in each
-  mode, netlist, SPEF by corner, SDC by mode). At d9531a2 the views were
-  written again with each setup and hold constraint a table over the data
-  input's transition (5 to 40 ps), and `check-views` passes on all three:
-  612 ports of the slice and 608 of each top within 5 ps, `scan_in` and
-  `scan_out` within 4.8 ps and every other bus within 0.05 ps.
+- Hand-off: `make handoff-tcu_slice`, `make handoff-tcu` and `make
+  handoff-tcu_eco` wrote the views of the slice and of both top revisions
+  from the layouts of f07f82d (GDS, LEF, Liberty at SS, TT and FF in each
+  mode, with each setup and hold constraint a table over the data input's
+  transition, netlist, SPEF by corner, SDC by mode). `check-views` passes
+  on all three: 612 ports of the slice and 608 of each top revision within
+  5 ps of flat timing.
 
 The RTL is frozen at commit 269124b. From there on every RTL change names,
 in its commit, the report, review finding or failing test that calls for it.
@@ -116,23 +100,24 @@ setup and at FF for hold, with 3% setup uncertainty, 8 ps hold uncertainty
 and 5% derates. SRAM timing and power rest on the kit's typical-only views,
 so every figure that touches an SRAM is an estimate.
 
-| target | limit | `tcu_slice` (layout of f07f82d) | `tcu` base (release layout of ed6b12c, RTL before f07f82d, sign-off of e0b3539) | `tcu_eco` (revision of de5b73e on that base, release run of cbaa5f9) | run |
+| target | limit | `tcu_slice` (layout of f07f82d) | `tcu` base (layout of f07f82d) | `tcu_eco` (revision on that base) | run |
 | --- | --- | --- | --- | --- | --- |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | +18.0 ps | +18.7 ps | +0.7 ps (`ld_valid`; `out_ready` +10.7 ps, `par_last` +5.6 ps) | runs/excerpts/signoff_tcu_slice_f07f82d.txt, runs/excerpts/signoff_tcu_e0b3539.txt, runs/excerpts/release_tcu_eco_cbaa5f9.txt |
-| hold at FF (8 ps uncertainty) | slack >= 0 | +3.3 ps | +9.9 ps (worst corner) | +5.9 ps (worst corner) | same |
-| flat timing of the unit (own check) | slack >= 0 | | setup +11.7 ps at SS, hold +5.4 ps at FF, both modes | setup +0.7 ps, hold +5.9 ps, both modes | runs/flat_timing.rst |
-| slew flat across the hierarchy (own check) | <= 320 ps (kit limit) | | **missed**: 32 readout stage pins over, up to 451.4 ps at SS | **missed**: the same 32 pins, 451.4 ps | runs/flat_timing.rst |
-| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.33 ns | met in both modes | met in both modes | same |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | +18.0 ps | +7.0 ps | +5.0 ps (`out_ready` into the output register) | runs/excerpts/signoff_tcu_slice_f07f82d.txt, runs/excerpts/signoff_tcu_f07f82d.txt, runs/excerpts/signoff_tcu_eco_f07f82d.txt |
+| hold at FF (8 ps uncertainty) | slack >= 0 | +3.3 ps | +8.3 ps | +2.5 ps | same |
+| flat timing of the unit (own check) | slack >= 0 | | setup +7 ps at SS, hold +8 ps at FF, both modes | setup +5 ps at SS, hold +3 ps at FF, both modes | runs/merge_walk.rst |
+| slice view against flat timing (own check) | within 5 ps | | **missed**: 6 `ld_credit` rows at FF hold, 5.1 to 5.3 ps | **missed**: 6 `ld_credit` rows at FF hold, 5.2 to 5.3 ps | runs/merge_walk.rst |
+| slew flat across the hierarchy (own check) | <= 320 ps (kit limit) | | met, worst slack 39.8 ps | met, worst slack 24.7 ps | runs/merge_walk.rst |
+| ring 200 MHz, scan shift 100 MHz | slack >= 0 | shift +6.33 ns | met in both modes (shift +38.5 ps) | met in both modes (shift +39.6 ps) | same |
 | port budgets: parent, load, output, ring | base 377, 330, 377 ps, 2.0 ns; ECO 472, 425, 472 ps, 2.0 ns | slice ports, met | met (sign-off's slack and constrained checks) | met (same checks) | constraints/ |
-| SLVT share | <= 25% of cells | 10.5% | 19.0% (11.0% over the unit) | 20.2% (11.2% over the unit) | make check-slvt, make own-checks-eco |
+| SLVT share | <= 25% of cells | 10.5% | 19.5% (11.9% over the unit) | 20.7% (12.0% over the unit) | make check-slvt, make own-checks-eco |
 | slice utilization | 54% | 53.9% (routed) | | | make check-floorplan-targets |
 | slice aspect | 1:2.5 | 106.1 x 265.4 um core (1:2.501), die 29,786 um2 (goal 30,600) | | | same |
 | unit aspect, slices in one row, channels | about 3.2:1, <= 12 um, die <= 320,000 um2 | | 989.1 x 311.85 um (3.172:1, 308,450 um2), channels 11.92 um | same outline (frozen) | make check-floorplan-targets |
-| static IR drop | 1.0% slice + 2.0% top | 0.35% VDD, 0.53% VSS | 0.62% (0.96% summed with the slice) | 0.62% (0.96% summed with the slice) | make check-ir-split, make own-checks-eco |
-| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after each ECO round, sign-off drc and routing pass | 0 violations after its detailed route, sign-off drc and routing pass | runs/top_eco_rounds.rst |
+| static IR drop | 1.0% slice + 2.0% top | 0.35% VDD, 0.53% VSS | 0.58% (1.10% summed with the slice) | 0.58% (1.10% summed with the slice) | make check-ir-split, make own-checks-eco |
+| routing layers | slice M1-M6, top M1-M7 | M2-M6, 0 DRC (sign-off drc passes) | M2-M7, 0 violations after detailed routing and after each ECO round, sign-off drc and routing pass | 0 violations after its detailed route, sign-off drc and routing pass | runs/merge_walk.rst |
 | scan chains | 8 per slice, 4 at top | 8 of 896 flops along the tree, shift simulation passed on the routed netlist | 12 chains, 64,595 flops, shift simulation passed on the routed netlists | 12 chains, 64,595 flops, shift simulation passed on the revision's netlist | make check-scan-shift, make own-checks-eco |
 | throughput, `FIGURE pair_cycles` | <= 8.0 | 8.00 | 8.00 | 8.00 | runs/bench.rst |
-| cells (estimate) | about 27,000 / 15,000 | 41,739 placed (38,822 synthesized) | 58,551 placed at the top, 396,015 in the unit | 519 added and 183 moved (702 of 800), none in the slice | make check-slvt, make check-eco-cells |
+| cells (estimate) | about 27,000 / 15,000 | 41,739 placed (38,822 synthesized) | 58,155 placed at the top, 392,067 in the unit | 511 added and 223 moved (734 of 800), none in the slice | make check-slvt, make check-eco-cells |
 | moved pins | west third, order kept | | | inner end of the west third, order and pitch kept | make check-eco-pins |
 | coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.6% | | CI |
 | mutants | 26/30, 14/20 | 29/30, 18/20 | 26/30, 18/20 | | CI |
@@ -168,41 +153,12 @@ The project's own checks cover what the command does not measure:
 | slice views | `make check-slice-views` | the slice's views that the top is built with, timed flat and in a wrapper, slack at the worst ports of each bus |
 | hand-off views | `make check-views` | the same for the hand-off views of the slice and both top revisions, in both modes, the top flat with the slices' netlists and SPEFs |
 
-On the routed slice of commit f07f82d, `check-floorplan-targets` passes
-the slice's utilization (53.9%, band 52 to 56%) and aspect, `check-slvt`
-gives 10.5% SLVT, and the slice's scan shift simulation (8 chains, 7,168
-flops) and `check-slice-scan-inputs` pass (`runs/merge_walk.rst`). The
-checks that need the finished top (`check-clocks`, `check-ir-split`,
-`check-flat-timing`, `check-slice-views`, `check-views`) have not run on
-f07f82d. On the release slice (layout of dbab37a) the slice part of
-`check-clocks` passed (registers within 60.6 ps at SS, SRAMs 63 to 97 ps
-ahead), `check-slice-views` passed (308 ports within 5 ps, run at
-cbaa5f9), and `check-views` passed on the hand-off views of the slice and
-of both top revisions (612 and 608 ports within 5 ps, run at d9531a2).
-
-The paragraphs below are of the release layouts. In a clean clone of cbaa5f9, on the release runs' outputs, the base's own
-checks `check-slvt` (19.0% at the top), `check-floorplan-targets`,
-`check-ir-split` (0.96% summed), `check-eco`, `check-eco-cells` and
-`check-eco-pins` pass, and so do the scan shift simulation of both levels
-(12 chains, 64,595 flops at the top) and the reset simulation. At 61ed0b5,
-on the same outputs, `check-clocks` passes (flat, the unit's registers
-spread over 93.1 ps at SS against 94.3, and every slice lies within
-21.2 ps of the top's mean), and `check-flat-timing` times the unit flat
-within the limits in both modes at every corner (setup +11.7 ps at SS,
-hold +5.4 ps at FF) but fails on 153 rows of the slice's view against flat
-timing over the 5 ps tolerance (`runs/flat_timing.rst`). Since the check
-also counts slew and capacitance flat, it fails on 32 pins over the slew
-limit (probe sessions and `check-flat-timing` in the main checkout on the
-same outputs).
-
-On the ECO revision, `make own-checks-eco` runs the same checks on its
-layout: `check-slvt` (20.2% at the top), `check-floorplan-targets`,
-`check-ir-split` (0.96% summed) and the top's scan shift simulation on its
-netlist (12 chains, 64,595 flops) pass at cbaa5f9, and at 61ed0b5
-`check-clocks` passes (91.9 ps flat) and `check-flat-timing` meets the
-limits flat (setup +0.7 ps, hold +5.9 ps) and fails on 152 rows of the
-slice's view, as on the base.
-Each open item is a row of `signoff/pending`.
+On the layouts of commit f07f82d every one of these checks passes except
+`check-flat-timing`, which meets every timing, slew and capacitance limit
+flat but fails on six rows of the slice's view (`ld_credit` at FF hold,
+5.1 to 5.3 ps from flat against 5 ps), at both revisions. The figures are
+in the table above and in `runs/merge_walk.rst`. Each open item is a row
+of `signoff/pending`.
 
 ## Layout of the repository
 
@@ -254,6 +210,6 @@ simulation, the slice flow through global placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the scan input structure check, `signoff run
 --early` at both levels, and the floorplan and scan check of the placed
-slice. On a clean clone of commit 2492199 `.ci/run` took 31 minutes on 8
-cores while a layout run shared the machine, most of it in the two mutant
-checks and global placement.
+slice. On a clean clone of commit e7d6bf2 `.ci/run` took 31 minutes on 8
+cores while the own checks of the layouts shared the machine, most of it in
+the two mutant checks and global placement.
