@@ -201,12 +201,31 @@ Every other slice output shows a gap in the same direction at FF hold
 (``rd_data`` 4.9 ps, ``rd_done`` 3.8 ps, ``rd_data_valid`` 2.6 ps). The
 views level each output table at the slice's 40 fF design load, where the
 port net's wire inside the slice takes 4.7 ps at FF (``ld_credit``, from the
-port buffer ``place3498``, a probe session on the slice alone), while at
-the top the load of ``ld_credit`` is 1.7 fF. The table scales the buffer's
-delay with load but probably keeps that wire delay, so the view is late at
-a light load, which is optimistic for hold. This was not confirmed by a
-session at the top's load. Flat, hold at these pins is met with 16.2 ps or
-more.
+port buffer ``place3498``), while at the top the load of ``ld_credit`` is
+1.7 fF. Two probe sessions on the slice alone at FF, with the hold pass's
+constraints of the views and the load set ahead of the parasitics, show the
+difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load on ``ld_credit``
+     - port buffer delay
+     - port wire delay
+     - early arrival at the port
+   * - 40 fF (the views' level)
+     - 31.0 ps
+     - 4.7 ps
+     - 282.7 ps
+   * - 1.7 fF (the top's load)
+     - 14.6 ps
+     - 0.2 ps
+     - 262.1 ps
+
+The view gives 265.5 ps at 1.7 fF, so its table keeps most of the wire's
+delay at a light load and is 3.4 ps late there, which is optimistic for
+hold. That is most of the 5.2 ps gap at slice 4. The rest was not traced.
+Flat, hold at these pins is met with 16.2 ps or more.
 
 ECO revision
 ------------
@@ -303,7 +322,7 @@ Not checked
 
 - ``make signoff`` as one command: its steps were run one at a time, in
   this session and the one before, on one build folder that started empty.
-- The probable cause of the six view rows was not confirmed by a session
-  at the top's load, and the views were not changed.
+- The last 1.8 ps of the view rows' gap was not traced, and the views were
+  not changed.
 - The cause of the top's 1,250 hold buffers at global route was not
   found.
