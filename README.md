@@ -199,6 +199,7 @@ first stage whose inputs changed.
 | `make cases` / `make model-test` | regenerate the cases, check the model |
 | `make slice-final` | slice flow to the routed database and GDS |
 | `make top-final` | top flow to the routed database and GDS, with the slice's views |
+| `make top-picture`, `make top-eco-picture` | the layout pictures `runs/img/top_route_base.png` and `runs/img/top_eco_revision.png` |
 | `make handoff` | GDS, LEF, Liberty by mode and corner, netlist, SPEF by corner and SDC by mode of the slice and both top revisions, in `build/handoff` |
 | `make signoff` | both levels to GDS, the sign-off command and the own checks |
 | `make own-checks` | the own layout, clock, IR and flat timing checks |
