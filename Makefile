@@ -12,7 +12,7 @@ check-lock:
 	signoff lock
 
 check-bench: sram-views
-	signoff run signoff/tcu_slice.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci/tcu_slice.bench
+	signoff run signoff/tcu_slice.toml --only lock,design,bench,mutants,coverage,faults -j $(JOBS) --out build/signoff/ci/tcu_slice.bench
 	signoff run signoff/tcu.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci/tcu.bench
 
 # The slice at global placement: constraints, macros, supplies. Function

@@ -52,6 +52,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
 
+# The slice's owed load credits counted in the wrong cycles: the bench's
+# weight rate check at the load port catches it
+[[fault]]
+patch = "tests/faults/load_credit_count.patch"
+fails = "bench"
+
 [power]
 workload = "test=workload"
 macro_mw.fakeram_256x128 = 1.4

@@ -11,6 +11,17 @@ module tcu_tb;
   localparam int CROSSING_CYCLES = 12;    // ring cycles for one register to cross
   localparam int RESET_RING_CYCLES = 8;   // 40 ns, the minimum reset
   localparam real RING_PERIOD_NS = 5.0;
+  // Load credits: a weight word is one command to every slice, a slice's
+  // load queue has 4 entries, a credit returns to the centre no sooner than
+  // 8 cycles after its command is issued (k + 7 with k at least 1), and the
+  // skid buffer at the pins holds two words and issues a word no sooner than
+  // the cycle after it is taken. Word j + 2 is taken no sooner than word j
+  // is issued, and word j + 4 is issued at least 8 cycles after word j, so
+  // of 4m + 3 weight words taken in a row the last comes at least 8m + 1
+  // cycles after the first.
+  localparam int LOAD_CREDIT_ROUNDS = 4;  // m
+  localparam int LOAD_CREDIT_WORDS = 4 * LOAD_CREDIT_ROUNDS + 3;
+  localparam int LOAD_CREDIT_CYCLES = 8 * LOAD_CREDIT_ROUNDS + 1;
 
   typedef enum int {BEAT, WRITE, GAP} par_kind_t;
 
@@ -169,6 +180,8 @@ module tcu_tb;
   int          load_words_left = 0;
   logic [1:0]  load_target = '0;
   int          load_key_count = 0;
+  longint      weight_take_cycle [$];      // cycles of the latest weight words taken
+  longint      weight_span_least = -1;     // fewest cycles over LOAD_CREDIT_WORDS weight words
   int          tiles_keyed = 0;
   int          tiles_started = 0;
   int          tiles_passed = 0;
@@ -442,9 +455,28 @@ module tcu_tb;
       end
     end else begin
       load_words_left--;
+      if (load_target == 2'd0)
+        check_weight_rate();
       if (load_words_left == 0 && load_target == 2'd1)
         key_list_in();
     end
+  endfunction
+
+  // Weight words taken faster than the slices' load credits allow mean that
+  // some slice returned a credit for an entry that it does not have free.
+  function automatic void check_weight_rate();
+    longint span;
+    weight_take_cycle.push_back(cycle);
+    if (weight_take_cycle.size() > LOAD_CREDIT_WORDS)
+      void'(weight_take_cycle.pop_front());
+    if (weight_take_cycle.size() < LOAD_CREDIT_WORDS)
+      return;
+    span = cycle - weight_take_cycle[0];
+    if (weight_span_least < 0 || span < weight_span_least)
+      weight_span_least = span;
+    if (span < LOAD_CREDIT_CYCLES)
+      fail($sformatf("%0d weight words taken in %0d cycles, while the load credits of a slice allow them in no fewer than %0d",
+                     LOAD_CREDIT_WORDS, span + 1, LOAD_CREDIT_CYCLES + 1));
   endfunction
 
   function automatic void key_list_in();
@@ -493,6 +525,7 @@ module tcu_tb;
     load_words_left = 0;
     key_lists_pushed = 0;
     weights_loaded = 1'b0;
+    weight_take_cycle.delete();
     config_core_reset();
   endfunction
 
@@ -2388,6 +2421,11 @@ module tcu_tb;
     if (!failed) begin
       $display("%0d load words, %0d parent beats, %0d rows, %0d ring responses, %0d flits passed, %0d cycles",
                load_transfers, parent_transfers, row_transfers, ring_responses, ring_passed, cycle);
+      if (weight_span_least < 0)
+        $display("no %0d weight words in a row, so the load credit rate was not judged", LOAD_CREDIT_WORDS);
+      else
+        $display("fewest cycles over %0d weight words in a row: %0d (at least %0d)", LOAD_CREDIT_WORDS,
+                 weight_span_least + 1, LOAD_CREDIT_CYCLES + 1);
       $display("BENCH PASS");
     end
     $finish;
