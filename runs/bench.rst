@@ -91,8 +91,9 @@ The survivors that remain, and why no port-level test shows them:
    * - mutant
      - reason
    * - ``tcu_slice_ingress``: ``ld_credit`` inverted (slice 6)
-     - outside a tile the slices take a load command every cycle, so load
-       credits never run out and only ``par_ready`` may rise a cycle early
+     - outside a tile the slices take a load command every cycle, so no
+       load queue overflows, and the credits of slices 0, 1 and 7 still
+       hold the weight rate at the port (see Load credits at the port)
    * - ``tcu_load_dist``: key credit check stuck at 1
      - the same; port traces were identical in all runs
    * - ``tcu_slice_fifo``: load queue write pointer reset bit stuck at 1
@@ -355,10 +356,13 @@ starts only after every slice has pulsed ``rd_done``, so the MAC and the
 row update are idle through the whole load phase. The merge stops reading
 keys at the ninth marker of a tile and starts again at the first beat of
 the next, which the parent port takes only after the key list is written in
-every slice. A load command therefore never waits in a slice, the queue of 4
-never holds more than one, and the top's credit counts never reach zero.
-The inverted ``ld_credit`` of one slice also cannot open the port early
-after a reset, because the port waits for the credits of all eight slices.
+every slice. A load command therefore never waits in a slice, and the queue
+of 4 never holds more than one. The top's credit counts do reach zero in a
+weight load, since a credit takes 8 to 10 cycles to return, and they set the
+weight rate at the port. Extra credits from one slice leave that rate to the
+other slices of its round trip (see Load credits at the port). The inverted
+``ld_credit`` of one slice also cannot open the port early after a reset,
+because the port waits for the credits of all eight slices.
 A load in the first cycle after a core reset (``core_reset``,
 ``reset_phase``) and a key list right behind a one-unit weight load
 (``directed`` tile 16) are already in the bench, and pass with both
@@ -643,7 +647,8 @@ earlier RTL: 29 of 30 and 18 of 20 mutants at the slice, 26 of 30 and 18 of
      - reason
    * - ``tcu_slice``
      - ``load_owed[2]`` stuck at 1 in the ingress's load credit return
-     - a load credit, which matters at no port (see Mutants)
+     - survived the bench of f07f82d; the weight rate check catches it (see
+       Load credits at the port)
    * - ``tcu_slice``
      - ``current_exists`` stuck at 1 where the merge clears its mark after
        a walk
@@ -667,3 +672,77 @@ earlier RTL: 29 of 30 and 18 of 20 mutants at the slice, 26 of 30 and 18 of
      - a parent behind an end beat then enters the merge a cycle later
        through the parent buffer, which changes no row. No run of the
        bench fails with it, and it stays listed as a weakness of the bench.
+
+Load credits at the port
+------------------------
+
+A fault in the slice's count of owed load credits (the count growing in
+every cycle but one that pops a load command and returns no credit, instead
+of in that cycle alone) passed every run of the bench at commit dc4470c. The
+slice then returns a load credit in almost every cycle after its row clear,
+the top's credit counts stay full, and weight words are taken at up to one a
+cycle. No row changes, because in the load phase a slice pops a command in
+every cycle and its queue of 4 never overflows, so the bench's row checks do
+not see it. What changes is the rate of the load port, which the credits
+set.
+
+The bench now checks that rate on every weight word. A weight word is one
+command to every slice (Load in the specification). A slice's load queue has
+4 entries, a credit returns to the centre no sooner than ``k + 7 >= 8``
+cycles after its command is issued, and the skid buffer at the load pins
+(Units of ``tcu`` in the specification) holds the two words that its
+registered ready lets in and issues a word no sooner than the cycle after
+it is taken. So word ``j + 2`` is taken no sooner than
+word ``j`` is issued, word ``j + 4`` is issued at least 8 cycles after word
+``j``, and of ``4m + 3`` weight words taken in a row the last comes at least
+``8m + 1`` cycles after the first. With ``m = 4`` the bench fails a run in
+which 19 weight words in a row are taken in fewer than 34 cycles, and each
+passing run prints the fewest cycles that it saw over 19 weight words. The
+words are counted across lists, since header words and key commands only
+add to what a slice's credits must cover. The record of the weight words
+starts again at a core reset.
+
+Runs on the working tree of this section (the RTL of f07f82d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make sim``, all twelve runs
+     - pass; every run reads 43 cycles over 19 weight words, the 4 words in
+       10 cycles of the slices whose round trip is 10 cycles
+   * - ``make sim-params`` (16, 24 and 32 multipliers)
+     - pass, three runs each
+   * - the fault, all twelve runs at 32 multipliers (built by hand with the
+       patch of ``tests/faults/load_credit_count.patch``)
+     - every run fails, with 19 weight words in 22 to 28 cycles
+   * - the fault at 16 multipliers, runs ``directed``, ``random`` seeds 1
+       and 2 (built by hand)
+     - every run fails, with 19 weight words in 28, 26 and 22 cycles
+   * - ``signoff run signoff/tcu_slice.toml --only faults``
+     - ``load_credit_count`` caught by ``bench:run/test=directed`` (19
+       weight words in 28 cycles)
+   * - ``make check-bench`` (6 jobs, beside the other runs of this list)
+     - passes; slice mutants 30 of 30 and 18 of 20, top 26 of 30 and 18 of
+       20
+
+The patch is now a ``[[fault]]`` of ``signoff/tcu_slice.toml``, and the
+test command runs the slice's ``faults`` check, so CI sees the bench fail
+on it. At the slice, ``load_owed[2]`` stuck at 1, the survivor of the draw
+on f07f82d, is now caught (first by ``test=ring_reset``). The slice's
+survivors are the two merge mutants listed above. The top's draw and
+survivors are the same as before.
+
+The bench's runs took 41 s in all in ``make check-bench`` while two other
+runs shared the machine, just over the 40 s that sign-off asks for, and
+80 s of wall time for the whole ``bench`` check with nothing else running,
+with no note.
+
+What the check cannot see: extra credits from one slice alone. The
+top's survivor ``ld_credit`` of slice 6 inverted leaves the weight rate to
+slices 0, 1 and 7, whose round trip is also 10 cycles, and the slice pops
+every load command at once, so no output of ``tcu`` shows it. The slice's
+own ``ld_credit`` pulses show it, but the bench drives ``tcu`` at its ports
+alone, and no bench of the slice by itself is written. This stays listed as
+a weakness of the bench.

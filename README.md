@@ -20,6 +20,14 @@ FF hold) differ from flat timing by 5.1 to 5.3 ps, against a 5 ps tolerance.
 These are open items in `signoff/pending`. The steps of `make signoff`
 were run one at a time over two sessions, not as one `make signoff`.
 
+The bench changed after those sign-off runs: it now checks the weight rate
+at the load port against the slices' load credits, and the slice's sign-off
+configuration plants a load credit fault that the bench must fail on
+(`runs/bench.rst`, Load credits at the port). Sign-off's lock, design,
+bench, mutants and coverage checks at both levels and the slice's faults
+check were run with it and pass. Its gate-level runs (`gatesim`) and the
+whole sign-off runs were not repeated with it.
+
 Release 1.0 is commit cbaa5f9, on the RTL before f07f82d. There the slice
 and both top revisions pass `signoff run --release`, and `make signoff` at
 fc356e0 rebuilt every layout byte for byte, with every own check passing
@@ -31,7 +39,7 @@ removed the 32 pins over the slew limit that the release layouts showed
 flat.
 
 - Slice: SIGNOFF PASS (28 checks, figures recorded) on the layout of
-  commit f07f82d, whose slice sources are those of this commit: setup
+  commit f07f82d, whose slice RTL is that of this commit: setup
   +18.0 ps at SS, hold +3.3 ps at FF (the `rd_valid` input), shift mode
   +6.33 ns, IR drop 0.35% on VDD and 0.53% on VSS, 15.89 mW on the workload
   (`runs/excerpts/signoff_tcu_slice_f07f82d.txt`). Its scan shift
@@ -120,7 +128,7 @@ so every figure that touches an SRAM is an estimate.
 | cells (estimate) | about 27,000 / 15,000 | 41,739 placed (38,822 synthesized) | 58,155 placed at the top, 392,067 in the unit | 511 added and 223 moved (734 of 800), none in the slice | make check-slvt, make check-eco-cells |
 | moved pins | west third, order kept | | | inner end of the west third, order and pitch kept | make check-eco-pins |
 | coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.6% | | CI |
-| mutants | 26/30, 14/20 | 29/30, 18/20 | 26/30, 18/20 | | CI |
+| mutants | 26/30, 14/20 | 30/30, 18/20 | 26/30, 18/20 | | CI, runs/bench.rst |
 | four-state reset | no unknown control output | passes | passes | | make check-reset-sim |
 
 ## Sign-off
@@ -170,6 +178,7 @@ of `signoff/pending`.
 | `tests/cases/` | bench cases written by the model |
 | `tests/models/` | own simulation models of kit cells and SRAMs, for own runs |
 | `tests/sim/` | benches of the scan shift and reset simulations |
+| `tests/faults/` | faults planted by the sign-off command's `faults` check, each a patch that a bench run must fail on |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and for the flow |
 | `flow/` | OpenROAD-flow-scripts configurations and own Tcl |
 | `scripts/` | own checks, and generators of sign-off inputs |
@@ -206,7 +215,8 @@ first stage whose inputs changed.
 | `make own-checks-eco` | the same layout, clock, IR, flat timing and top scan shift checks on the ECO revision |
 
 The test command is `make ci`. It runs `signoff run --only
-lock,design,bench,mutants,coverage` at both levels, the four-state reset
+lock,design,bench,mutants,coverage` at both levels, with the slice's planted
+faults (`faults`, the patches in `tests/faults/`), the four-state reset
 simulation, the slice flow through global placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the scan input structure check, `signoff run
