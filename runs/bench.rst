@@ -647,8 +647,8 @@ earlier RTL: 29 of 30 and 18 of 20 mutants at the slice, 26 of 30 and 18 of
      - reason
    * - ``tcu_slice``
      - ``load_owed[2]`` stuck at 1 in the ingress's load credit return
-     - survived the bench of f07f82d; the weight rate check catches it (see
-       Load credits at the port)
+     - that bench had no check of the load port's weight rate, which
+       catches it (see Load credits at the port)
    * - ``tcu_slice``
      - ``current_exists`` stuck at 1 where the merge clears its mark after
        a walk
@@ -676,25 +676,23 @@ earlier RTL: 29 of 30 and 18 of 20 mutants at the slice, 26 of 30 and 18 of
 Load credits at the port
 ------------------------
 
-A fault in the slice's count of owed load credits (the count growing in
-every cycle but one that pops a load command and returns no credit, instead
-of in that cycle alone) passed every run of the bench at commit dc4470c. The
-slice then returns a load credit in almost every cycle after its row clear,
-the top's credit counts stay full, and weight words are taken at up to one a
-cycle. No row changes, because in the load phase a slice pops a command in
-every cycle and its queue of 4 never overflows, so the bench's row checks do
-not see it. What changes is the rate of the load port, which the credits
-set.
+The load credits set the rate of the load port in a weight load. A fault
+in the slice's count of owed load credits (the count growing in every cycle
+but one that pops a load command and returns no credit, instead of in that
+cycle alone) makes the slice return a load credit in almost every cycle
+after its row clear. The top's credit counts then stay full, and weight
+words are taken at up to one a cycle. No row changes, because in the load
+phase a slice pops a command in every cycle and its queue of 4 never
+overflows, so the bench's row checks do not see the fault.
 
-The bench now checks that rate on every weight word. A weight word is one
+The bench checks that rate on every weight word. A weight word is one
 command to every slice (Load in the specification). A slice's load queue has
 4 entries, a credit returns to the centre no sooner than ``k + 7 >= 8``
 cycles after its command is issued, and the skid buffer at the load pins
 (Units of ``tcu`` in the specification) holds the two words that its
 registered ready lets in and issues a word no sooner than the cycle after
-it is taken. So word ``j + 2`` is taken no sooner than
-word ``j`` is issued, word ``j + 4`` is issued at least 8 cycles after word
-``j``, and of ``4m + 3`` weight words taken in a row the last comes at least
+it is taken. So word ``j + 2`` is taken no sooner than word ``j`` is issued,
+word ``j + 4`` is issued at least 8 cycles after word ``j``, and of ``4m + 3`` weight words taken in a row the last comes at least
 ``8m + 1`` cycles after the first. With ``m = 4`` the bench fails a run in
 which 19 weight words in a row are taken in fewer than 34 cycles, and each
 passing run prints the fewest cycles that it saw over 19 weight words. The
@@ -702,7 +700,7 @@ words are counted across lists, since header words and key commands only
 add to what a slice's credits must cover. The record of the weight words
 starts again at a core reset.
 
-Runs on the working tree of this section (the RTL of f07f82d):
+Runs with the bench of commit fdb3274 (the RTL of f07f82d):
 
 .. list-table::
    :header-rows: 1
@@ -727,21 +725,20 @@ Runs on the working tree of this section (the RTL of f07f82d):
      - passes; slice mutants 30 of 30 and 18 of 20, top 26 of 30 and 18 of
        20
 
-The patch is now a ``[[fault]]`` of ``signoff/tcu_slice.toml``, and the
-test command runs the slice's ``faults`` check, so CI sees the bench fail
-on it. At the slice, ``load_owed[2]`` stuck at 1, the survivor of the draw
-on f07f82d, is now caught (first by ``test=ring_reset``). The slice's
-survivors are the two merge mutants listed above. The top's draw and
-survivors are the same as before.
+The patch is a ``[[fault]]`` of ``signoff/tcu_slice.toml``, and the test
+command runs the slice's ``faults`` check, so CI sees the bench fail on it.
+At the slice, ``load_owed[2]`` stuck at 1 is caught (first by
+``test=ring_reset``). The slice's survivors are the two merge mutants listed
+above. The top's draw and survivors are the same as before.
 
 The bench's runs took 41 s in all in ``make check-bench`` while two other
 runs shared the machine, just over the 40 s that sign-off asks for, and
 80 s of wall time for the whole ``bench`` check with nothing else running,
 with no note.
 
-What the check cannot see: extra credits from one slice alone. The
-top's survivor ``ld_credit`` of slice 6 inverted leaves the weight rate to
-slices 0, 1 and 7, whose round trip is also 10 cycles, and the slice pops
+What the check cannot see: extra credits from one slice alone. The top's
+survivor ``ld_credit`` of slice 6 inverted leaves the weight rate to
+slices 0, 1 and 7, whose round trip is also 10 cycles, and slice 6 pops
 every load command at once, so no output of ``tcu`` shows it. The slice's
 own ``ld_credit`` pulses show it, but the bench drives ``tcu`` at its ports
 alone, and no bench of the slice by itself is written. This stays listed as
