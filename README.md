@@ -221,6 +221,6 @@ simulation, the slice flow through global placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the scan input structure check, `signoff run
 --early` at both levels, and the floorplan and scan check of the placed
-slice. On a clean clone of commit e7d6bf2 `.ci/run` took 31 minutes on 8
-cores while the own checks of the layouts shared the machine, most of it in
-the two mutant checks and global placement.
+slice. On a clean clone of commit 1f3d9e1 `.ci/run` took 38 minutes on 8
+cores with nothing else running, most of it in the two mutant checks and
+global placement.
